@@ -1,0 +1,300 @@
+Snowdrop-KFS interface
+======================
+
+Snowdrop-KFS takes seeds and stubs from the west edge, returns one track
+per seed on the east edge, passes the event marker from south to north and
+holds its cuts in an AHB-Lite slave on the south edge. This document gives
+what you see at the ports and registers. The behaviour behind them is in
+the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1039.6 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - configuration clock, 4.0 ns
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - configuration reset, active low
+   * - ``seed_valid``, ``seed_last``
+     - in
+     - 1
+     - core
+     - west
+     - seed beat valid, delimiter
+   * - ``seed_data``
+     - in
+     - 112
+     - core
+     - west
+     - seed word or event number
+   * - ``seed_ready``
+     - out
+     - 1
+     - core
+     - west
+     - seed beat accepted when high with ``seed_valid``
+   * - ``stubN_valid``, ``stubN_last`` (N = 0 to 3)
+     - in
+     - 1
+     - core
+     - west
+     - stub beat valid, delimiter, one stream for each search layer
+   * - ``stubN_data``
+     - in
+     - 48
+     - core
+     - west
+     - stub word or event number
+   * - ``stubN_ready``
+     - out
+     - 1
+     - core
+     - west
+     - stub beat accepted
+   * - ``track_valid``, ``track_last``
+     - out
+     - 1
+     - core
+     - east
+     - track beat valid, delimiter
+   * - ``track_data``
+     - out
+     - 96
+     - core
+     - east
+     - track word or delimiter
+   * - ``track_ready``
+     - in
+     - 1
+     - core
+     - east
+     - track beat taken when high with ``track_valid``
+   * - ``event_sync_in``, ``event_number_in``
+     - in
+     - 1, 8
+     - core
+     - south
+     - event marker from the instance to the south
+   * - ``event_sync_out``, ``event_number_out``
+     - out
+     - 1, 8
+     - core
+     - north
+     - event marker, one cycle later, at the same x offsets
+   * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``
+     - in
+     - 1, 2, 1, 3, 1
+     - fabric
+     - south
+     - AHB-Lite address phase
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - south
+     - byte address
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - south
+     - write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1, 1
+     - fabric
+     - south
+     - transfer done, response (always OKAY)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - south
+     - read data
+   * - ``scan_enable``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - south
+     - scan chains, 0 to 14 on ``core_clk``, 15 on ``fabric_clk``
+
+The word formats of ``seed_data``, ``stubN_data`` and ``track_data`` are in
+the specification, section Streams and framing.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers. The
+chip may use up to the budget outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, input and output
+   * - ``seed_*``, ``stubN_*``
+     - ``core_clk``
+     - 470 ps
+   * - ``track_*``
+     - ``core_clk``
+     - 520 ps
+   * - ``event_*``
+     - ``core_clk``
+     - 380 ps
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 2100 ps
+
+Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+Stream handshake
+~~~~~~~~~~~~~~~~
+
+A beat moves at a rising edge of ``core_clk`` where ``_valid`` and ``_ready``
+are both high. A sender must hold ``_valid``, ``_last`` and ``_data`` until
+the beat moves. The block holds ``track_valid``, ``track_last`` and
+``track_data`` the same way. Ready may fall at any edge, and no beat is
+lost when it does.
+
+Reset
+~~~~~
+
+Counting the first rising edge after a reset port rises as edge 1, the
+domain's internal reset ends at edge 3, the stream ready outputs rise at
+edge 4 and the first beat can move at edge 5. From the third edge after a
+reset port falls until its internal reset ends, every ready and valid
+output of that domain is low. The first track beat after a core reset is a
+delimiter with the abort flag.
+
+Registers
+---------
+
+The registers are 32-bit words on the AHB-Lite slave. ``ahb_haddr[1:0]`` is
+ignored. Only 32-bit transfers (``ahb_hsize`` = 2) write, and a write of
+another size is ignored. Unlisted offsets read as 0 and ignore writes.
+Every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B465301
+     - constant
+   * - 0x010 + 4L
+     - ``WINDOW0`` to ``WINDOW3``
+     - RW
+     - 0x04000200
+     - [15:0] r-phi window of layer L, [31:16] r-z window
+   * - 0x020
+     - ``CHI2_CUT``
+     - RW
+     - 0x00000400
+     - [15:0] chi-square cut, units of 1/16
+   * - 0x024
+     - ``GENERATION``
+     - RO
+     - 0
+     - [7:0] count of writes to ``WINDOW0`` to ``WINDOW3`` and ``CHI2_CUT``
+   * - 0x028
+     - ``APPLIED``
+     - RO
+     - 0
+     - [7:0] generation in use, [15:8] first event that used it, [16] valid
+   * - 0x02C
+     - ``COUNTS``
+     - RO
+     - 0
+     - [7:0] mismatch decisions, [15:8] stubs discarded over capacity,
+       [23:16] seeds discarded over capacity, [31:24] in-window stubs
+       dropped beyond two, counted for each seed
+
+``APPLIED`` is valid once a record has reached the fabric domain since the
+last reset of either domain. The counters saturate at 255 and are cleared
+by a core reset. ``APPLIED`` and ``COUNTS`` lag the core by a few
+``fabric_clk`` cycles.
+
+Reads have no wait state. The address phase is registered, and the data
+phase drives ``ahb_hrdata`` from that registered address. A read in the
+cycle after a write to the same register returns the new value.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - configuration
+     - an AHB-Lite write while events are in flight
+     - Each event uses one set of values, the one received when it was
+       admitted. The first event with a new generation is reported in
+       ``APPLIED``. Writes between two transfers are merged.
+   * - stub bank of a layer
+     - an update read, a screen read and an intake write in one cycle
+     - The update read is served, then the screen read, then the write.
+       The intake waits, and its ready falls when its buffer fills.
+   * - bank halves
+     - a third event arriving while two are stored
+     - The intake stops taking beats of the third event until a half is
+       freed, which happens when the oldest event has ended.
+   * - seed queue
+     - a screen read and an intake write in one cycle
+     - The screen read is served and the write waits.
+   * - parked store
+     - a parked read and a parked write
+     - Never in one cycle, by the grant order.
+   * - issue bus
+     - several nodes ready to be granted
+     - Second child, then returning node, then parked head, then new
+       seed. The order changes no result.
+   * - reorder buffer entry
+     - results of two candidates of one seed in successive cycles
+     - The second is merged with the first's result, which is forwarded.
+       The order of candidates' results changes no track.
+   * - reorder buffer read port
+     - a result merge and the in-order drain
+     - The merge is served and the drain waits.

@@ -1,0 +1,473 @@
+Snowdrop-KFS specification
+==========================
+
+Snowdrop-KFS is the Kalman track-fit scheduler for one phi sector of the
+Level-1 track trigger. Seeds and stubs arrive from the tracklet engines on
+the west edge, a pool of four Kalman workers fits each seed through four
+search layers, and one best track per seed leaves on the east edge in seed
+order. Nine instances are stacked north to south on the trigger chip. The
+block is hardened in ASAP7 as one flat macro with eight SRAMs and runs at
+961.9 MHz (1039.6 ps) at SS, 0.63 V, 100 C.
+
+The ports and registers are listed in the interface document, which also
+gives the outcome wherever two requests meet on one resource. The faults
+found in the plan and their fixes are in the design review record.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1039.6 ps (24 x 40.08 MHz)
+     - everything except the configuration slave
+   * - ``fabric_clk``
+     - 4.0 ns, from a separate source
+     - AHB-Lite configuration slave
+
+The two clocks are asynchronous and are never timed against each other.
+Only the configuration crossing and the reset synchronizers join them.
+
+Each reset port (``core_rst_n``, ``fabric_rst_n``) is active low and is
+taken as an asynchronous input. It passes a two-stage synchronizer in its
+own domain and one registered distribution stage, and every flop of the
+domain has a synchronous reset or none. The domain is in reset from the
+third rising edge after the port falls until the third rising edge after
+it rises. While a domain is in reset, every ``_ready`` and ``_valid``
+output of that domain is low.
+
+Counting the first rising edge of ``core_clk`` after ``core_rst_n`` rises as
+edge 1, the internal reset ends at edge 3, the stream ready outputs rise at
+edge 4 and the first beat can move at edge 5. A beat that is offered
+earlier waits. The AHB-Lite slave follows the same count on ``fabric_clk``.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A reset of the core domain ends every event in flight and discards its
+seeds, stubs and tracks. The configuration held by the fabric domain is
+kept, and the core takes a fresh copy of it within 16 core cycles of the
+end of the reset, before it admits any event.
+
+The tracklet engines are not reset with the core, so after every core
+reset each of the five intakes (seeds and four stub layers) discards beats
+up to and including its next delimiter. Each intake then stores whole
+events only. A sender that starts together with the core therefore sends
+one delimiter first, which is discarded.
+
+An event is admitted only when the heads of all five intakes carry the
+same event number. The decision waits until every intake holds a head.
+Event numbers are compared modulo 256: number ``a`` is older than ``b`` when
+``(b - a) mod 256`` lies in 1 to 127. When the five heads differ, the
+newest head is the one that no other head is newer than, and every head
+older than it is discarded. When no head is newest (the numbers spread
+over 128 or more), all five heads are discarded. The mismatch counter is
+incremented once for each such decision, however many heads it discards.
+
+After every core reset the first beat on the track stream is a delimiter
+with the abort flag set (``track_data[8]``) and event number 0. A
+receiver discards every track that it received since its previous
+delimiter when it sees the abort flag. The track stream then continues
+with the first whole admitted event.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A reset of the fabric domain returns the registers to their reset values
+and increments nothing in the core. The core keeps fitting with the bank
+values it already holds and picks up the reset values with the next
+configuration transfer, which the slave starts on its own after the reset
+(see Configuration crossing).
+
+``ahb_hreadyout`` is high while the fabric domain is in reset. A transfer
+whose address phase comes after ``fabric_rst_n`` has risen but while the
+internal reset is still in force is accepted, and ``ahb_hreadyout`` is held
+low through its data phase until the internal reset ends. The transfer
+then completes normally, so no transfer is lost.
+
+Streams and framing
+-------------------
+
+Every stream is valid/ready: a beat moves on a rising edge at which both
+``_valid`` and ``_ready`` are high. Every stream and event-marker port has
+a register next to the pin and no logic between the pin and that
+register. The ready outputs are registers too.
+
+Each stream is framed by event. A beat with ``_last`` high is a delimiter
+that carries no seed, stub or track, and its data field carries the event
+number in bits 7 to 0. The other data bits of an input delimiter are
+ignored. An event may have no data beats in any stream.
+
+Seed word (``seed_data``, 112 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 17:0
+     - ``phi0``, r-phi intercept
+     - signed
+   * - 35:18
+     - ``curv``, r-phi slope
+     - signed
+   * - 53:36
+     - ``z0``, r-z intercept
+     - signed
+   * - 71:54
+     - ``tanl``, r-z slope
+     - signed
+   * - 72 + 10L + 6 : 72 + 10L
+     - list pointer of layer L (0 to 3)
+     - unsigned, index into the event's stubs of that layer
+   * - 72 + 10L + 9 : 72 + 10L + 7
+     - list count of layer L
+     - unsigned, 0 to 7 entries
+
+The list of layer L is the stubs with indexes ``pointer`` to
+``pointer + count - 1`` of that layer in the same event, counted from 0 in
+arrival order. Indexes do not wrap. An entry whose index is at or beyond
+the number of stubs stored for that layer in the event is out of window.
+
+Stub word (``stubN_data``, 48 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 17:0
+     - ``phi``
+     - signed
+   * - 35:18
+     - ``z``
+     - signed
+   * - 47:36
+     - ``r``, radius
+     - unsigned, 0 to 4095
+
+Track word (``track_data``, 96 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 71:0
+     - fitted state ``phi0``, ``curv``, ``z0``, ``tanl``, placed as in the seed word
+   * - 87:72
+     - chi-square, unsigned, units of 1/16
+   * - 90:88
+     - layers hit, 0 to 4
+   * - 92:91
+     - candidate number of the chosen candidate
+   * - 93
+     - fitted (layers hit above 0)
+   * - 95:94
+     - zero
+
+A track delimiter carries the event number in bits 7 to 0, the abort
+flag in bit 8 and zero elsewhere.
+
+Capacities
+~~~~~~~~~~
+
+An event may carry at most 128 seeds and at most 128 stubs in each layer.
+Later seeds of the event are accepted, discarded and counted, and get no
+track. Later stubs of a layer are accepted, discarded and counted. The
+intakes never stall for an oversized event, so the streams cannot lock up.
+
+The list entries of one event, summed over its seeds, may reach 224 in
+each layer, and the screen time of an event, the sum over its seeds of
+the longest of the seed's four lists (at least 1), may reach 224 cycles.
+Within these bounds and with at most 80 candidates of four updates each,
+an event is fitted every 432 cycles. Beyond them the block stays correct
+and is slower.
+
+Fitting
+-------
+
+Number formats
+~~~~~~~~~~~~~~
+
+States and covariances are 18-bit two's complement integers. Every
+operation gives an 18-bit result by these two rules, applied to each
+operation in the order written below:
+
+* ``sat(v)`` limits ``v`` to -131072 .. 131071.
+* ``mul(a, b, s) = sat(floor(a * b / 2^s))``: the exact product,
+  truncated toward minus infinity by an arithmetic shift of ``s`` bits,
+  then saturated.
+
+A sum or difference of two values is ``sat(a + b)`` or ``sat(a - b)``.
+
+Projection and window test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A layer's stub is compared with a two-parameter state ``(x0, x1)`` in each
+projection. The r-phi projection uses ``(phi0, curv)`` and the stub's
+``phi``, and the r-z projection uses ``(z0, tanl)`` and the stub's ``z``.
+Both use the stub's ``r``::
+
+    proj = sat(x0 + mul(x1, r, 12))
+    res  = sat(m - proj)
+
+The stub screen tests every list entry against the seed's own state. An
+entry is in window when ``|res_phi| <= window_phi[L]`` and
+``|res_z| <= window_z[L]``, with the window values of the event's
+configuration bank.
+
+Stub screen and candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each layer, the screen keeps the first two in-window entries of the
+seed's list in list order (``kept[L]`` is 0, 1 or 2). Later in-window
+entries are dropped and counted. Layers with no kept stub are skipped.
+
+A candidate is one choice of a kept stub in every layer that has one.
+With ``P`` layers that keep two stubs, there are ``2^P`` choices. They are
+ordered with the lowest layer most significant and the first kept stub
+before the second, and the first ``min(4, 2^P)`` of them are the seed's
+candidates, numbered 0 upwards in that order. So when ``P`` is above 2,
+only the last two such layers (the parting layers) offer their second
+stub, and the earlier ones always use their first. A seed with no kept
+stub has no candidate.
+
+Candidates of a seed share their updates up to the layer where they
+part. Each candidate's result depends only on its own stubs, so the
+scheduling of shared updates never changes a result.
+
+Update
+~~~~~~
+
+A candidate starts from the seed state and these covariances and
+measurement variances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Projection
+     - ``p00``
+     - ``p01``
+     - ``p11``
+     - ``V``
+   * - r-phi
+     - 2048
+     - 0
+     - 2048
+     - 16
+   * - r-z
+     - 8192
+     - 0
+     - 8192
+     - 64
+
+One update, at one layer, runs the same steps in each projection::
+
+    proj = sat(x0 + mul(x1, r, 12))
+    res  = sat(m - proj)
+    g0   = sat(p00 + mul(p01, r, 12))
+    g1   = sat(p01 + mul(p11, r, 12))
+    hs   = sat(g0 + mul(g1, r, 12))
+    S    = sat(hs + V)                    then S = 1 if S < 1
+    (y1, e) = recip(S)
+    k0   = sat(floor(g0 * y1 / 2^e))
+    k1   = sat(floor(g1 * y1 / 2^e))
+    rr   = mul(res, res, 0)
+    chi  = sat(floor(rr * y1 / 2^(e + 12)))
+    x0'  = sat(x0 + mul(k0, res, 16))
+    x1'  = sat(x1 + mul(k1, res, 16))
+    p00' = sat(p00 - mul(k0, g0, 16))
+    p01' = sat(p01 - mul(k0, g1, 16))
+    p11' = sat(p11 - mul(k1, g1, 16))
+
+The gains ``k0`` and ``k1`` carry 16 fraction bits and ``chi`` carries 4.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(S)`` for ``S`` in 1 .. 131071 returns a mantissa ``y1`` and an
+exponent ``e`` with ``y1 / 2^(16 + e)`` close to ``1 / S``::
+
+    e   = floor(log2(S))                  0 .. 16
+    Sn  = S * 2^(16 - e)                  65536 .. 131071
+    idx = floor(Sn / 256) - 256           0 .. 255
+    y0  = T[idx] = floor(2^25 / (2 * idx + 513))
+    t   = floor(Sn * y0 / 2^16)
+    d   = 131072 - t
+    y1  = floor(y0 * d / 2^16)
+
+The table ``T`` has 256 entries from 65408 down to 32800. Every
+intermediate value fits an 18-bit signed operand, and ``y1`` is at most
+65535. A zero or negative ``S`` is taken as 1, which gives the largest
+reciprocal, ``y1 = 65535`` and ``e = 0``.
+
+Chi-square cut and result
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The increment of an update is ``inc = min(chi_phi + chi_z, 65535)``. If
+``inc`` is above the chi-square cut of the event's configuration bank, the
+update fails: the candidate ends with the state and chi-square it had
+before the update, and its layers hit are the updates that passed.
+Otherwise the candidate takes the new state and
+``chi2 = min(chi2 + inc, 65535)``, and its layers hit grow by one. A
+candidate that passes its last layer ends with its final state.
+
+When a failed update ends a group of candidates that have not yet parted,
+every candidate of the group ends with the same result.
+
+Best track
+~~~~~~~~~~
+
+The track of a seed is its best candidate: the most layers hit, then the
+lowest chi-square, then the lowest candidate number. A seed with no
+candidate gives the seed state with chi-square 0, 0 layers hit and
+candidate number 0. A track with 0 layers hit is flagged as not fitted.
+
+Configuration
+-------------
+
+The AHB-Lite slave holds a window pair for each layer and the chi-square
+cut. Every write to one of them increments the 8-bit generation number.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric domain sends its whole configuration (windows, cut and
+generation, 152 bits) to the core as a qualified bus under a toggle
+handshake. The slave loads a transmit register and toggles its request
+whenever the request equals the synchronized acknowledge, so transfers
+repeat without end. The core loads the bus when the synchronized request
+differs from its acknowledge, and then sets the acknowledge to the
+request. The transmit register does not change while a transfer is
+pending. After a reset of either side alone, the request and acknowledge
+may disagree, and the next transfer simply completes, so the core always
+ends up with the fabric's current values, whatever the number of earlier
+transfers.
+
+The core keeps two configuration banks, one for each event slot. When it
+admits an event it copies the latest received configuration into that
+event's bank, so every seed of one event uses one set of values. When the
+copied generation differs from the one used by the previous admitted
+event, the core records the new generation and the event's number. That
+record reaches the fabric by a second toggle handshake, with the status
+counters, and is read in the ``APPLIED`` register.
+
+Event control
+-------------
+
+Each stub bank holds two halves of 128 stubs. A stub intake writes each
+event into a free half of its own bank and records, with the event's
+delimiter, which half holds it. Halves of different layers need not match,
+and event control keeps the half of each layer for every admitted event.
+The screen and the updates address a stub as the layer's half and index.
+
+The seed queue is a ring of 256 seeds. An event's seeds stand in order,
+and its delimiter adds an entry to the event list with the event number
+and seed count.
+
+At most two events are admitted at a time, one for each event slot. An
+event is admitted when a slot is free and all five intake heads carry the
+same event number. A slot is freed, and with it the event's five halves,
+once the event's last seed has been screened and every one of its seeds
+has ended. An event with no seeds is freed at once and still gives its
+track delimiter.
+
+Dispatch
+--------
+
+The screen takes the seeds of admitted events in order. Its four lanes,
+one for each layer, read their layer's list one entry a cycle and meet at
+the end of each seed. The screened seed goes to admission, which needs a
+free reorder buffer entry and as many free homes as the seed has
+candidates (64 homes in all). A seed is never given a home later, so
+homes cannot deadlock. The admitted seed waits in the seed head register.
+
+The arbiter grants one update slot in every cycle, to worker
+``cycle mod 4``. A node is a group of candidates that have not parted, with
+its state. The arbiter's choices, in this order:
+
+1. the second child of a node that parted in the previous cycle;
+2. a node returning this cycle with a further layer (bypass);
+3. the head of the parked queue;
+4. the next node of the seed head register.
+
+A node whose next layer is a parting layer is granted as its first child,
+and its second child is granted in the next cycle from the same state,
+which the issue register holds. A returning node that has a further layer
+but is not granted is written to a free row of the parked store and
+joins the parked queue. The parked store is single-port. By the order
+above, a parked node is read only in a cycle with no continuing return,
+so a cycle never needs both a read and a write. The parked queue keeps,
+in flops, each node's row, next layer and next stub address, so a parked
+grant addresses its stub bank in the grant cycle.
+
+Update pipeline
+---------------
+
+A slot granted in cycle ``g`` returns in cycle ``g + 24``, where it can be
+granted again. The slot's cycles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - g
+     - grant; parked-store and stub-bank addresses presented
+   * - g + 1
+     - SRAM read; issue register
+   * - g + 2
+     - issue bus to the workers; the worker of turn ``g mod 4`` captures
+   * - g + 3 to g + 22
+     - worker datapath, five stages of four cycles
+   * - g + 23
+     - return bus register
+   * - g + 24
+     - bypass grant, park, or result to the reorder buffer
+
+Each worker holds an r-phi and an r-z datapath. Each datapath has four
+two-stage 18 x 18 multipliers, time-shared over four cycles: a multiplier
+starts at most one product in each cycle class modulo 4. The reservation
+table of the worker gives the cycle and multiplier of each of the fifteen
+products of a projection.
+
+Reorder buffer
+--------------
+
+Each admitted seed and each event delimiter takes the next entry of the
+reorder buffer, a ring of 128 entries in two 128 x 64 register files. A
+seed entry holds the best result so far and the number of candidates that
+have not yet ended. A result is merged by read-modify-write. When two
+results of one seed come in successive cycles, the second is merged with
+the first's written value, which is forwarded. The head entry leaves as a
+track once all its candidates have ended, and a delimiter entry leaves as
+a track delimiter.
+
+Event marker
+------------
+
+The event marker (``event_sync_in`` and ``event_number_in[7:0]``) enters on
+the south edge, is registered once on ``core_clk`` and leaves on the north
+edge (``event_sync_out`` and ``event_number_out[7:0]``), one cycle later.
+The registers have no reset. Each output pin has the same x offset as its
+input pin within one M5 track, so abutting instances chain the marker.
+
+Test
+----
+
+Every flop except the first stage of each synchronizer is on a scan chain
+(``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_enable``). Chains 0 to 14
+hold the core domain and chain 15 the fabric domain, so no chain mixes
+clocks. Clock gates are the kit's ICG cell behind the ``clock_gate``
+wrapper, with the test enable on ``scan_enable``. The scan outputs are tied
+low in the RTL and are connected when the chains are stitched.
