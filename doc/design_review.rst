@@ -145,8 +145,8 @@ the Murphi models are those of the protocol models document.
        not parted.
      - low
      - Homes are reservations counted at admission. A parked node takes
-       any free row of the store, which always exists because nodes never
-       outnumber reservations.
+       the store row at the parked queue's tail, which is free because
+       nodes never outnumber reservations.
      - messages and pipeline models
    * - D3
      - A sender that starts with the core has no delimiter ahead of its

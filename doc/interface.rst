@@ -196,10 +196,10 @@ Reset
 
 Counting the first rising edge after a reset port rises as edge 1, the
 domain's internal reset ends at edge 3, the stream ready outputs rise at
-edge 4 and the first beat can move at edge 5. From the third edge after a
-reset port falls until its internal reset ends, every ready and valid
-output of that domain is low. The first track beat after a core reset is a
-delimiter with the abort flag.
+edge 4 and the first beat can move at edge 5. Every ready and valid output
+of the domain is low from edge 4 after the reset port falls until it
+rises again. The first track beat after a core reset is a delimiter with
+the abort flag.
 
 Registers
 ---------

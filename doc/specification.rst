@@ -35,10 +35,11 @@ Only the configuration crossing and the reset synchronizers join them.
 Each reset port (``core_rst_n``, ``fabric_rst_n``) is active low and is
 taken as an asynchronous input. It passes a two-stage synchronizer in its
 own domain and one registered distribution stage, and every flop of the
-domain has a synchronous reset or none. The domain is in reset from the
-third rising edge after the port falls until the third rising edge after
-it rises. While a domain is in reset, every ``_ready`` and ``_valid``
-output of that domain is low.
+domain has a synchronous reset or none. Counting the first rising edge
+after the port changes as edge 1, the internal reset starts at edge 3
+after the port falls and ends at edge 3 after it rises. The ``_ready`` and
+``_valid`` outputs are registers, so each of them is low from edge 4 after
+the port falls until edge 4 after it rises.
 
 Counting the first rising edge of ``core_clk`` after ``core_rst_n`` rises as
 edge 1, the internal reset ends at edge 3, the stream ready outputs rise at
@@ -95,7 +96,11 @@ Streams and framing
 Every stream is valid/ready: a beat moves on a rising edge at which both
 ``_valid`` and ``_ready`` are high. Every stream and event-marker port has
 a register next to the pin and no logic between the pin and that
-register. The ready outputs are registers too.
+register. The ready outputs are registers too. The one exception is
+``track_ready``, which must decide at the edge itself whether the track
+output register holds its beat or takes the next one. It drives that
+register's load enable through one gate, and its 520 ps budget leaves
+about 440 ps for the gate and the wire.
 
 Each stream is framed by event. A beat with ``_last`` high is a delimiter
 that carries no seed, stub or track, and its data field carries the event
@@ -404,12 +409,19 @@ its state. The arbiter's choices, in this order:
 A node whose next layer is a parting layer is granted as its first child,
 and its second child is granted in the next cycle from the same state,
 which the issue register holds. A returning node that has a further layer
-but is not granted is written to a free row of the parked store and
-joins the parked queue. The parked store is single-port. By the order
+but is not granted is written to the parked store at the row of the
+parked queue's tail, and joins the queue. The parked store is single-port. By the order
 above, a parked node is read only in a cycle with no continuing return,
-so a cycle never needs both a read and a write. The parked queue keeps,
-in flops, each node's row, next layer and next stub address, so a parked
-grant addresses its stub bank in the grant cycle.
+so a cycle never needs both a read and a write. The parked queue is a
+ring of 64 entries in order, and an entry's place in the ring is its row
+in the store. It keeps, in flops, each node's next layer, next stub
+address and second-stub offset, so a parked grant addresses its stub bank
+in the grant cycle.
+
+With ``WORKERS`` at 4 each worker takes one slot every four cycles, so the
+pool matches the one grant a cycle. Three workers would leave every fourth
+cycle without a worker and miss the 432-cycle interval, and a fifth worker
+would stay idle.
 
 Update pipeline
 ---------------

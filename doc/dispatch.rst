@@ -1,0 +1,264 @@
+Dispatch, buses and reorder buffer
+==================================
+
+The back end takes screened seeds from the stream front, keeps every live
+candidate group (a node) moving through the worker pool one update slot at
+a time, and writes one best track per seed to the track stream in seed
+order. It consists of four units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``dispatch_arbiter``
+     - admission, seed head register, home credits, grant order, parked
+       queue, stub read address
+   * - ``parked_store``
+     - the 64 x 256 state SRAM (``sram_64x256``, macro ``fakeram7_64x256``)
+   * - ``state_crossbar``
+     - granted node register, issue register and bus, capture turn,
+       merged return register and next-layer decode
+   * - ``reorder_buffer``
+     - 128-entry ring in two ``regfile_128x64`` macros, pending counts,
+       merge of results, drain to the track output
+
+The workers are instantiated in the top, one for each issue turn.
+
+Slot timing
+-----------
+
+A slot granted in cycle ``g`` goes to worker ``g mod 4`` and returns in
+cycle ``g + 24``. Every stage below is a register, so each source of a
+grant costs the same number of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at the end of the cycle
+   * - g
+     - grant source, layer and stub address; granted node register (bypass
+       or seed); parked store address
+   * - g + 1
+     - issue register, from the granted node register, the parked store read
+       data or the issue register itself (second child), with the stub word
+   * - g + 2
+     - worker input register (the worker with ``issue_capture`` high)
+   * - g + 22
+     - worker result register
+   * - g + 23
+     - return register, with next layer, next stub address, parting code
+       and span decoded from the merged result
+   * - g + 24
+     - bypass grant, park, or merge into the reorder buffer
+
+The issue register writes the granted stub into the node's path (code 0,
+address of the chosen stub) for every slot. For a second child it also
+adds half the group's span to ``lo``, which is 2 when a later parting layer
+remains and 1 otherwise.
+
+Grant order
+-----------
+
+The arbiter grants at most one slot each cycle. The choice uses registered
+state only, so the grant loop closes within one cycle.
+
+1. The second child of a node that parted in the previous cycle.
+2. The node in the return register, if it has a further layer (bypass).
+3. The head of the parked queue.
+4. The root node in the seed head register.
+
+A returning node with a further layer that is not granted can only have
+lost to a second child. It is written to the parked store in that cycle,
+and the store is not read, because a parked grant needs an idle return
+register. The store therefore never sees a read and a write in one cycle.
+
+The table shows a seed S that parts at its first layer, followed by seeds
+T and U with one candidate each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Return register
+     - Parked queue
+     - Grant
+     - Parked store
+   * - 10
+     - empty
+     - empty
+     - seed head S, first child S.0
+     -
+   * - 11
+     - empty
+     - empty
+     - second child S.1
+     -
+   * - 12
+     - empty
+     - empty
+     - seed head T
+     -
+   * - 34
+     - S.0, next layer parts
+     - empty
+     - bypass S.0, first child S.00
+     -
+   * - 35
+     - S.1, further layer
+     - empty
+     - second child S.01
+     - write S.1 to row 0
+   * - 36
+     - T, further layer
+     - S.1
+     - bypass T
+     -
+   * - 37
+     - empty
+     - S.1
+     - parked head S.1
+     - read row 0
+   * - 38
+     - empty
+     - empty
+     - seed head U
+     -
+
+Admission and homes
+-------------------
+
+A seed is admitted when a reorder buffer entry is free and, if it has
+candidates, the seed head register is free (or granted in the same cycle)
+and at least as many home credits remain as it has candidates. There are
+64 credits. A credit is returned for every candidate of a node that ends,
+that is ``span`` credits. A delimiter or a seed without candidates needs
+only the reorder buffer entry.
+
+The root node is built from the seed head register: the seed state, the
+start covariances (2048, 0, 2048 in r-phi and 8192, 0, 8192 in r-z),
+chi-square 0, no hits, the first layer whose code is not 7, the event slot,
+the reorder buffer entry, ``lo`` 0 and the screened path.
+
+Parked queue
+------------
+
+The parked queue is a ring of 64 entries in flops. Each entry holds the
+node's next layer, next stub address and parting code, so a parked grant
+addresses the stub bank and sets up its second child in the grant cycle.
+The queue is strictly in order, so the store row of an entry is its ring
+position and no row number or free-row map is kept. The queue cannot
+overflow, because each parked node holds at least one home.
+
+Reorder buffer
+--------------
+
+Every admitted seed or delimiter takes the entry at the ring's tail. A
+seed entry is written at admission as the not-fitted track (seed state,
+chi-square 0, no hits, candidate 0), and its pending count is set to its
+number of candidates. A delimiter entry holds the event number with
+``track_last`` set and a pending count of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Content
+   * - 95:0
+     - track word, as sent on ``track_data``
+   * - 96
+     - ``track_last``
+   * - 127:97
+     - unused
+
+An ended node is merged in two cycles. In cycle ``R`` the return register
+shows the ended node and its entry is read. In cycle ``R + 1`` the result
+replaces the stored track when it has more layers hit, or as many and a
+lower chi-square, or both equal and a lower candidate number (``lo``). The
+merged word is written back and the pending count drops by the node's span.
+When it reaches 0, ``seed_done`` is pulsed in the next cycle with the
+node's event slot.
+
+The read of cycle ``R + 1`` cannot see the write of that same cycle. When
+two results of one seed arrive in successive cycles, which happens when the
+two children of a parting pair both end, the second merge takes the first
+merge's word from a forwarding register instead of the read data.
+
+The merge owns the write port in cycle ``R + 1``, so admission waits in
+that cycle. The merge also owns the read port in cycle ``R``, and the drain
+waits.
+
+Drain and track output
+----------------------
+
+The head entry is read when its pending count is 0, the read port is free
+and the skid register is empty with no read in flight. The read word goes
+to the track output register, or to the skid register behind it while
+``track_ready`` is low. The output register holds its beat until it moves.
+The drain reads at most every second cycle, which is enough for 129 beats
+in a 432-cycle event.
+
+Reset
+-----
+
+A core reset empties the parked queue, the seed head register, the return
+and issue registers, the reorder buffer ring and the track output, and
+restores the 64 home credits. Nodes in the workers are dropped by the
+workers' own reset. In the first cycle after the reset the abort delimiter
+(``track_last`` set, abort flag in bit 8, event number 0) is loaded into the
+output register, so it is the first beat on the track stream.
+
+Pool size
+---------
+
+A worker captures one slot every four cycles and the arbiter grants one
+slot a cycle, so the pool has ``min(WORKERS, 4)`` workers. With three
+workers, the fourth turn of every four cycles is idle. A second child that
+falls on an idle turn is granted in the next cycle, and the issue register
+keeps the pre-layer state until then.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Checks
+   * - ``one_access_per_cycle``
+     - ``parked_store``
+     - never a read and a write in one cycle
+   * - ``one_grant_per_cycle``
+     - ``dispatch_arbiter``
+     - at most one grant source in a cycle
+   * - ``one_capture_per_cycle``, ``slot_captured_once``
+     - ``state_crossbar``
+     - each valid slot on the issue bus is captured by exactly one worker
+   * - ``return_24_after_grant``
+     - ``state_crossbar``
+     - every return follows its grant by exactly 24 cycles
+   * - ``stub_matches_path``, ``second_stub_matches_path``
+     - ``state_crossbar``
+     - the stub address of a grant is the node's path address for its layer
+       (plus the parting code for a second child)
+   * - ``queue_within_homes``, ``homes_within_range``
+     - ``dispatch_arbiter``
+     - the parked queue and the credits stay within 64
+   * - ``pending_no_underflow``, ``skid_never_overruns``
+     - ``reorder_buffer``
+     - the pending count and the skid register are never overrun
+
+Unit test
+---------
+
+``tests/unit/back_tb.sv`` drives the four units with screened seeds, serves
+stub reads from its own banks and uses a worker model with the worker's
+timing (``tests/unit/back_worker_model.sv``). Each track is compared with a
+reference fit that uses the same model update. The phases cover parting,
+parking, back-to-back merges, seeds without candidates and empty events,
+home exhaustion (64 seeds with two stubs in layer 1, then 64 seeds with four
+candidates), ``track_ready`` stalls and a core reset in mid-traffic.
+``tests/unit/back_run.sh`` lints the units and runs the testbench with four
+workers and with three. Each run ends with ``BENCH PASS``.

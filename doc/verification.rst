@@ -1,0 +1,321 @@
+Snowdrop-KFS verification
+=========================
+
+The top-level testbench (``tb/snowdrop_kfs_tb.sv``, module
+``snowdrop_kfs_tb``) drives Snowdrop-KFS through its ports only. It reads
+the vectors that ``tests/gen_cases.py`` writes with the reference model
+under ``tests/cases/CASE/``, sends the seed stream and the four stub
+streams, and compares every beat of the track stream bit for bit with the
+model's tracks, in seed order, delimiters included. It configures the
+block over AHB-Lite, checks the register map and the event marker, and
+checks the handshake and reset rules of the interface document at every
+edge. The AHB-Lite protocol checker is ``tb/ahb_lite_checker.sv``.
+
+Running the testbench
+---------------------
+
+``signoff`` builds the testbench with Verilator (``--binary --timing``)
+and runs it from the project root once for each entry of the bench's
+plusargs in ``design.json``, with ``+period_ns`` of ``core_clk`` added
+last. A run passes when its last line is ``BENCH PASS``. Every run prints
+a line for each event that leaves, each reset, each configuration switch
+and each new ``APPLIED`` record, so you can follow it in the log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+     - Default
+   * - ``+test=NAME``
+     - run to perform, from the table of runs below
+     - ``basic``
+   * - ``+seed=N``
+     - seed of the testbench's own random streams (gaps, stalls, times)
+     - 1
+   * - ``+period_ns=T``
+     - ``core_clk`` period; ``fabric_clk`` is always 4.0 ns, started at a
+       phase that depends on the seed
+     - 1.0396
+   * - ``+case=NAME``
+     - case folder, to run a test on other vectors
+     - set by the test
+   * - ``+cases=DIR``
+     - folder that holds the cases
+     - ``tests/cases``
+   * - ``+repeat=N``
+     - number of passes through the case's events
+     - set by the test
+
+Streams
+~~~~~~~
+
+Each sender starts with one delimiter numbered one below the case's first
+event, because every intake drops beats up to and including its first
+delimiter after a core reset. A sender holds ``_valid``, ``_last`` and
+``_data`` until its beat moves, and drives random data while ``_valid`` is
+low. Delimiters carry the case's junk in their upper bits. A test can pass
+through the case more than once, and events are then counted over the
+passes. The senders do not start until the configuration has been written
+and given 100 ``fabric_clk`` cycles to cross.
+
+Tracks
+~~~~~~
+
+After every core reset the first track beat must be the abort delimiter
+(``track_data`` = 0x100, ``track_last`` high). The testbench then finds
+the event at which the track stream resumes by replaying the admission
+rule of the specification on the first whole event that each intake
+stored after the reset, and expects every later event in order. An event
+that a test makes the block discard on mismatch is skipped in the
+expected stream.
+
+With two configuration sets (``config.hex`` with ``tracks.hex``, and
+``config_b.hex`` with ``tracks_b.hex``), the testbench keeps a copy of the
+registers and the set behind each generation number. It reads ``APPLIED``
+continuously, ahead of any queued write, and compares the tracks of each
+event at the end of the run under the set of the generation that
+``APPLIED`` named for the events from that one on. A generation written
+halfway through a switch between sets (for example new windows with the
+old cut) has no expected tracks, so events that took one are not
+compared, and the run says how many tracks that left out. After a fabric
+reset the testbench rewrites ``CHI2_CUT`` with its own value until
+``GENERATION`` has passed the number in use before the reset, so that one
+generation number never names two sets at the same time.
+
+Checks
+------
+
+Every run applies these checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - tracks
+     - every beat equal to the expected beat, no beat after the last
+       event, every event out by the end of the run, every sender done
+   * - track handshake
+     - ``track_valid``, ``track_last`` and ``track_data`` held while
+       ``track_valid`` is high and ``track_ready`` low
+   * - reset
+     - every ``_ready`` output and ``track_valid`` low when sampled from
+       edge 4 after ``core_rst_n`` falls until the internal reset ends;
+       every ``_ready`` low at edge 4 and high at edge 5 after
+       ``core_rst_n`` rises
+   * - event marker
+     - ``event_sync_out`` and ``event_number_out`` equal to the inputs one
+       ``core_clk`` cycle earlier, in reset too
+   * - AHB-Lite
+     - ``ahb_hresp`` low at every edge; ``ahb_hreadyout`` high except in
+       the data phase of a transfer whose address phase came at edge 1
+       to 3 after ``fabric_rst_n`` rose, and then up to edge 6; read data
+       equal to the register copy
+   * - registers
+     - reset values, ``GENERATION`` counting only 32-bit writes to
+       ``WINDOW0`` to ``WINDOW3`` and ``CHI2_CUT``, ``APPLIED`` zero before
+       the first event and naming the right generation and event after
+       it, ``COUNTS`` at the end of the run
+   * - ``COUNTS``
+     - seeds and stubs over capacity and in-window stubs dropped beyond
+       two, computed from the vectors with the screen rule of the
+       specification and compared with ``counts.hex`` when the case is
+       loaded; the mismatch count between the number of discard decisions
+       and the number of discarded heads
+   * - watchdog
+     - no beat moved for 20,000 ``core_clk`` cycles, or 2 ms of simulated
+       time, fails the run; a run stops after 20 errors
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 14 18
+
+   * - Run
+     - Case
+     - Stimulus and what it checks
+     - Review findings
+     - Other cases
+   * - ``+test=basic``
+     - ``basic``
+     - Register map: a write and a read of every register, writes to
+       read-only and unlisted offsets, byte and halfword writes, an idle
+       transfer and one to another slave, a read in the cycle after a
+       write. Streams without gaps.
+     - R11
+     - register map
+   * - ``+test=parting``
+     - ``parting``, two passes
+     - Parting layers and tie-breaks, 30% ``track_ready`` stalls and
+       stalls of 20 to 300 cycles.
+     - R3, R4
+     -
+   * - ``+test=empty``
+     - ``empty``
+     - Events with no seeds and with no stubs, seeds with empty lists.
+       The seed stream stops for 500 cycles in the middle of an event.
+     - R9
+     -
+   * - ``+test=homes``
+     - ``homes``
+     - 64 seeds with two in-window stubs in layer 1, then mixed events,
+       so that parked grants run back to back.
+     - R1 (and traffic for the RTL assertions of R5 and R6)
+     -
+   * - ``+test=capacity``
+     - ``capacity``
+     - Events over 128 seeds and over 128 stubs in a layer, lists that
+       reach past index 127, 10% ``track_ready`` stalls. ``COUNTS``
+       capacity fields.
+     -
+     - S1
+   * - ``+test=random +seed=1``
+     - ``random``
+     - Random gaps of 30% on all five inputs, 30% ``track_ready`` stalls
+       and long stalls, ``APPLIED`` read continuously. Event numbers wrap
+       from 255 to 0, delimiters carry junk, states saturate.
+     - R4
+     -
+   * - ``+test=screen``
+     - ``screen``
+     - Seeds with seven-entry lists in one layer and extra in-window
+       stubs. Prints the mean interval between events.
+     -
+     - S3 (measured)
+   * - ``+test=config +seed=1``
+     - ``config``, three passes
+     - One stub layer leaves out an event, so that its heads are discarded
+       on mismatch and the next two admitted events share a slot parity;
+       the configuration switches while the first of them is in flight.
+       Then switches between the two sets and fabric resets at random
+       times. Gaps and stalls of 10%.
+     - R10
+     - D1
+   * - ``+test=core_reset +seed=3``
+     - ``random``, two passes
+     - Two core resets. Before the first, the streams stop at different
+       places: seeds and layer 0 inside event k, layer 1 just past its
+       delimiter, layer 2 just before it, layer 3 inside event k + 1. The
+       senders drop ``_valid`` in reset and offer their next beat in the
+       first cycle after the internal reset ends, and it must move at
+       edge 5. The second reset comes at a random time with the senders
+       running. Abort delimiter, resumed events bit-exact, ``APPLIED``
+       and ``COUNTS`` after the reset.
+     - R8
+     - S2, S5
+   * - ``+test=fabric_reset +seed=4``
+     - ``config``, two passes
+     - The senders hold the delimiters of the next event while one event
+       is in flight, and the fabric is reset or the set switched. The
+       first transfer after each reset has its address phase at edge 1,
+       2, 3 or 4 after ``fabric_rst_n`` rises, a write then a read or a
+       read then a write, and every one must complete with the right
+       data. One reset follows another within a few cycles. After some
+       resets the set in force before is restored and after others the
+       reset values stay, and ``APPLIED`` must name the released event
+       with the final generation each time. Tracks keep flowing.
+     - R11
+     - S4
+   * - ``+test=workload``
+     - ``workload``
+     - Twelve worst-case events (80 seeds, four updates each, screen time
+       224) with ``track_ready`` always high and no gaps. Prints
+       ``FIGURE event_interval_cycles N``, the mean interval in
+       ``core_clk`` cycles between the delimiters of successive events
+       with the first interval left out, rounded up. It is also the power
+       workload.
+     - R2
+     -
+
+R5, R6 and R7 are internal to the pipeline and are checked by the RTL's
+own assertions while these runs give them traffic. R12 is an IR-drop
+matter and has no run here.
+
+Results
+-------
+
+.. list-table:: Runs on the RTL, 4 threads for the build
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``basic``
+     - pass
+     - 0.2 s
+   * - ``parting``
+     - pass
+     - 0.3 s
+   * - ``empty``
+     - pass
+     - 0.2 s
+   * - ``homes``
+     - pass
+     - 0.3 s
+   * - ``capacity``
+     - pass
+     - 0.2 s
+   * - ``random``
+     - pass
+     - 0.4 s
+   * - ``screen``
+     - pass (mean interval 651 cycles)
+     - 0.3 s
+   * - ``config``
+     - pass
+     - 0.8 s
+   * - ``core_reset``
+     - fail, see below
+     - 0.6 s
+   * - ``fabric_reset``
+     - pass
+     - 0.6 s
+   * - ``workload``
+     - pass, ``event_interval_cycles`` 377 (mean 376.2)
+     - 0.7 s
+
+The eleven runs take 4.8 s together. ``core_reset`` fails on every seed
+tried, with these lines::
+
+    ERROR core_reset: seed_ready is 1 when sampled at edge 4 after core_rst_n fell, while the core is in reset
+    ERROR core_reset: stub0_ready is 1 when sampled at edge 4 after core_rst_n fell, while the core is in reset
+
+The ready outputs, and ``track_valid`` on some seeds, fall one edge after
+the internal reset takes hold, so a beat can still move at edge 4 after
+``core_rst_n`` falls. The interface document requires them low from the
+third edge. The rest of the run passes: the abort delimiter, the resumed
+events, the beats offered in the first cycle after the reset (moved at
+edge 5), ``APPLIED`` and ``COUNTS``.
+
+Each check above was seen to fail once. A wrapper that forced one fault
+at the ports of the design for each run gave a failing run for a flipped
+track bit, a wrong delimiter number, a late event marker, ``ahb_hresp``
+high, ``ahb_hreadyout`` low outside the reset case, wrong read data of
+``GENERATION``, ``APPLIED`` and ``COUNTS`` (at reset and at the end), a
+ready that rose one edge late, ``track_valid`` dropped and ``track_data``
+changed before the beat was taken, a missing abort delimiter, a stalled
+track stream, a lost write bit and an extra track beat. A changed
+``counts.hex`` failed the check of the vectors. The wrapper is not kept.
+
+Limits
+------
+
+* In ``config``, an event that took a generation from the middle of a
+  switch is not compared. The run reports how many tracks that left out.
+  With seed 1 there were none on the RTL of the results above, and other
+  seeds left out up to 46 of 657, so the number moves with the timing of
+  the design.
+* ``APPLIED`` holds only the latest record. If two events with different
+  generations are admitted within one status transfer, the first record
+  is not seen and its event is compared under the previous set.
+* The number of configuration transfers before a fabric reset cannot be
+  seen at the ports. ``fabric_reset`` varies it only through the time of
+  each reset and by resetting twice within a few cycles.
+* The overlap that D1 needs in ``config`` depends on timing. The run
+  prints whether the second event was admitted while the first was in
+  flight.
+* The mismatch count is checked within a range, because the number of
+  discard decisions depends on when the heads arrive.

@@ -1,0 +1,280 @@
+// Reorder buffer and track output
+
+module reorder_buffer (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        scan_enable,
+
+    // admission of a seed or an event delimiter
+    input  logic        admit,
+    input  logic        admit_delimiter,
+    input  logic [7:0]  admit_event,
+    input  logic [71:0] admit_state,
+    input  logic [2:0]  admit_candidates,
+    input  logic        admit_slot,
+    output logic        admit_room,
+    output logic [6:0]  admit_entry,
+
+    // ended node from the return register
+    input  logic        result_end,
+    input  logic [6:0]  result_entry,
+    input  logic [71:0] result_state,
+    input  logic [15:0] result_chi2,
+    input  logic [2:0]  result_hits,
+    input  logic [1:0]  result_lo,
+    input  logic [2:0]  result_span,
+    input  logic        result_slot,
+
+    // seed completion
+    output logic        seed_done,
+    output logic        seed_done_slot,
+
+    // track stream
+    output logic        track_valid,
+    output logic        track_last,
+    output logic [95:0] track_data,
+    input  logic        track_ready
+);
+
+    // entry word: track_data in [95:0], track_last in [96]
+    localparam int WORD = 97;
+    localparam logic [WORD-1:0] ABORT_WORD = {1'b1, 87'd0, 1'b1, 8'd0};
+
+    logic [6:0]      head;
+    logic [6:0]      tail;
+    logic [7:0]      count;
+    logic [2:0]      pending [128];
+    logic            head_open;
+    logic            drain;
+    logic            in_flight;
+
+    logic            read;
+    logic [6:0]      read_address;
+    // The top 31 bits of the high register file are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0]    read_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic            write;
+    logic [6:0]      write_address;
+    logic [127:0]    write_word;
+
+    logic            merge_valid;
+    logic [6:0]      merge_entry;
+    logic [71:0]     merge_state;
+    logic [15:0]     merge_chi2;
+    logic [2:0]      merge_hits;
+    logic [1:0]      merge_lo;
+    logic [2:0]      merge_span;
+    logic            merge_slot;
+    logic            forward_valid;
+    logic [6:0]      forward_entry;
+    logic [WORD-1:0] forward_word;
+    logic [WORD-1:0] best_word;
+    logic [WORD-1:0] merged_word;
+    logic            better;
+    logic [2:0]      pending_left;
+    logic [WORD-1:0] admit_word;
+
+    logic            abort_pending;
+    logic            skid_valid;
+    logic [WORD-1:0] skid_word;
+    logic            in_valid;
+    logic [WORD-1:0] in_word;
+    logic            take;
+    logic            track_clk;
+    logic            skid_clk;
+
+    // Two register files hold the 97-bit entry word
+    regfile_128x64 u_low (
+        .clk          (clk),
+        .read         (read),
+        .read_address (read_address),
+        .read_data    (read_word[63:0]),
+        .write        (write),
+        .write_address(write_address),
+        .write_data   (write_word[63:0]),
+        .write_mask   ({64{1'b1}})
+    );
+
+    regfile_128x64 u_high (
+        .clk          (clk),
+        .read         (read),
+        .read_address (read_address),
+        .read_data    (read_word[127:64]),
+        .write        (write),
+        .write_address(write_address),
+        .write_data   (write_word[127:64]),
+        .write_mask   ({64{1'b1}})
+    );
+
+    // Keep the ring pointers
+    assign admit_entry = tail;
+
+    // Refuse admission in a merge write cycle, which owns the write port
+    assign admit_room = !count[7] && !merge_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head <= '0;
+            tail <= '0;
+            count <= '0;
+        end else begin
+            if (admit) begin
+                tail <= tail + 7'd1;
+            end
+            if (drain) begin
+                head <= head + 7'd1;
+            end
+            count <= count + {7'd0, admit} - {7'd0, drain};
+        end
+    end
+
+    // Register the ended node and read its entry
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            merge_valid <= 1'b0;
+        end else begin
+            merge_valid <= result_end;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        merge_entry <= result_entry;
+        merge_state <= result_state;
+        merge_chi2 <= result_chi2;
+        merge_hits <= result_hits;
+        merge_lo <= result_lo;
+        merge_span <= result_span;
+        merge_slot <= result_slot;
+    end
+
+    // Take the previous cycle's write of the same entry, which the read missed
+    assign best_word = (forward_valid && forward_entry == merge_entry) ? forward_word : read_word[WORD-1:0];
+
+    // Keep the most layers hit, then the lowest chi-square, then the lowest candidate
+    always_comb begin
+        if (merge_hits != best_word[90:88]) begin
+            better = merge_hits > best_word[90:88];
+        end else if (merge_chi2 != best_word[87:72]) begin
+            better = merge_chi2 < best_word[87:72];
+        end else begin
+            better = merge_lo < best_word[92:91];
+        end
+    end
+
+    assign merged_word = better ? {1'b0, 2'b00, merge_hits != 3'd0, merge_lo, merge_hits, merge_chi2, merge_state} : best_word;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            forward_valid <= 1'b0;
+        end else begin
+            forward_valid <= merge_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        forward_entry <= merge_entry;
+        forward_word <= merged_word;
+    end
+
+    // Start a seed entry as the not-fitted track, so that any result replaces it
+    assign admit_word = admit_delimiter ? {1'b1, 79'd0, 1'b0, 8'd0, admit_event} : {1'b0, 24'd0, admit_state};
+
+    assign write = merge_valid || admit;
+    assign write_address = merge_valid ? merge_entry : tail;
+    assign write_word = {31'd0, merge_valid ? merged_word : admit_word};
+
+    // Count the candidates that have not ended
+    assign pending_left = pending[merge_entry] - merge_span;
+
+    always_ff @(posedge clk) begin
+        if (merge_valid) begin
+            pending[merge_entry] <= pending_left;
+        end else if (admit) begin
+            pending[tail] <= admit_delimiter ? 3'd0 : admit_candidates;
+        end
+    end
+
+    // Signal a seed whose candidates have all ended
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            seed_done <= 1'b0;
+        end else begin
+            seed_done <= (merge_valid && pending_left == '0) || (admit && !admit_delimiter && admit_candidates == '0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        seed_done_slot <= merge_valid ? merge_slot : admit_slot;
+    end
+
+    // Drain the head entry when the read port and the skid register are free
+    assign head_open = pending[head] != '0;
+    assign drain = count != '0 && !head_open && !result_end && !skid_valid && !in_flight;
+    assign read = result_end || drain;
+    assign read_address = result_end ? result_entry : head;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            in_flight <= 1'b0;
+            abort_pending <= 1'b1;
+        end else begin
+            in_flight <= drain;
+            abort_pending <= 1'b0;
+        end
+    end
+
+    // Send the abort delimiter first after every reset
+    assign in_valid = in_flight || abort_pending;
+    assign in_word = abort_pending ? ABORT_WORD : read_word[WORD-1:0];
+
+    // Hold the output register until the beat moves, with one skid register behind it
+    assign take = !track_valid || track_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            track_valid <= 1'b0;
+            track_last <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (take) begin
+            track_valid <= skid_valid || in_valid;
+            track_last <= skid_valid ? skid_word[96] : in_word[96];
+            skid_valid <= 1'b0;
+        end else begin
+            skid_valid <= skid_valid || in_valid;
+        end
+    end
+
+    clock_gate u_track_gate (
+        .clk        (clk),
+        .enable     (take),
+        .test_enable(scan_enable),
+        .gated_clk  (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+        track_data <= skid_valid ? skid_word[95:0] : in_word[95:0];
+    end
+
+    clock_gate u_skid_gate (
+        .clk        (clk),
+        .enable     (!skid_valid),
+        .test_enable(scan_enable),
+        .gated_clk  (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_word <= in_word;
+    end
+
+    // Check the ring, the counts and the skid register
+    ring_within_size: assert property (@(posedge clk) disable iff (rst)
+        count <= 8'd128);
+    admit_only_with_room: assert property (@(posedge clk) disable iff (rst)
+        admit |-> admit_room);
+    pending_no_underflow: assert property (@(posedge clk) disable iff (rst)
+        merge_valid |-> pending[merge_entry] >= merge_span);
+    skid_never_overruns: assert property (@(posedge clk) disable iff (rst)
+        !(skid_valid && in_valid));
+
+endmodule

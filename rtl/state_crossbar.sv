@@ -1,0 +1,259 @@
+// Issue and return buses
+
+module state_crossbar #(
+    parameter int WORKERS = 4
+) (
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic                     scan_enable,
+
+    // grant of cycle g
+    input  logic                     grant_second,
+    input  logic                     grant_bypass,
+    input  logic                     grant_parked,
+    input  logic                     grant_seed,
+    input  logic [2:0]               grant_offset,
+    input  logic [1:0]               grant_layer,
+    input  logic [7:0]               grant_address,
+
+    // seed head register
+    input  logic [71:0]              head_state,
+    input  logic [43:0]              head_path,
+    input  logic                     head_slot,
+    input  logic [6:0]               head_entry,
+    input  logic [1:0]               head_layer,
+
+    // stub and parked node of cycle g + 1
+    input  logic [47:0]              update_read_data,
+    input  logic [255:0]             store_read_data,
+
+    // chi-square cut of each event slot
+    input  logic [15:0]              cut_slot0,
+    input  logic [15:0]              cut_slot1,
+
+    // issue bus
+    output logic                     issue_valid,
+    output logic [255:0]             issue_node,
+    output logic [47:0]              issue_stub,
+    output logic [15:0]              issue_cut,
+    output logic [WORKERS-1:0]       issue_capture,
+
+    // worker results
+    input  logic [WORKERS-1:0]       result_valid,
+    input  logic [WORKERS*256-1:0]   result_node,
+    input  logic [WORKERS-1:0]       result_failed,
+
+    // return register
+    output logic [255:0]             return_node,
+    output logic                     return_continue,
+    output logic                     return_end,
+    output logic [2:0]               return_span,
+    output logic [1:0]               return_next_layer,
+    output logic [7:0]               return_next_address,
+    output logic [2:0]               return_next_code
+);
+
+    localparam int PATH = 212;
+    localparam int LAYER = 199;
+    localparam int LO = 209;
+    localparam logic [2:0] SKIPPED = 3'd7;
+
+    // start covariances: r-phi 2048, 0, 2048 and r-z 8192, 0, 8192
+    localparam logic [107:0] START_COVARIANCE = {18'd8192, 18'd0, 18'd8192, 18'd2048, 18'd0, 18'd2048};
+
+    logic [255:0] root_node;
+    logic [255:0] granted_node;
+    logic         granted_clk;
+    logic         issue_clk;
+    logic         slot_valid;
+    logic         from_store;
+    logic         from_issue;
+    logic [1:0]   slot_layer;
+    logic [7:0]   slot_address;
+    logic [2:0]   slot_offset;
+    logic [255:0] source_node;
+    logic [255:0] next_issue_node;
+    logic         later_parting;
+    logic [1:0]   child_step;
+    logic [3:0]   capture_turn;
+
+    logic [255:0] merged_node;
+    logic         merged_valid;
+    logic         merged_failed;
+    logic [1:0]   merged_layer;
+    logic         has_next;
+    logic [1:0]   next_layer;
+    logic [1:0]   parting_count;
+
+    // Build the root node of the seed head
+    assign root_node = {head_path, 1'b0, 2'b00, head_entry, head_slot, head_layer, 3'd0, 16'd0, START_COVARIANCE, head_state};
+
+    // Register the grant
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_valid <= 1'b0;
+        end else begin
+            slot_valid <= grant_second || grant_bypass || grant_parked || grant_seed;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        from_store <= grant_parked;
+        from_issue <= grant_second;
+        slot_layer <= grant_layer;
+        slot_address <= grant_address;
+        slot_offset <= grant_offset;
+    end
+
+    clock_gate u_granted_gate (
+        .clk        (clk),
+        .enable     (grant_bypass || grant_seed),
+        .test_enable(scan_enable),
+        .gated_clk  (granted_clk)
+    );
+
+    always_ff @(posedge granted_clk) begin
+        granted_node <= grant_bypass ? return_node : root_node;
+    end
+
+    // Select the node word of the slot
+    always_comb begin
+        if (from_store) begin
+            source_node = store_read_data;
+        end else if (from_issue) begin
+            source_node = issue_node;
+        end else begin
+            source_node = granted_node;
+        end
+    end
+
+    // Count later parting layers of a first child, which set the second child's step
+    always_comb begin
+        later_parting = 1'b0;
+        for (int layer = 1; layer < 4; layer++) begin
+            if (layer > slot_layer && issue_node[PATH + 11 * layer + 8 +: 3] != 3'd0 && issue_node[PATH + 11 * layer + 8 +: 3] != SKIPPED) begin
+                later_parting = 1'b1;
+            end
+        end
+    end
+
+    assign child_step = later_parting ? 2'd2 : 2'd1;
+
+    // Fix the layer's stub in the path and the second child's lowest candidate
+    always_comb begin
+        next_issue_node = source_node;
+        for (int layer = 0; layer < 4; layer++) begin
+            if (slot_layer == 2'(layer)) begin
+                next_issue_node[PATH + 11 * layer +: 11] = {3'd0, slot_address};
+            end
+        end
+        if (from_issue) begin
+            next_issue_node[LO +: 2] = issue_node[LO +: 2] + child_step;
+        end
+    end
+
+    // Load the issue register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            issue_valid <= 1'b0;
+        end else begin
+            issue_valid <= slot_valid;
+        end
+    end
+
+    clock_gate u_issue_gate (
+        .clk        (clk),
+        .enable     (slot_valid),
+        .test_enable(scan_enable),
+        .gated_clk  (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+        issue_node <= next_issue_node;
+        issue_stub <= update_read_data;
+    end
+
+    assign issue_cut = issue_node[201] ? cut_slot1 : cut_slot0;
+
+    // Rotate the capture turn, two cycles behind the grant turn
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            capture_turn <= 4'b0100;
+        end else begin
+            capture_turn <= {capture_turn[2:0], capture_turn[3]};
+        end
+    end
+
+    assign issue_capture = capture_turn[WORKERS-1:0];
+
+    // Merge the worker results
+    always_comb begin
+        merged_node = '0;
+        merged_valid = 1'b0;
+        merged_failed = 1'b0;
+        for (int worker = 0; worker < WORKERS; worker++) begin
+            merged_node = merged_node | (result_node[256 * worker +: 256] & {256{result_valid[worker]}});
+            merged_valid = merged_valid | result_valid[worker];
+            merged_failed = merged_failed | (result_valid[worker] & result_failed[worker]);
+        end
+    end
+
+    // Find the next layer that is not skipped
+    assign merged_layer = merged_node[LAYER +: 2];
+
+    always_comb begin
+        has_next = 1'b0;
+        next_layer = merged_layer;
+        for (int layer = 3; layer >= 1; layer--) begin
+            if (2'(layer) > merged_layer && merged_node[PATH + 11 * layer + 8 +: 3] != SKIPPED) begin
+                has_next = 1'b1;
+                next_layer = 2'(layer);
+            end
+        end
+    end
+
+    // Count the parting layers the node still spans
+    always_comb begin
+        parting_count = '0;
+        for (int layer = 0; layer < 4; layer++) begin
+            if (2'(layer) >= merged_layer && merged_node[PATH + 11 * layer + 8 +: 3] != 3'd0 && merged_node[PATH + 11 * layer + 8 +: 3] != SKIPPED) begin
+                parting_count = parting_count + 2'd1;
+            end
+        end
+    end
+
+    // Load the return register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            return_continue <= 1'b0;
+            return_end <= 1'b0;
+        end else begin
+            return_continue <= merged_valid && !merged_failed && has_next;
+            return_end <= merged_valid && (merged_failed || !has_next);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        return_node <= merged_node;
+        return_node[LAYER +: 2] <= next_layer;
+        return_next_layer <= next_layer;
+        return_next_address <= merged_node[PATH + 11 * next_layer +: 8];
+        return_next_code <= merged_node[PATH + 11 * next_layer + 8 +: 3];
+        return_span <= 3'd1 << parting_count;
+    end
+
+    // Check the bus and the slot latency
+    one_capture_per_cycle: assert property (@(posedge clk) disable iff (rst)
+        $onehot0(issue_capture));
+    slot_captured_once: assert property (@(posedge clk) disable iff (rst)
+        issue_valid |-> $onehot(issue_capture));
+    /* verilator lint_off TICKCOUNT */
+    return_24_after_grant: assert property (@(posedge clk) disable iff (rst)
+        (return_continue || return_end) |-> $past(slot_valid, 23));
+    /* verilator lint_on TICKCOUNT */
+    stub_matches_path: assert property (@(posedge clk) disable iff (rst)
+        (slot_valid && !from_issue) |-> (source_node[LAYER +: 2] == slot_layer && source_node[PATH + 11 * slot_layer +: 8] == slot_address));
+    second_stub_matches_path: assert property (@(posedge clk) disable iff (rst)
+        (slot_valid && from_issue) |-> (issue_node[LAYER +: 2] == slot_layer && issue_node[PATH + 11 * slot_layer +: 8] + {5'd0, slot_offset} == slot_address));
+
+endmodule

@@ -1,0 +1,45 @@
+include = "signoff/snowdrop_kfs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/snowdrop_kfs/base/1_synth.v"
+odb = "build/flow/results/asap7/snowdrop_kfs/base/6_final.odb"
+gds = "build/flow/results/asap7/snowdrop_kfs/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/snowdrop_kfs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/snowdrop_kfs.shift.sdc"]
+
+# Port driver and load of the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Macros whose kit models are missing or have the wrong ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
