@@ -1,0 +1,185 @@
+// Configuration and status crossing
+
+module config_sync (
+  input  logic         fabric_clk,
+  input  logic         fabric_rst,
+  input  logic         core_clk,
+  input  logic         rst,
+  input  logic         scan_enable,
+
+  input  logic [151:0] config_in,
+  output logic [16:0]  applied_out,
+  output logic [31:0]  counts_out,
+
+  output logic         config_valid,
+  output logic [151:0] config_out,
+  input  logic         applied_valid,
+  input  logic [7:0]   applied_generation,
+  input  logic [7:0]   applied_event,
+  input  logic         mismatch,
+  input  logic [3:0]   stub_drop,
+  input  logic         seed_drop,
+  input  logic [3:0]   window_drop
+);
+
+  // configuration out of the fabric domain
+  logic         request;
+  logic         acknowledge;
+  logic         acknowledge_seen;
+  logic         request_seen;
+  logic         send;
+  logic         take;
+  logic         send_clock;
+  logic         take_clock;
+  logic [151:0] transmit;
+
+  sync_cell u_acknowledge_sync (
+    .clk(fabric_clk),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  assign send = !fabric_rst && request == acknowledge_seen;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      request <= 1'b0;
+    end else if (send) begin
+      request <= !request;
+    end
+  end
+
+  clock_gate u_send_gate (
+    .clk(fabric_clk),
+    .enable(send),
+    .test_enable(scan_enable),
+    .gated_clk(send_clock)
+  );
+
+  always_ff @(posedge send_clock) begin
+    transmit <= config_in;
+  end
+
+  // configuration into the core domain
+  sync_cell u_request_sync (
+    .clk(core_clk),
+    .d(request),
+    .q(request_seen)
+  );
+
+  assign take = !rst && request_seen != acknowledge;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      acknowledge <= 1'b0;
+      config_valid <= 1'b0;
+    end else if (take) begin
+      acknowledge <= request_seen;
+      config_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_take_gate (
+    .clk(core_clk),
+    .enable(take),
+    .test_enable(scan_enable),
+    .gated_clk(take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    config_out <= transmit;
+  end
+
+  // status counters, saturating at 255
+  logic [7:0] mismatch_count;
+  logic [7:0] stub_count;
+  logic [7:0] seed_count;
+  logic [7:0] window_count;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      mismatch_count <= 8'd0;
+      stub_count <= 8'd0;
+      seed_count <= 8'd0;
+      window_count <= 8'd0;
+    end else begin
+      mismatch_count <= saturate(mismatch_count, {2'd0, mismatch});
+      stub_count <= saturate(stub_count, 3'(stub_drop[0]) + 3'(stub_drop[1]) + 3'(stub_drop[2]) + 3'(stub_drop[3]));
+      seed_count <= saturate(seed_count, {2'd0, seed_drop});
+      window_count <= saturate(window_count, 3'(window_drop[0]) + 3'(window_drop[1]) + 3'(window_drop[2]) + 3'(window_drop[3]));
+    end
+  end
+
+  // status out of the core domain
+  logic        status_request;
+  logic        status_acknowledge;
+  logic        status_acknowledge_seen;
+  logic        status_request_seen;
+  logic        report;
+  logic        accept;
+  logic        report_clock;
+  logic        accept_clock;
+  logic [48:0] status;
+
+  sync_cell u_status_acknowledge_sync (
+    .clk(core_clk),
+    .d(status_acknowledge),
+    .q(status_acknowledge_seen)
+  );
+
+  assign report = !rst && status_request == status_acknowledge_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      status_request <= 1'b0;
+    end else if (report) begin
+      status_request <= !status_request;
+    end
+  end
+
+  clock_gate u_report_gate (
+    .clk(core_clk),
+    .enable(report),
+    .test_enable(scan_enable),
+    .gated_clk(report_clock)
+  );
+
+  always_ff @(posedge report_clock) begin
+    status <= {applied_valid, applied_event, applied_generation, window_count, seed_count, stub_count, mismatch_count};
+  end
+
+  // status into the fabric domain
+  sync_cell u_status_request_sync (
+    .clk(fabric_clk),
+    .d(status_request),
+    .q(status_request_seen)
+  );
+
+  assign accept = !fabric_rst && status_request_seen != status_acknowledge;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      status_acknowledge <= 1'b0;
+    end else if (accept) begin
+      status_acknowledge <= status_request_seen;
+    end
+  end
+
+  clock_gate u_accept_gate (
+    .clk(fabric_clk),
+    .enable(fabric_rst || accept),
+    .test_enable(scan_enable),
+    .gated_clk(accept_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    {applied_out, counts_out} <= fabric_rst ? 49'd0 : status;
+  end
+
+  function automatic logic [7:0] saturate(input logic [7:0] count, input logic [2:0] increment);
+    logic [8:0] sum;
+    sum = {1'b0, count} + {6'd0, increment};
+    return sum[8] ? 8'hff : sum[7:0];
+  endfunction
+
+endmodule
