@@ -1,0 +1,237 @@
+Kalman worker
+=============
+
+The Kalman worker (``kalman_worker``) runs one stub update every four
+cycles. It holds two copies of the projection datapath (``update_datapath``),
+one for r-phi and one for r-z, and each copy time-shares four two-stage
+18 x 18 multipliers over the four cycles of a slot period. Five slots are in
+flight at once. The two chi-square increments meet in the worker, which
+applies the cut and loads the result register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high
+   * - ``issue_capture``
+     - in
+     - 1
+     - high one cycle in every four, and the slot is captured at the end of it
+   * - ``issue_valid``
+     - in
+     - 1
+     - the captured slot holds an update
+   * - ``issue_node``
+     - in
+     - 256
+     - node word before the update
+   * - ``issue_stub``
+     - in
+     - 48
+     - stub word (``phi``, ``z``, ``r``)
+   * - ``issue_cut``
+     - in
+     - 16
+     - chi-square cut of the slot's event
+   * - ``result_valid``
+     - out
+     - 1
+     - high for the one cycle after the result register is loaded
+   * - ``result_node``
+     - out
+     - 256
+     - node word after the update
+   * - ``result_failed``
+     - out
+     - 1
+     - the increment was above the cut
+
+Timing
+------
+
+Cycles are counted from the capture edge: cycle 1 is the first cycle after
+the edge that ends a cycle with ``issue_capture`` high, and the result
+register is loaded at the end of cycle 20. With the grant in cycle ``g``,
+cycle 1 is ``g + 3`` and cycle 20 is ``g + 22``.
+
+The phase of a cycle is ``(cycle - 1) mod 4``. Because slots are captured
+every four cycles, all slots in flight share the phase of each clock cycle,
+so a multiplier can start at most one product of the schedule in each
+phase. The worker derives the phase from
+``issue_capture`` through a four-flop delay line that is cleared by reset.
+Phase 3 coincides with the next capture and loads every stage register.
+
+A value that is read only in the cycle after it is formed sits in a
+register that loads every cycle. Any other register is written once per
+slot, in its phase, and holds its value for the four cycles up to the next
+slot's write. A value that is read later than that is
+copied forward in the same phase, so the covariance gains ``g0`` and ``g1``
+pass through four registers, the residual through four, the exponent through
+three and the squared residual through two. The incoming state, chi-square,
+hits, cut and the other node fields pass through the capture register and
+four stage registers.
+
+Reservation table
+-----------------
+
+Each entry gives the cycle in which the product starts on that multiplier.
+The final add follows in the next cycle. Phase 0 holds the three products of
+the first step and the second Newton product, phase 1 four of the state and
+covariance products, phase 2 the innovation variance, the first Newton
+product and the fifth covariance product, and phase 3 the residual square
+and the three gain and chi-square products. Fifteen of the sixteen start
+slots of a datapath are used, and multiplier 3 is idle in phase 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Multiplier 0
+     - Multiplier 1
+     - Multiplier 2
+     - Multiplier 3
+   * - 0
+     - 1: ``x1*r + x0*2^12``
+     - 1: ``p01*r + p00*2^12``
+     - 1: ``p11*r + p01*2^12``
+     - 9: ``d*y0``
+   * - 1
+     - 18: ``k0*res``
+     - 18: ``k1*res``
+     - 18: ``k0*g0``
+     - 18: ``k0*g1``
+   * - 2
+     - 3: ``g1*r + (g0 + V)*2^12``
+     - 7: ``-Sn*y0 + 2^33 + 2^16 - 1``
+     - 15: ``k1*g1``
+     - idle
+   * - 3
+     - 4: ``res*res``
+     - 12: ``g0*y1``
+     - 12: ``g1*y1``
+     - 12: ``rr*y1``
+
+The multipliers take a 36-bit addend and a 36-bit offset as two more rows of
+the partial-product tree, which is how the sums of the first step and of the
+innovation variance cost no extra cycle. The datapath recodes each
+multiplier source into nine Booth radix-4 digits before the operand select,
+so the recoding runs in parallel with the fan-out of the phase. The first
+stage forms the nine partial-product rows, adds the two extra rows and
+reduces everything to a carry-save pair, which is registered. The second
+stage is the final carry-propagate add, followed in the same cycle by the
+saturation or bit selection of that product.
+
+Stage contents
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work of one projection
+   * - 1
+     - first step products start
+   * - 2
+     - final adds of ``proj``, ``g0`` and ``g1``, each saturated
+   * - 3
+     - ``res = sat(m - proj)``, innovation variance starts
+   * - 4
+     - final add of the innovation variance, ``res*res`` starts, large
+       residual flag
+   * - 5
+     - clamp ``S`` to 1 .. 131071 and normalise it to ``Sn`` and ``e``,
+       final add of ``rr``
+   * - 6
+     - table lookup ``y0 = T[idx]`` and negation of ``Sn``
+   * - 7, 8
+     - first Newton product and its final add, which gives ``d``
+   * - 9, 10
+     - second Newton product and its final add, which gives ``y1``
+   * - 11
+     - no work
+   * - 12, 13
+     - gain and chi-square products and their final adds
+   * - 14
+     - shift by ``e`` (``e + 12`` for chi-square) and saturate, giving
+       ``k0``, ``k1`` and ``chi``
+   * - 15, 16
+     - ``k1*g1`` and its saturated update term, and the worker sums the two
+       chi-square increments
+   * - 17
+     - the worker compares the increment with the cut and forms the new
+       chi-square
+   * - 18, 19
+     - the other four update products and their saturated update terms
+   * - 20
+     - new state (saturated sums), or the input state for a failed slot,
+       loaded into the result register
+
+Latency
+-------
+
+The longest dependence chain runs through the innovation variance and the
+reciprocal: ``p11*r``, ``g1*r``, ``Sn*y0``, ``d*y0``, ``g0*y1`` and one
+of the update products. These six dependent products take two cycles each,
+and the chain adds four single cycles (normalise, table, shift and the
+final state sum), so with free multipliers the result would be ready after
+16 cycles. The reservation table costs the other four cycles of the 20:
+
+* The first step, the innovation variance and the two Newton products
+  start as soon as their operands exist (cycles 1, 3, 7 and 9). This fills
+  phase 0 and leaves two free slots in phase 2.
+* An update term must last until the final sum in cycle 20, and a register
+  holds a value for four cycles, so every update product starts in cycles
+  15 to 18. The gains are read in the first and the last of these cycles,
+  so they are formed in cycle 14, and their products start in cycle 12
+  (phase 3) together with ``rr*y1``, one cycle after ``y1`` is ready.
+* Phases 3 and 0 are full in cycles 15 to 18, so ``k1*g1`` takes a free
+  phase 2 slot (cycle 15) and the other four update products start in
+  cycle 18 (phase 1), whose slots are otherwise unused.
+
+The chi-square path (``x1*r``, ``res*res``, ``rr*y1``) is shorter and ends
+in cycle 14, which leaves cycles 16 and 17 for the merge and the cut.
+
+Arithmetic identities
+---------------------
+
+The datapath computes the steps of the specification with a few exact
+rearrangements, which the unit testbench confirms bit for bit against the
+reference model:
+
+* ``sat(x0 + mul(x1, r, 12))`` equals ``sat(floor((x0*2^12 + x1*r) / 2^12))``
+  because ``x1*r / 2^12`` never leaves the 18-bit range. The same holds for
+  ``g0`` and ``g1``.
+* ``S`` equals ``g0 + V + floor(g1*r / 2^12)`` clamped to 1 .. 131071,
+  because ``V`` is positive and far below the saturation limits.
+* ``d = 2^17 - floor(Sn*y0 / 2^16)`` equals
+  ``floor((2^33 + 2^16 - 1 - Sn*y0) / 2^16)``, which the multiplier forms
+  from the negated ``Sn`` and a constant offset.
+* ``res*res`` is above 131071 exactly when ``|res|`` is above 362, so the
+  residual square is clamped from a flag set in cycle 4.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/worker_tb.sv``) drives vectors that
+``tests/unit/worker_vectors.py`` writes from the reference model into
+``build/worker``. Run it from the repository root with
+``tests/unit/worker_run.sh``. It compares ``result_node`` and
+``result_failed`` bit for bit at exactly 20 edges after each capture and
+checks that ``result_valid`` is low in every other cycle. The stimulus mixes
+realistic states, full-range and boundary values, zero and negative
+innovation variances, saturated residuals and increments, cuts on both
+sides of the increment, idle slots and gaps, every capture phase after
+reset, and resets with slots in flight.
