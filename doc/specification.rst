@@ -449,9 +449,71 @@ granted again. The slot's cycles are:
 
 Each worker holds an r-phi and an r-z datapath. Each datapath has four
 two-stage 18 x 18 multipliers, time-shared over four cycles: a multiplier
-starts at most one product in each cycle class modulo 4. The reservation
-table of the worker gives the cycle and multiplier of each of the fifteen
-products of a projection.
+starts at most one product in each cycle class modulo 4. The first stage
+registers the product in carry-save form and the second adds it. Several
+products carry an addend row that folds the following sum into the
+multiply. The table gives the worker cycle (1 to 20, cycle 1 being
+``g + 3``) in which each product of one projection starts, by phase
+(``(cycle - 1) mod 4``) and multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Multiplier 0
+     - Multiplier 1
+     - Multiplier 2
+     - Multiplier 3
+   * - 0
+     - 1: ``x1 r + x0 2^12``
+     - 1: ``p01 r + p00 2^12``
+     - 1: ``p11 r + p01 2^12``
+     - 9: ``d y0``
+   * - 1
+     - 18: ``k0 res``
+     - 18: ``k1 res``
+     - 18: ``k0 g0``
+     - 18: ``k0 g1``
+   * - 2
+     - 3: ``g1 r + (g0 + V) 2^12``
+     - 7: ``-Sn y0 + (2^33 + 2^16 - 1)``
+     - 15: ``k1 g1``
+     - idle
+   * - 3
+     - 4: ``res res``
+     - 12: ``g0 y1``
+     - 12: ``g1 y1``
+     - 12: ``rr y1``
+
+The chain of dependent steps needs 16 cycles, and the other four are
+spent waiting for a free multiplier slot. The single-cycle steps are the
+exponent and normalisation in cycle 5, the table in cycle 6, the shift and
+saturation of the gains in cycle 14, the chi-square merge in cycle 16, the
+cut in cycle 17 and the final sums and failure select in cycle 20. Each
+folded form gives exactly the result of the steps of the Update section,
+and the worker document derives each one.
+
+Protocol decisions
+~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the messages and of the pipeline fixed these points,
+which the RTL follows:
+
+* A seed takes one home for each candidate at admission, and an ended
+  node returns the homes of all the candidates it ends when its result
+  reaches the reorder buffer.
+* The five intake heads are compared only when every intake holds a whole
+  event, which after the first admission can only differ after a core
+  reset.
+* A stub intake claims a half when an event starts and waits while both
+  halves are taken. It claims no half while it discards after a reset.
+* An event's delimiter takes its reorder buffer entry when it is handed
+  over, without waiting for the seed head register.
+* The reorder buffer keeps each entry's kind, pending count and a written
+  bit in flops, and only the best result in the register files. The first
+  merge of an entry ignores the register file. A seed with no candidate
+  writes its seed state when admitted and waits one cycle when a merge
+  writes in that cycle.
 
 Reorder buffer
 --------------

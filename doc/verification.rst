@@ -167,16 +167,21 @@ Runs
      -
    * - ``+test=capacity``
      - ``capacity``
-     - Events over 128 seeds and over 128 stubs in a layer, lists that
-       reach past index 127, 10% ``track_ready`` stalls. ``COUNTS``
-       capacity fields.
+     - Events over 128 seeds, over 128 stubs in layer 0, and over 128
+       stubs in every layer at once, where the only hit of one seed is
+       stub 0 of each layer and the stubs beyond 127 lie in the window of
+       another seed whose lists reach past index 127. 10% ``track_ready``
+       stalls. ``COUNTS`` capacity fields.
      -
      - S1
    * - ``+test=random +seed=1``
      - ``random``
      - Random gaps of 30% on all five inputs, 30% ``track_ready`` stalls
        and long stalls, ``APPLIED`` read continuously. Event numbers wrap
-       from 255 to 0, delimiters carry junk, states saturate.
+       from 255 to 0, delimiters carry junk, states saturate. Two seeds of
+       every event that has seeds take their state and radii from the
+       whole range, so the worker multipliers see operands with every bit
+       free.
      - R4
      -
    * - ``+test=screen``
@@ -213,7 +218,9 @@ Runs
        first transfer after each reset has its address phase at edge 1,
        2, 3 or 4 after ``fabric_rst_n`` rises, a write then a read or a
        read then a write, and every one must complete with the right
-       data. One reset follows another within a few cycles. After some
+       data. The write carries a value that differs from the reset value
+       in every stored bit, is read back, and is then undone by a write of
+       the reset value. One reset follows another within a few cycles. After some
        resets the set in force before is restored and after others the
        reset values stay, and ``APPLIED`` must name the released event
        with the final generation each time. Tracks keep flowing.
@@ -245,50 +252,43 @@ Results
      - Wall time
    * - ``basic``
      - pass
-     - 0.2 s
+     - 0.12 s
    * - ``parting``
      - pass
-     - 0.3 s
+     - 0.15 s
    * - ``empty``
      - pass
-     - 0.2 s
+     - 0.13 s
    * - ``homes``
      - pass
-     - 0.3 s
+     - 0.19 s
    * - ``capacity``
      - pass
-     - 0.2 s
+     - 0.17 s
    * - ``random``
      - pass
-     - 0.4 s
+     - 0.35 s
    * - ``screen``
      - pass (mean interval 651 cycles)
-     - 0.3 s
+     - 0.18 s
    * - ``config``
      - pass
-     - 0.8 s
+     - 0.60 s
    * - ``core_reset``
-     - fail, see below
-     - 0.6 s
+     - pass
+     - 0.64 s
    * - ``fabric_reset``
      - pass
-     - 0.6 s
+     - 0.51 s
    * - ``workload``
      - pass, ``event_interval_cycles`` 377 (mean 376.2)
-     - 0.7 s
+     - 0.40 s
 
-The eleven runs take 4.8 s together. ``core_reset`` fails on every seed
-tried, with these lines::
-
-    ERROR core_reset: seed_ready is 1 when sampled at edge 4 after core_rst_n fell, while the core is in reset
-    ERROR core_reset: stub0_ready is 1 when sampled at edge 4 after core_rst_n fell, while the core is in reset
-
-The ready outputs, and ``track_valid`` on some seeds, fall one edge after
-the internal reset takes hold, so a beat can still move at edge 4 after
-``core_rst_n`` falls. The interface document requires them low from the
-third edge. The rest of the run passes: the abort delimiter, the resumed
-events, the beats offered in the first cycle after the reset (moved at
-edge 5), ``APPLIED`` and ``COUNTS``.
+The eleven runs take 2.9 to 3.4 s together, and the Verilator build about 40 s.
+In ``core_reset`` the ready outputs and ``track_valid`` are low from edge 4
+after ``core_rst_n`` falls, and the abort delimiter, the resumed events,
+the beats offered in the first cycle after the reset (moved at edge 5),
+``APPLIED`` and ``COUNTS`` all match.
 
 Each check above was seen to fail once. A wrapper that forced one fault
 at the ports of the design for each run gave a failing run for a flipped
@@ -299,6 +299,49 @@ ready that rose one edge late, ``track_valid`` dropped and ``track_data``
 changed before the beat was taken, a missing abort delimiter, a stalled
 track stream, a lost write bit and an extra track beat. A changed
 ``counts.hex`` failed the check of the vectors. The wrapper is not kept.
+A copy of the configuration registers that wrote the reset value for a
+transfer held through the fabric reset failed ``fabric_reset`` on the read
+back, and a stub intake that stored stubs beyond 127 over the start of its
+half failed ``capacity`` on the first track of the event that overflows
+every layer.
+
+Mutants
+-------
+
+``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
+mutants over all modules and 20 in control logic, and needs 26 and 14 of
+them caught. On the RTL of the results above it caught 26 of 30 and 19 of
+20 in 459 s. None of the five survivors can change a port under legal
+inputs, so no run can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no output changes
+   * - ``prefix_adder.sv:23``, level 4 propagate of bit 18 stuck at 0 in
+       multiplier 1 of an r-phi datapath
+     - The term decides a carry only when bits 0 to 2 of the carry-save
+       pair generate one, which needs an offset with low bits set (the
+       Newton step ``0x20000FFFF - Sn * y0``), and bits 3 to 18 all
+       propagate. In r-phi S stays at or below 4110, so Sn is a multiple
+       of 16 and bit 3 of that sum is always 1.
+   * - ``config_regs.sv:55``, ``!fabric_rst`` stuck at 1 in ``write``
+     - Every use of ``write`` is ORed with ``fabric_rst`` (clock gate
+       enables) or overridden by it (register data, ``GENERATION`` reset).
+   * - ``clock_gate.sv:12``, test enable of a ``WINDOW`` gate stuck at 0
+     - It acts only in scan shift (``scan_enable`` high), which the
+       functional testbench never enters.
+   * - ``fakeregfile_128x64.sv:25``, read bit 47 of the reorder buffer's
+       high register file stuck at 1
+     - That is bit 111 of the entry, above the 97 bits that the reorder
+       buffer writes and reads.
+   * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` (read
+       data reloaded on write cycles)
+     - A bank is written only in a cycle without a read, and every read is
+       sampled in the next cycle, so read data loaded by a write is never
+       sampled.
 
 Limits
 ------

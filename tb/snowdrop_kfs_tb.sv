@@ -1267,11 +1267,20 @@ module snowdrop_kfs_tb;
     $display("[%0t] core reset released", $realtime);
   endtask
 
+  // Register value that differs from the reset value in every stored bit
+  function automatic logic [31:0] distinct_value(int index);
+    if (index < 4) begin
+      return ~WINDOW_RESET;
+    end
+    return {16'h0, ~CUT_RESET[15:0]};
+  endfunction
+
   // Fabric reset with transfers that start at a chosen edge after fabric_rst_n rises
   task automatic fabric_reset_pulse(int low_cycles, int first_edge, bit read_first);
     int ids [$];
     int dummy;
     int low_before;
+    logic [31:0] early_value;
     quiesce_bus();
     low_before = bus_checker.low_cycles;
     ahb_enabled = 1'b0;
@@ -1285,19 +1294,26 @@ module snowdrop_kfs_tb;
     repeat (low_cycles) @(posedge fabric_clk);
 
     // Queue the first transfers so that their address phase lands on edge first_edge
+    // In fabric_reset the write carries a value unlike the reset value and is then undone, so wrong data shows in
+    // the read. The config run keeps the reset value, because its events may be admitted between the two writes.
     dummy = random_range(RANDOM_SCENARIO, 0, 4);
+    early_value = (test_name == "fabric_reset") ? distinct_value(dummy) : fabric_mirror[dummy];
     @(negedge fabric_clk);
     if (first_edge == 1) begin
       ahb_enabled = 1'b1;
     end
     if (read_first) begin
       ids.push_back(issue_read_check(ADDRESS_ID));
-      ids.push_back(issue_write(register_address(dummy), fabric_mirror[dummy]));
+      ids.push_back(issue_write(register_address(dummy), early_value));
     end else begin
-      ids.push_back(issue_write(register_address(dummy), fabric_mirror[dummy]));
+      ids.push_back(issue_write(register_address(dummy), early_value));
       ids.push_back(issue_read_check(ADDRESS_GENERATION));
     end
     ids.push_back(issue_read_check(register_address(dummy)));
+    if (early_value !== set_value[SET_RESET][dummy]) begin
+      ids.push_back(issue_write(register_address(dummy), set_value[SET_RESET][dummy]));
+      ids.push_back(issue_read_check(register_address(dummy)));
+    end
     ids.push_back(issue_read_check(ADDRESS_GENERATION));
     @(posedge fabric_clk);
     #(real'(random_range(RANDOM_SCENARIO, 2, 18)) / 10.0);

@@ -453,8 +453,35 @@ def case_capacity():
     event.expect = {index: {"hits": 4} for index in range(128)}
     events.append(event)
 
+    # every layer over capacity
+    # Stub 0 of each layer is the only hit of seed c, and the stubs beyond 127 lie in the window of seed d
+    # but outside that of c. An intake that writes such a stub over stub 0 changes the track of c, and one
+    # that counts it as stored gives d a second kept stub in every layer.
+    event = Event(42, config, rng)
+    truth_c = random_truth(rng)
+    truth_d = random_truth(rng)
+    state_c = seed_state(truth_c, rng)
+    state_d = seed_state(truth_d, rng)
+    for layer in range(model.LAYERS):
+        stubs = event.stubs[layer]
+        r = event.radius(layer)
+        stubs.append(event.make_stub("T", truth_c, state_c, layer, r))
+        while len(stubs) < 127:
+            stubs.append(event.make_stub("O", truth_d, state_d, layer, r))
+        stubs.append(event.make_stub("T", truth_d, state_d, layer, r))
+        for _ in range(5 + layer):
+            stub = event.make_stub("B", truth_d, state_d, layer, r)
+            window = (config.window_phi[layer], config.window_z[layer])
+            assert not arith.in_window(state_c, (stub.phi, stub.z, stub.r), *window)
+            stubs.append(stub)
+    event.expect[len(event.seeds)] = {"kept": [1, 1, 1, 1], "hits": 4}
+    event.seeds.append(Seed(*state_c, (0, 0, 0, 0), (1, 1, 1, 1)))
+    event.expect[len(event.seeds)] = {"kept": [1, 1, 1, 1], "hits": 4}
+    event.seeds.append(Seed(*state_d, (124, 124, 124, 124), (7, 7, 7, 7)))
+    events.append(event)
+
     # ordinary events behind
-    for number in (42, 43, 44):
+    for number in (43, 44, 45):
         event = Event(number, config, rng)
         for _ in range(rng.randint(5, 12)):
             event.add_seed(random_truth(rng), [rng.choice(["T", "OT", "TO", "TT"]) for _ in range(4)])
@@ -475,6 +502,7 @@ def random_specs(rng):
 
 def case_random():
     rng = random.Random(606)
+    full_range = random.Random(616)
     config = Config(window_phi=(0x300, 0x300, 0x280, 0x280), window_z=(0x600, 0x600, 0x500, 0x500), cut=0x380)
     events = []
     extremes = [
@@ -504,6 +532,18 @@ def case_random():
             truth = random_truth(rng, curv=2000)
             event.add_seed(truth, ["T", "T", "T", "T"], radii=radii)
             event.add_seed(truth, ["T", "T", "T", "N"], radii=radii)
+
+        # states and radii drawn over their whole range, from a generator of their own
+        # These give the worker multipliers operands with every bit free, and leave the other seeds as they were.
+        if event.seeds:
+            event.rng = full_range
+            for _ in range(2):
+                state = tuple(full_range.randint(arith.LOW, arith.HIGH) for _ in range(model.LAYERS))
+                radii = tuple(full_range.randrange(4096) for _ in range(model.LAYERS))
+                specs = ["".join(full_range.choice("TBN") for _ in range(full_range.randint(1, 2)))
+                         for _ in range(model.LAYERS)]
+                event.add_seed(state, specs, state=state, radii=radii)
+            event.rng = rng
         events.append(event)
     return write_case("random", events, config)
 
