@@ -70,9 +70,20 @@ cycle 1 is ``g + 3`` and cycle 20 is ``g + 22``.
 The phase of a cycle is ``(cycle - 1) mod 4``. Because slots are captured
 every four cycles, all slots in flight share the phase of each clock cycle,
 so a multiplier can start at most one product of the schedule in each
-phase. The worker derives the phase from
-``issue_capture`` through a four-flop delay line that is cleared by reset.
-Phase 3 coincides with the next capture and loads every stage register.
+phase. The worker and each datapath derive the phase from
+``issue_capture`` through their own four-flop delay line that is cleared by
+reset. Phase 3 coincides with the next capture and loads every stage
+register.
+
+No register enable or operand select is driven from the delay line
+directly. Every group of registers (one stage of the carried state, the
+gains, the residuals, the result fields) and every operand group of each
+multiplier takes its own copy of the phase, loaded one cycle ahead, so no
+control net drives more than about a hundred loads. The copies are equal
+flops, and their blocks carry the ``keep`` attribute, because synthesis
+would otherwise merge them back into one flop. The only loads of
+``issue_capture`` are the capture registers and the head of each delay
+line.
 
 A value that is read only in the cycle after it is formed sits in a
 register that loads every cycle. Any other register is written once per
@@ -124,15 +135,22 @@ slots of a datapath are used, and multiplier 3 is idle in phase 2.
      - 12: ``g1*y1``
      - 12: ``rr*y1``
 
-The multipliers take a 36-bit addend and a 36-bit offset as two more rows of
-the partial-product tree, which is how the sums of the first step and of the
-innovation variance cost no extra cycle. The datapath recodes each
-multiplier source into nine Booth radix-4 digits before the operand select,
-so the recoding runs in parallel with the fan-out of the phase. The first
-stage forms the nine partial-product rows, adds the two extra rows and
-reduces everything to a carry-save pair, which is registered. The second
-stage is the final carry-propagate add, followed in the same cycle by the
-saturation or bit selection of that product.
+The multipliers take an 18-bit addend, scaled by ``2^12``, and a constant
+offset as two more rows of the partial-product tree, which is how the sums
+of the first step and of the innovation variance cost no extra cycle.
+
+Each multiplier has operand registers (multiplicand, nine Booth radix-4
+digits of the multiplier, addend), which are loaded in the cycle before the
+product starts. The operand select therefore sits behind the producing
+step of the previous cycle (a final add, the residual, the table or the
+gain shift), and the first stage starts straight from registers. Every
+source is recoded into Booth digits before the select. Multipliers 0 to 2
+load the issue bus whenever no other product is due, so the first step of
+a slot starts from the capture edge, also for the first slot after reset.
+The first stage forms the nine partial-product rows, adds the two extra
+rows and reduces everything to a carry-save pair, which is registered. The
+second stage is the final carry-propagate add, followed in the same cycle
+by the saturation or bit selection of that product.
 
 Stage contents
 --------------
@@ -145,9 +163,11 @@ Stage contents
    * - 1
      - first step products start
    * - 2
-     - final adds of ``proj``, ``g0`` and ``g1``, each saturated
+     - final adds of ``proj``, ``g0`` and ``g1``, each saturated, and ``g0``
+       and ``g1`` loaded into the operands of multiplier 0
    * - 3
-     - ``res = sat(m - proj)``, innovation variance starts
+     - ``res = sat(m - proj)``, loaded into the operands of multiplier 0,
+       innovation variance starts
    * - 4
      - final add of the innovation variance, ``res*res`` starts, large
        residual flag
@@ -155,18 +175,20 @@ Stage contents
      - clamp ``S`` to 1 .. 131071 and normalise it to ``Sn`` and ``e``,
        final add of ``rr``
    * - 6
-     - table lookup ``y0 = T[idx]`` and negation of ``Sn``
+     - table lookup ``y0 = T[idx]``, loaded into multiplier 1 with the
+       negated Booth digits of ``Sn``
    * - 7, 8
-     - first Newton product and its final add, which gives ``d``
+     - first Newton product and its final add, which gives ``d`` and loads
+       it into multiplier 3
    * - 9, 10
      - second Newton product and its final add, which gives ``y1``
    * - 11
-     - no work
+     - gain and chi-square operands loaded
    * - 12, 13
      - gain and chi-square products and their final adds
    * - 14
      - shift by ``e`` (``e + 12`` for chi-square) and saturate, giving
-       ``k0``, ``k1`` and ``chi``
+       ``k0``, ``k1`` and ``chi``, and ``k1`` loaded into multiplier 2
    * - 15, 16
      - ``k1*g1`` and its saturated update term, and the worker sums the two
        chi-square increments
@@ -218,7 +240,9 @@ reference model:
   because ``V`` is positive and far below the saturation limits.
 * ``d = 2^17 - floor(Sn*y0 / 2^16)`` equals
   ``floor((2^33 + 2^16 - 1 - Sn*y0) / 2^16)``, which the multiplier forms
-  from the negated ``Sn`` and a constant offset.
+  from ``y0``, the Booth digits of ``Sn`` with every sign flipped, and a
+  constant offset. A digit of zero with its sign flipped still adds zero,
+  because the row's complement is corrected by the one added above it.
 * ``res*res`` is above 131071 exactly when ``|res|`` is above 362, so the
   residual square is clamped from a flag set in cycle 4.
 
@@ -234,4 +258,5 @@ checks that ``result_valid`` is low in every other cycle. The stimulus mixes
 realistic states, full-range and boundary values, zero and negative
 innovation variances, saturated residuals and increments, cuts on both
 sides of the increment, idle slots and gaps, every capture phase after
-reset, and resets with slots in flight.
+reset, and resets with slots in flight. Every segment after a reset starts
+with a valid slot, so a capture in the first cycle after reset is checked.

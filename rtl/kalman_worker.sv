@@ -14,11 +14,14 @@ module kalman_worker (
 );
 
   logic [3:0]  phase;
+  logic [6:0]  load_q;
+  logic [3:0]  stage_load;
+  logic [2:0]  result_load;
   logic [4:0]  valid_stage;
   logic [75:0] carry_stage [5];
   logic [15:0] cut_stage [5];
   logic [15:0] increment_q;
-  logic        failed_q;
+  logic [2:0]  failed_q;
   logic [15:0] chi2_q;
 
   logic [16:0] chi_phi;
@@ -41,6 +44,23 @@ module kalman_worker (
     end
   end
 
+  // Copy the phase for each register group
+  // The copies split the enables of the stage and result registers. Each
+  // sits in its own block with the keep attribute, because synthesis merges
+  // equal flops.
+  for (genvar copy = 0; copy < 7; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        load_q[copy] <= 1'b0;
+      end else begin
+        load_q[copy] <= phase[2];
+      end
+    end
+  end
+
+  assign {result_load, stage_load} = load_q;
+
   // Capture and carry the slot
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,8 +69,10 @@ module kalman_worker (
       if (issue_capture) begin
         valid_stage[0] <= issue_valid;
       end
-      if (phase[3]) begin
-        valid_stage[4:1] <= valid_stage[3:0];
+      for (int stage = 1; stage < 5; stage++) begin
+        if (stage_load[stage-1]) begin
+          valid_stage[stage] <= valid_stage[stage-1];
+        end
       end
     end
   end
@@ -60,8 +82,8 @@ module kalman_worker (
       carry_stage[0] <= issue_node[255:180];
       cut_stage[0] <= issue_cut;
     end
-    if (phase[3]) begin
-      for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
+      if (stage_load[stage-1]) begin
         carry_stage[stage] <= carry_stage[stage-1];
         cut_stage[stage] <= cut_stage[stage-1];
       end
@@ -72,12 +94,12 @@ module kalman_worker (
     .VARIANCE(18'd16)
   ) datapath_phi (
     .clk,
-    .phase,
+    .rst,
     .capture(issue_capture),
     .state_in({issue_node[125:72], issue_node[35:0]}),
     .measurement_in(issue_stub[17:0]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q),
+    .failed(failed_q[0]),
     .chi(chi_phi),
     .state_out(state_phi)
   );
@@ -86,12 +108,12 @@ module kalman_worker (
     .VARIANCE(18'd64)
   ) datapath_z (
     .clk,
-    .phase,
+    .rst,
     .capture(issue_capture),
     .state_in({issue_node[179:126], issue_node[71:36]}),
     .measurement_in(issue_stub[35:18]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q),
+    .failed(failed_q[1]),
     .chi(chi_z),
     .state_out(state_z)
   );
@@ -104,8 +126,22 @@ module kalman_worker (
 
   always_ff @(posedge clk) begin
     increment_q <= (chi_total[17:16] != 2'h0) ? 16'hffff : chi_total[15:0];
+  end
+
+  // Hold the cut decision in three copies
+  // The copies split the failure select of the two datapaths and of the
+  // result fields, and keep stops synthesis from merging them.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_failed
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (phase[0]) begin
+        failed_q[copy] <= increment_q > cut_stage[4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (phase[0]) begin
-      failed_q <= increment_q > cut_stage[4];
       chi2_q <= chi2_total[16] ? 16'hffff : chi2_total[15:0];
     end
   end
@@ -120,15 +156,19 @@ module kalman_worker (
   end
 
   always_ff @(posedge clk) begin
-    if (phase[3]) begin
+    if (result_load[0]) begin
       result_node[35:0] <= state_phi[35:0];
-      result_node[71:36] <= state_z[35:0];
       result_node[125:72] <= state_phi[89:36];
+    end
+    if (result_load[1]) begin
+      result_node[71:36] <= state_z[35:0];
       result_node[179:126] <= state_z[89:36];
-      result_node[195:180] <= failed_q ? chi2_old : chi2_q;
-      result_node[198:196] <= failed_q ? hits_old : hits_old + 3'd1;
+    end
+    if (result_load[2]) begin
+      result_node[195:180] <= failed_q[2] ? chi2_old : chi2_q;
+      result_node[198:196] <= failed_q[2] ? hits_old : hits_old + 3'd1;
       result_node[255:199] <= carry_stage[4][75:19];
-      result_failed <= failed_q;
+      result_failed <= failed_q[2];
     end
   end
 

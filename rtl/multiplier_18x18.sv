@@ -4,7 +4,7 @@ module multiplier_18x18 (
   input  logic        clk,
   input  logic [17:0] multiplicand,
   input  logic [26:0] multiplier_digits,
-  input  logic [35:0] addend,
+  input  logic [17:0] addend,
   input  logic [35:0] offset,
   output logic [35:0] product
 );
@@ -52,7 +52,7 @@ module multiplier_18x18 (
     rows[9] = 36'h0;
     rows[9][18] = 1'b1;
     rows[9][16] = negate[8];
-    rows[10] = addend;
+    rows[10] = {{6{addend[17]}}, addend, 12'h0};
     rows[11] = offset;
   end
 

@@ -4,7 +4,7 @@ module update_datapath #(
   parameter logic [17:0] VARIANCE = 18'd16
 ) (
   input  logic        clk,
-  input  logic [3:0]  phase,
+  input  logic        rst,
   input  logic        capture,
   input  logic [89:0] state_in,
   input  logic [17:0] measurement_in,
@@ -16,16 +16,32 @@ module update_datapath #(
 
   localparam logic [17:0] HIGH = 18'h1ffff;
   localparam logic [17:0] LOW = 18'h20000;
+  localparam logic [35:0] VARIANCE_OFFSET = {6'h0, VARIANCE, 12'h0};
   localparam logic [35:0] RECIP_OFFSET = 36'h20000ffff;
+
+  localparam int COPIES = 46;
+
+  logic [3:0]  phase;
+  logic [COPIES-1:0] copy_next;
+  logic [COPIES-1:0] copy_q;
+  logic [3:0]  stage_load;
+  logic        square_load;
+  logic [2:0]  gain_load;
+  logic        residual_load;
+  logic        covariance_load;
+  logic [3:0]  multiplicand_select [4];
+  logic [3:0]  digits_select [4];
+  logic [1:0]  addend_select [3];
+  logic [1:0]  offset_select;
 
   logic [89:0] state_stage [5];
   logic [17:0] measurement_q;
   logic [11:0] radius_q;
-  logic [17:0] x0_first;
-  logic [17:0] x1_first;
-  logic [17:0] p00_first;
-  logic [17:0] p01_first;
-  logic [17:0] p11_first;
+  logic [17:0] x0_in;
+  logic [17:0] x1_in;
+  logic [17:0] p00_in;
+  logic [17:0] p01_in;
+  logic [17:0] p11_in;
   logic [17:0] x0_last;
   logic [17:0] x1_last;
   logic [17:0] p00_last;
@@ -42,8 +58,6 @@ module update_datapath #(
   logic [4:0]  exponent_q [3];
   logic [16:0] residual_square_q [2];
   logic [15:0] seed_q;
-  logic [17:0] normal_negated_q;
-  logic [16:0] correction_q;
   logic [15:0] reciprocal_q;
   logic [34:0] kalman0_full_q;
   logic [34:0] kalman1_full_q;
@@ -57,19 +71,17 @@ module update_datapath #(
   logic [17:0] update_p01_q;
   logic [17:0] update_p11_q;
 
-  logic [17:0] multiplicand [4];
-  logic [26:0] multiplier_digits [4];
-  logic [26:0] radius_digits;
-  logic [26:0] residual_first_digits;
-  logic [26:0] residual_last_digits;
-  logic [26:0] seed_digits;
-  logic [26:0] reciprocal_digits;
-  logic [26:0] gain0_last_digits;
-  logic [26:0] gain1_last_digits;
-  logic [35:0] addend [4];
+  logic [17:0] multiplicand_q [4];
+  logic [26:0] digits_q [4];
+  logic [17:0] addend_q [3];
+  logic [17:0] addend [4];
   logic [35:0] offset [4];
   logic [35:0] product [4];
 
+  logic [17:0] gain0;
+  logic [17:0] gain1;
+  logic [17:0] residual;
+  logic [26:0] normal_digits;
   logic [16:0] normal;
   logic [4:0]  exponent;
   logic [15:0] seed;
@@ -102,10 +114,6 @@ module update_datapath #(
     return saturate({{2{total[18]}}, total});
   endfunction
 
-  function automatic logic [35:0] scaled(input logic [17:0] value);
-    return {{6{value[17]}}, value, 12'h0};
-  endfunction
-
   function automatic logic [17:0] select4(input logic [3:0] one_hot, input logic [17:0] a, input logic [17:0] b,
                                           input logic [17:0] c, input logic [17:0] d);
     return ({18{one_hot[0]}} & a) | ({18{one_hot[1]}} & b) | ({18{one_hot[2]}} & c) | ({18{one_hot[3]}} & d);
@@ -130,6 +138,63 @@ module update_datapath #(
     return digits;
   endfunction
 
+  // Track the slot phase
+  // Phase k is high k + 1 cycles after a capture cycle, so phase 3 lines up
+  // with the next capture and marks every stage boundary.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 4'h0;
+    end else begin
+      phase <= {phase[2:0], capture};
+    end
+  end
+
+  // Copy the phase for each register group
+  // Every group of registers and every operand select gets its own copy of
+  // the phase, loaded one cycle ahead, so no control net drives more than
+  // about a hundred loads. Copy k of a select loads the products that start
+  // in phase k + 1. The issue copies take the issue bus into multipliers 0
+  // to 2 whenever no other product is due, which starts the first step of a
+  // slot from the capture edge, also right after reset.
+  assign copy_next = {
+    {9{phase[3]}},
+    {10{phase[0]}},
+    {11{phase[1]}},
+    {7{phase[2]}},
+    {9{!(phase[3] || phase[0] || phase[1])}}
+  };
+
+  // Each copy sits in its own block with the keep attribute, because
+  // synthesis merges equal flops and would undo the split.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_q[copy] <= copy < 9;
+      end else begin
+        copy_q[copy] <= copy_next[copy];
+      end
+    end
+  end
+
+  assign {
+    square_load, multiplicand_select[3][0], multiplicand_select[2][0], multiplicand_select[1][0],
+    multiplicand_select[0][0], digits_select[3][0], digits_select[2][0], digits_select[1][0], digits_select[0][0],
+    gain_load, addend_select[0][0], multiplicand_select[2][1], multiplicand_select[1][1],
+    multiplicand_select[0][1], digits_select[2][1], digits_select[1][1], digits_select[0][1],
+    residual_load, offset_select, multiplicand_select[3][2], multiplicand_select[2][2], multiplicand_select[1][2],
+    multiplicand_select[0][2], digits_select[3][2], digits_select[2][2], digits_select[1][2], digits_select[0][2],
+    stage_load, covariance_load, multiplicand_select[3][3], digits_select[3][3],
+    addend_select[2][1], addend_select[1][1], addend_select[0][1], multiplicand_select[2][3],
+    multiplicand_select[1][3], multiplicand_select[0][3], digits_select[2][3], digits_select[1][3],
+    digits_select[0][3]
+  } = copy_q;
+
+  assign multiplicand_select[3][1] = 1'b0;
+  assign digits_select[3][1] = 1'b0;
+  assign addend_select[1][0] = 1'b0;
+  assign addend_select[2][0] = 1'b0;
+
   // Capture and carry the state
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -137,58 +202,68 @@ module update_datapath #(
       measurement_q <= measurement_in;
       radius_q <= radius_in;
     end
-    if (phase[3]) begin
-      for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
+      if (stage_load[stage-1]) begin
         state_stage[stage] <= state_stage[stage-1];
       end
     end
   end
 
-  assign {p11_first, p01_first, p00_first, x1_first, x0_first} = state_stage[0];
+  assign {p11_in, p01_in, p00_in, x1_in, x0_in} = state_in;
   assign {p11_last, p01_last, p00_last, x1_last, x0_last} = state_stage[4];
 
-  // Recode the multiplier sources
-  // Each source is Booth-recoded before the operand select, so that the
-  // recoding runs beside the fan-out of the phase select.
-  assign radius_digits = booth_digits({6'h0, radius_q});
-  assign residual_first_digits = booth_digits(residual_q[0]);
-  assign residual_last_digits = booth_digits(residual_q[3]);
-  assign seed_digits = booth_digits({2'h0, seed_q});
-  assign reciprocal_digits = booth_digits({2'h0, reciprocal_q});
-  assign gain0_last_digits = booth_digits(gain0_q[3]);
-  assign gain1_last_digits = booth_digits(gain1_q[3]);
+  // Load the operands one cycle before each product starts
+  // Select k loads the products that start in phase k + 1.
+  assign gain0 = saturate(product[1][32:12]);
+  assign gain1 = saturate(product[2][32:12]);
+  assign residual = add_saturate(measurement_q, projection_q, 1'b1);
 
-  // Select the operands of each multiplier
-  // Phase k selects the products that start in cycle class k, and each
-  // product's final add follows one phase later.
-  assign multiplicand[0] = select4(phase, x1_first, kalman0_q, gain1_q[0], residual_q[0]);
-  assign multiplier_digits[0] = select4_digits(phase, radius_digits, residual_last_digits, radius_digits,
-                                               residual_first_digits);
-  assign addend[0] = phase[0] ? scaled(x0_first) : (phase[2] ? scaled(gain0_q[0]) : 36'h0);
-  assign offset[0] = phase[2] ? scaled(VARIANCE) : 36'h0;
+  // Negate the normalised variance in its Booth digits
+  // Flipping the sign of every digit gives -Sn without a carry chain, so
+  // the table output goes to the multiplicand with no recoding behind it.
+  always_comb begin
+    normal_digits = booth_digits({1'b0, normal_q});
+    for (int i = 0; i < 9; i++) begin
+      normal_digits[3*i+2] = !normal_digits[3*i+2];
+    end
+  end
 
-  assign multiplicand[1] = select4(phase, p01_first, kalman1_q, normal_negated_q, gain0_q[2]);
-  assign multiplier_digits[1] = select4_digits(phase, radius_digits, residual_last_digits, seed_digits,
-                                               reciprocal_digits);
-  assign addend[1] = phase[0] ? scaled(p00_first) : 36'h0;
-  assign offset[1] = phase[2] ? RECIP_OFFSET : 36'h0;
+  always_ff @(posedge clk) begin
+    multiplicand_q[0] <= select4(multiplicand_select[0], kalman0_q, gain1, residual, x1_in);
+    digits_q[0] <= select4_digits(digits_select[0], booth_digits(residual_q[3]), booth_digits({6'h0, radius_q}),
+                                  booth_digits(residual), booth_digits({6'h0, radius_in}));
+    addend_q[0] <= select4(4'(addend_select[0]), gain0, x0_in, 18'h0, 18'h0);
 
-  assign multiplicand[2] = select4(phase, p11_first, kalman0_q, kalman1_q, gain1_q[2]);
-  assign multiplier_digits[2] = select4_digits(phase, radius_digits, gain0_last_digits, gain1_last_digits,
-                                               reciprocal_digits);
-  assign addend[2] = phase[0] ? scaled(p01_first) : 36'h0;
+    multiplicand_q[1] <= select4(multiplicand_select[1], kalman1_q, {2'h0, seed}, gain0_q[2], p01_in);
+    digits_q[1] <= select4_digits(digits_select[1], booth_digits(residual_q[3]), normal_digits,
+                                  booth_digits({2'h0, reciprocal_q}), booth_digits({6'h0, radius_in}));
+    addend_q[1] <= {18{addend_select[1][1]}} & p00_in;
+
+    multiplicand_q[2] <= select4(multiplicand_select[2], kalman0_q, kalman1, gain1_q[2], p11_in);
+    digits_q[2] <= select4_digits(digits_select[2], booth_digits(gain0_q[3]), booth_digits(gain1_q[2]),
+                                  booth_digits({2'h0, reciprocal_q}), booth_digits({6'h0, radius_in}));
+    addend_q[2] <= {18{addend_select[2][1]}} & p01_in;
+
+    multiplicand_q[3] <= select4(multiplicand_select[3], kalman0_q, 18'h0, {1'b0, residual_square_q[1]},
+                                 {1'b0, product[1][32:16]});
+    digits_q[3] <= select4_digits(digits_select[3], booth_digits(gain1_q[3]), 27'h0,
+                                  booth_digits({2'h0, reciprocal_q}), booth_digits({2'h0, seed_q}));
+  end
+
+  assign addend[0] = addend_q[0];
+  assign addend[1] = addend_q[1];
+  assign addend[2] = addend_q[2];
+  assign addend[3] = 18'h0;
+  assign offset[0] = {36{offset_select[0]}} & VARIANCE_OFFSET;
+  assign offset[1] = {36{offset_select[1]}} & RECIP_OFFSET;
   assign offset[2] = 36'h0;
-
-  assign multiplicand[3] = select4(phase, {1'b0, correction_q}, kalman0_q, 18'h0, {1'b0, residual_square_q[1]});
-  assign multiplier_digits[3] = select4_digits(phase, seed_digits, gain1_last_digits, 27'h0, reciprocal_digits);
-  assign addend[3] = 36'h0;
   assign offset[3] = 36'h0;
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_multiplier
     multiplier_18x18 multiplier_unit (
       .clk,
-      .multiplicand(multiplicand[unit]),
-      .multiplier_digits(multiplier_digits[unit]),
+      .multiplicand(multiplicand_q[unit]),
+      .multiplier_digits(digits_q[unit]),
       .addend(addend[unit]),
       .offset(offset[unit]),
       .product(product[unit])
@@ -264,8 +339,6 @@ module update_datapath #(
     projection_q <= saturate(product[0][32:12]);
     variance_sum_q <= product[0][32:12];
     normal_q <= normal;
-    normal_negated_q <= -{1'b0, normal_q};
-    correction_q <= product[1][32:16];
     kalman0_full_q <= product[1][34:0];
     kalman1_full_q <= product[2][34:0];
     chi_full_q <= product[3][32:12];
@@ -281,33 +354,39 @@ module update_datapath #(
 
   // Hold the values that are read later in their phase
   always_ff @(posedge clk) begin
-    if (phase[0]) begin
+    if (square_load) begin
       residual_square_q[0] <= square_large_q ? 17'h1ffff : product[0][16:0];
       residual_square_q[1] <= residual_square_q[0];
       exponent_q[0] <= exponent;
       exponent_q[1] <= exponent_q[0];
       exponent_q[2] <= exponent_q[1];
     end
-    if (phase[1]) begin
-      gain0_q[0] <= saturate(product[1][32:12]);
-      gain1_q[0] <= saturate(product[2][32:12]);
+    if (gain_load[0]) begin
+      gain0_q[0] <= gain0;
       for (int copy = 1; copy < 4; copy++) begin
         gain0_q[copy] <= gain0_q[copy-1];
+      end
+    end
+    if (gain_load[1]) begin
+      gain1_q[0] <= gain1;
+      for (int copy = 1; copy < 4; copy++) begin
         gain1_q[copy] <= gain1_q[copy-1];
       end
+    end
+    if (gain_load[2]) begin
       reciprocal_q <= product[3][31:16];
       seed_q <= seed;
       kalman0_q <= kalman0;
       kalman1_q <= kalman1;
       chi_q <= chi_shifted;
     end
-    if (phase[2]) begin
-      residual_q[0] <= add_saturate(measurement_q, projection_q, 1'b1);
+    if (residual_load) begin
+      residual_q[0] <= residual;
       for (int copy = 1; copy < 4; copy++) begin
         residual_q[copy] <= residual_q[copy-1];
       end
     end
-    if (phase[3]) begin
+    if (covariance_load) begin
       update_p11_q <= saturate({product[2][35], product[2][35:16]});
     end
   end

@@ -136,6 +136,12 @@ module worker_tb;
     // Odd segments end with a reset while slots are in flight.
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       int slots;
+
+      // Skip the gaps ahead, so that every segment starts with a valid slot
+      // and a capture in the first cycle after reset is checked.
+      while (next_vector < int'(vector_count[0]) && vectors[next_vector][580] !== 1'b1) begin
+        next_vector++;
+      end
       slots = (int'(vector_count[0]) - next_vector) / (SEGMENTS - segment);
       rst = 1'b1;
       repeat (3 + segment) begin
