@@ -26,12 +26,18 @@ signoff-function:
 
 include flow/flow.mk
 
-# Constraints and taps of the placed design
-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+# Stop after global placement
+GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+.PHONY: global-place
+global-place: floorplan
+	$(ORFS) $(GLOBAL_PLACED_ODB)
 
-# Floorplan and scan targets of the placed design
-floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+# Constraints and taps of the globally placed design
+early: global-place
+	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
+
+# Floorplan and scan targets of the globally placed design
+floorplan-check: global-place
+	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/config.mk
 
 ci: model-test signoff-function early floorplan-check

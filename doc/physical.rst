@@ -1,0 +1,482 @@
+Physical design
+===============
+
+Snowdrop-KFS is hardened as one flat ASAP7 macro with eight SRAMs. The die
+is 185.76 um wide and 278.64 um tall, routes signals on M2 to M7 and leaves
+a third of M7 to the chip. Seeds and stubs enter on the west edge, tracks
+leave on the east edge, and the AHB-Lite slave, the clocks, the resets and
+the scan ports sit on the south edge. The flow is OpenROAD-flow-scripts
+with the settings in ``flow/config.mk`` and the hooks beside it, and it is
+run from the top Makefile (see Running the flow).
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist at 53% utilization,
+with every flop counted at the area of the scan flop that replaces it and
+the SRAMs counted at their LEF size. ``flow/floorplan.py size`` does the
+arithmetic from Yosys's cell report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells after synthesis (139,631 cells)
+     - 18,675
+   * - scan flops over plain flops (21,706 flops)
+     - 1,583
+   * - SRAMs (four 256x64, one 256x128, one 64x256, two 128x64)
+     - 6,331
+   * - total
+     - 26,589
+   * - core needed at 53%
+     - 50,168
+
+The die width ``W`` follows from a core of ``(W - 2m)(1.5 W - 2m)`` with a
+core margin ``m`` of 2.16 um, which holds the pins. ``W`` is rounded to a
+multiple of 2.16 um (40 placement sites), so that the height ``1.5 W`` is a
+whole number of row pairs (12 rows for each step). This gives a die of
+185.76 x 278.64 um and a core of 181.44 x 274.32 um (49,773 um2), at 53.4%.
+These numbers are fixed in ``DIE_AREA`` and ``CORE_AREA``. When the RTL
+changes, you rerun ``make outline`` and copy its two lines into
+``flow/config.mk`` until the outline is frozen at RTL freeze.
+
+Floorplan
+---------
+
+The SRAMs are placed by ``flow/floorplan.py plan``, which finds them by
+master name and tells apart the four stub banks (and the two register
+files) by the index in their instance names. Every SRAM has its pins on its
+west edge on M4 and blocks M1 to M4, so no SRAM is rotated. A mirrored SRAM
+(MY) faces its pins east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - stub bank, layer 0
+     - ``u_front.g_layer[0].u_stub_intake.u_bank.u_macro``
+     - MY
+     - 2.160, 15.120
+   * - stub bank, layer 1
+     - ``u_front.g_layer[1].u_stub_intake.u_bank.u_macro``
+     - MY
+     - 2.160, 84.240
+   * - stub bank, layer 2
+     - ``u_front.g_layer[2].u_stub_intake.u_bank.u_macro``
+     - MY
+     - 2.160, 153.360
+   * - stub bank, layer 3
+     - ``u_front.g_layer[3].u_stub_intake.u_bank.u_macro``
+     - MY
+     - 2.160, 220.320
+   * - seed queue
+     - ``u_front.u_seed_intake.u_queue.u_macro``
+     - MY
+     - 54.432, 97.200
+   * - parked store
+     - ``u_store.u_sram.u_macro``
+     - R0
+     - 106.704, 116.640
+   * - reorder buffer
+     - ``u_reorder.u_high.u_macro``
+     - R0
+     - 175.240, 103.680
+   * - reorder buffer
+     - ``u_reorder.u_low.u_macro``
+     - R0
+     - 175.240, 140.400
+
+The west column holds the stub banks against the core's west edge, one in
+each quarter of the core height from layer 0 in the south, with their pins
+facing the intake and screen logic east of them. The centre band, at
+mid-height, holds the seed queue (pins east, towards the dispatch arbiter)
+and the parked store (pins west, towards the same arbiter and issue
+register). The two reorder buffer register files stand against the east
+edge about the middle, pins west, beside the track pins. The space between
+the west column, the seed queue, the parked store and the east column is
+split into three equal channels of 21 um. The worker bands fill the core
+south and north of the centre band, and the placer is left to arrange them,
+since the workers have no SRAM.
+
+Macro origins are snapped to 0.432 um in x and 2.16 um in y from the core
+corner, which puts every SRAM pin on an M4 track and every SRAM edge on a
+row boundary. Each SRAM has a keep-out of 2.16 um (eight rows) on every
+side: the rows are cut there (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
+SRAM power grid uses the same halo.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch
+   * - ``stubN_valid``, ``stubN_ready``, ``stubN_last``, ``stubN_data``
+     - west
+     - M6
+     - centred on bank N (y 29.4 to 41.7, 99.3 to 111.6, 168.6 to 180.0,
+       234.6 to 246.9)
+     - 3 tracks
+   * - ``seed_valid``, ``seed_ready``, ``seed_last``, ``seed_data``
+     - west
+     - M6
+     - mid-height, y 125.6 to 152.0
+     - 3 tracks
+   * - ``track_valid``, ``track_ready``, ``track_last``, ``track_data``
+     - east
+     - M6
+     - mid-height beside the reorder buffer, y 128.1 to 150.5
+     - 3 tracks
+   * - ``ahb_*``
+     - south
+     - M5
+     - x 47.5 to 65.4, below the configuration unit
+     - 4 tracks
+   * - ``fabric_rst_n``, ``fabric_clk``, ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - x 92.1 to 93.3, ``core_clk`` at the middle (92.892)
+     - 8 tracks
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 125.5 to 132.7
+     - 4 tracks
+   * - ``event_sync_in``, ``event_number_in``
+     - south
+     - M5
+     - x 156.636 to 158.172, in the channel west of the reorder buffer
+     - 4 tracks
+   * - ``event_sync_out``, ``event_number_out``
+     - north
+     - M5
+     - the same x as the south pins, bit for bit
+     - 4 tracks
+
+The west and east pins are on M6, because the stub banks and the register
+files block M4 at those edges and the stub and track pins lie over them.
+The south and north pins are on M5. Every pin sits on its layer's track,
+0.1 um or more from any supply strap of that layer, so that its wire can
+leave the edge on its own track. Buses run from bit 0 at the south (west
+edge) or the west (south edge). Each event marker output has exactly the
+x of its input, so abutting instances chain the marker on one M5 track.
+
+M7 reservation
+--------------
+
+The chip reserves 16 of every 48 M7 tracks for buses that cross the array.
+Counted from the die's west edge, the M7 tracks (pitch 64 nm, first track
+at 16 nm) form periods of 48, and the first 16 tracks of each period are
+reserved. Band ``k`` therefore covers x from ``3.072 k`` to
+``3.072 k + 0.992`` um (the tracks' wire edges) over the whole die height,
+61 bands in all. Because the bands are counted from the west edge, stacked
+instances line them up. Each band is a signal routing obstruction on M7,
+and no supply strap enters it. The LEF abstract must show the bands free
+of obstruction, so these blockages must be left out when the abstract is
+written.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - VDD to VSS spacing (um)
+     - Pitch (um)
+     - Offset from the core edge (um)
+   * - M1
+     - rails on the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M2
+     - rails over M1 (followpins)
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - vertical straps
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544
+     - 2.528
+     - 6.144
+     - 2.704
+
+The M7 straps alternate VDD and VSS from one reserved band to the next.
+Each one is centred on track 32 of its period, 0.8 um from the band to its
+west and 0.74 um from the band to its east, so one strap of 0.544 um (the
+widest in the layer's width table) takes 9 of the 32 free tracks of its
+period. The chip's M8 straps feed the block where they cross these M7
+straps, at the M8 pitch that the integration notes give. The vias from M6
+to M7 are cut 80 nm apart (``-cut_pitch``), because pdngen's default array
+puts them 34 nm apart against the V6 rule of 45 nm.
+
+The SRAMs' supply pins are M4 bars. The core grid's M5 straps run over
+every SRAM, and an SRAM grid joins them to the bars with M4 to M5 vias.
+Where an M5 strap overlaps an SRAM edge by less than a via, pdngen leaves
+that crossing out (warning PDN-0110, 308 crossings at the stub banks' east
+edges); every bar still has vias on the other straps.
+``check_power_grid`` runs after the grid is built and after placement, and
+stops the flow on a supply shape or cell that the grid doesn't reach.
+
+Clocking plan
+-------------
+
+``core_clk`` enters at the middle of the south edge, and ``fabric_clk`` one
+pin west of it. The core tree will run a trunk north to the centre of the
+core and an H-tree over the worker bands and the centre band, with the
+tree builder below its taps. The SRAM clock pins are taken off the tree
+before clock tree synthesis and joined to the register tree after it, so
+that they are not balanced on a separate macro tree. The flow estimates
+clock wires with M5's resistance and capacitance (``set_wire_rc -clock
+-layer M5`` in ``flow/parasitics.tcl``), because the platform's default
+assumes the thin layers. The targets are an insertion delay of at most
+350 ps at every flop and a skew within 80 ps, at every corner.
+
+The clock gates are the kit's ICG cell (``ICGx1_ASAP7_75t_R``). 96 are the
+RTL's own ``clock_gate`` wrappers, and synthesis adds one for each group of
+at least 8 flops that share an enable (55 in the present netlist). Every
+gate has its test enable on ``scan_enable``.
+
+Constraints
+-----------
+
+There are two modes, each with its own SDC. Both are in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_enable``
+   * - functional
+     - ``flow/snowdrop_kfs.func.sdc``
+     - 1039.6 ps
+     - 4000 ps
+     - held at 0
+   * - scan shift
+     - ``flow/snowdrop_kfs.shift.sdc``
+     - 10000 ps
+     - 10000 ps
+     - held at 1
+
+The setup uncertainty is 31 ps on ``core_clk`` and 125 ps on
+``fabric_clk``, and the hold uncertainty is 10 ps on both. Cells and nets
+are derated by 5% early and late, and the SRAMs' cells by 10%, because the
+kit gives them a typical view only. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Port delays count from
+the mean clock arrival at the registers (``at_mean_arrival``), so they stay
+right once the tree is built. Each SDC sets ``::clock_tree_built`` to 0
+unless the caller has set it, and propagates the clocks when it is 1.
+
+The functional port budgets, and what they leave inside the block for the
+register next to each pin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside, less uncertainty (ps)
+   * - ``seed_*``, ``stub*`` (inputs and the ready outputs)
+     - ``core_clk``
+     - 470
+     - 538.6
+   * - ``track_*`` (outputs and ``track_ready``)
+     - ``core_clk``
+     - 520
+     - 488.6
+   * - ``event_*``
+     - ``core_clk``
+     - 380
+     - 628.6
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 2100
+     - 1775
+   * - ``scan_in``, ``scan_out`` (chains 0 to 14; chain 15)
+     - ``core_clk``; ``fabric_clk``
+     - 30% of the period
+     - 696.5; 2675
+
+The event marker's 628.6 ps must carry the marker from the south edge to
+its register and on to the north edge, 139 um each way. The AHB-Lite ports
+have 1775 ps for the address decode and the zero-wait read data. In the
+shift mode every port has 30% of the 10 ns period (3000 ps) outside.
+Minimum delays are 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0 scan_enable``
+     - functional
+     - scan shift is off in functional mode, and the shift mode times the
+       scan paths
+   * - ``set_case_analysis 1 scan_enable``
+     - shift
+     - every flop takes its scan input
+   * - ``set_max_delay 1039.6 -ignore_clock_latency`` between ``core_clk``
+       and ``fabric_clk``, both ways, with ``set_false_path -hold``
+     - both
+     - the configuration crossing is a qualified bus under a toggle
+       handshake whose request and acknowledge pass two-stage
+       synchronizers, so each path needs a bound on its data delay and no
+       hold check
+   * - ``set_max_delay 1039.6 -ignore_clock_latency -from`` the reset ports,
+       with ``set_false_path -hold``
+     - both
+     - ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and pass a
+       two-stage synchronizer in their own domain; the zero input delay
+       only names that domain
+
+No path is declared false in full, and there are no clock groups.
+
+Scan
+----
+
+Synthesis maps every register to a plain flop (``DFFHQNx*``), with
+``DFFHQx4`` excluded. Before floorplanning, ``flow/scan_swap.tcl`` replaces
+each one by the kit's scan flop of the same drive and flavour
+(``SDFHx*``, QN output only, so the chains will invert), with SE on
+``scan_enable`` and SI tied to the flop's own QN until the chains are
+stitched. The first stage of each synchronizer keeps its plain flop, so that
+no chain starts or ends on it. They are found by name (``SYNC_FIRST_STAGE``
+matches the ``first`` register of every ``sync_cell`` instance, six in
+all). The same script joins the test enable of the clock gates that
+synthesis added to ``scan_enable``. A flop with no scan twin stops the
+flow.
+
+Flow settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - all
+     - ``ASAP7_USE_VT = LVT RVT SLVT``
+     - LVT first gives LVT flops, clock buffers and tie cells; RVT and SLVT
+       are there for the mapper and the repairs
+   * - all
+     - ``CORNERS = slow fast`` with the WC and BC lists and the SRAM views
+       in both
+     - repairs see setup at SS and hold at FF
+   * - all
+     - ``DONT_USE_CELLS`` on make's command line, adding ``DFFHQx4``
+     - the platform overwrites the variable, and ``DFFHQx4`` has no scan twin
+   * - all
+     - ``LAYER_PARASITICS_FILE``
+     - the clock wire estimate on M5
+   * - synthesis
+     - ``CORNER = WC``
+     - maps at the slow corner (the platform's default is the fast one)
+   * - synthesis
+     - ``SYNTH_SCRIPT = flow/synth.tcl``
+     - adds ``clockgate`` before flop mapping, keeps each worker whole until
+       it is mapped, and leaves out the adder map
+   * - synthesis
+     - ``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``
+     - the stock full-adder map is slower at this clock
+   * - synthesis
+     - ``SYNTH_KEEP_MODULES = kalman_worker*``
+     - flat synthesis merged the four workers' phase registers into one
+       flop, whose fanout made paths of 2.8 ns at global placement
+   * - floorplan
+     - ``DIE_AREA``, ``CORE_AREA``
+     - the outline above
+   * - floorplan
+     - ``PRE_FLOORPLAN_TCL``, ``FOOTPRINT_TCL``, ``MACRO_PLACEMENT_TCL``,
+       ``PDN_TCL``
+     - scan swap, pins and M7 bands, SRAMs, power grid
+   * - floorplan
+     - ``REMOVE_ABC_BUFFERS = 1``
+     - ABC buffers a large fanout as a chain of ``BUFx2`` cells with ten
+       loads each, up to 14 deep, which repair doesn't undo
+   * - floorplan
+     - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M7``
+     - M1 carries only the rails; M8 and M9 are the chip's
+   * - placement
+     - ``PLACE_DENSITY = 0.60``
+     - the cells fill 49% of the free core on average, and the rest leaves
+       room for repair buffers and the clock tree
+   * - placement
+     - ``GPL_TIMING_DRIVEN = 0``
+     - the timing-driven placer rebuffers every net inside its loop and did
+       not finish one pass in 15 minutes at 72,000 cells; timing is repaired
+       after global placement instead
+   * - placement
+     - ``POST_RESIZE_TCL``, ``POST_DETAIL_PLACE_TCL``
+     - setup repair at SS after the electrical repair, then the supply and
+       constraint checks and the timing report
+
+Running the flow
+----------------
+
+The top Makefile includes ``flow/flow.mk``. Its targets build under
+``build/flow/`` with eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - ``1_synth.odb``, and a failure if the SDC names an object that
+       doesn't exist
+   * - ``make floorplan``
+     - the outline, scan flops, pins, M7 bands, SRAMs, taps and the power
+       grid (``2_floorplan.odb``)
+   * - ``make place``
+     - global placement, electrical and setup repair, detailed placement
+       (``3_place.odb``, named ``PLACED_ODB``)
+   * - ``make outline``
+     - the outline that the present synthesis needs
+
+``scripts/check_floorplan.py PLACED.odb`` holds the placed design to the
+floorplan. It prints each check as it runs and exits with 1 if any fails:
+the outline against ``DIE_AREA``, the aspect ratio (1.5 within one row),
+the utilization (from 51.5% to 60%, which allows for the rounding of the
+outline and for the taps, port buffers and repairs that placement adds),
+the orientation, status and keep-out of every SRAM, the stub banks in the
+west column and the reorder buffer in the east column, every pin on its
+edge and layer, the event marker's north and south pins within one M5
+track of each other, the routing layers M2 to M7, and every M7 band
+blocked and free of supply shapes. It runs in OpenROAD's Python and starts
+it when needed.
+
+The check was seen to fail on a spoiled copy of a placed database, with
+the parked store mirrored and ``track_valid`` moved to the west edge, and
+on a copy of the settings with ``MAX_ROUTING_LAYER = M9``.

@@ -1,0 +1,5 @@
+# Supply check
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}

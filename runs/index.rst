@@ -1,0 +1,31 @@
+Flow runs
+=========
+
+Each row is one run of the flow on the full design. WNS and TNS are setup
+figures at SS in mode ``func`` from the flow's own timer, with placement
+parasitics before the clock tree is built. A dash marks a stage that the
+run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - f4ae440 and the first worker
+     - global placement, repair_design, repair_timing stopped
+     - -1337.8
+     - -1,468,517
+     - -
+     - 2.84% of tiles in the placer's estimate
+     - -
+     - 21,975
+     - 01_first_placement.rst

@@ -1,0 +1,247 @@
+"""Floorplan check of a placed Snowdrop-KFS database
+
+usage: check_floorplan.py PLACED.odb [CONFIG.mk]
+"""
+
+import fnmatch
+import os
+import re
+import sys
+
+# Run again inside OpenROAD, whose Python has the database module.
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", __file__, *sys.argv[1:]])
+
+# Planned orientation of each SRAM: MY faces the pins east, R0 west.
+ORIENTATION = {
+    "fakeram_256x64": "MY",
+    "fakeram_256x128": "MY",
+    "fakeram7_64x256": "R0",
+    "fakeregfile_128x64": "R0",
+}
+ROW_HEIGHT = 0.27
+M5_PITCH = 0.048
+M7_OFFSET = 0.016
+M7_PITCH = 0.064
+M7_WIDTH = 0.032
+PLACEMENT_ALLOWANCE = 7.0
+OUTLINE_ROUNDING = 1.5
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
+    if not passed:
+        failures.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def expected_side(port):
+    if re.match(r"(seed|stub\d)_", port):
+        return "west", "M6"
+    if port.startswith("track_"):
+        return "east", "M6"
+    if re.match(r"event_\w+_out", port):
+        return "north", "M5"
+    return "south", "M5"
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit(__doc__)
+    odb_path = sys.argv[1]
+    config_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(__file__), "../flow/config.mk")
+    settings = read_settings(config_path)
+    print(f"Checking {odb_path} against {config_path}", flush=True)
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, odb_path) is None or db.getChip() is None:
+        sys.exit(f"FAIL  can't read {odb_path}")
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    def um(value):
+        return value / dbu
+
+    def box_um(box):
+        return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+
+    die = box_um(block.getDieArea())
+    core = box_um(block.getCoreArea())
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Outline against the frozen settings
+    planned = [float(v) for v in settings.get("DIE_AREA", "").split()]
+    report("outline", planned == [round(v, 3) for v in die],
+           f"die {die_width:.2f} x {die_height:.2f} um, settings {settings.get('DIE_AREA')}")
+    ratio = die_height / die_width
+    report("aspect ratio", abs(die_height - 1.5 * die_width) <= ROW_HEIGHT,
+           f"{ratio:.4f} (1.5 within one row of {ROW_HEIGHT} um)")
+
+    # Utilization: cells, taps and macros over the core
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        cell_area += um(master.getWidth()) * um(master.getHeight())
+    utilization = 100 * cell_area / core_area
+    target = float(settings["TARGET_UTILIZATION"])
+    report("utilization", target - OUTLINE_ROUNDING <= utilization <= target + PLACEMENT_ALLOWANCE,
+           f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {target - OUTLINE_ROUNDING:.1f} to "
+           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)")
+
+    # Judge cells in keep-outs only once the cells sit on rows, because global placement ignores keep-outs
+    row_origins = {row.getOrigin()[1] for row in block.getRows()}
+    legalized = all(inst.getLocation()[1] in row_origins for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and inst.isPlaced())
+    print(f"note  cells {'on rows, keep-outs judged by rows and cells' if legalized else 'not yet legalized, keep-outs judged by rows'}",
+          flush=True)
+
+    # Macros: planned orientation, inside the core, apart, and kept clear of rows and cells
+    halo = float(settings["MACRO_HALO_UM"])
+    boxes = []
+    for inst in macros:
+        name = inst.getName()
+        master = inst.getMaster().getName()
+        box = box_um(inst.getBBox())
+        boxes.append((name, master, box))
+        orient = inst.getOrient()
+        report(f"macro {name} orientation", orient == ORIENTATION.get(master),
+               f"{master} is {orient}, planned {ORIENTATION.get(master)}")
+        report(f"macro {name} placement",
+               inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") and core[0] <= box[0] and box[2] <= core[2]
+               and core[1] <= box[1] and box[3] <= core[3],
+               f"{inst.getPlacementStatus()} at ({box[0]:.3f}, {box[1]:.3f})")
+        keep_out = (box[0] - halo + 0.001, box[1] - halo + 0.001, box[2] + halo - 0.001, box[3] + halo - 0.001)
+        rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox()), keep_out)]
+        cells = [other.getName() for other in block.getInsts()
+                 if not other.getMaster().isBlock() and other.isPlaced()
+                 and overlaps(box_um(other.getBBox()), keep_out)]
+        report(f"macro {name} keep-out", not rows and (not cells or not legalized),
+               f"{halo} um halo, {len(rows)} rows and {len(cells)} cells inside")
+    clashes = [(a[0], b[0]) for i, a in enumerate(boxes) for b in boxes[i + 1:] if overlaps(a[2], b[2])]
+    report("macros apart", not clashes, f"{len(clashes)} overlapping pairs")
+    banks = [box for name, master, box in boxes if master == "fakeram_256x64"]
+    report("stub banks in the west column", len(banks) == 4 and all(abs(box[0] - core[0]) < 0.001 for box in banks),
+           f"{len(banks)} banks, x {sorted(round(box[0], 3) for box in banks)}")
+    reorder = [box for name, master, box in boxes if master == "fakeregfile_128x64"]
+    report("reorder buffer in the east column",
+           len(reorder) == 2 and all(abs(box[2] - core[2]) < 0.001 for box in reorder),
+           f"{len(reorder)} register files, east edges {sorted(round(box[2], 3) for box in reorder)}")
+
+    # Scan: every flop a scan flop on scan_enable but the synchronizers' first stages, every clock gate tested
+    first_stage = settings["SYNC_FIRST_STAGE"]
+    plain, unscanned, first_stages, ungated = [], [], [], []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        name = inst.getName()
+        if master.startswith("DFF"):
+            (first_stages if fnmatch.fnmatchcase(name, first_stage) else plain).append(name)
+        elif master.startswith("SDF") or master.startswith("ICG"):
+            net = inst.findITerm("SE").getNet()
+            if net is None or net.getName() != "scan_enable":
+                (unscanned if master.startswith("SDF") else ungated).append(name)
+    report("scan flops", not plain and not unscanned,
+           f"{len(plain)} plain flops beyond the synchronizers, {len(unscanned)} scan flops off scan_enable")
+    report("synchronizer first stages", len(first_stages) > 0,
+           f"{len(first_stages)} plain flops match {first_stage}")
+    report("clock gate test enables", not ungated, f"{len(ungated)} clock gates with SE off scan_enable")
+
+    # Pins: every pin on its side and layer
+    wrong = []
+    positions = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side, layer = expected_side(name)
+        pins = bterm.getBPins()
+        if not pins:
+            wrong.append(f"{name} unplaced")
+            continue
+        for pin in pins:
+            for shape in pin.getBoxes():
+                box = box_um(shape)
+                found = {"west": box[0] <= die[0], "east": box[2] >= die[2],
+                         "south": box[1] <= die[1], "north": box[3] >= die[3]}
+                if not found[side] or shape.getTechLayer().getName() != layer:
+                    wrong.append(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) on {shape.getTechLayer().getName()}")
+                positions[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    report("pin sides", not wrong,
+           f"{len(positions)} pins, {len(wrong)} off their side or layer" + (f": {wrong[:5]}" if wrong else ""))
+
+    # Event marker: each output above its input, within one M5 track
+    pairs = [(name, name.replace("_in", "_out")) for name in positions if re.match(r"event_\w+_in", name)]
+    apart = [f"{a} {positions[a][0]:.3f}, {b} {positions.get(b, (float('nan'),))[0]:.3f}" for a, b in pairs
+             if b not in positions or abs(positions[a][0] - positions[b][0]) > M5_PITCH]
+    report("event marker x offsets", pairs and not apart,
+           f"{len(pairs)} pairs, {len(apart)} more than {M5_PITCH} um apart" + (f": {apart[:3]}" if apart else ""))
+
+    # Routing layers
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report("routing layers", (low, high) == ("M2", "M7"), f"{low} to {high}")
+
+    # M7 reservation: every band blocked for signals over the die's height, and no supply shape in it
+    period = int(settings["M7_TRACK_PERIOD"])
+    reserved = int(settings["M7_RESERVED_TRACKS"])
+    obstructions = [box_um(o.getBBox()) for o in block.getObstructions()
+                    if o.getBBox().getTechLayer().getName() == "M7"]
+    supply = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    layers = {via.getTopLayer().getName(), via.getBottomLayer().getName()}
+                else:
+                    layers = {shape.getTechLayer().getName()}
+                if "M7" in layers:
+                    supply.append(box_um(shape))
+    bands = 0
+    open_bands = []
+    strapped = []
+    first = 0
+    while M7_OFFSET + first * M7_PITCH < die[2]:
+        band = (max(die[0], M7_OFFSET + first * M7_PITCH - M7_WIDTH / 2), die[1],
+                min(die[2], M7_OFFSET + (first + reserved - 1) * M7_PITCH + M7_WIDTH / 2), die[3])
+        bands += 1
+        covered = any(o[0] <= band[0] + 0.0005 and o[2] >= band[2] - 0.0005 and o[1] <= band[1] and o[3] >= band[3]
+                      for o in obstructions)
+        if not covered:
+            open_bands.append(f"{band[0]:.3f}")
+        inner = (band[0] + 0.0005, band[1], band[2] - 0.0005, band[3])
+        if any(overlaps(shape, inner) for shape in supply):
+            strapped.append(f"{band[0]:.3f}")
+        first += period
+    report("M7 bands blocked", bands > 0 and not open_bands,
+           f"{bands} bands of {reserved} tracks in {period}, {len(open_bands)} unblocked"
+           + (f" at x {open_bands[:5]}" if open_bands else ""))
+    m7_straps = len([shape for shape in supply if shape[3] - shape[1] > 0.5 * die_height])
+    report("M7 bands free of supply", not strapped and m7_straps > 0,
+           f"{m7_straps} M7 supply straps, {len(strapped)} bands touched" + (f" at x {strapped[:5]}" if strapped else ""))
+
+    print(f"{'FAILED: ' + ', '.join(failures) if failures else 'All floorplan checks passed.'}", flush=True)
+    sys.exit(1 if failures else 0)
+
+
+main()
