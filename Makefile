@@ -22,7 +22,7 @@ model:
 
 # Functional sign-off groups that need only the sources
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 4
 
 include flow/flow.mk
 
@@ -34,7 +34,7 @@ global-place: floorplan
 
 # Constraints and taps of the globally placed design
 early: global-place
-	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early -j 4
 
 # Floorplan and scan targets of the globally placed design
 floorplan-check: global-place
