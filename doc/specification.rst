@@ -527,6 +527,37 @@ the first's written value, which is forwarded. The head entry leaves as a
 track once all its candidates have ended, and a delimiter entry leaves as
 a track delimiter.
 
+Size and outline
+----------------
+
+The plan estimated about 50,000 cells for four workers. The first
+synthesis of the full design, with ``WORKERS`` at 4 and all eight SRAMs,
+gave 145,320 cells (136,500 without buffers), 23,844 flops and 247 clock
+gates, with 19,556 um2 of standard cells and 6,331 um2 of SRAMs. The
+planned size is corrected to about 145,000 cells, and the design is
+neither padded nor cut. The difference is in the multipliers, which map
+to about 1,600 cells for each 18 x 18 product and 1,300 for each 12 x 18
+screen product, and in the worker's operand and stage registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells after synthesis
+   * - one worker
+     - about 30,000
+   * - four workers
+     - about 120,000
+   * - stream front end (intakes, event control, screen, configuration)
+     - about 26,000
+   * - dispatch, parked store, buses, reorder buffer
+     - about 8,800
+
+The outline is 1.5 times as tall as it is wide and holds the cells and
+SRAMs at 53% utilization: a die of 185.76 x 278.64 um (51,760 um2) with a
+core of 181.44 x 274.32 um inside a 2.16 um margin. Both edges are
+multiples of the placement grid. The outline becomes final at RTL freeze.
+
 Event marker
 ------------
 

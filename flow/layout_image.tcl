@@ -7,7 +7,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Draw about 700 pixels across
+# Draw about 360 pixels across
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 700.0}] $::env(IMAGE_PNG)
+save_image -resolution [expr {$width / 360.0}] $::env(IMAGE_PNG)
