@@ -29,3 +29,13 @@ run did not reach.
      - -
      - 21,975
      - 01_first_placement.rst
+   * - 2
+     - e76fe03
+     - global placement, repair_design (repair_timing running)
+     - -648.6
+     - -353,477
+     - -
+     - 0.71% of tiles in the placer's estimate
+     - -
+     - 28,073 with the SRAMs
+     - 02_registered_operands.rst

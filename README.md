@@ -8,52 +8,89 @@ order. The block is one flat ASAP7 macro with eight SRAMs, built for
 961.9 MHz at SS, 0.63 V, 100 C with OCV, and nine copies are stacked north
 to south on the chip.
 
-![Placed layout](runs/placed.png)
+<img src="runs/placed.png" alt="Globally placed layout" width="240">
+
+The picture is the globally placed design of flow run 2: the stub banks in
+the west column, the seed queue and parked store in the centre band, the
+reorder buffer's register files on the east edge, and the supply straps.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the protocol
-models are complete, and the design is placed on its floorplan. Clock
-tree, routing, GDS and the full `signoff` run are the next stage.
+The design is not signed off. The specification, the reference model, the
+Murphi models, the whole RTL and the self-checking testbench are in, and
+the design places on its floorplan. The placed timing target of the trial
+netlist is not yet reached, and the clock tree, routing, GDS and the full
+`signoff` run have not been done.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case events | one every 432 cycles | 377 cycles | bench `workload`, see below |
-| Core clock at SS with 5% OCV, placed | 1039.6 ps, setup WNS >= 0 | see runs/ | placement run |
-| Cells | about 50,000 (estimate) | 137,232 after synthesis | flow `base` |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um | floorplan |
-| Insertion delay, skew | 350 ps, 80 ps | not yet built | |
-| SLVT share | at most 32% | not yet measured | |
-| IR drop | 3% per rail | not yet run | |
-| Liberty against extracted timing | 10 ps | not yet built | |
+| Throughput, worst-case events | one every 432 cycles | 377 cycles | bench `workload`, commit e76fe03 |
+| Bench runs | all pass | 11 of 11 | `signoff --only bench`, commit e76fe03 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, commit c0845ad |
+| Core clock at SS with 5% OCV | 1039.6 ps, setup slack >= 0 | -1337.8 ps after placement repair (run 1); run 2 in progress | runs/index.rst |
+| Cells | about 50,000 planned | 145,320 after synthesis | flow run 2, commit e76fe03 |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um die, 54.9% after global placement | flow run 2 |
+| SLVT share | at most 32% | 14.6% of cells after synthesis | flow run 2 |
+| Insertion delay, skew | 350 ps, 80 ps | not built yet | |
+| Hold at FF | met | not measured yet | |
+| IR drop | 3% per rail | not run yet | |
+| Liberty models against extracted timing | within 10 ps | not built yet | |
 
-## Open items
+## Closed and open
 
-Every item that is not met stands in `signoff/pending` with its figure.
+Closed:
+- the specification, interface and review record, with the second
+  review's cases S1, S2, S4 and S5 fixed and tested;
+- the bit-exact reference model and its nine testbench cases;
+- the two Murphi models, which pass and catch three planted faults;
+- the RTL of every unit, and the testbench with eleven runs that pass;
+- mutants in CI;
+- constraints for modes `func` and `shift`, the floorplan, pin plan, M7
+  reservation and power grid, through global placement in CI.
+
+Open:
+- placed setup slack: run 2, with the worker's operands registered, is
+  the next figure (runs/index.rst);
+- case S3 of the second review: the screen lanes meet at every seed, so an
+  event with long lists in different layers takes 651 cycles
+  (`signoff/pending`);
+- scan stitching, the clock tree, routing, GDS, coverage, the full
+  `signoff` run and the hand-off views.
+
+Every miss that a check has shown stands in `signoff/pending` with its
+figure. The design has one level, so there is no flat timing across
+levels.
 
 ## Using the repository
 
 The project needs these installed tools: `signoff` (the project's
-sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
-Verilog, KLayout, rumur and Python 3 with pytest.
+sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys,
+Verilator, KLayout, rumur and Python 3 with pytest.
+
+The test command is `make ci`. It runs the model's checks, `signoff` lock,
+design, bench and mutants, the flow through global placement,
+`signoff --early` on the placed database and the floorplan and scan
+checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff` lock, design, bench and mutants, the flow through global placement, `signoff --early` and the floorplan checks |
+| `make ci` | the test command above |
 | `make cases` | writes the testbench cases from the reference model |
 | `make model` | runs the two Murphi models (about four minutes) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
+| `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, in `build/flow` |
 
-`build` may be a link to a folder elsewhere, and every result is rebuilt
-from the committed files.
+`build` may be a link to a folder elsewhere. Every result is rebuilt from
+the committed files.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | the specification, with the floorplan and clocking |
+| doc/specification.rst | the specification, with sizes, floorplan and clocking |
 | doc/interface.rst | ports, registers and the outcome of colliding requests |
-| doc/design_review.rst | review findings and their fixes |
+| doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/verification.rst | the test plan and results |
+| doc/protocol_models.rst | the Murphi models and what they found |
+| doc/worker.rst, doc/dispatch.rst, doc/front_end.rst | the units |
 | doc/physical.rst | floorplan, power grid, constraints and flow |
 | runs/ | the table of flow runs and a record of each run that decided something |
