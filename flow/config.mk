@@ -40,7 +40,7 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# The outline is fixed from the first synthesis of the full design (doc/physical.rst, Outline).
+# The outline is fixed from the first synthesis of the full design (physical design notes, Outline).
 export CORE_MARGIN_UM = 2.16
 export DIE_AREA = 0 0 185.76 278.64
 export CORE_AREA = 2.16 2.16 183.60 276.48
@@ -73,4 +73,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# The stock metrics reports take minutes a stage at this size, and flow/place_report.tcl writes the figures used.
+export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

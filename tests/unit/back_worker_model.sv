@@ -1,6 +1,6 @@
 // Worker model for the back-end unit test
 
-// The update is a stand-in with the worker's timing: the stub's low byte is
+// The update is a simplified one with the worker's timing: the stub's low byte is
 // the chi-square increment, and the stub's phi and z are added to phi0 and z0.
 module back_worker_model (
     input  logic         clk,
@@ -23,7 +23,7 @@ module back_worker_model (
     logic         failed;
     logic [16:0]  chi2_sum;
 
-    // Apply the stand-in update
+    // Apply the simplified update
     always_comb begin
         increment = {8'd0, issue_stub[7:0]};
         failed = increment > issue_cut;
