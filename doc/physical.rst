@@ -46,8 +46,8 @@ Floorplan
 ---------
 
 The SRAMs are placed by ``flow/floorplan.py plan``, which finds them by
-master name and tells apart the four stub banks (and the two register
-files) by the index in their instance names. Every SRAM has its pins on its
+master name and tells the four stub banks apart by the layer index in
+their instance names. Every SRAM has its pins on its
 west edge on M4 and blocks M1 to M4, so no SRAM is rotated. A mirrored SRAM
 (MY) faces its pins east.
 
@@ -99,14 +99,14 @@ and the parked store (pins west, towards the same arbiter and issue
 register). The two reorder buffer register files stand against the east
 edge about the middle, pins west, beside the track pins. The space between
 the west column, the seed queue, the parked store and the east column is
-split into three equal channels of 21 um. The worker bands fill the core
+split into three equal channels of 35.5 um. The worker bands fill the core
 south and north of the centre band, and the placer is left to arrange them,
 since the workers have no SRAM.
 
 Macro origins are snapped to 0.432 um in x and 2.16 um in y from the core
 corner, which puts every SRAM pin on an M4 track and every SRAM edge on a
 row boundary. Each SRAM has a keep-out of 2.16 um (eight rows) on every
-side: the rows are cut there (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
+side. The rows are cut there (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
 SRAM power grid uses the same halo.
 
 Pin plan
@@ -240,7 +240,8 @@ The SRAMs' supply pins are M4 bars. The core grid's M5 straps run over
 every SRAM, and an SRAM grid joins them to the bars with M4 to M5 vias.
 Where an M5 strap overlaps an SRAM edge by less than a via, pdngen leaves
 that crossing out (warning PDN-0110, 308 crossings at the stub banks' east
-edges); every bar still has vias on the other straps.
+edges and the register files' west edges). Every bar still has vias on the
+other straps.
 ``check_power_grid`` runs after the grid is built and after placement, and
 stops the flow on a supply shape or cell that the grid doesn't reach.
 
@@ -325,7 +326,7 @@ register next to each pin, are:
    * - ``scan_in``, ``scan_out`` (chains 0 to 14; chain 15)
      - ``core_clk``; ``fabric_clk``
      - 30% of the period
-     - 696.5; 2675
+     - 696.7; 2675
 
 The event marker's 628.6 ps must carry the marker from the south edge to
 its register and on to the north edge, 139 um each way. The AHB-Lite ports
@@ -362,6 +363,10 @@ Minimum delays are 0 everywhere.
 
 No path is declared false in full, and there are no clock groups.
 
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+the shift mode the flow's own timer leaves the gated registers untimed.
+Sign-off times them, and the shift mode is judged there.
+
 Scan
 ----
 
@@ -395,8 +400,10 @@ Flow settings
        in both
      - repairs see setup at SS and hold at FF
    * - all
-     - ``DONT_USE_CELLS`` on make's command line, adding ``DFFHQx4``
-     - the platform overwrites the variable, and ``DFFHQx4`` has no scan twin
+     - ``DONT_USE_CELLS`` on make's command line, adding ``DFFHQx4`` and
+       dropping the platform's ``SDF*`` and ``ICG*``
+     - the platform overwrites the variable, ``DFFHQx4`` has no scan twin,
+       and repair may then size the scan flops and clock gates
    * - all
      - ``LAYER_PARASITICS_FILE``
      - the clock wire estimate on M5
@@ -438,9 +445,17 @@ Flow settings
        not finish one pass in 15 minutes at 72,000 cells; timing is repaired
        after global placement instead
    * - placement
-     - ``POST_RESIZE_TCL``, ``POST_DETAIL_PLACE_TCL``
-     - setup repair at SS after the electrical repair, then the supply and
-       constraint checks and the timing report
+     - ``POST_RESIZE_TCL``
+     - setup repair at SS after the electrical repair, on the worst fifth of
+       the failing endpoints and in at most 500 passes, which took 27
+       minutes; the clock tree stage repairs again
+   * - placement
+     - ``POST_DETAIL_PLACE_TCL``
+     - the supply and constraint checks, cell counts and the timing report
+       (``3_place_timing.rpt``)
+   * - placement
+     - ``SKIP_REPORT_METRICS = 1``
+     - the stock metrics take minutes a stage at this size
 
 Running the flow
 ----------------
@@ -477,6 +492,86 @@ track of each other, the routing layers M2 to M7, and every M7 band
 blocked and free of supply shapes. It runs in OpenROAD's Python and starts
 it when needed.
 
-The check was seen to fail on a spoiled copy of a placed database, with
-the parked store mirrored and ``track_valid`` moved to the west edge, and
-on a copy of the settings with ``MAX_ROUTING_LAYER = M9``.
+The check was seen to fail on a spoiled copy of the placed database, with
+the parked store mirrored (which also moved it over rows and cells) and
+``track_valid`` moved to the west edge, and on a copy of the settings with
+``MAX_ROUTING_LAYER = M9``.
+
+``make placed-image`` draws the placed design into ``runs/placed.png``.
+
+First placement
+---------------
+
+The figures below come from flow run 3 (the record of runs), which placed
+the RTL of commit fb44f35 with the flow settings of commit 45739f8, at the
+slow corner in functional mode, with ideal clocks and placement
+parasitics. That RTL has the first worker, before its operands were
+registered. They are estimates, because the SRAMs have typical views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells, taps left out
+     - 134,762
+   * - of which buffers
+     - 3,228
+   * - of which inverters
+     - 17,757
+   * - flops and clock gates
+     - 21,863
+   * - other logic
+     - 91,642
+   * - tie cells
+     - 272
+   * - tap cells
+     - 5,926
+   * - SLVT cells
+     - 31,475 (23.4%)
+   * - cell and SRAM area
+     - 26,858 um2, 54.0% of the core
+   * - setup WNS, TNS at SS
+     - -139.6 ps, -12,720 ps (609 endpoints)
+   * - hold WNS, TNS at FF, before the tree
+     - -6.9 ps, -127 ps
+   * - ``fabric_clk`` setup WNS at SS
+     - +1102.7 ps
+
+The three worst endpoints are the stub screen's ``g_lane[N].hit`` flops,
+fed from ``u_front.u_stub_screen.step_slot[5]`` (-139.6, -117.6 and
+-106.1 ps). The register drives a wide buffer tree of five levels and
+then 20 levels of window logic. The next are a worker multiplier's first
+stage, from ``datapath_phi.radius_q[1]`` to ``sum_q`` and ``carry_q``
+(-73.9 ps), the gain path from ``datapath_phi.exponent_q[0][11]`` to
+``kalman0_q`` (-62.6 ps) and the normalisation from
+``datapath_z.normal_q[13]`` to ``seed_q[7]`` (-60.5 ps). Every port path
+meets its budget, the closest being ``track_data`` with 283 ps to spare.
+The early sign-off run (``signoff run --early``) on this database passed
+its lock, placement, exceptions, constrained and sdc checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+   * - synthesis
+     - 14 minutes
+   * - floorplan
+     - 8 minutes
+   * - global placement
+     - 11 minutes
+   * - electrical repair (``repair_design``)
+     - 48 minutes
+   * - setup repair
+     - 27 minutes
+   * - detailed placement and report
+     - 12 minutes
+
+The first placement of the flat netlist had a setup WNS of -1794 ps at
+global placement. Flat synthesis had merged the four workers' ``phase``
+registers into one, and ABC had buffered its fanout as a chain of 14
+``BUFx2`` cells with ten loads each. Keeping each worker whole until it is
+mapped, and removing the ABC buffers before placement, took the WNS after
+the electrical repair from -1338 ps (2796 endpoints) to -612 ps (2034
+endpoints), on RTL that also changed in between.

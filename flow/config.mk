@@ -5,7 +5,6 @@ export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_DIR = $(PROJECT_ROOT)/flow
 export FLOW_SDC = $(FLOW_DIR)/snowdrop_kfs.func.sdc
-export SHIFT_SDC = $(FLOW_DIR)/snowdrop_kfs.shift.sdc
 
 # Sources
 # The RTL list is design.json's, without the behavioural SRAM models, which the kit's Liberty replaces.
@@ -46,10 +45,10 @@ export DIE_AREA = 0 0 185.76 278.64
 export CORE_AREA = 2.16 2.16 183.60 276.48
 export TARGET_UTILIZATION = 53
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-# ABC buffers a high fanout as a chain of BUFx2 with ten loads each, up to 14 deep, which repair_design doesn't
-# undo. They are removed, and placement buffers the nets again as trees.
-export REMOVE_ABC_BUFFERS = 1
 export SYNC_FIRST_STAGE = *_sync.first*
+# ABC buffers a high fanout as a chain of BUFx2 with ten loads each, up to 14 deep, which repair_design doesn't
+# undo. They are removed, and placement buffers the nets again as trees, which takes about 50 minutes.
+export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_HALO_UM = 2.16

@@ -260,7 +260,6 @@ def plan_macros(design):
 
 
 def plan_pins(design, placed, event_x):
-    die_x0, die_y0, die_x1, die_y1 = design.die
     core_x0, core_y0, core_x1, core_y1 = design.core
     names = [name for name, _ in design.ports]
     m5_straps = straps("PDN_M5_STRAPS", core_x0, core_x1)

@@ -34,5 +34,5 @@ outline: synth
 
 # Picture of the placed design
 placed-image: place
-	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(FLOW_ROOT)/runs/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_FULL=$(FLOW_WORK)/placed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl

@@ -2,12 +2,9 @@
 
 read_db $::env(IMAGE_ODB)
 
-# Show cells, macros, pins and the M7 bands, without the supply grid
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+# Draw at 0.25 um a pixel, where the cells still show, without the supply grid
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_FULL)
 
-# Draw about 360 pixels across
-set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 360.0}] $::env(IMAGE_PNG)
+# Shrink it to 400 pixels across in 64 colours
+exec convert $::env(IMAGE_FULL) -resize 400x -colors 64 $::env(IMAGE_PNG)

@@ -39,3 +39,13 @@ run did not reach.
      - -
      - 28,073 with the SRAMs
      - 02_registered_operands.rst
+   * - 3
+     - fb44f35
+     - detailed placement (setup repair capped at the worst 20% of endpoints)
+     - -139.6
+     - -12,720
+     - -6.9 at FF, before the tree
+     - not measured
+     - -
+     - 26,858 with the SRAMs
+     - 03_kept_workers.rst
