@@ -34,10 +34,48 @@ therefore stops after global placement. The timer then read::
      - worker multiplier first stage
      - reorder buffer write data
 
-The worker no longer leads the list. The worst path is now the reorder
-buffer's merge, which reads the register file, compares the stored result
-with the arriving one and writes the better one back in the same cycle.
-The register file's typical-only view carries a 10% derate on top of its
-read time, so that path is the next RTL fix, by registering the read data
-before the compare. The slack after repair_timing and detailed placement
-of this run was not available when this record was written.
+The worker no longer led the list. Setup repair, capped at the worst 20%
+of the failing endpoints, took 31 minutes and ended with no failing
+endpoint. Detailed placement then moved the slack back a little. The
+flow's own report after detailed placement read::
+
+    slow  max WNS      -8.2 ps  TNS       -119.1 ps
+    slow  min WNS      10.4 ps  TNS          0.0 ps
+    fast  max WNS     353.2 ps  TNS          0.0 ps
+    fast  min WNS     -11.0 ps  TNS       -118.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed placement
+     - Run 3 (first worker)
+     - Run 2
+   * - Setup WNS at SS
+     - -139.6 ps
+     - -8.2 ps
+   * - Setup TNS at SS
+     - -12,720 ps
+     - -119.1 ps
+   * - Hold WNS at FF, before the tree
+     - -6.9 ps
+     - -11.0 ps
+   * - Utilization (floorplan check)
+     - 54.0%
+     - 56.4%
+   * - SLVT cells
+     - 23.4%
+     - 10.6% (14,797 of 140,223)
+
+The worst setup path runs from ``u_front.u_stub_screen.head_pointer[2]``
+to ``u_reorder.pending[28][0]``, through the back end's admission, whose
+ready depends on the screen's outputs in the same cycle. The -52 ps bound
+of the trial netlist is met. The hold misses at FF are left to the repair
+after the clock tree, which will see the tree's own latencies. The
+floorplan check passed on this database, with no cell in any SRAM
+keep-out. The SRAM views are typical only, so these figures are
+estimates.
+
+A change that registers the reorder buffer's read data before the compare
+passed the unit and top-level benches but let a new mutant through
+(a constant bit of worker 2's r-z reciprocal table, which the cases do
+not reach), so it was not taken into this run or the repository yet.

@@ -31,13 +31,13 @@ run did not reach.
      - 01_first_placement.rst
    * - 2
      - e76fe03
-     - global placement, repair_design (repair_timing running)
-     - -648.6
-     - -353,477
-     - -
+     - detailed placement
+     - -8.2
+     - -119.1
+     - -11.0 at FF, before the tree
      - 0.71% of tiles in the placer's estimate
      - -
-     - 28,073 with the SRAMs
+     - 28,084 with the SRAMs
      - 02_registered_operands.rst
    * - 3
      - fb44f35

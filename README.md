@@ -10,7 +10,7 @@ to south on the chip.
 
 <img src="runs/placed.png" alt="Globally placed layout" width="240">
 
-The picture is the placed design of flow run 3: the stub banks in the west
+The picture is the placed design of flow run 2: the stub banks in the west
 column, the seed queue and parked store in the centre band, and the
 reorder buffer's register files on the east edge.
 
@@ -18,20 +18,20 @@ reorder buffer's register files on the east edge.
 
 The design is not signed off. The specification, the reference model, the
 Murphi models, the whole RTL and the self-checking testbench are in, and
-the design places on its floorplan. The placed timing target of the trial
-netlist is not yet reached, and the clock tree, routing, GDS and the full
-`signoff` run have not been done.
+the design places on its floorplan. The placed timing bound of the trial
+netlist is reached (-8.2 ps against -52 ps), and the clock tree,
+routing, GDS and the full `signoff` run have not been done.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, worst-case events | one every 432 cycles | 377 cycles | bench `workload`, commit e76fe03 |
 | Bench runs | all pass | 11 of 11 | `signoff --only bench`, commit e76fe03 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, commit c0845ad |
-| Core clock at SS with 5% OCV, placed | 1039.6 ps, setup slack >= 0 (-52 ps for the trial netlist) | -139.6 ps, TNS -12,720 ps | flow run 3, RTL fb44f35 |
-| Hold at FF before the clock tree | met | -6.9 ps | flow run 3 |
+| Core clock at SS with 5% OCV, placed | 1039.6 ps, setup slack >= 0 (-52 ps for the trial netlist) | -8.2 ps, TNS -119.1 ps | flow run 2, RTL e76fe03 |
+| Hold at FF before the clock tree | met | -11.0 ps, TNS -118.2 ps | flow run 2 |
 | Cells | about 50,000 planned | 145,320 after synthesis | flow run 2, commit e76fe03 |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um die, 54.0% placed | flow run 3 |
-| SLVT share | at most 32% | 14.6% of cells after synthesis | flow run 2 |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um die, 56.4% placed | flow run 2 |
+| SLVT share | at most 32% | 10.6% of placed cells | flow run 2 |
 | Insertion delay, skew | 350 ps, 80 ps | not built yet | |
 | IR drop | 3% per rail | not run yet | |
 | Liberty models against extracted timing | within 10 ps | not built yet | |
@@ -49,9 +49,9 @@ Closed:
   reservation and power grid, through global placement in CI.
 
 Open:
-- placed setup slack: run 3 misses by 139.6 ps in the stub screen and the
-  first worker's multipliers; run 2, with the worker's operands
-  registered, had not finished its setup repair (the record of runs);
+- placed setup slack: run 2 misses by 8.2 ps on the path from the stub
+  screen through the back end's admission, within the trial bound of
+  -52 ps but not yet met;
 - case S3 of the second review: the screen lanes meet at every seed, so an
   event with long lists in different layers takes 651 cycles
   (`signoff/pending`);
