@@ -4,9 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci signoff-function early floorplan-check
+.PHONY: all cases model-test model check ci signoff-function early floorplan-check signoff
 
-all: place
+all: finish
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -30,7 +30,7 @@ include flow/flow.mk
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 .PHONY: global-place
 global-place: floorplan
-	$(ORFS) $(GLOBAL_PLACED_ODB)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Constraints and taps of the globally placed design
 early: global-place
@@ -38,6 +38,10 @@ early: global-place
 
 # Floorplan and scan targets of the globally placed design
 floorplan-check: global-place
-	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk
 
 ci: model-test signoff-function early floorplan-check
+
+# Rebuild the level to GDS and sign it off
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --out build/signoff/snowdrop_kfs -j 8

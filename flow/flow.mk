@@ -15,24 +15,61 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/conf
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth floorplan place outline placed-image
+STAGE = $(PYTHON_EXE) $(FLOW_ROOT)/flow/stage.py
+STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+PYTHON_EXE ?= python3
+
+# Stage inputs, each with the settings of its stage
+RTL_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")
+FLOW_COMMON = flow/config.mk flow/flow.mk flow/stage.py flow/parasitics.tcl flow/snowdrop_kfs.func.sdc
+SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_COMMON) flow/settings/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.py flow/floorplan.tcl \
+  flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS = flow/settings/place.mk flow/place_repair.tcl flow/place_report.tcl
+CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/scan_stitch.tcl flow/cts_finish.tcl
+ROUTE_INPUTS = flow/settings/route.mk
+FINISH_INPUTS = flow/settings/finish.mk
+
+# Run a stage unless its inputs and the stage before it are unchanged
+# $(1) stage, $(2) stage before, $(3) result, $(4) inputs, $(5) flow targets
+define flow-stage
+	cd $(FLOW_ROOT) && if $(STAGE) check $(STAMPS) $(1) $(2) $(3) -- $(4); then true; else \
+	  $(ORFS) $(5) && $(STAGE) write $(STAMPS) $(1) $(2) $(3) -- $(4); fi
+endef
+
+.PHONY: synth floorplan place cts route finish flow outline placed-image routed-image
 
 # Fail on a constraint that names nothing, which OpenSTA only warns about.
 synth:
-	$(ORFS) synth
+	$(call flow-stage,synth,none,$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 	@! grep -E "\[WARNING STA-[0-9]+\] (.*'.*' not found|no valid objects)" $(FLOW_LOGS)/1_synth.log
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(call flow-stage,floorplan,synth,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_INPUTS),do-floorplan)
 
 place: floorplan
-	$(ORFS) place
+	$(call flow-stage,place,floorplan,$(PLACED_ODB),$(PLACE_INPUTS),do-place)
+
+cts: place
+	$(call flow-stage,cts,place,$(FLOW_RESULTS)/4_cts.odb,$(CTS_INPUTS),do-cts)
+
+route: cts
+	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),do-route)
+
+finish: route
+	$(call flow-stage,finish,route,$(FLOW_RESULTS)/6_final.gds,$(FINISH_INPUTS),do-finish do-gds)
+
+flow: finish
 
 # Outline that the present synthesis needs
 outline: synth
-	python3 $(FLOW_ROOT)/flow/floorplan.py size $(FLOW_REPORTS)/synth_stat.txt $(FLOW_ROOT)/flow/config.mk
+	python3 $(FLOW_ROOT)/flow/floorplan.py size $(FLOW_REPORTS)/synth_stat.txt $(FLOW_ROOT)/flow/settings/floorplan.mk
 
-# Picture of the placed design
+# Pictures of the placed and routed design
 placed-image: place
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_FULL=$(FLOW_WORK)/placed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl
+
+routed-image: finish
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_FULL=$(FLOW_WORK)/routed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl

@@ -31,7 +31,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 }
 
 # Hold scan shift off, because the shift mode times the scan paths with its own constraints.
-set_case_analysis 0 [get_ports scan_enable]
+# The flow sets FLOW_SCAN_ENABLE_FREE from the clock tree on, so that its hold repair also sees the shift paths.
+if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_enable]
+}
 
 # Port drive and load
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]

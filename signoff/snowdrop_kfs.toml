@@ -1,11 +1,15 @@
-include = "signoff/snowdrop_kfs.limits.toml"
+include = ["signoff/snowdrop_kfs.limits.toml", "signoff/snowdrop_kfs.power.toml"]
 design = "design.json"
 patience = 4
 
+# Flow work folder; another run is judged with -D work=build/NAME
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/snowdrop_kfs/base/1_synth.v"
-odb = "build/flow/results/asap7/snowdrop_kfs/base/6_final.odb"
-gds = "build/flow/results/asap7/snowdrop_kfs/base/6_final.gds"
+synth = "$work/results/asap7/snowdrop_kfs/base/1_2_yosys.v"
+odb = "$work/results/asap7/snowdrop_kfs/base/6_final.odb"
+gds = "$work/results/asap7/snowdrop_kfs/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,76 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+# Join each SRAM clock pin to the nearest leaf of its register tree
+# A leaf net is one that a tree buffer drives and that reaches flop clock pins. The walk stops at clock gates, so
+# an SRAM joins a branch whose arrival matches the ungated flops.
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root_name
+  lassign [[$pin getInst] getLocation] pin_x pin_y
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 921 "The clock net $root_name is gone after the tree was built."
+  }
+  set pending [list $root]
+  set best NULL
+  set best_distance 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+        # Dummy loads of the tree builder drive nothing.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        set feeds_flops 1
+      }
+    }
+    if {!$feeds_flops} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 920 "No leaf of the $root_name tree was found for [[$pin getInst] getName]/[[$pin getMTerm] getName]."
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] joined to [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# Read the constraints again with the built tree
+# Port budgets now count from the tree's mean arrival, as sign-off counts them. SDC_FILE is no longer set here.
+set ::clock_tree_built 1
+set ::env(FLOW_SCAN_ENABLE_FREE) 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -repair_tns 20 -max_passes 500 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

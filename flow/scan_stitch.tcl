@@ -1,0 +1,181 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core_chains 15
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set tree_master [$db findMaster BUFx12f_ASAP7_75t_R]
+
+# Trace a clock net back through gates and buffers to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Sort scan flops by clock domain
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set location [$inst getLocation]
+  set entry [list [lindex $location 0] [lindex $location 1] $inst]
+  switch -- $port {
+    core_clk {lappend core_flops $entry}
+    fabric_clk {lappend fabric_flops $entry}
+    default {utl::error FLW 930 "[$inst getName] is clocked from '$port', which has no scan chain."}
+  }
+}
+puts "Scan flops: [llength $core_flops] on core_clk, [llength $fabric_flops] on fabric_clk"
+
+# Order each chain along a loop from the south edge
+# Core flops are cut by x into strips of equal count. Each chain runs north through the west half of its strip
+# and back south through the east half, so that both of its ends lie near the south edge and the scan pins.
+set chains {}
+set core_flops [lsort -integer -index 0 $core_flops]
+set total [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  set strip [lrange $core_flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set west [lsort -integer -index 1 [lsort -integer -index 0 [lrange $strip 0 [expr {$half - 1}]]]]
+  set east [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 0 [lrange $strip $half end]]]
+  lappend chains [concat $west $east]
+}
+set fabric_west [lsort -integer -index 1 [lsort -integer -index 0 $fabric_flops]]
+lappend chains $fabric_west
+
+# Drop the tie cells on the scan outputs
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      utl::error FLW 931 "[$bterm getName] is driven by [$inst getName], not by a tie cell."
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Stitch the chains
+# SDFH has only QN, so each flop shifts the inverse of its predecessor's bit.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain clock length first last"
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lmap entry [lindex $chains $chain] {lindex $entry 2}]
+  if {![llength $flops]} {
+    utl::error FLW 932 "Scan chain $chain has no flops."
+  }
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+
+  # Buffer the scan input beside the first flop
+  set head [lindex $flops 0]
+  set head_net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $head_net
+  place_beside $buffer {*}[$head getLocation]
+
+  set previous $head_net
+  foreach flop $flops {
+    set shift_in [$flop findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # Buffer the scan output beside the last flop
+  set tail [lindex $flops end]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  place_beside $buffer {*}[$tail getLocation]
+
+  set clock [expr {$chain < $core_chains ? "core_clk" : "fabric_clk"}]
+  puts $report "$chain $clock [llength $flops] [$head getName] [$tail getName]"
+  puts "Scan chain $chain on $clock: [llength $flops] flops"
+}
+close $report
+
+# Buffer scan_enable as a two-level tree
+# The enable is held constant in both modes, so repair_design leaves its 24,000 loads on one net. Each tile of the
+# core gets a leaf buffer, and the leaves of each column share a column buffer fed from the root at the pin.
+set enable_net [[$block findBTerm scan_enable] getNet]
+set tile [expr {round(5.4 * $dbu)}]
+set core [$block getCoreArea]
+array unset tiles
+foreach iterm [$enable_net getITerms] {
+  set location [[$iterm getInst] getLocation]
+  set column [expr {([lindex $location 0] - [$core xMin]) / $tile}]
+  set row [expr {([lindex $location 1] - [$core yMin]) / $tile}]
+  lappend tiles($column,$row) $iterm
+}
+set root_net [odb::dbNet_create $block scan_enable_root]
+set root [odb::dbInst_create $block $tree_master scan_enable_root_buffer]
+[$root findITerm A] connect $enable_net
+[$root findITerm Y] connect $root_net
+set pin_box [lindex [[lindex [[$block findBTerm scan_enable] getBPins] 0] getBoxes] 0]
+place_beside $root [$pin_box xMin] [$core yMin]
+array unset column_nets
+set leaves 0
+foreach key [lsort [array names tiles]] {
+  lassign [split $key ,] column row
+  if {![info exists column_nets($column)]} {
+    set column_net [odb::dbNet_create $block "scan_enable_column\[$column\]"]
+    set column_buffer [odb::dbInst_create $block $tree_master "scan_enable_column_buffer_$column"]
+    [$column_buffer findITerm A] connect $root_net
+    [$column_buffer findITerm Y] connect $column_net
+    place_beside $column_buffer [expr {[$core xMin] + $column * $tile + $tile / 2}] [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 2}]
+    set column_nets($column) $column_net
+  }
+  set leaf_net [odb::dbNet_create $block "scan_enable_tile\[$column\]\[$row\]"]
+  set leaf [odb::dbInst_create $block $buffer_master "scan_enable_tile_buffer_${column}_$row"]
+  [$leaf findITerm A] connect $column_nets($column)
+  [$leaf findITerm Y] connect $leaf_net
+  place_beside $leaf [expr {[$core xMin] + $column * $tile + $tile / 2}] [expr {[$core yMin] + $row * $tile + $tile / 2}]
+  foreach iterm $tiles($key) {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr leaves
+}
+puts "scan_enable tree: [array size column_nets] column buffers, $leaves tile buffers"
+
+# Join the new cells to the supplies and legalize them
+global_connect
+detailed_placement
