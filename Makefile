@@ -22,7 +22,7 @@ model:
 
 # Functional sign-off groups that need only the sources
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 include flow/flow.mk
 

@@ -162,7 +162,8 @@ Runs
    * - ``+test=homes``
      - ``homes``
      - 64 seeds with two in-window stubs in layer 1, then mixed events,
-       so that parked grants run back to back.
+       so that parked grants run back to back, then a sweep of every
+       reciprocal-table index in every worker (see Coverage).
      - R1 (and traffic for the RTL assertions of R5 and R6)
      -
    * - ``+test=capacity``
@@ -261,7 +262,7 @@ Results
      - 0.13 s
    * - ``homes``
      - pass
-     - 0.19 s
+     - 0.99 s
    * - ``capacity``
      - pass
      - 0.17 s
@@ -284,7 +285,7 @@ Results
      - pass, ``event_interval_cycles`` 377 (mean 376.2)
      - 0.40 s
 
-The eleven runs take 2.9 to 3.4 s together, and the Verilator build about 40 s.
+The eleven runs take about 4.0 s together, and the Verilator build about 40 s.
 In ``core_reset`` the ready outputs and ``track_valid`` are low from edge 4
 after ``core_rst_n`` falls, and the abort delimiter, the resumed events,
 the beats offered in the first cycle after the reset (moved at edge 5),
@@ -305,14 +306,82 @@ back, and a stub intake that stored stubs beyond 127 over the start of its
 half failed ``capacity`` on the first track of the event that overflows
 every layer.
 
+Coverage
+--------
+
+``signoff run signoff/snowdrop_kfs.toml --only coverage -j 4`` builds the
+testbench with Verilator line coverage, runs the eleven runs and counts
+every line and branch of the RTL, with all instances of a module counted
+as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
+without procedures, and every module here has them, so it gives no toggle
+figure. No exclusion is needed.
+
+.. list-table:: Coverage on the current RTL
+   :header-rows: 1
+
+   * - Figure
+     - Before the table sweep
+     - With the table sweep
+   * - lines
+     - 1007 of 1007 (100%)
+     - 1007 of 1007 (100%)
+   * - branches
+     - 395 of 395 (100%)
+     - 395 of 395 (100%)
+   * - toggles
+     - not judged
+     - not judged
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+Line coverage counts the decode of ``recip_table`` as one line, so it
+cannot tell you which of the 256 entries a run reads. Every worker has its
+own table in each projection, and a wrong entry changes only the slots
+that the schedule gives that worker. The ``homes`` case therefore ends
+with a table sweep of 34 events (3,357 seeds, 13,428 updates). The
+innovation variance of an update depends only on the radii of the layers
+before it, so ``tests/gen_cases.py`` picks radius sequences that reach
+every table index in at least 32 updates of each projection. It places
+each stub so that the increment of each projection is about 150 to 450
+(units of 1/16), which lets a wrong entry show in the track.
+
+The indexes were counted in a separate build of the testbench, which is
+not kept, that recorded the index loaded into multiplier 1 in cycle 6 of
+every valid slot of each datapath. For every case that runs under one
+configuration, the model gives the same set of indexes.
+
+.. list-table:: Table indexes reached in each worker, of 256
+   :header-rows: 1
+
+   * - Stimulus
+     - r-phi
+     - r-z
+   * - eleven runs, before the sweep
+     - 147 to 165
+     - 214 to 224
+   * - ``homes`` alone, with the sweep
+     - 256
+     - 256
+
+Bits 0 to 7 of an entry are mostly absorbed by the Newton step, because
+the error of ``y1`` is about the square of that of ``y0``, so a change
+there often leaves every track as it was. In the model, inverting bit 11
+or above of any entry changes at least 4 tracks of ``homes`` in each
+projection. On the vectors before the sweep, inverting bit 11 left every
+track of ``homes``, ``random``, ``workload`` and ``config`` unchanged for
+most entries, in each of those cases.
+
 Mutants
 -------
 
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
-them caught. On the RTL of the results above it caught 26 of 30 and 19 of
-20 in 459 s. None of the five survivors can change a port under legal
-inputs, so no run can catch them.
+them caught. On the current RTL with the table sweep it caught 26 of 30
+and 18 of 20 in 468 s. Among them is an inverted bit 11 of a table entry
+in worker 2's r-z datapath, which fails ``homes`` with 14 track errors
+and ``core_reset`` with 2. None of the six survivors can change a port under legal inputs,
+so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +406,12 @@ inputs, so no run can catch them.
        high register file stuck at 1
      - That is bit 111 of the entry, above the 97 bits that the reorder
        buffer writes and reads.
+   * - ``update_datapath.sv:146``, reset of ``phase`` lost in worker 1's
+       r-phi datapath
+     - ``phase`` only shifts in ``capture``, which is low for worker 1 in
+       reset because the capture turn resets to worker 2. Four cycles of
+       reset clear it as the reset does, and after a shorter reset the
+       stale bits leave before any slot can be granted.
    * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` (read
        data reloaded on write cycles)
      - A bank is written only in a cycle without a read, and every read is

@@ -19,6 +19,10 @@ SIZE_LIMIT = 3 * 1024 * 1024
 RADII = (800, 1600, 2400, 3200)
 NOISE = (4, 8)
 
+# The worker of an update is set by the schedule, not by the vectors, so every reciprocal table index gets
+# 32 updates in each projection, which spreads it over all four workers.
+SWEEP_DEPTH = 32
+
 # Radius sequences found by search whose last update has S below 1
 SMALL_VARIANCE_RADII = (
     (4094, 3734, 4000, 4094),
@@ -156,6 +160,109 @@ def sorted_event(number, config, rng, truths, counts, extras=None, order=None):
             lengths.append(count)
         event.seeds.append(Seed(*states[rank], tuple(pointers), tuple(lengths)))
     return event
+
+
+# Reciprocal table sweep
+# The innovation variance of an update depends only on the radii of the layers before it, so the table index of
+# every update is chosen through the radii alone. Residuals are then set so each increment lands near a chosen
+# chi-square, which keeps a wrong table entry visible in the track.
+
+def table_index(variance):
+    variance = max(variance, 1)
+    exponent = variance.bit_length() - 1
+    return ((variance << (16 - exponent)) >> 8) - 256
+
+
+def table_indexes(radii):
+    projections = [(0, 0) + arith.START_RPHI[:3], (0, 0) + arith.START_RZ[:3]]
+    variances = (arith.START_RPHI[3], arith.START_RZ[3])
+    indexes = []
+    for r in radii:
+        step = []
+        for projection, variance in enumerate(variances):
+            step.append(table_index(model.innovation_variance(projections[projection], r, variance)))
+            projections[projection], _ = arith.update(projections[projection], r, 0, variance)
+        indexes.append(tuple(step))
+    return indexes
+
+
+def random_radius(rng):
+    return rng.choice((rng.randrange(4096), rng.randrange(4096), rng.randrange(1024), rng.randrange(64)))
+
+
+def sweep_radii(rng, depth):
+    """Pick radius sequences until every table index is reached depth times in each projection"""
+    need = [[depth] * 256 for _ in range(2)]
+    pool = [tuple(random_radius(rng) for _ in range(model.LAYERS)) for _ in range(40 * 256 * depth // 8)]
+    pool = [(radii, table_indexes(radii)) for radii in pool]
+    chosen = []
+    for threshold in (7, 5, 3, 2, 1):
+        remaining = []
+        for radii, indexes in pool:
+            gain = sum(1 for step in indexes for projection in range(2) if need[projection][step[projection]] > 0)
+            if gain < threshold:
+                remaining.append((radii, indexes))
+                continue
+            for step in indexes:
+                for projection in range(2):
+                    need[projection][step[projection]] -= 1
+            chosen.append(radii)
+        pool = remaining
+    if any(value > 0 for row in need for value in row):
+        raise AssertionError("the radius pool misses some table indexes")
+    rng.shuffle(chosen)
+    print(f"table sweep: {len(chosen)} radius sequences, every table index at least {depth} times in each projection")
+    return chosen
+
+
+def sweep_stub(rng, state, projections, r, config, layer):
+    """Place a stub whose residual gives an increment of about 150 to 450 in each projection"""
+    windows = (config.window_phi[layer], config.window_z[layer])
+    variances = (arith.START_RPHI[3], arith.START_RZ[3])
+    measurements = []
+    for projection in range(2):
+        x0, x1 = projections[projection][:2]
+        s = max(1, model.innovation_variance(projections[projection], r, variances[projection]))
+        target = rng.uniform(150, 450)
+        size = min(360, int((target * s / 16) ** 0.5))
+        seed_projection = arith.project(state[2 * projection], state[2 * projection + 1], r)
+        updated_projection = arith.project(x0, x1, r)
+        for _ in range(40):
+            measurement = clip(updated_projection + rng.choice((-1, 1)) * size)
+            if abs(measurement - seed_projection) <= 0.95 * windows[projection]:
+                break
+            size //= 2
+        measurements.append(measurement)
+    return Stub(measurements[0], measurements[1], r)
+
+
+def add_sweep_seed(event, rng, radii):
+    config = event.config
+    state = seed_state(random_truth(rng), rng)
+    projections = [(state[0], state[1]) + arith.START_RPHI[:3], (state[2], state[3]) + arith.START_RZ[:3]]
+    variances = (arith.START_RPHI[3], arith.START_RZ[3])
+    pointers = []
+    for layer, r in enumerate(radii):
+        stub = sweep_stub(rng, state, projections, r, config, layer)
+        pointers.append(len(event.stubs[layer]))
+        event.stubs[layer].append(stub)
+        measurements = (stub.phi, stub.z)
+        for projection in range(2):
+            projections[projection], _ = arith.update(projections[projection], r, measurements[projection],
+                                                      variances[projection])
+    event.expect[len(event.seeds)] = {"kept": [1, 1, 1, 1], "candidates": 1, "hits": 4}
+    event.seeds.append(Seed(*state, tuple(pointers), (1, 1, 1, 1)))
+
+
+def sweep_events(first_number, config, rng, depth, seeds_per_event=100):
+    events = []
+    chosen = sweep_radii(rng, depth)
+    for start in range(0, len(chosen), seeds_per_event):
+        event = Event(first_number + len(events), config, rng)
+        for radii in chosen[start:start + seeds_per_event]:
+            add_sweep_seed(event, rng, radii)
+        events.append(event)
+    return events
 
 
 # Expectations
@@ -396,6 +503,7 @@ def case_homes():
         for _ in range(rng.randint(8, 20)):
             event.add_seed(random_truth(rng), [rng.choice(["T", "OT", "TT", "TB"]) for _ in range(4)])
         events.append(event)
+    events += sweep_events(34, config, random.Random(414), depth=SWEEP_DEPTH)
     return write_case("homes", events, config)
 
 
