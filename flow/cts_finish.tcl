@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 # an SRAM joins a branch whose arrival matches the ungated flops.
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
-  lassign [[$pin getInst] getLocation] pin_x pin_y
+  set pin_box [$pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
     utl::error FLW 921 "The clock net $root_name is gone after the tree was built."
@@ -67,7 +69,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -repair_tns 20 -max_passes 500 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+# Free the delay cells for hold repair only
+# Every scan flop's shift input is fed straight from its neighbour, so about 30,000 paths need 10 to 60 ps at FF.
+# One delay cell gives what takes two to four of the smallest buffers.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,18 @@
 # Clock tree preparation
 
+# Size the clock gates up
+# The tree builder delays every other branch to match the slowest one, and ICGx1 made the gated branches the
+# slowest: at SS the latest flop fell from 640 to 475 ps with ICGx3 in SLVT (flow run 4's trials).
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "Clock gates sized to ICGx3: $sized"
+
 # Stitch the scan chains on the legal placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

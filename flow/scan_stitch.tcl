@@ -105,7 +105,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
   # Buffer the scan input beside the first flop
   set head [lindex $flops 0]
-  set head_net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+  set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $head_net
@@ -156,14 +156,14 @@ set leaves 0
 foreach key [lsort [array names tiles]] {
   lassign [split $key ,] column row
   if {![info exists column_nets($column)]} {
-    set column_net [odb::dbNet_create $block "scan_enable_column\[$column\]"]
+    set column_net [odb::dbNet_create $block "scan_enable_column_$column"]
     set column_buffer [odb::dbInst_create $block $tree_master "scan_enable_column_buffer_$column"]
     [$column_buffer findITerm A] connect $root_net
     [$column_buffer findITerm Y] connect $column_net
     place_beside $column_buffer [expr {[$core xMin] + $column * $tile + $tile / 2}] [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 2}]
     set column_nets($column) $column_net
   }
-  set leaf_net [odb::dbNet_create $block "scan_enable_tile\[$column\]\[$row\]"]
+  set leaf_net [odb::dbNet_create $block "scan_enable_tile_${column}_$row"]
   set leaf [odb::dbInst_create $block $buffer_master "scan_enable_tile_buffer_${column}_$row"]
   [$leaf findITerm A] connect $column_nets($column)
   [$leaf findITerm Y] connect $leaf_net

@@ -9,4 +9,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 export MIN_CLK_ROUTING_LAYER = M5
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
