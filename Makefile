@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci signoff-function early floorplan-check signoff
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check signoff
 
 all: finish
 
@@ -19,6 +19,10 @@ model-test:
 # Run the Murphi protocol models (outside CI)
 model:
 	bash model/run_models.sh
+
+# Four-state check of the control outputs after reset
+xcheck:
+	bash tests/xcheck/run.sh build/sim/xcheck
 
 # Functional sign-off groups that need only the sources
 signoff-function:
@@ -40,7 +44,7 @@ early: global-place
 floorplan-check: global-place
 	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk
 
-ci: model-test signoff-function early floorplan-check
+ci: model-test xcheck signoff-function early floorplan-check
 
 # Rebuild the level to GDS and sign it off
 signoff: finish

@@ -418,6 +418,159 @@ so no run can catch them.
        sampled in the next cycle, so read data loaded by a write is never
        sampled.
 
+Four-state reset check
+----------------------
+
+``tests/xcheck/run.sh`` simulates the RTL of ``design.json`` in Icarus
+Verilog 13 with four-state logic and checks that no control output is
+unknown once reset has acted. Every register and every SRAM word starts
+unknown, because no RTL file or SRAM model has an initial block or a
+two-state or initialized variable. The script refuses a source that has
+one. Its testbench, ``tests/xcheck/xcheck_tb.sv``, drives the ports only,
+and its initial blocks set only its own stimulus.
+
+Icarus cannot parse the RTL's concurrent assertions, so the script
+compiles copies without them (``tests/xcheck/strip_assertions.py``), with
+the line numbers kept. The clock gates use the kit's own model of
+``ICGx1_ASAP7_75t_R``, which the script takes from the ASAP7 platform's
+Verilog into the build folder on every run. Icarus 12 leaves that model's
+delayed timing-check nets undriven, so the script stops on any version
+before 13.
+
+Both clocks run from time zero at the periods in ``design.json``, and
+the resets follow the specification's section Clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Stimulus
+   * - 0 ns
+     - both reset ports low, every stream at rest
+   * - 40.21 ns, 45.41 ns
+     - ``core_rst_n`` released, then ``fabric_rst_n``
+   * - from 47.32 ns
+     - case ``basic`` on the five input streams with a gap every seven
+       cycles, ``track_ready`` low every fifth cycle, an event marker
+       pulse every 24 cycles, and a read of every register
+   * - 398.87 ns
+     - ``fabric_rst_n`` low for five cycles, then every register read
+       again, the first read arriving while the internal reset is still
+       in force (one wait state)
+   * - 556.18 ns
+     - ``core_rst_n`` low for six cycles in mid-traffic, then ``APPLIED``
+       and ``COUNTS`` read and the case sent once more
+
+Inputs that the protocols leave free are driven unknown: ``_last`` and
+``_data`` while ``_valid`` is low, the bits above the event number in a
+delimiter, and the AHB-Lite address, control and write data outside their
+phases. An output that depends on one of them shows as unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Output
+     - Sampled
+     - Reason
+   * - ``seed_ready``, ``stub0_ready`` to ``stub3_ready``, ``track_valid``
+     - every falling edge of ``core_clk`` from edge 4 after time zero
+     - handshake, low from edge 4 after ``core_rst_n`` falls
+   * - ``event_sync_out``, ``event_number_out``
+     - as above
+     - the marker has no reset and repeats its inputs one cycle later,
+       in reset too
+   * - ``scan_out``
+     - as above
+     - tied low in the RTL
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - every falling edge of ``fabric_clk`` from edge 4 after time zero
+     - AHB-Lite handshake, high in reset, response always OKAY
+   * - ``track_last``, ``track_data``
+     - falling edges of ``core_clk`` with ``track_valid`` high
+     - fields of a beat
+   * - ``ahb_hrdata``
+     - the last cycle of every read data phase
+     - read data is defined only there
+
+``track_last`` and ``track_data`` are not checked while ``track_valid``
+is low, nor ``ahb_hrdata`` outside a read's data phase, because the
+specification gives them no value there. The RTL does leave them
+unknown. After the abort delimiter has left, the track output register
+loads a register-file word that has not yet been read, so ``track_last``
+is unknown until the first track and a receiver must qualify it with
+``track_valid``.
+
+A run also fails when an output was never sampled, when the tracks of the
+case do not all leave within 1,500 cycles, when the abort delimiter does
+not leave within 200 cycles of the core reset, when ``ahb_hreadyout``
+stays low for 20 cycles, when the case cannot be read, or when 40 us of
+simulated time pass.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+Run it from the project root::
+
+    bash tests/xcheck/run.sh build/sim/xcheck
+
+The first argument is the build folder (``build/sim/xcheck`` by default).
+A second, optional argument is a file list, one path a line, which
+replaces the RTL files of ``design.json``. ``XCHECK_TIME_LIMIT`` bounds the
+compilation and the run, 300 s each by default. The last line is
+``XCHECK PASS`` or ``XCHECK FAIL``, and the exit status is 0 only for a
+pass. A missing tool, kit model or source, a compilation error, a
+time-out and a run that ends without a verdict all give ``XCHECK FAIL``.
+The build folder keeps ``compile.log`` and ``run.log``.
+
+.. list-table:: Four-state run on the current RTL
+   :header-rows: 1
+
+   * - Stimulus
+     - Samples
+     - Unknown
+     - Wall time
+   * - case ``basic``, both resets, each reset alone
+     - 880 ``core_clk`` cycles, 226 ``fabric_clk`` cycles, 40 track
+       beats, 21 reads
+     - 0
+     - 37 s, compilation 1 s
+
+The check was seen to fail on a copy of the RTL in which ``seed_ready``
+lost its reset (the line ``seed_ready <= 1'b0;`` deleted from the reset
+branch of ``seed_intake``). The copy was run through a file list::
+
+    bash tests/xcheck/run.sh build/xcheck_demo/sim build/xcheck_demo/files.txt
+
+It printed, in 53 s::
+
+    [  4.160 ns] core outputs checked from here on (edge 4 after core_rst_n fell)
+    [  4.160 ns] ERROR seed_ready is unknown (X)
+    [1738.360 ns] ERROR after both resets: 1 of 23 track beats after 1500 cycles
+    output            sampled              samples  unknown  first unknown
+    seed_ready        every core cycle        1668     1668  4.160 ns
+    stub0_ready       every core cycle        1668        0
+    ...
+    1668 unknown samples, 1 other errors
+    XCHECK FAIL
+    xcheck: unknown or failed outputs, see build/xcheck_demo/sim/run.log
+    XCHECK FAIL
+
+The register computes its next value from itself, so it stays unknown
+after the reset and the seed stream never moves. ``XCHECK FAIL`` with exit
+status 1 was also seen without ``iverilog`` on the path, with Icarus 12
+first on the path, with a file list naming a missing file, with an
+initial block added to a copy of ``event_marker``, with a syntax error in
+that copy, and with ``XCHECK_TIME_LIMIT=10``.
+
+In RTL simulation an ``if`` with an unknown condition takes its ``else``
+branch, and a ``case`` with an unknown selector its ``default``, so an
+unknown that passes such a condition on its way to an output can be lost
+here although it would reach the output of the netlist. The check runs
+one case and one order of reset releases, samples once a cycle, and says
+nothing about whether a known value is right, which is the testbench's
+job.
+
 Limits
 ------
 
