@@ -54,3 +54,46 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Ports that the AHB-Lite slave leaves unused, in the interface's section on registers
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored, and htrans[1] alone tells an active transfer"
+
+# Clock-domain crossings of the specification's sections Clocks and resets, and Configuration crossing
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset port into its two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_front.u_fabric_reset.u_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset port into its two-stage synchronizer on fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_config_sync.request", "u_front.u_config_sync.acknowledge", "u_front.u_config_sync.status_request", "u_front.u_config_sync.status_acknowledge"]
+reason = "toggle handshakes of the configuration and status transfers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_config_sync.transmit"]
+to = ["u_front.u_config_sync.config_out"]
+reason = "configuration bus, held while a transfer is pending and loaded when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_config_sync.status"]
+to = ["u_front.u_config_sync.applied_out", "u_front.u_config_sync.counts_out"]
+reason = "status bus, held while a transfer is pending and loaded when the synchronized status request toggles"
