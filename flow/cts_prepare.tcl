@@ -13,6 +13,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock gates sized to ICGx3: $sized"
 
+# Split the clock gates by location
+source $::env(FLOW_DIR)/clock_gate_split.tcl
+
 # Stitch the scan chains on the legal placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -9,11 +9,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/snowdrop_kfs/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/snowdrop_kfs/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
-# The flow's own steps run one at a time, because its floorplan rules are not safe under make -j.
-ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*'
+include $(FLOW_ROOT)/flow/orfs.mk
 
 STAGE = $(PYTHON_EXE) $(FLOW_ROOT)/flow/stage.py
 STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -21,12 +17,13 @@ PYTHON_EXE ?= python3
 
 # Stage inputs, each with the settings of its stage
 RTL_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")
-FLOW_COMMON = flow/config.mk flow/flow.mk flow/stage.py flow/parasitics.tcl flow/snowdrop_kfs.func.sdc
+FLOW_COMMON = flow/config.mk flow/orfs.mk flow/stage.py flow/parasitics.tcl flow/snowdrop_kfs.func.sdc
 SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_COMMON) flow/settings/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.py flow/floorplan.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS = flow/settings/place.mk flow/place_repair.tcl flow/place_report.tcl
-CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/scan_stitch.tcl flow/cts_finish.tcl
+CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl \
+  flow/cts_finish.tcl flow/sram_clock_join.tcl
 ROUTE_INPUTS = flow/settings/route.mk
 FINISH_INPUTS = flow/settings/finish.mk
 
