@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check signoff
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff
 
 all: finish
 
@@ -45,6 +45,10 @@ floorplan-check: global-place
 	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk
 
 ci: model-test xcheck signoff-function early floorplan-check
+
+# Feed points of the IR-drop analysis at the chip's M8 crossings
+power-sources: floorplan
+	openroad -python -exit -threads 1 flow/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/snowdrop_kfs.power.toml
 
 # Rebuild the level to GDS and sign it off
 signoff: finish
