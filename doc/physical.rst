@@ -6,8 +6,9 @@ is 185.76 um wide and 278.64 um tall, routes signals on M2 to M7 and leaves
 a third of M7 to the chip. Seeds and stubs enter on the west edge, tracks
 leave on the east edge, and the AHB-Lite slave, the clocks, the resets and
 the scan ports sit on the south edge. The flow is OpenROAD-flow-scripts
-with the settings in ``flow/config.mk`` and the hooks beside it, and it is
-run from the top Makefile (see Running the flow).
+with the settings in ``flow/config.mk`` and ``flow/settings/`` and the
+hooks in ``flow/``, and it is run from the top Makefile (see Running the
+flow).
 
 Outline
 -------
@@ -249,20 +250,31 @@ Clocking plan
 -------------
 
 ``core_clk`` enters at the middle of the south edge, and ``fabric_clk`` one
-pin west of it. The core tree will run a trunk north to the centre of the
-core and an H-tree over the worker bands and the centre band, with the
-tree builder below its taps. The SRAM clock pins are taken off the tree
-before clock tree synthesis and joined to the register tree after it, so
-that they are not balanced on a separate macro tree. The flow estimates
-clock wires with M5's resistance and capacitance (``set_wire_rc -clock
--layer M5`` in ``flow/parasitics.tcl``), because the platform's default
-assumes the thin layers. The targets are an insertion delay of at most
-350 ps at every flop and a skew within 80 ps, at every corner.
+pin west of it. A BUFx16f beside the ``core_clk`` pin drives the trunk,
+which runs north to the centre of the core, and the tree builder's H-tree
+with sink clusters covers the worker bands and the centre band below it.
+The SRAM clock pins are taken off the tree before clock tree synthesis
+and joined to the nearest leaf of the register tree after it, so that
+they are not balanced on a separate macro tree. The flow estimates clock
+wires with M5's resistance and capacitance (``set_wire_rc -clock -layer
+M5`` in ``flow/parasitics.tcl``), because the platform's default assumes
+the thin layers. The targets are an insertion delay of at most 350 ps at
+every flop and a skew within 80 ps, at every corner.
 
-The clock gates are the kit's ICG cell (``ICGx1_ASAP7_75t_R``). 96 are the
-RTL's own ``clock_gate`` wrappers, and synthesis adds one for each group of
-at least 8 flops that share an enable (55 in the present netlist). Every
-gate has its test enable on ``scan_enable``.
+The clock gates are the kit's ICG cell. The RTL's own ``clock_gate``
+wrappers give 96, and synthesis adds one for each group of at least 8
+flops that share an enable, 247 in all. Every gate has its test enable on
+``scan_enable``. Before the tree is built, each gate is sized to ICGx3 in
+SLVT and copied for each group of at most 10 of its flops whose bounding
+box spans at most 20 um in width and height together
+(``flow/clock_gate_split.tcl``). Each copy stands at its group's centre
+and drives its flops directly, and the tree builder leaves the gated nets
+alone and does not delay the free flops to match the gates. The five gates
+that synthesis put behind the crossbar's issue gate take the free clock
+instead, with their enable joined to the issue gate's by an AND gate.
+Run 4 (``runs/04_clock_tree.rst``) shows why: the stock balancing put
+chains of up to six delay buffers on every branch and left the latest
+flop at 455 ps.
 
 Constraints
 -----------
@@ -480,24 +492,168 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
    * - ``make outline``
      - the outline that the present synthesis needs
 
-``scripts/check_floorplan.py PLACED.odb`` holds the placed design to the
-floorplan. It prints each check as it runs and exits with 1 if any fails:
-the outline against ``DIE_AREA``, the aspect ratio (1.5 within one row),
-the utilization (from 51.5% to 60%, which allows for the rounding of the
-outline and for the taps, port buffers and repairs that placement adds),
-the orientation, status and keep-out of every SRAM, the stub banks in the
-west column and the reorder buffer in the east column, every pin on its
-edge and layer, the event marker's north and south pins within one M5
-track of each other, the routing layers M2 to M7, and every M7 band
-blocked and free of supply shapes. It runs in OpenROAD's Python and starts
-it when needed.
+``make placed-image`` draws the placed design into ``runs/placed.png``.
+
+Checking the layout
+-------------------
+
+Three scripts of the project hold the layout to the targets that
+``signoff`` does not measure. Each runs in OpenROAD's Python and starts it
+when needed, prints every check as it runs and exits with 1 if any check
+fails. A check that cannot run fails as well, whether the cause is a
+missing or unreadable database, SPEF or setting, a Liberty file that is
+not found, a report or DEF statement that cannot be parsed, a tool that
+stops, or a corner that takes more than an hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Database
+     - Targets
+   * - ``scripts/check_floorplan.py DB [SETTINGS]``
+     - globally placed or later (``3_3_place_gp.odb`` in CI)
+     - outline, utilization, SRAMs, scan, pins, event marker, routing
+       layers, M7 bands
+   * - ``scripts/check_clock_tree.py DB [SPEF] [--logs FOLDER]``
+     - after the clock tree
+     - insertion delay and skew of ``core_clk`` at SS, TT and FF
+   * - ``scripts/check_layout.py DB [SETTINGS]``
+     - routed
+     - outline, utilization, pins, event marker, SLVT share, M7 bands in
+       the wiring
+
+``SETTINGS`` is ``flow/settings/floorplan.mk`` unless you name another
+file.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``check_floorplan.py`` checks the outline against ``DIE_AREA``, the
+aspect ratio (1.5 within one row) and the utilization. The utilization
+counts cells, taps and SRAMs and leaves out fill and decaps. It may lie
+between 51.5% and 60%, which allows for the rounding of the outline and
+for the taps, port buffers and repairs that placement adds. It then
+checks the orientation, status and keep-out of every SRAM, the stub banks
+in the west column and the reorder buffer in the east column, a scan flop
+with its SE on ``scan_enable`` (or on a buffer of its tree) for every flop
+except the synchronizers' first stages, the test enable of every clock
+gate, every pin on its edge and layer, the event marker's north and south
+pins within one M5 track of each other, the routing layers M2 to M7, the
+die's M7 track grid, and every M7 band blocked and free of supply shapes.
 
 The check was seen to fail on a spoiled copy of the placed database, with
 the parked store mirrored (which also moved it over rows and cells) and
 ``track_valid`` moved to the west edge, and on a copy of the settings with
-``MAX_ROUTING_LAYER = M9``.
+``MAX_ROUTING_LAYER = M9``. It also failed on a copy of the globally
+placed database in which ``event_number_out[3]`` was moved four M5 tracks
+east and ``ahb_hsel`` was moved to the north edge::
 
-``make placed-image`` draws the placed design into ``runs/placed.png``.
+   $ python3 scripts/check_floorplan.py build/checks/gp_pins.odb flow/settings/floorplan.mk
+   FAIL  pin sides: 559 pins, 1 off their side or layer: ['ahb_hsel at (47.520, 278.256) on M5']
+   FAIL  event marker x offsets: 9 pairs, 1 more than 0.048 um apart: ['event_number_in[3] 157.404, event_number_out[3] 157.596']
+   FAILED: pin sides, event marker x offsets
+
+Clock tree check
+~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree_report.py CORNER DB [SPEF | --extract NEW.spef]``
+times one corner, and ``check_clock_tree.py`` runs it at SS, TT and FF,
+each in its own OpenROAD session, and prints the three side by side. The
+logs go to ``build/checks`` unless you give ``--logs``. A session reads
+only its own corner's Liberty files (LVT, RVT and SLVT cells, and the
+SRAMs' typical views), so that every cell is timed at that corner. It
+then reads the database and the functional SDC
+and propagates the clocks. The parasitics come from the SPEF if you give
+one. Otherwise a routed database is extracted with the kit's RCX rules
+(``--extract``, done once by ``check_clock_tree.py`` and shared by the
+three corners), and a database before routing gets the placement
+estimate of ``flow/parasitics.tcl``. A routed database with neither is
+refused, and a SPEF that leaves a clock net without parasitics fails.
+
+The report traces ``core_clk`` from its port through buffers, inverters
+and clock gates to every flop clock pin and every SRAM clock pin, and
+fails if the trace and the timer count different registers on the clock.
+It takes the late arrival of the active edge at each pin. The insertion
+delay is the latest arrival, and the skew is the latest less the
+earliest, over the flops and the SRAMs together. Both are judged at every
+corner against the targets of the clocking plan, and a clock pin reached
+through no buffer fails as no tree. The SDC's 5% derate is removed,
+because the targets are the tree's own delays and the derate belongs to
+the setup and hold checks. The port keeps the SDC's driving cell
+(``BUFx4_ASAP7_75t_R``), so the insertion includes that driver's delay
+into the port's net, as ``report_clock_latency`` counts it. On the trial
+tree below this is 47 ps at SS to the load next to the pin and 75 ps to
+the root buffer at the core's centre.
+
+A trial of the clock tree stage on the present placement gave these
+figures, with placement parasitics::
+
+   $ python3 scripts/check_clock_tree.py trial/4_cts.odb
+   corner      pins    max ps    min ps   mean ps   skew ps  result
+   SS         23479     455.1     354.8     413.8     100.3  FAIL
+   TT         23479     354.8     275.3     320.2      79.5  FAIL
+   FF         23479     311.2     235.6     273.4      75.5  PASS
+
+   FAIL  SS: FAIL (exit 1)
+   FAIL  TT: FAIL (exit 1)
+   FAILED: clock insertion and skew
+
+The 23,479 pins are 23,469 flops and 10 SRAM clock pins, reached through
+10 to 17 buffers. This is a real miss of the targets, by 105 ps of
+insertion and 20 ps of skew at SS and 5 ps of insertion at TT, and not a
+fault of the check. The SS log gives the reasons::
+
+   FAIL  insertion 455.1 ps over 350 ps at 23479 pins
+   FAIL  skew 100.3 ps over 80 ps
+
+The check also fails on the globally placed database, whose clock has no
+tree yet (``FAIL  no tree: 23479 clock pins reached with no buffer``), and
+on the trial tree with a SPEF of its placement parasitics from which the
+net ``clknet_0_core_clk`` was removed::
+
+   FAIL  1 clock nets without parasitics in build/checks/est_bare.spef, e.g. clknet_0_core_clk
+
+Routed layout check
+~~~~~~~~~~~~~~~~~~~
+
+``check_layout.py`` repeats the outline, utilization, pin and event
+marker checks of the floorplan check on the routed database, and adds
+two checks. The SLVT share counts the standard cells by the threshold of
+their master (``_L``, ``_R`` or ``_SL`` at the end of the name), leaves
+out fill, decaps and taps, and may be at most 32%. A cell of no known
+threshold fails. The M7 check finds every M7 shape of the layout and
+fails if one enters a reserved band. It counts the wires of every net
+with their end extensions, the M7 ends of vias, patches, special wiring
+and the supply straps with their vias. The regular wiring is read from a
+DEF that the script writes into ``build/checks``, because OpenROAD's
+Python cannot read a wire's patches. A database without routed wires
+fails.
+
+Before any routed database existed, the check was run on copies of the
+trial clock tree database. In one, a signal net was routed from M6 up to
+M7 at x 2.064 um (track 32, between bands 0 and 1), and it passed. In
+another, a second net was also routed on M7 at x 0.496 um, inside band
+0::
+
+   $ python3 scripts/check_layout.py build/checks/cts_m7_in.odb flow/settings/floorplan.mk
+   FAIL  M7 bands free of wiring: 61 bands, 3072 M7 shapes (2 wires, 2 via ends and 0 patches of 2 routed nets, 0 special and 3068 supply shapes), 2 in a band
+         via of _000001_ at x 0.480 to 0.512, y 99.973 to 100.027
+         wire of _000001_ at x 0.480 to 0.512, y 99.984 to 120.016
+   FAILED: M7 bands free of wiring
+
+A piece of VDD strap added on M7 in band 1 failed the same check
+(``supply of VDD at x 3.200 to 3.744``). A copy of the passing database
+with 59,507 LVT and RVT cells swapped to their SLVT twins failed the
+share::
+
+   $ python3 scripts/check_layout.py build/checks/cts_m7_out_slvt.odb flow/settings/floorplan.mk
+   FAIL  SLVT share: 52.1% of 142841 cells (at most 32%): LVT 24978, RVT 43483, SLVT 74380, 5926 fill, decap and tap cells left out
+   FAILED: SLVT share
+
+On the unmodified trial database the other checks pass, with a
+utilization of 57.1% and an SLVT share of 12.3%, and the M7 check fails
+because nothing is routed yet.
 
 First placement
 ---------------

@@ -1,6 +1,6 @@
 """Floorplan check of a placed Snowdrop-KFS database
 
-usage: check_floorplan.py PLACED.odb [CONFIG.mk]
+usage: check_floorplan.py PLACED.odb [SETTINGS.mk]
 """
 
 import fnmatch
@@ -12,7 +12,7 @@ import sys
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-exit", __file__, *sys.argv[1:]])
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-threads", "1", __file__, *sys.argv[1:]])
 
 # Planned orientation of each SRAM: MY faces the pins east, R0 west.
 ORIENTATION = {
@@ -39,13 +39,118 @@ def report(name, passed, detail):
 
 
 def read_settings(path):
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL  {path} not found")
     settings = {}
     with open(path) as config:
         for line in config:
             found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
+    needed = ["DIE_AREA", "TARGET_UTILIZATION", "MACRO_HALO_UM", "SYNC_FIRST_STAGE", "MIN_ROUTING_LAYER",
+              "MAX_ROUTING_LAYER", "M7_TRACK_PERIOD", "M7_RESERVED_TRACKS"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        sys.exit(f"FAIL  {path} does not set {', '.join(missing)}")
     return settings
+
+
+def open_block(path):
+    db = odb.dbDatabase.create()
+    if not os.path.isfile(path) or odb.read_db(db, path) is None or db.getChip() is None:
+        sys.exit(f"FAIL  can't read {path}")
+    return db.getChip().getBlock()
+
+
+def um(value, block):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(box, block):
+    dbu = block.getDbUnitsPerMicron()
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def check_outline(block, settings):
+    die = box_um(block.getDieArea(), block)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    planned = [float(v) for v in settings["DIE_AREA"].split()]
+    report("outline", planned == [round(v, 3) for v in die],
+           f"die {width:.2f} x {height:.2f} um, settings {settings['DIE_AREA']}")
+    report("aspect ratio", abs(height - 1.5 * width) <= ROW_HEIGHT,
+           f"{height / width:.4f} (1.5 within one row of {ROW_HEIGHT} um)")
+
+
+def check_utilization(block, settings):
+    # Count cells, taps and SRAMs over the core, without fill and decaps
+    core = box_um(block.getCoreArea(), block)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE_SPACER":
+            cell_area += um(master.getWidth(), block) * um(master.getHeight(), block)
+    utilization = 100 * cell_area / core_area
+    target = float(settings["TARGET_UTILIZATION"])
+    report("utilization", target - OUTLINE_ROUNDING <= utilization <= target + PLACEMENT_ALLOWANCE,
+           f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {target - OUTLINE_ROUNDING:.1f} to "
+           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)")
+
+
+def check_pins(block):
+    die = box_um(block.getDieArea(), block)
+
+    # Pins: every pin on its side and layer
+    wrong = []
+    positions = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side, layer = expected_side(name)
+        pins = bterm.getBPins()
+        if not pins:
+            wrong.append(f"{name} unplaced")
+            continue
+        for pin in pins:
+            for shape in pin.getBoxes():
+                box = box_um(shape, block)
+                found = {"west": box[0] <= die[0], "east": box[2] >= die[2],
+                         "south": box[1] <= die[1], "north": box[3] >= die[3]}
+                if not found[side] or shape.getTechLayer().getName() != layer:
+                    wrong.append(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) on {shape.getTechLayer().getName()}")
+                positions[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    report("pin sides", not wrong,
+           f"{len(positions)} pins, {len(wrong)} off their side or layer" + (f": {wrong[:5]}" if wrong else ""))
+
+    # Event marker: each output above its input, within one M5 track
+    pairs = [(name, name.replace("_in", "_out")) for name in positions if re.match(r"event_\w+_in", name)]
+    apart = [f"{a} {positions[a][0]:.3f}, {b} {positions.get(b, (float('nan'),))[0]:.3f}" for a, b in pairs
+             if b not in positions or abs(positions[a][0] - positions[b][0]) > M5_PITCH]
+    report("event marker x offsets", pairs and not apart,
+           f"{len(pairs)} pairs, {len(apart)} more than {M5_PITCH} um apart" + (f": {apart[:3]}" if apart else ""))
+
+
+def m7_bands(block, settings):
+    # Hold the die's M7 grid to the tracks that the bands are counted on
+    grid = block.findTrackGrid(block.getTech().findLayer("M7"))
+    patterns = [grid.getGridPatternX(i) for i in range(grid.getNumGridPatternsX())] if grid else []
+    report("M7 tracks", [(round(um(origin, block), 4), round(um(step, block), 4)) for origin, count, step in patterns]
+           == [(M7_OFFSET, M7_PITCH)], f"{patterns} in database units, planned first track {M7_OFFSET} um, "
+           f"pitch {M7_PITCH} um")
+
+    # Band k covers the first reserved tracks of period k, counted from the die's west edge, over its height
+    die = box_um(block.getDieArea(), block)
+    period = int(settings["M7_TRACK_PERIOD"])
+    reserved = int(settings["M7_RESERVED_TRACKS"])
+    bands = []
+    first = 0
+    while M7_OFFSET + first * M7_PITCH < die[2]:
+        bands.append((max(die[0], M7_OFFSET + first * M7_PITCH - M7_WIDTH / 2), die[1],
+                      min(die[2], M7_OFFSET + (first + reserved - 1) * M7_PITCH + M7_WIDTH / 2), die[3]))
+        first += period
+    return bands
 
 
 def expected_side(port):
@@ -66,47 +171,16 @@ def main():
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     odb_path = sys.argv[1]
-    config_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(__file__), "../flow/config.mk")
-    settings = read_settings(config_path)
-    print(f"Checking {odb_path} against {config_path}", flush=True)
+    settings_path = sys.argv[2] if len(sys.argv) == 3 else os.path.normpath(
+        os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow/settings/floorplan.mk"))
+    settings = read_settings(settings_path)
+    print(f"Checking {odb_path} against {settings_path}", flush=True)
+    block = open_block(odb_path)
+    die = box_um(block.getDieArea(), block)
+    core = box_um(block.getCoreArea(), block)
 
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, odb_path) is None or db.getChip() is None:
-        sys.exit(f"FAIL  can't read {odb_path}")
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-
-    def um(value):
-        return value / dbu
-
-    def box_um(box):
-        return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
-
-    die = box_um(block.getDieArea())
-    core = box_um(block.getCoreArea())
-    die_width = die[2] - die[0]
-    die_height = die[3] - die[1]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-
-    # Outline against the frozen settings
-    planned = [float(v) for v in settings.get("DIE_AREA", "").split()]
-    report("outline", planned == [round(v, 3) for v in die],
-           f"die {die_width:.2f} x {die_height:.2f} um, settings {settings.get('DIE_AREA')}")
-    ratio = die_height / die_width
-    report("aspect ratio", abs(die_height - 1.5 * die_width) <= ROW_HEIGHT,
-           f"{ratio:.4f} (1.5 within one row of {ROW_HEIGHT} um)")
-
-    # Utilization: cells, taps and macros over the core
-    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    cell_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        cell_area += um(master.getWidth()) * um(master.getHeight())
-    utilization = 100 * cell_area / core_area
-    target = float(settings["TARGET_UTILIZATION"])
-    report("utilization", target - OUTLINE_ROUNDING <= utilization <= target + PLACEMENT_ALLOWANCE,
-           f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {target - OUTLINE_ROUNDING:.1f} to "
-           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)")
+    check_outline(block, settings)
+    check_utilization(block, settings)
 
     # Judge cells in keep-outs only once the cells sit on rows, because global placement ignores keep-outs
     row_origins = {row.getOrigin()[1] for row in block.getRows()}
@@ -116,12 +190,13 @@ def main():
           flush=True)
 
     # Macros: planned orientation, inside the core, apart, and kept clear of rows and cells
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     halo = float(settings["MACRO_HALO_UM"])
     boxes = []
     for inst in macros:
         name = inst.getName()
         master = inst.getMaster().getName()
-        box = box_um(inst.getBBox())
+        box = box_um(inst.getBBox(), block)
         boxes.append((name, master, box))
         orient = inst.getOrient()
         report(f"macro {name} orientation", orient == ORIENTATION.get(master),
@@ -131,10 +206,10 @@ def main():
                and core[1] <= box[1] and box[3] <= core[3],
                f"{inst.getPlacementStatus()} at ({box[0]:.3f}, {box[1]:.3f})")
         keep_out = (box[0] - halo + 0.001, box[1] - halo + 0.001, box[2] + halo - 0.001, box[3] + halo - 0.001)
-        rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox()), keep_out)]
+        rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox(), block), keep_out)]
         cells = [other.getName() for other in block.getInsts()
                  if not other.getMaster().isBlock() and other.isPlaced()
-                 and overlaps(box_um(other.getBBox()), keep_out)]
+                 and overlaps(box_um(other.getBBox(), block), keep_out)]
         report(f"macro {name} keep-out", not rows and (not cells or not legalized),
                f"{halo} um halo, {len(rows)} rows and {len(cells)} cells inside")
     clashes = [(a[0], b[0]) for i, a in enumerate(boxes) for b in boxes[i + 1:] if overlaps(a[2], b[2])]
@@ -147,6 +222,18 @@ def main():
            len(reorder) == 2 and all(abs(box[2] - core[2]) < 0.001 for box in reorder),
            f"{len(reorder)} register files, east edges {sorted(round(box[2], 3) for box in reorder)}")
 
+    # Follow scan_enable through the buffers of its tree, which the clock tree stage builds
+    enable_nets = set()
+    pending = [block.findNet("scan_enable")]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in enable_nets:
+            continue
+        enable_nets.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                pending += [output.getNet() for output in iterm.getInst().getITerms() if output.isOutputSignal()]
+
     # Scan: every flop a scan flop on scan_enable but the synchronizers' first stages, every clock gate tested
     first_stage = settings["SYNC_FIRST_STAGE"]
     plain, unscanned, first_stages, ungated = [], [], [], []
@@ -157,7 +244,7 @@ def main():
             (first_stages if fnmatch.fnmatchcase(name, first_stage) else plain).append(name)
         elif master.startswith("SDF") or master.startswith("ICG"):
             net = inst.findITerm("SE").getNet()
-            if net is None or net.getName() != "scan_enable":
+            if net is None or net.getName() not in enable_nets:
                 (unscanned if master.startswith("SDF") else ungated).append(name)
     report("scan flops", not plain and not unscanned,
            f"{len(plain)} plain flops beyond the synchronizers, {len(unscanned)} scan flops off scan_enable")
@@ -165,44 +252,14 @@ def main():
            f"{len(first_stages)} plain flops match {first_stage}")
     report("clock gate test enables", not ungated, f"{len(ungated)} clock gates with SE off scan_enable")
 
-    # Pins: every pin on its side and layer
-    wrong = []
-    positions = {}
-    for bterm in block.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        name = bterm.getName()
-        side, layer = expected_side(name)
-        pins = bterm.getBPins()
-        if not pins:
-            wrong.append(f"{name} unplaced")
-            continue
-        for pin in pins:
-            for shape in pin.getBoxes():
-                box = box_um(shape)
-                found = {"west": box[0] <= die[0], "east": box[2] >= die[2],
-                         "south": box[1] <= die[1], "north": box[3] >= die[3]}
-                if not found[side] or shape.getTechLayer().getName() != layer:
-                    wrong.append(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) on {shape.getTechLayer().getName()}")
-                positions[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-    report("pin sides", not wrong,
-           f"{len(positions)} pins, {len(wrong)} off their side or layer" + (f": {wrong[:5]}" if wrong else ""))
-
-    # Event marker: each output above its input, within one M5 track
-    pairs = [(name, name.replace("_in", "_out")) for name in positions if re.match(r"event_\w+_in", name)]
-    apart = [f"{a} {positions[a][0]:.3f}, {b} {positions.get(b, (float('nan'),))[0]:.3f}" for a, b in pairs
-             if b not in positions or abs(positions[a][0] - positions[b][0]) > M5_PITCH]
-    report("event marker x offsets", pairs and not apart,
-           f"{len(pairs)} pairs, {len(apart)} more than {M5_PITCH} um apart" + (f": {apart[:3]}" if apart else ""))
+    check_pins(block)
 
     # Routing layers
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report("routing layers", (low, high) == ("M2", "M7"), f"{low} to {high}")
 
     # M7 reservation: every band blocked for signals over the die's height, and no supply shape in it
-    period = int(settings["M7_TRACK_PERIOD"])
-    reserved = int(settings["M7_RESERVED_TRACKS"])
-    obstructions = [box_um(o.getBBox()) for o in block.getObstructions()
+    obstructions = [box_um(o.getBBox(), block) for o in block.getObstructions()
                     if o.getBBox().getTechLayer().getName() == "M7"]
     supply = []
     for net in block.getNets():
@@ -216,15 +273,11 @@ def main():
                 else:
                     layers = {shape.getTechLayer().getName()}
                 if "M7" in layers:
-                    supply.append(box_um(shape))
-    bands = 0
+                    supply.append(box_um(shape, block))
+    bands = m7_bands(block, settings)
     open_bands = []
     strapped = []
-    first = 0
-    while M7_OFFSET + first * M7_PITCH < die[2]:
-        band = (max(die[0], M7_OFFSET + first * M7_PITCH - M7_WIDTH / 2), die[1],
-                min(die[2], M7_OFFSET + (first + reserved - 1) * M7_PITCH + M7_WIDTH / 2), die[3])
-        bands += 1
+    for band in bands:
         covered = any(o[0] <= band[0] + 0.0005 and o[2] >= band[2] - 0.0005 and o[1] <= band[1] and o[3] >= band[3]
                       for o in obstructions)
         if not covered:
@@ -232,11 +285,10 @@ def main():
         inner = (band[0] + 0.0005, band[1], band[2] - 0.0005, band[3])
         if any(overlaps(shape, inner) for shape in supply):
             strapped.append(f"{band[0]:.3f}")
-        first += period
-    report("M7 bands blocked", bands > 0 and not open_bands,
-           f"{bands} bands of {reserved} tracks in {period}, {len(open_bands)} unblocked"
-           + (f" at x {open_bands[:5]}" if open_bands else ""))
-    m7_straps = len([shape for shape in supply if shape[3] - shape[1] > 0.5 * die_height])
+    report("M7 bands blocked", bands and not open_bands,
+           f"{len(bands)} bands of {settings['M7_RESERVED_TRACKS']} tracks in {settings['M7_TRACK_PERIOD']}, "
+           f"{len(open_bands)} unblocked" + (f" at x {open_bands[:5]}" if open_bands else ""))
+    m7_straps = len([shape for shape in supply if shape[3] - shape[1] > 0.5 * (die[3] - die[1])])
     report("M7 bands free of supply", not strapped and m7_straps > 0,
            f"{m7_straps} M7 supply straps, {len(strapped)} bands touched" + (f" at x {strapped[:5]}" if strapped else ""))
 
@@ -244,4 +296,5 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
