@@ -272,7 +272,7 @@ and drives its flops directly, and the tree builder leaves the gated nets
 alone and does not delay the free flops to match the gates. The five gates
 that synthesis put behind the crossbar's issue gate take the free clock
 instead, with their enable joined to the issue gate's by an AND gate.
-Run 4 (``runs/04_clock_tree.rst``) shows why: the stock balancing put
+The record of flow run 4 shows why: the stock balancing put
 chains of up to six delay buffers on every branch and left the latest
 flop at 455 ps.
 

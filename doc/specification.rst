@@ -556,7 +556,12 @@ screen product, and in the worker's operand and stage registers.
 The outline is 1.5 times as tall as it is wide and holds the cells and
 SRAMs at 53% utilization: a die of 185.76 x 278.64 um (51,760 um2) with a
 core of 181.44 x 274.32 um inside a 2.16 um margin. Both edges are
-multiples of the placement grid. The outline becomes final at RTL freeze.
+multiples of the placement grid.
+
+The RTL is frozen at commit e76fe03, whose synthesis gives 145,320 cells
+and 25,887 um2 with the SRAMs, and the outline above is final. A later
+change to the RTL needs a reason from a report, a review or a failing
+test, and is listed here with that reason. None has been made.
 
 Event marker
 ------------
