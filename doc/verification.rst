@@ -571,6 +571,113 @@ one case and one order of reset releases, samples once a cycle, and says
 nothing about whether a known value is right, which is the testbench's
 job.
 
+Scan shift flush
+----------------
+
+``tests/scan/flush.py`` shifts a pattern through every scan chain of a
+stitched netlist and checks what leaves each chain. It reads the netlist
+and the chain report that ``flow/scan_stitch.tcl`` writes to the flow's
+reports folder (``scan_chains.txt``, one line for each chain with its
+clock, its length and its first and last flop). Run it on the final
+netlist from the project root::
+
+    python3 tests/scan/flush.py build/flow/results/asap7/snowdrop_kfs/base/6_final.v \
+        build/flow/reports/asap7/snowdrop_kfs/base/scan_chains.txt build/scan
+
+The third argument is the build folder, which keeps the cell models, the
+testbench, ``build.log`` and ``simulation.log``. ``--seed`` changes the
+random part of the pattern and ``--jobs`` the number of compile jobs
+(4 by default).
+
+The script first traces each chain in the netlist, from ``scan_out[k]``
+back through buffers, inverters and scan flops to ``scan_in[k]``, and
+compares the flop count, the end flops and the clock with the report.
+Every scan flop must lie on one chain. It then builds the netlist with
+Verilator. Yosys writes the cell models from the kit's TT Liberty files.
+Liberty gives the clock gates no function, so the script models them as a
+latch and an AND gate, and the SRAMs take their models in ``rtl/models``.
+
+With ``scan_enable`` high and every other input low, each clock in turn
+shifts its own chains at a 10 ns period while the other clock stays low,
+so a chain on the wrong clock does not shift. Every scan input gets
+``0011`` repeated for 64 cycles and then random bits, for the longest
+chain's length plus 256 cycles. The scan flop has only an inverted
+output, so after cycle t a chain of length L shows the bit sent before
+cycle t - L + 1, inverted when L is odd. Every bit from cycle L on is
+compared. The repeated ``0011`` shows a length that is one to three
+flops off, and the random bits any other length and a chain fed from
+another input. When a chain fails, the script looks for the scan input
+and the delay that its output repeats, so you can tell a short chain
+from one that runs into another.
+
+The last line is ``SCAN PASS`` or ``SCAN FAIL``, and the exit status is
+0 only for a pass. A missing tool or file, a report line that does not
+parse, a failed build and a simulation that runs past 30 minutes all
+give ``SCAN FAIL``. Verilator rejects a netlist in which an instance and
+a net have the same name, which Verilog does not allow, so such a
+netlist fails too.
+
+Both netlists below were made from a copy of the globally placed
+database of the present RTL. The chains are 15 of 1,564 or 1,565 flops
+on ``core_clk`` and one of 372 on ``fabric_clk``, 23,838 flops in all.
+The second netlist went through the flow's clock tree preparation, the
+tree with the flow's arguments, the SRAM clock join and hold repair at
+both corners, but not setup repair. Its chains pass through 3,885 hold
+delay cells and its flops sit behind 2,549 clock gates.
+
+.. list-table:: Flush runs, 4 compile jobs
+   :header-rows: 1
+
+   * - Netlist
+     - Instances
+     - Result
+     - Wall time
+   * - stitched after detailed placement
+     - 144,652
+     - pass
+     - 255 s
+   * - with the clock tree and hold repair
+     - 153,374
+     - pass
+     - 228 s
+
+The Verilator build takes nearly all of the time and about 2.7 GB, and
+the simulation takes 3 s.
+
+The flush was seen to fail on a copy of the stitched netlist in which
+the scan input of flop 801 of chain 7 was moved to the output of flop
+401 of chain 3::
+
+    sed 's/\.SI(_085783_)/.SI(_107914_)/' build/scanflush/stitched.v > build/scanflush/broken.v
+    python3 tests/scan/flush.py build/scanflush/broken.v \
+        build/scanflush/reports/scan_chains.txt build/scanflush/run_broken
+
+Besides the lines of the chains that pass, it printed::
+
+    flush: chain  7 traced:  1166 flops on core_clk, reaches input port scan_in[3], 1166 flops back from scan_out
+    flush: 23038 of 23838 scan flops traced on the chains
+    flush: chain  7 flushed: FAIL, 126 of 257 bits wrong, scan_out[7] repeats scan_in[3] after 1166 cycles, not inverted
+    FAIL chain 7: reaches input port scan_in[3], 1166 flops back from scan_out
+    FAIL 800 scan flops on no chain, for example g_worker[0].u_worker.datapath_phi.addend_q[0][36]$_DFF_P_, ...
+    FAIL chain 7: 126 of 257 bits wrong, first at cycle 1571, scan_out[7] repeats scan_in[3] after 1166 cycles, not inverted
+    SCAN FAIL
+
+and exited with status 1. On a small netlist written for the purpose,
+which is not kept, it also failed for a flop with its scan enable tied
+low and for a clock gate with its test enable tied low, which only the
+simulation can see, and for an extra inverter in a chain, a report
+length one too long, a flop on the other clock, a report line that did
+not parse, a pin that the cell lacks, a cell without a model and a
+simulation stopped at its time limit.
+
+The flush checks shift only. It never captures, so the functional input
+of each flop and the switching of ``scan_enable`` are not exercised, and
+it gives no fault coverage. It runs without delays, so shift setup and
+hold are left to the shift mode of sign-off's timing. The two clocks
+shift one at a time, never together, and the clock gate is the script's
+own model rather than the kit's. The synchronizers' first stages are on
+no chain and are not checked.
+
 Limits
 ------
 
