@@ -2,9 +2,9 @@ Flow runs
 =========
 
 Each row is one run of the flow on the full design. WNS and TNS are setup
-figures at SS in mode ``func`` from the flow's own timer, with placement
-parasitics before the clock tree is built. A dash marks a stage that the
-run did not reach.
+figures at SS in mode ``func`` from the flow's own timer, with the
+parasitics of the last stage reached (placement estimates up to the clock
+tree). A dash marks a stage that the run did not reach.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +49,23 @@ run did not reach.
      - -
      - 26,858 with the SRAMs
      - 03_kept_workers.rst
+   * - 4
+     - e76fe03
+     - clock tree trials on one legalized global placement, no repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 04_clock_tree.rst
+   * - 5
+     - e76fe03
+     - detailed routing (record written while it ran)
+     - -19.8 after the clock tree
+     - -35.1 after the clock tree
+     - -3.4 after the clock tree
+     - 0 at global route
+     - -
+     - -
+     - 05_first_routed.rst
