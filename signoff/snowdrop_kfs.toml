@@ -48,6 +48,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# Scan ports in functional mode, 30% of each chain's clock period
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3118]
+output_ns = [0.0, 0.3118]
+
 # Scan ports in shift mode, 30% of the 10 ns shift period
 [[timing.port]]
 name = "*"
