@@ -2,9 +2,12 @@ Run 5: first routed run
 =======================
 
 Run 5 is the first run of the whole flow, from synthesis to GDS, and the
-first full ``signoff`` run on its result. It was built by ``make finish``
-from the committed files: the RTL of commit e76fe03 and the flow of
-commit cd482cd, with the routing stage of commit 35fda00 (eight threads).
+first ``signoff`` run of every check on its result. It was built by
+``make finish`` from the committed files: the RTL of commit e76fe03 and
+the flow of commit cd482cd, with the routing stage of commit 35fda00
+(eight threads). The routed design has no routing violation and no
+global-route overflow, but it misses setup, hold, slew and load, so it is
+not signed off.
 
 Synthesis and placement
 -----------------------
@@ -105,4 +108,124 @@ The first detailed routing ran on 12 threads and was stopped by the
 kernel for lack of memory 22 minutes in, during its first pass
 (``Out of memory: Killed process ... openroad.bin``, 44 GB at its peak,
 while a scan flush build ran beside it). The routing stage was run again
-on eight threads.
+on eight threads, with 32 GB of swap added to the machine.
+
+On eight threads global routing with its pin access took 13 minutes and
+detailed routing 92 minutes, 48.7 GB at its peak. The violations fell
+from 28,131 after the first pass to 4,595, 2,909, 77 and none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire (um)
+   * - M2
+     - 199,110
+   * - M3
+     - 403,475
+   * - M4
+     - 147,817
+   * - M5
+     - 84,721
+   * - M6
+     - 25,088
+   * - M7
+     - 3,072
+   * - all
+     - 863,285, with 1,567,624 vias
+
+The finishing stage (fill, final report and GDS merge) took 8 minutes.
+Its own IR-drop report, with the flow's default feed points rather than
+the chip's M8 crossings, read 5.06% on VDD and 4.53% on VSS.
+
+Sign-off
+--------
+
+``signoff run signoff/snowdrop_kfs.toml -D work=build/flow`` was run on the
+routed database and GDS in five groups side by side, each with ``--only``
+and an out folder of its own, so that the whole set ended within an hour:
+timing (corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions), layout (placement, macros, grid, routing, antenna, power,
+ir), decks (drc, lvs), logic (size, structure, crossings, equiv, rtl,
+gatesim) and the project checks (lock, design, bench, coverage, mutants,
+frozen, rebuilt, levels, goals, faults, record). The project's own checks
+ran on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - slack
+     - fail
+     - setup -105.8 ps at SS (799 endpoints, TNS -23.45 ns), hold -7.6 ps
+       at FF (35 endpoints); every other mode and corner met
+   * - electrical
+     - fail
+     - slew over on 3,050 pins at SS, worst 1.729 ns against 0.32 ns;
+       load over on 11 pins, worst 122.6 fF against 46.08 fF
+   * - clocks
+     - fail
+     - clock slew 67.6 ps against 60 ps at TT on 3 pins of
+       ``u_reorder.pending``
+   * - sdc
+     - fail
+     - the scan ports had no functional-mode budget in the configuration
+   * - corners, parasitics, constrained, exceptions
+     - pass
+     -
+   * - placement, macros, grid, routing, power, ir
+     - pass
+     - IR drop 1.71% (12.0 mV) at 120.9 mW, utilization 60.0%,
+       23,349 um2 of cells
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - drc
+     - pass
+     - 0 violations in the 107 of the die's 532 windows that the deck ran
+       on; 51,389 markers in 16 rules that stock blocks break too are not
+       judged
+   * - lvs
+     - pass
+     - the kit has no LVS deck, so the GDS's metal and vias were traced
+       to the cells' pins
+   * - size, structure, crossings, equiv, rtl, gatesim
+     - pass
+     -
+   * - clock tree (own)
+     - pass
+     - SS 296.4 / 73.1 ps, TT 238.0 / 59.1 ps, FF 209.4 / 53.4 ps
+       (max insertion / skew, extracted parasitics)
+   * - layout (own)
+     - pass
+     - SLVT 12.6% of 150,507 cells, utilization 60.0%, aspect 1.5000,
+       559 pins on their sides, M7 bands free of wiring
+   * - scan flush (own)
+     - pass
+     - 16 of 16 chains
+   * - four-state reset check (own)
+     - pass
+     - 0 unknown samples
+
+The worst setup paths at SS::
+
+    u_front.u_stub_screen.head_pointer[1]  to u_reorder.u_low.u_macro     -0.1058
+    u_arbiter.second_pending               to u_crossbar.granted_node[253] -0.0992
+    u_arbiter.parked_head[0]               to _165509__split2 (gate check) -0.0975
+
+The slew and load misses have one cause. Splitting the clock gates gave
+each enable net up to 33 gate loads, and the flow ran no design repair
+after the split, so those nets kept the drivers that synthesis chose for
+one gate. The same nets reach the gate copies late, which the third path
+shows as a clock-gating check. The next run repairs the design after the
+split, before timing repair.
+
+Not done in this run: the hand-off views, and an ECO on the routed
+database for the hold misses.

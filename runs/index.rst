@@ -61,11 +61,11 @@ tree). A dash marks a stage that the run did not reach.
      - 04_clock_tree.rst
    * - 5
      - e76fe03
-     - detailed routing (record written while it ran)
-     - -19.8 after the clock tree
-     - -35.1 after the clock tree
-     - -3.4 after the clock tree
+     - GDS and sign-off
+     - -105.8 (sign-off, extracted)
+     - -23,450 (sign-off, extracted)
+     - -7.6 at FF (sign-off, extracted)
      - 0 at global route
-     - -
-     - -
+     - 0 in the router, 0 in the kit's deck (107 of 532 windows)
+     - 23,349 of cells and 6,331 of SRAMs
      - 05_first_routed.rst

@@ -8,21 +8,22 @@ order. The block is one flat ASAP7 macro with eight SRAMs, built for
 961.9 MHz at SS, 0.63 V, 100 C with OCV, and nine copies are stacked north
 to south on the chip.
 
-<img src="runs/placed.png" alt="Placed layout" width="240">
+<img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the placed design of flow run 2, which run 5 repeats: the
-stub banks in the west column, the seed queue and parked store in the
-centre band, and the reorder buffer's register files on the east edge.
+The picture is the routed design of flow run 5: the stub banks in the west
+column, the seed queue and parked store in the centre band, and the reorder
+buffer's register files on the east edge.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit e76fe03
-(145,320 cells after synthesis, die 185.76 x 278.64 um, 51,760 um2). The
-whole flow runs from synthesis to GDS with scan chains, a clock tree that
-meets the insertion and skew targets before routing, and the project's own
-checks wired into `make signoff`. The first routed run (flow run 5) had
-not finished detailed routing when these figures were written, so the
-full `signoff` run on a routed design is still open.
+(145,320 cells after synthesis, die 185.76 x 278.64 um, 51,760 um2). Flow
+run 5 took it from synthesis to GDS with scan chains, a clock tree that
+meets the insertion and skew targets, no global-route overflow and no
+routing violation, and `signoff` ran every check on the result. It misses
+setup at SS by 105.8 ps and hold at FF by 7.6 ps, and the enables of the
+split clock gates break the slew and load limits. These misses stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,20 +31,24 @@ full `signoff` run on a routed design is still open.
 | Bench runs | all pass | 15 of 15 items | `signoff --only bench`, CI at commit cd482cd |
 | Coverage | 90% of lines and branches | 100% of 1,007 lines, 100% of 395 branches | `signoff --only coverage`, CI at commit cd482cd |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | `signoff --only mutants`, CI at commit cd482cd |
-| Core clock at SS with 5% OCV | 1039.6 ps, setup slack >= 0 | -19.8 ps, TNS -35.1 ps after the clock tree (placement parasitics) | flow run 5 |
-| Hold at FF | met | -3.4 ps after the clock tree (placement parasitics, 5 ps margin in repair) | flow run 5 |
-| Cells | about 50,000 planned | 145,320 after synthesis, 156,441 instances after the clock tree | flow run 5 |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um die, 56.4% placed | flow run 5 |
-| SLVT share | at most 32% | 10.6% of placed cells | flow run 2 (run 5 placement is identical) |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 316.9 / 66.8 ps, TT 256.4 / 56.2 ps, FF 229.9 / 55.5 ps, placement parasitics | `scripts/check_clock_tree.py`, flow run 5 |
-| Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py` on flow run 5's tree netlist |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit cd482cd |
-| IR drop | 3% per rail | not run yet | |
+| Setup at SS, 5% OCV, extracted | slack >= 0 at 1039.6 ps | -105.8 ps, TNS -23.45 ns, 799 endpoints | `signoff` slack, flow run 5 |
+| Hold at FF, extracted | slack >= 0 | -7.6 ps, 35 endpoints (setup and hold met at the other corners) | `signoff` slack, flow run 5 |
+| Slew and load | Liberty and SDC limits | 3,050 pins over in slew, 11 in load, at SS | `signoff` electrical, flow run 5 |
+| Cells | about 50,000 planned | 145,320 after synthesis, 150,507 placed (fill and taps aside) | flow run 5 |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um, 60.0% routed | `scripts/check_layout.py`, flow run 5 |
+| SLVT share | at most 32% | 12.6% of cells | `scripts/check_layout.py`, flow run 5 |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 296.4 / 73.1 ps, TT 238.0 / 59.1 ps, FF 209.4 / 53.4 ps, extracted | `scripts/check_clock_tree.py`, flow run 5 |
+| M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 5 |
+| IR drop | 3% per rail | 1.71% (12.0 mV) at 120.9 mW, fed at the M8 crossings; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 5 |
+| Routing and DRC | clean | 0 router violations, 0 overflow; DRC 0 in the 107 of 532 windows that the deck ran on (51,389 markers in 16 rules that stock blocks break too, not judged); LVS pass by tracing metal to the cells' pins | `signoff` routing, drc, lvs, flow run 5 |
+| Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 5 |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, flow run 5 |
 | Liberty models against extracted timing | within 10 ps | not built yet | |
 
-Every miss that a check has shown stands in `signoff/pending` with its
-figure. The design is flat, with one level, so there is no flat-timing
-script across levels.
+The figures of flow run 5 come from the flow of commit cd482cd (routing
+on eight threads from commit 35fda00) and the sign-off configuration of
+commit 84c3b95. The design is flat, with one level, so there is no
+flat-timing script across levels.
 
 ## Closed and open
 
@@ -59,20 +64,21 @@ Closed:
   reservation and power grid, through global placement in CI;
 - scan stitching by location (16 chains, flushed), the clock tree with
   split clock gates and the SRAM clock pins on the register tree, and
-  the [[crossing]] entries (crossings, structure, equiv, rtl and gatesim
-  pass on the netlist after the clock tree, run 5);
-- `make signoff`, which runs `signoff` and the project's own checks: the
-  four-state reset check, the scan flush, insertion and skew at SS, TT and
-  FF, and the routed layout check (SLVT share, utilization, aspect ratio,
-  pin sides, event marker x offsets, M7 reservation).
+  the [[crossing]] entries;
+- routing to GDS with the M7 reservation clear, and a `signoff` run of
+  every check on it (flow run 5);
+- `make signoff`, which rebuilds the design to GDS and runs `signoff` and
+  the project's own checks: the four-state reset check, the scan flush,
+  insertion and skew at SS, TT and FF, and the routed layout check (SLVT
+  share, utilization, aspect ratio, pin sides, event marker x offsets, M7
+  reservation).
 
 Open:
-- the first routed database and GDS, and the full `signoff` run on them;
-- setup at SS after the clock tree, -19.8 ps on the stub intakes' skid
-  registers, and hold at FF, -3.4 ps;
+- setup at SS (-105.8 ps) and hold at FF (-7.6 ps);
+- slew and load on the split clock gates' enables, and clock slew at TT
+  on three reorder-buffer flops;
 - case S3 of the second review: the screen lanes meet at every seed, so an
-  event with long lists in different layers takes 651 cycles
-  (`signoff/pending`);
+  event with long lists in different layers takes 651 cycles;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC).
 
 ## Using the repository
