@@ -175,8 +175,21 @@ ran on the same database.
      - clock slew 67.6 ps against 60 ps at TT on 3 pins of
        ``u_reorder.pending``
    * - sdc
-     - fail
-     - the scan ports had no functional-mode budget in the configuration
+     - fail, then pass
+     - the scan ports had no functional-mode budget in the configuration;
+       with the budgets of commit 84c3b95 (30% of each chain's period, as
+       the SDC has them) a rerun of sdc alone passed 23 of 23 items
+   * - lock, design, bench, coverage, mutants, goals
+     - pass
+     - 26 of 30 and 18 of 20 control mutants caught
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     - nothing listed
+   * - record
+     - error, then pass
+     - ``runs/signoff.csv`` did not exist; ``--record`` with size and
+       placement wrote its first four figures (cell area 23,349 um2,
+       145,312 synthesized cells), and a rerun passed
    * - corners, parasitics, constrained, exceptions
      - pass
      -
@@ -213,6 +226,32 @@ ran on the same database.
    * - four-state reset check (own)
      - pass
      - 0 unknown samples
+
+Timing by corner, from the slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - SS
+     - -105.8 ps
+     - -23.45 ns
+     - +7.4 ps
+     - 0
+   * - TT
+     - +139.6 ps
+     - 0
+     - +2.1 ps
+     - 0
+   * - FF
+     - +232.1 ps
+     - 0
+     - -7.6 ps
+     - -74.5 ps
 
 The worst setup paths at SS::
 
