@@ -20,6 +20,12 @@ set ::env(FLOW_SCAN_ENABLE_FREE) 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Repair slew and load
+# Each split clock gate adds a load to its enable net, up to 33 on one net, and sign-off found 3,050 pins over
+# the slew limit in flow run 5, where no design repair followed the split. On that run's tree this step took
+# 44 s and buffered 96 nets.
+repair_design
+
 # Repair setup, then hold with a margin
 report_worst_slack -max
 report_worst_slack -min
