@@ -263,8 +263,11 @@ The slew and load misses have one cause. Splitting the clock gates gave
 each enable net up to 33 gate loads, and the flow ran no design repair
 after the split, so those nets kept the drivers that synthesis chose for
 one gate. The same nets reach the gate copies late, which the third path
-shows as a clock-gating check. The next run repairs the design after the
-split, before timing repair.
+shows as a clock-gating check. ``repair_design`` run on this run's tree
+database took 44 s, found 96 slew and 7 load violations with placement
+parasitics and buffered 96 nets (200 buffers, 0.1% of the area). The
+clock tree stage now runs it before timing repair (commit 8b994cf); no
+full run has used it yet.
 
 Not done in this run: the hand-off views, and an ECO on the routed
 database for the hold misses.

@@ -47,8 +47,10 @@ split clock gates break the slew and load limits. These misses stand in
 
 The figures of flow run 5 come from the flow of commit cd482cd (routing
 on eight threads from commit 35fda00) and the sign-off configuration of
-commit 84c3b95. The design is flat, with one level, so there is no
-flat-timing script across levels.
+commit 84c3b95. Commit 8b994cf adds a slew and load repair after the
+clock tree for the enable misses, which no full run has used yet, so
+`make` rebuilds from the clock tree stage on. The design is flat, with one
+level, so there is no flat-timing script across levels.
 
 ## Closed and open
 
