@@ -20,7 +20,8 @@ The design is not signed off. The RTL is frozen at commit e76fe03
 (145,320 cells after synthesis, die 185.76 x 278.64 um, 51,760 um2). Flow
 run 5 took it from synthesis to GDS with scan chains, a clock tree that
 meets the insertion and skew targets, no global-route overflow and no
-routing violation, and `signoff` ran every check on the result. It misses
+routing violation, and `signoff` ran every check on the result, in five
+groups with `--only` side by side (record of run 5). It misses
 setup at SS by 105.8 ps and hold at FF by 7.6 ps, and the enables of the
 split clock gates break the slew and load limits. These misses stand in
 `signoff/pending`.
@@ -123,3 +124,4 @@ the committed files.
 | doc/worker.rst, doc/dispatch.rst, doc/front_end.rst | the units |
 | doc/physical.rst | floorplan, power grid, constraints and flow |
 | runs/ | the table of flow runs and a record of each run that decided something |
+| runs/signoff.csv | sign-off's figures of record, written by `signoff run --record` |
