@@ -105,9 +105,11 @@ the floorplan and scan checks.
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
 | `make signoff` | rebuilds the design to GDS, then runs `signoff` and the project's own checks (hours) |
 
-Placement takes about 90 minutes, the clock tree stage 7 minutes, and
-detailed routing more than an hour on eight threads with up to 45 GB of
-memory (flow run 5).
+Placement takes about 90 minutes, the clock tree stage 7 minutes, global
+routing 13 minutes and detailed routing 92 minutes on eight threads, with
+up to 48.7 GB of memory (flow run 5). On a machine with 47 GB, add swap
+before routing: run 5's first detailed routing was stopped for lack of
+memory without it.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
