@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.
 PLACE_INPUTS = flow/settings/place.mk flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl \
   flow/cts_finish.tcl flow/sram_clock_join.tcl
-ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl
+ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl
 FINISH_INPUTS = flow/settings/finish.mk
 
 # Run a stage unless its inputs and the stage before it are unchanged

@@ -1,5 +1,10 @@
 # Routing settings
 
-# Global-route repair at this size takes longer than the tree stage's own repair, so it is left out.
+# The stock repair after global routing is left out, since it repairs hold without the delay cells and to the
+# clock tree's margin. flow/route_repair.tcl repairs slew, load, setup and hold on global-route parasitics instead,
+# to margins that allow for the difference between those parasitics and the extracted ones.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_SETUP_MARGIN = 30
+export ROUTE_HOLD_MARGIN = 10
