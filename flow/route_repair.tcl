@@ -3,8 +3,15 @@
 # After the clock tree, timing is repaired with placement parasitics, which read setup at SS 86 ps better than
 # the routed wires in flow run 5 (-19.8 ps against -105.8 ps extracted). Global-route parasitics of that run's
 # routed design read -90.7 ps in setup and -0.5 ps in hold at FF, against -105.8 ps and -9.2 ps extracted, so
-# the repair here works to margins above those differences: ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN.
-# On that design, repairing setup this way took 6 minutes to reach its margin.
+# setup is repaired here to a margin above that difference (ROUTE_SETUP_MARGIN). On that design, repairing setup
+# this way took 6 minutes to reach its margin.
+# Hold is repaired to the clock tree stage's margin (ROUTE_HOLD_MARGIN), which leaves the difference uncovered:
+# each delay cell costs one global-route update, and with a margin of 10 ps the hold repair of flow run 6 had not
+# ended after half an hour. In a trial at 15 ps on run 5's design, 11,429 endpoints fell under the margin, most of
+# them scan shift inputs.
+
+# Show the repair's progress in the log as it runs.
+fconfigure stdout -buffering line
 
 proc route_repair_report {label} {
   puts "Route repair, $label"

@@ -7,4 +7,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 30
-export ROUTE_HOLD_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 5
