@@ -468,6 +468,27 @@ Flow settings
    * - placement
      - ``SKIP_REPORT_METRICS = 1``
      - the stock metrics take minutes a stage at this size
+   * - clock tree
+     - ``PRE_CTS_TCL = flow/cts_prepare.tcl``
+     - clock gate sizing and splitting, scan stitching, SRAM clock pins
+       taken off the tree (see Clocking plan and Scan)
+   * - clock tree
+     - ``POST_CTS_TCL = flow/cts_finish.tcl``, ``SKIP_CTS_REPAIR_TIMING = 1``
+     - the port buffer and the SRAM clock pins joined to the tree, the
+       constraints read again with the built tree, then slew and load
+       repair, setup repair and hold repair with the delay cells freed, to
+       a 5 ps margin (``HOLD_SLACK_MARGIN``), all on placement parasitics
+   * - routing
+     - ``PRE_GLOBAL_ROUTE_TCL = flow/route_prepare.tcl``
+     - nets named like an instance are renamed, which Verilog forbids
+   * - routing
+     - ``POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl``,
+       ``SKIP_INCREMENTAL_REPAIR = 1``
+     - slew, load, setup and hold repaired on global-route parasitics,
+       setup to a 30 ps margin (``ROUTE_SETUP_MARGIN``) and hold to 5 ps
+       (``ROUTE_HOLD_MARGIN``), without buffer removal; placement
+       parasitics read run 5's routed setup 86 ps too well, global-route
+       parasitics 15 ps (record of run 6)
 
 Running the flow
 ----------------
@@ -489,10 +510,22 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
    * - ``make place``
      - global placement, electrical and setup repair, detailed placement
        (``3_place.odb``, named ``PLACED_ODB``)
+   * - ``make cts``
+     - scan chains, the clock tree and the repairs after it
+       (``4_cts.odb``)
+   * - ``make route``
+     - global routing, the repair on its parasitics, detailed routing and
+       fill cells (``5_route.odb``)
+   * - ``make finish``
+     - extraction, the final report and the GDS (``6_final.odb``,
+       ``6_final.gds``)
+   * - ``make signoff``
+     - everything above, then ``signoff`` and the project's own checks
    * - ``make outline``
      - the outline that the present synthesis needs
 
-``make placed-image`` draws the placed design into ``runs/placed.png``.
+``make placed-image`` draws the placed design into ``runs/placed.png``,
+and ``make routed-image`` the routed design into ``runs/routed.png``.
 
 Checking the layout
 -------------------

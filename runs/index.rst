@@ -69,3 +69,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router, 0 in the kit's deck (107 of 532 windows)
      - 23,349 of cells and 6,331 of SRAMs
      - 05_first_routed.rst
+   * - 6
+     - e76fe03
+     - GDS and sign-off, built by ``make signoff`` in a clean clone
+     - +8.1 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - -6.1 at FF (sign-off, extracted)
+     - 0 at global route
+     - 0 in the router, 0 in the kit's deck (107 of 532 windows)
+     - 23,509 of cells and 6,331 of SRAMs
+     - 06_route_repair.rst
