@@ -256,6 +256,11 @@ passed 2 of 2 items.
      - pass
      - 0 unknown samples
 
+To record the figures, ``signoff run --only
+bench,slack,constrained,exceptions,power,routing,size,placement --record``
+then ran on the same database (31 minutes) and wrote all fourteen of
+them to ``runs/signoff.csv``; its own figures equalled the full run's.
+
 Timing by corner, from the slack check:
 
 .. list-table::

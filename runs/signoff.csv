@@ -1,5 +1,15 @@
 name,figure,value
-snowdrop_kfs,cell_area_um2,23348.9
+snowdrop_kfs,bench_event_interval_cycles,377
+snowdrop_kfs,cell_area_um2,23508.9
 snowdrop_kfs,core_area_um2,49772.6
 snowdrop_kfs,die_area_um2,51760.2
+snowdrop_kfs,excepted_endpoints,828
+snowdrop_kfs,exceptions,14
+snowdrop_kfs,hold_slack_ns,-0.006082
+snowdrop_kfs,max_delays_ns,1.0396
+snowdrop_kfs,period_ns,1.0396
+snowdrop_kfs,power_mw,120.548
+snowdrop_kfs,setup_slack_ns,0.00811
 snowdrop_kfs,synth_cells,145312
+snowdrop_kfs,timed_endpoints,102242
+snowdrop_kfs,wire_length_um,866860

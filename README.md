@@ -53,7 +53,10 @@ tree stage; its routing stage and everything after it ran at commit
 stages were kept because their inputs' content had not changed). The
 sign-off configuration is that of commit 84c3b95. In the clean clone the
 lock check had nothing to compare, so it was run alone in the working
-checkout of the same commit, and passed. The design is flat, with one
+checkout of the same commit, and passed. The record check failed
+because `runs/signoff.csv` held only run 5's four size and placement
+figures; `signoff run --only bench,slack,constrained,exceptions,power,routing,size,placement --record`
+on run 6's database then wrote all fourteen. The design is flat, with one
 level, so there is no flat-timing script across levels.
 
 ## Closed and open
