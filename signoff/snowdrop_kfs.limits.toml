@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells with four workers; the ceiling is twice that
-cells = 100000
+# Planned size with four workers, as corrected at the first synthesis of the full design
+# (specification, Size and outline): about 145,000 cells; the size check allows 1.5 times this
+cells = 145000
 
 [limits]
 ir_drop_pct = 3.0
@@ -80,3 +81,8 @@ output_ns = [0.0, 2.1]
 [[goal]]
 figure = "bench_event_interval_cycles"
 max = 432
+
+# Outline fixed at RTL freeze: die 185.76 x 278.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 51761
