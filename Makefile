@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff views
 
 all: finish
 
@@ -49,6 +49,55 @@ ci: model-test xcheck signoff-function early floorplan-check
 # Feed points of the IR-drop analysis at the chip's M8 crossings
 power-sources: floorplan
 	openroad -python -exit -threads 1 flow/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/snowdrop_kfs.power.toml
+
+# Hand-off views of the routed design
+# FINAL_ODB names the final database. Its GDS lies beside it.
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FINAL_ODB:.odb=.gds)
+VIEWS = build/views
+VIEWS_CORNERS = SS TT FF
+VIEW_FILES = $(VIEWS)/snowdrop_kfs.gds $(VIEWS)/snowdrop_kfs.lef $(VIEWS)/snowdrop_kfs.v \
+  $(VIEWS)/snowdrop_kfs.func.sdc $(VIEWS)/snowdrop_kfs.shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/snowdrop_kfs_$(corner).spef $(VIEWS)/snowdrop_kfs_$(corner).lib)
+VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_ODB=$(FINAL_ODB) \
+  VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(VIEWS)/snowdrop_kfs_SS.spef
+
+# Build the views two sessions at a time, each on two threads
+views:
+	@test -f $(FINAL_ODB) || { echo "views: no database $(FINAL_ODB)"; exit 1; }
+	$(MAKE) -j2 $(VIEW_FILES)
+
+$(VIEWS)/snowdrop_kfs.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/snowdrop_kfs.lef: $(FINAL_ODB) flow/abstract_lef.py flow/settings/floorplan.mk
+	mkdir -p $(@D)/logs
+	$(PYTHON) flow/abstract_lef.py $< flow/settings/floorplan.mk $@ > $(@D)/logs/lef.log 2>&1 || { cat $(@D)/logs/lef.log; exit 1; }
+
+# One extraction serves every corner, because the kit has one set of extraction rules.
+$(VIEWS)/snowdrop_kfs.v $(VIEWS)/snowdrop_kfs_SS.spef &: $(FINAL_ODB) flow/views_netlist.tcl
+	mkdir -p $(@D)/logs
+	$(VIEWS_ENV) openroad -no_splash -no_init -threads 2 -exit flow/views_netlist.tcl > $(@D)/logs/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/logs/netlist.log; exit 1; }
+
+$(VIEWS)/snowdrop_kfs_TT.spef $(VIEWS)/snowdrop_kfs_FF.spef: $(VIEWS)/snowdrop_kfs_SS.spef
+	ln -f $< $@
+
+$(VIEWS)/snowdrop_kfs.%.sdc: $(VIEWS)/snowdrop_kfs_SS.spef flow/snowdrop_kfs.%.sdc flow/views_sdc.tcl flow/corner_libraries.tcl
+	$(VIEWS_ENV) VIEWS_MODE=$* VIEWS_SDC=$@ openroad -no_splash -no_init -threads 2 -exit flow/views_sdc.tcl \
+	  > $(@D)/logs/sdc_$*.log 2>&1 || { tail -20 $(@D)/logs/sdc_$*.log; exit 1; }
+
+# The models are timed from their pins, so the ports' driving cells are left out.
+$(VIEWS)/work/model.sdc: $(VIEWS)/snowdrop_kfs.func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/snowdrop_kfs_%.lib: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.v $(VIEWS)/work/model.sdc \
+  flow/views_model.tcl flow/corner_libraries.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/snowdrop_kfs.v VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS)/work/model.sdc \
+	  VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl > $(@D)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
 
 # Rebuild the level to GDS and sign it off
 # Every check runs even when one before it fails, and the target fails if any did.
