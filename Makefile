@@ -59,5 +59,5 @@ signoff: finish
 	$(PYTHON) tests/scan/flush.py $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \
-	$(PYTHON) scripts/check_layout.py $(FLOW_RESULTS)/6_final.odb flow/settings/floorplan.mk || status=1; \
+	$(PYTHON) scripts/check_layout.py $(FLOW_RESULTS)/6_final.odb flow/settings/floorplan.mk $(FLOW_REPORTS)/synth_stat.txt || status=1; \
 	exit $$status

@@ -655,7 +655,17 @@ marker checks of the floorplan check on the routed database, and adds
 two checks. The SLVT share counts the standard cells by the threshold of
 their master (``_L``, ``_R`` or ``_SL`` at the end of the name), leaves
 out fill, decaps and taps, and may be at most 32%. A cell of no known
-threshold fails. The M7 check finds every M7 shape of the layout and
+threshold fails. Given the synthesis report as a third argument, the
+check also prints the starting utilization beside the routed one: the
+synthesized cells with every flop counted at its scan twin's area, plus
+the SRAMs, over the core. The statement of work's 53% is such a starting
+figure. The outline was sized at 53% from the first synthesis of the
+full design, and the frozen RTL's synthesis (flow run 6) starts at
+55.8% of the same core, because keeping the workers whole and
+registering their operands added cells after the outline was fixed. The
+routed bound stays at 60% of the core, the outline's 53% plus seven
+points for taps, the clock tree and repair, so that a design which
+starts higher has less room for repair buffers. The M7 check finds every M7 shape of the layout and
 fails if one enters a reserved band. It counts the wires of every net
 with their end extensions, the M7 ends of vias, patches, special wiring
 and the supply straps with their vias. The regular wiring is read from a

@@ -88,18 +88,15 @@ def macro_size(master, platform):
     sys.exit(f"floorplan.py: no size in {master}.lef")
 
 
-def size(args):
-    margin = float(config_value(args.config, "CORE_MARGIN_UM"))
-    target = float(config_value(args.config, "TARGET_UTILIZATION")) / 100
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-
+def synthesized_area(stat_path, platform):
+    """Cell, scan-flop increase and macro areas of the top in a Yosys stat report, in um2"""
     # Count each flop at its scan twin's area, since every flop but the synchronizers' first stages is swapped.
     areas = cell_areas(platform)
     logic_area = 0.0
     scan_area = 0.0
     macro_area = 0.0
     section = None
-    with open(args.stat) as stat:
+    with open(stat_path) as stat:
         for line in stat:
             found = re.match(r"=== (\S+) ===", line)
             if found:
@@ -117,7 +114,18 @@ def size(args):
             if twin != cell:
                 scan_area += count * (areas[twin] - areas[cell])
     if not logic_area:
-        sys.exit(f"floorplan.py: no cells found in {args.stat}")
+        sys.exit(f"floorplan.py: no cells found in {stat_path}")
+    return logic_area, scan_area, macro_area
+
+
+def platform_folder():
+    return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+
+def size(args):
+    margin = float(config_value(args.config, "CORE_MARGIN_UM"))
+    target = float(config_value(args.config, "TARGET_UTILIZATION")) / 100
+    logic_area, scan_area, macro_area = synthesized_area(args.stat, platform_folder())
     needed = (logic_area + scan_area + macro_area) / target
 
     # Die width W and height 1.5 W, so the core is (W - 2m)(1.5 W - 2m)

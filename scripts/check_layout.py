@@ -1,6 +1,6 @@
 """Routed layout check of Snowdrop-KFS
 
-usage: check_layout.py ROUTED.odb [SETTINGS.mk]
+usage: check_layout.py ROUTED.odb [SETTINGS.mk [SYNTH_STAT.txt]]
 """
 
 import collections
@@ -156,12 +156,25 @@ def read_m7_routing(def_path, block):
     return nets, routed, shapes
 
 
+def starting_utilization(block, stat_path):
+    # Report the synthesized cells, with every flop at its scan twin's area, and the SRAMs over the core
+    sys.path.insert(0, os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow")))
+    import floorplan as sizing
+    logic_area, scan_area, macro_area = sizing.synthesized_area(stat_path, sizing.platform_folder())
+    core = floorplan.box_um(block.getCoreArea(), block)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"INFO  starting utilization: {100 * (logic_area + scan_area + macro_area) / core_area:.1f}% "
+          f"({logic_area:.0f} um2 of synthesized cells, {scan_area:.0f} um2 more for scan flops, "
+          f"{macro_area:.0f} um2 of SRAMs, over {core_area:.0f} um2 of core) from {stat_path}", flush=True)
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__)
     odb_path = sys.argv[1]
-    settings_path = sys.argv[2] if len(sys.argv) == 3 else os.path.normpath(
+    settings_path = sys.argv[2] if len(sys.argv) >= 3 else os.path.normpath(
         os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow/settings/floorplan.mk"))
+    stat_path = sys.argv[3] if len(sys.argv) == 4 else None
     settings = floorplan.read_settings(settings_path)
     print(f"Checking {odb_path} against {settings_path}", flush=True)
     block = floorplan.open_block(odb_path)
@@ -170,6 +183,8 @@ def main():
 
     floorplan.check_outline(block, settings)
     floorplan.check_utilization(block, settings)
+    if stat_path:
+        starting_utilization(block, stat_path)
     floorplan.check_pins(block)
 
     # Count standard cells by the threshold suffix of their masters, without fill, decaps and taps
