@@ -394,6 +394,18 @@ all). The same script joins the test enable of the clock gates that
 synthesis added to ``scan_enable``. A flop with no scan twin stops the
 flow.
 
+``flow/scan_stitch.tcl`` stitches the chains at the start of the clock
+tree stage, once the clock gates are split. The core flops are cut by x
+into 15 strips of equal count, and each chain runs north through the west
+half of its strip and back south through the east half, so that both ends
+lie near the scan pins. Within each half the flops of one clock gate copy
+are kept together in the chain, because a shift between two flops of one
+gate copy sees almost no clock skew. On run 6's placement this took the
+clock tree stage's hold repair from 4,955 endpoints and 2,355 hold
+buffers to 2,576 endpoints and 1,014 buffers, with setup unchanged (a
+trial of the clock tree stage alone, commit of this change). In run 6,
+4,256 of the 5,154 chains of hold buffers had ended on a scan input.
+
 Flow settings
 -------------
 

@@ -58,6 +58,33 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $core_flops] on core_clk, [llength $fabric_flops] on fabric_clk"
 
+# Keep the flops of one clock gate together
+# Each gate copy drives its few flops from one net, so a shift between two of them sees almost no skew, while a
+# shift between two gates' flops needs hold buffers at the fast corner. Run 6 placed 4,256 hold buffers on scan
+# inputs when the chains followed location alone. Flops on the free clock, which has no tree yet, stay in order.
+proc group_by_gate {entries} {
+  set keys {}
+  foreach entry $entries {
+    set inst [lindex $entry 2]
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getITerms]] > 64} {
+      set key [$inst getName]
+    } else {
+      set key [$net getName]
+    }
+    if {![info exists members($key)]} {
+      lappend keys $key
+      set members($key) {}
+    }
+    lappend members($key) $entry
+  }
+  set ordered {}
+  foreach key $keys {
+    lappend ordered {*}$members($key)
+  }
+  return $ordered
+}
+
 # Order each chain along a loop from the south edge
 # Core flops are cut by x into strips of equal count. Each chain runs north through the west half of its strip
 # and back south through the east half, so that both of its ends lie near the south edge and the scan pins.
@@ -71,9 +98,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set west [lsort -integer -index 1 [lsort -integer -index 0 [lrange $strip 0 [expr {$half - 1}]]]]
   set east [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 0 [lrange $strip $half end]]]
-  lappend chains [concat $west $east]
+  lappend chains [concat [group_by_gate $west] [group_by_gate $east]]
 }
-set fabric_west [lsort -integer -index 1 [lsort -integer -index 0 $fabric_flops]]
+set fabric_west [group_by_gate [lsort -integer -index 1 [lsort -integer -index 0 $fabric_flops]]]
 lappend chains $fabric_west
 
 # Drop the tie cells on the scan outputs
