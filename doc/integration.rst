@@ -2,66 +2,447 @@ Integration notes
 =================
 
 Snowdrop-KFS is delivered as one hard macro of 185.76 x 278.64 um. The chip
-places nine instances in a column, one per phi sector, with the tracklet
-engines to the west and the track merger to the east. This page states what
-you must provide around each instance. The ports, registers and protocol are
-in the interface description, and the physical layout in the physical design
-notes.
+places nine instances in a column, one for each phi sector, with the
+tracklet engines to the west and the track merger to the east. Seeds and
+stubs enter on the west edge and tracks leave on the east edge, both on M6.
+The AHB-Lite slave, the clocks, the resets and the scan ports are on the
+south edge, and the event marker passes from the south edge to the north
+edge, both on M5. The block uses M1 to M7, leaves a third of the M7 tracks
+to you and takes its supply from your M8 straps.
 
-Placement
----------
+The ports, registers and protocol are in the interface description, and
+the floorplan and power grid in the physical design notes. The figures on
+this page come from flow run 6 (built from commit d204c79 and routed at
+974055b) and are to be replaced by those of the final run. Flow run 6 is
+not signed off (section Estimates and open points).
 
-Place every instance unrotated (R0), so that its west edge faces the
-tracklet engines. Instances abut north to south. The event marker enters on
-the south edge and leaves on the north edge at exactly the same x offsets,
-so the ``event_sync_out`` and ``event_number_out`` pins of one instance
-touch the ``event_sync_in`` and ``event_number_in`` pins of the instance to
-its north on the same M5 tracks. The marker is registered once in each
-instance, so the ninth instance sees it eight core cycles after the first.
+Column and channels
+-------------------
 
-Clocks and resets
------------------
+Place the nine instances in one column, all at the same x and unrotated
+(R0). Mirroring about the x axis (MX) would swap the south and north edges,
+and so the marker's direction. Mirroring about the y axis (MY) would swap
+the west and east edges and move the reserved M7 bands off your grid,
+because the die is not a whole number of band periods wide. Put the
+column's lower left corner on a multiple of 8.64 um from your origin in x
+and y. The block's tracks start from its lower left corner with the kit's
+offsets, so this puts them on your tracks.
 
-``core_clk`` and ``fabric_clk`` enter at the middle of the south edge.
-Balance the chip's core clock to each instance's ``core_clk`` pin. Inside,
-the clock reaches every flop and SRAM within 350 ps of the pin, with a
-spread of at most 80 ps, at SS, TT and FF. The Liberty model of each corner
-gives the port timing with this insertion already counted, so no latency
-needs to be set on the pin.
+The north edge carries only the nine marker outputs. If two instances
+abut, the south pins of the upper one face the bare north edge of the lower
+one and cannot be reached, because the block routes in its margin on M2
+to M6 and its abstract obstructs M1 to M7 over the whole outline except the
+reserved bands. A routing channel between each pair of instances is
+therefore needed.
 
-``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low and
-synchronized inside. Each may be asserted alone. The interface description
-gives what each reset does to the ports.
+**Recommended rule:** stack the instances at a pitch of 302.4 um, which
+leaves a channel of 23.76 um above each instance. The rule needs no change
+to the block. It has not been tried in a chip layout.
 
-Power
------
+At its busiest point a channel must hold one horizontal track for each
+south pin other than the marker: 86 AHB-Lite pins, 4 clock and reset pins
+and 33 scan pins. These tracks are on M4 and M6, because M5 carries the pin
+escapes and the marker crossings, M7 runs north to south and M8 carries
+your grid. The pitch must also be a multiple of 43.2 um, the least common
+multiple of the horizontal routing pitches (36, 48, 64 and 80 nm), the row
+height (0.27 um) and the M8 feed period (21.6 um). Then each instance has
+its pins on your tracks, your rows continue through the channels, and one
+uniform M8 grid meets each instance at the rows it was signed off with
+(section Power).
 
-The block's supply pins are its M7 straps, VDD and VSS, which avoid the
-reserved M7 bands. The chip's M8 straps run east to west over the column
-with VDD and VSS alternating every 10.8 um, so that each rail has a strap
-every 21.6 um, VDD first at 10.8 um above the instance's south edge. Every
-crossing of an M8 strap with an M7 strap of the same net must carry a via
-stack. The static drop inside the block is signed off with exactly these
-feed points, at the workload's power plus 1.5 mW for each 256x64 SRAM,
-2.5 mW for the 256x128 and 64x256 SRAMs and 1.2 mW for each 128x64
-register file.
+.. list-table:: Channel height
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - tracks needed in one channel
+     - 123
+   * - horizontal tracks per um of height, M4 and M6
+     - 20.8 + 15.6 = 36.5
+   * - height for 123 tracks at half use
+     - 6.75 um
+   * - smallest multiple of 43.2 um at or above 278.64 + 6.75 um
+     - 302.4 um (7 steps)
+   * - channel height
+     - 23.76 um
+   * - column height, nine instances
+     - 2697.84 um
+
+The 123 tracks take 14% of the M4 and M6 tracks of a channel, and the rest
+of it is yours: rows for each instance's clock driver, the AHB-Lite select
+and read multiplexer, scan joints and repeaters. You reach a channel from
+either end on M4 and M6, or from above and below on M7 in the reserved
+bands, which pass over the instances. Band 30 (x 92.160 to 93.152 um)
+lies over the clock and reset pins, so a clock spine in it can drop into
+each channel beside them. Leave at least one channel height below the
+lowest instance for its south pins.
+
+The marker crosses each channel on nine straight M5 wires, from the outputs
+of the lower instance to the inputs of the upper one at the same x. Keep
+those M5 tracks free in the channels.
+
+.. list-table:: South and north pins (flow run 6 layout)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - x (um)
+     - Pitch (um)
+   * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``, in this order
+     - south
+     - 47.532 to 65.436
+     - 0.192, with gaps at the supply straps
+   * - ``fabric_rst_n``, ``fabric_clk``, ``core_clk``, ``core_rst_n``
+     - south
+     - 92.124 to 93.276
+     - 0.384
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - south
+     - 125.484 to 132.684
+     - 0.192, with gaps at the supply straps
+   * - ``event_sync_in``, ``event_number_in[0]`` to ``[7]``
+     - south
+     - 156.636 to 158.172
+     - 0.192
+   * - ``event_sync_out``, ``event_number_out[0]`` to ``[7]``
+     - north
+     - the same x as the inputs, bit for bit
+     - 0.192
+
+Each south and north pin is a 0.024 x 0.384 um M5 shape at the edge, on
+an M5 track (x = 0.012 + 0.048 n um). Buses run from bit 0 at the west.
+The LEF abstract gives each position.
 
 M7 reservation
---------------
+~~~~~~~~~~~~~~
 
 16 of every 48 M7 tracks are left to the chip, counted from the die's west
-edge (M7 pitch 64 nm, first track at 16 nm): band ``k`` covers x from
-``3.072 k`` to ``3.072 k + 0.992`` um over the whole height. The block puts
-no signal, clock or supply wire there, so the bands of the nine instances
-line up and the chip's buses can cross the column on them.
+edge (M7 pitch 64 nm, first track at 16 nm). Band ``k`` covers x from
+``3.072 k`` to ``3.072 k + 0.992`` um over the whole height, with ``k`` from
+0 to 60. The block puts no signal, clock or supply wire in a band, and its
+abstract leaves the bands free of obstruction. Because the instances are at
+the same x, the bands line up over the whole column and your buses can
+cross it on them.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The abstract gives the die outline, every signal pin on its layer and
+track, VDD and VSS as the block's M7 straps, and obstructions on M1 to M7
+over the outline that leave each reserved band free. This agrees with the
+rule above, since the channels lie outside the outline and each south pin
+is reached from outside it. You must not route over an instance on M1 to
+M6, nor on M7 outside the bands.
+
+Clocks
+------
+
+``core_clk`` (x 92.892 um) and ``fabric_clk`` (x 92.508 um) enter at the
+middle of the south edge. Inside, a buffer beside the ``core_clk`` pin
+drives a trunk to the core's centre and an H-tree below it (physical design
+notes, section Clocking plan). The two clocks are asynchronous, so you need
+not balance them against each other.
+
+The Liberty model of each corner is written from the routed database with
+extracted parasitics and the clocks propagated from the pins, so each arc
+already holds the block's latency. Set no latency on the clock pins.
+Balance your tree to the ``core_clk`` pins of the nine instances. Where you
+balance them against other sinks, count the mean arrival at the port
+registers as the pin's insertion, because the port budgets count from
+that mean (interface description, section Timing at the ports).
+
+.. list-table:: Clock latency, extracted (flow run 6, to be replaced by the final run)
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` insertion, latest flop or SRAM (limit 350)
+     - 293.8
+     - 233.5
+     - 205.3
+   * - ``core_clk`` skew over every flop and SRAM (limit 80)
+     - 69.6
+     - 53.9
+     - 49.2
+   * - ``core_clk`` mean arrival at the port registers
+     - 244.5
+     - 196.4
+     - 172.2
+   * - ``core_clk`` largest departure from that mean at a port register
+     - 40.3
+     - 30.4
+     - 26.5
+   * - ``fabric_clk`` mean arrival at the port registers
+     - 104.8
+     - 79.1
+     - 66.4
+   * - ``fabric_clk`` largest departure from that mean at a port register
+     - 24.0
+     - 17.8
+     - 14.2
+
+The first two rows come from ``scripts/check_clock_tree.py`` on the routed
+database and its SPEF, the others from the clocks check of ``signoff``.
+
+Event marker chain
+------------------
+
+The marker (``event_sync_in``, ``event_number_in[7:0]``) enters on the south
+edge, is registered once on ``core_clk`` and leaves on the north edge
+(``event_sync_out``, ``event_number_out[7:0]``) one cycle later. The marker
+registers have no reset, so an instance in core reset still passes the
+marker on. You drive the marker into the lowest instance. The instance in
+place ``n`` from the bottom sees it ``n - 1`` cycles after the lowest one, and
+the top instance's outputs follow nine cycles after the column's input.
+Leave the top outputs open if you do not use them.
+
+Each marker port has a budget of 380 ps outside the block, so the block
+holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
+would not fit in one cycle, so time the chained path from the Liberty
+models. In flow run 6 the legs are much shorter:
+
+.. list-table:: Marker legs from the mean clock arrival (flow run 6, to be replaced by the final run)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SS, clock to ``event_*_out`` pin
+     - 319.7 ps (output setup slack 308.9 ps)
+   * - SS, ``event_*_in`` pin to register, with setup
+     - 216.5 ps (setup slack 412.1 ps)
+   * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
+       and the skew between the two instances' ``core_clk`` pins
+     - 472.4 ps
+   * - FF, earliest change at ``event_*_out``, with 10 ps of hold
+       uncertainty
+     - 130.2 ps (output hold slack 120.2 ps)
+
+The last row bounds the skew for hold. The upper instance's ``core_clk``
+may arrive up to about 130 ps later than the lower one's, less the hold
+time that the model gives for the marker inputs.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
+pins. Each passes a two-stage synchronizer and one distribution stage in
+its domain, and the flops behind it have synchronous resets, so the
+domain's clock must run while its reset is asserted. At power-up the
+outputs are unknown until the reset has reached them. Each reset may be
+asserted alone. The cycle counts from a reset pin to the ports are in the
+interface description, section Reset.
+
+.. list-table:: One reset alone, as seen at the ports
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+     - Behaviour
+   * - ``core_rst_n``
+     - ``seed_ready``, ``stubN_ready``, ``track_valid``
+     - Low for the length of the reset, as counted in the interface
+       description. Every event in flight ends, and its seeds, stubs and
+       tracks are discarded.
+   * - ``core_rst_n``
+     - ``seed_*``, ``stubN_*`` inputs
+     - After the reset each of the five intakes accepts and discards beats
+       up to and including its next delimiter. A sender that starts with
+       the core therefore sends one delimiter first.
+   * - ``core_rst_n``
+     - ``track_*``
+     - The first beat is a delimiter with the abort flag
+       (``track_data[8]``) and event number 0. The receiver discards the
+       tracks since its previous delimiter, and the stream continues with
+       the first whole admitted event.
+   * - ``core_rst_n``
+     - ``ahb_*``
+     - Unaffected. The configuration is kept and copied to the core again
+       within 16 core cycles of the end of the reset. ``COUNTS`` is
+       cleared and ``APPLIED`` is invalid until a new record arrives.
+   * - ``core_rst_n``
+     - ``event_*``
+     - Unaffected.
+   * - ``fabric_rst_n``
+     - ``ahb_hreadyout``, ``ahb_hresp``
+     - ``ahb_hreadyout`` is high while the domain is in reset. A transfer
+       whose address phase comes after the pin rises but while the internal
+       reset still holds is accepted, and ``ahb_hreadyout`` stays low
+       through its data phase until the reset ends. The response is
+       always OKAY.
+   * - ``fabric_rst_n``
+     - ``ahb_hrdata``
+     - After the reset the registers hold their reset values, and
+       ``APPLIED`` is invalid until a new record arrives.
+   * - ``fabric_rst_n``
+     - streams and ``event_*``
+     - Unaffected. The core fits with the values it holds and takes the
+       reset values with the next configuration transfer, which the slave
+       starts on its own.
 
 Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by ``core_clk``
-and chain 15 by ``fabric_clk``, and no chain mixes the two. Shift with
-``scan_enable`` high and both clocks at 100 MHz at most. The scan flops
-have only an inverted output, so each flop inverts the bit that it passes
-on: a chain of odd length delivers the complement of what was shifted in.
-The lengths are written by the flow to ``scan_chains.txt`` among its
-reports.
+Every flop except the first stages of the six synchronizers is on one of
+16 scan chains. No chain mixes the two clocks, so no chain needs a lockup
+latch inside the block. ``scan_enable`` selects the scan inputs of the
+flops and is also the test enable of the clock gates, so all gated clocks
+run while it is high.
+
+.. list-table:: Scan chains (flow run 6, to be replaced by the final run)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (flops)
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``core_clk``
+     - 1564
+   * - 2, 4, 7, 9, 12, 14
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``core_clk``
+     - 1565
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``fabric_clk``
+     - 372
+
+The lengths of each run are in the flow's chain report
+(``scan_chains.txt`` among its reports). The scan flops have only an
+inverted output, so a chain of odd length delivers the complement of what
+was shifted in.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``scan_enable``
+     - Clocks
+     - Scan port budget outside the block
+   * - functional
+     - ``func``
+     - low
+     - 1039.6 ps and 4.0 ns
+     - 311.9 ps (chains 0 to 14), 1.2 ns (chain 15)
+   * - scan shift
+     - ``shift``
+     - high
+     - both at 10 ns (100 MHz) at most
+     - 3.0 ns
+
+Both SDCs hold ``scan_enable`` constant, so its switching is not timed.
+Switch it while both clocks are stopped. A capture at the functional rate
+is timed by the functional mode. If you join the chains of adjacent
+instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
+and time each joint from the models, because the two instances' clocks
+differ by your skew. A lockup latch at the joint removes the hold risk.
+
+In flow run 6 all 16 chains were flushed in simulation
+(``tests/scan/flush.py``), one clock at a time. Shifting both clocks
+together is timed in the shift mode but was not simulated.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, 29 of VDD and 30 of VSS, each
+0.544 um wide and running from y 2.151 to 276.489 um between the reserved
+bands. VSS straps are centred at x = 4.864 + 6.144 j um (j = 0 to 29) and
+VDD straps at x = 7.936 + 6.144 j um (j = 0 to 28). Run your M8 straps east
+to west over the column at the rows below, measured from each instance's
+south edge, and put a via stack at every crossing of an M8 strap with an M7
+strap of the same net.
+
+.. list-table:: M8 feed rows
+   :header-rows: 1
+
+   * - Rail
+     - Rows (um from the south edge)
+     - Feed points per instance
+   * - VDD
+     - 10.8 + 21.6 k, k = 0 to 12
+     - 377
+   * - VSS
+     - 21.6 k, k = 1 to 12
+     - 360
+
+At the instance pitch of 302.4 um these rows belong to one uniform M8 grid
+over the whole column, with VDD and VSS alternating every 10.8 um. The
+block's static drop was signed off with these feed points. More feed
+points can only lower it, and fewer are not covered by the sign-off.
+
+The block's drop is computed from ideal supplies at the feed points, so it
+is the block's share alone, and your grid's drop from the supply to the
+feed points adds to it at each cell. The specification gives the block 3% per
+rail. Design your grid for the chip's total limit less 3% on each rail,
+rather than less the figures below, because a later run may use more of the
+block's share.
+
+.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 6, to be replaced by the final run)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - VSS
+     - 1.71% (12.0 mV)
+     - ``u_reorder.u_low.u_macro`` at (179.42, 156.96) um
+   * - VDD
+     - 1.18% (8.2 mV)
+     - ``u_reorder.u_high.u_macro`` at (179.42, 120.62) um
+
+The block drew 120.5 mW in that run, about 172 mA per instance and 1.55 A
+for the column. Both figures come from the power and IR checks of
+``signoff``.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed design into
+``build/views/``. ``make signoff`` builds them as well, checks the Liberty
+models against the extracted timing (port setup, hold and clock-to-out
+within 10 ps at each corner) and checks the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the full layout
+   * - LEF abstract
+     - outline, pins, M7 supply straps, obstructions (section Column and
+       channels)
+   * - Liberty models
+     - SS, TT and FF, with the block's clock latency in the arcs
+   * - netlist
+     - the routed design in Verilog, with an SDC for each mode (``func``,
+       ``shift``)
+   * - SPEF
+     - the extracted parasitics of SS, TT and FF
+
+For a flat check of the chip, or of the scan shift mode, time the netlist
+with the SDC of the mode and the SPEF of the corner. Flow run 6 came before
+the views, so neither the models nor the two checks have been run on it.
+
+Estimates and open points
+-------------------------
+
+The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
+by 10%, and the block's setup closure (+8.1 ps at SS in flow run 6) rests
+on that. No port path passes through an SRAM. The power and IR figures
+use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
+for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
+and activity from a simulation without cell delays, so they are estimates
+as well.
+
+Flow run 6 misses three targets, as the status in the README lists: hold
+at FF by 6.1 ps on five endpoints in both modes (among them scan paths of a
+stub intake), the slew limit at SS on 155 pins, and the project's
+utilization bound (60.3% against 60.0%). Models and views written from it
+carry these misses.
