@@ -229,10 +229,11 @@ Power grid
      - 2.704
 
 The M7 straps alternate VDD and VSS from one reserved band to the next.
-Each one is centred on track 32 of its period, 0.8 um from the band to its
-west and 0.74 um from the band to its east, so one strap of 0.544 um (the
-widest in the layer's width table) takes 9 of the 32 free tracks of its
-period. The chip's M8 straps feed the block where they cross these M7
+Each one starts 0.528 um east of the band to its west and ends 1.008 um
+west of the band to its east (the VSS strap of the second period spans x
+4.592 to 5.136 um in flow run 6's database), so one strap of 0.544 um (the
+widest in the layer's width table) takes about 9 of the 32 free tracks of
+its period. The chip's M8 straps feed the block where they cross these M7
 straps, at the M8 pitch that the integration notes give. The vias from M6
 to M7 are cut 80 nm apart (``-cut_pitch``), because pdngen's default array
 puts them 34 nm apart against the V6 rule of 45 nm.
