@@ -48,8 +48,9 @@ module ahb_lite_checker (
         end else if (!data_phase_in_reset) begin
           report($sformatf("hreadyout is %b in the data phase of a transfer that began at edge %0d after fabric_rst_n rose",
                            ahb_hreadyout, data_phase_start - rise_edge + 1));
-        end else if (edge_number > rise_edge + 5) begin
-          report($sformatf("hreadyout still low at edge %0d after fabric_rst_n rose", edge_number - rise_edge + 1));
+        end else if (edge_number > rise_edge + 2) begin
+          report($sformatf("hreadyout still low at edge %0d after fabric_rst_n rose, the transfer must complete at edge 4",
+                           edge_number - rise_edge + 1));
         end
       end
     end

@@ -49,6 +49,7 @@ module snowdrop_kfs_tb;
   real core_period_ns = 1.0396;
   real fabric_period_ns = 4.0;
   int repeats = 1;
+  int short_reset_cycles = 1;
 
   // Run knobs
   int gap_percent [CHANNELS];
@@ -607,6 +608,7 @@ module snowdrop_kfs_tb;
   int next_index [CHANNELS];
   int pause_at [CHANNELS];
   bit sender_hold = 1'b0;
+  int hold_edge = 0;
   bit sender_force = 1'b0;
   bit first_pending [CHANNELS];
   int first_after_reset [CHANNELS];
@@ -632,6 +634,12 @@ module snowdrop_kfs_tb;
 
   // Event marker
   logic [8:0] marker_sent [2];
+  int marker_in_core_reset = 0;
+  int marker_after_core_reset = 0;
+  int marker_in_fabric_reset = 0;
+  int marker_after_fabric_reset = 0;
+  int fabric_rise_core_edge = -100;
+  logic fabric_rst_n_seen = 1'b0;
 
   typedef struct {
     int event_index;
@@ -788,6 +796,25 @@ module snowdrop_kfs_tb;
                        marker_sent[1][8], marker_sent[1][7:0]));
       end
     end
+
+    // Count the marker checks made in each reset alone and in the cycles right after it
+    if (fabric_rst_n && !fabric_rst_n_seen) begin
+      fabric_rise_core_edge = this_edge;
+    end
+    fabric_rst_n_seen = fabric_rst_n;
+    if (this_edge >= 6 && fabric_rst_n === 1'b1 && (!core_rst_n || core_in_reset)) begin
+      marker_in_core_reset++;
+    end
+    if (this_edge >= 6 && core_resets > 0 && core_rise_edge > core_fall_edge && this_edge >= core_rise_edge + 3
+        && this_edge <= core_rise_edge + 5) begin
+      marker_after_core_reset++;
+    end
+    if (this_edge >= 6 && core_rst_n === 1'b1 && !core_in_reset && fabric_rst_n === 1'b0) begin
+      marker_in_fabric_reset++;
+    end
+    if (this_edge >= 6 && fabric_rise_core_edge > 6 && this_edge <= fabric_rise_core_edge + 4) begin
+      marker_after_fabric_reset++;
+    end
     marker_sent[1] = marker_sent[0];
     marker_sent[0] = {chance(RANDOM_MARKER, 20), 8'(next_random(RANDOM_MARKER))};
     event_sync_in <= marker_sent[0][8];
@@ -870,7 +897,7 @@ module snowdrop_kfs_tb;
     end
 
     // Release held senders in the first cycle after the internal reset ends
-    if (sender_hold && core_rise_edge > core_fall_edge && this_edge >= core_rise_edge + 2) begin
+    if (sender_hold && core_fall_edge > hold_edge && core_rise_edge > core_fall_edge && this_edge >= core_rise_edge + 2) begin
       sender_hold = 1'b0;
       sender_force = 1'b1;
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1253,11 +1280,22 @@ module snowdrop_kfs_tb;
   task automatic core_reset_pulse(bit hold_senders, int low_cycles);
     @(negedge core_clk);
     sender_hold = hold_senders;
+    hold_edge = core_edge;
     @(posedge core_clk);
     #(real'(random_range(RANDOM_SCENARIO, 50, 950)) * core_period_ns / 1000.0);
     core_rst_n = 1'b0;
-    $display("[%0t] core reset asserted, senders at beats %0d %0d %0d %0d %0d, tracks at event %0d beat %0d", $realtime,
-             next_index[0], next_index[1], next_index[2], next_index[3], next_index[4], track_event, track_offset);
+    $display("[%0t] core reset asserted for %0d cycles, senders at beats %0d %0d %0d %0d %0d, tracks at event %0d beat %0d",
+             $realtime, low_cycles, next_index[0], next_index[1], next_index[2], next_index[3], next_index[4], track_event,
+             track_offset);
+
+    // Read the fabric's registers while the core is in reset; each read must answer with no wait state
+    if (ahb_enabled) begin
+      void'(issue_read_check(ADDRESS_ID));
+      for (int r = 0; r < 5; r++) begin
+        void'(issue_read_check(register_address(r)));
+      end
+      void'(issue_read_check(ADDRESS_GENERATION));
+    end
     repeat (low_cycles) @(posedge core_clk);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       pause_at[channel] = 1 << 30;
@@ -1503,6 +1541,11 @@ module snowdrop_kfs_tb;
     wait_senders_paused(4000);
     wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 40));
     core_reset_pulse(1'b1, random_range(RANDOM_SCENARIO, 6, 12));
+
+    // The shortest reset that the specification allows, with core_rst_n low across one rising edge, in mid-traffic
+    wait_events_out(events_in_run() / 4);
+    wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 200));
+    core_reset_pulse(1'b1, short_reset_cycles);
 
     // A second reset at a random time, with the senders free-running
     pass_base = events_in_run() * 2 / 3;
@@ -1893,6 +1936,7 @@ module snowdrop_kfs_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("short_reset=%d", short_reset_cycles));
     for (int stream = 0; stream < RANDOM_STREAMS; stream++) begin
       random_state[stream] = (run_seed + 1) * 32'h9E3779B1 ^ (stream + 1) * 32'h85EBCA77;
       if (random_state[stream] == 0) begin
@@ -1983,6 +2027,14 @@ module snowdrop_kfs_tb;
     end
     if (core_resets == 1 && !deferred_compare && events_in_run() >= 3) begin
       report_interval();
+    end
+    $display("[%0t] event marker checked in %0d cycles of core reset alone and %0d right after, %0d cycles of fabric reset alone and %0d right after",
+             $realtime, marker_in_core_reset, marker_after_core_reset, marker_in_fabric_reset, marker_after_fabric_reset);
+    if (test_name == "core_reset" && (marker_in_core_reset == 0 || marker_after_core_reset < 3 * (core_resets - 1))) begin
+      fail("the event marker was not checked in and right after every core reset");
+    end
+    if (test_name == "fabric_reset" && (marker_in_fabric_reset == 0 || marker_after_fabric_reset == 0)) begin
+      fail("the event marker was not checked in and right after a fabric reset");
     end
     $display("[%0t] %0d track beats checked, %0d events, %0d core resets, %0d AHB transfers, hreadyout low %0d cycles",
              $realtime, tracks_checked, events_in_run(), core_resets, ahb_transfers, bus_checker.low_cycles);
