@@ -30,8 +30,13 @@ gives the port timing with this insertion already counted, so no latency
 needs to be set on the pin.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low and
-synchronized inside. Each may be asserted alone. The interface description
-gives what each reset does to the ports.
+synchronized inside. Each may be asserted alone, for at least two cycles
+of its clock. The interface description gives what each reset does to the
+ports. ``fabric_rst_n`` must be the reset of the AHB-Lite bus that reaches
+the block, and ``ahb_hready`` must come from that bus, never from the
+block's own ``ahb_hreadyout`` alone, because the slave's address-phase
+registers have no reset and are cleared by an IDLE transfer with
+``ahb_hready`` high.
 
 Power
 -----
@@ -60,7 +65,10 @@ Scan
 
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``core_clk``
 and chain 15 by ``fabric_clk``, and no chain mixes the two. Shift with
-``scan_enable`` high and both clocks at 100 MHz at most. The scan flops
+``scan_enable`` high and both clocks at 100 MHz at most. Keep
+``scan_enable`` low in functional operation, and after a scan test reset
+both domains with ``scan_enable`` low from at least three cycles of each
+clock before the reset ports rise. The scan flops
 have only an inverted output, so each flop inverts the bit that it passes
 on: a chain of odd length delivers the complement of what was shifted in.
 The lengths are written by the flow to ``scan_chains.txt`` among its

@@ -197,9 +197,53 @@ Reset
 Counting the first rising edge after a reset port rises as edge 1, the
 domain's internal reset ends at edge 3, the stream ready outputs rise at
 edge 4 and the first beat can move at edge 5. Every ready and valid output
-of the domain is low from edge 4 after the reset port falls until it
-rises again. The first track beat after a core reset is a delimiter with
-the abort flag.
+of the domain is low from edge 4 after the reset port falls until edge 4
+after it rises. The first track beat after a core reset is a delimiter with
+the abort flag. Hold each reset port low for at least two cycles of its
+clock.
+
+``fabric_rst_n`` is the reset of the AHB-Lite bus, so the master drives
+IDLE while it is low, as AHB-Lite requires. Drive ``ahb_hready`` from the
+bus, which holds it high in reset (see the specification, section
+Registers without reset).
+
+Each reset can be asserted alone. The ports then behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - Core reset alone
+     - Fabric reset alone
+   * - ``seed_ready``, ``stubN_ready``, ``track_valid``
+     - low from edge 4 after ``core_rst_n`` falls until edge 4 after it
+       rises
+     - unaffected
+   * - ``track_last``, ``track_data``
+     - no value while ``track_valid`` is low
+     - unaffected
+   * - ``event_sync_out``, ``event_number_out``
+     - the inputs of one ``core_clk`` cycle earlier, in reset too, so the
+       chain through the array is never broken
+     - the inputs of one ``core_clk`` cycle earlier
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - every transfer completes with no wait state; ``ID``, ``WINDOW0`` to
+       ``WINDOW3``, ``CHI2_CUT`` and ``GENERATION`` keep their values, and
+       ``APPLIED`` and ``COUNTS`` are cleared
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low while ``fabric_rst_n`` is
+       low; the registers return to their reset values
+
+A transfer whose address phase comes at edge 1 or 2 after ``fabric_rst_n``
+rises is accepted. ``ahb_hreadyout`` is low in its data phase until the
+internal reset ends, and the transfer completes at edge 4 with the
+registers already at their reset values: a write takes effect and a read
+returns the value after the reset. A transfer whose address phase comes at
+edge 3 or later has no wait state.
+
+``scan_enable`` must be low in functional operation. After a scan test,
+lower it and then reset both domains, with ``scan_enable`` low from at
+least three cycles of each clock before the reset ports rise.
 
 Registers
 ---------

@@ -46,6 +46,66 @@ edge 1, the internal reset ends at edge 3, the stream ready outputs rise at
 edge 4 and the first beat can move at edge 5. A beat that is offered
 earlier waits. The AHB-Lite slave follows the same count on ``fabric_clk``.
 
+A reset port must stay low for at least two cycles of its clock, so that
+the synchronizer samples it low at least once. The internal reset then
+lasts at least one cycle, which is enough, because every register with a
+reset takes it in one edge. The shortest reset that the testbench applies
+holds the port low across a single rising edge.
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most registers have a synchronous reset. The ones in the table below have
+none, each for the reason given. Pipeline registers of the datapaths,
+the screen lanes, the crossbar, the arbiter's parked queue, the slot
+records of event control and the reorder buffer's merge stage have no
+reset either. Each of them is loaded together with, or before, a valid bit
+or count that has a reset, and it is read only while that bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Reason
+   * - event marker (``event_marker``)
+     - The marker passes from the south instance to the north one, so a
+       reset of one instance must not break the chain for the instances
+       north of it. The registers have no reset and repeat their inputs
+       one ``core_clk`` cycle later during a core reset, a fabric reset and
+       both. They also sit next to the pins with no logic before them, as
+       every port register does.
+   * - pin registers of the seed and stub streams (``pin_valid``,
+       ``pin_last``, ``pin_data``)
+     - No logic may stand between a pin and its register. A beat in them
+       is taken only while the intake's registered ready, which is reset,
+       was high.
+   * - AHB-Lite address phase (``data_valid``, ``data_write``,
+       ``data_word``, ``data_address`` in ``config_regs``)
+     - A transfer whose address phase comes after ``fabric_rst_n`` has risen
+       but while the internal reset is still in force must be kept and
+       completed once the reset ends (see Fabric reset alone). A
+       synchronous reset would clear it, and the transfer would complete
+       without effect. ``fabric_rst_n`` is the AHB-Lite bus reset, so the
+       master drives IDLE while it is low, and ``data_valid`` is cleared at
+       the first edge at which ``ahb_hready`` is high.
+   * - reset synchronizers (both stages and the distribution register of
+       ``reset_sync``)
+     - They make the reset.
+   * - configuration crossing (``transmit``, ``status``, ``config_out``)
+     - Each bus is loaded only under its toggle handshake, whose flops are
+       reset. The core's copy is reloaded within 16 cycles after a core
+       reset, before any event is admitted.
+
+The address-phase registers are loaded from the bus only at an edge at
+which ``ahb_hready`` is high. At power-up they hold any value, and
+``ahb_hreadyout`` is low while ``data_valid`` and the internal reset are
+both set. If ``ahb_hready`` is taken from ``ahb_hreadyout`` alone and
+``data_valid`` powers up set, the slave therefore keeps ``ahb_hreadyout`` low
+through the first fabric reset and then completes whatever transfer the
+registers held. The integration notes ask for ``ahb_hready`` from the bus,
+which is high while the bus is in reset.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -88,7 +148,8 @@ configuration transfer, which the slave starts on its own after the reset
 whose address phase comes after ``fabric_rst_n`` has risen but while the
 internal reset is still in force is accepted, and ``ahb_hreadyout`` is held
 low through its data phase until the internal reset ends. The transfer
-then completes normally, so no transfer is lost.
+then completes normally, so no transfer is lost. The interface document
+gives the edges.
 
 Streams and framing
 -------------------
@@ -581,3 +642,10 @@ hold the core domain and chain 15 the fabric domain, so no chain mixes
 clocks. Clock gates are the kit's ICG cell behind the ``clock_gate``
 wrapper, with the test enable on ``scan_enable``. The scan outputs are tied
 low in the RTL and are connected when the chains are stitched.
+
+``scan_enable`` is low in functional operation, as the functional
+constraints assume. Scan shift overwrites every register, including the
+reset distribution registers, so after a scan test you must lower
+``scan_enable`` and then reset both domains. ``scan_enable`` must be low from
+at least three cycles of each clock before the reset ports rise, because
+the synchronizer needs three edges to assert the internal reset again.
