@@ -106,12 +106,15 @@ Every run applies these checks.
        ``core_rst_n`` rises
    * - event marker
      - ``event_sync_out`` and ``event_number_out`` equal to the inputs one
-       ``core_clk`` cycle earlier, in reset too
+       ``core_clk`` cycle earlier, in reset too; ``core_reset`` also fails
+       unless the marker was checked during a core reset alone and in the
+       three cycles after each core reset, and ``fabric_reset`` unless it
+       was checked during a fabric reset alone and right after it
    * - AHB-Lite
      - ``ahb_hresp`` low at every edge; ``ahb_hreadyout`` high except in
        the data phase of a transfer whose address phase came at edge 1
-       to 3 after ``fabric_rst_n`` rose, and then up to edge 6; read data
-       equal to the register copy
+       or 2 after ``fabric_rst_n`` rose, and then high again by edge 4;
+       read data equal to the register copy
    * - registers
      - reset values, ``GENERATION`` counting only 32-bit writes to
        ``WINDOW0`` to ``WINDOW3`` and ``CHI2_CUT``, ``APPLIED`` zero before
@@ -202,13 +205,18 @@ Runs
      - D1
    * - ``+test=core_reset +seed=3``
      - ``random``, two passes
-     - Two core resets. Before the first, the streams stop at different
+     - Three core resets. Before the first, the streams stop at different
        places: seeds and layer 0 inside event k, layer 1 just past its
        delimiter, layer 2 just before it, layer 3 inside event k + 1. The
        senders drop ``_valid`` in reset and offer their next beat in the
        first cycle after the internal reset ends, and it must move at
-       edge 5. The second reset comes at a random time with the senders
-       running. Abort delimiter, resumed events bit-exact, ``APPLIED``
+       edge 5. The second is the shortest reset that the specification
+       allows, ``core_rst_n`` low across one rising edge, in mid-traffic,
+       with the same check of the first beats. The third comes at a random
+       time with the senders running. When each reset starts, the
+       ``ID``, ``WINDOW``, ``CHI2_CUT`` and ``GENERATION`` registers are
+       read, each with no wait state. Abort delimiter, resumed events
+       bit-exact, event marker in and right after each reset, ``APPLIED``
        and ``COUNTS`` after the reset.
      - R8
      - S2, S5
@@ -219,7 +227,9 @@ Runs
        first transfer after each reset has its address phase at edge 1,
        2, 3 or 4 after ``fabric_rst_n`` rises, a write then a read or a
        read then a write, and every one must complete with the right
-       data. The write carries a value that differs from the reset value
+       data, by edge 4 for an address phase at edge 1 or 2 and with no
+       wait state later. The event marker is checked during each reset
+       and right after it. The write carries a value that differs from the reset value
        in every stored bit, is read back, and is then undone by a write of
        the reset value. One reset follows another within a few cycles. After some
        resets the set in force before is restored and after others the
@@ -245,7 +255,7 @@ matter and has no run here.
 Results
 -------
 
-.. list-table:: Runs on the RTL, 4 threads for the build
+.. list-table:: Runs on the RTL at commit 8a157a7, from ``signoff run signoff/snowdrop_kfs.toml --only design,bench,coverage,mutants -j 4``
    :header-rows: 1
 
    * - Run
@@ -253,43 +263,52 @@ Results
      - Wall time
    * - ``basic``
      - pass
-     - 0.12 s
+     - 0.05 s
    * - ``parting``
      - pass
-     - 0.15 s
+     - 0.06 s
    * - ``empty``
      - pass
-     - 0.13 s
+     - 0.05 s
    * - ``homes``
      - pass
-     - 0.99 s
+     - 0.60 s
    * - ``capacity``
      - pass
-     - 0.17 s
+     - 0.08 s
    * - ``random``
      - pass
-     - 0.35 s
+     - 0.13 s
    * - ``screen``
      - pass (mean interval 651 cycles)
-     - 0.18 s
+     - 0.14 s
    * - ``config``
      - pass
-     - 0.60 s
+     - 0.24 s
    * - ``core_reset``
      - pass
-     - 0.64 s
+     - 0.18 s
    * - ``fabric_reset``
      - pass
-     - 0.51 s
+     - 0.33 s
    * - ``workload``
      - pass, ``event_interval_cycles`` 377 (mean 376.2)
-     - 0.40 s
+     - 0.16 s
 
-The eleven runs take about 4.0 s together, and the Verilator build about 40 s.
-In ``core_reset`` the ready outputs and ``track_valid`` are low from edge 4
-after ``core_rst_n`` falls, and the abort delimiter, the resumed events,
-the beats offered in the first cycle after the reset (moved at edge 5),
-``APPLIED`` and ``COUNTS`` all match.
+The eleven runs take about 2.0 s together, and the bench check with its
+Verilator build 59 s. In ``core_reset`` the three resets held
+``core_rst_n`` low for 6, 1 and 11 cycles. After each of them the ready
+outputs and ``track_valid`` were low from edge 4, the beats offered in the
+first cycle after the reset moved at edge 5, and the abort delimiter and
+the resumed events matched. The marker was checked in 32 cycles of core
+reset alone and in 12 cycles right after a reset, and the 56 AHB-Lite
+transfers, the reads made while the core was in reset among them, had no
+wait state. In ``fabric_reset`` the first transfers after the five resets
+waited 2, 1, 2, 0 and 0 cycles, and the marker was checked in 102 cycles
+of fabric reset alone. Before this commit the senders that a reset holds
+were released one cycle after the hold was set, by the rise of the
+previous reset, so the check that the first beat after a reset moves at
+edge 5 was not made. The shortest reset showed the fault.
 
 Each check above was seen to fail once. A wrapper that forced one fault
 at the ports of the design for each run gave a failing run for a flipped
@@ -300,7 +319,12 @@ ready that rose one edge late, ``track_valid`` dropped and ``track_data``
 changed before the beat was taken, a missing abort delimiter, a stalled
 track stream, a lost write bit and an extra track beat. A changed
 ``counts.hex`` failed the check of the vectors. The wrapper is not kept.
-A copy of the configuration registers that wrote the reset value for a
+A copy of the configuration registers that held ``ahb_hreadyout`` low one
+cycle longer after a fabric reset failed ``fabric_reset`` with ``hreadyout
+still low at edge 4 after fabric_rst_n rose`` (4 errors), and a copy of the
+event marker with a synchronous core reset failed ``core_reset`` on the
+marker from edge 5 on. Both copies were built in the build folder and are
+not kept. A copy of the configuration registers that wrote the reset value for a
 transfer held through the fabric reset failed ``fabric_reset`` on the read
 back, and a stub intake that stored stubs beyond 127 over the start of its
 half failed ``capacity`` on the first track of the event that overflows
@@ -316,7 +340,7 @@ as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
 
-.. list-table:: Coverage on the current RTL
+.. list-table:: Coverage on the RTL of the freeze, last run at commit 8a157a7
    :header-rows: 1
 
    * - Figure
@@ -377,11 +401,17 @@ Mutants
 
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
-them caught. On the current RTL with the table sweep it caught 26 of 30
-and 18 of 20 in 468 s. Among them is an inverted bit 11 of a table entry
+them caught. On commit 8a157a7 (RTL of the freeze, testbench with the shortest core reset) it caught 26 of 30 and 18 of 20 in 416 s, the same six survivors as before the testbench change. Among them is an inverted bit 11 of a table entry
 in worker 2's r-z datapath, which fails ``homes`` with 14 track errors
-and ``core_reset`` with 2. None of the six survivors can change a port under legal inputs,
-so no run can catch them.
+and ``core_reset`` with 2.
+
+Six mutants survive. Each was tried by hand on a copy of the RTL in the
+build folder, with the mutation limited to the instance that ``signoff``
+names, and each argument below follows every path from the mutated term
+to a port. No legal input changes an output for any of them, so no run can
+catch them. The two arguments that rested on what the testbench does
+rather than on what the interface allows were rewritten, and the one for
+the final adder was replaced by an exhaustive count.
 
 .. list-table::
    :header-rows: 1
@@ -389,34 +419,70 @@ so no run can catch them.
 
    * - Mutant
      - Why no output changes
-   * - ``prefix_adder.sv:23``, level 4 propagate of bit 18 stuck at 0 in
-       multiplier 1 of an r-phi datapath
-     - The term decides a carry only when bits 0 to 2 of the carry-save
-       pair generate one, which needs an offset with low bits set (the
-       Newton step ``0x20000FFFF - Sn * y0``), and bits 3 to 18 all
-       propagate. In r-phi S stays at or below 4110, so Sn is a multiple
-       of 16 and bit 3 of that sum is always 1.
+   * - ``prefix_adder.sv:23``, the level-4 term ``propagate_bits[4][18] &
+       generate_bits[4][2]`` stuck at 0 in multiplier 1 of worker 2's
+       r-phi datapath
+     - The term only feeds the carry into sum bit 19, and it is 1 only
+       when bits 0 to 2 of the carry-save pair carry out while bits 3 to 18
+       all propagate. Bits 0 to 2 of the pair come from the first three
+       Booth rows alone, and without an offset they never carry out, for
+       any pattern of the low multiplicand and multiplier bits that feed
+       them. Multiplier 1 of a datapath takes an offset only for the
+       Newton step, whose operands depend on ``Sn`` alone, and none of the
+       65,536 values of ``Sn`` sets the term. ``tests/unit/adder_term.py``
+       counts both cases (``python3 tests/unit/adder_term.py``, 5 s) and
+       prints ``ADDER TERM UNREACHED``. With ``--level 2`` it prints
+       ``ADDER TERM REACHED``, 1,479 values of ``Sn`` and 307 of 32,768
+       plain products, and exits with status 1.
    * - ``config_regs.sv:55``, ``!fabric_rst`` stuck at 1 in ``write``
-     - Every use of ``write`` is ORed with ``fabric_rst`` (clock gate
-       enables) or overridden by it (register data, ``GENERATION`` reset).
-   * - ``clock_gate.sv:12``, test enable of a ``WINDOW`` gate stuck at 0
-     - It acts only in scan shift (``scan_enable`` high), which the
-       functional testbench never enters.
+     - ``write`` differs only while ``fabric_rst`` is high. It reaches a
+       port through three paths: the enables of the four ``WINDOW`` gates
+       and the ``CHI2_CUT`` gate, each ORed with ``fabric_rst``; the data of
+       those registers, which is the reset value while ``fabric_rst`` is
+       high; and ``write_setting``, which feeds only ``GENERATION``, whose
+       reset branch comes first. ``ahb_hreadyout`` and ``ahb_hrdata`` do
+       not use it.
+   * - ``clock_gate.sv:12``, test enable of the ``WINDOW2`` gate stuck
+       at 0
+     - The gated clock drives only the ``WINDOW2`` register, and the test
+       enable opens the gate only while ``scan_enable`` is high. The
+       interface keeps ``scan_enable`` low in functional operation and
+       requires both resets after a scan test, with ``scan_enable`` low
+       from three cycles before the ports rise. The fabric reset opens the
+       gate through its enable and loads the reset value, so the register
+       holds the same value with and without the mutant before any
+       functional access. A rise of ``scan_enable`` during a reset changes
+       nothing either, because the reset enables the gate.
    * - ``fakeregfile_128x64.sv:25``, read bit 47 of the reorder buffer's
        high register file stuck at 1
-     - That is bit 111 of the entry, above the 97 bits that the reorder
-       buffer writes and reads.
+     - The bit drives only ``read_word[111]``, and the reorder buffer reads
+       ``read_word`` only in its bits 96 to 0, for the merge and for the
+       drain.
    * - ``update_datapath.sv:146``, reset of ``phase`` lost in worker 1's
        r-phi datapath
-     - ``phase`` only shifts in ``capture``, which is low for worker 1 in
-       reset because the capture turn resets to worker 2. Four cycles of
-       reset clear it as the reset does, and after a shorter reset the
-       stale bits leave before any slot can be granted.
-   * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` (read
-       data reloaded on write cycles)
-     - A bank is written only in a cycle without a read, and every read is
-       sampled in the next cycle, so read data loaded by a write is never
-       sampled.
+     - The capture turn is reset to worker 2, so worker 1 captures nothing
+       in reset and its first capture after the reset comes in the fourth
+       cycle. Every bit that ``phase`` held before the reset leaves the
+       four-bit shift register within 4 cycles, after which ``phase`` and
+       its copies equal those of the real RTL. Until then only the
+       datapath's own registers can differ, and every register that a
+       slot reads is written earlier in the same slot, by the reservation
+       table of the specification's section Update pipeline. The worker's valid bits are
+       reset, so no result leaves for a slot captured before the reset,
+       and the first valid slot after a reset is granted only after every
+       intake has taken a delimiter and an event has been admitted and
+       screened, far more than 4 cycles later. ``core_reset`` with the
+       shortest reset in mid-traffic passed on the mutated copy with seeds
+       1 to 24.
+   * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` of layer
+       3's stub bank (read data reloaded on write cycles)
+     - The bank is written only in a cycle without a read, and both of its
+       readers sample ``rd_out`` exactly one cycle after their read: the
+       screen lane's ``stub`` register, used only with its valid bit, and
+       the crossbar's ``issue_stub``, which is loaded one cycle after a
+       grant and every grant reads a stub. A value reloaded by a write
+       appears one cycle later still, so it is never sampled. Bits 63 to
+       48 are not read.
 
 Four-state reset check
 ----------------------
@@ -697,3 +763,14 @@ Limits
   flight.
 * The mismatch count is checked within a range, because the number of
   discard decisions depends on when the heads arrive.
+* The testbench ties ``ahb_hready`` to ``ahb_hreadyout`` and its runs start
+  from known register values, so the power-up case of the specification's
+  section Registers without reset, in which the address-phase registers
+  start with a transfer and hold ``ahb_hreadyout`` low through the first
+  fabric reset, is not simulated.
+* The core reset run places its resets away from the boundary between the
+  two passes through the case. There the event numbers of the second pass
+  repeat those of the first, and the testbench's replay of the admission
+  rule cannot tell the passes apart.
+* ``scan_enable`` stays low in every run. What the interface requires after
+  a scan test is not simulated, since the RTL has no chains.
