@@ -46,6 +46,10 @@ and each new ``APPLIED`` record, so you can follow it in the log.
    * - ``+repeat=N``
      - number of passes through the case's events
      - set by the test
+   * - ``+short_reset=N``
+     - rising edges that ``core_rst_n`` spans in the second reset of
+       ``core_reset``
+     - 1
 
 Streams
 ~~~~~~~
