@@ -233,7 +233,11 @@ pins. Each passes a two-stage synchronizer and one distribution stage in
 its domain, and the flops behind it have synchronous resets, so the
 domain's clock must run while its reset is asserted. At power-up the
 outputs are unknown until the reset has reached them. Each reset may be
-asserted alone. The cycle counts from a reset pin to the ports are in the
+asserted alone, for at least two cycles of its clock. ``fabric_rst_n``
+must be the reset of the AHB-Lite bus that reaches the block, and
+``ahb_hready`` must come from that bus, never from the block's own
+``ahb_hreadyout`` alone, because the slave's address-phase registers have
+no reset and are cleared by an IDLE transfer with ``ahb_hready`` high. The cycle counts from a reset pin to the ports are in the
 interface description, section Reset.
 
 .. list-table:: One reset alone, as seen at the ports
@@ -337,7 +341,9 @@ was shifted in.
      - 3.0 ns
 
 Both SDCs hold ``scan_enable`` constant, so its switching is not timed.
-Switch it while both clocks are stopped. A capture at the functional rate
+Switch it while both clocks are stopped. Keep it low in functional
+operation, and after a scan test reset both domains with ``scan_enable``
+low from at least three cycles of each clock before the reset ports rise. A capture at the functional rate
 is timed by the functional mode. If you join the chains of adjacent
 instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks
