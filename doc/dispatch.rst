@@ -151,6 +151,31 @@ The queue is strictly in order, so the store row of an entry is its ring
 position and no row number or free-row map is kept. The queue cannot
 overflow, because each parked node holds at least one home.
 
+Fan-out of the grant
+--------------------
+
+Two registers of the arbiter had the widest loads in the grant cycle of
+flow run 6, and its worst paths started at them. They are split as
+follows, without a change of cycle counts.
+
+``second_pending`` has four copies (``second_pending_copy``) with the same
+reset and enable. Each copy forms its own ``grant_bypass_copy``, which
+selects the bypass source for four 16-bit blocks of the crossbar's
+granted node register, so no net reaches all 256 bits. The blocks are
+shared out by where they sit in run 6's placement, from the south end of
+the issue bus (copy 0) to the north end (copy 3). The original register
+keeps the grant order, the stub read select, parking and the other grant
+registers. Every copy and the original carry the ``keep`` attribute,
+because synthesis would otherwise merge the equal flops.
+
+The parked queue's head entry is prefetched into ``parked_first``. A
+parked grant loads the entry behind the head, and a park into an empty
+queue loads the returning node's entry. The 64-way select on
+``parked_head`` therefore ends at a register beside the queue, and the
+stub bank address, the intakes' bank grant and the screen lanes' bank
+grant start from ``parked_first``. A park and a parked grant never fall in
+one cycle, so the two loads cannot meet.
+
 Reorder buffer
 --------------
 
@@ -246,9 +271,23 @@ Assertions
    * - ``queue_within_homes``, ``homes_within_range``
      - ``dispatch_arbiter``
      - the parked queue and the credits stay within 64
+   * - ``second_copies_agree``
+     - ``dispatch_arbiter``
+     - every copy of ``second_pending`` equals the original
+   * - ``head_entry_prefetched``
+     - ``dispatch_arbiter``
+     - while the parked queue holds a node, ``parked_first`` equals the
+       queue entry at ``parked_head``
    * - ``pending_no_underflow``, ``skid_never_overruns``
      - ``reorder_buffer``
      - the pending count and the skid register are never overrun
+
+The two assertions on the split registers were each seen to fail once, in
+the unit test below, on a spoiled copy of ``dispatch_arbiter.sv``: with
+copy 2 of ``second_pending`` set to 0 where the others are set to 1,
+``second_copies_agree`` failed at 85 ns, and with the load of
+``parked_first`` on a park into an empty queue removed,
+``head_entry_prefetched`` failed at 335 ns.
 
 Unit test
 ---------

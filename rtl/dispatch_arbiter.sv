@@ -32,6 +32,7 @@ module dispatch_arbiter #(
     // grant of cycle g
     output logic        grant_second,
     output logic        grant_bypass,
+    output logic [3:0]  grant_bypass_copy,
     output logic        grant_parked,
     output logic        grant_seed,
     output logic [2:0]  grant_offset,
@@ -59,6 +60,7 @@ module dispatch_arbiter #(
     logic       turn_open;
 
     logic       second_pending;
+    logic [3:0] second_pending_copy;
     logic [1:0] second_layer;
     logic [7:0] second_address;
     logic [2:0] second_code;
@@ -66,6 +68,7 @@ module dispatch_arbiter #(
     logic [12:0] parked_entry [HOMES];
     logic [12:0] parked_first;
     logic [5:0] parked_head;
+    logic [5:0] parked_next;
     logic [5:0] parked_tail;
     logic [6:0] parked_count;
     logic       parked_any;
@@ -127,6 +130,8 @@ module dispatch_arbiter #(
     assign parting = grant_code != '0;
 
     // Hold the second child for the next turn
+    // Synthesis merges equal flops, so the register and its copies carry the keep attribute.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (rst) begin
             second_pending <= 1'b0;
@@ -135,6 +140,23 @@ module dispatch_arbiter #(
         end else if (grant && parting) begin
             second_pending <= 1'b1;
         end
+    end
+
+    // Copy the pending flag for the crossbar's granted node register
+    // Each copy selects the bypass for a quarter of that register's 256 bits, so no single net reaches them all.
+    for (genvar copy = 0; copy < 4; copy++) begin : g_second_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                second_pending_copy[copy] <= 1'b0;
+            end else if (grant_second) begin
+                second_pending_copy[copy] <= 1'b0;
+            end else if (grant && parting) begin
+                second_pending_copy[copy] <= 1'b1;
+            end
+        end
+
+        assign grant_bypass_copy[copy] = turn_open && !second_pending_copy[copy] && return_continue;
     end
 
     always_ff @(posedge clk) begin
@@ -166,7 +188,18 @@ module dispatch_arbiter #(
         assign parked_entry[row] = entry;
     end
 
-    assign parked_first = parked_entry[parked_head];
+    // Prefetch the head entry
+    // A parked grant takes its layer and stub address from this register, which keeps the queue's 64-way
+    // select out of the path from the grant to the stub banks. Parks and parked grants never meet in a cycle.
+    assign parked_next = parked_head + 6'd1;
+
+    always_ff @(posedge clk) begin
+        if (grant_parked) begin
+            parked_first <= parked_entry[parked_next];
+        end else if (park && !parked_any) begin
+            parked_first <= {return_next_layer, return_next_address, return_next_code};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -248,6 +281,10 @@ module dispatch_arbiter #(
         park |-> parked_count < 7'(HOMES));
     homes_within_range: assert property (@(posedge clk) disable iff (rst)
         credits <= 7'(HOMES));
+    second_copies_agree: assert property (@(posedge clk) disable iff (rst)
+        second_pending_copy == {4{second_pending}});
+    head_entry_prefetched: assert property (@(posedge clk) disable iff (rst)
+        parked_any |-> parked_first == parked_entry[parked_head]);
     second_child_follows: assert property (@(posedge clk) disable iff (rst)
         (grant && parting && !grant_second && WORKERS >= 4) |=> grant_second);
 

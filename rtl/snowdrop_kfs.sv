@@ -92,6 +92,7 @@ module snowdrop_kfs #(
 
     logic                grant_second;
     logic                grant_bypass;
+    logic [3:0]          grant_bypass_copy;
     logic                grant_parked;
     logic                grant_seed;
     logic [2:0]          grant_offset;
@@ -219,6 +220,7 @@ module snowdrop_kfs #(
         .return_next_code    (return_next_code),
         .grant_second        (grant_second),
         .grant_bypass        (grant_bypass),
+        .grant_bypass_copy   (grant_bypass_copy),
         .grant_parked        (grant_parked),
         .grant_seed          (grant_seed),
         .grant_offset        (grant_offset),
@@ -255,6 +257,7 @@ module snowdrop_kfs #(
         .scan_enable         (scan_enable),
         .grant_second        (grant_second),
         .grant_bypass        (grant_bypass),
+        .grant_bypass_copy   (grant_bypass_copy),
         .grant_parked        (grant_parked),
         .grant_seed          (grant_seed),
         .grant_offset        (grant_offset),

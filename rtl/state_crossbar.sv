@@ -10,6 +10,7 @@ module state_crossbar #(
     // grant of cycle g
     input  logic                     grant_second,
     input  logic                     grant_bypass,
+    input  logic [3:0]               grant_bypass_copy,
     input  logic                     grant_parked,
     input  logic                     grant_seed,
     input  logic [2:0]               grant_offset,
@@ -57,6 +58,7 @@ module state_crossbar #(
     localparam int LAYER = 199;
     localparam int LO = 209;
     localparam logic [2:0] SKIPPED = 3'd7;
+    localparam int BLOCK_COPY [16] = '{0, 1, 1, 2, 1, 0, 0, 0, 3, 2, 3, 1, 3, 2, 2, 3};
 
     // start covariances: r-phi 2048, 0, 2048 and r-z 8192, 0, 8192
     localparam logic [107:0] START_COVARIANCE = {18'd8192, 18'd0, 18'd8192, 18'd2048, 18'd0, 18'd2048};
@@ -112,8 +114,12 @@ module state_crossbar #(
         .gated_clk  (granted_clk)
     );
 
-    always_ff @(posedge granted_clk) begin
-        granted_node <= grant_bypass ? return_node : root_node;
+    // Select each 16-bit block with its own copy of the bypass grant
+    // The blocks are shared out by their place in flow run 6, from south (copy 0) to north (copy 3).
+    for (genvar block = 0; block < 16; block++) begin : g_granted
+        always_ff @(posedge granted_clk) begin
+            granted_node[16 * block +: 16] <= grant_bypass_copy[BLOCK_COPY[block]] ? return_node[16 * block +: 16] : root_node[16 * block +: 16];
+        end
     end
 
     // Select the node word of the slot

@@ -48,6 +48,7 @@ module back_tb;
     logic [6:0]          admit_entry;
     logic                grant_second;
     logic                grant_bypass;
+    logic [3:0]          grant_bypass_copy;
     logic                grant_parked;
     logic                grant_seed;
     logic [2:0]          grant_offset;
@@ -92,7 +93,7 @@ module back_tb;
         .return_continue(return_continue), .return_end(return_end), .return_span(return_span),
         .return_next_layer(return_next_layer), .return_next_address(return_next_address),
         .return_next_code(return_next_code),
-        .grant_second(grant_second), .grant_bypass(grant_bypass), .grant_parked(grant_parked),
+        .grant_second(grant_second), .grant_bypass(grant_bypass), .grant_bypass_copy(grant_bypass_copy), .grant_parked(grant_parked),
         .grant_seed(grant_seed), .grant_offset(grant_offset),
         .update_read_valid(update_read_valid), .update_read_layer(update_read_layer),
         .update_read_address(update_read_address),
@@ -108,7 +109,7 @@ module back_tb;
 
     state_crossbar #(.WORKERS(WORKERS)) u_crossbar (
         .clk(clk), .rst(rst), .scan_enable(1'b0),
-        .grant_second(grant_second), .grant_bypass(grant_bypass), .grant_parked(grant_parked),
+        .grant_second(grant_second), .grant_bypass(grant_bypass), .grant_bypass_copy(grant_bypass_copy), .grant_parked(grant_parked),
         .grant_seed(grant_seed), .grant_offset(grant_offset),
         .grant_layer(update_read_layer), .grant_address(update_read_address),
         .head_state(head_state), .head_path(head_path), .head_slot(head_slot),
