@@ -176,6 +176,39 @@ stub bank address, the intakes' bank grant and the screen lanes' bank
 grant start from ``parked_first``. A park and a parked grant never fall in
 one cycle, so the two loads cannot meet.
 
+The synthesis of commit 914863e (``make synth``) keeps all five flops. The
+loads below are counted through the buffers and inverters that synthesis
+inserts, against 160 loads on ``second_pending`` (127 of them the bypass
+select) in the synthesis of flow run 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop in ``1_2_yosys.v``
+     - Loads
+     - Of which the granted node's select
+   * - ``u_arbiter.second_pending$_SDFF_PP0_``
+     - 23
+     - none
+   * - ``u_arbiter.second_pending_copy[0]$_SDFFE_PP0P_``
+     - 49
+     - 46 ``AND3x1``
+   * - ``u_arbiter.second_pending_copy[1]$_SDFFE_PP0P_``
+     - 26
+     - 24 ``AND3x1``
+   * - ``u_arbiter.second_pending_copy[2]$_SDFFE_PP0P_``
+     - 21
+     - 19 ``AND3x1``
+   * - ``u_arbiter.second_pending_copy[3]$_SDFFE_PP0P_``
+     - 40
+     - 37 ``AND3x1``
+
+Each copy's cone ends at exactly 64 bits of the granted node register.
+Synthesis maps the original with its enable folded into the data input and
+the copies with an enable pin, which is the same function. Every bit of
+``parked_first`` has one load. ``parked_head`` still has 415 and 823 loads
+on its two low bits, which now end at ``parked_first`` beside the queue.
+
 Reorder buffer
 --------------
 

@@ -561,7 +561,24 @@ multiples of the placement grid.
 The RTL is frozen at commit e76fe03, whose synthesis gives 145,320 cells
 and 25,887 um2 with the SRAMs, and the outline above is final. A later
 change to the RTL needs a reason from a report, a review or a failing
-test, and is listed here with that reason. None has been made.
+test, and is listed here with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 914863e
+     - Four copies of the arbiter's ``second_pending`` select the bypass
+       of the crossbar's granted node register, a quarter each. The
+       parked queue's head entry is prefetched into a register. Cycle
+       counts and results are unchanged. Synthesis gives 145,124 cells.
+     - The failing paths of flow runs 5 and 6. The worst setup path of
+       run 6 at SS (+8.1 ps) runs from ``second_pending`` to the granted
+       node register, which run 5 reached through thirteen buffers, and
+       124 of run 5's failing endpoints started at ``parked_head`` and
+       crossed the queue's select to the stub banks and the screen.
 
 Event marker
 ------------

@@ -58,7 +58,7 @@ module state_crossbar #(
     localparam int LAYER = 199;
     localparam int LO = 209;
     localparam logic [2:0] SKIPPED = 3'd7;
-    localparam int BLOCK_COPY [16] = '{0, 1, 1, 2, 1, 0, 0, 0, 3, 2, 3, 1, 3, 2, 2, 3};
+    localparam logic [31:0] BLOCK_COPY = {2'd3, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3, 2'd2, 2'd3, 2'd0, 2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd1, 2'd0};
 
     // start covariances: r-phi 2048, 0, 2048 and r-z 8192, 0, 8192
     localparam logic [107:0] START_COVARIANCE = {18'd8192, 18'd0, 18'd8192, 18'd2048, 18'd0, 18'd2048};
@@ -115,10 +115,11 @@ module state_crossbar #(
     );
 
     // Select each 16-bit block with its own copy of the bypass grant
-    // The blocks are shared out by their place in flow run 6, from south (copy 0) to north (copy 3).
+    // The blocks are shared out by their place in flow run 6, from south (copy 0) to north (copy 3). BLOCK_COPY
+    // holds the copy of block N in bits 2N + 1 and 2N.
     for (genvar block = 0; block < 16; block++) begin : g_granted
         always_ff @(posedge granted_clk) begin
-            granted_node[16 * block +: 16] <= grant_bypass_copy[BLOCK_COPY[block]] ? return_node[16 * block +: 16] : root_node[16 * block +: 16];
+            granted_node[16 * block +: 16] <= grant_bypass_copy[BLOCK_COPY[2 * block +: 2]] ? return_node[16 * block +: 16] : root_node[16 * block +: 16];
         end
     end
 

@@ -295,3 +295,138 @@ buffer (+19.2 ps), the paths that missed in run 5.
 
 Not done in this run: an ECO on the routed database for the hold misses
 (a detailed route of its own, about 90 minutes), and the hand-off views.
+
+Registers with wide loads
+-------------------------
+
+The worst paths of runs 5 and 6 start at registers with hundreds of loads,
+which the electrical repair after placement reaches through chains of
+buffers. To choose the next changes from data, ``scripts/register_fanout.tcl``
+lists every flop output of run 6's placed database (``3_place.odb``) with
+more than 64 loads, counted through the repair's buffers and inverters::
+
+    FANOUT_ODB=.../3_place.odb FANOUT_LIMIT=64 \
+        openroad -no_splash -threads 4 -exit scripts/register_fanout.tcl
+
+It found 205 nets. No flop output has more than 44 direct sinks after the
+repair. The table groups the nets by register, widest first. Flops that
+synthesis left unnamed are given with the unit whose registers they feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Nets
+     - Loads
+   * - ``u_front.u_stub_screen.head_pointer``
+     - 3
+     - 970 to 283
+   * - ``u_arbiter.parked_head``
+     - 6
+     - 627 to 87
+   * - ``u_core_reset.rst``
+     - 1
+     - 403
+   * - ``u_crossbar.from_store``
+     - 1
+     - 401
+   * - ``u_reorder.merge_entry``
+     - 3
+     - 368 to 104
+   * - ``u_front.u_stub_screen.issue_pointer``
+     - 3
+     - 341 to 88
+   * - ``u_front.u_stub_screen.step_pointer``
+     - 6
+     - 290 to 74
+   * - ``u_front.u_stub_screen.step_slot``
+     - 1
+     - 288
+   * - ``g_worker[N].u_worker.result_valid``
+     - 4
+     - 259 each
+   * - unnamed flop of ``u_front.u_seed_intake`` (``_165550_``)
+     - 1
+     - 227
+   * - ``u_crossbar.slot_layer``
+     - 2
+     - 207 to 111
+   * - ``g_worker[N].u_worker.datapath_phi.normal_q``
+     - 16
+     - 206 to 153
+   * - ``u_reorder.skid_valid``
+     - 1
+     - 198
+   * - ``g_worker[N].u_worker.datapath_z.exponent_q``
+     - 20
+     - 194 to 102
+   * - ``g_worker[N].u_worker.datapath_phi.exponent_q``
+     - 20
+     - 192 to 108
+   * - ``u_reorder.merge_valid``
+     - 1
+     - 191
+   * - ``g_worker[N].u_worker.datapath_z.normal_q``
+     - 16
+     - 178 to 146
+   * - ``g_worker[N].u_worker.failed_q``
+     - 8
+     - 167 to 135
+   * - ``u_arbiter.second_pending``
+     - 1
+     - 161
+   * - ``u_crossbar.return_continue``
+     - 1
+     - 161
+   * - unnamed flop of ``u_reorder`` (``_165542_``)
+     - 1
+     - 161
+   * - ``u_crossbar.from_issue``
+     - 1
+     - 159
+   * - ``u_front.u_config_regs.data_address``
+     - 2
+     - 153 to 81
+   * - ``u_front.u_stub_screen.g_lane[N].stub``
+     - 28
+     - 150 to 70
+   * - unnamed flop of ``u_reorder`` (``_165543_``)
+     - 1
+     - 143
+   * - ``u_front.u_stub_screen.tanl``
+     - 18
+     - 132 to 81
+   * - ``u_front.u_stub_screen.curv``
+     - 18
+     - 130 to 78
+   * - ``u_front.u_fabric_reset.rst``
+     - 1
+     - 103
+   * - ``u_reorder.abort_pending``
+     - 1
+     - 100
+   * - unnamed flops of the four stub intakes (``_165537_``, ``_165539_``,
+       ``_165540_``, ``_165551_``)
+     - 4
+     - 99 each
+   * - ``u_front.u_stub_screen.land_slot``
+     - 1
+     - 89
+   * - ``u_crossbar.return_node``
+     - 2
+     - 68 each
+   * - ``u_crossbar.return_next_address``
+     - 8
+     - 66 each
+   * - ``u_crossbar.return_next_code``
+     - 3
+     - 66 each
+   * - unnamed flop feeding ``u_front.u_event_control`` and the seed intake
+       (``_165552_``)
+     - 1
+     - 65
+
+``second_pending`` and ``parked_head`` were split at commit 914863e (the
+specification, section Size and outline). That commit has been synthesized
+but not placed, so the table above is still run 6's.
+
