@@ -176,7 +176,7 @@ stub bank address, the intakes' bank grant and the screen lanes' bank
 grant start from ``parked_first``. A park and a parked grant never fall in
 one cycle, so the two loads cannot meet.
 
-The synthesis of commit 914863e (``make synth``) keeps all five flops. The
+The synthesis of commit e05af2c (``make synth``, which gave the same figures at 914863e) keeps all five flops. The
 loads below are counted through the buffers and inverters that synthesis
 inserts, against 160 loads on ``second_pending`` (127 of them the bypass
 select) in the synthesis of flow run 6.

@@ -569,7 +569,7 @@ test, and is listed here with that reason.
    * - Commit
      - Change
      - Reason
-   * - 914863e
+   * - 914863e, e05af2c
      - Four copies of the arbiter's ``second_pending`` select the bypass
        of the crossbar's granted node register, a quarter each. The
        parked queue's head entry is prefetched into a register. Cycle

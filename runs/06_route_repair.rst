@@ -427,6 +427,6 @@ synthesis left unnamed are given with the unit whose registers they feed.
      - 65
 
 ``second_pending`` and ``parked_head`` were split at commit 914863e (the
-specification, section Size and outline). That commit has been synthesized
-but not placed, so the table above is still run 6's.
+specification, section Size and outline). That change has been synthesized
+(commit e05af2c) but not placed, so the table above is still run 6's.
 
