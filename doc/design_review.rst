@@ -115,10 +115,12 @@ the Murphi models are those of the protocol models document.
      - 80 seeds whose lists of eight entries fall in different layers meet
        the 224-entry bound per layer but need 640 screen cycles.
      - high
-     - Still open. The lanes meet at the end of each seed, so the screen
-       time is the sum of each seed's longest list. The specification
-       states that sum as the bound for the 432-cycle interval. Lanes that
-       run ahead through their own queues are the fix.
+     - Independent lanes over a ring of 24 seeds. Each lane goes through
+       the ring at its own pace and writes its kept stubs into the seed's
+       entry, and a seed leaves in order once all four lanes have written
+       it. The specification bounds the screen time by the ring's rule
+       (300 cycles, 297 for the bench case) and derives the depth. Not yet
+       built or measured.
      - ``screen`` measures it
    * - S4
      - After a fabric reset, the core keeps old cuts when an even number of

@@ -27,7 +27,7 @@ side of the crossing runs on ``core_clk`` under the core internal reset
      - admission, mismatch discard, two event slots with their configuration banks
    * - stub screen
      - ``stub_screen``
-     - seed fetch, eight seed entries, four screen lanes, hand-over
+     - seed fetch, ring of 24 seed entries, four independent lanes, hand-over register
    * - configuration
      - ``config_regs``, ``config_sync``
      - AHB-Lite slave, configuration and status crossings, status counters
@@ -148,18 +148,123 @@ been handed over.
 Stub screen
 -----------
 
-The screen fetches the seeds of the admitted events, in order, into eight
-seed entries, and then the event's delimiter into an entry of its own. A
-fetched seed's list of each layer is cut at the stubs stored for the event
-(entries at or beyond the stub count are out of window and take no
-cycle). The four lanes then take the seed together. Each lane issues one
-bank read for each remaining list entry, one a cycle, and waits for a
-cycle in which an update read takes its bank. The seed's issue ends in
-the cycle in which the last lane issues its last entry, or after one
-cycle when no lane has an entry, and the next seed starts in the cycle
-after. The screen therefore takes the longest trimmed list of the seed,
-at least one cycle, for each seed, plus one cycle for each delimiter,
-and the pipeline below overlaps successive seeds.
+The screen copies the seeds of the admitted events, in order, from the
+seed queue into a ring of 24 seed entries, followed by each event's
+delimiter in an entry of its own. Four lanes, one for each layer, go
+through the ring in order, each at its own pace. A lane reads its layer's
+list one entry a cycle and writes its kept stubs into the seed's entry. A
+seed leaves the ring, in order, once all four lanes have written it, and
+its place is then free for the next fetch. The lanes therefore never wait
+for each other. They are held together only by the ring, because the
+fetch stops while all 24 entries are in use.
+
+Ring entries
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+   * - ``state`` (``phi0``, ``curv``, ``z0``, ``tanl`` as in the seed word)
+     - 72
+     - at landing
+   * - ``slot``
+     - 1
+     - at landing
+   * - ``delimiter``
+     - 1
+     - at landing
+   * - ``layer_word[L]``, L = 0 to 3
+     - 12 each
+     - at landing the trimmed list (``length`` 3 bits, ``first`` 7 bits, upper 2 bits zero), then by lane L the result (``kept`` 2 bits, ``distance`` 3 bits, ``first`` 7 bits)
+   * - ``done[L]``
+     - 1 each
+     - set at landing when the trimmed length is 0 or the entry is a delimiter, else by lane L with its result
+   * - ``filled``
+     - 1
+     - set at landing, cleared at hand-over
+
+``distance`` is the index of the second kept stub less that of the first
+(1 to 6, 0 when fewer than two are kept). The event number is not stored,
+because the slot record holds it until the delimiter has been handed over.
+An entry has 127 flops. The state, ``slot`` and ``delimiter`` sit behind
+one clock gate enabled at landing, and each ``layer_word[L]`` behind a
+gate enabled at landing or by lane L.
+
+Pointers
+~~~~~~~~
+
+Every pointer counts 0 to 23 and carries a lap bit that toggles when it
+wraps, so full and empty are told apart by the lap bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Advances
+     - Stalls while
+   * - ``fetch_pointer``
+     - when a seed or delimiter is read from the seed queue
+     - the ring is full (``fetch_pointer`` equals ``head_pointer`` with the other lap bit), or no admitted event is left to fetch
+   * - ``land_pointer``
+     - one cycle after ``fetch_pointer``, when the read data is written
+     - never
+   * - ``scan_pointer[L]`` (one for each lane)
+     - by one entry a cycle while it is behind ``land_pointer`` and the lane's next register is empty or is being taken
+     - it equals ``land_pointer`` (nothing landed), or the next register is full and not taken
+   * - ``head_pointer`` and its one-hot copies
+     - when the head entry moves into the hand-over register
+     - the head entry is not complete, or the hand-over register is full and not taken
+
+A lane's scan may pass the entries of the other lanes freely. It can
+never pass ``land_pointer``, and ``fetch_pointer`` can never overtake
+``head_pointer``, so no lane reads a free entry and no entry is refilled
+while a lane still works on it.
+
+Lanes
+~~~~~
+
+Each lane has three registers ahead of its pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - scan
+     - ``scan_pointer[L]``
+   * - next
+     - valid, entry number (5 bits), ``length`` and ``first`` of the lane's list, ``slot``
+   * - current
+     - valid, entry number, entries left (3 bits), stub index (7 bits), ``slot``
+
+In each cycle the scan looks at the entry at ``scan_pointer[L]``. When
+``done[L]`` of that entry is already set (an empty list or a delimiter),
+it steps over it. Otherwise it loads the next register from the entry and
+steps on. The entry's ``layer_word[L]`` and ``done[L]`` are read through a
+24:1 multiplexer selected by ``scan_pointer[L]``. Empty lists are
+therefore stepped over while the lane issues, and cost no issue cycle.
+
+The current register takes the next register when it is empty or when
+it issues its last entry in this cycle, so a lane issues the lists of
+successive seeds without a gap. While the current register holds entries,
+the lane presents ``{half of its slot for layer L, stub index}`` to its
+bank. The lane stalls only in a cycle in which an update read takes the
+bank, and then presents the same address again. With every issue it
+decrements the entries left and increments the index. The issue of the
+last entry carries a last bit down the pipeline.
+
+The lane pipeline keeps the six stages of the stage table below, and
+carries the entry number, ``slot`` and the last bit through every stage.
+Each lane has its own slope registers (``curv``, ``tanl``), loaded in
+stage 1 from the entry named by stage 1, and its own intercept registers
+(``phi0``, ``z0``), loaded in stage 3 from the entry named by stage 3.
+Each lane keeps its stage 1 and stage 3 entry numbers in two copies, one
+for each 18-bit field, so that no select register drives more than one
+field's multiplexer. The window in stage 5 is selected by the lane's own
+stage 5 ``slot``.
 
 .. list-table:: Lane pipeline (cycle of the bank read = 0)
    :header-rows: 1
@@ -169,27 +274,215 @@ and the pipeline below overlaps successive seeds.
    * - 0
      - bank address
    * - 1
-     - stub from the bank into a register
+     - stub from the bank into a register, slopes from the ring
    * - 2
      - slope times radius, as three 18 x 4 partial products
    * - 3
-     - sum of the partial products, shifted down by 12
+     - sum of the partial products, shifted down by 12, intercepts from the ring
    * - 4
      - intercept added and saturated, giving the projection
    * - 5
-     - residual against the window of the slot's configuration
+     - residual against the window of the lane's slot
    * - 6
-     - first two hits kept and later hits counted, and at the seed's end its path and candidates written to its entry
+     - first two hits kept and later hits counted, and with the last bit the entry's ``layer_word[L]`` and ``done[L]`` written and the keep count cleared
 
-A seed entry is handed over on ``seed_out_*`` once its result is written,
-in fetch order, and the delimiter of an event follows its last seed.
-``seed_out_path`` has the layout of the node word's path field. A layer
-without a kept stub has code 7. Only the last two layers that keep two
-stubs are parting layers, whose code is the distance from the first kept
-stub to the second (1 to 6). Every other layer with a kept stub has code
-0 and its first stub. ``seed_out_candidates`` is 0 without a kept stub,
-else 1, 2 or 4 for zero, one or two parting layers. The state, path and
-candidates of a delimiter carry no meaning.
+An entry whose trimmed list is not empty but holds no in-window stub is
+written with ``kept`` 0.
+
+Completion and hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head entry is complete when it is filled and its four ``done`` bits
+are set. It then moves into the hand-over register, which drives
+``seed_out_*``, and its place is freed in the same cycle. On the way the
+path and the candidate count are derived from the four layer words:
+``kept`` 0 gives code 7, the last two layers (highest first) with ``kept``
+2 are the parting layers with code ``distance``, every other layer with a
+kept stub has code 0, and ``seed_out_candidates`` is 0, 1, 2 or 4 as
+before. The half of each layer comes from the slot record and the event
+number from ``event_of[slot]``. ``seed_out_path`` keeps the layout of the
+node word's path field. The ``seed_out_*`` outputs are therefore
+registers, and the admission logic of the arbiter sees none of the ring.
+
+The hand-over register loads when it is empty or is taken in the same
+cycle. The head multiplexer selects by a one-hot copy of ``head_pointer``,
+held in four registers of 24 bits: one for ``phi0`` and ``curv``, one for
+``z0`` and ``tanl``, one for the four layer words, and one for ``done``,
+``filled``, ``slot`` and ``delimiter``. The binary ``head_pointer`` serves
+only the full test of the fetch.
+
+A delimiter is handed over in its turn like a seed, which raises
+``delimiter_done`` as before. Its state, path and candidates carry no
+meaning.
+
+Example
+~~~~~~~
+
+The table shows a seed fetched into entry 5 with trimmed lists of 3, 1, 0
+and 2 entries, while every lane is idle, and an update read on bank 0 in
+cycle 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Fetch and ring
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0
+     - seed queue read, ``fetch_pointer`` to 6
+     - idle
+     - idle
+     - idle
+     - idle
+   * - 1
+     - entry 5 written, ``done[2]`` set, ``land_pointer`` to 6
+     - idle
+     - idle
+     - idle
+     - idle
+   * - 2
+     -
+     - scan loads next (entry 5)
+     - scan loads next
+     - scan steps over entry 5
+     - scan loads next
+   * - 3
+     -
+     - current takes next
+     - current takes next
+     - idle
+     - current takes next
+   * - 4
+     -
+     - bank taken by the update read, stalls
+     - reads ``first``, last
+     - idle
+     - reads ``first``
+   * - 5
+     -
+     - reads ``first``
+     - idle
+     - idle
+     - reads ``first`` + 1, last
+   * - 6
+     -
+     - reads ``first`` + 1
+     -
+     -
+     -
+   * - 7
+     -
+     - reads ``first`` + 2, last
+     -
+     -
+     -
+   * - 10
+     -
+     -
+     - stage 6 writes ``layer_word[1]``, ``done[1]``
+     -
+     -
+   * - 11
+     -
+     -
+     -
+     -
+     - stage 6 writes ``layer_word[3]``, ``done[3]``
+   * - 13
+     -
+     - stage 6 writes ``layer_word[0]``, ``done[0]``
+     -
+     -
+     -
+   * - 14
+     - entry 5 complete, moves into the hand-over register, freed
+     -
+     -
+     -
+     -
+   * - 15
+     - ``seed_out_valid`` high
+     -
+     -
+     -
+     -
+
+Had lane 1 held another seed in entry 6 with a list in layer 1, its scan
+would have loaded it into the next register in cycle 3 and its first read
+would have followed in cycle 5, while lane 0 still worked on entry 5.
+
+Admission, events and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch works through the admitted events as before: it starts at the
+slot record's place in the seed queue, reads the event's seeds, then
+fetches its delimiter and moves to the other slot. The list of each layer
+is trimmed at landing to the stubs stored for the event, so entries at or
+beyond the stub count take no cycle. ``oldest``, which frees the seed
+queue, is unchanged, because a seed's place in the queue is free once its
+state is in the ring. The ring can hold seeds of both slots at once, and
+each lane takes the half and the window from the entry's own ``slot``.
+
+A slot's record and halves stay valid while any entry of the slot is in
+the ring, because event control frees a slot only after its delimiter has
+been handed over, and the delimiter leaves the ring after every seed of
+the event. The rule for freeing a slot and its five halves is therefore
+unchanged: its delimiter has been handed over and ``seed_done`` has come
+for every one of its seeds.
+
+The core reset clears ``filled``, every ``done`` bit, every pointer and
+lap bit, the valid bits of the next and current registers and of the
+lane pipelines, the keep counts and the hand-over register's valid bit.
+The entries' data and the pipeline data need no reset. Reads that a bank
+answers after the reset find their valid bits cleared and are dropped,
+and the fetch waits for the first event admitted after the reset.
+
+Ring size
+~~~~~~~~~
+
+The specification derives the depth of 24 entries and the screen-time
+rule that goes with it (section Capacities). The figures below are
+estimates from a cycle model of the ring alone, with the fetch latency
+and the six-stage pipeline, and with update reads taking each bank at
+random at 87 reads an event, the rate of the bench case ``screen``. They
+have not been measured on RTL.
+
+.. list-table:: Bench case ``screen``, one event of 80 seeds
+   :header-rows: 1
+
+   * - Ring entries
+     - Screen time by the rule
+     - Screen alone (cycles)
+     - With update reads, 20 patterns (cycles)
+   * - 8 (lanes meeting at every seed)
+     - 560
+     - 651 measured on the RTL, interval
+     -
+   * - 16
+     - 320
+     - 347
+     - up to 444
+   * - 20
+     - 301
+     - 319
+     - 384 to 430
+   * - 24
+     - 297
+     - 315
+     - 369 to 412
+   * - 32
+     - 289
+     - 307
+     - 346 to 402
+
+Against the ring of eight entries, the 24-entry ring adds about 2,750
+flops (16 entries of 127 bits, the lanes' own slopes and intercepts, the
+lane registers, the hand-over register and the one-hot head copies) and
+about 10,000 multiplexer bits, most of them the lanes' four 72-bit
+24:1 state multiplexers.
 
 Configuration
 -------------

@@ -191,12 +191,56 @@ Later seeds of the event are accepted, discarded and counted, and get no
 track. Later stubs of a layer are accepted, discarded and counted. The
 intakes never stall for an oversized event, so the streams cannot lock up.
 
-The list entries of one event, summed over its seeds, may reach 224 in
-each layer, and the screen time of an event, the sum over its seeds of
-the longest of the seed's four lists (at least 1), may reach 224 cycles.
-Within these bounds and with at most 80 candidates of four updates each,
-an event is fitted every 432 cycles. Beyond them the block stays correct
-and is slower.
+An event is fitted every 432 cycles when it has at most 80 candidates
+of four updates each and meets two bounds in every layer and one on the
+screen:
+
+* the layer's list entries, summed over the seeds, are at most 224;
+* those entries and the layer's stored stubs together are at most 320;
+* the screen time defined below is at most 300 cycles.
+
+Beyond these bounds the block stays correct and is slower.
+
+A stub bank serves three users in each interval: the screen reads every
+list entry once, the updates read one stub for every node at the layer
+(at most 80), and the intake writes the next event's stubs. The entry
+bound of 224 is 432 - 80 - 128. The joint bound of 320 keeps a further
+32 cycles of each interval for the bank to wait at event boundaries,
+because a half is released about 28 cycles after the event's last update
+read and the next event's screen starts a few cycles after its admission.
+That margin is an estimate from the pipeline latencies.
+
+The screen holds 24 seeds in a ring and each of its four lanes goes
+through them at its own pace, so a seed enters the ring only when the
+seed 24 places before it has been screened in every layer. With
+``w(s, L)`` the trimmed list length of seed ``s`` in layer ``L``, the
+screen time is the largest ``e(S - 1, L)`` of the event's ``S`` seeds,
+where::
+
+    e(s, L) = max(e(s - 1, L), max over K of e(s - 24, K)) + w(s, L)
+
+and ``e`` of a seed before the first is 0. While no lane gets 24 seeds
+ahead of another, the screen time equals the largest list total of a
+layer. Update reads, the fetch and the six-stage lane pipeline add about
+115 cycles to it, which leaves 432 cycles for 300.
+
+The ring depth is the smallest that keeps the second design review's case
+S3 within the interval with margin. Its 80 seeds come in four blocks of
+20, and each block has seven-entry lists in one layer and one entry in
+the others, so every layer has 200 entries. Lanes that met at every seed
+took the sum of each seed's longest list, 560 cycles. By the rule above
+the case takes 320 cycles with a ring of 16, 301 with 20 and 297 with 24.
+With update reads at the case's rate of 87 an event on each bank, a cycle
+model of the screen gives up to 444, 430 and 412 cycles. A ring of 20
+leaves 2 cycles, and 24 leaves 20. Deeper rings gain about 5 cycles for
+every four entries.
+
+Note that the entry bound alone would not be enough. Seven-entry lists
+in layer 0 for seeds 0 to 31 and in layer 3 for seeds 48 to 79 keep 224
+entries in each layer, yet layer 3 cannot start until the ring has moved
+past seed 24, and the rule gives 399 cycles with 24 entries. Bringing
+such an event to 231 cycles would take a ring of 48 seeds, about twice
+the area, so the screen-time bound stands instead.
 
 Fitting
 -------
@@ -390,9 +434,12 @@ track delimiter.
 Dispatch
 --------
 
-The screen takes the seeds of admitted events in order. Its four lanes,
-one for each layer, read their layer's list one entry a cycle and meet at
-the end of each seed. The screened seed goes to admission, which needs a
+The screen takes the seeds of admitted events in order into a ring of
+24 seeds. Its four lanes, one for each layer, read their layer's list one
+entry a cycle, each through the ring at its own pace, and a seed leaves
+the ring in order once all four lanes have screened it. A lane waits only
+for an update read of its bank or for the next seed to land, and the
+fetch waits while the ring is full. The screened seed goes to admission, which needs a
 free reorder buffer entry and as many free homes as the seed has
 candidates (64 homes in all). A seed is never given a home later, so
 homes cannot deadlock. The admitted seed waits in the seed head register.
