@@ -231,7 +231,7 @@ the others, so every layer has 200 entries. Lanes that met at every seed
 took the sum of each seed's longest list, 560 cycles. By the rule above
 the case takes 320 cycles with a ring of 16, 301 with 20 and 297 with 24.
 With update reads at the case's rate of 87 an event on each bank, a cycle
-model of the screen gives up to 444, 430 and 412 cycles. A ring of 20
+model of the screen alone estimates up to 444, 430 and 412 cycles. A ring of 20
 leaves 2 cycles, and 24 leaves 20. Deeper rings gain about 5 cycles for
 every four entries.
 
