@@ -6,7 +6,13 @@ it and had only the statement of work and the plan. Each finding below has
 the case that failed, its severity, the fix or the reason for none, and
 the test or run that covers it. A second reading of the plan gave the
 cases S1 to S5, and the specification's own changes to the plan are D1 to
-D4. Bench runs are named as ``+test=NAME`` of the top-level testbench, and
+D4. A review of the screen's ring of 24 seeds (the fix of S3), before its
+RTL was written, gave S6 to S11. Its cycle counts come from a cycle model
+of the fetch, the ring, the lanes, admission, the arbiter and the bank's
+three users, run on the specification of commit 8f44ea6 and not kept in
+the repository. With lanes that meet at every seed, that model gives 376
+cycles for the bench case ``workload`` and 641 for ``screen``, where the
+RTL gave 376.2 and 651. Bench runs are named as ``+test=NAME`` of the top-level testbench, and
 the Murphi models are those of the protocol models document.
 
 .. list-table::
@@ -136,6 +142,90 @@ the Murphi models are those of the protocol models document.
      - Each intake records the half of each stored event, and event control
        keeps the half of each layer for every admitted event.
      - ``core_reset``
+   * - S6
+     - 48 seeds without list entries followed by the 80 seeds of S3, with
+       120 stubs stored in each layer, meet every stated bound (297 cycles
+       by the ring rule, 200 entries and 320 with the stubs, 80
+       candidates). The rule counts the 48 seeds as free, but the fetch
+       lands one seed or delimiter a cycle, and a refilled entry is first
+       read 11 cycles after the last read of the seed that left it. The
+       cycle model gives 368 screen cycles and an interval of 453. S3 alone
+       with 120 stubs gives 432.5, and a search within the bounds found
+       nothing worse than 454.
+     - high
+     - The screen-time rule includes the fetch of one entry a cycle and the
+       11-cycle refill of an entry, and its limit is derived again from a
+       cycle model of the screen, admission and arbiter, then confirmed on
+       the bench at that limit.
+     - ``screen_fill`` (48 empty seeds, then S3 with 120 stubs per layer),
+       ``event_interval_cycles`` at most 432
+   * - S7
+     - 88 seeds in blocks of 22, each block with seven entries in one layer
+       and one in the others (220 entries per layer, 80 candidates), with
+       40 stubs per layer, take 329 cycles by the ring rule and are outside
+       the bounds, yet the cycle model gives an interval of 403. The flat
+       300-cycle bound does not trade screen reads against stub writes on
+       the same bank.
+     - low
+     - The screen limit is stated together with the stored stubs of the
+       layer, as one bound on the bank's shares, rather than as a flat
+       300 cycles.
+     - ``screen_blocks`` (blocks of 22, 40 stubs per layer),
+       ``event_interval_cycles`` at most 432
+   * - S8
+     - ``done[L]`` is only ever set, by landing or by lane L, and only the
+       core reset clears it. Seed 0 keeps its one-entry list of layer 0 in
+       entry 0 and is handed over. Seed 24 lands in entry 0 with a
+       one-entry list of layer 0, finds ``done[0]`` still set, is stepped
+       over by lane 0 and leaves with its landing word read as ``kept`` 0,
+       so it gets no track.
+     - medium
+     - Every landing writes all four ``done`` bits (clear for a non-empty
+       trimmed list), and the hand-over clears them with ``filled``.
+     - unit test of 30 seeds with one in-window stub each in layer 0, every
+       seed keeping its stub; ``screen``
+   * - S9
+     - The update read of the grant cycle stalls the lane, the stall decides
+       whether the current register issues its last entry, that decides
+       whether next is taken, and that decides the scan's step and the load
+       of next. From ``parked_head`` through the 64:1 parked-queue
+       multiplexer and ``update_read_layer`` this is about 17 gate levels,
+       three more than the path to the lane registers that failed by
+       79.5 ps in flow run 5 before repair.
+     - medium
+     - The scan loads a two-entry queue ahead of the current register,
+       whose fullness is a register, so that the update read reaches only
+       the current register and the bank address, as it does now.
+     - flow through global placement, path from ``parked_head`` to the scan
+       pointers; unit test with an update read in the cycle of a last
+       entry while the next seed waits, no entry lost or read twice
+   * - S10
+     - Flow run 6 routed at 60.3% of the 49,773 um2 core against the bound
+       of 60.0%. The ring adds about 2,750 scan flops (1,000 um2 at
+       0.3645 um2 each) and 11,200 multiplexer inputs (about 670 um2), and
+       with its 120 clock gates and select buffers about 1,900 um2, as
+       estimated. Routed utilization rises to about 64%. Shared state read
+       ports with a double-buffered state in each lane add about 860 flops
+       to save about 3,500 inputs, and a ring of 16 saves about 700 um2
+       but gives S3 an interval of 430 (454 at worst).
+     - high
+     - None within the screen was found. The area must be recovered
+       elsewhere, or the outline fixed again, before the ring's RTL is
+       merged. The bound stays.
+     - utilization check on the first placed database with the ring
+   * - S11
+     - The core reset list of the ring names the pointers, ``filled``,
+       ``done``, the lane and pipeline valid bits, the keep counts and the
+       hand-over register, but not the fetch's slot, seed count and active
+       bit. After a reset while the fetch works on slot 1, event control
+       admits into slot 0, and a fetch still waiting for slot 1 never
+       starts.
+     - low
+     - The fetch's slot, seed count and active bit, and the landing valid
+       bit, are cleared by the core reset.
+     - ``core_reset`` with the reset taken while the fetch is on slot 1, and
+       with the ring full, the lanes 20 seeds apart, a seed in the
+       hand-over register and a delimiter in the ring
    * - D1
      - Configuration banks chosen by event-number parity: after a mismatch
        discard, events 8 and 10 are admitted back to back into one bank.
