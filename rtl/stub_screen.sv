@@ -41,7 +41,11 @@ module stub_screen (
   output logic [3:0]   window_drop
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 24;
+  localparam int SELECT_PHI = 0;
+  localparam int SELECT_Z = 1;
+  localparam int SELECT_WORDS = 2;
+  localparam int SELECT_FLAGS = 3;
 
   // slot records by slot
   logic [7:0]   event_of [2];
@@ -62,21 +66,14 @@ module stub_screen (
     end
   end
 
-  // seed entries, from fetch to hand-over
-  logic [71:0] entry_state [ENTRIES];
-  logic [7:0]  entry_event [ENTRIES];
-  logic        entry_slot [ENTRIES];
-  logic        entry_delimiter [ENTRIES];
-  logic [43:0] entry_work [ENTRIES];
-  logic [2:0]  entry_candidates [ENTRIES];
-  logic [ENTRIES-1:0] filled;
-  logic [ENTRIES-1:0] complete;
-  logic [3:0]  alloc_pointer;
-  logic [3:0]  head_pointer;
-  logic [3:0]  issue_pointer;
-  logic        space;
+  // ring pointers, entry number in bits 4:0 and lap in bit 5
+  logic [5:0] fetch_pointer;
+  logic [5:0] land_pointer;
+  logic [5:0] head_pointer;
+  logic       space;
+  logic       handover_load;
 
-  assign space = !(alloc_pointer[3] != head_pointer[3] && alloc_pointer[2:0] == head_pointer[2:0]);
+  assign space = !(fetch_pointer[4:0] == head_pointer[4:0] && fetch_pointer[5] != head_pointer[5]);
 
   // fetch the admitted events in order
   logic       fetch_active;
@@ -98,6 +95,7 @@ module stub_screen (
       fetch_slot <= 1'b0;
       fetch_ring <= 9'd0;
       fetch_left <= 8'd0;
+      fetch_pointer <= 6'd0;
     end else begin
       if (fetch_start) begin
         fetch_active <= 1'b1;
@@ -112,6 +110,9 @@ module stub_screen (
         fetch_active <= 1'b0;
         fetch_slot <= !fetch_slot;
       end
+      if (fetch_seed || fetch_delimiter) begin
+        fetch_pointer <= advance(fetch_pointer);
+      end
     end
   end
 
@@ -119,204 +120,339 @@ module stub_screen (
   logic       land_valid;
   logic       land_delimiter;
   logic       land_slot;
-  logic [2:0] land_pointer;
-  logic [39:0] land_work;
+  logic [6:0] land_first [4];
+  logic [2:0] land_length [4];
+  logic [3:0] land_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       land_valid <= 1'b0;
+      land_pointer <= 6'd0;
     end else begin
       land_valid <= fetch_seed || fetch_delimiter;
+      if (land_valid) begin
+        land_pointer <= advance(land_pointer);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     land_delimiter <= fetch_delimiter;
     land_slot <= fetch_slot;
-    land_pointer <= alloc_pointer[2:0];
   end
 
   // trim each list to the stubs stored for the event
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      logic [6:0] first;
-      logic [2:0] length;
       logic [7:0] stored;
       logic [7:0] left;
-      first = queue_data[72 + 10*l +: 7];
-      length = queue_data[79 + 10*l +: 3];
+      land_first[l] = queue_data[72 + 10*l +: 7];
       stored = counts_of[land_slot][8*l +: 8];
-      left = stored - {1'b0, first};
-      if (land_delimiter || stored <= {1'b0, first}) begin
-        land_work[10*l +: 10] = {3'd0, first};
-      end else if (left < {5'd0, length}) begin
-        land_work[10*l +: 10] = {left[2:0], first};
+      left = stored - {1'b0, land_first[l]};
+      if (land_delimiter || stored <= {1'b0, land_first[l]}) begin
+        land_length[l] = 3'd0;
+      end else if (left < {5'd0, queue_data[79 + 10*l +: 3]}) begin
+        land_length[l] = left[2:0];
       end else begin
-        land_work[10*l +: 10] = {length, first};
+        land_length[l] = queue_data[79 + 10*l +: 3];
       end
+      land_done[l] = land_length[l] == 3'd0;
     end
   end
 
-  // issue one list entry a cycle in each lane
-  logic       issuing;
-  logic [2:0] lane_pointer;
-  logic       lane_slot;
-  logic [2:0] lane_left [4];
-  logic [6:0] lane_index [4];
-  logic [3:0] lane_go;
-  logic [3:0] lane_done;
-  logic       seed_end;
-  logic       load;
+  // ring entries
+  logic [71:0]        entry_state [ENTRIES];
+  logic [ENTRIES-1:0] entry_slot;
+  logic [ENTRIES-1:0] entry_delimiter;
+  logic [ENTRIES-1:0] entry_filled;
+  logic [11:0]        word_of [4][ENTRIES];
+  logic [ENTRIES-1:0] done_of [4];
+  logic [3:0]         lane_write;
+  logic [4:0]         lane_write_entry [4];
+  logic [11:0]        lane_result [4];
+  logic [ENTRIES-1:0] head_select [4];
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      logic grant;
-      grant = !(update_read_valid && update_read_layer == l[1:0]);
-      bank_read[l] = issuing && lane_left[l] != 3'd0;
-      bank_address[8*l +: 8] = {halves_of[lane_slot][l], lane_index[l]};
-      lane_go[l] = bank_read[l] && grant;
-      lane_done[l] = lane_left[l] == 3'd0 || (lane_left[l] == 3'd1 && grant);
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        land_here;
+    logic        leave_here;
+    logic        seed_clock;
+    logic [71:0] state;
+    logic        slot;
+    logic        delimiter;
+    logic        filled;
+
+    assign land_here = land_valid && land_pointer[4:0] == 5'(e);
+    assign leave_here = handover_load && head_select[SELECT_FLAGS][e];
+
+    clock_gate u_seed_gate (
+      .clk(clk),
+      .enable(land_here),
+      .test_enable(scan_enable),
+      .gated_clk(seed_clock)
+    );
+
+    always_ff @(posedge seed_clock) begin
+      state <= queue_data[71:0];
+      slot <= land_slot;
+      delimiter <= land_delimiter;
     end
-  end
 
-  assign seed_end = issuing && (&lane_done);
-  assign load = (!issuing || seed_end) && issue_pointer != alloc_pointer && filled[issue_pointer[2:0]];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issuing <= 1'b0;
-      issue_pointer <= 4'd0;
-    end else begin
-      if (load) begin
-        issuing <= 1'b1;
-        issue_pointer <= issue_pointer + 4'd1;
-      end else if (seed_end) begin
-        issuing <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      lane_pointer <= issue_pointer[2:0];
-      lane_slot <= entry_slot[issue_pointer[2:0]];
-    end
-    for (int l = 0; l < 4; l++) begin
-      if (load) begin
-        lane_left[l] <= entry_work[issue_pointer[2:0]][10*l + 7 +: 3];
-        lane_index[l] <= entry_work[issue_pointer[2:0]][10*l +: 7];
-      end else if (lane_go[l]) begin
-        lane_left[l] <= lane_left[l] - 3'd1;
-        lane_index[l] <= lane_index[l] + 7'd1;
-      end
-    end
-  end
-
-  // seed sequence beside the lanes, stages 1 to 6
-  logic [6:1] step_end;
-  logic [2:0] step_pointer [6:1];
-  logic [6:1] step_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      step_end <= 6'd0;
-    end else begin
-      step_end <= {step_end[5:1], seed_end};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    step_slot <= {step_slot[5:1], lane_slot};
-    step_pointer[1] <= lane_pointer;
-    for (int k = 2; k <= 6; k++) begin
-      step_pointer[k] <= step_pointer[k-1];
-    end
-  end
-
-  // lane datapaths
-  logic [3:0]  hit_valid;
-  logic [6:0]  hit_index [4];
-  logic [17:0] curv_at [ENTRIES];
-  logic [17:0] tanl_at [ENTRIES];
-  logic [17:0] phi0_at [ENTRIES];
-  logic [17:0] z0_at [ENTRIES];
-  logic signed [17:0] curv;
-  logic signed [17:0] tanl;
-  logic signed [17:0] phi0;
-  logic signed [17:0] z0;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      phi0_at[e] = entry_state[e][17:0];
-      curv_at[e] = entry_state[e][35:18];
-      z0_at[e] = entry_state[e][53:36];
-      tanl_at[e] = entry_state[e][71:54];
-    end
-  end
-
-  // pick the slopes a cycle ahead of the multiply and the intercepts a cycle ahead of their sum
-  always_ff @(posedge clk) begin
-    curv <= curv_at[step_pointer[1]];
-    tanl <= tanl_at[step_pointer[1]];
-    phi0 <= phi0_at[step_pointer[3]];
-    z0 <= z0_at[step_pointer[3]];
-  end
-
-  for (genvar l = 0; l < 4; l++) begin : g_lane
-    logic        read_valid;
-    logic [6:0]  read_index;
-    logic        stub_valid;
-    logic [6:0]  stub_index;
-    logic [47:0] stub;
-    logic        product_valid;
-    logic [6:0]  product_index;
-    logic signed [21:0] phi_part [3];
-    logic signed [21:0] z_part [3];
-    logic signed [17:0] phi_measured;
-    logic signed [17:0] z_measured;
-    logic        quotient_valid;
-    logic [6:0]  quotient_index;
-    logic signed [17:0] phi_quotient;
-    logic signed [17:0] z_quotient;
-    logic signed [17:0] phi_measured_mid;
-    logic signed [17:0] z_measured_mid;
-    logic        project_valid;
-    logic [6:0]  project_index;
-    logic signed [17:0] phi_project;
-    logic signed [17:0] z_project;
-    logic signed [17:0] phi_measured_late;
-    logic signed [17:0] z_measured_late;
-    logic        in_window;
-    logic        hit;
-    logic [6:0]  hit_position;
-
-    // valid bits of stages 1 to 6
     always_ff @(posedge clk) begin
       if (rst) begin
-        read_valid <= 1'b0;
-        stub_valid <= 1'b0;
-        product_valid <= 1'b0;
-        quotient_valid <= 1'b0;
-        project_valid <= 1'b0;
+        filled <= 1'b0;
+      end else if (land_here) begin
+        filled <= 1'b1;
+      end else if (leave_here) begin
+        filled <= 1'b0;
+      end
+    end
+
+    assign entry_state[e] = state;
+    assign entry_slot[e] = slot;
+    assign entry_delimiter[e] = delimiter;
+    assign entry_filled[e] = filled;
+
+    // Every landing writes all four done bits, so a seed never sees those of the entry's previous seed.
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      logic        write_here;
+      logic        word_clock;
+      logic [11:0] word;
+      logic        done;
+
+      assign write_here = lane_write[l] && lane_write_entry[l] == 5'(e);
+
+      clock_gate u_word_gate (
+        .clk(clk),
+        .enable(land_here || write_here),
+        .test_enable(scan_enable),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        if (land_here) begin
+          word <= {2'd0, land_length[l], land_first[l]};
+        end else begin
+          word <= lane_result[l];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          done <= 1'b0;
+        end else if (land_here) begin
+          done <= land_done[l];
+        end else if (write_here) begin
+          done <= 1'b1;
+        end else if (leave_here) begin
+          done <= 1'b0;
+        end
+      end
+
+      assign word_of[l][e] = word;
+      assign done_of[l][e] = done;
+    end
+  end
+
+  // lanes
+  logic [4:0] stage1_entry [4][2];
+  logic [4:0] stage3_entry [4][2];
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic        stall;
+    logic        issue;
+    logic        current_valid;
+    logic        current_last;
+    logic [2:0]  current_left;
+    logic [6:0]  current_index;
+    logic [4:0]  current_entry;
+    logic        current_slot;
+    logic        current_half;
+    logic        in_window;
+
+    assign stall = update_read_valid && update_read_layer == 2'(l);
+
+    // scan the ring one entry a cycle
+    logic [5:0]  scan_pointer;
+    logic        scan_any;
+    logic [9:0]  scan_word;
+    logic        scan_done;
+    logic        scan_slot;
+    logic        scan_take;
+    logic        scan_step;
+    logic [1:0]  queue_valid;
+    logic        queue_full;
+    logic        queue_in;
+    logic        queue_out;
+    logic [16:0] queue_entry [2];
+
+    assign scan_any = scan_pointer != land_pointer;
+    assign scan_word = word_of[l][scan_pointer[4:0]][9:0];
+    assign scan_done = done_of[l][scan_pointer[4:0]];
+    assign scan_slot = entry_slot[scan_pointer[4:0]];
+    assign queue_full = &queue_valid;
+    assign scan_take = scan_any && !scan_done && !queue_full;
+    assign scan_step = scan_any && (scan_done || !queue_full);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        scan_pointer <= 6'd0;
+      end else if (scan_step) begin
+        scan_pointer <= advance(scan_pointer);
+      end
+    end
+
+    // queue of two lists ahead of the current register
+    // Fullness is a register and a same-cycle take does not make room, so the update read that stalls the
+    // current register never reaches the scan or the ring multiplexers.
+    logic [16:0] queue_head;
+    logic        take_if_stall;
+    logic        take_if_go;
+    logic        dequeue;
+
+    assign queue_head = queue_entry[queue_out];
+    assign take_if_stall = !current_valid;
+    assign take_if_go = !current_valid || current_last;
+    assign dequeue = queue_valid[queue_out] && (stall ? take_if_stall : take_if_go);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_valid <= 2'd0;
+        queue_in <= 1'b0;
+        queue_out <= 1'b0;
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          if (scan_take && queue_in == 1'(k)) begin
+            queue_valid[k] <= 1'b1;
+          end else if (dequeue && queue_out == 1'(k)) begin
+            queue_valid[k] <= 1'b0;
+          end
+        end
+        if (scan_take) begin
+          queue_in <= !queue_in;
+        end
+        if (dequeue) begin
+          queue_out <= !queue_out;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 2; k++) begin
+        if (scan_take && queue_in == 1'(k)) begin
+          queue_entry[k] <= {scan_pointer[4:0], scan_slot, halves_of[scan_slot][l], scan_word};
+        end
+      end
+    end
+
+    // current register, which issues one list entry a cycle
+    // Both next values are formed without the update read, which only selects between them.
+    logic [17:0] loaded;
+    logic [17:0] advanced;
+    logic [17:0] next_if_stall;
+    logic [17:0] next_if_go;
+
+    assign issue = current_valid && !stall;
+    assign loaded = {queue_head[9:7] == 3'd1, queue_head[9:7], queue_head[6:0], queue_head[16:12], queue_head[11], queue_head[10]};
+    assign advanced = {current_left == 3'd2, current_left - 3'd1, current_index + 7'd1, current_entry, current_slot, current_half};
+    assign next_if_stall = current_valid ? {current_last, current_left, current_index, current_entry, current_slot, current_half} : loaded;
+    assign next_if_go = take_if_go ? loaded : advanced;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current_valid <= 1'b0;
+      end else if (stall) begin
+        current_valid <= current_valid || queue_valid[queue_out];
+      end else begin
+        current_valid <= !take_if_go || queue_valid[queue_out];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stall) begin
+        {current_last, current_left, current_index, current_entry, current_slot, current_half} <= next_if_stall;
+      end else begin
+        {current_last, current_left, current_index, current_entry, current_slot, current_half} <= next_if_go;
+      end
+    end
+
+    assign bank_read[l] = current_valid;
+    assign bank_address[8*l +: 8] = {current_half, current_index};
+
+    // valid and last bits of stages 1 to 6
+    logic [5:1] stage_valid;
+    logic [6:1] stage_last;
+    logic       hit;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid <= 5'd0;
+        stage_last <= 6'd0;
         hit <= 1'b0;
       end else begin
-        read_valid <= lane_go[l];
-        stub_valid <= read_valid;
-        product_valid <= stub_valid;
-        quotient_valid <= product_valid;
-        project_valid <= quotient_valid;
-        hit <= project_valid && in_window;
+        stage_valid <= {stage_valid[4:1], issue};
+        stage_last <= {stage_last[5:1], issue && current_last};
+        hit <= stage_valid[5] && in_window;
       end
+    end
+
+    // entry numbers, in two copies where each copy selects one 18-bit field of the ring
+    logic [4:0] stage2_entry;
+    logic [4:0] stage4_entry;
+    logic [4:0] stage5_entry;
+    logic [4:0] stage6_entry;
+    logic [5:1] stage_slot;
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        stage1_entry[l][copy] <= current_entry;
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        stage3_entry[l][copy] <= stage2_entry;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage2_entry <= stage1_entry[l][0];
+      stage4_entry <= stage3_entry[l][0];
+      stage5_entry <= stage4_entry;
+      stage6_entry <= stage5_entry;
+      stage_slot <= {stage_slot[4:1], current_slot};
+    end
+
+    // take the slopes from the ring in stage 1 and the intercepts in stage 3
+    logic signed [17:0] curv;
+    logic signed [17:0] tanl;
+    logic signed [17:0] phi0;
+    logic signed [17:0] z0;
+
+    always_ff @(posedge clk) begin
+      curv <= entry_state[stage1_entry[l][0]][35:18];
+      tanl <= entry_state[stage1_entry[l][1]][71:54];
+      phi0 <= entry_state[stage3_entry[l][0]][17:0];
+      z0 <= entry_state[stage3_entry[l][1]][53:36];
     end
 
     // register the stub from the bank
+    logic [6:0]  stage1_index;
+    logic [6:0]  stub_index;
+    logic [47:0] stub;
+
     always_ff @(posedge clk) begin
-      read_index <= lane_index[l];
-      stub_index <= read_index;
+      stage1_index <= current_index;
+      stub_index <= stage1_index;
       stub <= bank_data[48*l +: 48];
     end
 
     // multiply slope and radius, one partial product for each 4 bits of radius
+    logic [6:0]         product_index;
+    logic signed [21:0] phi_part [3];
+    logic signed [21:0] z_part [3];
+    logic signed [17:0] phi_measured;
+    logic signed [17:0] z_measured;
+
     always_ff @(posedge clk) begin
       product_index <= stub_index;
       for (int k = 0; k < 3; k++) begin
@@ -330,6 +466,11 @@ module stub_screen (
     // sum the partial products and shift down by 12, which always fits 18 bits
     logic signed [29:0] phi_product;
     logic signed [29:0] z_product;
+    logic [6:0]         quotient_index;
+    logic signed [17:0] phi_quotient;
+    logic signed [17:0] z_quotient;
+    logic signed [17:0] phi_measured_mid;
+    logic signed [17:0] z_measured_mid;
 
     assign phi_product = 30'(phi_part[0]) + (30'(phi_part[1]) <<< 4) + (30'(phi_part[2]) <<< 8);
     assign z_product = 30'(z_part[0]) + (30'(z_part[1]) <<< 4) + (30'(z_part[2]) <<< 8);
@@ -343,6 +484,12 @@ module stub_screen (
     end
 
     // add the intercept and saturate
+    logic [6:0]         project_index;
+    logic signed [17:0] phi_project;
+    logic signed [17:0] z_project;
+    logic signed [17:0] phi_measured_late;
+    logic signed [17:0] z_measured_late;
+
     always_ff @(posedge clk) begin
       project_index <= quotient_index;
       phi_project <= saturate(19'(phi0) + 19'(phi_quotient));
@@ -351,77 +498,122 @@ module stub_screen (
       z_measured_late <= z_measured_mid;
     end
 
-    // test the residual against the layer's window
+    // test the residual against the window of the lane's slot
     logic signed [18:0] phi_residual;
     logic signed [18:0] z_residual;
-    logic [15:0] phi_window;
-    logic [15:0] z_window;
+    logic [15:0]        phi_window;
+    logic [15:0]        z_window;
+    logic [6:0]         hit_index;
 
     assign phi_residual = 19'(phi_measured_late) - 19'(phi_project);
     assign z_residual = 19'(z_measured_late) - 19'(z_project);
-    assign phi_window = windows_of[step_slot[5]][32*l +: 16];
-    assign z_window = windows_of[step_slot[5]][32*l + 16 +: 16];
+    assign phi_window = windows_of[stage_slot[5]][32*l +: 16];
+    assign z_window = windows_of[stage_slot[5]][32*l + 16 +: 16];
     assign in_window = in_limit(phi_residual, phi_window) && in_limit(z_residual, z_window);
 
     always_ff @(posedge clk) begin
-      hit_position <= project_index;
+      hit_index <= project_index;
     end
 
-    assign hit_valid[l] = hit;
-    assign hit_index[l] = hit_position;
-  end
+    // keep the first two hits, and write the result with the list's last entry
+    logic [1:0] keep_count;
+    logic [6:0] keep_first;
+    logic [6:0] keep_second;
+    logic [1:0] kept;
+    logic [6:0] first;
+    logic [6:0] second;
+    logic [2:0] distance;
 
-  // keep the first two hits of each lane
-  logic [1:0] keep_count [4];
-  logic [6:0] keep_first [4];
-  logic [6:0] keep_second [4];
-  logic [1:0] kept [4];
-  logic [6:0] first [4];
-  logic [6:0] second [4];
-  logic       finish;
-  logic [43:0] path;
-  logic [2:0] candidates;
-
-  assign finish = step_end[6];
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      kept[l] = keep_count[l];
-      first[l] = keep_first[l];
-      second[l] = keep_second[l];
-      if (hit_valid[l] && keep_count[l] == 2'd0) begin
-        kept[l] = 2'd1;
-        first[l] = hit_index[l];
+    always_comb begin
+      kept = keep_count;
+      first = keep_first;
+      second = keep_second;
+      if (hit && keep_count == 2'd0) begin
+        kept = 2'd1;
+        first = hit_index;
       end
-      if (hit_valid[l] && keep_count[l] == 2'd1) begin
-        kept[l] = 2'd2;
-        second[l] = hit_index[l];
+      if (hit && keep_count == 2'd1) begin
+        kept = 2'd2;
+        second = hit_index;
       end
+    end
+
+    assign distance = kept == 2'd2 ? 3'(second - first) : 3'd0;
+    assign lane_write[l] = stage_last[6];
+    assign lane_write_entry[l] = stage6_entry;
+    assign lane_result[l] = {kept, distance, first};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        keep_count <= 2'd0;
+        window_drop[l] <= 1'b0;
+      end else begin
+        keep_count <= stage_last[6] ? 2'd0 : kept;
+        window_drop[l] <= hit && keep_count == 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      keep_first <= first;
+      keep_second <= second;
     end
   end
 
+  // head pointer and its one-hot copies, one for each group of hand-over loads
+  // Synthesis merges equal flops, so the copies carry the keep attribute.
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_drop <= 4'd0;
-      for (int l = 0; l < 4; l++) begin
-        keep_count[l] <= 2'd0;
-      end
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        window_drop[l] <= hit_valid[l] && keep_count[l] == 2'd2;
-        keep_count[l] <= finish ? 2'd0 : kept[l];
+      head_pointer <= 6'd0;
+    end else if (handover_load) begin
+      head_pointer <= advance(head_pointer);
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_head_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_select[copy] <= ENTRIES'(1);
+      end else if (handover_load) begin
+        head_select[copy] <= {head_select[copy][ENTRIES-2:0], head_select[copy][ENTRIES-1]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // select the head entry
+  logic [35:0] head_phi_curv;
+  logic [35:0] head_z_tanl;
+  logic [11:0] head_word [4];
+  logic        head_complete;
+  logic        head_slot;
+  logic        head_delimiter;
+
+  always_comb begin
+    head_phi_curv = '0;
+    head_z_tanl = '0;
+    head_complete = 1'b0;
+    head_slot = 1'b0;
+    head_delimiter = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      keep_first[l] <= first[l];
-      keep_second[l] <= second[l];
+      head_word[l] = '0;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_phi_curv = head_phi_curv | ({36{head_select[SELECT_PHI][e]}} & entry_state[e][35:0]);
+      head_z_tanl = head_z_tanl | ({36{head_select[SELECT_Z][e]}} & entry_state[e][71:36]);
+      for (int l = 0; l < 4; l++) begin
+        head_word[l] = head_word[l] | ({12{head_select[SELECT_WORDS][e]}} & word_of[l][e]);
+      end
+      head_complete = head_complete | (head_select[SELECT_FLAGS][e] && entry_filled[e] && done_of[0][e]
+                                       && done_of[1][e] && done_of[2][e] && done_of[3][e]);
+      head_slot = head_slot | (head_select[SELECT_FLAGS][e] && entry_slot[e]);
+      head_delimiter = head_delimiter | (head_select[SELECT_FLAGS][e] && entry_delimiter[e]);
     end
   end
 
-  // path codes: only the last two layers with two kept stubs part
+  // path codes from the layer words: only the last two layers with two kept stubs part
+  logic [43:0] path;
+  logic [2:0]  candidates;
+
   always_comb begin
     logic [1:0] parting;
     logic       any;
@@ -429,19 +621,21 @@ module stub_screen (
     any = 1'b0;
     path = 44'd0;
     for (int l = 3; l >= 0; l--) begin
+      logic [1:0] kept;
       logic [2:0] code;
-      if (kept[l] == 2'd0) begin
+      kept = head_word[l][11:10];
+      if (kept == 2'd0) begin
         code = 3'd7;
-      end else if (kept[l] == 2'd2 && parting != 2'd2) begin
-        code = 3'(second[l] - first[l]);
+      end else if (kept == 2'd2 && parting != 2'd2) begin
+        code = head_word[l][9:7];
       end else begin
         code = 3'd0;
       end
-      if (kept[l] == 2'd2 && parting != 2'd2) begin
+      if (kept == 2'd2 && parting != 2'd2) begin
         parting = parting + 2'd1;
       end
-      any = any || kept[l] != 2'd0;
-      path[11*l +: 11] = {code, halves_of[step_slot[6]][l], first[l]};
+      any = any || kept != 2'd0;
+      path[11*l +: 11] = {code, halves_of[head_slot][l], head_word[l][6:0]};
     end
     if (!any) begin
       candidates = 3'd0;
@@ -454,100 +648,46 @@ module stub_screen (
     end
   end
 
-  // entry storage behind clock gates
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic seed_clock;
-    logic result_clock;
-    logic land_here;
-    logic finish_here;
+  // hand-over register
+  logic handover_clock;
 
-    assign land_here = land_valid && land_pointer == 3'(e);
-    assign finish_here = finish && step_pointer[6] == 3'(e);
+  assign handover_load = head_complete && (!seed_out_valid || seed_out_ready);
 
-    clock_gate u_seed_gate (
-      .clk(clk),
-      .enable(land_here),
-      .test_enable(scan_enable),
-      .gated_clk(seed_clock)
-    );
+  clock_gate u_handover_gate (
+    .clk(clk),
+    .enable(handover_load),
+    .test_enable(scan_enable),
+    .gated_clk(handover_clock)
+  );
 
-    clock_gate u_result_gate (
-      .clk(clk),
-      .enable(land_here || finish_here),
-      .test_enable(scan_enable),
-      .gated_clk(result_clock)
-    );
-
-    logic [71:0] state;
-    logic [7:0]  number;
-    logic        slot;
-    logic        delimiter;
-    logic [43:0] work;
-    logic [2:0]  count;
-
-    always_ff @(posedge seed_clock) begin
-      state <= queue_data[71:0];
-      number <= event_of[land_slot];
-      slot <= land_slot;
-      delimiter <= land_delimiter;
-    end
-
-    always_ff @(posedge result_clock) begin
-      work <= finish_here ? path : {4'd0, land_work};
-      count <= candidates;
-    end
-
-    assign entry_state[e] = state;
-    assign entry_event[e] = number;
-    assign entry_slot[e] = slot;
-    assign entry_delimiter[e] = delimiter;
-    assign entry_work[e] = work;
-    assign entry_candidates[e] = count;
+  always_ff @(posedge handover_clock) begin
+    seed_out_delimiter <= head_delimiter;
+    seed_out_event <= event_of[head_slot];
+    seed_out_state <= {head_z_tanl, head_phi_curv};
+    seed_out_path <= path;
+    seed_out_candidates <= candidates;
+    seed_out_slot <= head_slot;
   end
-
-  // allocate, fill, complete and hand over
-  logic [2:0] head;
-  logic       hand_over;
-
-  assign head = head_pointer[2:0];
-  assign seed_out_valid = head_pointer != alloc_pointer && complete[head];
-  assign hand_over = seed_out_valid && seed_out_ready;
-  assign seed_out_delimiter = entry_delimiter[head];
-  assign seed_out_event = entry_event[head];
-  assign seed_out_state = entry_state[head];
-  assign seed_out_path = entry_work[head];
-  assign seed_out_candidates = entry_candidates[head];
-  assign seed_out_slot = entry_slot[head];
-  assign delimiter_done = hand_over && entry_delimiter[head];
-  assign delimiter_slot = entry_slot[head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_pointer <= 4'd0;
-      head_pointer <= 4'd0;
-      filled <= '0;
-      complete <= '0;
-    end else begin
-      if (fetch_seed || fetch_delimiter) begin
-        alloc_pointer <= alloc_pointer + 4'd1;
-      end
-      if (hand_over) begin
-        head_pointer <= head_pointer + 4'd1;
-      end
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (land_valid && land_pointer == 3'(e)) begin
-          filled[e] <= 1'b1;
-        end else if (hand_over && head == 3'(e)) begin
-          filled[e] <= 1'b0;
-        end
-        if (finish && step_pointer[6] == 3'(e)) begin
-          complete[e] <= 1'b1;
-        end else if (hand_over && head == 3'(e)) begin
-          complete[e] <= 1'b0;
-        end
-      end
+      seed_out_valid <= 1'b0;
+    end else if (handover_load) begin
+      seed_out_valid <= 1'b1;
+    end else if (seed_out_ready) begin
+      seed_out_valid <= 1'b0;
     end
   end
+
+  assign delimiter_done = seed_out_valid && seed_out_ready && seed_out_delimiter;
+  assign delimiter_slot = seed_out_slot;
+
+  function automatic logic [5:0] advance(input logic [5:0] pointer);
+    if (pointer[4:0] == 5'(ENTRIES - 1)) begin
+      return {!pointer[5], 5'd0};
+    end
+    return {pointer[5], pointer[4:0] + 5'd1};
+  endfunction
 
   function automatic logic signed [17:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd131071) begin
@@ -566,5 +706,21 @@ module stub_screen (
     limit = {4'd0, window};
     return wide <= limit && wide >= -limit;
   endfunction
+
+  // Check the copies and the ring's order
+  head_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    head_select[SELECT_Z] == head_select[SELECT_PHI] && head_select[SELECT_WORDS] == head_select[SELECT_PHI]
+    && head_select[SELECT_FLAGS] == head_select[SELECT_PHI]);
+  head_copies_follow_pointer: assert property (@(posedge clk) disable iff (rst)
+    handover_load |-> head_select[SELECT_PHI] == ENTRIES'(1) << head_pointer[4:0]);
+  land_on_free_entry: assert property (@(posedge clk) disable iff (rst)
+    land_valid |-> !entry_filled[land_pointer[4:0]]);
+
+  for (genvar l = 0; l < 4; l++) begin : g_check
+    entry_copies_agree: assert property (@(posedge clk) disable iff (rst)
+      stage1_entry[l][0] == stage1_entry[l][1] && stage3_entry[l][0] == stage3_entry[l][1]);
+    result_to_waiting_entry: assert property (@(posedge clk) disable iff (rst)
+      lane_write[l] |-> entry_filled[lane_write_entry[l]] && !done_of[l][lane_write_entry[l]]);
+  end
 
 endmodule
