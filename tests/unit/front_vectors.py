@@ -25,8 +25,8 @@ def field(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def make_event(rng, number, seeds, stubs):
-    """Random event; stubs[layer] is its stub count"""
+def make_event(rng, number, seeds, stubs, shape=None, near=False):
+    """Random event; stubs[layer] is its stub count, shape(index) gives a seed's list counts"""
     layers = []
     for count in stubs:
         layers.append([[rng.randrange(-131072, 131072), rng.randrange(-131072, 131072), rng.randrange(4096)]
@@ -41,13 +41,23 @@ def make_event(rng, number, seeds, stubs):
                      rng.randrange(-60000, 60000), rng.randrange(-30000, 30000)]
         lists = []
         for layer in range(4):
-            count = rng.choice([0, 1, 2, 3, 4, 5, 6, 7, 3, 2])
             stored = len(layers[layer])
-            pointer = rng.randrange(0, min(127, stored + 3) + 1)
+            if shape is None:
+                count = rng.choice([0, 1, 2, 3, 4, 5, 6, 7, 3, 2])
+                pointer = rng.randrange(0, min(127, stored + 3) + 1)
+            else:
+                count = shape(index)[layer]
+                pointer = index if count != 0 else rng.randrange(0, 128)
             lists.append((pointer, count))
-            # steer some entries close to the seed's projection
+            # steer some entries close to the seed's projection, every one when near
             for entry in range(pointer, min(pointer + count, stored)):
-                if rng.random() < 0.6:
+                if near and entry == pointer:
+                    radius = layers[layer][entry][2]
+                    phi = arith.project(state[0], state[1], radius) + rng.randrange(-200, 200)
+                    z = arith.project(state[2], state[3], radius) + rng.randrange(-400, 400)
+                    layers[layer][entry][0] = signed18(phi)
+                    layers[layer][entry][1] = signed18(z)
+                elif rng.random() < 0.6:
                     radius = layers[layer][entry][2]
                     phi = arith.project(state[0], state[1], radius) + rng.randrange(-700, 700)
                     z = arith.project(state[2], state[3], radius) + rng.randrange(-1300, 1300)
@@ -108,12 +118,8 @@ def record(delimiter, number, candidates, drops, codes, firsts, state):
     return "%034x" % value
 
 
-def main():
-    out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "front", "vectors")
-    os.makedirs(out, exist_ok=True)
-    rng = random.Random(2027)
-
-    # event shapes: an empty event, an oversized seed event and an oversized stub layer
+def stream_events(rng):
+    """Events of the stream tests: an empty event, an oversized seed event and an oversized stub layer"""
     events = []
     for number in range(1, 41):
         seeds = rng.randrange(1, 22)
@@ -127,6 +133,78 @@ def main():
         if number == 15:
             stubs = [0, 0, 0, 0]
         events.append(make_event(rng, number, seeds, stubs))
+    return events
+
+
+def ring_events(rng):
+    """Events of the ring tests, each ring state of the reset test followed by an event that the reset cuts"""
+    def short(index):
+        return [rng.choice([0, 1, 1, 2]) for _ in range(4)]
+
+    def apart(index):
+        return [7, 1, 1, 1] if index < 24 else [1, 1, 1, 1]
+
+    def single(index):
+        return [1, 1, 1, 1]
+
+    def layer_zero(index):
+        return [1, 0, 0, 0]
+
+    def filler(number):
+        return make_event(rng, number, 5, [20] * 4)
+
+    events = [
+        make_event(rng, 1, 40, [60] * 4, shape=single, near=True),
+        filler(2),
+        make_event(rng, 3, 40, [70] * 4, shape=apart),
+        filler(4),
+        make_event(rng, 5, 10, [30] * 4),
+        filler(6),
+        make_event(rng, 7, 3, [30] * 4),
+        filler(8),
+        make_event(rng, 9, 2, [30] * 4),
+        make_event(rng, 10, 40, [60] * 4, shape=single),
+        filler(11),
+        make_event(rng, 12, 30, [40, 10, 10, 10], shape=layer_zero, near=True),
+        make_event(rng, 13, 60, [70] * 4, shape=short),
+        make_event(rng, 14, 60, [70] * 4, shape=short, near=True),
+        make_event(rng, 15, 20, [40] * 4),
+    ]
+
+    # every seed of the refill event keeps its stub of layer 0
+    for state, candidates, drops, codes, firsts in screen(events[11], CONFIG_A):
+        assert candidates == 1 and codes[0] == 0, "refill event has a seed without its stub"
+    return events
+
+
+def trimmed(event):
+    """Trimmed list lengths of the stored seeds of an event"""
+    lengths = []
+    for state, lists in event["seeds"][:CAPACITY]:
+        row = []
+        for layer, (pointer, count) in enumerate(lists):
+            stored = min(CAPACITY, len(event["stubs"][layer]))
+            row.append(max(0, min(count, stored - pointer)))
+        lengths.append(row)
+    return lengths
+
+
+def ring_rule(lengths, ring=24):
+    """Screen time of an event by the specification's ring rule"""
+    ends = []
+    for index, row in enumerate(lengths):
+        back = max(ends[index - ring]) if index >= ring else 0
+        previous = ends[index - 1] if index >= 1 else [0] * 4
+        ends.append([max(previous[layer], back) + row[layer] for layer in range(4)])
+    return max(max(row) for row in ends) if ends else 0
+
+
+def main():
+    out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "front", "vectors")
+    kind = sys.argv[2] if len(sys.argv) > 2 else "stream"
+    os.makedirs(out, exist_ok=True)
+    rng = random.Random(2027)
+    events = stream_events(rng) if kind == "stream" else ring_events(rng)
 
     # streams, each opening with the delimiter that the intakes drop after reset
     seed_lines = [HEADER, "%029x" % (1 << 112)]
@@ -169,20 +247,12 @@ def main():
     meta += ["%08x" % (len(lines) - 1) for lines in stub_lines]
     meta += ["%08x" % (sum(len(screen(event, CONFIG_A)) + 1 for event in events)), "%08x" % stub_drops,
              "%08x" % seed_drops, "%08x" % len(events)]
+    meta += ["%08x" % sum(row[layer] for event in events for row in trimmed(event)) for layer in range(4)]
     with open(os.path.join(out, "meta.hex"), "w") as handle:
         handle.write("\n".join(meta) + "\n")
 
-    # ideal screen cycles of each event: the longest trimmed list of every stored seed, at least 1
-    lines = [HEADER]
-    for event in events:
-        cycles = 0
-        for state, lists in event["seeds"][:CAPACITY]:
-            longest = 0
-            for layer, (pointer, count) in enumerate(lists):
-                stored = min(CAPACITY, len(event["stubs"][layer]))
-                longest = max(longest, max(0, min(count, stored - pointer)))
-            cycles += max(1, longest)
-        lines.append("%08x" % cycles)
+    # screen time of each event by the ring rule
+    lines = [HEADER] + ["%08x" % ring_rule(trimmed(event)) for event in events]
     with open(os.path.join(out, "screen.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("front vectors: %d events, %d seed beats, %d stub drops, %d seed drops written to %s"

@@ -128,7 +128,7 @@ module front_tb;
   logic [48:0]  stub_beats [4][MAX_BEATS];
   logic [135:0] expect_a [MAX_BEATS];
   logic [135:0] expect_b [MAX_BEATS];
-  logic [31:0]  meta [10];
+  logic [31:0]  meta [16];
   logic [31:0]  screen_cycles [64];
   int           beat_count [5];
   int           record_count;
@@ -245,6 +245,8 @@ module front_tb;
   logic [47:0]  read_expect_now;
   logic [47:0]  read_expect_then;
   logic         back_end_reset = 1'b0;
+  logic         skip_reads = 1'b0;
+  logic         stall_driver = 1'b0;
 
   function automatic logic [135:0] pack_output();
     logic [135:0] value;
@@ -301,7 +303,12 @@ module front_tb;
 
       // read the kept stubs of the oldest seed, first then second
       issued = 1'b0;
-      if (check_event.size() != 0 && int'($urandom_range(99)) < read_percent) begin
+      if (skip_reads && check_event.size() != 0) begin
+        done_queue.push_back(check_slot[0]);
+        void'(check_event.pop_front());
+        void'(check_slot.pop_front());
+        void'(check_path.pop_front());
+      end else if (check_event.size() != 0 && int'($urandom_range(99)) < read_percent) begin
         path = check_path[0];
         while (check_layer < 4 && (path[11*check_layer + 8 +: 3] == 3'd7
                || (check_stage == 1 && path[11*check_layer + 8 +: 3] == 3'd0))) begin
@@ -334,7 +341,7 @@ module front_tb;
           check_stage = 0;
         end
       end
-      if (!issued) begin
+      if (!issued && !stall_driver) begin
         read_now <= 1'b0;
         update_read_valid <= int'($urandom_range(99)) < noise_percent;
         update_read_layer <= 2'($urandom_range(3));
@@ -350,6 +357,88 @@ module front_tb;
       end
     end
   end
+
+  // update reads on a lane's bank in the cycle in which it issues its last entry while the next list waits
+  // The reads are driven from the falling edge, because they must meet the cycle that the lane's own registers show.
+  int   stalls_at_last [4];
+  int   stalls_when_full [4];
+  logic [3:0] lane_last_waiting;
+  logic [3:0] lane_queue_full;
+  logic [3:0] stalled_before = '0;
+
+  assign lane_last_waiting[0] = dut.u_stub_screen.g_lane[0].current_valid && dut.u_stub_screen.g_lane[0].current_last
+                                && dut.u_stub_screen.g_lane[0].queue_valid != 2'd0;
+  assign lane_last_waiting[1] = dut.u_stub_screen.g_lane[1].current_valid && dut.u_stub_screen.g_lane[1].current_last
+                                && dut.u_stub_screen.g_lane[1].queue_valid != 2'd0;
+  assign lane_last_waiting[2] = dut.u_stub_screen.g_lane[2].current_valid && dut.u_stub_screen.g_lane[2].current_last
+                                && dut.u_stub_screen.g_lane[2].queue_valid != 2'd0;
+  assign lane_last_waiting[3] = dut.u_stub_screen.g_lane[3].current_valid && dut.u_stub_screen.g_lane[3].current_last
+                                && dut.u_stub_screen.g_lane[3].queue_valid != 2'd0;
+  assign lane_queue_full[0] = dut.u_stub_screen.g_lane[0].queue_valid == 2'd3;
+  assign lane_queue_full[1] = dut.u_stub_screen.g_lane[1].queue_valid == 2'd3;
+  assign lane_queue_full[2] = dut.u_stub_screen.g_lane[2].queue_valid == 2'd3;
+  assign lane_queue_full[3] = dut.u_stub_screen.g_lane[3].queue_valid == 2'd3;
+
+  initial begin
+    for (int l = 0; l < 4; l++) begin
+      stalls_at_last[l] = 0;
+      stalls_when_full[l] = 0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (stall_driver) begin
+      int start;
+      int chosen;
+      start = int'($urandom_range(3));
+      chosen = -1;
+      for (int k = 0; k < 4; k++) begin
+        int l;
+        l = (start + k) % 4;
+        if (chosen < 0 && lane_last_waiting[l] && !stalled_before[l] && $urandom_range(9) < 7) begin
+          chosen = l;
+        end
+      end
+      stalled_before = '0;
+      update_read_valid <= chosen >= 0;
+      update_read_layer <= 2'(chosen);
+      update_read_address <= 8'($urandom_range(255));
+      if (chosen >= 0) begin
+        stalled_before[chosen] = 1'b1;
+        stalls_at_last[chosen]++;
+        if (lane_queue_full[chosen]) begin
+          stalls_when_full[chosen]++;
+        end
+      end
+    end
+  end
+
+  // count the list entries that each lane reads from its bank
+  int issued_entries [4];
+
+  initial begin
+    for (int l = 0; l < 4; l++) begin
+      issued_entries[l] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    issued_entries[0] += int'(dut.u_stub_screen.g_lane[0].issue);
+    issued_entries[1] += int'(dut.u_stub_screen.g_lane[1].issue);
+    issued_entries[2] += int'(dut.u_stub_screen.g_lane[2].issue);
+    issued_entries[3] += int'(dut.u_stub_screen.g_lane[3].issue);
+  end
+
+  // every trimmed list entry of every stored seed is read exactly once
+  task automatic check_issued();
+    for (int l = 0; l < 4; l++) begin
+      if (issued_entries[l] != int'(meta[9 + l])) begin
+        fail($sformatf("lane %0d read %0d list entries, the lists hold %0d", l, issued_entries[l], meta[9 + l]));
+      end
+    end
+    $display("lanes read %0d %0d %0d %0d list entries", issued_entries[0], issued_entries[1], issued_entries[2],
+             issued_entries[3]);
+  endtask
 
   // bus master on the fabric clock
   // Call just after a clock edge. Inputs change 1 ps after an edge, and the bus is sampled at the edge.
@@ -559,6 +648,7 @@ module front_tb;
     if (reads_checked < 100) begin
       fail("too few update reads checked");
     end
+    check_issued();
   endtask
 
   task automatic test_screen();
@@ -586,14 +676,128 @@ module front_tb;
     // screen time of the oversized event, from its first seed to its delimiter
     ideal = int'(screen_cycles[8]) - 1;
     taken = int'(got_cycle[last] - got_cycle[first]);
-    $display("screen: event 9 took %0d cycles from its first seed to its delimiter, lists need %0d", taken, ideal);
+    $display("screen: event 9 took %0d cycles from its first seed to its delimiter, the ring rule gives %0d", taken, ideal);
     if (taken > ideal + 8) begin
-      fail("screen slower than one list entry a cycle");
+      fail("screen slower than the ring rule");
     end
     begin
       int drops;
       compare_records(0, got_count, 0, 1000, drops);
     end
+    check_issued();
+  endtask
+
+  task automatic test_refill();
+    int drops;
+    int first;
+    int kept;
+    $display("refill: the ring events without resets, event 12 with 30 one-entry lists in layer 0");
+    for (int s = 0; s < 5; s++) begin
+      limit[s] = beat_count[s];
+    end
+    wait_records(record_count, 60000);
+    wait_core(300);
+    compare_records(0, got_count, 0, 1000, drops);
+
+    // count the seeds of event 12 that kept their stub, 24 of them land in entries used before
+    first = first_record(12);
+    kept = 0;
+    for (int r = first; r < first + 30 && r < got_count; r++) begin
+      if (got[r][107 +: 3] == 3'd0) begin
+        kept++;
+      end
+    end
+    $display("refill: %0d of 30 seeds of event 12 kept their stub in layer 0", kept);
+    if (kept != 30) begin
+      fail("a seed of event 12 lost its stub");
+    end
+    check_issued();
+  endtask
+
+  task automatic test_stall();
+    int drops;
+    $display("stall: update reads on a lane's bank as it issues its last entry while the next list waits");
+    skip_reads = 1'b1;
+    stall_driver = 1'b1;
+    for (int s = 0; s < 5; s++) begin
+      limit[s] = beat_count[s];
+    end
+    wait_records(record_count, 60000);
+    wait_core(300);
+    compare_records(0, got_count, 0, 1000, drops);
+    $display("stall: reads at a last entry %0d %0d %0d %0d, with the queue full %0d %0d %0d %0d", stalls_at_last[0],
+             stalls_at_last[1], stalls_at_last[2], stalls_at_last[3], stalls_when_full[0], stalls_when_full[1],
+             stalls_when_full[2], stalls_when_full[3]);
+    for (int l = 0; l < 4; l++) begin
+      if (stalls_at_last[l] < 20 || stalls_when_full[l] < 2) begin
+        fail($sformatf("lane %0d saw too few update reads at a last entry", l));
+      end
+    end
+    check_issued();
+  endtask
+
+  // ring states in which the ring reset test takes the core reset
+  function automatic logic ring_state(input int state);
+    int lag;
+    lag = (int'(dut.u_stub_screen.g_lane[3].scan_pointer[5]) * 24 + int'(dut.u_stub_screen.g_lane[3].scan_pointer[4:0])
+           - int'(dut.u_stub_screen.g_lane[0].scan_pointer[5]) * 24 - int'(dut.u_stub_screen.g_lane[0].scan_pointer[4:0])
+           + 48) % 48;
+    case (state)
+      0: return !dut.u_stub_screen.space;
+      1: return lag >= 16;
+      2: return seed_out_valid && !seed_out_delimiter;
+      3: return (dut.u_stub_screen.entry_filled & dut.u_stub_screen.entry_delimiter) != '0;
+      default: return dut.u_stub_screen.fetch_active && dut.u_stub_screen.fetch_slot && !dut.u_stub_screen.space;
+    endcase
+  endfunction
+
+  task automatic test_ring_reset();
+    string names [5];
+    int    first_event [5];
+    int    last_event [5];
+    int    phase_start;
+    int    waited;
+    int    drops;
+    names = '{"ring full", "lane 3 16 or more entries ahead of lane 0", "seed in the hand-over register",
+              "delimiter in the ring", "fetch stalled on slot 1"};
+    first_event = '{1, 3, 5, 7, 9};
+    last_event = '{1, 3, 5, 7, 10};
+
+    // each state ends in a core reset, and the reset cuts the event after it
+    for (int p = 0; p < 5; p++) begin
+      $display("ring reset: %s, events %0d to %0d", names[p], first_event[p], last_event[p]);
+      ready_percent = p == 1 ? 60 : 0;
+      phase_start = got_count;
+      for (int s = 0; s < 5; s++) begin
+        limit[s] = delimiter_beat(s, last_event[p]) + 1;
+      end
+      waited = 0;
+      while (!ring_state(p) && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!ring_state(p)) begin
+        fail({"ring state not reached: ", names[p]});
+      end
+      compare_records(phase_start, got_count, first_record(first_event[p]), 1000, drops);
+      $display("ring reset: state reached after %0d cycles with %0d records taken, core reset", waited,
+               got_count - phase_start);
+      core_reset(3);
+      wait_core(3);
+      release_back_end();
+      ready_percent = 60;
+    end
+
+    // events 12 to 15 come whole after the last reset
+    $display("ring reset: events 12 to 15");
+    phase_start = got_count;
+    for (int s = 0; s < 5; s++) begin
+      limit[s] = beat_count[s];
+    end
+    wait_records(phase_start + record_count - first_record(12), 60000);
+    wait_core(300);
+    compare_records(phase_start, got_count, first_record(12), 1000, drops);
+    $display("ring reset: %0d records after the last reset", got_count - phase_start);
   endtask
 
   task automatic test_reset();
@@ -803,6 +1007,9 @@ module front_tb;
       "screen": test_screen();
       "reset": test_reset();
       "fabric": test_fabric();
+      "refill": test_refill();
+      "stall": test_stall();
+      "ring_reset": test_ring_reset();
       default: fail({"unknown test ", test});
     endcase
     if (errors == 0) begin

@@ -26,6 +26,7 @@ verilator --lint-only -Wall --top-module event_marker rtl/event_marker.sv
 # vectors
 echo "front: vectors"
 python3 tests/unit/front_vectors.py "$OUT/vectors"
+python3 tests/unit/front_vectors.py "$OUT/ring" ring
 
 # build
 echo "front: build"
@@ -35,9 +36,13 @@ verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-SPECIFYIGN -Wno-MOD
 
 # run
 status=0
-for test in ${TESTS:-stream screen reset fabric}; do
+for test in ${TESTS:-stream screen reset fabric refill stall ring_reset}; do
   echo "front: test $test"
-  "$OUT/obj/front_tb" +test=$test +vectors="$OUT/vectors" > "$OUT/$test.log" 2>&1 || true
+  case $test in
+    refill|stall|ring_reset) set_name=ring ;;
+    *) set_name=vectors ;;
+  esac
+  "$OUT/obj/front_tb" +test=$test +vectors="$OUT/$set_name" > "$OUT/$test.log" 2>&1 || true
   grep -v "^- " "$OUT/$test.log" | tail -12
   if [ "$(grep -v '^- ' "$OUT/$test.log" | grep -c 'BENCH PASS')" != 1 ]; then
     status=1
