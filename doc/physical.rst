@@ -229,10 +229,11 @@ Power grid
      - 2.704
 
 The M7 straps alternate VDD and VSS from one reserved band to the next.
-Each one is centred on track 32 of its period, 0.8 um from the band to its
-west and 0.74 um from the band to its east, so one strap of 0.544 um (the
-widest in the layer's width table) takes 9 of the 32 free tracks of its
-period. The chip's M8 straps feed the block where they cross these M7
+Each one starts 0.528 um east of the band to its west and ends 1.008 um
+west of the band to its east (the VSS strap of the second period spans x
+4.592 to 5.136 um in flow run 6's database), so one strap of 0.544 um (the
+widest in the layer's width table) takes about 9 of the 32 free tracks of
+its period. The chip's M8 straps feed the block where they cross these M7
 straps, at the M8 pitch that the integration notes give. The vias from M6
 to M7 are cut 80 nm apart (``-cut_pitch``), because pdngen's default array
 puts them 34 nm apart against the V6 rule of 45 nm.
@@ -393,6 +394,18 @@ matches the ``first`` register of every ``sync_cell`` instance, six in
 all). The same script joins the test enable of the clock gates that
 synthesis added to ``scan_enable``. A flop with no scan twin stops the
 flow.
+
+``flow/scan_stitch.tcl`` stitches the chains at the start of the clock
+tree stage, once the clock gates are split. The core flops are cut by x
+into 15 strips of equal count, and each chain runs north through the west
+half of its strip and back south through the east half, so that both ends
+lie near the scan pins. Within each half the flops of one clock gate copy
+are kept together in the chain, because a shift between two flops of one
+gate copy sees almost no clock skew. On run 6's placement this took the
+clock tree stage's hold repair from 4,955 endpoints and 2,355 hold
+buffers to 2,576 endpoints and 1,014 buffers, with setup unchanged (a
+trial of the clock tree stage alone, commit of this change). In run 6,
+4,256 of the 5,154 chains of hold buffers had ended on a scan input.
 
 Flow settings
 -------------
@@ -655,7 +668,17 @@ marker checks of the floorplan check on the routed database, and adds
 two checks. The SLVT share counts the standard cells by the threshold of
 their master (``_L``, ``_R`` or ``_SL`` at the end of the name), leaves
 out fill, decaps and taps, and may be at most 32%. A cell of no known
-threshold fails. The M7 check finds every M7 shape of the layout and
+threshold fails. Given the synthesis report as a third argument, the
+check also prints the starting utilization beside the routed one: the
+synthesized cells with every flop counted at its scan twin's area, plus
+the SRAMs, over the core. The statement of work's 53% is such a starting
+figure. The outline was sized at 53% from the first synthesis of the
+full design, and the frozen RTL's synthesis (flow run 6) starts at
+55.8% of the same core, because keeping the workers whole and
+registering their operands added cells after the outline was fixed. The
+routed bound stays at 60% of the core, the outline's 53% plus seven
+points for taps, the clock tree and repair, so that a design which
+starts higher has less room for repair buffers. The M7 check finds every M7 shape of the layout and
 fails if one enters a reserved band. It counts the wires of every net
 with their end extensions, the M7 ends of vias, patches, special wiring
 and the supply straps with their vias. The regular wiring is read from a

@@ -46,6 +46,66 @@ edge 1, the internal reset ends at edge 3, the stream ready outputs rise at
 edge 4 and the first beat can move at edge 5. A beat that is offered
 earlier waits. The AHB-Lite slave follows the same count on ``fabric_clk``.
 
+A reset port must stay low for at least two cycles of its clock, so that
+the synchronizer samples it low at least once. The internal reset then
+lasts at least one cycle, which is enough, because every register with a
+reset takes it in one edge. The shortest reset that the testbench applies
+holds the port low across a single rising edge.
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most registers have a synchronous reset. The ones in the table below have
+none, each for the reason given. Pipeline registers of the datapaths,
+the screen lanes, the crossbar, the arbiter's parked queue, the slot
+records of event control and the reorder buffer's merge stage have no
+reset either. Each of them is loaded together with, or before, a valid bit
+or count that has a reset, and it is read only while that bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Reason
+   * - event marker (``event_marker``)
+     - The marker passes from the south instance to the north one, so a
+       reset of one instance must not break the chain for the instances
+       north of it. The registers have no reset and repeat their inputs
+       one ``core_clk`` cycle later during a core reset, a fabric reset and
+       both. They also sit next to the pins with no logic before them, as
+       every port register does.
+   * - pin registers of the seed and stub streams (``pin_valid``,
+       ``pin_last``, ``pin_data``)
+     - No logic may stand between a pin and its register. A beat in them
+       is taken only while the intake's registered ready, which is reset,
+       was high.
+   * - AHB-Lite address phase (``data_valid``, ``data_write``,
+       ``data_word``, ``data_address`` in ``config_regs``)
+     - A transfer whose address phase comes after ``fabric_rst_n`` has risen
+       but while the internal reset is still in force must be kept and
+       completed once the reset ends (see Fabric reset alone). A
+       synchronous reset would clear it, and the transfer would complete
+       without effect. ``fabric_rst_n`` is the AHB-Lite bus reset, so the
+       master drives IDLE while it is low, and ``data_valid`` is cleared at
+       the first edge at which ``ahb_hready`` is high.
+   * - reset synchronizers (both stages and the distribution register of
+       ``reset_sync``)
+     - They make the reset.
+   * - configuration crossing (``transmit``, ``status``, ``config_out``)
+     - Each bus is loaded only under its toggle handshake, whose flops are
+       reset. The core's copy is reloaded within 16 cycles after a core
+       reset, before any event is admitted.
+
+The address-phase registers are loaded from the bus only at an edge at
+which ``ahb_hready`` is high. At power-up they hold any value, and
+``ahb_hreadyout`` is low while ``data_valid`` and the internal reset are
+both set. If ``ahb_hready`` is taken from ``ahb_hreadyout`` alone and
+``data_valid`` powers up set, the slave therefore keeps ``ahb_hreadyout`` low
+through the first fabric reset and then completes whatever transfer the
+registers held. The integration notes ask for ``ahb_hready`` from the bus,
+which is high while the bus is in reset.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -88,7 +148,8 @@ configuration transfer, which the slave starts on its own after the reset
 whose address phase comes after ``fabric_rst_n`` has risen but while the
 internal reset is still in force is accepted, and ``ahb_hreadyout`` is held
 low through its data phase until the internal reset ends. The transfer
-then completes normally, so no transfer is lost.
+then completes normally, so no transfer is lost. The interface document
+gives the edges.
 
 Streams and framing
 -------------------
@@ -191,12 +252,56 @@ Later seeds of the event are accepted, discarded and counted, and get no
 track. Later stubs of a layer are accepted, discarded and counted. The
 intakes never stall for an oversized event, so the streams cannot lock up.
 
-The list entries of one event, summed over its seeds, may reach 224 in
-each layer, and the screen time of an event, the sum over its seeds of
-the longest of the seed's four lists (at least 1), may reach 224 cycles.
-Within these bounds and with at most 80 candidates of four updates each,
-an event is fitted every 432 cycles. Beyond them the block stays correct
-and is slower.
+An event is fitted every 432 cycles when it has at most 80 candidates
+of four updates each and meets two bounds in every layer and one on the
+screen:
+
+* the layer's list entries, summed over the seeds, are at most 224;
+* those entries and the layer's stored stubs together are at most 320;
+* the screen time defined below is at most 300 cycles.
+
+Beyond these bounds the block stays correct and is slower.
+
+A stub bank serves three users in each interval: the screen reads every
+list entry once, the updates read one stub for every node at the layer
+(at most 80), and the intake writes the next event's stubs. The entry
+bound of 224 is 432 - 80 - 128. The joint bound of 320 keeps a further
+32 cycles of each interval for the bank to wait at event boundaries,
+because a half is released about 28 cycles after the event's last update
+read and the next event's screen starts a few cycles after its admission.
+That margin is an estimate from the pipeline latencies.
+
+The screen holds 24 seeds in a ring and each of its four lanes goes
+through them at its own pace, so a seed enters the ring only when the
+seed 24 places before it has been screened in every layer. With
+``w(s, L)`` the trimmed list length of seed ``s`` in layer ``L``, the
+screen time is the largest ``e(S - 1, L)`` of the event's ``S`` seeds,
+where::
+
+    e(s, L) = max(e(s - 1, L), max over K of e(s - 24, K)) + w(s, L)
+
+and ``e`` of a seed before the first is 0. While no lane gets 24 seeds
+ahead of another, the screen time equals the largest list total of a
+layer. Update reads, the fetch and the six-stage lane pipeline add about
+115 cycles to it, which leaves 432 cycles for 300.
+
+The ring depth is the smallest that keeps the second design review's case
+S3 within the interval with margin. Its 80 seeds come in four blocks of
+20, and each block has seven-entry lists in one layer and one entry in
+the others, so every layer has 200 entries. Lanes that met at every seed
+took the sum of each seed's longest list, 560 cycles. By the rule above
+the case takes 320 cycles with a ring of 16, 301 with 20 and 297 with 24.
+With update reads at the case's rate of 87 an event on each bank, a cycle
+model of the screen alone estimates up to 444, 430 and 412 cycles. A ring of 20
+leaves 2 cycles, and 24 leaves 20. Deeper rings gain about 5 cycles for
+every four entries.
+
+Note that the entry bound alone would not be enough. Seven-entry lists
+in layer 0 for seeds 0 to 31 and in layer 3 for seeds 48 to 79 keep 224
+entries in each layer, yet layer 3 cannot start until the ring has moved
+past seed 24, and the rule gives 399 cycles with 24 entries. Bringing
+such an event to 231 cycles would take a ring of 48 seeds, about twice
+the area, so the screen-time bound stands instead.
 
 Fitting
 -------
@@ -390,9 +495,12 @@ track delimiter.
 Dispatch
 --------
 
-The screen takes the seeds of admitted events in order. Its four lanes,
-one for each layer, read their layer's list one entry a cycle and meet at
-the end of each seed. The screened seed goes to admission, which needs a
+The screen takes the seeds of admitted events in order into a ring of
+24 seeds. Its four lanes, one for each layer, read their layer's list one
+entry a cycle, each through the ring at its own pace, and a seed leaves
+the ring in order once all four lanes have screened it. A lane waits only
+for an update read of its bank or for the next seed to land, and the
+fetch waits while the ring is full. The screened seed goes to admission, which needs a
 free reorder buffer entry and as many free homes as the seed has
 candidates (64 homes in all). A seed is never given a home later, so
 homes cannot deadlock. The admitted seed waits in the seed head register.
@@ -561,7 +669,24 @@ multiples of the placement grid.
 The RTL is frozen at commit e76fe03, whose synthesis gives 145,320 cells
 and 25,887 um2 with the SRAMs, and the outline above is final. A later
 change to the RTL needs a reason from a report, a review or a failing
-test, and is listed here with that reason. None has been made.
+test, and is listed here with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 914863e, e05af2c
+     - Four copies of the arbiter's ``second_pending`` select the bypass
+       of the crossbar's granted node register, a quarter each. The
+       parked queue's head entry is prefetched into a register. Cycle
+       counts and results are unchanged. Synthesis gives 145,124 cells.
+     - The failing paths of flow runs 5 and 6. The worst setup path of
+       run 6 at SS (+8.1 ps) runs from ``second_pending`` to the granted
+       node register, which run 5 reached through thirteen buffers, and
+       124 of run 5's failing endpoints started at ``parked_head`` and
+       crossed the queue's select to the stub banks and the screen.
 
 Event marker
 ------------
@@ -581,3 +706,10 @@ hold the core domain and chain 15 the fabric domain, so no chain mixes
 clocks. Clock gates are the kit's ICG cell behind the ``clock_gate``
 wrapper, with the test enable on ``scan_enable``. The scan outputs are tied
 low in the RTL and are connected when the chains are stitched.
+
+``scan_enable`` is low in functional operation, as the functional
+constraints assume. Scan shift overwrites every register, including the
+reset distribution registers, so after a scan test you must lower
+``scan_enable`` and then reset both domains. ``scan_enable`` must be low from
+at least three cycles of each clock before the reset ports rise, because
+the synchronizer needs three edges to assert the internal reset again.
