@@ -16,6 +16,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as floorplan
 
 report = floorplan.report
+# Reserved M7 band k, from the west edge (integration notes, section M7 reservation)
+BAND_PITCH_UM = 3.072
+BAND_WIDTH_UM = 0.992
 OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_STATEMENTS = ("CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE", "PROPERTY")
 PIN_STATEMENTS = ("DIRECTION", "USE", "SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "PROPERTY")
@@ -170,8 +173,17 @@ def main():
     report("pins", not wrong, f"{len(block.getBTerms())} ports of the layout, {len(wrong)} differ"
            + (f": {wrong[:5]}" if wrong else ""))
 
+    # Bands as the integration notes state them, and as the floorplan places them on the die's M7 tracks
+    bands = []
+    while len(bands) * BAND_PITCH_UM * dbu < die_box[2] - die_box[0]:
+        west = die_box[0] + round(len(bands) * BAND_PITCH_UM * dbu)
+        bands.append((west, die_box[1], min(die_box[2], west + round(BAND_WIDTH_UM * dbu)), die_box[3]))
+    placed = [tuple(round(value * dbu) for value in band) for band in floorplan.m7_bands(block, settings)]
+    report("M7 bands as stated", placed == bands,
+           f"{len(bands)} bands of {BAND_WIDTH_UM} um every {BAND_PITCH_UM} um, {len(placed)} on the die's M7 tracks"
+           + ("" if placed == bands else f", e.g. {show(next(iter(set(placed) ^ set(bands))), dbu)}"))
+
     # M7 bands free of obstructions and supply pins
-    bands = [tuple(round(value * dbu) for value in band) for band in floorplan.m7_bands(block, settings)]
     m7_obstructions = [box for layer, box in macro["obstructions"] if layer == "M7"]
     inside = [f"obstruction at {show(box, dbu)}" for box in m7_obstructions if any(overlaps(box, b) for b in bands)]
     inside += [f"supply pin at {show(box, dbu)}" for box in supply if any(overlaps(box, b) for b in bands)]
