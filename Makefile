@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff views
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff views views-check
 
 all: finish
 
@@ -51,7 +51,8 @@ power-sources: floorplan
 	openroad -python -exit -threads 1 flow/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/snowdrop_kfs.power.toml
 
 # Hand-off views of the routed design
-# FINAL_ODB names the final database. Its GDS lies beside it.
+# FINAL_ODB names the database that the views and their checks are built from, and its GDS lies beside it. For an
+# ECO, point it at that variant's 6_final.odb.
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_ODB:.odb=.gds)
 VIEWS = build/views
@@ -99,6 +100,16 @@ $(VIEWS)/snowdrop_kfs_%.lib: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.
 	  VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl > $(@D)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
 
+# Check the LEF abstract and the Liberty models against the final database
+# The models are compared with the database timed on sign-off's own extraction, so run signoff on that database
+# first or name another folder of CORNER.spef files.
+MODEL_PARASITICS ?= build/signoff/snowdrop_kfs/parasitics
+views-check: views
+	status=0; \
+	$(PYTHON) scripts/check_lef.py $(VIEWS)/snowdrop_kfs.lef $(FINAL_ODB) flow/settings/floorplan.mk || status=1; \
+	$(PYTHON) scripts/check_models.py $(FINAL_ODB) $(VIEWS) $(MODEL_PARASITICS) --logs build/checks/models || status=1; \
+	exit $$status
+
 # Rebuild the level to GDS and sign it off
 # Every check runs even when one before it fails, and the target fails if any did.
 signoff: finish
@@ -109,4 +120,5 @@ signoff: finish
 	$(PYTHON) scripts/check_clock_tree.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \
 	$(PYTHON) scripts/check_layout.py $(FLOW_RESULTS)/6_final.odb flow/settings/floorplan.mk $(FLOW_REPORTS)/synth_stat.txt || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
