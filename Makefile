@@ -94,11 +94,19 @@ $(VIEWS)/work/model.sdc: $(VIEWS)/snowdrop_kfs.func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# Each corner's input slews at the ports' driving cells, in a session of their own
+$(VIEWS)/work/slews_%.sdc: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.v $(VIEWS)/snowdrop_kfs.func.sdc \
+  flow/views_slews.tcl flow/corner_libraries.tcl
+	mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/snowdrop_kfs.v VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS)/snowdrop_kfs.func.sdc \
+	  VIEWS_SLEWS=$@ sta -no_init -threads 2 -exit flow/views_slews.tcl > $(VIEWS)/logs/slews_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/slews_$*.log; exit 1; }
+
 $(VIEWS)/snowdrop_kfs_%.lib: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.v $(VIEWS)/work/model.sdc \
-  flow/views_model.tcl flow/corner_libraries.tcl
+  $(VIEWS)/work/slews_%.sdc flow/views_model.tcl flow/corner_libraries.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/snowdrop_kfs.v VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS)/work/model.sdc \
-	  VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl > $(@D)/logs/model_$*.log 2>&1 \
-	  || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
+	  VIEWS_SLEWS=$(VIEWS)/work/slews_$*.sdc VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl \
+	  > $(@D)/logs/model_$*.log 2>&1 || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
 
 # Check the LEF abstract and the Liberty models against the final database
 # The models are compared with the database timed on sign-off's own extraction, so run signoff on that database

@@ -17,7 +17,7 @@ foreach {line name} $listed {
   } else {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   }
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -31,10 +31,11 @@ if {[llength $loaded] > 0} {
   error "views: $::env(VIEWS_SPEF) leaves loaded nets without parasitics, for example [lrange $loaded 0 4]"
 }
 
-# Read the constraints without the ports' driving cells
+# Read the constraints without the ports' driving cells, and the slews that they give
 # The model is timed from its pins, and the chip adds its own driver's delay into each pin's capacitance, so a
 # driving cell here would be counted twice.
 read_sdc $::env(VIEWS_MODEL_SDC)
+read_sdc $::env(VIEWS_SLEWS)
 
 write_timing_model -library_name snowdrop_kfs_$corner -cell_name snowdrop_kfs $::env(VIEWS_LIBERTY)
 puts "views: wrote $::env(VIEWS_LIBERTY)"
