@@ -433,8 +433,28 @@ within 10 ps at each corner) and checks the LEF abstract.
      - the extracted parasitics of SS, TT and FF
 
 For a flat check of the chip, or of the scan shift mode, time the netlist
-with the SDC of the mode and the SPEF of the corner. Flow run 6 came before
-the views, so neither the models nor the two checks have been run on it.
+with the SDC of the mode and the SPEF of the corner. Each SDC is written
+by OpenSTA from the flow's constraints once the tree is built, so it
+gives every port budget with the register that it counts from
+(``-reference_pin``) and reads with the netlist and the kit's Liberty
+files alone. The register is chosen at SS. The three SPEF files are one
+extraction, because the kit has one set of extraction rules.
+
+Each model is written in an OpenSTA session of its own, with only its
+corner's Liberty files loaded, from the functional SDC without the ports'
+driving cells. ``write_timing_model`` would otherwise count the driver's
+delay into every arc, and your own driver would add it again. Each input
+is given instead the slew that ``BUFx4_ASAP7_75t_R`` gives it at that
+corner, so the arcs are right for a driver of that strength. The models
+hold no derate and no clock uncertainty, so apply your own.
+
+``make views-check`` compares the models with the routed database at each
+corner (physical design notes, section Checking the views). It has not
+been run on a routed database yet. On flow run 7's clock tree database,
+with placement parasitics on both sides, every port outside the scan
+chains agreed within 2.9 ps, and ``scan_in[0]`` and ``scan_in[1]`` missed
+by up to 11.3 ps at SS, because their long port nets are lumped into one
+pin capacitance.
 
 Estimates and open points
 -------------------------

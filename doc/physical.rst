@@ -534,6 +534,11 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
        ``6_final.gds``)
    * - ``make signoff``
      - everything above, then ``signoff`` and the project's own checks
+   * - ``make views``
+     - the hand-off views of ``FINAL_ODB`` in ``build/views/``
+   * - ``make views-check``
+     - the views, then the LEF and model checks (section Checking the
+       views)
    * - ``make outline``
      - the outline that the present synthesis needs
 
@@ -710,6 +715,162 @@ share::
 On the unmodified trial database the other checks pass, with a
 utilization of 57.1% and an SLVT share of 12.3%, and the M7 check fails
 because nothing is routed yet.
+
+Checking the views
+------------------
+
+``make views-check`` builds the hand-off views (integration notes, section
+Views) and checks them with two scripts of the project, and ``make
+signoff`` runs it after ``signoff``. Both print every check as they run
+and exit with 1 if any check fails or cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checks
+   * - ``scripts/check_lef.py LEF DB [SETTINGS]``
+     - the LEF abstract against the database it was written from
+   * - ``scripts/check_models.py DB VIEWS PARASITICS [--corners ...] [--logs FOLDER]``
+     - the Liberty models ``VIEWS/snowdrop_kfs_CORNER.lib`` against the
+       database timed on ``PARASITICS/CORNER.spef``
+
+The views and both checks read the database that ``FINAL_ODB`` names,
+``6_final.odb`` of the flow unless you name another. For an ECO, point
+it at that variant's database, and point ``MODEL_PARASITICS`` at the
+parasitics of its sign-off run. By default the models are compared with
+the SPEF files that ``signoff`` extracted (``build/signoff/snowdrop_kfs/parasitics``),
+so that the check does not rest on the views' own extraction.
+
+LEF abstract check
+~~~~~~~~~~~~~~~~~~
+
+``check_lef.py`` reads the abstract with a parser of its own, which
+fails on any statement it does not know. It compares the macro's name,
+size and origin with the die, and each port's direction, layers and
+shapes with the database, so that a pin that is missing, added or moved
+fails. VDD and VSS must be power and ground pins. The reserved bands are
+placed by the rule of section M7 reservation, and the check fails unless
+the floorplan's bands on the die's M7 tracks are the same. No M7
+obstruction or supply shape may enter a band, M1 to M6 must be obstructed
+over the whole die, and every point of M7 outside the bands must lie
+under an obstruction or a supply pin.
+
+On the abstract of flow run 7's floorplan (``2_floorplan.odb``, commit
+9eae8c1: 561 pins, 59 M7 supply straps and 238 M7 obstructions) every
+check passed. A copy of that abstract with one M7 obstruction added over
+band 5 failed::
+
+   $ python3 scripts/check_lef.py build/test/lef/band_covered.lef build/run7/2_floorplan.odb flow/settings/floorplan.mk
+   PASS  M7 bands as stated: 61 bands of 0.992 um every 3.072 um, 61 on the die's M7 tracks
+   FAIL  M7 bands open: 61 bands, 239 M7 obstructions and 59 M7 supply shapes, 1 in a band
+         obstruction at x 15.360 to 16.352, y 0.000 to 278.640
+   FAILED: M7 bands open
+
+Model agreement check
+~~~~~~~~~~~~~~~~~~~~~
+
+``check_models.py`` times each corner in two sessions of its own, two
+corners at a time, each session on two threads. The first reads the
+database, the corner's SPEF and the functional SDC in OpenROAD. The
+second places the Liberty model alone in a netlist of its own, with a
+port for each pin, in OpenSTA. Both drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, as the interface
+description does (section Timing at the ports). The 5% OCV derate is
+removed from the database's timing, because ``write_timing_model`` leaves
+derates and clock uncertainty out of the model.
+
+The same procedure then measures both sides. For every input and each
+edge of its data it takes the setup and hold against each capture clock:
+the data delay from the port to the register, less the capture clock's
+delay from its port, plus the register's setup time, and for hold the
+clock's delay plus the hold time less the shortest data delay, each the
+worst over the endpoints. For every output it takes the latest arrival
+after the edge of each launching clock at its port. The check prints each
+port's worst difference over the three corners. It fails on a difference
+over 10 ps, on a port or figure that only one side has, on a clock pin
+whose capacitance differs by more than 0.05 fF, and on a corner whose
+files are missing, whose session stops, or that takes more than an hour.
+
+The inputs are found in one search from all of them, because a search
+from each port took 1.5 s on the full design. That search keeps up to
+1,000 paths at each endpoint, and an endpoint that reaches this number
+stops the check, since paths of some inputs might be hidden.
+OpenSTA's ``-unique_paths_to_endpoint`` is not used: on ``ahb_hsize``,
+whose three bits share one endpoint, it dropped the paths of two bits.
+
+No routed database existed when the check was written, so it was run on
+copies of flow run 7's databases (commit 9eae8c1) before routing, with
+placement parasitics written as SPEF (``estimate_parasitics -placement
+-spef_file``) in place of extraction and used on both sides. These runs
+test the check and the way the models are written. They are not the
+agreement that the specification asks for, which only the routed
+database can show.
+
+On the globally placed database (``3_3_place_gp.odb``), whose clock has
+no tree, both sides were first timed without drivers and from the
+model's own SDC, and every figure agreed within 2.8 ps at SS, though the
+clock arrived after up to 5 ns. Driven by ``BUFx4_ASAP7_75t_R``, the
+unbuffered clock net of 7.7 pF made the comparison meaningless.
+
+On the clock tree database (``4_cts.odb``) the models were at first
+written at ideal input edges. Clock-to-out then came out 5.6 ps (core_clk)
+and 6.9 ps (fabric_clk) below the database's at SS, because the root
+buffers are slower at the 20 ps and 60 ps slews that the drivers give at
+the clock pins. ``flow/views_slews.tcl`` now measures each input's slew
+with its driving cell at each corner, and the model is written at those
+slews with the driving cells left out, which brought clock-to-out within
+1 ps. The check then gave:
+
+.. list-table:: Model agreement on ``4_cts.odb`` with placement parasitics
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference, ports outside the scan chains
+     - Worst difference, scan ports
+     - Result
+   * - SS
+     - 2.9 ps (``ahb_hwrite`` setup)
+     - 11.3 ps (``scan_in[0]`` hold)
+     - FAIL, five figures of ``scan_in[0]`` and ``scan_in[1]`` over 10 ps
+   * - TT
+     - 2.3 ps (``stub2_valid``)
+     - 9.1 ps (``scan_out[15]``)
+     - PASS
+   * - FF
+     - 2.4 ps (``stub0_ready``)
+     - 9.7 ps (``scan_out[15]``)
+     - PASS
+
+The scan ports miss because of their wiring, not of the check.
+``flow/scan_stitch.tcl`` places each scan port's buffer beside the head
+or tail flop of its chain, up to 120 um from the pin, so the port's net
+is a long RC wire (``scan_in[0]``: 21 fF and 3.95 kohm). A Liberty pin
+holds only the net's total capacitance, and the driver's delay into that
+lumped load is about 11 ps longer than into the wire. The model therefore
+gives these ports an easier hold than the layout has. Buffers placed at
+the pins would put the wire behind a cell of the block, where the model's
+arcs include it. This is open, and the routed database will show whether
+the miss stands.
+
+The check was seen to fail at TT on two spoiled copies of that corner's
+model, which passes unchanged. In one, the rising setup of
+``seed_data[5]`` was moved from -123.9 ps to -108.9 ps. In the other,
+``track_ready`` was removed::
+
+   $ python3 scripts/check_models.py build/run7/4_cts.odb build/test/cts/spoil_arc build/test/cts/parasitics --corners TT
+   seed_data[5]                  14.3  TT setup core_clk rise model -111.0, routed -125.2
+   FAIL  TT: 559 ports, worst difference 14.3 ps on seed_data[5] (setup core_clk rise model -111.0, routed -125.2), 1 failures
+   MODELS FAIL
+
+   $ python3 scripts/check_models.py build/run7/4_cts.odb build/test/cts/spoil_pin build/test/cts/parasitics --corners TT
+   track_ready                missing  TT missing from the model
+   FAIL  TT: 559 ports, worst difference inf ps on track_ready (missing from the model), 1 failures
+         track_ready missing from /work/views/build/test/cts/spoil_pin/snowdrop_kfs_TT.lib
+   MODELS FAIL
+
+A corner whose model is missing fails as ``FAIL  TT: ... snowdrop_kfs_TT.lib
+not found`` and ``FAIL  TT: not read``.
 
 First placement
 ---------------

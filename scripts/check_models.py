@@ -209,14 +209,17 @@ def check_corner(corner, odb_path, views, parasitics, folder):
     progress(f"{corner}: {len(model_ports)} ports and {len(model)} figures of {os.path.basename(liberty_path)}")
 
     # Clock pins' capacitance
+    notes = []
     for clock in CLOCK_PORTS:
         if clock not in model_capacitances:
             failures.append(f"{clock} has no capacitance in {liberty_path}")
         elif clock not in capacitances:
             failures.append(f"no capacitance of {clock} in the routed design")
-        elif abs(model_capacitances[clock] - capacitances[clock]) > CAPACITANCE_LIMIT_FF:
-            failures.append(f"{clock} capacitance {model_capacitances[clock]:.4f} fF in the model, "
-                            f"{capacitances[clock]:.4f} fF routed")
+        else:
+            notes.append(f"{clock} {model_capacitances[clock]:.3f} fF in the model, {capacitances[clock]:.3f} fF routed")
+            if abs(model_capacitances[clock] - capacitances[clock]) > CAPACITANCE_LIMIT_FF:
+                failures.append(f"{clock} capacitance {model_capacitances[clock]:.4f} fF in the model, "
+                                f"{capacitances[clock]:.4f} fF routed")
 
     # Compare every figure of every port
     worst = {}
@@ -245,7 +248,7 @@ def check_corner(corner, odb_path, views, parasitics, folder):
             worst[port] = max(differences)
         else:
             worst[port] = (0.0, "no arcs on either side")
-    return worst, failures
+    return worst, failures, notes
 
 
 def main():
@@ -293,11 +296,12 @@ def main():
         if not results[corner]:
             print(f"FAIL  {corner}: not read", flush=True)
             continue
-        worst, failures = results[corner]
+        worst, failures, notes = results[corner]
         port, (difference, detail) = max(worst.items(), key=lambda item: item[1][0])
         print(f"{'FAIL' if failures else 'PASS'}  {corner}: {len(worst)} ports, worst difference "
               f"{difference:.1f} ps on {port} ({detail})" + (f", {len(failures)} failures" if failures else ""),
               flush=True)
+        print(f"      clock pins: {'; '.join(notes) or 'none read'}", flush=True)
         for failure in failures[:10]:
             print(f"      {failure}", flush=True)
     print(f"MODELS {'FAIL' if failed else 'PASS'}", flush=True)

@@ -45,7 +45,7 @@ on 155 pins, and the project's own utilization bound (60.3% against
 | Routing and DRC | clean | 0 router violations, 0 global-route overflow; DRC 0 in the 107 of 532 windows that the deck ran on (51,437 markers in 16 rules that stock blocks break too, not judged); LVS pass by tracing metal to the cells' pins | `signoff` routing, drc, lvs, flow run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
 | Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, flow run 6 |
-| Liberty models against extracted timing | within 10 ps | not built yet | |
+| Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage; its routing stage and everything after it ran at commit
@@ -102,7 +102,10 @@ Open:
 - case S3 of the second review: the screen lanes meet at every seed, so an
   event with long lists in different layers takes 651 cycles;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
-  and the check of the Liberty models against extracted timing.
+  and their checks, written but not yet run on a routed database; on the
+  clock tree database of flow run 7 the scan ports `scan_in[0]` and
+  `scan_in[1]` missed the 10 ps model agreement by up to 1.3 ps, because
+  their buffers sit by the chains, up to 120 um from the pins.
 
 ## Using the repository
 
@@ -123,6 +126,8 @@ the floorplan and scan checks.
 | `make xcheck` | the four-state reset check (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
+| `make views` | writes the hand-off views of the routed design into `build/views` (`FINAL_ODB` names another database) |
+| `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make signoff` | rebuilds the design to GDS, then runs `signoff` and the project's own checks (hours) |
 
 On eight threads (flow run 6) synthesis takes about 12 minutes, the
