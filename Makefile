@@ -95,6 +95,7 @@ $(VIEWS)/work/model.sdc: $(VIEWS)/snowdrop_kfs.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Each corner's input slews at the ports' driving cells, in a session of their own
+.PRECIOUS: $(VIEWS)/work/slews_%.sdc
 $(VIEWS)/work/slews_%.sdc: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.v $(VIEWS)/snowdrop_kfs.func.sdc \
   flow/views_slews.tcl flow/corner_libraries.tcl
 	mkdir -p $(@D)

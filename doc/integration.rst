@@ -450,11 +450,13 @@ hold no derate and no clock uncertainty, so apply your own.
 
 ``make views-check`` compares the models with the routed database at each
 corner (physical design notes, section Checking the views). It has not
-been run on a routed database yet. On flow run 7's clock tree database,
-with placement parasitics on both sides, every port outside the scan
-chains agreed within 2.9 ps, and ``scan_in[0]`` and ``scan_in[1]`` missed
-by up to 11.3 ps at SS, because their long port nets are lumped into one
-pin capacitance.
+been run on a routed database yet. On flow run 7's clock tree and
+globally routed databases, with estimated parasitics on both sides, every
+port outside the scan chains agreed within 3.2 ps. ``scan_in[0]``,
+``scan_in[1]`` and ``scan_out[0]`` missed by up to 13.2 ps, because
+their buffers sit by the chains and their long port nets cannot be
+described by a pin capacitance or an output table. Treat the scan ports'
+figures in the models as estimates.
 
 Estimates and open points
 -------------------------

@@ -820,37 +820,65 @@ buffers are slower at the 20 ps and 60 ps slews that the drivers give at
 the clock pins. ``flow/views_slews.tcl`` now measures each input's slew
 with its driving cell at each corner, and the model is written at those
 slews with the driving cells left out, which brought clock-to-out within
-1 ps. The check then gave:
+1 ps. The check then gave the figures below, and the same on the globally
+routed database (``5_1_grt.odb``, the last that run 7 had written) with
+global-route parasitics (``estimate_parasitics -global_routing``). There
+``make`` built the SDCs, slews and models with the committed scripts.
 
-.. list-table:: Model agreement on ``4_cts.odb`` with placement parasitics
+.. list-table:: Model agreement before routing, flow run 7
    :header-rows: 1
 
-   * - Corner
+   * - Database
+     - Corner
      - Worst difference, ports outside the scan chains
      - Worst difference, scan ports
      - Result
-   * - SS
+   * - ``4_cts.odb``
+     - SS
      - 2.9 ps (``ahb_hwrite`` setup)
      - 11.3 ps (``scan_in[0]`` hold)
-     - FAIL, five figures of ``scan_in[0]`` and ``scan_in[1]`` over 10 ps
-   * - TT
+     - FAIL, ``scan_in[0]`` and ``scan_in[1]``
+   * - ``4_cts.odb``
+     - TT
      - 2.3 ps (``stub2_valid``)
      - 9.1 ps (``scan_out[15]``)
      - PASS
-   * - FF
+   * - ``4_cts.odb``
+     - FF
      - 2.4 ps (``stub0_ready``)
      - 9.7 ps (``scan_out[15]``)
      - PASS
+   * - ``5_1_grt.odb``
+     - SS
+     - 3.2 ps (``stub2_valid`` hold)
+     - 11.5 ps (``scan_out[0]`` clock-to-out)
+     - FAIL, ``scan_in[0]`` and ``scan_out[0]``
+   * - ``5_1_grt.odb``
+     - TT
+     - 2.6 ps (``stub2_valid``)
+     - 12.6 ps (``scan_out[0]``)
+     - FAIL, ``scan_out[0]``
+   * - ``5_1_grt.odb``
+     - FF
+     - 2.9 ps (``stub0_ready`` clock-to-out)
+     - 13.2 ps (``scan_out[0]``)
+     - FAIL, ``scan_out[0]``
+
+The clock pins' capacitances agreed to the last digit (``core_clk``
+2.823 fF and ``fabric_clk`` 13.351 fF at SS on ``5_1_grt.odb``).
 
 The scan ports miss because of their wiring, not of the check.
 ``flow/scan_stitch.tcl`` places each scan port's buffer beside the head
 or tail flop of its chain, up to 120 um from the pin, so the port's net
-is a long RC wire (``scan_in[0]``: 21 fF and 3.95 kohm). A Liberty pin
-holds only the net's total capacitance, and the driver's delay into that
-lumped load is about 11 ps longer than into the wire. The model therefore
-gives these ports an easier hold than the layout has. Buffers placed at
-the pins would put the wire behind a cell of the block, where the model's
-arcs include it. This is open, and the routed database will show whether
+is a long RC wire (``scan_in[0]``: 21 fF and 3.95 kohm with placement
+parasitics, ``scan_out[0]``: 21 fF and 5.4 kohm at global route). A
+Liberty pin holds only the net's total capacitance, so a driver into
+``scan_in[0]`` is timed about 11 ps slower than into the wire, and the
+model gives that port an easier hold than the layout has. For
+``scan_out[0]`` the model's table leaves out part of the delay that the
+4 fF load adds through the wire's resistance. Buffers placed at the pins
+would put these wires behind cells of the block, where the model's arcs
+include them. This is open, and the routed database will show whether
 the miss stands.
 
 The check was seen to fail at TT on two spoiled copies of that corner's

@@ -102,10 +102,11 @@ Open:
 - case S3 of the second review: the screen lanes meet at every seed, so an
   event with long lists in different layers takes 651 cycles;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
-  and their checks, written but not yet run on a routed database; on the
-  clock tree database of flow run 7 the scan ports `scan_in[0]` and
-  `scan_in[1]` missed the 10 ps model agreement by up to 1.3 ps, because
-  their buffers sit by the chains, up to 120 um from the pins.
+  and their checks, written but not yet run on a routed database; before
+  routing (flow run 7's clock tree and global-route databases) the scan
+  ports `scan_in[0]`, `scan_in[1]` and `scan_out[0]` missed the 10 ps
+  model agreement by up to 3.2 ps, because their buffers sit by the
+  chains, up to 120 um from the pins.
 
 ## Using the repository
 
