@@ -50,14 +50,16 @@ ci: model-test xcheck signoff-function early floorplan-check
 power-sources: floorplan
 	openroad -python -exit -threads 1 flow/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/snowdrop_kfs.power.toml
 
-# Rebuild the level to GDS and sign it off
-# Every check runs even when one before it fails, and the target fails if any did.
-signoff: finish
+# Rebuild the level to GDS, repair it by ECO and sign it off
+# Every check runs even when one before it fails, and the target fails if any did. The checks read the ECO's
+# results, and the scan chains of the clock tree stage, which the ECO leaves in their order.
+signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --out build/signoff/snowdrop_kfs -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -D variant=$(ECO_VARIANT) \
+	  --out build/signoff/snowdrop_kfs -j 8 || status=1; \
 	bash tests/xcheck/run.sh build/sim/xcheck || status=1; \
-	$(PYTHON) tests/scan/flush.py $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
-	$(PYTHON) scripts/check_clock_tree.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+	$(PYTHON) tests/scan/flush.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
+	$(PYTHON) scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \
-	$(PYTHON) scripts/check_layout.py $(FLOW_RESULTS)/6_final.odb flow/settings/floorplan.mk || status=1; \
+	$(PYTHON) scripts/check_layout.py $(ECO_RESULTS)/6_final.odb flow/settings/floorplan.mk || status=1; \
 	exit $$status

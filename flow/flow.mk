@@ -26,6 +26,12 @@ CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl
   flow/cts_finish.tcl flow/sram_clock_join.tcl
 ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl
 FINISH_INPUTS = flow/settings/finish.mk
+ECO_REPAIR_INPUTS = flow/settings/eco.mk flow/eco_repair.tcl
+ECO_ROUTE_INPUTS = flow/settings/eco.mk flow/eco_route.tcl
+
+include $(FLOW_ROOT)/flow/settings/eco.mk
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/snowdrop_kfs/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/snowdrop_kfs/$(ECO_VARIANT)
 
 # Run a stage unless its inputs and the stage before it are unchanged
 # $(1) stage, $(2) stage before, $(3) result, $(4) inputs, $(5) flow targets
@@ -34,7 +40,7 @@ define flow-stage
 	  $(ORFS) $(5) && $(STAGE) write $(STAMPS) $(1) $(2) $(3) -- $(4); fi
 endef
 
-.PHONY: synth floorplan place cts route finish flow outline placed-image routed-image
+.PHONY: synth floorplan place cts route finish eco-repair eco flow outline placed-image routed-image
 
 # Fail on a constraint that names nothing, which OpenSTA only warns about.
 synth:
@@ -58,7 +64,18 @@ route: cts
 finish: route
 	$(call flow-stage,finish,route,$(FLOW_RESULTS)/6_final.gds,$(FINISH_INPUTS),do-finish do-gds)
 
-flow: finish
+# Repair what the finished design still misses, on its extracted parasitics, and route the changed nets again
+# The finished design is left as it was. The repair and the routing are stamped apart, so that a failed routing
+# starts again from the repaired database.
+eco-repair: finish
+	$(call flow-stage,eco_repair,finish,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_REPAIR_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_repair run)
+
+eco: eco-repair
+	$(call flow-stage,eco,eco_repair,$(ECO_RESULTS)/6_final.gds,$(ECO_ROUTE_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run do-gds)
+
+flow: eco
 
 # Outline that the present synthesis needs
 outline: synth

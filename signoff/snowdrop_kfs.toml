@@ -2,14 +2,16 @@ include = ["signoff/snowdrop_kfs.limits.toml", "signoff/snowdrop_kfs.power.toml"
 design = "design.json"
 patience = 4
 
-# Flow work folder; another run is judged with -D work=build/NAME
+# Flow work folder and the variant judged; another run is judged with -D work=build/NAME, and the finished
+# design before its ECO with -D variant=base
 [vars]
 work = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/snowdrop_kfs/base/1_2_yosys.v"
-odb = "$work/results/asap7/snowdrop_kfs/base/6_final.odb"
-gds = "$work/results/asap7/snowdrop_kfs/base/6_final.gds"
+odb = "$work/results/asap7/snowdrop_kfs/$variant/6_final.odb"
+gds = "$work/results/asap7/snowdrop_kfs/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,154 @@
+# ECO repair on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_INPUT_VARIANT)/6_final.odb ../$::env(ECO_INPUT_VARIANT)/6_final.sdc
+fconfigure stdout -buffering line
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_report {label} {
+  puts "ECO repair, $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -max_count 5
+}
+
+# Extract the routed wires
+# ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_input.spef
+
+# Open an incremental global route on the routed guides
+# Nets that the repair changes are estimated from their new global routes, and every other net keeps its
+# extracted parasitics. The constraints are read again with the tree built, as the clock tree stage reads them.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+set ::env(FLOW_SCAN_ENABLE_FREE) 1
+source $::env(FLOW_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+}
+eco_report "before repair (extracted)"
+
+# Record every cell and the pins of every signal net
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_nets {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $nets
+}
+
+set cells_before [eco_cells $block]
+set nets_before [eco_nets $block]
+
+# Repair slew and load
+# Global-route parasitics read a repaired net's slew lower than extraction does, so the limit is kept with a margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+eco_report "after slew and load repair"
+
+# Repair setup, then hold at both corners
+# Buffer removal merges nets, which the incremental global router loses track of (GRT-0013).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES) \
+  -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+set_dont_use [get_lib_cells */HB*]
+eco_report "after repair"
+
+# Legalize the new and resized cells only
+# Every cell that the repair left alone is locked while the placer runs, and set back to PLACED after it.
+set cells_after [eco_cells $block]
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "ECO: $changed cells added or resized, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets to route again
+# A net is routed again when its pins changed, or when one of its cells moved or took another footprint. A cell
+# swapped to another threshold voltage of the same footprint keeps its pins' shapes, so its nets keep their wires.
+proc eco_footprint {master x y orient} {
+  return [list [regsub {_(L|R|SL)$} $master {}] $x $y $orient]
+}
+
+set cells_after [eco_cells $block]
+set nets_after [eco_nets $block]
+set moved [dict create]
+set swapped 0
+dict for {name value} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    dict set moved $name 1
+  } elseif {[dict get $cells_before $name] ne $value} {
+    if {[eco_footprint {*}[dict get $cells_before $name]] eq [eco_footprint {*}$value]} {
+      incr swapped
+    } else {
+      dict set moved $name 1
+    }
+  }
+}
+puts "ECO: [dict size $moved] cells new, moved or of another footprint, $swapped swapped in threshold voltage only"
+
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set dirty 1
+    }
+  }
+  if {$dirty} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+set handle [open $::env(RESULTS_DIR)/eco_rerouted_nets.txt w]
+puts $handle [join $rerouted \n]
+close $handle
+puts "ECO: [llength $rerouted] nets to route again, listed in eco_rerouted_nets.txt"
+
+# Close the incremental global route
+# New cells can leave a little overflow, which the detailed router clears.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_report "after placement (extracted, changed nets estimated)"
+
+orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/eco_repaired.sdc
