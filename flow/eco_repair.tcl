@@ -6,6 +6,9 @@ fconfigure stdout -buffering line
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Forget the pin access failures of an earlier repaired database
+file delete -force $::env(RESULTS_DIR)/eco_access_nets.txt
+
 proc eco_report {label} {
   puts "ECO repair, $label"
   report_worst_slack -max -digits 1
@@ -15,23 +18,22 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators -max_count 5
 }
 
-# Extract the routed wires
-# ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_input.spef
-
 # Open an incremental global route on the routed guides
-# Nets that the repair changes are estimated from their new global routes, and every other net keeps its
-# extracted parasitics. The constraints are read again with the tree built, as the clock tree stage reads them.
+# Nets that the repair changes are estimated from their new global routes.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Read the constraints again with the tree built, as the clock tree stage does
 set ::clock_tree_built 1
 set ::env(FLOW_SCAN_ENABLE_FREE) 1
 source $::env(FLOW_SDC)
+
+# Read the finished design's extracted parasitics
+# Extraction rewrites the wires that it reads, so this session reads the finishing stage's SPEF and never
+# extracts. ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(ECO_INPUT_VARIANT)/6_final.spef
 }
 eco_report "before repair (extracted)"
 
@@ -59,6 +61,12 @@ proc eco_nets {block} {
 
 set cells_before [eco_cells $block]
 set nets_before [eco_nets $block]
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 
 # Repair slew and load
 # Global-route parasitics read a repaired net's slew lower than extraction does, so the limit is kept with a margin.
@@ -66,9 +74,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 eco_report "after slew and load repair"
 
 # Repair setup, then hold at both corners
-# Buffer removal merges nets, which the incremental global router loses track of (GRT-0013).
+# Buffer removal merges nets, which the incremental global router loses track of (GRT-0013). Pin swaps are left
+# out too, because every swap that the repair tries takes the wires off its nets, even when it is undone.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES) \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 set_dont_use [get_lib_cells */HB*]
@@ -97,15 +106,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the nets to route again
-# A net is routed again when its pins changed, or when one of its cells moved or took another footprint. A cell
-# swapped to another threshold voltage of the same footprint keeps its pins' shapes, so its nets keep their wires.
+# Destroy the wires of the changed nets
+# A net is changed when its pins changed, or when one of its cells moved or took another footprint.
 proc eco_footprint {master x y orient} {
   return [list [regsub {_(L|R|SL)$} $master {}] $x $y $orient]
 }
 
 set cells_after [eco_cells $block]
 set nets_after [eco_nets $block]
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict get $cells_before $name] ne [dict get $cells_after $name]} {
+    error "ECO: the locked cell $name was moved by legalization"
+  }
+}
 set moved [dict create]
 set swapped 0
 dict for {name value} $cells_after {
@@ -121,7 +135,7 @@ dict for {name value} $cells_after {
 }
 puts "ECO: [dict size $moved] cells new, moved or of another footprint, $swapped swapped in threshold voltage only"
 
-set rerouted {}
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -134,21 +148,43 @@ foreach net [$block getNets] {
     }
   }
   if {$dirty} {
+    incr changed_nets
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted $name
   }
 }
-set handle [open $::env(RESULTS_DIR)/eco_rerouted_nets.txt w]
-puts $handle [join $rerouted \n]
-close $handle
-puts "ECO: [llength $rerouted] nets to route again, listed in eco_rerouted_nets.txt"
 
 # Close the incremental global route
 # New cells can leave a little overflow, which the detailed router clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 eco_report "after placement (extracted, changed nets estimated)"
+
+# List the nets to route
+# The timing repair can also take the wire off a net where it changed nothing in the end, so the list is read from
+# the database: every signal net that has lost its wire, and every new net with two pins or more. Each of them
+# needs the guides of the global route.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[dict exists $wired_before $name] || (![dict exists $nets_before $name] && $pins > 1)} {
+    if {[llength [$net getGuides]] == 0} {
+      error "ECO: the net $name has neither wires nor guides"
+    }
+    lappend rerouted $name
+  }
+}
+if {([dict size $moved] > 0 || $changed_nets > 0) && [llength $rerouted] == 0} {
+  error "ECO: cells or nets were changed, but no net was found to route again"
+}
+set handle [open $::env(RESULTS_DIR)/eco_rerouted_nets.txt w]
+puts $handle [join $rerouted \n]
+close $handle
+puts "ECO: [llength $rerouted] nets to route again, listed in eco_rerouted_nets.txt, of $changed_nets changed"
 
 orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco_repaired.sdc
