@@ -447,8 +447,10 @@ The specification derives the depth of 24 entries and the screen-time
 rule that goes with it (section Capacities). The figures below are
 estimates from a cycle model of the ring alone, with the fetch latency
 and the six-stage pipeline, and with update reads taking each bank at
-random at 87 reads an event, the rate of the bench case ``screen``. They
-have not been measured on RTL.
+random at 87 reads an event, the rate of the bench case ``screen``. Of
+the depths in the table, only 24 has been built. On the RTL its first
+event of the bench case takes 403 cycles from the first to the last read
+of its lanes (section Measured interval).
 
 .. list-table:: Bench case ``screen``, one event of 80 seeds
    :header-rows: 1
@@ -483,6 +485,187 @@ flops (16 entries of 127 bits, the lanes' own slopes and intercepts, the
 lane registers, the hand-over register and the one-hot head copies) and
 about 10,000 multiplexer bits, most of them the lanes' four 72-bit
 24:1 state multiplexers.
+
+Measured interval
+~~~~~~~~~~~~~~~~~
+
+At commit 9eae8c1 the bench case ``screen`` reports 499 cycles
+(``signoff run signoff/snowdrop_kfs.toml --only bench``). The case has three
+events, so the figure is the one interval from the second track delimiter
+to the third. The table follows the three events in core cycles of that
+run, read from the RTL's own signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event 0x50
+     - Event 0x51
+     - Event 0x52
+   * - last stub delimiter taken
+     - 826
+     - 1171
+     - 1681
+   * - admitted
+     - 828
+     - 1173
+     - 1683
+   * - first and last read of the lanes
+     - 834 to 1237
+     - 1179 to 1617
+     - 1689 to 2107
+   * - delimiter handed over
+     - 1255
+     - 1626
+     - 2117
+   * - slot freed
+     - 1362
+     - 1728
+     - 2216
+   * - track delimiter
+     - 1373
+     - 1731
+     - 2230
+
+Event 0x51 writes its stubs into the free halves while 0x50 is screened,
+and is admitted early. Event 0x52 gets no half until 0x50 frees its slot,
+and its writes then wait behind the screen reads of 0x51 and the update
+reads. From cycle 1362, when the halves are released, to 1682, bank 3 is
+busy in 319 of the 321 cycles (81 update reads, 158 screen reads of 0x51
+and 80 writes of 0x52), and bank 2 in 317. Event 0x52 is therefore
+admitted 66 cycles after the last read of 0x51, and its own screen adds
+418 cycles.
+
+The interval is thus set by a loop over two events, through the two
+halves of each bank. An event's admission follows that of the event two
+before it by the sum of:
+
+* that event's screen, from admission to its last read (409 cycles for
+  0x50);
+* the hand-over of its last seeds (18 cycles);
+* the four chained updates of its last seed, until its slot is freed
+  (107 cycles);
+* the work of the bank that is screened last, from the release of the
+  halves to the admission (321 cycles, with bank 3 busy in 319).
+
+From 0x50 to 0x52 this is 855 cycles, or 427.5 for each event. The loop
+alternates a short and a long interval, and the bench sees a long one.
+Twelve events of the same distribution, made with the case generator's
+functions but kept outside the repository and run on the same testbench
+with ``+cases``, give intervals of 374, 477, 383, 475, 399, 459, 386, 481,
+388, 463 and 396 cycles, 430.7 on average, with each bank busy 85 to 87%
+of the time.
+
+The back end is not the limit. In the reference model the three events
+have 92 candidates and 346, 347 and 354 updates, and in the twelve-event
+run the arbiter grants in 82% of the cycles and finds no seed to start in
+78 grant slots of each event. Note that 92 candidates and 354 updates
+exceed the 80 candidates of four updates that the specification bounds,
+so the bench case lies outside that bound.
+
+Some events within every bound of the specification miss the interval on
+the RTL as built. The table gives the mean of twelve events (eight for
+S6), run outside the repository as above. S3 is the review case, 80
+seeds in four blocks of 20, each block with seven-entry lists in one
+layer and one-entry lists in the others, so that every layer has 200
+entries, the ring rule gives 297 cycles and there are 80 candidates. Out-of-window stubs after the listed ones bring each layer
+to the stored count. S6 puts 48 seeds with empty lists ahead of S3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stubs in each layer
+     - S3 (cycles)
+     - S6 (cycles)
+   * - 80
+     - 411.0
+     - 434.0
+   * - 100
+     - 422.5
+     - 448.3
+   * - 110
+     - 429.5
+     -
+   * - 120 (the joint bound of 320)
+     - 435.3
+     - 463.5
+
+The review record's cycle model gave 432.5 for S3 with 120 stubs and 453
+for S6. The specification derives the interval from each bank's three
+shares as if one event's shares filled one interval, and lets the screens
+of successive events follow without a gap. It leaves out the release of
+the halves after the last seed's updates, and the fact that the next
+event's writes then fall into the window in which the same bank serves
+the screen's last layer. Until the screen limit is derived again, as
+review cases S6 and S7 ask, the bounds of section Capacities do not
+ensure 432 cycles.
+
+Changes to the bank order and the ring were tried on a copy of the RTL,
+with the results below. None was kept. A different bank order moves the
+writes within the same busy window, so it shortens some cases and
+lengthens others, and none brings S3 with 120 stubs or S6 within 432
+cycles. A ring of 32 entries gains 5 to 14 cycles for eight more entries
+of 127 flops.
+
+.. list-table:: Interval in cycles on a copy of the RTL
+   :header-rows: 1
+
+   * - Variant
+     - ``screen``
+     - ``workload``
+     - ``homes``
+     - Twelve events as ``screen``
+     - S3, 120 stubs
+     - S6, 120 stubs
+   * - as built (commit 9eae8c1)
+     - 499.0
+     - 364.0
+     - 382.2
+     - 430.7
+     - 435.3
+     - 463.5
+   * - writes ahead of screen reads
+     - 404.0
+     - 352.0
+     - 420.4
+     - 441.6
+     - 455.2
+     - 548.5
+   * - writes and screen reads in turn
+     - 384.0
+     - 351.2
+     - 382.2
+     - 437.1
+     - 458.5
+     - 505.7
+   * - writes ahead while the fetch waits for an admission
+     - 405.0
+     - 349.5
+     - 382.3
+     - 431.5
+     - 447.6
+     - 446.3
+   * - writes ahead of lanes that do not hold the head entry
+     - 394.0
+     - 350.4
+     - 394.9
+     - 433.8
+     - 457.5
+     - 506.2
+   * - ring of 32 entries
+     - 485.0
+     - 364.0
+     - 382.2
+     - 421.4
+     - 426.2
+     - 458.5
+   * - admission not held by result merges
+     - 515.0
+     - 363.9
+     - 381.0
+     - 432.8
+     - 435.0
+     - 461.5
 
 Configuration
 -------------

@@ -687,6 +687,26 @@ test, and is listed here with that reason.
        node register, which run 5 reached through thirteen buffers, and
        124 of run 5's failing endpoints started at ``parked_head`` and
        crossed the queue's select to the stub banks and the screen.
+   * - 8c795ac
+     - The stub screen becomes a ring of 24 seeds with four independent
+       lanes (section Dispatch), with the fixes of review cases S8, S9
+       and S11. Tracks are unchanged. No synthesis figure is recorded
+       for it.
+     - Review case S3. The bench case ``screen`` took 651 cycles an event
+       with lanes that met at every seed.
+
+At commit 9eae8c1 the bench case ``screen`` reports 499 cycles against
+432, and no further RTL change follows. The figure is one interval of
+three events. The interval is set by a loop over two events through the
+two halves of each stub bank. The stubs of an event are written only
+after the event two before it has freed its slot, and they then share
+the bank with the screen reads and update reads. Twelve events of the
+same distribution, run outside the repository, give 430.7 cycles on
+average. Note that the case has 92 candidates and up to 354 updates an
+event, above the bound of section Capacities. Within that bound, S3 with
+120 stubs in each layer gives 435.3 cycles and S6 gives 463.5, and no
+order of the bank's users that was tried brings both within 432. The
+front end document gives the trace and the figures.
 
 Event marker
 ------------
