@@ -502,6 +502,11 @@ Flow settings
        (``ROUTE_HOLD_MARGIN``), without buffer removal; placement
        parasitics read run 5's routed setup 86 ps too well, global-route
        parasitics 15 ps (record of run 6)
+   * - ECO
+     - ``flow/settings/eco.mk``, ``flow/eco_repair.tcl``,
+       ``flow/eco_route.tcl``
+     - the repair of what the finished design still misses, on its
+       extracted parasitics (see ECO stage)
 
 Running the flow
 ----------------
@@ -532,13 +537,151 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
    * - ``make finish``
      - extraction, the final report and the GDS (``6_final.odb``,
        ``6_final.gds``)
+   * - ``make eco-repair``
+     - the ECO's repair and placement on the finished design
+       (``eco/eco_repaired.odb``)
+   * - ``make eco``
+     - the ECO's routing, extraction and GDS (``eco/6_final.odb``,
+       ``eco/6_final.gds``)
    * - ``make signoff``
-     - everything above, then ``signoff`` and the project's own checks
+     - everything above, then ``signoff`` and the project's own checks on
+       the ECO's results
    * - ``make outline``
      - the outline that the present synthesis needs
 
 ``make placed-image`` draws the placed design into ``runs/placed.png``,
 and ``make routed-image`` the routed design into ``runs/routed.png``.
+
+ECO stage
+---------
+
+The ECO stage repairs what the finished design still misses, on the
+parasitics of its routed wires, and routes again only the nets that lost
+their wires. It reads ``6_final.odb`` and ``6_final.spef`` of the flow's
+variant (``base``) and leaves them as they were. Its results go to a
+variant of their own, ``eco``
+(``build/flow/results/asap7/snowdrop_kfs/eco/``), under the names that the
+finishing stage uses, so sign-off and the project's checks read them by
+changing only the variant. ``make signoff`` judges ``eco``, and you judge
+the finished design before its ECO with ``-D variant=base``.
+
+The stage runs in two steps, each stamped by the content of its inputs as
+the other stages are. The repair step (``flow/eco_repair.tcl``, log
+``7_1_eco_repair.log``) does the following:
+
+#. It removes the fill cells, opens an incremental global route on the
+   guides stored in the database, reads the functional constraints with
+   the scan enable free, as the clock tree stage does, and reads the
+   finishing stage's SPEF for the slow and the fast corner. The step never
+   extracts, because extraction rewrites the wires that it reads.
+#. It repairs slew and load, then setup at SS and hold at both corners,
+   with the delay cells freed for hold. Buffer removal is left out,
+   because the incremental global router loses the merged nets
+   (GRT-0013). Pin swaps are left out too, because every swap that the
+   repair tries takes the wires off its nets, even when it is undone.
+#. It locks every cell that the repair left alone and legalizes the new
+   and resized cells around them.
+#. It destroys the wires of every net whose pins changed or whose cells
+   were added, moved or given another footprint, and closes the
+   incremental global route, which gives those nets new guides.
+#. It lists in ``eco_rerouted_nets.txt`` every signal net that has lost
+   its wires and every new net. The list is read from the database,
+   because the timing repair can also take the wires off a net that it
+   left unchanged in the end.
+
+The routing step (``flow/eco_route.tcl``, logs ``7_2_eco_route.log`` and
+``7_2_eco_detailed_route.log``) reads ``eco_repaired.odb`` and runs the
+detailed router over the kept wires, which routes the listed nets and
+leaves the other wires in place. It then fills, connects the supplies and
+writes ``6_final.odb``, ``6_final.sdc``, ``6_final.v`` and ``6_final.def``
+before it extracts ``6_final.spef`` and reports the timing. ORFS streams
+``6_final.gds`` from the DEF. A later functional or metal-only ECO starts
+from ``eco/6_final.odb``.
+
+In the trial described under What has been run, the router's passes
+still covered the whole die and took about as long as a full route of
+that design. Until the stage has run here, plan on a time and memory near
+those of the flow's detailed routing (flow run 6: 89 minutes and 48.7 GB
+at its peak on eight threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``
+     - 10%
+     - a net that the repair buffers is estimated from its global route,
+       which can read its slew low
+   * - ``ECO_SETUP_MARGIN``
+     - 5 ps
+     - the same for the few paths through changed nets
+   * - ``ECO_HOLD_MARGIN``
+     - 5 ps
+     - a new hold buffer's nets are estimated from their global routes
+       until the routing step extracts them
+   * - ``ECO_SETUP_PASSES``
+     - 100
+     - bounds the setup repair
+   * - ``ECO_VARIANT``
+     - ``eco``
+     - the variant of the results
+
+The stage adds no setting to ``flow/config.mk`` and reads ``eco.mk`` from
+``flow/flow.mk``, so a change to it reruns the ECO alone.
+
+Running the ECO on a finished build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` rebuilds only what is out of date, so on a build folder whose
+stages are stamped from the same flow files it runs the two ECO steps
+alone. For a build folder other than ``build/flow``, give its path::
+
+   make eco FLOW_WORK=/path/to/build/flow
+
+The stage writes its results, logs and stamps into that folder, beside the
+``base`` variant.
+
+When the stage fails
+~~~~~~~~~~~~~~~~~~~~
+
+Every failure stops ``make`` with a non-zero exit, and the stage is not
+stamped. The stage fails when:
+
+* OpenROAD stops on an error or crashes in either step;
+* legalization moved a cell that was locked;
+* cells or nets were changed, but no net was found to route again;
+* a net to route has no guides;
+* the detailed router stops, leaves a violation
+  (``eco_route_drc.rpt``) or leaves a net unrouted.
+
+The detailed router can stop with DRT-1231 (a pin without access point)
+on a net that the repair did not touch. The routing step then reads the
+nets named in the error from ``7_2_eco_detailed_route.log``, adds them to
+``eco_access_nets.txt`` and fails. Run ``make eco`` again: the repair step
+is still stamped, and the routing step destroys the wires of those nets
+before it routes, so they are routed again from their stored guides. A
+new repair clears the file. If the error names no net that the step can
+read, it fails with a pointer to the log.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+The ECO stage has not yet run on this design. An earlier trial of an ECO
+on flow run 6's routed database is not recorded: its script and log were
+not kept, so no figure of it is given here. The scripts of commit 647c122
+were run end to end on a small routed example design of the ORFS
+installation, in ASAP7 with the same two corners. That trial found the
+two causes of extra routing that the steps above avoid (extraction in the
+repair session, and pin swaps), and each failure in the list above, apart
+from a real DRT-1231 stop, was seen to stop the stage once. On this
+design, both scripts were only read into OpenROAD with the flow's settings
+against flow run 7's globally placed database (commit 9eae8c1): they
+parse, the constraints load with the tree built, the delay and fill cells
+are found, and recording the 161,078 cells and 156,309 nets takes 2 s and
+7 s. The time, memory and result of the stage on this design are still to
+be measured.
 
 Checking the layout
 -------------------

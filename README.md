@@ -93,9 +93,11 @@ Open:
 - slew at SS on 155 pins (worst 0.373 ns against 0.32 ns), not traced yet;
 - routed utilization 60.3%, over the project's bound of 60.0% (53% at the
   outline plus 7 points for taps, the tree and repair);
-- no ECO stage on the routed database: a trial showed that the detailed
-  router reroutes every net after an ECO (44 GB by a fifth of its first
-  pass), so repairs are made before detailed routing for now;
+- the ECO stage (`make eco`) has not yet run on this design. It repairs
+  the finished design on its extracted parasitics and routes again only
+  the nets that lost their wires (physical design notes, section ECO
+  stage). An earlier ECO trial on run 6's database is not recorded, and
+  its script and log were not kept, so none of its figures stands;
 - the electrical repair after placement buffers wide nets as chains along
   the wire (nine `BUFx16f` in series on the stub screen's head pointer),
   which costs the worst paths about 150 ps before the later repairs;
@@ -123,7 +125,8 @@ the floorplan and scan checks.
 | `make xcheck` | the four-state reset check (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
-| `make signoff` | rebuilds the design to GDS, then runs `signoff` and the project's own checks (hours) |
+| `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, into the variant `eco` |
+| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff` and the project's own checks on the ECO's results (hours) |
 
 On eight threads (flow run 6) synthesis takes about 12 minutes, the
 floorplan 4, placement about 70, the clock tree stage 7, global routing
