@@ -51,17 +51,20 @@ if {[llength $rerouted] > 0} {
       if {![string match {*ERROR DRT-1231*} $line]} {
         continue
       }
+      # Read each word as a net or a pin, with and without its escapes
       foreach word [split $line " "] {
-        set name [string trim $word "().,:'\""]
-        set net [$block findNet $name]
-        if {$net eq "NULL" && [string first / $name] > 0} {
-          set iterm [$block findITerm $name]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
+        set word [string trim $word "().,:'\""]
+        foreach name [lsort -unique [list $word [string map {\\ {}} $word]]] {
+          set net [$block findNet $name]
+          if {$net eq "NULL" && [string first / $name] > 0} {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
           }
-        }
-        if {$net ne "NULL" && [$net getName] ni $found && [$net getName] ni $rerouted} {
-          lappend found [$net getName]
+          if {$net ne "NULL" && [$net getName] ni $found && [$net getName] ni $rerouted} {
+            lappend found [$net getName]
+          }
         }
       }
     }
