@@ -680,8 +680,16 @@ design, both scripts were only read into OpenROAD with the flow's settings
 against flow run 7's globally placed database (commit 9eae8c1): they
 parse, the constraints load with the tree built, the delay and fill cells
 are found, and recording the 161,078 cells and 156,309 nets takes 2 s and
-7 s. The time, memory and result of the stage on this design are still to
-be measured.
+7 s. The repair step, with only the SPEF left out, also ran on run 7's
+globally routed database (``5_1_grt.odb`` after the routing stage's
+repair, since run 7 was stopped in detailed routing). On global-route
+parasitics it inserted 330 buffers on 167 nets for slew, 10 buffers for
+setup and 10 hold buffers, legalized the 393 new and resized cells (at
+most 14.8 um) around 169,031 locked ones, and ended at +4.6 ps in setup
+and +5.0 ps in hold, in 7 minutes and 5.3 GB on four threads. Its
+incremental global route closed with congestion (GRT-0115), which the
+stage allows and leaves to the detailed router. The routing step, and
+both steps on a routed database of this design, are still to be run.
 
 Checking the layout
 -------------------
