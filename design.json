@@ -75,7 +75,8 @@
       "+test=homes",
       "+test=capacity",
       "+test=random +seed=1",
-      "+test=screen",
+      "+test=screen +case=screen,screen_fill",
+      "+test=screen +case=screen_blocks,screen_worst",
       "+test=config +seed=1",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",

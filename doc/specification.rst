@@ -253,14 +253,15 @@ track. Later stubs of a layer are accepted, discarded and counted. The
 intakes never stall for an oversized event, so the streams cannot lock up.
 
 An event is fitted every 432 cycles when it has at most 80 candidates
-of four updates each and meets two bounds in every layer and one on the
-screen:
+of four updates each and meets three bounds in every layer:
 
 * the layer's list entries, summed over the seeds, are at most 224;
 * those entries and the layer's stored stubs together are at most 320;
-* the screen time defined below is at most 300 cycles.
+* the screen time defined below and the layer's stored stubs together
+  are at most 342 cycles.
 
-Beyond these bounds the block stays correct and is slower.
+The bounds are sufficient, not necessary. Beyond them the block stays
+correct, and an event may take longer than 432 cycles.
 
 A stub bank serves three users in each interval: the screen reads every
 list entry once, the updates read one stub for every node at the layer
@@ -273,35 +274,70 @@ That margin is an estimate from the pipeline latencies.
 
 The screen holds 24 seeds in a ring and each of its four lanes goes
 through them at its own pace, so a seed enters the ring only when the
-seed 24 places before it has been screened in every layer. With
-``w(s, L)`` the trimmed list length of seed ``s`` in layer ``L``, the
-screen time is the largest ``e(S - 1, L)`` of the event's ``S`` seeds,
-where::
+seed 24 places before it has been screened in every layer. The screen
+time is counted for the event alone, starting from an empty ring. Its
+seeds, then its delimiter, are the entries ``k = 0, 1, ...``, and
+``w(k, L)`` is the trimmed list length of entry ``k`` in layer ``L`` (0
+for the delimiter). Entry ``k`` can first be read in cycle ``a(k)``, lane
+``L`` has finished its list in cycle ``e(k, L)`` (the cycle after its last
+read), and the entry is done in cycle ``f(k)``::
 
-    e(s, L) = max(e(s - 1, L), max over K of e(s - 24, K)) + w(s, L)
+    a(k)    = max(a(k - 1) + 1, f(k - 24) + 11)
+    e(k, L) = max(e(k - 1, L), a(k)) + w(k, L)
+    f(k)    = max(f(k - 1), e(k, 0), e(k, 1), e(k, 2), e(k, 3))
 
-and ``e`` of a seed before the first is 0. While no lane gets 24 seeds
-ahead of another, the screen time equals the largest list total of a
-layer. Update reads, the fetch and the six-stage lane pipeline add about
-115 cycles to it, which leaves 432 cycles for 300.
+with ``a(0) = 0``, ``e`` and ``f`` of an entry before the first taken as
+0, and the term ``f(k - 24)`` left out for ``k`` below 24. The screen time
+is ``f`` of the delimiter. The first term of ``a(k)`` is the fetch, which
+lands one seed or delimiter a cycle, seeds without any list included.
+The second is the refill: entry ``k`` takes the place that entry
+``k - 24`` frees, and a lane reads it at the earliest 11 cycles after that
+entry is done (six lane stages to its ``done`` bit, the hand-over, the
+fetch, the landing and the lane's two registers). While
+no lane waits for the ring or the fetch, the screen time is the largest
+list total of a layer.
 
-The ring depth is the smallest that keeps the second design review's case
-S3 within the interval with margin. Its 80 seeds come in four blocks of
-20, and each block has seven-entry lists in one layer and one entry in
-the others, so every layer has 200 entries. Lanes that met at every seed
-took the sum of each seed's longest list, 560 cycles. By the rule above
-the case takes 320 cycles with a ring of 16, 301 with 20 and 297 with 24.
-With update reads at the case's rate of 87 an event on each bank, a cycle
-model of the screen alone estimates up to 444, 430 and 412 cycles. A ring of 20
-leaves 2 cycles, and 24 leaves 20. Deeper rings gain about 5 cycles for
-every four entries.
+The third bound counts the shares of the bank whose users finish last.
+While an event is screened, the bank's halves hold it and the event
+before it, so the stubs of the event after it can only be written once
+the event before has released its half. That happens about 100 cycles
+after the screen of the event before has ended, because the updates of
+its last seed take 72 cycles and a half is released about 28 cycles after
+the last update read. In the worst case the lane reads the bank in every
+cycle from then to the end of the screen, so the writes follow the
+screen, and each of up to 80 update reads takes one more cycle of the
+bank, from the lane or from the writes. The following event is admitted
+and its first entry read about 10 cycles after its last stub is written
+(the delimiter, the admission decision, the fetch, the landing and the
+lane's registers). An interval therefore takes at most the screen time,
+the layer's stored stubs, 80 and 10 cycles, so the bound is
+432 - 80 - 10 = 342.
+With every stub written before the screen ends, the same count without
+the stubs bounds the screen alone. Note that a seed without any list
+still costs a fetch cycle, so such seeds add to the screen time although
+they add no entry.
+
+The ring depth of 24 was chosen on the second design review's case S3.
+Its 80 seeds come in four blocks of 20, and each block has seven-entry
+lists in one layer and one entry in the others, so every layer has 200
+entries. Lanes that met at every seed took the sum of each seed's longest
+list, 560 cycles. By the rule above the case takes 342 cycles with a ring
+of 16, 312 with 20, 308 with 24 and 300 with 32, so beyond 20 entries a
+deeper ring gains about 4 cycles for every four entries. With the 80 stubs of its own
+tracks, S3 lies beyond the third bound at every depth up to 32 (388 with
+24 entries), and only a ring of 48 seeds would bring it within (322). The
+review's cases S6 and S7 lie beyond it too. S6 puts 48 seeds without
+lists ahead of S3 and stores 120 stubs a layer, so its screen time is 356
+cycles and 476 with the stubs. S7 has 88 seeds in blocks of 22 with
+seven-entry lists and 40 stubs a layer, which gives 340 and 380. The
+verification document gives the measured intervals of these cases.
 
 Note that the entry bound alone would not be enough. Seven-entry lists
 in layer 0 for seeds 0 to 31 and in layer 3 for seeds 48 to 79 keep 224
 entries in each layer, yet layer 3 cannot start until the ring has moved
-past seed 24, and the rule gives 399 cycles with 24 entries. Bringing
-such an event to 231 cycles would take a ring of 48 seeds, about twice
-the area, so the screen-time bound stands instead.
+past seed 24, and the rule gives 410 cycles with 24 entries. A ring of
+48 seeds would bring such an event to 272 cycles, at about twice the
+area, so the screen bound stands instead.
 
 Fitting
 -------

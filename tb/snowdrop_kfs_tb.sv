@@ -15,6 +15,7 @@ module snowdrop_kfs_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int EVENT_SEEDS = 128;
   localparam int EVENT_STUBS = 128;
+  localparam int INTERVAL_LIMIT = 432;
 
   // Random streams
   localparam int RANDOM_TRACK = 5;
@@ -252,7 +253,15 @@ module snowdrop_kfs_tb;
   logic [35:0] meta_file [16];
   logic [35:0] config_a_file [16];
   logic [35:0] config_b_file [16];
+  logic [35:0] config_next_file [16];
   logic [35:0] counts_file [16];
+
+  // Cases of a run, sent one after another as groups of events
+  localparam int MAX_GROUPS = 8;
+  int group_total = 0;
+  string group_name [MAX_GROUPS];
+  int group_first [MAX_GROUPS + 1];
+  logic [35:0] group_counts [MAX_GROUPS][2];
 
   int channel_total [CHANNELS];
   int track_total = 0;
@@ -268,8 +277,8 @@ module snowdrop_kfs_tb;
   int lead_in_number = 0;
   logic [111:0] lead_in_junk [CHANNELS];
 
-  function automatic string case_file(string name);
-    return {case_root, "/", case_name, "/", name};
+  function automatic string case_file(string folder, string name);
+    return {case_root, "/", folder, "/", name};
   endfunction
 
   function automatic int count_entries(input logic [35:0] values [16]);
@@ -469,50 +478,138 @@ module snowdrop_kfs_tb;
     return SET_UNKNOWN;
   endfunction
 
+  // Split the case plusarg at its commas
+  task automatic split_cases();
+    int start = 0;
+    group_total = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        if (group_total == MAX_GROUPS || i == start) begin
+          fail($sformatf("case list %s: at most %0d names, none empty", case_name, MAX_GROUPS));
+          finish_run();
+          return;
+        end
+        group_name[group_total] = case_name.substr(start, i - 1);
+        group_total++;
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // Append one case's vectors behind those already loaded
+  task automatic load_group(int group);
+    string folder;
+    int beats [CHANNELS];
+    int tracks;
+    int events;
+    int sets;
+    folder = group_name[group];
+    for (int i = 0; i < 16; i++) begin
+      meta_file[i] = 36'hF_0000_0000;
+      config_next_file[i] = 36'hF_0000_0000;
+      counts_file[i] = 36'hF_0000_0000;
+    end
+    $readmemh(case_file(folder, "meta.hex"), meta_file);
+    if (count_entries(meta_file) < 8) begin
+      fail($sformatf("%s holds %0d values, 8 are needed", case_file(folder, "meta.hex"), count_entries(meta_file)));
+      finish_run();
+      return;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      beats[channel] = int'(meta_file[channel][31:0]);
+    end
+    tracks = int'(meta_file[5][31:0]);
+    events = int'(meta_file[6][31:0]);
+    sets = int'(meta_file[7][31:0]);
+    if (channel_total[0] + beats[0] > MAX_SEED_BEATS || track_total + tracks > MAX_TRACK_BEATS
+        || event_total + events > MAX_EVENTS || events < 1) begin
+      fail("case is larger than the testbench arrays");
+      finish_run();
+      return;
+    end
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      if (channel_total[channel] + beats[channel] > MAX_STUB_BEATS) begin
+        fail("case is larger than the testbench arrays");
+        finish_run();
+        return;
+      end
+    end
+    if (group > 0 && (sets > 1 || config_sets > 1)) begin
+      fail("cases sent in one run must have one configuration set each");
+      finish_run();
+      return;
+    end
+
+    $readmemh(case_file(folder, "seeds.hex"), seed_file, channel_total[0], channel_total[0] + beats[0] - 1);
+    $readmemh(case_file(folder, "stub0.hex"), stub0_file, channel_total[1], channel_total[1] + beats[1] - 1);
+    $readmemh(case_file(folder, "stub1.hex"), stub1_file, channel_total[2], channel_total[2] + beats[2] - 1);
+    $readmemh(case_file(folder, "stub2.hex"), stub2_file, channel_total[3], channel_total[3] + beats[3] - 1);
+    $readmemh(case_file(folder, "stub3.hex"), stub3_file, channel_total[4], channel_total[4] + beats[4] - 1);
+    $readmemh(case_file(folder, "tracks.hex"), track_a_file, track_total, track_total + tracks - 1);
+    $readmemh(case_file(folder, "events.hex"), event_file, event_total, event_total + events - 1);
+    $readmemh(case_file(folder, "counts.hex"), counts_file);
+    if (group == 0) begin
+      config_sets = sets;
+      $readmemh(case_file(folder, "config.hex"), config_a_file);
+      if (config_sets > 1) begin
+        $readmemh(case_file(folder, "tracks_b.hex"), track_b_file, 0, tracks - 1);
+        $readmemh(case_file(folder, "config_b.hex"), config_b_file);
+      end
+    end else begin
+      $readmemh(case_file(folder, "config.hex"), config_next_file);
+      if (config_next_file != config_a_file) begin
+        fail($sformatf("case %s has another configuration than case %s", folder, group_name[0]));
+        finish_run();
+        return;
+      end
+    end
+
+    // Place the case's events behind the earlier ones
+    for (int e = event_total; e < event_total + events; e++) begin
+      event_number[e] = int'(event_file[e][103:96]);
+      event_first[0][e] = int'(event_file[e][95:80]) + channel_total[0];
+      for (int layer = 0; layer < 4; layer++) begin
+        event_first[layer + 1][e] = int'(event_file[e][79 - 16 * layer -: 16]) + channel_total[layer + 1];
+      end
+      track_first[e] = int'(event_file[e][15:0]) + track_total;
+    end
+    group_first[group] = event_total;
+    event_total += events;
+    group_first[group + 1] = event_total;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_total[channel] += beats[channel];
+    end
+    track_total += tracks;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      event_first[channel][event_total] = channel_total[channel];
+    end
+    track_first[event_total] = track_total;
+    group_counts[group][0] = counts_file[0];
+    group_counts[group][1] = counts_file[1];
+  endtask
+
   task automatic load_case();
     int loaded;
     int stub_count [4];
     for (int i = 0; i < 16; i++) begin
-      meta_file[i] = 36'hF_0000_0000;
       config_a_file[i] = 36'hF_0000_0000;
       config_b_file[i] = 36'hF_0000_0000;
-      counts_file[i] = 36'hF_0000_0000;
     end
-    $readmemh(case_file("meta.hex"), meta_file);
-    if (count_entries(meta_file) < 8) begin
-      fail($sformatf("%s holds %0d values, 8 are needed", case_file("meta.hex"), count_entries(meta_file)));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_total[channel] = 0;
+    end
+    track_total = 0;
+    event_total = 0;
+    split_cases();
+    if (group_total > 1 && repeats > 1) begin
+      fail("a run with several cases makes one pass");
       finish_run();
     end
-    channel_total[0] = int'(meta_file[0][31:0]);
-    for (int layer = 0; layer < 4; layer++) begin
-      channel_total[layer + 1] = int'(meta_file[layer + 1][31:0]);
+    for (int group = 0; group < group_total && !run_finished; group++) begin
+      load_group(group);
     end
-    track_total = int'(meta_file[5][31:0]);
-    event_total = int'(meta_file[6][31:0]);
-    config_sets = int'(meta_file[7][31:0]);
-    if (channel_total[0] > MAX_SEED_BEATS || track_total > MAX_TRACK_BEATS || event_total > MAX_EVENTS || event_total < 1) begin
-      fail("case is larger than the testbench arrays");
-      finish_run();
-    end
-    for (int channel = 1; channel < CHANNELS; channel++) begin
-      if (channel_total[channel] > MAX_STUB_BEATS) begin
-        fail("case is larger than the testbench arrays");
-        finish_run();
-      end
-    end
-
-    $readmemh(case_file("seeds.hex"), seed_file, 0, channel_total[0] - 1);
-    $readmemh(case_file("stub0.hex"), stub0_file, 0, channel_total[1] - 1);
-    $readmemh(case_file("stub1.hex"), stub1_file, 0, channel_total[2] - 1);
-    $readmemh(case_file("stub2.hex"), stub2_file, 0, channel_total[3] - 1);
-    $readmemh(case_file("stub3.hex"), stub3_file, 0, channel_total[4] - 1);
-    $readmemh(case_file("tracks.hex"), track_a_file, 0, track_total - 1);
-    $readmemh(case_file("events.hex"), event_file, 0, event_total - 1);
-    $readmemh(case_file("config.hex"), config_a_file);
-    $readmemh(case_file("counts.hex"), counts_file);
-    if (config_sets > 1) begin
-      $readmemh(case_file("tracks_b.hex"), track_b_file, 0, track_total - 1);
-      $readmemh(case_file("config_b.hex"), config_b_file);
+    if (run_finished) begin
+      return;
     end
     loaded = count_entries(config_a_file);
     if (loaded != 5 || (config_sets > 1 && count_entries(config_b_file) != 5)) begin
@@ -524,20 +621,6 @@ module snowdrop_kfs_tb;
       set_value[SET_B][r] = (config_sets > 1) ? config_b_file[r][31:0] : config_a_file[r][31:0];
       set_value[SET_RESET][r] = (r < 4) ? WINDOW_RESET : CUT_RESET;
     end
-
-    // Split the streams into events
-    for (int e = 0; e < event_total; e++) begin
-      event_number[e] = int'(event_file[e][103:96]);
-      event_first[0][e] = int'(event_file[e][95:80]);
-      for (int layer = 0; layer < 4; layer++) begin
-        event_first[layer + 1][e] = int'(event_file[e][79 - 16 * layer -: 16]);
-      end
-      track_first[e] = int'(event_file[e][15:0]);
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      event_first[channel][event_total] = channel_total[channel];
-    end
-    track_first[event_total] = track_total;
 
     // Check the framing of the vectors
     for (int e = 0; e < event_total; e++) begin
@@ -568,22 +651,25 @@ module snowdrop_kfs_tb;
       dropped[e][SET_B] = (config_sets > 1) ? screen_dropped(e, SET_B) : dropped[e][SET_A];
     end
 
-    // Compare the counts of one pass with the model's
-    for (int set = 0; set < config_sets; set++) begin
-      int seeds_total = 0;
-      int stubs_total = 0;
-      int dropped_total = 0;
-      logic [31:0] expected;
-      for (int e = 0; e < event_total; e++) begin
-        seeds_total += seeds_over[e];
-        dropped_total += dropped[e][set];
-        for (int layer = 0; layer < 4; layer++) begin
-          stubs_total += stubs_over[e][layer];
+    // Compare the counts of one pass of each case with the model's
+    for (int group = 0; group < group_total; group++) begin
+      for (int set = 0; set < config_sets; set++) begin
+        int seeds_total = 0;
+        int stubs_total = 0;
+        int dropped_total = 0;
+        logic [31:0] expected;
+        for (int e = group_first[group]; e < group_first[group + 1]; e++) begin
+          seeds_total += seeds_over[e];
+          dropped_total += dropped[e][set];
+          for (int layer = 0; layer < 4; layer++) begin
+            stubs_total += stubs_over[e][layer];
+          end
         end
-      end
-      expected = {8'(saturate_count(dropped_total)), 8'(saturate_count(seeds_total)), 8'(saturate_count(stubs_total)), 8'h00};
-      if (counts_file[set][35:32] != 4'h0 || expected !== counts_file[set][31:0]) begin
-        fail($sformatf("vectors: COUNTS of set %0d from the screen rules is %08h, counts.hex holds %09h", set, expected, counts_file[set]));
+        expected = {8'(saturate_count(dropped_total)), 8'(saturate_count(seeds_total)), 8'(saturate_count(stubs_total)), 8'h00};
+        if (group_counts[group][set][35:32] != 4'h0 || expected !== group_counts[group][set][31:0]) begin
+          fail($sformatf("vectors: COUNTS of case %s, set %0d, from the screen rules is %08h, counts.hex holds %09h",
+                         group_name[group], set, expected, group_counts[group][set]));
+        end
       end
     end
 
@@ -1827,20 +1913,33 @@ module snowdrop_kfs_tb;
     $display("[%0t] registers: GENERATION %0d, APPLIED %08h, COUNTS %08h", $realtime, fabric_generation, applied, counts);
   endtask
 
-  // Mean interval between the delimiters of successive events, the first interval left out
+  // Mean interval between the delimiters of successive events of each case, the first interval left out
+  // The first interval of a case also holds the filling of the pipeline, or the change from the case before.
   task automatic report_interval();
-    int count;
-    real mean;
-    count = events_in_run();
-    if (count < 3 || count > MAX_EVENTS) begin
-      fail("the interval needs at least three events");
-      return;
-    end
-    mean = real'(delimiter_edge[count - 1] - delimiter_edge[1]) / real'(count - 2);
-    $display("[%0t] %0d events, delimiters at core cycles %0d to %0d, mean interval %0.1f cycles", $realtime, count,
-             delimiter_edge[0], delimiter_edge[count - 1], mean);
-    if (test_name == "workload") begin
-      $display("FIGURE event_interval_cycles %0d", int'($ceil(mean)));
+    bit limited;
+    limited = (test_name == "screen" || test_name == "workload");
+    for (int group = 0; group < group_total; group++) begin
+      int first;
+      int count;
+      real mean;
+      first = group_first[group];
+      count = group_first[group + 1] - first;
+      if (group_total == 1) begin
+        count = events_in_run();
+      end
+      if (count < 3 || first + count > MAX_EVENTS) begin
+        fail($sformatf("case %s: the interval needs at least three events", group_name[group]));
+        continue;
+      end
+      mean = real'(delimiter_edge[first + count - 1] - delimiter_edge[first + 1]) / real'(count - 2);
+      $display("[%0t] case %s: %0d events, delimiters at core cycles %0d to %0d, mean interval %0.1f cycles", $realtime,
+               group_name[group], count, delimiter_edge[first], delimiter_edge[first + count - 1], mean);
+      if (limited && mean > real'(INTERVAL_LIMIT)) begin
+        fail($sformatf("case %s: mean interval %0.1f cycles is above %0d", group_name[group], mean, INTERVAL_LIMIT));
+      end
+      if (test_name == "workload") begin
+        $display("FIGURE event_interval_cycles %0d", int'($ceil(mean)));
+      end
     end
   endtask
 
@@ -1955,7 +2054,7 @@ module snowdrop_kfs_tb;
     $display("[%0t] test %s, case %s, seed %0d, core period %0.4f ns, fabric period %0.1f ns", $realtime, test_name,
              case_name, run_seed, core_period_ns, fabric_period_ns);
     load_case();
-    if (error_count > 0) begin
+    if (error_count > 0 && !run_finished) begin
       finish_run();
     end
     primary_set = SET_A;
@@ -2027,6 +2126,8 @@ module snowdrop_kfs_tb;
     end
     if (core_resets == 1 && !deferred_compare && events_in_run() >= 3) begin
       report_interval();
+    end else if (test_name == "screen" || test_name == "workload") begin
+      fail("the event interval was not measured");
     end
     $display("[%0t] event marker checked in %0d cycles of core reset alone and %0d right after, %0d cycles of fabric reset alone and %0d right after",
              $realtime, marker_in_core_reset, marker_after_core_reset, marker_in_fabric_reset, marker_after_fabric_reset);

@@ -132,8 +132,13 @@ class Event:
     def list_total(self, layer):
         return sum(seed.counts[layer] for seed in self.seeds[:model.MAX_SEEDS])
 
-    def screen_time(self):
-        return sum(max(1, max(seed.counts)) for seed in self.seeds[:model.MAX_SEEDS])
+    def trimmed(self):
+        stored = [min(model.MAX_STUBS, len(stubs)) for stubs in self.stubs]
+        return [[max(0, min(count, stored[layer] - pointer)) for layer, (pointer, count)
+                 in enumerate(zip(seed.pointers, seed.counts))] for seed in self.seeds[:model.MAX_SEEDS]]
+
+    def stored(self, layer):
+        return min(model.MAX_STUBS, len(self.stubs[layer]))
 
 
 def sorted_event(number, config, rng, truths, counts, extras=None, order=None):
@@ -160,6 +165,104 @@ def sorted_event(number, config, rng, truths, counts, extras=None, order=None):
             lengths.append(count)
         event.seeds.append(Seed(*states[rank], tuple(pointers), tuple(lengths)))
     return event
+
+
+def table_event(number, config, rng, lengths, stored, fitted=None, share=1):
+    """Build an event from a table of list lengths, one row a seed in seed order
+
+    Every fitted seed finds its own true stub in each layer where its list is not empty, and nothing else,
+    so it has one candidate. Groups of share fitted seeds follow one track and share its stubs. Seeds that
+    are not fitted sit 3000 away in z from their track and find nothing. The layers are filled to stored
+    stubs with stubs 3000 away in the other direction.
+    """
+    fitted = fitted if fitted is not None else [any(row) for row in lengths]
+    tracks = (sum(fitted) + share - 1) // share
+    if tracks > stored:
+        raise ValueError("more tracks than stored stubs")
+    event = Event(number, config, rng)
+    steps = sorted(rng.sample(range(-60, 61), tracks))
+    truths = [random_truth(rng, phi=(1900 * step - 100, 1900 * step + 100), curv=200) for step in steps]
+    centres = [tuple(clip(value) for value in truth) for truth in truths]
+    track_of = list(range(tracks)) * share
+    rng.shuffle(track_of)
+    for layer in range(model.LAYERS):
+        r = RADII[layer]
+        own = [event.make_stub("T", truth, centres[track], layer, r) for track, truth in enumerate(truths)]
+        filler = []
+        while len(own) + len(filler) < stored:
+            track = rng.randrange(tracks)
+            stub = event.make_stub("T", truths[track], centres[track], layer, r)
+            filler.append(Stub(stub.phi, clip(stub.z - 3000), r))
+        event.stubs[layer] = own + filler
+
+    for position, row in enumerate(lengths):
+        if fitted[position]:
+            track = track_of.pop()
+            state = seed_state(truths[track], rng, (20, 20, 40, 40))
+            expect = {"kept": [1 if count else 0 for count in row], "candidates": 1,
+                      "hits": sum(1 for count in row if count)}
+        else:
+            track = rng.randrange(tracks)
+            truth = truths[track]
+            state = seed_state((truth[0], truth[1], truth[2] + 3000, truth[3]), rng, (20, 20, 40, 40))
+            expect = {"candidates": 0}
+        pointers = []
+        for count in row:
+            low = max(0, track - count + 1)
+            high = min(track, stored - count) if count else 0
+            pointers.append(rng.randint(low, high) if count else rng.randrange(stored))
+        event.expect[position] = expect
+        event.seeds.append(Seed(*state, tuple(pointers), tuple(row)))
+    return event
+
+
+def blocks(seeds, block):
+    """List lengths of review case S3: seeds in blocks, each block with seven entries in one layer, one elsewhere"""
+    return [tuple(7 if (position // block) % model.LAYERS == layer else 1 for layer in range(model.LAYERS))
+            for position in range(seeds)]
+
+
+# Screen timing
+# ring_time is the screen-time rule of the specification (section Capacities). The fetch lands one ring entry a
+# cycle, a lane reads one list entry a cycle, and the place of a seed is read again REFILL cycles after that seed
+# is done. An event is taken alone, starting with an empty ring, and its delimiter takes an entry.
+
+RING = 24
+REFILL = 11
+
+
+def ring_time(rows, fetch=True, refill=REFILL):
+    ready = []
+    freed = []
+    ends = [0] * model.LAYERS
+    for index, row in enumerate(list(rows) + [[0] * model.LAYERS]):
+        start = ready[index - 1] + 1 if index and fetch else 0
+        if index >= RING:
+            start = max(start, freed[index - RING] + refill)
+        ready.append(start)
+        ends = [max(ends[layer], start) + row[layer] for layer in range(model.LAYERS)]
+        finish = max(ends) if any(row) else start
+        freed.append(max(freed[-1] if freed else 0, finish))
+    return freed[-1]
+
+
+# Bounds of an event that is fitted every 432 cycles
+MAX_CANDIDATES = 80
+ENTRY_BOUND = 224
+BANK_BOUND = 320
+SCREEN_BOUND = 342
+
+
+def within_bounds(event, candidates):
+    rows = event.trimmed()
+    screen = ring_time(rows)
+    for layer in range(model.LAYERS):
+        entries = sum(row[layer] for row in rows)
+        if entries > ENTRY_BOUND or entries + event.stored(layer) > BANK_BOUND:
+            return False
+        if screen + event.stored(layer) > SCREEN_BOUND:
+            return False
+    return candidates <= MAX_CANDIDATES
 
 
 # Reciprocal table sweep
@@ -360,11 +463,16 @@ def report(name, events, result, result_b, seed_beats, stub_beats):
     failures = sum(event.failures for event in result.events)
     small = sum(c.small_variance for e in result.events for s in e.seeds for c in s.candidates)
     list_total = max(event.list_total(layer) for event in events for layer in range(model.LAYERS))
-    screen_time = max(event.screen_time() for event in events)
+    screen_times = [ring_time(event.trimmed()) for event in events]
+    shares = [time + max(event.stored(layer) for layer in range(model.LAYERS))
+              for time, event in zip(screen_times, events)]
+    inside = sum(1 for event, event_result in zip(events, result.events)
+                 if within_bounds(event, event_result.candidates))
     print(f"{name}: {len(events)} events, {seeds} seeds, {candidates} candidates, {updates} updates, "
           f"{failures} failures, {len(result.tracks)} track beats")
     print(f"  beats: seeds {len(seed_beats)}, stubs {[len(beats) for beats in stub_beats]}; "
-          f"largest list total {list_total}, screen time {screen_time}; "
+          f"largest list total {list_total}, screen time {min(screen_times)} to {max(screen_times)}, "
+          f"with the stubs {min(shares)} to {max(shares)}, {inside} events within the bounds; "
           f"S below 1 in {small} projections; COUNTS 0x{result.counts.register():08x}")
     if result_b is not None:
         changed = sum(1 for a, b in zip(result.tracks, result_b.tracks) if a != b)
@@ -657,7 +765,7 @@ def case_random():
 
 
 def workload_lengths(rng, seeds):
-    """Give 64 seeds a longest list of 3 and the rest 2, so the screen time is 224"""
+    """Give 64 seeds a longest list of 3 and the rest 2, so lanes that met at every seed would take 224 cycles"""
     longest = [3] * 64 + [2] * (seeds - 64)
     rng.shuffle(longest)
     table = {}
@@ -682,8 +790,7 @@ def case_workload():
         rng.shuffle(order)
         event = sorted_event(number, config, rng, truths, lambda rank, layer: lengths[rank, layer], order=order)
         event.expect = {index: {"kept": [1, 1, 1, 1], "hits": 4, "failed": [None]} for index in range(80)}
-        assert event.screen_time() <= 224
-        assert all(event.list_total(layer) <= 224 for layer in range(model.LAYERS))
+        assert within_bounds(event, len(event.seeds))
         events.append(event)
     return write_case("workload", events, config)
 
@@ -709,7 +816,7 @@ def case_screen():
     rng = random.Random(909)
     config = Config()
     events = []
-    for number in range(80, 83):
+    for number in range(80, 90):
         phis = sorted(rng.sample(range(-40, 41), 80))
         truths = [random_truth(rng, phi=(3000 * phi - 300, 3000 * phi + 300), curv=300) for phi in phis]
         order = list(range(80))
@@ -730,10 +837,66 @@ def case_screen():
     return write_case("screen", events, config)
 
 
+# Screen cases at and beyond the bounds
+
+def case_screen_fill():
+    rng = random.Random(919)
+    config = Config()
+    rows = [(0, 0, 0, 0)] * 48 + blocks(80, 20)
+    events = [table_event(number, config, rng, rows, 120) for number in range(100, 110)]
+    return write_case("screen_fill", events, config)
+
+
+def case_screen_blocks():
+    rng = random.Random(929)
+    config = Config()
+    events = []
+    for number in range(110, 120):
+        fitted = [True] * 88
+        for block in range(model.LAYERS):
+            for position in rng.sample(range(22), 2):
+                fitted[22 * block + position] = False
+        events.append(table_event(number, config, rng, blocks(88, 22), 40, fitted, share=2))
+    return write_case("screen_blocks", events, config)
+
+
+def spread_lengths(rng, entries, seeds=80):
+    """Spread a layer's entries evenly over the seeds, in a random order for each layer"""
+    columns = []
+    for _ in range(model.LAYERS):
+        base, extra = divmod(entries, seeds)
+        column = [base + 1] * extra + [base] * (seeds - extra)
+        rng.shuffle(column)
+        columns.append(column)
+    return [tuple(column[position] for column in columns) for position in range(seeds)]
+
+
+def case_screen_worst():
+    """An event on the screen bound whose every bank is busy for as long as the bounds allow
+
+    Each layer has 224 entries and 96 stubs, the entry and bank bounds, and 80 candidates of four updates, so a
+    bank serves 224 reads, 96 writes and 80 update reads in each event. The entries are spread two or three to a
+    seed over every layer, so no lane waits for another. 22 seeds without lists go first. Each costs a fetch cycle
+    in which no lane can read, and the stubs of the event after next cannot be written yet, because the event
+    before still holds its halves. They raise the screen time from 224 to 246 cycles, and to 342 with the stubs.
+    """
+    rng = random.Random(939)
+    config = Config()
+    events = []
+    for number in range(120, 130):
+        rows = [(0, 0, 0, 0)] * 22 + spread_lengths(rng, ENTRY_BOUND)
+        event = table_event(number, config, rng, rows, BANK_BOUND - ENTRY_BOUND)
+        rows = event.trimmed()
+        assert ring_time(rows) + BANK_BOUND - ENTRY_BOUND == SCREEN_BOUND
+        events.append(event)
+    return write_case("screen_worst", events, config)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for case in (case_basic, case_parting, case_empty, case_homes, case_capacity,
-                 case_random, case_workload, case_config, case_screen):
+                 case_random, case_workload, case_config, case_screen, case_screen_fill, case_screen_blocks,
+                 case_screen_worst):
         case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {size} bytes")
