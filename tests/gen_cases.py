@@ -816,7 +816,7 @@ def case_screen():
     rng = random.Random(909)
     config = Config()
     events = []
-    for number in range(80, 90):
+    for number in range(80, 100):
         phis = sorted(rng.sample(range(-40, 41), 80))
         truths = [random_truth(rng, phi=(3000 * phi - 300, 3000 * phi + 300), curv=300) for phi in phis]
         order = list(range(80))
@@ -843,7 +843,7 @@ def case_screen_fill():
     rng = random.Random(919)
     config = Config()
     rows = [(0, 0, 0, 0)] * 48 + blocks(80, 20)
-    events = [table_event(number, config, rng, rows, 120) for number in range(100, 110)]
+    events = [table_event(number, config, rng, rows, 120) for number in range(100, 120)]
     return write_case("screen_fill", events, config)
 
 
@@ -851,7 +851,7 @@ def case_screen_blocks():
     rng = random.Random(929)
     config = Config()
     events = []
-    for number in range(110, 120):
+    for number in range(120, 140):
         fitted = [True] * 88
         for block in range(model.LAYERS):
             for position in rng.sample(range(22), 2):
@@ -871,8 +871,8 @@ def spread_lengths(rng, entries, seeds=80):
     return [tuple(column[position] for column in columns) for position in range(seeds)]
 
 
-def case_screen_worst():
-    """An event on the screen bound whose every bank is busy for as long as the bounds allow
+def case_screen_spread():
+    """An event on the screen bound with its lists spread evenly
 
     Each layer has 224 entries and 96 stubs, the entry and bank bounds, and 80 candidates of four updates, so a
     bank serves 224 reads, 96 writes and 80 update reads in each event. The entries are spread two or three to a
@@ -883,11 +883,31 @@ def case_screen_worst():
     rng = random.Random(939)
     config = Config()
     events = []
-    for number in range(120, 130):
+    for number in range(140, 160):
         rows = [(0, 0, 0, 0)] * 22 + spread_lengths(rng, ENTRY_BOUND)
         event = table_event(number, config, rng, rows, BANK_BOUND - ENTRY_BOUND)
-        rows = event.trimmed()
-        assert ring_time(rows) + BANK_BOUND - ENTRY_BOUND == SCREEN_BOUND
+        assert ring_time(event.trimmed()) + BANK_BOUND - ENTRY_BOUND == SCREEN_BOUND
+        events.append(event)
+    return write_case("screen_spread", events, config)
+
+
+def case_screen_worst():
+    """An event on the screen bound that keeps the banks reading when the stub writes could start
+
+    The bank loads are those of screen_spread, but the lanes read in step and in one block. 30 seeds with one
+    entry in each layer go through at the fetch rate, 22 seeds without lists follow, then 24 seeds with seven
+    entries in every layer keep all four banks reading for 168 cycles, and 26 seeds with one entry end the event.
+    The event before releases its halves about 100 cycles into the screen, inside the block, so the stubs of the
+    event after next find every bank taken by reads and are written behind the block. Moving the block earlier or
+    later by a few seeds lets the writes start before it or after it.
+    """
+    rng = random.Random(949)
+    config = Config()
+    rows = [(1, 1, 1, 1)] * 30 + [(0, 0, 0, 0)] * 22 + [(7, 7, 7, 7)] * 24 + [(1, 1, 1, 1)] * 26
+    events = []
+    for number in range(160, 180):
+        event = table_event(number, config, rng, rows, BANK_BOUND - ENTRY_BOUND)
+        assert ring_time(event.trimmed()) + BANK_BOUND - ENTRY_BOUND == SCREEN_BOUND
         events.append(event)
     return write_case("screen_worst", events, config)
 
@@ -896,7 +916,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for case in (case_basic, case_parting, case_empty, case_homes, case_capacity,
                  case_random, case_workload, case_config, case_screen, case_screen_fill, case_screen_blocks,
-                 case_screen_worst):
+                 case_screen_spread, case_screen_worst):
         case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {size} bytes")

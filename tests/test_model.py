@@ -226,7 +226,7 @@ def test_after_reset_discards_to_first_delimiter():
 
 CASES = Path(__file__).resolve().parent / "cases"
 CASE_NAMES = ("basic", "parting", "empty", "homes", "capacity", "random", "workload", "config", "screen", "screen_fill",
-              "screen_blocks", "screen_worst")
+              "screen_blocks", "screen_spread", "screen_worst")
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
