@@ -125,9 +125,8 @@ the Murphi models are those of the protocol models document.
        the ring at its own pace and writes its kept stubs into the seed's
        entry, and a seed leaves in order once all four lanes have written
        it. The specification bounds the screen time by the ring's rule
-       (300 cycles, 297 for the bench case) and derives the depth. Not yet
-       built or measured.
-     - ``screen`` measures it
+       (with the fetch and refill terms of S6) and derives the depth.
+     - ``screen`` (mean interval 431.6 cycles at commit e09ec73)
    * - S4
      - After a fabric reset, the core keeps old cuts when an even number of
        transfers had happened.
@@ -156,9 +155,14 @@ the Murphi models are those of the protocol models document.
      - The screen-time rule includes the fetch of one entry a cycle and the
        11-cycle refill of an entry, and its limit is derived again from a
        cycle model of the screen, admission and arbiter, then confirmed on
-       the bench at that limit.
+       the bench at that limit. Done in the specification as screen time
+       plus stored stubs at most 342 cycles, derived from the bank's
+       shares, which puts this case beyond the bounds (476). At the limit
+       ``screen_spread`` meets the interval and ``screen_worst`` misses it.
      - ``screen_fill`` (48 empty seeds, then S3 with 120 stubs per layer),
-       ``event_interval_cycles`` at most 432
+       ``event_interval_cycles`` at most 432: 459.8 at commit e09ec73, a
+       listed miss; ``screen_spread`` 426.9 and ``screen_worst`` 444.5, a
+       listed miss
    * - S7
      - 88 seeds in blocks of 22, each block with seven entries in one layer
        and one in the others (220 entries per layer, 80 candidates), with
@@ -171,7 +175,8 @@ the Murphi models are those of the protocol models document.
        layer, as one bound on the bank's shares, rather than as a flat
        300 cycles.
      - ``screen_blocks`` (blocks of 22, 40 stubs per layer),
-       ``event_interval_cycles`` at most 432
+       ``event_interval_cycles`` at most 432: 411.0 at commit e09ec73,
+       although the case lies beyond the bound of S6's fix (380)
    * - S8
      - ``done[L]`` is only ever set, by landing or by lane L, and only the
        core reset clears it. Seed 0 keeps its one-entry list of layer 0 in

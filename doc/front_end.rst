@@ -444,11 +444,14 @@ Ring size
 ~~~~~~~~~
 
 The specification derives the depth of 24 entries and the screen-time
-rule that goes with it (section Capacities). The figures below are
-estimates from a cycle model of the ring alone, with the fetch latency
-and the six-stage pipeline, and with update reads taking each bank at
-random at 87 reads an event, the rate of the bench case ``screen``. They
-have not been measured on RTL.
+rule that goes with it (section Capacities). The rule's column below
+counts the fetch and the refill, as the specification now does. The two
+columns after it are estimates from a cycle model of the ring alone,
+with the fetch latency and the six-stage pipeline, and with update reads
+taking each bank at random at 87 reads an event, the rate of the bench
+case ``screen``. On the RTL, with 24 entries, the bench case ``screen``
+measured a mean interval of 431.6 cycles over 20 events (verification
+document, section Event interval).
 
 .. list-table:: Bench case ``screen``, one event of 80 seeds
    :header-rows: 1
@@ -462,19 +465,19 @@ have not been measured on RTL.
      - 651 measured on the RTL, interval
      -
    * - 16
-     - 320
+     - 342
      - 347
      - up to 444
    * - 20
-     - 301
+     - 312
      - 319
      - 384 to 430
    * - 24
-     - 297
+     - 308
      - 315
      - 369 to 412
    * - 32
-     - 289
+     - 300
      - 307
      - 346 to 402
 

@@ -38,7 +38,9 @@ and each new ``APPLIED`` record, so you can follow it in the log.
        phase that depends on the seed
      - 1.0396
    * - ``+case=NAME``
-     - case folder, to run a test on other vectors
+     - case folder, to run a test on other vectors; several names
+       separated by commas are sent one after another in one pass, each
+       as a group of events with its own interval
      - set by the test
    * - ``+cases=DIR``
      - folder that holds the cases
@@ -130,6 +132,9 @@ Every run applies these checks.
        specification and compared with ``counts.hex`` when the case is
        loaded; the mismatch count between the number of discard decisions
        and the number of discarded heads
+   * - event interval
+     - in ``screen`` and ``workload``, the mean interval of every case at
+       most 432 ``core_clk`` cycles (see Event interval)
    * - watchdog
      - no beat moved for 20,000 ``core_clk`` cycles, or 2 ms of simulated
        time, fails the run; a run stops after 20 errors
@@ -192,12 +197,19 @@ Runs
        free.
      - R4
      -
-   * - ``+test=screen``
-     - ``screen``
-     - Seeds with seven-entry lists in one layer and extra in-window
-       stubs. Prints the mean interval between events.
+   * - ``+test=screen +case=screen,screen_blocks,screen_spread``
+     - ``screen``, ``screen_blocks``, ``screen_spread``
+     - The screen cases that meet the interval, 20 events each, sent one
+       case after another with ``track_ready`` always high and no gaps
+       (see Event interval).
      -
-     - S3 (measured)
+     - S3, S7
+   * - ``+test=screen +case=screen_fill,screen_worst``
+     - ``screen_fill``, ``screen_worst``
+     - The screen cases that miss the interval, in a run of their own so
+       that the others stay judged. Listed in ``signoff/pending``.
+     -
+     - S6
    * - ``+test=config +seed=1``
      - ``config``, three passes
      - One stub layer leaves out an event, so that its heads are discarded
@@ -243,8 +255,10 @@ Runs
      - S4
    * - ``+test=workload``
      - ``workload``
-     - Twelve worst-case events (80 seeds, four updates each, screen time
-       224) with ``track_ready`` always high and no gaps. Prints
+     - Twelve worst-case events (80 seeds, four updates each, lists of
+       two or three entries, screen time 191 to 202 cycles by the rule of
+       the specification, 80 stubs a layer) with ``track_ready`` always
+       high and no gaps. Prints
        ``FIGURE event_interval_cycles N``, the mean interval in
        ``core_clk`` cycles between the delimiters of successive events
        with the first interval left out, rounded up. It is also the power
@@ -259,7 +273,7 @@ matter and has no run here.
 Results
 -------
 
-.. list-table:: Runs on the RTL at commit 8a157a7, from ``signoff run signoff/snowdrop_kfs.toml --only design,bench,coverage,mutants -j 4``
+.. list-table:: Runs at commit e09ec73, from ``signoff run signoff/snowdrop_kfs.toml --only design,bench --out build/signoff/bench -j 4``
    :header-rows: 1
 
    * - Run
@@ -267,52 +281,61 @@ Results
      - Wall time
    * - ``basic``
      - pass
-     - 0.05 s
+     - 0.15 s
    * - ``parting``
      - pass
-     - 0.06 s
+     - 0.11 s
    * - ``empty``
      - pass
-     - 0.05 s
+     - 0.16 s
    * - ``homes``
      - pass
-     - 0.60 s
+     - 0.78 s
    * - ``capacity``
      - pass
-     - 0.08 s
+     - 0.14 s
    * - ``random``
      - pass
-     - 0.13 s
-   * - ``screen``
-     - pass (mean interval 651 cycles)
-     - 0.14 s
+     - 0.27 s
+   * - ``screen``, cases ``screen``, ``screen_blocks``, ``screen_spread``
+     - pass, mean intervals 431.6, 411.0 and 426.9 cycles
+     - 1.45 s
+   * - ``screen``, cases ``screen_fill``, ``screen_worst``
+     - fail, mean intervals 459.8 and 444.5 cycles, listed in
+       ``signoff/pending``
+     - 1.64 s
    * - ``config``
      - pass
-     - 0.24 s
+     - 0.77 s
    * - ``core_reset``
      - pass
-     - 0.18 s
+     - 0.31 s
    * - ``fabric_reset``
      - pass
-     - 0.33 s
+     - 0.44 s
    * - ``workload``
-     - pass, ``event_interval_cycles`` 377 (mean 376.2)
-     - 0.16 s
+     - pass, ``event_interval_cycles`` 364 (mean 364.0)
+     - 0.44 s
 
-The eleven runs take about 2.0 s together, and the bench check with its
-Verilator build 59 s. In ``core_reset`` the three resets held
-``core_rst_n`` low for 6, 1 and 11 cycles. After each of them the ready
-outputs and ``track_valid`` were low from edge 4, the beats offered in the
-first cycle after the reset moved at edge 5, and the abort delimiter and
-the resumed events matched. The marker was checked in 32 cycles of core
-reset alone and in 12 cycles right after a reset, and the 56 AHB-Lite
-transfers, the reads made while the core was in reset among them, had no
-wait state. In ``fabric_reset`` the first transfers after the five resets
-waited 2, 1, 2, 0 and 0 cycles, and the marker was checked in 102 cycles
-of fabric reset alone. Before this commit the senders that a reset holds
-were released one cycle after the hold was set, by the rise of the
-previous reset, so the check that the first beat after a reset moves at
-edge 5 was not made. The shortest reset showed the fault.
+The twelve runs take about 6.7 s together, and the bench check with its
+Verilator build 43 s. ``signoff`` gives the bench OPEN, 15 of 16 items,
+with the one failing run on the pending list. Coverage and mutants were
+not run at this commit, because ``signoff`` runs them only when every
+bench run passes (see Coverage and Mutants).
+
+In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
+cycles. After each of them the ready outputs and ``track_valid`` were low
+from edge 4, the beats offered in the first cycle after the reset moved
+at edge 5, and the abort delimiter and the resumed events matched. The
+marker was checked in 32 cycles of core reset alone and in 12 cycles
+right after a reset, and the 56 AHB-Lite transfers, the reads made while
+the core was in reset among them, had no wait state. In ``fabric_reset``
+the first transfers after the five resets waited 2, 1, 2, 0 and 0 cycles,
+and the marker was checked in 101 cycles of fabric reset alone. Before
+commit 8a157a7 the senders that a reset holds were released one cycle
+after the hold was set, by the rise of the previous reset, so the check
+that the first beat after a reset moves at edge 5 was not made. The
+shortest reset showed the fault.
 
 Each check above was seen to fail once. A wrapper that forced one fault
 at the ports of the design for each run gave a failing run for a flipped
@@ -334,15 +357,149 @@ back, and a stub intake that stored stubs beyond 127 over the start of its
 half failed ``capacity`` on the first track of the event that overflows
 every layer.
 
+Event interval
+--------------
+
+The testbench measures the event interval at the track port. It records
+the ``core_clk`` cycle at which each event's track delimiter leaves, and
+for every case of a run it prints the mean interval between successive
+delimiters of that case, with the case's first interval left out, because
+that one holds the filling of the pipeline or the change from the case
+before. In ``screen`` and ``workload`` a case whose mean is above 432
+cycles fails the run with ``ERROR ... mean interval N cycles is above
+432``. Successive events alternate between the two event slots, and a
+mean over an odd number of intervals would lean towards one of them, so
+every screen case has 20 events and the mean takes 18 intervals.
+
+``tests/gen_cases.py`` prints each event's screen time by the rule of the
+specification's section Capacities, the same with the largest stored stub
+count of a layer, and whether the event lies within the bounds of that
+section.
+
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1)
+   :header-rows: 1
+   :widths: 14 42 14 10 20
+
+   * - Case
+     - Events of the case
+     - Screen time, with stubs
+     - Within the bounds
+     - Mean interval
+   * - ``screen``
+     - review case S3: 80 seeds in four blocks of 20, each block with
+       seven entries in one layer and one in the others, 12 seeds with a
+       second in-window stub (92 candidates), 83 or 84 stubs a layer
+     - 303 to 308, 388 to 393
+     - no
+     - 431.6, pass
+   * - ``screen_fill``
+     - review case S6: 48 seeds without lists, then S3 with one
+       candidate a seed, 120 stubs a layer
+     - 356, 476
+     - no
+     - 459.8, fail
+   * - ``screen_blocks``
+     - review case S7: 88 seeds in four blocks of 22 with seven entries in
+       one layer, two seeds of each block without an in-window stub, two
+       seeds on every track, 40 stubs a layer, 80 candidates
+     - 340, 380
+     - no
+     - 411.0, pass
+   * - ``screen_spread``
+     - 22 seeds without lists, then 80 seeds with two or three entries in
+       every layer, 224 entries and 96 stubs a layer, 80 candidates
+     - 246, 342
+     - yes
+     - 426.9, pass
+   * - ``screen_worst``
+     - 30 seeds with one entry a layer, 22 without lists, 24 with seven
+       entries in every layer and 26 with one, 224 entries and 96 stubs a
+       layer, 80 candidates
+     - 246, 342
+     - yes
+     - 444.5, fail
+   * - ``workload``
+     - 80 seeds with two or three entries a layer, 80 stubs a layer
+     - 191 to 202, 271 to 282
+     - yes
+     - 364.0, pass
+
+``screen_worst`` was built from the specification's count for the third
+bound. An event on the bound keeps every bank as busy as the entry and
+bank bounds allow (224 reads, 96 stub writes and 80 update reads a layer),
+spends the 22 cycles that are left on seeds without lists, and reads its
+longest lists when the stubs of the event after next could start to be
+written, about 100 cycles after the screen of the event before has
+ended. ``screen_spread`` spreads its lists evenly and meets the interval.
+``screen_worst`` reads 168 entries of every bank in one block that starts
+about 52 cycles into the screen. Cases that moved this block by whole
+seeds (20 to 36 seeds with one entry ahead of the seeds without lists,
+written outside ``tests/cases`` and not kept) gave mean intervals from
+429.8 to 447.0 cycles over 10 events on the RTL of commit 9eae8c1. The
+longest came with 30 seeds ahead, which is the case kept.
+
+The two cases that miss were each sent alone to a copy of the testbench,
+not kept, that printed the cycle of every stub delimiter and of the
+fourth stub beat of each event.
+
+* In ``screen_worst`` the fourth stub beat of each event moves within 2
+  cycles before to 6 cycles after the track delimiter of the event two
+  before it, so the stub intakes wait for that event to release its
+  halves. The remaining stubs then take 349 to 357 cycles, because the
+  block of seven-entry lists (seeds 52 to 75) holds all four banks, and
+  the event is admitted only after its last stub. The intervals alternate
+  between 432 to 443 and 449 to 456 cycles. The count behind the third bound gives
+  246 + 96 + 80 + 10 = 432 cycles for this case, so the design spends
+  about 13 cycles an event more than that count, and the latencies that
+  the count uses (the release of a half 28 cycles after the last update
+  read, 10 cycles from the last stub written to the next event's first
+  read, the 11-cycle refill) should be compared with the RTL.
+* In ``screen_fill`` the fourth stub beat of each event moves 178 to 180
+  cycles after the track delimiter of the event two before, and the
+  remaining stubs take 173 to 177 cycles. The 48 seeds without lists
+  cost 48 fetch cycles an event, and the 120 stubs a layer wait for
+  cycles that the lanes' seven-entry blocks leave free. Each bank carries
+  200 reads, 80 update reads and 120 writes in an interval of about 460
+  cycles. The case lies beyond the third bound (476).
+
+``screen`` meets the interval by 0.4 cycles. Over 10 events it gave 432.4
+and over 40 events (the case sent four times) 429.0, on the RTL of commit
+9eae8c1, so the margin is within the spread of the measurement.
+
+The check was seen to fail on ``screen_fill`` and ``screen_worst``, which
+is the run listed in ``signoff/pending``. Its log ends with::
+
+    [20238.5 ns] case screen_fill: 20 events, delimiters at core cycles 1426 to 10131, mean interval 459.8 cycles
+    [20238.5 ns] ERROR screen: case screen_fill: mean interval 459.8 cycles is above 432
+    [20238.5 ns] case screen_worst: 20 events, delimiters at core cycles 10564 to 19025, mean interval 444.5 cycles
+    [20238.5 ns] ERROR screen: case screen_worst: mean interval 444.5 cycles is above 432
+    BENCH FAIL
+
+The checks of a run with several cases were each seen to fail on the
+bench of commit e09ec73 with ``+test=screen`` and these case lists:
+``screen_worst,random`` (another configuration), ``screen_worst,config``
+(two configuration sets), a missing folder, an empty name after a comma,
+two cases with ``+repeat=2``, ``parting,screen_worst`` (a case of two
+events), ``parting`` alone (no interval measured), and ``screen_blocks``
+with ``screen_worst`` from a copy of the cases in which ``counts.hex`` of
+``screen_worst`` was changed.
+
 Coverage
 --------
 
 ``signoff run signoff/snowdrop_kfs.toml --only coverage -j 4`` builds the
-testbench with Verilator line coverage, runs the eleven runs and counts
+testbench with Verilator line coverage, runs every bench run and counts
 every line and branch of the RTL, with all instances of a module counted
 as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
+
+``signoff`` counts coverage only when every run passes. Since commit
+84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so the
+check stops with ``error run: run test=screen,case=screen_fill,screen_worst
+of snowdrop_kfs_tb does not pass`` and stands in ``signoff/pending``. The
+figures below are those of commit 8a157a7, on the RTL before the ring
+screen. This document holds no later run of the check.
 
 .. list-table:: Coverage on the RTL of the freeze, last run at commit 8a157a7
    :header-rows: 1
@@ -405,7 +562,10 @@ Mutants
 
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
-them caught. On commit 8a157a7 (RTL of the freeze, testbench with the shortest core reset) it caught 26 of 30 and 18 of 20 in 416 s, the same six survivors as before the testbench change. Among them is an inverted bit 11 of a table entry
+them caught. Like coverage, it runs only when every bench run passes, so
+since commit 84d8cce it stops with ``error run: with no mutant on, run
+test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
+pass`` and stands in ``signoff/pending``. On commit 8a157a7 (RTL of the freeze, testbench with the shortest core reset) it caught 26 of 30 and 18 of 20 in 416 s, the same six survivors as before the testbench change. Among them is an inverted bit 11 of a table entry
 in worker 2's r-z datapath, which fails ``homes`` with 14 track errors
 and ``core_reset`` with 2.
 
@@ -751,6 +911,15 @@ no chain and are not checked.
 Limits
 ------
 
+* The event interval is a mean over 18 intervals of one case. The case
+  before it in the run and the start of the pipeline still move it by a
+  few cycles. On the RTL of commit 9eae8c1, ``screen`` gave 432.4 over 10
+  events and 429.0 over 40, and ``screen_fill`` 459.8 when sent first and
+  458.0 after ``screen``. A case within about 3 cycles of 432 can pass or
+  fail with the order of the cases and the number of events.
+* The screen cases cover the bounds at the points described in Event
+  interval. They do not prove that every event within the bounds meets
+  the interval, and ``screen_worst`` shows that one does not.
 * In ``config``, an event that took a generation from the middle of a
   switch is not compared. The run reports how many tracks that left out.
   With seed 1 there were none on the RTL of the results above, and other

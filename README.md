@@ -64,7 +64,7 @@ level, so there is no flat-timing script across levels.
 Closed:
 - the specification, interface and review record, with the second
   review's cases S1, S2, S4 and S5 fixed and tested;
-- the bit-exact reference model and its nine testbench cases;
+- the bit-exact reference model and its thirteen testbench cases;
 - the two Murphi models, which pass and catch three planted faults;
 - the RTL of every unit, frozen at commit e76fe03, and the testbench with
   eleven runs that pass;
@@ -99,8 +99,10 @@ Open:
 - the electrical repair after placement buffers wide nets as chains along
   the wire (nine `BUFx16f` in series on the stub screen's head pointer),
   which costs the worst paths about 150 ps before the later repairs;
-- case S3 of the second review: the screen lanes meet at every seed, so an
-  event with long lists in different layers takes 651 cycles;
+- the event interval of two screen cases against 432 cycles (bench at
+  commit e09ec73): `screen_fill` (review case S6, beyond the screen bound)
+  takes 459.8 cycles and `screen_worst` (within every bound) 444.5; while
+  their run fails, `signoff` runs neither coverage nor mutants;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
   and the check of the Liberty models against extracted timing.
 
