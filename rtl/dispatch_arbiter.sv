@@ -46,6 +46,7 @@ module dispatch_arbiter #(
     output logic        head_slot,
     output logic [6:0]  head_entry,
     output logic [1:0]  head_layer,
+    output logic        head_loaded,
 
     // parked store
     output logic        store_write,
@@ -254,6 +255,14 @@ module dispatch_arbiter #(
             head_valid <= 1'b1;
         end else if (grant_seed) begin
             head_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_loaded <= 1'b0;
+        end else begin
+            head_loaded <= take_homes;
         end
     end
 

@@ -37,6 +37,7 @@ module event_control (
   input  logic         delimiter_slot,
   input  logic         seed_done,
   input  logic         seed_done_slot,
+  input  logic [7:0]   layer_pending,
 
   output logic         mismatch,
   output logic         applied_valid,
@@ -102,6 +103,8 @@ module event_control (
   logic [7:0] done_count [2];
   logic [1:0] delimiter_seen;
   logic [1:0] free_now;
+  logic [7:0] holding;
+  logic [7:0] release_now;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -109,10 +112,20 @@ module event_control (
     end
   end
 
+  // Release a layer's half once the slot's delimiter has been handed over and no node can read the layer
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        release_now[4*s + l] = holding[4*s + l] && delimiter_seen[s] && !layer_pending[4*s + l];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_slot <= 1'b0;
       busy <= 2'b00;
+      holding <= 8'h00;
       slot_pending <= 2'b00;
       delimiter_seen <= 2'b00;
       done_count[0] <= 8'd0;
@@ -121,6 +134,7 @@ module event_control (
       if (act_admit) begin
         next_slot <= !next_slot;
       end
+      holding <= (holding & ~release_now) | (act_admit ? (8'h0f << (4 * next_slot)) : 8'h00);
       for (int s = 0; s < 2; s++) begin
         if (act_admit && next_slot == s[0]) begin
           busy[s] <= 1'b1;
@@ -145,7 +159,7 @@ module event_control (
     end
   end
 
-  // release halves of discarded heads and freed slots
+  // release halves of discarded heads and of finished layers
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       stub_release[2*l +: 2] = 2'b00;
@@ -153,12 +167,15 @@ module event_control (
         stub_release[2*l +: 2] = 2'b01 << stub_head_half[l];
       end
       for (int s = 0; s < 2; s++) begin
-        if (free_now[s]) begin
+        if (release_now[4*s + l]) begin
           stub_release[2*l +: 2] = stub_release[2*l +: 2] | (2'b01 << slot_halves[4*s + l]);
         end
       end
     end
   end
+
+  halves_released_by_free: assert property (@(posedge clk) disable iff (rst)
+    (free_now[0] -> (holding[3:0] & ~release_now[3:0]) == 4'h0) && (free_now[1] -> (holding[7:4] & ~release_now[7:4]) == 4'h0));
 
   // slot records, loaded at admission
   logic [15:0] slot_cut [2];

@@ -101,6 +101,8 @@ module snowdrop_kfs #(
     logic                head_slot;
     logic [6:0]          head_entry;
     logic [1:0]          head_layer;
+    logic                head_loaded;
+    logic [7:0]          layer_pending;
 
     logic                store_write;
     logic                store_read;
@@ -178,6 +180,7 @@ module snowdrop_kfs #(
         .seed_out_slot       (seed_out_slot),
         .seed_done           (seed_done),
         .seed_done_slot      (seed_done_slot),
+        .layer_pending       (layer_pending),
         .update_read_valid   (update_read_valid),
         .update_read_layer   (update_read_layer),
         .update_read_address (update_read_address),
@@ -232,6 +235,7 @@ module snowdrop_kfs #(
         .head_slot           (head_slot),
         .head_entry          (head_entry),
         .head_layer          (head_layer),
+        .head_loaded         (head_loaded),
         .store_write         (store_write),
         .store_read          (store_read),
         .store_row           (store_row)
@@ -268,6 +272,7 @@ module snowdrop_kfs #(
         .head_slot           (head_slot),
         .head_entry          (head_entry),
         .head_layer          (head_layer),
+        .head_loaded         (head_loaded),
         .update_read_data    (update_read_data),
         .store_read_data     (store_read_data),
         .cut_slot0           (cut_slot0),
@@ -286,7 +291,8 @@ module snowdrop_kfs #(
         .return_span         (return_span),
         .return_next_layer   (return_next_layer),
         .return_next_address (return_next_address),
-        .return_next_code    (return_next_code)
+        .return_next_code    (return_next_code),
+        .layer_pending       (layer_pending)
     );
 
     // Worker pool

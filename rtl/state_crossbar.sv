@@ -23,6 +23,7 @@ module state_crossbar #(
     input  logic                     head_slot,
     input  logic [6:0]               head_entry,
     input  logic [1:0]               head_layer,
+    input  logic                     head_loaded,
 
     // stub and parked node of cycle g + 1
     input  logic [47:0]              update_read_data,
@@ -51,11 +52,16 @@ module state_crossbar #(
     output logic [2:0]               return_span,
     output logic [1:0]               return_next_layer,
     output logic [7:0]               return_next_address,
-    output logic [2:0]               return_next_code
+    output logic [2:0]               return_next_code,
+
+    // layers that nodes of each slot may still read, bit 4 * slot + layer
+    output logic [7:0]               layer_pending
 );
 
     localparam int PATH = 212;
     localparam int LAYER = 199;
+    localparam int SLOT = 201;
+    localparam int HITS = 196;
     localparam int LO = 209;
     localparam logic [2:0] SKIPPED = 3'd7;
     localparam logic [31:0] BLOCK_COPY = {2'd3, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3, 2'd2, 2'd3, 2'd0, 2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd1, 2'd0};
@@ -86,6 +92,15 @@ module state_crossbar #(
     logic         has_next;
     logic [1:0]   next_layer;
     logic [1:0]   parting_count;
+
+    logic         issue_parting;
+    logic         issue_first;
+    logic         issue_slot;
+    logic [1:0]   issue_layer;
+    logic         issue_has_next;
+    logic [1:0]   issue_next_layer;
+    logic         return_cut;
+    logic [7:0]   layer_counted;
 
     // Build the root node of the seed head
     assign root_node = {head_path, 1'b0, 2'b00, head_entry, head_slot, head_layer, 3'd0, 16'd0, START_COVARIANCE, head_state};
@@ -180,7 +195,12 @@ module state_crossbar #(
         issue_stub <= update_read_data;
     end
 
-    assign issue_cut = issue_node[201] ? cut_slot1 : cut_slot0;
+    assign issue_cut = issue_node[SLOT] ? cut_slot1 : cut_slot0;
+
+    // Mark a first child whose sibling reads the same layer after it
+    always_ff @(posedge clk) begin
+        issue_parting <= !from_issue && grant_offset != '0;
+    end
 
     // Rotate the capture turn, two cycles behind the grant turn
     always_ff @(posedge clk) begin
@@ -234,9 +254,11 @@ module state_crossbar #(
         if (rst) begin
             return_continue <= 1'b0;
             return_end <= 1'b0;
+            return_cut <= 1'b0;
         end else begin
             return_continue <= merged_valid && !merged_failed && has_next;
             return_end <= merged_valid && (merged_failed || !has_next);
+            return_cut <= merged_valid && merged_failed && has_next;
         end
     end
 
@@ -247,6 +269,70 @@ module state_crossbar #(
         return_next_address <= merged_node[PATH + 11 * next_layer +: 8];
         return_next_code <= merged_node[PATH + 11 * next_layer + 8 +: 3];
         return_span <= 3'd1 << parting_count;
+    end
+
+    // Find the layer after the issued one
+    assign issue_slot = issue_node[SLOT];
+    assign issue_layer = issue_node[LAYER +: 2];
+
+    always_comb begin
+        issue_has_next = 1'b0;
+        issue_next_layer = issue_layer;
+        for (int layer = 3; layer >= 1; layer--) begin
+            if (2'(layer) > issue_layer && issue_node[PATH + 11 * layer + 8 +: 3] != SKIPPED) begin
+                issue_has_next = 1'b1;
+                issue_next_layer = 2'(layer);
+            end
+        end
+    end
+
+    // Count the nodes of each slot by the next layer that they may read
+    // A seed counts at layer 0 until its first read, whatever that read's layer. A node moves past the layer it read
+    // when its slot reaches the issue register, except a first child that parts, whose sibling still reads the
+    // layer, and a cut takes it out. A layer's stub halves are released once no node counts at it or below.
+    assign issue_first = issue_node[HITS +: 3] == '0;
+
+    for (genvar index = 0; index < 8; index++) begin : g_count
+        // Layer 0 holds at most four seeds between the head register and their first issue, so three bits are enough.
+        localparam int WIDTH = index % 4 == 0 ? 3 : 7;
+
+        logic             enter;
+        logic             leave_issue;
+        logic             leave_cut;
+        logic [2:0]       step;
+        logic [WIDTH-1:0] count;
+
+        if (index % 4 == 0) begin : g_first
+            assign enter = head_loaded && head_slot == 1'(index / 4);
+            assign leave_issue = issue_valid && !issue_parting && issue_first && issue_slot == 1'(index / 4);
+            assign leave_cut = 1'b0;
+        end else begin : g_later
+            assign enter = issue_valid && issue_has_next && {issue_slot, issue_next_layer} == 3'(index);
+            assign leave_issue = issue_valid && !issue_parting && !issue_first && {issue_slot, issue_layer} == 3'(index);
+            assign leave_cut = return_cut && {return_node[SLOT], return_next_layer} == 3'(index);
+        end
+
+        assign step = {2'd0, enter} - {2'd0, leave_issue} - {2'd0, leave_cut};
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                count <= '0;
+            end else begin
+                count <= count + {{(WIDTH - 3){step[2]}}, step};
+            end
+        end
+
+        assign layer_counted[index] = count != '0;
+
+        count_in_range: assert property (@(posedge clk) disable iff (rst)
+            {2'd0, count} + {{(WIDTH - 1){step[2]}}, step} <= (WIDTH + 2)'((1 << WIDTH) - 1));
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_pending
+        assign layer_pending[4 * slot] = layer_counted[4 * slot];
+        for (genvar layer = 1; layer < 4; layer++) begin : g_layer
+            assign layer_pending[4 * slot + layer] = layer_pending[4 * slot + layer - 1] || layer_counted[4 * slot + layer];
+        end
     end
 
     // Check the bus and the slot latency
@@ -260,6 +346,10 @@ module state_crossbar #(
     /* verilator lint_on TICKCOUNT */
     stub_matches_path: assert property (@(posedge clk) disable iff (rst)
         (slot_valid && !from_issue) |-> (source_node[LAYER +: 2] == slot_layer && source_node[PATH + 11 * slot_layer +: 8] == slot_address));
+    issued_node_counted: assert property (@(posedge clk) disable iff (rst)
+        issue_valid |-> layer_counted[{issue_slot, issue_first ? 2'd0 : issue_layer}]);
+    cut_node_counted: assert property (@(posedge clk) disable iff (rst)
+        return_cut |-> layer_counted[{return_node[SLOT], return_next_layer}]);
     second_stub_matches_path: assert property (@(posedge clk) disable iff (rst)
         (slot_valid && from_issue) |-> (issue_node[LAYER +: 2] == slot_layer && issue_node[PATH + 11 * slot_layer +: 8] + {5'd0, slot_offset} == slot_address));
 

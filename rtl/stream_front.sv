@@ -51,6 +51,7 @@ module stream_front (
 
   input  logic         seed_done,
   input  logic         seed_done_slot,
+  input  logic [7:0]   layer_pending,
 
   input  logic         update_read_valid,
   input  logic [1:0]   update_read_layer,
@@ -260,6 +261,7 @@ module stream_front (
     .delimiter_slot(delimiter_slot),
     .seed_done(seed_done),
     .seed_done_slot(seed_done_slot),
+    .layer_pending(layer_pending),
     .mismatch(mismatch),
     .applied_valid(applied_valid),
     .applied_generation(applied_generation),

@@ -57,6 +57,8 @@ module back_tb;
     logic                head_slot;
     logic [6:0]          head_entry;
     logic [1:0]          head_layer;
+    logic                head_loaded;
+    logic [7:0]          layer_pending;
     logic                store_write;
     logic                store_read;
     logic [5:0]          store_row;
@@ -98,7 +100,7 @@ module back_tb;
         .update_read_valid(update_read_valid), .update_read_layer(update_read_layer),
         .update_read_address(update_read_address),
         .head_state(head_state), .head_path(head_path), .head_slot(head_slot),
-        .head_entry(head_entry), .head_layer(head_layer),
+        .head_entry(head_entry), .head_layer(head_layer), .head_loaded(head_loaded),
         .store_write(store_write), .store_read(store_read), .store_row(store_row)
     );
 
@@ -113,7 +115,7 @@ module back_tb;
         .grant_seed(grant_seed), .grant_offset(grant_offset),
         .grant_layer(update_read_layer), .grant_address(update_read_address),
         .head_state(head_state), .head_path(head_path), .head_slot(head_slot),
-        .head_entry(head_entry), .head_layer(head_layer),
+        .head_entry(head_entry), .head_layer(head_layer), .head_loaded(head_loaded),
         .update_read_data(update_read_data), .store_read_data(store_read_data),
         .cut_slot0(CUT0), .cut_slot1(CUT1),
         .issue_valid(issue_valid), .issue_node(issue_node), .issue_stub(issue_stub),
@@ -121,7 +123,8 @@ module back_tb;
         .result_valid(result_valid), .result_node(result_node), .result_failed(result_failed),
         .return_node(return_node), .return_continue(return_continue), .return_end(return_end),
         .return_span(return_span), .return_next_layer(return_next_layer),
-        .return_next_address(return_next_address), .return_next_code(return_next_code)
+        .return_next_address(return_next_address), .return_next_code(return_next_code),
+        .layer_pending(layer_pending)
     );
 
     for (genvar worker = 0; worker < WORKERS; worker++) begin : g_worker
@@ -387,6 +390,64 @@ module back_tb;
         rst_seen <= rst;
     end
 
+    // Check that no stub read of an event comes after the release of its layer
+    // The front releases a layer's half in the first cycle after the event's delimiter in which layer_pending is
+    // low for the slot, and may write the half from the next cycle. Reads are seen in the issue register, two
+    // cycles after the read.
+    bit [7:0] entry_event [128];
+    bit       delimiter_taken [256];
+    bit       delimiter_slot [256];
+    longint   released_at [256][4];
+    longint   cycle = 0;
+    int       release_checks = 0;
+    int       releases = 0;
+
+    task automatic clear_releases();
+        for (int number = 0; number < 256; number++) begin
+            delimiter_taken[number] = 0;
+            for (int layer = 0; layer < 4; layer++) released_at[number][layer] = -1;
+        end
+    endtask
+
+    initial clear_releases();
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst) begin
+            clear_releases();
+        end else begin
+            for (int number = 0; number < 256; number++) begin
+                for (int layer = 0; layer < 4; layer++) begin
+                    if (delimiter_taken[number] && released_at[number][layer] < 0
+                        && !layer_pending[4 * int'(delimiter_slot[number]) + layer]) begin
+                        released_at[number][layer] = cycle;
+                        releases++;
+                    end
+                end
+            end
+            if (issue_valid) begin
+                bit [7:0] number;
+                longint   read_cycle;
+                number = entry_event[issue_node[208:202]];
+                read_cycle = cycle - 2;
+                release_checks++;
+                if (released_at[number][issue_node[200:199]] >= 0 && read_cycle > released_at[number][issue_node[200:199]]) begin
+                    $display("BENCH FAIL: event %0d reads layer %0d in cycle %0d, after its release in cycle %0d", number,
+                             issue_node[200:199], read_cycle, released_at[number][issue_node[200:199]]);
+                    errors++;
+                end
+            end
+            if (admit && !seed_out_delimiter) begin
+                entry_event[admit_entry] = seed_out_event;
+            end
+            if (seed_out_valid && seed_out_ready && seed_out_delimiter) begin
+                delimiter_taken[seed_out_event] = 1;
+                delimiter_slot[seed_out_event] = seed_out_slot;
+                for (int layer = 0; layer < 4; layer++) released_at[seed_out_event][layer] = -1;
+            end
+        end
+    end
+
     // Wait until every queued beat has left, or give up
     task automatic drain(string name, int limit);
         int cycles = 0;
@@ -395,6 +456,10 @@ module back_tb;
             cycles++;
         end
         repeat (40) @(posedge clk);
+        if (layer_pending != 8'h00) begin
+            $display("BENCH FAIL: %s: layers %b still pending after the drain", name, layer_pending);
+            errors++;
+        end
         if (expected.size() > 0 || send_queue.size() > 0) begin
             $display("BENCH FAIL: %s: %0d beats and %0d seeds left after %0d cycles", name, expected.size(), send_queue.size(), cycles);
             errors++;
@@ -489,6 +554,8 @@ module back_tb;
         end
 
         $display("summary: beats %0d, bypasses %0d, seconds %0d, parks %0d, parked peak %0d, forwards %0d", beats, bypasses, seconds, parks, parked_peak, forwards);
+        $display("layer release: %0d releases, %0d reads checked against them", releases, release_checks);
+        expect_at_least("layer releases", releases, 40);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -56,6 +56,7 @@ module front_tb;
   logic         seed_out_slot;
   logic         seed_done = 1'b0;
   logic         seed_done_slot = 1'b0;
+  logic [7:0]   layer_pending = '0;
   logic         update_read_valid = 1'b0;
   logic [1:0]   update_read_layer = '0;
   logic [7:0]   update_read_address = '0;
@@ -115,6 +116,7 @@ module front_tb;
     .seed_out_slot(seed_out_slot),
     .seed_done(seed_done),
     .seed_done_slot(seed_done_slot),
+    .layer_pending(layer_pending),
     .update_read_valid(update_read_valid),
     .update_read_layer(update_read_layer),
     .update_read_address(update_read_address),
@@ -247,6 +249,22 @@ module front_tb;
   logic         back_end_reset = 1'b0;
   logic         skip_reads = 1'b0;
   logic         stall_driver = 1'b0;
+  logic [7:0]   pending_before = '0;
+
+  // Mark the layers that queued seeds may still read, for the release of the stub halves
+  // The head seed is read from check_layer on, and every later seed from layer 0.
+  function automatic logic [7:0] queue_pending();
+    logic [7:0] value;
+    value = '0;
+    for (int i = 0; i < check_slot.size(); i++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (i > 0 || l >= check_layer) begin
+          value[4*int'(check_slot[i]) + l] = 1'b1;
+        end
+      end
+    end
+    return value;
+  endfunction
 
   function automatic logic [135:0] pack_output();
     logic [135:0] value;
@@ -355,6 +373,14 @@ module front_tb;
       end else begin
         seed_done <= 1'b0;
       end
+    end
+
+    // hold a layer pending for a cycle after the seed's last read of it
+    begin
+      logic [7:0] pending_now;
+      pending_now = back_end_reset ? 8'h00 : queue_pending();
+      layer_pending <= pending_now | pending_before;
+      pending_before = pending_now;
     end
   end
 
