@@ -18,7 +18,7 @@ order. It consists of four units.
      - the 64 x 256 state SRAM (``sram_64x256``, macro ``fakeram7_64x256``)
    * - ``state_crossbar``
      - granted node register, issue register and bus, capture turn,
-       merged return register and next-layer decode
+       merged return register and next-layer decode, layer counts
    * - ``reorder_buffer``
      - 128-entry ring in two ``regfile_128x64`` macros, pending counts,
        merge of results, drain to the track output
@@ -209,6 +209,47 @@ the copies with an enable pin, which is the same function. Every bit of
 ``parked_first`` has one load. ``parked_head`` still has 415 and 823 loads
 on its two low bits, which now end at ``parked_first`` beside the queue.
 
+Layer counts
+------------
+
+The stream front releases each layer's stub half of an event as soon as
+the event cannot read that layer again. The crossbar tells it so through
+``layer_pending``: bit ``4 * slot + layer`` is high while a live node of
+the slot may still read that layer or one below it. It counts the nodes of
+each slot by the next layer that they may read, in eight counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle seen
+     - Count
+   * - a seed with candidates is loaded into the seed head register
+       (``head_loaded``, one cycle after the load)
+     - admission + 1
+     - layer 0 of the seed's slot, up
+   * - a node reaches the issue register, two cycles after its stub read
+     - g + 2
+     - the node's layer (layer 0 for a node that has no hit yet, which is a
+       seed's first read) down, unless the node is a first child that
+       parts; the next layer on its path up, if it has one
+   * - a node ends at the chi-square cut with a layer left
+       (``return_cut``)
+     - g + 24
+     - the next layer of its path down
+
+A seed therefore counts at layer 0 until its first read, whatever that
+read's layer, and a node that parts at a layer keeps its count there until
+the second child has been issued. The parting is known in the issue
+register from the arbiter's ``second_code``, registered in the cycle after
+the grant. A node that ends after its last layer has already left the
+counts when it was issued. The counters of layer 0 have 3 bits, because
+at most four seeds of a slot lie between the head register and their
+first issue. The others have 7 bits, for up to 64 nodes. A node thus
+always counts at or below the next layer that it reads, and leaves a
+layer's count 3 cycles after its read of that layer. Updating the counts from registers only keeps
+them off the grant loop and the stub read path. A core reset clears them.
+
 Reorder buffer
 --------------
 
@@ -314,6 +355,12 @@ Assertions
    * - ``pending_no_underflow``, ``skid_never_overruns``
      - ``reorder_buffer``
      - the pending count and the skid register are never overrun
+   * - ``count_in_range``
+     - ``state_crossbar``
+     - no layer count goes below 0 or above its width
+   * - ``issued_node_counted``, ``cut_node_counted``
+     - ``state_crossbar``
+     - a node that is issued, or cut with a layer left, counts at its layer
 
 The two assertions on the split registers were each seen to fail once, in
 the unit test below, on a spoiled copy of ``dispatch_arbiter.sv``: with
@@ -321,6 +368,13 @@ copy 2 of ``second_pending`` set to 0 where the others are set to 1,
 ``second_copies_agree`` failed at 85 ns, and with the load of
 ``parked_first`` on a park into an empty queue removed,
 ``head_entry_prefetched`` failed at 335 ns.
+
+The layer count assertions were each seen to fail in the unit test on a
+spoiled copy of ``state_crossbar.sv`` at commit 50cf9cb: ``count_in_range``
+when a first child that parts also left its layer, ``issued_node_counted``
+when a node cut after its last layer was taken out again, and
+``cut_node_counted`` (with the other two turned off) when nodes moving to
+layer 3 were not counted.
 
 Unit test
 ---------
@@ -331,6 +385,13 @@ timing (``tests/unit/back_worker_model.sv``). Each track is compared with a
 reference fit that uses the same model update. The phases cover parting,
 parking, back-to-back merges, seeds without candidates and empty events,
 home exhaustion (64 seeds with two stubs in layer 1, then 64 seeds with four
-candidates), ``track_ready`` stalls and a core reset in mid-traffic.
+candidates), ``track_ready`` stalls and a core reset in mid-traffic. A
+monitor follows ``layer_pending`` as the stream front would: an event's
+layer counts as released in the first cycle after the event's delimiter
+has been taken in which its bit is low, and every stub read seen in the
+issue register is checked against that release. No layer may stay
+pending after a drain. The monitor was seen to fail on a spoiled copy at
+commit 50cf9cb in which a layer's bit covered only its own count
+(``event 1 reads layer 3 in cycle 48, after its release in cycle 25``).
 ``tests/unit/back_run.sh`` lints the units and runs the testbench with four
 workers and with three. Each run ends with ``BENCH PASS``.

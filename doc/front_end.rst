@@ -97,8 +97,9 @@ the first beat of an event (the delimiter, for an event without stubs),
 always the lower free half, and writes stub ``i`` of the event at address
 ``{half, i}``. With the delimiter it records the event number, the half
 and the stub count. The half stays in use until event control releases
-it, when the event is discarded on a mismatch or when its slot is freed.
-Halves of different layers are independent.
+it, when the event is discarded on a mismatch or when the event will not
+read that layer again (section Event admission). Halves of different
+layers are independent.
 
 A bank serves one access in each cycle, in this order:
 
@@ -140,10 +141,45 @@ configuration differs from the one used by the previous admitted event
 the event number become the ``APPLIED`` record. ``cut_slot0`` and
 ``cut_slot1`` give the chi-square cut of each slot.
 
-A slot is freed, and the five halves of its event released, once its
-delimiter has been handed over and ``seed_done`` has come for every one of
-its seeds. An event without seeds is freed as soon as its delimiter has
-been handed over.
+A slot is freed once its delimiter has been handed over and ``seed_done``
+has come for every one of its seeds. An event without seeds is freed as
+soon as its delimiter has been handed over.
+
+The stub halves of an admitted event are released layer by layer, each as
+soon as the event cannot read that layer again. The back end counts each
+slot's live nodes by the next layer that they may read and drives
+``layer_pending`` (bit ``4 * slot + layer``), which is high while any node
+of the slot counts at that layer or below (dispatch document, section
+Layer counts). Event control keeps a ``holding`` flag for each slot and
+layer, sets the slot's four flags at admission, and releases a layer's
+half in the first cycle in which the flag is set, the slot's delimiter has
+been handed over and ``layer_pending`` is low. The flag is then cleared,
+so a half is released exactly once.
+
+.. list-table:: Release of the half of slot ``s``, layer ``L``
+   :header-rows: 1
+
+   * - Condition
+     - Why it is needed
+   * - ``holding[4s + L]``
+     - the half has not been released since the admission
+   * - the slot's delimiter has been handed over
+     - every seed of the event has been screened, so no screen read of the
+       event follows, and every seed with candidates has been counted
+   * - ``layer_pending[4s + L]`` low
+     - no node of the event can still read the layer
+
+Note that ``layer_pending`` of a layer includes every layer below it, so
+the halves of an event are released in layer order, layer 0 first. A
+layer at or below which no node of the event counts, for example every
+layer of an event without seeds, is released with the delimiter. The stubs of the event
+after next are written from the cycle after the release. The last update
+read of a layer comes 2 cycles before the node reaches the issue
+register, where it is counted out, and the count is seen a cycle later,
+so the first write follows the last read by 4 cycles. By the time the slot
+is freed every half has been released, which the assertion
+``halves_released_by_free`` checks. A core reset clears the flags and the
+counts together.
 
 Stub screen
 -----------
@@ -427,11 +463,9 @@ state is in the ring. The ring can hold seeds of both slots at once, and
 each lane takes the half and the window from the entry's own ``slot``.
 
 A slot's record and halves stay valid while any entry of the slot is in
-the ring, because event control frees a slot only after its delimiter has
-been handed over, and the delimiter leaves the ring after every seed of
-the event. The rule for freeing a slot and its five halves is therefore
-unchanged: its delimiter has been handed over and ``seed_done`` has come
-for every one of its seeds.
+the ring, because event control frees a slot and releases a half only
+after the slot's delimiter has been handed over, and the delimiter leaves
+the ring after every seed of the event.
 
 The core reset clears ``filled``, every ``done`` bit, every pointer and
 lap bit, the valid bits of the next and current registers and of the
@@ -564,9 +598,9 @@ run the arbiter grants in 82% of the cycles and finds no seed to start in
 exceed the 80 candidates of four updates that the specification bounds,
 so the bench case lies outside that bound.
 
-Some events within every bound of the specification miss the interval on
-the RTL as built. The table gives the mean of twelve events (eight for
-S6), run outside the repository as above. S3 is the review case, 80
+Some events within the entry and joint bounds of the specification, but
+beyond its third bound, miss the interval on the RTL as built. The table
+gives the mean of twelve events (eight for S6), run outside the repository as above. S3 is the review case, 80
 seeds in four blocks of 20, each block with seven-entry lists in one
 layer and one-entry lists in the others, so that every layer has 200
 entries, the ring rule gives 297 cycles and there are 80 candidates. Out-of-window stubs after the listed ones bring each layer
@@ -668,6 +702,178 @@ of 127 flops.
      - 435.0
      - 461.5
 
+Release by layer
+~~~~~~~~~~~~~~~~
+
+The figures above are for the RTL before commit 50cf9cb, which released
+an event's four halves together when its slot was freed. From that commit
+each layer's half is released on its own (section Event admission). In a
+run of ``screen_worst`` alone on that commit the halves of an event are
+released about 1, 22, 46 and 70 cycles after its delimiter has been
+handed over, for layers 0 to 3, and the slot is freed 94 to 100 cycles after it. The
+stubs of the event after next are written from the cycle after each
+release.
+
+The table gives the mean interval of every screen case before (commit
+a483571) and after (commit 50cf9cb). The bench figures are from
+``signoff run signoff/snowdrop_kfs.toml --only design,bench``. The others
+were made with the case generator's functions, kept outside the
+repository and run on the same testbench with ``+cases``, twelve events
+each (eight for S6). The last seven are within every bound of the
+specification and have 80 candidates, 224 entries in their heavy layers
+and 96 stubs a layer. Their seven-entry lists stand in one block of 24
+seeds after 30 seeds with one entry a layer and 22 without lists, as in
+``screen_worst``, but in one layer alone, or with the block four seeds
+earlier or later, or without the 22 seeds.
+
+.. list-table:: Mean interval in cycles
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - bench ``screen``
+     - 431.6
+     - 416.9
+   * - bench ``screen_blocks``
+     - 411.0
+     - 400.6
+   * - bench ``screen_spread``
+     - 426.9
+     - 411.4
+   * - bench ``screen_fill`` (S6)
+     - 459.8
+     - 441.9
+   * - bench ``screen_worst``
+     - 444.5
+     - 434.2
+   * - bench ``workload``
+     - 364.0
+     - 362.2
+   * - bench ``homes``
+     - 382.2
+     - 388.8
+   * - twelve events as ``screen``, two draws
+     - 430.7, 427.8
+     - 416.1, 412.9
+   * - S3 with 80, 100, 110, 120 stubs
+     - 411.0, 422.5, 429.5, 435.3
+     - 393.8, 408.3, 412.4, 420.2
+   * - S6 with 80, 100, 120 stubs
+     - 434.0, 448.3, 463.5
+     - 431.8, 431.8, 442.7
+   * - block in layer 0, 1, 2 alone
+     - 435.0, 439.1, 440.3
+     - 415.5, 419.7, 422.2
+   * - block in layer 3 alone
+     - 446.8
+     - 435.2
+   * - block four seeds earlier, later
+     - 443.5, 440.7
+     - 433.6, 430.1
+   * - block without the seeds that have no lists
+     - 408.0
+     - 407.5
+
+Within the bounds, ``screen_worst`` and the cases with the block in layer
+3 alone or four seeds earlier still miss 432 cycles. In each, layer 3
+carries the block and its half is released last, about 70 cycles after
+the hand-over, because the event's last seed reads layer 3 three updates
+after layer 0. The trace of ``screen_worst`` at commit 50cf9cb shows the
+loop. Event 0xa7 hands over its delimiter in cycle 4314 and releases its
+layer 3 half in 4385. Bank 3 is idle in 27 of those 71 cycles while the
+stubs of event 0xa9 wait for the half, because the ring holds the first
+seeds of event 0xa8, which have one entry each and wait for the back end.
+From 4386 to 4746 bank 3 is busy in all but 2 cycles with 194 screen reads
+of 0xa8 (its block included), 69 update reads and the 96 writes of 0xa9.
+Event 0xa9 is admitted in 4747, only 4 cycles before 0xa8 hands over its
+delimiter, and its first seed is handed over in 4765, while the back end
+has no seed to start. Over eight events every bank serves 224 screen
+reads, about 80 update reads and 96 writes, and is idle about 33 cycles an
+event, almost all of it while a half is awaited. The screen itself is
+paced by the back end at the ends of the event: its first 30 seeds and its
+last 26 are handed over every 3.7 to 3.9 cycles, one grant in four, and
+the block every 7 cycles. A release earlier than the last seed's chain of
+updates allows would be needed, or a deeper ring, so the specification's
+bounds do not ensure 432 cycles for such events.
+
+The variants below were tried on copies of the RTL of commit 50cf9cb and
+not kept. Releasing all four halves together once no node of the slot is
+left gives the same ``screen_worst``, but loses the events whose block is
+not in the last layer. With one count of live nodes a slot, synthesized
+but not simulated, it would add 13.5 um2 to ``state_crossbar`` instead of
+the 43.7 um2 of the counts by layer (Yosys, the module alone, SS LVT).
+Every order of the bank's users that lets writes pass screen reads
+lengthens ``screen_worst``.
+
+.. list-table:: Interval in cycles on copies of commit 50cf9cb
+   :header-rows: 1
+
+   * - Variant
+     - ``screen``
+     - ``screen_worst``
+     - ``screen_fill``
+     - S3, 120 stubs
+     - S6, 120 stubs
+     - block in layer 2
+     - block in layer 3
+   * - as committed
+     - 416.9
+     - 434.2
+     - 441.9
+     - 420.2
+     - 442.7
+     - 422.2
+     - 435.2
+   * - all halves when no node of the slot is left
+     - 420.6
+     - 434.1
+     - 455.4
+     - 424.4
+     - 456.3
+     - 434.2
+     - 435.2
+   * - layer 0 by its count, the others when no node is left
+     - 420.6
+     - 434.3
+     - 446.9
+     - 423.4
+     - 448.8
+     - 434.2
+     - 435.2
+   * - layers 0 and 1 by their counts, the others when no node is left
+     - 420.6
+     - 434.2
+     - 445.5
+     - 424.3
+     - 446.5
+     - 434.2
+     - 435.2
+   * - writes ahead of screen reads
+     - 437.4
+     - 487.8
+     - 522.7
+     - 452.4
+     - 508.3
+     - 465.8
+     - 489.4
+   * - writes ahead while the fetch waits for an admission
+     - 419.4
+     - 448.6
+     - 440.0
+     - 429.2
+     - 437.3
+     - 430.1
+     - 444.4
+   * - writes ahead while the hand-over register waits for the back end
+     - 423.8
+     - 440.5
+     - 455.6
+     - 432.7
+     - 455.8
+     - 431.6
+     - 442.5
+
 Configuration
 -------------
 
@@ -726,7 +932,13 @@ Verification
 The unit testbench (``tests/unit/front``) drives the five streams with
 random gaps, takes the screened seeds with random ``seed_out_ready``, reads
 every kept stub back through the update read port in competition with
-random update reads, and returns ``seed_done`` for every seed. Screen
+random update reads, and returns ``seed_done`` for every seed. It drives
+``layer_pending`` from its own queue of seeds whose stubs it has still to
+read, one cycle after the read, so the halves are released as the back
+end would release them. On a copy of commit 50cf9cb whose event control
+released a half at the delimiter whatever ``layer_pending`` showed,
+``+test=stream`` failed from cycle 2576 (``update read gave bb9ec21ce01c,
+expected 47ed417bf9e6``). Screen
 results are compared with vectors from ``model/arith.py``, written by
 ``tests/unit/front_vectors.py``. ``tests/unit/front/run.sh`` builds and runs
 it, and ``tests/unit/front/synth.sh`` synthesizes the unit alone.

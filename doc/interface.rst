@@ -324,7 +324,8 @@ Where requests meet
    * - bank halves
      - a third event arriving while two are stored
      - The intake stops taking beats of the third event until a half is
-       freed, which happens when the oldest event has ended.
+       released, which happens when the oldest event has been screened and
+       can no longer read that layer.
    * - seed queue
      - a screen read and an intake write in one cycle
      - The screen read is served and the write waits.

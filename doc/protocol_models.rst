@@ -109,7 +109,11 @@ reorder buffer is empty.
 
 The model leaves out stub data beats (a layer's event takes its half at its
 delimiter), seeds and stubs beyond capacity, the screen's timing, the
-configuration crossing and the fabric reset. Event numbers run from 0 to 2
+configuration crossing and the fabric reset. It frees an event's halves
+together with its slot. The RTL releases each layer's half earlier, once
+no candidate of the event can read that layer (front end document, section
+Event admission). That rule was not modelled. It is checked by assertions
+in ``state_crossbar`` and ``event_control`` and by the unit testbenches. Event numbers run from 0 to 2
 and are compared in plain order, because at most three events are stored at
 once and the modulo 256 comparison never wraps among them. Layers 2 and 3
 are left out because every stub layer has the same intake and the same part

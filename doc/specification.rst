@@ -268,9 +268,9 @@ list entry once, the updates read one stub for every node at the layer
 (at most 80), and the intake writes the next event's stubs. The entry
 bound of 224 is 432 - 80 - 128. The joint bound of 320 keeps a further
 32 cycles of each interval for the bank to wait at event boundaries,
-because a half is released about 28 cycles after the event's last update
-read and the next event's screen starts a few cycles after its admission.
-That margin is an estimate from the pipeline latencies.
+because a layer's half is released 4 cycles after the event's last read
+of that layer and the next event's screen starts a few cycles after its
+admission. That margin is an estimate from the pipeline latencies.
 
 The screen holds 24 seeds in a ring and each of its four lanes goes
 through them at its own pace, so a seed enters the ring only when the
@@ -300,10 +300,11 @@ list total of a layer.
 The third bound counts the shares of the bank whose users finish last.
 While an event is screened, the bank's halves hold it and the event
 before it, so the stubs of the event after it can only be written once
-the event before has released its half. That happens about 100 cycles
-after the screen of the event before has ended, because the updates of
-its last seed take 72 cycles and a half is released about 28 cycles after
-the last update read. In the worst case the lane reads the bank in every
+the event before has released its half. For layer 3 that happens about
+70 cycles after the screen of the event before has ended, because its
+last seed reads layer 3 72 cycles after layer 0 and a half is released 4
+cycles after the last read of its layer. The lower layers are released
+earlier. In the worst case the lane reads the bank in every
 cycle from then to the end of the screen, so the writes follow the
 screen, and each of up to 80 update reads takes one more cycle of the
 bank, from the lane or from the writes. The following event is admitted
@@ -523,10 +524,13 @@ and seed count.
 
 At most two events are admitted at a time, one for each event slot. An
 event is admitted when a slot is free and all five intake heads carry the
-same event number. A slot is freed, and with it the event's five halves,
-once the event's last seed has been screened and every one of its seeds
-has ended. An event with no seeds is freed at once and still gives its
-track delimiter.
+same event number. A slot is freed once the event's last seed has been
+screened and every one of its seeds has ended. An event with no seeds is
+freed at once and still gives its track delimiter. The event's stub half
+of each layer is released earlier, once its last seed has been screened
+and no candidate of the event can read that layer again, so the next
+event but one can start to write that layer while the last candidates
+finish the layers above it.
 
 Dispatch
 --------
@@ -730,19 +734,33 @@ test, and is listed here with that reason.
        for it.
      - Review case S3. The bench case ``screen`` took 651 cycles an event
        with lanes that met at every seed.
+   * - 50cf9cb
+     - Each layer's stub half of an event is released once the event's
+       delimiter has been handed over and no node of the event can read
+       that layer again, instead of all halves when the slot is freed
+       (section Event control). The crossbar counts each slot's nodes by
+       the next layer that they may read (eight counters, 48 flops) and
+       event control keeps a flag for each slot and layer. Tracks are
+       unchanged. Yosys on the changed modules alone gives about 48 um2
+       and 59 flops more.
+     - The bank budget of the screen cases. At commit e09ec73 the bench
+       cases ``screen_worst`` (within every bound) and ``screen_fill``
+       took 444.5 and 459.8 cycles, because the stubs of an event could
+       be written only after the event two before had freed its slot,
+       about 107 cycles after that event's last seed was handed over.
 
-At commit 9eae8c1 the bench case ``screen`` reports 499 cycles against
-432, and no further RTL change follows. The figure is one interval of
-three events. The interval is set by a loop over two events through the
-two halves of each stub bank. The stubs of an event are written only
-after the event two before it has freed its slot, and they then share
-the bank with the screen reads and update reads. Twelve events of the
-same distribution, run outside the repository, give 430.7 cycles on
-average. Note that the case has 92 candidates and up to 354 updates an
-event, above the bound of section Capacities. Within that bound, S3 with
-120 stubs in each layer gives 435.3 cycles and S6 gives 463.5, and no
-order of the bank's users that was tried brings both within 432. The
-front end document gives the trace and the figures.
+At commit 50cf9cb the bench gives mean intervals of 416.9 cycles for
+``screen``, 434.2 for ``screen_worst`` and 441.9 for ``screen_fill``
+(20 events each). The interval is still set by a loop over two events
+through the two halves of each stub bank, now through the last layer,
+whose half is released about 70 cycles after the delimiter of the event
+two before has been handed over, because that event's last seed reads
+layer 3 three updates after layer 0. Within the bounds of section
+Capacities, ``screen_worst`` and events with their block of seven-entry
+lists in layer 3 alone (435.2 cycles, run outside the repository) still
+miss 432, so the bounds do not yet ensure the interval. Note that
+``screen`` has 92 candidates and up to 354 updates an event, above those
+bounds. The front end document gives the trace and the figures.
 
 Event marker
 ------------

@@ -376,15 +376,16 @@ specification's section Capacities, the same with the largest stored stub
 count of a layer, and whether the event lies within the bounds of that
 section.
 
-.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1)
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1) and at commit 50cf9cb
    :header-rows: 1
-   :widths: 14 42 14 10 20
+   :widths: 14 38 14 10 12 12
 
    * - Case
      - Events of the case
      - Screen time, with stubs
      - Within the bounds
      - Mean interval
+     - At 50cf9cb
    * - ``screen``
      - review case S3: 80 seeds in four blocks of 20, each block with
        seven entries in one layer and one in the others, 12 seeds with a
@@ -392,12 +393,14 @@ section.
      - 303 to 308, 388 to 393
      - no
      - 431.6, pass
+     - 416.9, pass
    * - ``screen_fill``
      - review case S6: 48 seeds without lists, then S3 with one
        candidate a seed, 120 stubs a layer
      - 356, 476
      - no
      - 459.8, fail
+     - 441.9, fail
    * - ``screen_blocks``
      - review case S7: 88 seeds in four blocks of 22 with seven entries in
        one layer, two seeds of each block without an in-window stub, two
@@ -405,12 +408,14 @@ section.
      - 340, 380
      - no
      - 411.0, pass
+     - 400.6, pass
    * - ``screen_spread``
      - 22 seeds without lists, then 80 seeds with two or three entries in
        every layer, 224 entries and 96 stubs a layer, 80 candidates
      - 246, 342
      - yes
      - 426.9, pass
+     - 411.4, pass
    * - ``screen_worst``
      - 30 seeds with one entry a layer, 22 without lists, 24 with seven
        entries in every layer and 26 with one, 224 entries and 96 stubs a
@@ -418,11 +423,13 @@ section.
      - 246, 342
      - yes
      - 444.5, fail
+     - 434.2, fail
    * - ``workload``
      - 80 seeds with two or three entries a layer, 80 stubs a layer
      - 191 to 202, 271 to 282
      - yes
      - 364.0, pass
+     - 362.2, pass
 
 ``screen_worst`` was built from the specification's count for the third
 bound. An event on the bound keeps every bank as busy as the entry and
@@ -462,7 +469,16 @@ fourth stub beat of each event.
   200 reads, 80 update reads and 120 writes in an interval of about 460
   cycles. The case lies beyond the third bound (476).
 
-``screen`` meets the interval by 0.4 cycles. Over 10 events it gave 432.4
+From commit 50cf9cb each layer's stub half is released as soon as the
+event cannot read that layer again, instead of with the slot. The stubs
+of the event after next then start 1 to 70 cycles after the hand-over of
+the delimiter instead of 107, depending on the layer, and every screen
+case gains 10 to 18 cycles (last column). ``screen_worst`` still misses
+by 2.2 cycles, because its last layer is released last and is loaded as
+heavily as the others. The front end document, section Release by layer,
+gives the trace and cases with the block in one layer.
+
+At commit 9eae8c1, ``screen`` met the interval by 0.4 cycles. Over 10 events it gave 432.4
 and over 40 events (the case sent four times) 429.0, on the RTL of commit
 9eae8c1, so the margin is within the spread of the measurement.
 

@@ -100,9 +100,14 @@ Open:
   the wire (nine `BUFx16f` in series on the stub screen's head pointer),
   which costs the worst paths about 150 ps before the later repairs;
 - the event interval of two screen cases against 432 cycles (bench at
-  commit e09ec73): `screen_fill` (review case S6, beyond the screen bound)
-  takes 459.8 cycles and `screen_worst` (within every bound) 444.5; while
-  their run fails, `signoff` runs neither coverage nor mutants;
+  commit 50cf9cb, which releases each layer's stub half on its own):
+  `screen_fill` (review case S6, beyond the screen bound) takes 441.9
+  cycles and `screen_worst` (within every bound) 434.2, because the last
+  layer's half is released only after the last seed's chain of updates;
+  while their run fails, `signoff` runs neither coverage nor mutants;
+- the release by layer adds about 48 um2 (Yosys on the changed modules
+  alone), about 0.1% of the core, and no flow run has been made with it
+  yet;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
   and the check of the Liberty models against extracted timing.
 
