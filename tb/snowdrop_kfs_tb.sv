@@ -1573,6 +1573,27 @@ module snowdrop_kfs_tb;
     end
   endtask
 
+  // Wait until every sender has sent the delimiter of an event
+  task automatic wait_delimiters_sent(int event_index);
+    int cycles = 0;
+    bit sent = 1'b0;
+    while (!sent && cycles < WATCHDOG_CYCLES) begin
+      @(negedge core_clk);
+      cycles++;
+      sent = 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (next_index[channel] <= delimiter_index(channel, event_index)) begin
+          sent = 1'b0;
+        end
+      end
+    end
+    if (!sent) begin
+      fail($sformatf("the delimiters of event %0d were not all sent in %0d cycles", event_index, cycles));
+    end else begin
+      $display("[%0t] delimiters of event %0d sent", $realtime, event_index);
+    end
+  endtask
+
   // Stall the seed stream for 500 cycles in the middle of an event
   task automatic seed_stall_scenario();
     int target = -1;
@@ -1599,6 +1620,7 @@ module snowdrop_kfs_tb;
     int k = -1;
     int start;
     int pass_base;
+    int last;
 
     // Pick an event that every sender has yet to reach
     start = event_total / 4;
@@ -1628,9 +1650,20 @@ module snowdrop_kfs_tb;
     wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 40));
     core_reset_pulse(1'b1, random_range(RANDOM_SCENARIO, 6, 12));
 
-    // The shortest reset that the specification allows, with core_rst_n low across one rising edge, in mid-traffic
-    wait_events_out(events_in_run() / 4);
-    wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 200));
+    // The shortest reset that the specification allows, with core_rst_n low across one rising edge, in mid-screen
+    // The last event of the first pass is sent alone into an empty block, so its screen starts a few cycles after
+    // its delimiters and lane 1 then reads seven-entry lists that hold kept stubs for about 250 cycles.
+    last = event_total - 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      pause_at[channel] = first_index(channel, last);
+    end
+    wait_events_out(last);
+    $display("[%0t] block empty before event %0d (0x%02h), senders released", $realtime, last, event_number[last]);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      pause_at[channel] = 1 << 30;
+    end
+    wait_delimiters_sent(last);
+    wait_core_cycles(random_range(RANDOM_SCENARIO, 30, 200));
     core_reset_pulse(1'b1, short_reset_cycles);
 
     // A second reset at a random time, with the senders free-running

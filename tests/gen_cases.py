@@ -761,7 +761,45 @@ def case_random():
                 event.add_seed(state, specs, state=state, radii=radii)
             event.rng = rng
         events.append(event)
+    events.append(lane_event((250 + len(events)) % 256, config, rng))
     return write_case("random", events, config)
+
+
+def lane_event(number, config, rng):
+    """Keep lane 1 reading lists that hold kept stubs, then end with a dropped stub
+
+    Groups of four seeds follow one track and share a seven-entry list in layer 1 whose first two entries are in
+    the window, so lane 1 reads for about 250 cycles and holds one or two kept stubs in all but one cycle of each
+    list. The core reset run takes its shortest reset there. The lists start behind 40 stubs that no list reads,
+    so a keep count and kept stubs left over from this event cannot match the first list of a later event. The
+    last two lists of layer 1 keep two of three in-window stubs and one stub, and the event is the last of its
+    pass, so the lane is idle with both lists behind it while the updates of its seeds read bank 1.
+    """
+    event = Event(number, config, rng)
+    unread = random_truth(rng)
+    for _ in range(40):
+        event.stubs[1].append(event.make_stub("O", unread, tuple(clip(value) for value in unread), 1, event.radius(1)))
+    for _ in range(9):
+        truth = random_truth(rng)
+        reference = tuple(clip(value) for value in truth)
+        pointer = len(event.stubs[1])
+        r = event.radius(1)
+        for kind in "TNOOOOO":
+            event.stubs[1].append(event.make_stub(kind, truth, reference, 1, r))
+        for _ in range(4):
+            state = seed_state(truth, rng, (20, 20, 40, 40))
+            pointers = []
+            for layer in range(model.LAYERS):
+                if layer == 1:
+                    pointers.append(pointer)
+                    continue
+                pointers.append(len(event.stubs[layer]))
+                event.stubs[layer].append(event.make_stub("T", truth, state, layer, event.radius(layer)))
+            event.expect[len(event.seeds)] = {"kept": [1, 2, 1, 1], "candidates": 2, "dropped": 0}
+            event.seeds.append(Seed(*state, tuple(pointers), (1, 7, 1, 1)))
+    event.add_seed(random_truth(rng), ["T", "TBB", "T", "T"], expect={"kept": [1, 2, 1, 1], "dropped": 1})
+    event.add_seed(random_truth(rng), ["T", "T", "T", "T"], expect={"kept": [1, 1, 1, 1], "dropped": 0})
+    return event
 
 
 def workload_lengths(rng, seeds):
