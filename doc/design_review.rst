@@ -12,8 +12,12 @@ of the fetch, the ring, the lanes, admission, the arbiter and the bank's
 three users, run on the specification of commit 8f44ea6 and not kept in
 the repository. With lanes that meet at every seed, that model gives 376
 cycles for the bench case ``workload`` and 641 for ``screen``, where the
-RTL gave 376.2 and 651. Bench runs are named as ``+test=NAME`` of the top-level testbench, and
-the Murphi models are those of the protocol models document.
+RTL gave 376.2 and 651. Bench runs are named as ``+test=NAME`` of the
+top-level testbench, with the ``+case`` list where a run sends several
+cases, as ``design.json`` runs them. The figure of a screen case is the
+mean interval that the testbench measures for that case. Unit tests are
+those of the front end's unit testbench, and the Murphi models those of the
+protocol models document.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +130,13 @@ the Murphi models are those of the protocol models document.
        entry, and a seed leaves in order once all four lanes have written
        it. The specification bounds the screen time by the ring's rule
        (with the fetch and refill terms of S6) and derives the depth.
-     - ``screen`` (mean interval 431.6 cycles at commit e09ec73)
+       Built in the RTL of commit 9eae8c1, where the ring rule gives 303
+       to 308 cycles for the events of case ``screen``.
+     - case ``screen`` of ``+test=screen
+       +case=screen,screen_blocks,screen_spread``, mean interval at most
+       432 cycles: 431.6 at commit c8126aa (RTL of commit 9eae8c1), a
+       margin within the spread that the verification document gives in
+       its section Event interval
    * - S4
      - After a fabric reset, the core keeps old cuts when an even number of
        transfers had happened.
@@ -159,10 +169,12 @@ the Murphi models are those of the protocol models document.
        plus stored stubs at most 342 cycles, derived from the bank's
        shares, which puts this case beyond the bounds (476). At the limit
        ``screen_spread`` meets the interval and ``screen_worst`` misses it.
-     - ``screen_fill`` (48 empty seeds, then S3 with 120 stubs per layer),
-       ``event_interval_cycles`` at most 432: 459.8 at commit e09ec73, a
-       listed miss; ``screen_spread`` 426.9 and ``screen_worst`` 444.5, a
-       listed miss
+     - case ``screen_fill`` (48 empty seeds, then S3 with 120 stubs per
+       layer) of ``+test=screen +case=screen_fill,screen_worst``, mean
+       interval at most 432 cycles: 459.8 at commit c8126aa (RTL of commit
+       9eae8c1), a listed miss. At the limit, case ``screen_worst`` of the
+       same run gives 444.5, a listed miss, and case ``screen_spread`` of
+       ``+test=screen +case=screen,screen_blocks,screen_spread`` 426.9
    * - S7
      - 88 seeds in blocks of 22, each block with seven entries in one layer
        and one in the others (220 entries per layer, 80 candidates), with
@@ -174,9 +186,10 @@ the Murphi models are those of the protocol models document.
      - The screen limit is stated together with the stored stubs of the
        layer, as one bound on the bank's shares, rather than as a flat
        300 cycles.
-     - ``screen_blocks`` (blocks of 22, 40 stubs per layer),
-       ``event_interval_cycles`` at most 432: 411.0 at commit e09ec73,
-       although the case lies beyond the bound of S6's fix (380)
+     - case ``screen_blocks`` (blocks of 22, 40 stubs per layer) of
+       ``+test=screen +case=screen,screen_blocks,screen_spread``, mean
+       interval at most 432 cycles: 411.0 at commit c8126aa (RTL of commit
+       9eae8c1), although the case lies beyond the bound of S6's fix (380)
    * - S8
      - ``done[L]`` is only ever set, by landing or by lane L, and only the
        core reset clears it. Seed 0 keeps its one-entry list of layer 0 in
@@ -228,9 +241,11 @@ the Murphi models are those of the protocol models document.
      - low
      - The fetch's slot, seed count and active bit, and the landing valid
        bit, are cleared by the core reset.
-     - ``core_reset`` with the reset taken while the fetch is on slot 1, and
-       with the ring full, the lanes 20 seeds apart, a seed in the
-       hand-over register and a delimiter in the ring
+     - unit test ``ring_reset``, with the core reset taken while the fetch
+       waits on slot 1, with the ring full, with lane 3 16 or more entries
+       ahead of lane 0, with a seed in the hand-over register and with a
+       delimiter in the ring; ``core_reset`` with the shortest reset in
+       mid-screen
    * - D1
      - Configuration banks chosen by event-number parity: after a mismatch
        discard, events 8 and 10 are admitted back to back into one bank.

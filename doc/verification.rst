@@ -194,7 +194,12 @@ Runs
        from 255 to 0, delimiters carry junk, states saturate. Two seeds of
        every event that has seeds take their state and radii from the
        whole range, so the worker multipliers see operands with every bit
-       free.
+       free. In the last event, 36 seeds have seven-entry lists in layer 1
+       that start with two in-window stubs (for the shortest reset of
+       ``core_reset``), and the event ends with a layer-1 list of three
+       in-window stubs and then a list of one, so that lane 1 is idle with
+       both lists behind it while the updates of these seeds read bank 1
+       (see Mutants).
      - R4
      -
    * - ``+test=screen +case=screen,screen_blocks,screen_spread``
@@ -227,8 +232,12 @@ Runs
        senders drop ``_valid`` in reset and offer their next beat in the
        first cycle after the internal reset ends, and it must move at
        edge 5. The second is the shortest reset that the specification
-       allows, ``core_rst_n`` low across one rising edge, in mid-traffic,
-       with the same check of the first beats. The third comes at a random
+       allows, ``core_rst_n`` low across one rising edge, in mid-screen,
+       with the same check of the first beats. The senders stop before the
+       last event of the first pass until every earlier event has left,
+       and the reset comes 30 to 200 cycles after the last of that event's
+       delimiters, while lane 1 reads its seven-entry lists and holds kept
+       stubs. The third comes at a random
        time with the senders running. When each reset starts, the
        ``ID``, ``WINDOW``, ``CHI2_CUT`` and ``GENERATION`` registers are
        read, each with no wait state. Abort delimiter, resumed events
@@ -273,7 +282,7 @@ matter and has no run here.
 Results
 -------
 
-.. list-table:: Runs at commit e09ec73, from ``signoff run signoff/snowdrop_kfs.toml --only design,bench --out build/signoff/bench -j 4``
+.. list-table:: Runs at commit c8126aa (RTL of commit 9eae8c1), from ``signoff run signoff/snowdrop_kfs.toml --only design,bench --out build/signoff/bench -j 4``
    :header-rows: 1
 
    * - Run
@@ -281,61 +290,66 @@ Results
      - Wall time
    * - ``basic``
      - pass
-     - 0.15 s
+     - 0.09 s
    * - ``parting``
      - pass
-     - 0.11 s
+     - 0.19 s
    * - ``empty``
      - pass
-     - 0.16 s
+     - 0.14 s
    * - ``homes``
      - pass
-     - 0.78 s
+     - 1.28 s
    * - ``capacity``
      - pass
-     - 0.14 s
+     - 0.21 s
    * - ``random``
      - pass
-     - 0.27 s
+     - 0.25 s
    * - ``screen``, cases ``screen``, ``screen_blocks``, ``screen_spread``
      - pass, mean intervals 431.6, 411.0 and 426.9 cycles
-     - 1.45 s
+     - 1.31 s
    * - ``screen``, cases ``screen_fill``, ``screen_worst``
      - fail, mean intervals 459.8 and 444.5 cycles, listed in
        ``signoff/pending``
-     - 1.64 s
+     - 1.60 s
    * - ``config``
      - pass
-     - 0.77 s
+     - 0.55 s
    * - ``core_reset``
      - pass
-     - 0.31 s
+     - 0.62 s
    * - ``fabric_reset``
      - pass
-     - 0.44 s
+     - 0.37 s
    * - ``workload``
      - pass, ``event_interval_cycles`` 364 (mean 364.0)
-     - 0.44 s
+     - 0.29 s
 
-The twelve runs take about 6.7 s together, and the bench check with its
-Verilator build 43 s. ``signoff`` gives the bench OPEN, 15 of 16 items,
-with the one failing run on the pending list. Coverage and mutants were
-not run at this commit, because ``signoff`` runs them only when every
-bench run passes (see Coverage and Mutants).
+The twelve runs take about 6.9 s together, and the bench check with its
+Verilator build 46 s. ``signoff`` gives the bench OPEN, 15 of 16 items,
+with the one failing run on the pending list. With that run in
+``design.json``, ``signoff`` runs neither coverage nor mutants (see
+Coverage and Mutants).
 
 In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
-cycles. After each of them the ready outputs and ``track_valid`` were low
-from edge 4, the beats offered in the first cycle after the reset moved
-at edge 5, and the abort delimiter and the resumed events matched. The
-marker was checked in 32 cycles of core reset alone and in 12 cycles
-right after a reset, and the 56 AHB-Lite transfers, the reads made while
-the core was in reset among them, had no wait state. In ``fabric_reset``
+cycles. The shortest came 150 cycles after the last delimiter of event
+24 (0x12) had moved, with four of its tracks out. After each of them the
+ready outputs and ``track_valid`` were low from edge 4, the beats offered
+in the first cycle after the reset moved at edge 5, and the abort
+delimiter and the resumed events matched. The marker was checked in 32
+cycles of core reset alone and in 12 cycles right after a reset, and the
+56 AHB-Lite transfers, the reads made while the core was in reset among
+them, had no wait state. In ``fabric_reset``
 the first transfers after the five resets waited 2, 1, 2, 0 and 0 cycles,
 and the marker was checked in 101 cycles of fabric reset alone. Before
 commit 8a157a7 the senders that a reset holds were released one cycle
 after the hold was set, by the rise of the previous reset, so the check
 that the first beat after a reset moves at edge 5 was not made. The
-shortest reset showed the fault.
+shortest reset showed the fault. A copy of the testbench that left layer
+3 paused before the last event of the first pass failed ``core_reset``
+with ``the delimiters of event 24 were not all sent in 20000 cycles``,
+so the shortest reset is never skipped without a failure.
 
 Each check above was seen to fail once. A wrapper that forced one fault
 at the ports of the design for each run gave a failing run for a flipped
@@ -376,7 +390,7 @@ specification's section Capacities, the same with the largest stored stub
 count of a layer, and whether the event lies within the bounds of that
 section.
 
-.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1)
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa
    :header-rows: 1
    :widths: 14 42 14 10 20
 
@@ -495,11 +509,20 @@ without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
 
 ``signoff`` counts coverage only when every run passes. Since commit
-84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so the
-check stops with ``error run: run test=screen,case=screen_fill,screen_worst
-of snowdrop_kfs_tb does not pass`` and stands in ``signoff/pending``. The
-figures below are those of commit 8a157a7, on the RTL before the ring
-screen. This document holds no later run of the check.
+84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so with
+``design.json`` as committed the check stops with ``error run: run
+test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
+pass`` and stands in ``signoff/pending``. To measure the ring screen
+anyway, coverage and mutants were run at commit c8126aa on a working copy
+of ``design.json`` without that one run, which was not committed::
+
+    signoff run signoff/snowdrop_kfs.toml --only design,bench,coverage,mutants \
+        --out build/signoff/trial_c8126aa -j 4
+
+The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
+(100%) of the RTL of commit 9eae8c1, with no exclusion. The table below
+is the last run with every bench run in, at commit 8a157a7 on the RTL
+before the ring screen.
 
 .. list-table:: Coverage on the RTL of the freeze, last run at commit 8a157a7
    :header-rows: 1
@@ -565,17 +588,85 @@ mutants over all modules and 20 in control logic, and needs 26 and 14 of
 them caught. Like coverage, it runs only when every bench run passes, so
 since commit 84d8cce it stops with ``error run: with no mutant on, run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
-pass`` and stands in ``signoff/pending``. On commit 8a157a7 (RTL of the freeze, testbench with the shortest core reset) it caught 26 of 30 and 18 of 20 in 416 s, the same six survivors as before the testbench change. Among them is an inverted bit 11 of a table entry
-in worker 2's r-z datapath, which fails ``homes`` with 14 track errors
-and ``core_reset`` with 2.
+pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
+below come from the run with the working copy of ``design.json`` given
+under Coverage, which leaves that one run out.
 
-Six mutants survive. Each was tried by hand on a copy of the RTL in the
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Caught, all modules
+     - Caught, control
+     - Survivors
+     - Run
+   * - 8a157a7 (RTL of the freeze)
+     - 26 of 30
+     - 18 of 20
+     - six, in the table below
+     - ``--only mutants``, every bench run in, 416 s
+   * - 9eae8c1 (ring screen)
+     - 26 of 30
+     - 16 of 20
+     - 3, 8, 15, 19 (all), 91, 94, 95, 105 (control)
+     - ``--only lock,design,bench,coverage,mutants``, before the screen
+       cases were added
+   * - c8126aa (RTL of commit 9eae8c1)
+     - 26 of 30
+     - 18 of 20
+     - 3, 8, 15, 19 (all), 91, 94 (control)
+     - working copy without the failing run, 476 s
+
+At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
+datapath was among the caught mutants, and failed ``homes`` with 14 track
+errors and ``core_reset`` with 2. The ring screen drew three new control
+mutants that survived at commit 9eae8c1. Each was repeated on a build of
+the mutant testbench that ``signoff`` wrote (the command in
+``mutants/bench0/build.log.cmd``) with the present testbench, selecting
+the mutant with ``+signoff_mutant=N``. Two of them are now caught.
+
+* Survivor 105, ``stub_screen.sv:364``: ``queue_valid[queue_out]`` stuck
+  at 1 where lane 1's current register stalls. It differs only in a cycle
+  in which an update read takes bank 1 while the lane's current register
+  and its queue are empty. The current register then loads the stale
+  queue slot, which holds the list taken two lists before, and reads that
+  list again. The result goes to that list's ring entry, and in-window
+  stubs beyond two are counted again. While the list's seed has not left,
+  the result is the one already written, so only the drop count shows the
+  repeat, and no run showed it there before. The last event of case
+  ``random`` now ends with a list that drops a stub and a list of one
+  entry after it, and its seeds' updates read bank 1 after the lane has
+  finished. ``random`` fails with ``COUNTS dropped in-window stubs is 254,
+  expected 249``, and ``core_reset`` with 67 against 62.
+* Survivor 95, ``stub_screen.sv:547``: lane 1's ``keep_count`` without
+  its core reset. A reset while the lane holds one or two kept stubs
+  leaves them to the first layer-1 list after the reset, which then keeps
+  stubs at the old indexes, and no reset of ``core_reset`` showed it
+  before. The shortest reset of ``core_reset`` now comes while lane 1
+  reads the seven-entry lists of the last event of case ``random``, which
+  start with two in-window stubs, and the run fails on the first track of
+  event 31 (0x00). Over seeds 1 to 24 of ``core_reset``, 22 catch the
+  mutant. In the other two the first edge of the internal reset found the
+  last entry of a list in stage 6, which clears the count (seen in a copy
+  of the testbench that printed the lane's registers). The lists start
+  behind 40 stubs that no list reads. In a first version without them,
+  6 of seeds 1 to 16 missed the mutant. Five of them reset the core while
+  lane 1 read the first group, whose kept stubs (index 0 and 1) are also
+  those of the first list after the reset, and the sixth in a cycle with
+  the count clear.
+* Survivor 91 cannot change an output, and its argument is in the table
+  below with the five older ones. The older arguments stand as written;
+  the one for ``fakeram_256x64.sv:18`` is for a mutant of the draw at
+  commit 8a157a7 that the present draw does not hold.
+
+Each mutant in the table was tried by hand on a copy of the RTL in the
 build folder, with the mutation limited to the instance that ``signoff``
-names, and each argument below follows every path from the mutated term
-to a port. No legal input changes an output for any of them, so no run can
-catch them. The two arguments that rested on what the testbench does
-rather than on what the interface allows were rewritten, and the one for
-the final adder was replaced by an exhaustive count.
+names, or on the mutant testbench as above, and each argument follows
+every path from the mutated term to a port. No legal input changes an
+output for any of them, so no run can catch them. The two arguments that
+rested on what the testbench does rather than on what the interface
+allows were rewritten, and the one for the final adder was replaced by an
+exhaustive count.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +676,7 @@ the final adder was replaced by an exhaustive count.
      - Why no output changes
    * - ``prefix_adder.sv:23``, the level-4 term ``propagate_bits[4][18] &
        generate_bits[4][2]`` stuck at 0 in multiplier 1 of worker 2's
-       r-phi datapath
+       r-phi datapath (survivor 3)
      - The term only feeds the carry into sum bit 19, and it is 1 only
        when bits 0 to 2 of the carry-save pair carry out while bits 3 to 18
        all propagate. Bits 0 to 2 of the pair come from the first three
@@ -599,6 +690,7 @@ the final adder was replaced by an exhaustive count.
        ``ADDER TERM REACHED``, 1,479 values of ``Sn`` and 307 of 32,768
        plain products, and exits with status 1.
    * - ``config_regs.sv:55``, ``!fabric_rst`` stuck at 1 in ``write``
+       (survivor 8)
      - ``write`` differs only while ``fabric_rst`` is high. It reaches a
        port through three paths: the enables of the four ``WINDOW`` gates
        and the ``CHI2_CUT`` gate, each ORed with ``fabric_rst``; the data of
@@ -607,7 +699,7 @@ the final adder was replaced by an exhaustive count.
        reset branch comes first. ``ahb_hreadyout`` and ``ahb_hrdata`` do
        not use it.
    * - ``clock_gate.sv:12``, test enable of the ``WINDOW2`` gate stuck
-       at 0
+       at 0 (survivor 15)
      - The gated clock drives only the ``WINDOW2`` register, and the test
        enable opens the gate only while ``scan_enable`` is high. The
        interface keeps ``scan_enable`` low in functional operation and
@@ -618,12 +710,12 @@ the final adder was replaced by an exhaustive count.
        functional access. A rise of ``scan_enable`` during a reset changes
        nothing either, because the reset enables the gate.
    * - ``fakeregfile_128x64.sv:25``, read bit 47 of the reorder buffer's
-       high register file stuck at 1
+       high register file stuck at 1 (survivor 19)
      - The bit drives only ``read_word[111]``, and the reorder buffer reads
        ``read_word`` only in its bits 96 to 0, for the merge and for the
        drain.
    * - ``update_datapath.sv:146``, reset of ``phase`` lost in worker 1's
-       r-phi datapath
+       r-phi datapath (survivor 94)
      - The capture turn is reset to worker 2, so worker 1 captures nothing
        in reset and its first capture after the reset comes in the fourth
        cycle. Every bit that ``phase`` held before the reset leaves the
@@ -637,9 +729,36 @@ the final adder was replaced by an exhaustive count.
        intake has taken a delimiter and an event has been admitted and
        screened, far more than 4 cycles later. ``core_reset`` with the
        shortest reset in mid-traffic passed on the mutated copy with seeds
-       1 to 24.
+       1 to 24, and at commit c8126aa, with that reset in mid-screen, on the
+       mutant testbench with seeds 1 to 24 (survivor 94).
+   * - ``stub_screen.sv:606``, ``filled`` of ring entry 21 stuck at 1 in
+       the completion term of the head (survivor 91)
+     - The term differs only in a cycle in which the head select names
+       entry 21, the entry is not filled and its four ``done`` bits are
+       set. No reachable state has an entry that is not filled with a
+       ``done`` bit set. The core reset clears ``filled`` and every
+       ``done`` bit. ``filled`` is set only at landing, which writes all
+       four ``done`` bits in the same edge. Any other ``done`` bit is set
+       only by its lane's result, which comes with the last entry of a list
+       that the lane's scan took from the entry while it was filled and
+       that bit was clear. The scan takes an entry's list once for each
+       landing, because it cannot pass ``land_pointer``, and the entry
+       cannot be handed over before that result, because the hand-over
+       needs all four bits. The core reset clears the lanes' last bits,
+       queues and current registers with the entries, so no result from
+       before a reset arrives after it. ``filled`` is cleared only at the
+       hand-over, which clears the four bits in the same edge, and no
+       landing or result meets a hand-over on one entry: the fetch reads
+       only into an entry that the head has left, and a complete entry has
+       had every result. So the head is complete at entry 21 only when the
+       entry is filled, with or without the mutant, and ``filled`` has no
+       other use in this term. The RTL assertions ``land_on_free_entry`` and
+       ``result_to_waiting_entry`` check the two steps in every bench run.
+       Every run passed on the mutant, and ``core_reset`` passed on it with
+       seeds 1 to 24.
    * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` of layer
-       3's stub bank (read data reloaded on write cycles)
+       3's stub bank (read data reloaded on write cycles), drawn at commit
+       8a157a7 only
      - The bank is written only in a cycle without a read, and both of its
        readers sample ``rd_out`` exactly one cycle after their read: the
        screen lane's ``stub`` register, used only with its valid bit, and
@@ -941,9 +1060,19 @@ Limits
   section Registers without reset, in which the address-phase registers
   start with a transfer and hold ``ahb_hreadyout`` low through the first
   fabric reset, is not simulated.
-* The core reset run places its resets away from the boundary between the
-  two passes through the case. There the event numbers of the second pass
-  repeat those of the first, and the testbench's replay of the admission
-  rule cannot tell the passes apart.
+* The core reset run places its first and third resets away from the
+  boundary between the two passes through the case. There the event
+  numbers of the second pass repeat those of the first, and the
+  testbench's replay of the admission rule cannot tell the passes apart.
+  The shortest reset comes in the last event of the first pass, but only
+  after every intake has taken that event's delimiter, so every head after
+  it lies in the second pass.
+* The shortest reset of ``core_reset`` finds lane 1 holding a kept stub
+  in about six cycles of seven of the window in which it falls, because
+  the count is cleared with the last entry of every list. With seeds 1
+  to 24 at commit c8126aa, 2 resets fell in such a cycle, so a change of
+  the design's timing can move the reset of seed 3 there. Only lane 1 is
+  loaded in this way, and a lost keep-count reset in lanes 0, 2 and 3 is
+  seen only where a reset happens to fall in one of their lists.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.
