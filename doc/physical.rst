@@ -600,6 +600,16 @@ east and ``ahb_hsel`` was moved to the north edge::
    FAIL  event marker x offsets: 9 pairs, 1 more than 0.048 um apart: ['event_number_in[3] 157.404, event_number_out[3] 157.596']
    FAILED: pin sides, event marker x offsets
 
+A utilization outside its range is open, not failed, while
+``signoff/pending`` lists it under the key ``placed_utilization``, and
+the check then prints ``OPEN`` with the row's reason. A row under which
+nothing fails makes the check fail. With the row in place, the check
+printed ``OPEN`` on the globally placed design of the CI run at commit
+9c48401 (60.1%) and failed on flow run 7's (59.9%, RTL of commit
+9eae8c1)::
+
+   FAIL  utilization: 59.9% (outline sized at 53%, accepted 51.5 to 60.0% after taps, port buffers and repair); nothing fails under the pending row placed_utilization: remove the row
+
 Clock tree check
 ~~~~~~~~~~~~~~~~
 

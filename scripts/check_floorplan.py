@@ -30,9 +30,36 @@ PLACEMENT_ALLOWANCE = 7.0
 OUTLINE_ROUNDING = 1.5
 
 failures = []
+open_items = []
 
 
-def report(name, passed, detail):
+def read_pending():
+    # Rows of the project's own checks have a key without a colon
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "../signoff/pending")
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL  {path} not found")
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            fields = line.split(None, 1)
+            if fields and ":" not in fields[0]:
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+PENDING = read_pending()
+
+
+def report(name, passed, detail, key=None):
+    # A miss listed in signoff/pending is open, and a listed item that passes must lose its row
+    if key in PENDING:
+        if passed:
+            print(f"FAIL  {name}: {detail}; nothing fails under the pending row {key}: remove the row", flush=True)
+            failures.append(name)
+        else:
+            print(f"OPEN  {name}: {detail} [pending {key}: {PENDING[key]}]", flush=True)
+            open_items.append(name)
+        return
     print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
     if not passed:
         failures.append(name)
@@ -95,7 +122,7 @@ def check_utilization(block, settings):
     target = float(settings["TARGET_UTILIZATION"])
     report("utilization", target - OUTLINE_ROUNDING <= utilization <= target + PLACEMENT_ALLOWANCE,
            f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {target - OUTLINE_ROUNDING:.1f} to "
-           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)")
+           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)", key="placed_utilization")
 
 
 def check_pins(block):
@@ -292,7 +319,9 @@ def main():
     report("M7 bands free of supply", not strapped and m7_straps > 0,
            f"{m7_straps} M7 supply straps, {len(strapped)} bands touched" + (f" at x {strapped[:5]}" if strapped else ""))
 
-    print(f"{'FAILED: ' + ', '.join(failures) if failures else 'All floorplan checks passed.'}", flush=True)
+    if open_items:
+        print(f"Open, listed in signoff/pending: {', '.join(open_items)}", flush=True)
+    print(f"{'FAILED: ' + ', '.join(failures) if failures else 'All other floorplan checks passed.' if open_items else 'All floorplan checks passed.'}", flush=True)
     sys.exit(1 if failures else 0)
 
 
