@@ -79,3 +79,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router, 0 in the kit's deck (107 of 532 windows)
      - 23,509 of cells and 6,331 of SRAMs
      - 06_route_repair.rst
+   * - 7
+     - 9eae8c1
+     - global routing with its repair; detailed routing not finished when recorded
+     - +0.4 (global route, after repair); -29.0 after detailed placement
+     - 0.0 (global route, after repair)
+     - +5.0 (global route, after repair)
+     - 0 at global route
+     - -
+     - 30,826 with the SRAMs, after placement
+     - 07_ring_screen.rst
