@@ -132,7 +132,7 @@ floorplan 4, placement about 70, the clock tree stage 7, global routing
 with its repair 26, detailed routing 91 with up to 48.7 GB of memory, and
 the finishing stage 9; `signoff` then takes about 41 minutes and the
 project's own checks about 10. With the ring screen (flow run 7),
-placement took 145 minutes, 113 of them in the electrical repair, the
+placement took 152 minutes, 113 of them in the electrical repair, the
 clock tree stage 13 and global routing with its repair 44. On a machine with 47 GB, add swap before
 routing: run 5's first detailed routing was stopped for lack of memory
 without it.
