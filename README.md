@@ -103,8 +103,13 @@ Open:
 - slew at SS on 155 pins (run 6), not traced on a routed design since;
 - utilization: 60.1% after global placement and 60.3% routed in run 6,
   against the project's bounds of 60.0%, in the outline of RTL freeze;
-- the ECO stage on the routed database, the hand-off views and the
-  model-agreement and LEF checks, not yet run on a routed design.
+- the ECO stage (`make eco`) has not yet run on this design. It repairs
+  the finished design on its extracted parasitics and routes again only
+  the nets that lost their wires (physical design notes, section ECO
+  stage). An earlier ECO trial on run 6's database is not recorded, and
+  its script and log were not kept, so none of its figures stands;
+- the hand-off views and the model-agreement and LEF checks, not yet run
+  on a routed design.
 
 ## Using the repository
 
@@ -125,7 +130,8 @@ the floorplan and scan checks.
 | `make xcheck` | the four-state reset check (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
-| `make signoff` | rebuilds the design to GDS, then runs `signoff` and the project's own checks (hours) |
+| `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, into the variant `eco` |
+| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff` and the project's own checks on the ECO's results (hours) |
 
 On eight threads (flow run 6) synthesis takes about 12 minutes, the
 floorplan 4, placement about 70, the clock tree stage 7, global routing
