@@ -56,7 +56,7 @@ and mutant figures are those of commit 9c48401.
 | Routing and DRC | clean | 0 global-route overflow (run 7); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 7, `signoff` run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
 | Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, commit 9c48401 |
-| Liberty models against extracted timing | within 10 ps | not built on a routed design yet | |
+| Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage, and its routing stage and sign-off at commit 974055b (record
@@ -108,8 +108,11 @@ Open:
   the nets that lost their wires (physical design notes, section ECO
   stage). An earlier ECO trial on run 6's database is not recorded, and
   its script and log were not kept, so none of its figures stands;
-- the hand-off views and the model-agreement and LEF checks, not yet run
-  on a routed design.
+- the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
+  and their checks, written but not yet run on a routed database; on the
+  clock tree database of flow run 7 the scan ports `scan_in[0]` and
+  `scan_in[1]` missed the 10 ps model agreement by up to 1.3 ps, because
+  their buffers sit by the chains, up to 120 um from the pins.
 
 ## Using the repository
 
@@ -131,7 +134,9 @@ the floorplan and scan checks.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
 | `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, into the variant `eco` |
-| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff` and the project's own checks on the ECO's results (hours) |
+| `make views` | writes the hand-off views of the routed design into `build/views` (`FINAL_ODB` names another database) |
+| `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
+| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff`, the project's own checks and the view checks on the ECO's results (hours) |
 
 On eight threads (flow run 6) synthesis takes about 12 minutes, the
 floorplan 4, placement about 70, the clock tree stage 7, global routing
