@@ -254,9 +254,6 @@ module stub_screen (
   end
 
   // lanes
-  logic [4:0] stage1_entry [4][2];
-  logic [4:0] stage3_entry [4][2];
-
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic        stall;
     logic        issue;
@@ -267,7 +264,6 @@ module stub_screen (
     logic [4:0]  current_entry;
     logic        current_slot;
     logic        current_half;
-    logic        in_window;
 
     assign stall = update_read_valid && update_read_layer == 2'(l);
 
@@ -381,6 +377,7 @@ module stub_screen (
     // valid and last bits of stages 1 to 6
     logic [5:1] stage_valid;
     logic [6:1] stage_last;
+    logic       window_hit;
     logic       hit;
 
     always_ff @(posedge clk) begin
@@ -391,99 +388,110 @@ module stub_screen (
       end else begin
         stage_valid <= {stage_valid[4:1], issue};
         stage_last <= {stage_last[5:1], issue && current_last};
-        hit <= stage_valid[5] && in_window;
+        hit <= stage_valid[5] && window_hit;
       end
     end
 
-    // entry numbers, in two copies where each copy selects one 18-bit field of the ring
+    // entry numbers and slots of stages 1 to 6
+    logic [4:0] stage1_entry;
     logic [4:0] stage2_entry;
+    logic [4:0] stage3_entry;
     logic [4:0] stage4_entry;
     logic [4:0] stage5_entry;
     logic [4:0] stage6_entry;
-    logic [5:1] stage_slot;
-
-    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-      (* keep *)
-      always_ff @(posedge clk) begin
-        stage1_entry[l][copy] <= current_entry;
-      end
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        stage3_entry[l][copy] <= stage2_entry;
-      end
-    end
+    logic [4:1] stage_slot;
 
     always_ff @(posedge clk) begin
-      stage2_entry <= stage1_entry[l][0];
-      stage4_entry <= stage3_entry[l][0];
+      stage1_entry <= current_entry;
+      stage2_entry <= stage1_entry;
+      stage3_entry <= stage2_entry;
+      stage4_entry <= stage3_entry;
       stage5_entry <= stage4_entry;
       stage6_entry <= stage5_entry;
-      stage_slot <= {stage_slot[4:1], current_slot};
+      stage_slot <= {stage_slot[3:1], current_slot};
     end
 
-    // take the slopes from the ring in stage 1 and the intercepts in stage 3
+    // select the stage 1 entry by its group of eight and its place in the group, one copy for each projection
+    // The pair is decoded from the current register, so that the ring multiplexers need one AND gate for each entry
+    // and no decoder of their own. The copies carry the keep attribute to stop synthesis from merging them.
+    logic [10:0]        stage1_select [2];
+    logic [ENTRIES-1:0] entry_enable [2];
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        stage1_select[copy] <= {3'(1) << current_entry[4:3], 8'(1) << current_entry[2:0]};
+      end
+
+      for (genvar e = 0; e < ENTRIES; e++) begin : g_enable
+        assign entry_enable[copy][e] = stage1_select[copy][8 + e / 8] && stage1_select[copy][e % 8];
+      end
+    end
+
+    // take the slopes and intercepts from the ring in stage 1
     logic signed [17:0] curv;
     logic signed [17:0] tanl;
     logic signed [17:0] phi0;
     logic signed [17:0] z0;
 
     always_ff @(posedge clk) begin
-      curv <= entry_state[stage1_entry[l][0]][35:18];
-      tanl <= entry_state[stage1_entry[l][1]][71:54];
-      phi0 <= entry_state[stage3_entry[l][0]][17:0];
-      z0 <= entry_state[stage3_entry[l][1]][53:36];
+      {curv, phi0} <= ring_field(entry_enable[0], 7'd0);
+      {tanl, z0} <= ring_field(entry_enable[1], 7'd36);
     end
 
-    // register the stub from the bank
+    // register the stub from the bank, with the radius as Booth digits in one copy for each multiplier
+    // Each digit drives a row of 19 selects in its multiplier, so the copies carry the keep attribute to stop
+    // synthesis from merging them.
     logic [6:0]  stage1_index;
     logic [6:0]  stub_index;
-    logic [47:0] stub;
+    logic [35:0] stub;
+    logic [18:0] radius_digits [2];
 
     always_ff @(posedge clk) begin
       stage1_index <= current_index;
       stub_index <= stage1_index;
-      stub <= bank_data[48*l +: 48];
+      stub <= bank_data[48*l +: 36];
     end
 
-    // multiply slope and radius, one partial product for each 4 bits of radius
+    for (genvar copy = 0; copy < 2; copy++) begin : g_radius
+      (* keep *)
+      always_ff @(posedge clk) begin
+        radius_digits[copy] <= radius_booth(bank_data[48*l + 36 +: 12]);
+      end
+    end
+
+    // project in two stages: slope times radius plus the intercept shifted up by 12, kept as a carry-save pair,
+    // then the final add, shifted down by 12 and saturated
     logic [6:0]         product_index;
-    logic signed [21:0] phi_part [3];
-    logic signed [21:0] z_part [3];
+    logic [35:0]        phi_product;
+    logic [35:0]        z_product;
     logic signed [17:0] phi_measured;
     logic signed [17:0] z_measured;
 
+    multiplier_18x18 u_phi_multiplier (
+      .clk(clk),
+      .multiplicand(curv),
+      .multiplier_digits({8'd0, radius_digits[0]}),
+      .addend(phi0),
+      .offset(36'd0),
+      .product(phi_product)
+    );
+
+    multiplier_18x18 u_z_multiplier (
+      .clk(clk),
+      .multiplicand(tanl),
+      .multiplier_digits({8'd0, radius_digits[1]}),
+      .addend(z0),
+      .offset(36'd0),
+      .product(z_product)
+    );
+
     always_ff @(posedge clk) begin
       product_index <= stub_index;
-      for (int k = 0; k < 3; k++) begin
-        phi_part[k] <= curv * $signed({1'b0, stub[36 + 4*k +: 4]});
-        z_part[k] <= tanl * $signed({1'b0, stub[36 + 4*k +: 4]});
-      end
       phi_measured <= stub[17:0];
       z_measured <= stub[35:18];
     end
 
-    // sum the partial products and shift down by 12, which always fits 18 bits
-    logic signed [29:0] phi_product;
-    logic signed [29:0] z_product;
-    logic [6:0]         quotient_index;
-    logic signed [17:0] phi_quotient;
-    logic signed [17:0] z_quotient;
-    logic signed [17:0] phi_measured_mid;
-    logic signed [17:0] z_measured_mid;
-
-    assign phi_product = 30'(phi_part[0]) + (30'(phi_part[1]) <<< 4) + (30'(phi_part[2]) <<< 8);
-    assign z_product = 30'(z_part[0]) + (30'(z_part[1]) <<< 4) + (30'(z_part[2]) <<< 8);
-
-    always_ff @(posedge clk) begin
-      quotient_index <= product_index;
-      phi_quotient <= phi_product[29:12];
-      z_quotient <= z_product[29:12];
-      phi_measured_mid <= phi_measured;
-      z_measured_mid <= z_measured;
-    end
-
-    // add the intercept and saturate
     logic [6:0]         project_index;
     logic signed [17:0] phi_project;
     logic signed [17:0] z_project;
@@ -491,28 +499,27 @@ module stub_screen (
     logic signed [17:0] z_measured_late;
 
     always_ff @(posedge clk) begin
-      project_index <= quotient_index;
-      phi_project <= saturate(19'(phi0) + 19'(phi_quotient));
-      z_project <= saturate(19'(z0) + 19'(z_quotient));
-      phi_measured_late <= phi_measured_mid;
-      z_measured_late <= z_measured_mid;
+      project_index <= product_index;
+      phi_project <= saturate(phi_product[30:12]);
+      z_project <= saturate(z_product[30:12]);
+      phi_measured_late <= phi_measured;
+      z_measured_late <= z_measured;
     end
 
-    // test the residual against the window of the lane's slot
-    logic signed [18:0] phi_residual;
-    logic signed [18:0] z_residual;
-    logic [15:0]        phi_window;
-    logic [15:0]        z_window;
-    logic [6:0]         hit_index;
+    // test the residual against the window of the lane's slot in stage 4, and carry the result through stage 5
+    logic [15:0] phi_window;
+    logic [15:0] z_window;
+    logic [6:0]  window_index;
+    logic [6:0]  hit_index;
 
-    assign phi_residual = 19'(phi_measured_late) - 19'(phi_project);
-    assign z_residual = 19'(z_measured_late) - 19'(z_project);
-    assign phi_window = windows_of[stage_slot[5]][32*l +: 16];
-    assign z_window = windows_of[stage_slot[5]][32*l + 16 +: 16];
-    assign in_window = in_limit(phi_residual, phi_window) && in_limit(z_residual, z_window);
+    assign phi_window = windows_of[stage_slot[4]][32*l +: 16];
+    assign z_window = windows_of[stage_slot[4]][32*l + 16 +: 16];
 
     always_ff @(posedge clk) begin
-      hit_index <= project_index;
+      window_index <= project_index;
+      hit_index <= window_index;
+      window_hit <= in_limit(phi_measured_late, phi_project, phi_window)
+                    && in_limit(z_measured_late, z_project, z_window);
     end
 
     // keep the first two hits, and write the result with the list's last entry
@@ -689,6 +696,32 @@ module stub_screen (
     return {pointer[5], pointer[4:0] + 5'd1};
   endfunction
 
+  // Read 36 bits of the state of the enabled entry
+  function automatic logic [35:0] ring_field(input logic [ENTRIES-1:0] enable, input logic [6:0] offset);
+    logic [35:0] field;
+    field = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      field = field | ({36{enable[e]}} & entry_state[e][offset +: 36]);
+    end
+    return field;
+  endfunction
+
+  // Digits 0 to 5 of the unsigned radius as {negate, two, one}, and digit 6, which is 0 or 1, in bit 18
+  function automatic logic [18:0] radius_booth(input logic [11:0] radius);
+    logic [12:0] extended;
+    logic [18:0] digits;
+    extended = {radius, 1'b0};
+    for (int i = 0; i < 6; i++) begin
+      logic [2:0] group;
+      group = extended[2*i +: 3];
+      digits[3*i] = group[1] ^ group[0];
+      digits[3*i+1] = (group == 3'b100) || (group == 3'b011);
+      digits[3*i+2] = group[2];
+    end
+    digits[18] = radius[11];
+    return digits;
+  endfunction
+
   function automatic logic signed [17:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd131071) begin
       return 18'sd131071;
@@ -699,12 +732,36 @@ module stub_screen (
     end
   endfunction
 
-  function automatic logic in_limit(input logic signed [18:0] residual, input logic [15:0] window);
-    logic signed [19:0] wide;
-    logic signed [19:0] limit;
-    wide = 20'(residual);
-    limit = {4'd0, window};
-    return wide <= limit && wide >= -limit;
+  // Test both bounds as the signs of three-term sums, each reduced to two terms and given its carry by a prefix
+  // tree, so that neither the residual nor the negated window is formed ahead of a comparison. The one added in
+  // the carry row completes the negation of the inverted term.
+  function automatic logic in_limit(input logic signed [17:0] measured, input logic signed [17:0] projected,
+                                    input logic [15:0] window);
+    logic [20:0] measured_wide;
+    logic [20:0] projected_wide;
+    measured_wide = 21'(measured);
+    projected_wide = 21'(projected);
+    return !sum_negative({5'd0, window}, ~measured_wide, projected_wide)
+           && !sum_negative({5'd0, window}, measured_wide, ~projected_wide);
+  endfunction
+
+  // Sign of a + b + c + 1 in 21 bits, by a carry-save step and a prefix tree for the carry into the sign
+  function automatic logic sum_negative(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    logic [20:0] sum;
+    logic [20:0] carry;
+    logic [19:0] generate_bits;
+    logic [19:0] propagate_bits;
+    sum = a ^ b ^ c;
+    carry = {(a[19:0] & b[19:0]) | (a[19:0] & c[19:0]) | (b[19:0] & c[19:0]), 1'b1};
+    generate_bits = sum[19:0] & carry[19:0];
+    propagate_bits = sum[19:0] ^ carry[19:0];
+    for (int step = 1; step < 20; step = 2 * step) begin
+      for (int i = 19; i >= step; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-step]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-step];
+      end
+    end
+    return sum[20] ^ carry[20] ^ generate_bits[19];
   endfunction
 
   // Check the copies and the ring's order
@@ -717,8 +774,9 @@ module stub_screen (
     land_valid |-> !entry_filled[land_pointer[4:0]]);
 
   for (genvar l = 0; l < 4; l++) begin : g_check
-    entry_copies_agree: assert property (@(posedge clk) disable iff (rst)
-      stage1_entry[l][0] == stage1_entry[l][1] && stage3_entry[l][0] == stage3_entry[l][1]);
+    select_copies_agree: assert property (@(posedge clk) disable iff (rst)
+      g_lane[l].stage_valid[1] |-> g_lane[l].entry_enable[0] == ENTRIES'(1) << g_lane[l].stage1_entry
+      && g_lane[l].entry_enable[1] == g_lane[l].entry_enable[0]);
     result_to_waiting_entry: assert property (@(posedge clk) disable iff (rst)
       lane_write[l] |-> entry_filled[lane_write_entry[l]] && !done_of[l][lane_write_entry[l]]);
   end

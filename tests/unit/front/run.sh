@@ -16,7 +16,7 @@ KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 RTL="rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/sram_256x128.sv
   rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv rtl/stub_intake.sv rtl/seed_intake.sv
-  rtl/event_control.sv rtl/stub_screen.sv rtl/config_regs.sv rtl/config_sync.sv rtl/stream_front.sv"
+  rtl/event_control.sv rtl/prefix_adder.sv rtl/multiplier_18x18.sv rtl/stub_screen.sv rtl/config_regs.sv rtl/config_sync.sv rtl/stream_front.sv"
 
 # lint
 echo "front: lint"

@@ -16,14 +16,14 @@ cp "$LIB"/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib "$OUT/SEQ_LVT_SS.lib"
 cp "$LIB"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$OUT/SEQ_RVT_SS.lib"
 
 RTL="rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/sram_256x128.sv
-  rtl/stub_intake.sv rtl/seed_intake.sv rtl/event_control.sv rtl/stub_screen.sv rtl/config_regs.sv
+  rtl/stub_intake.sv rtl/seed_intake.sv rtl/event_control.sv rtl/prefix_adder.sv rtl/multiplier_18x18.sv rtl/stub_screen.sv rtl/config_regs.sv
   rtl/config_sync.sv rtl/stream_front.sv"
 
 cat > "$OUT/synth.ys" <<YOSYS
 read_liberty -lib $OUT/SEQ_RVT_SS.lib
 read_liberty -lib $LIB/fakeram_256x64.lib
 read_liberty -lib $LIB/fakeram_256x128.lib
-read_slang --top stream_front $(echo $RTL)
+read_slang --ignore-assertions --top stream_front $(echo $RTL)
 hierarchy -check -top stream_front
 synth -flatten -top stream_front
 dfflibmap -liberty $OUT/SEQ_LVT_SS.lib
