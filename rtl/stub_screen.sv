@@ -142,21 +142,29 @@ module stub_screen (
   end
 
   // trim each list to the stubs stored for the event
+  // The read data arrives late in the cycle and fans out to every entry, so both comparisons are prefix trees
+  // and the done bits are decoded from the list fields rather than from the trimmed length.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic [7:0] stored;
-      logic [7:0] left;
+      logic [2:0] length;
+      logic [2:0] left;
+      logic       beyond;
+      logic       trim;
       land_first[l] = queue_data[72 + 10*l +: 7];
+      length = queue_data[79 + 10*l +: 3];
       stored = counts_of[land_slot][8*l +: 8];
-      left = stored - {1'b0, land_first[l]};
-      if (land_delimiter || stored <= {1'b0, land_first[l]}) begin
+      left = stored[2:0] - land_first[l][2:0];
+      beyond = !sum_negative(21'(land_first[l]), ~21'(stored), 21'd0);
+      trim = sum_negative(21'(stored), ~21'(land_first[l]), ~21'(length));
+      land_done[l] = land_delimiter || length == 3'd0 || beyond;
+      if (land_done[l]) begin
         land_length[l] = 3'd0;
-      end else if (left < {5'd0, queue_data[79 + 10*l +: 3]}) begin
-        land_length[l] = left[2:0];
+      end else if (trim) begin
+        land_length[l] = left;
       end else begin
-        land_length[l] = queue_data[79 + 10*l +: 3];
+        land_length[l] = length;
       end
-      land_done[l] = land_length[l] == 3'd0;
     end
   end
 
