@@ -73,8 +73,10 @@ module event_control (
     end
   end
 
+  // Test the five numbers for equality, which is the same as no head being older and needs no subtraction
   assign all_valid = (&stub_head_valid) && seed_head_valid;
-  assign all_equal = older == 5'd0;
+  assign all_equal = number[0] == number[4] && number[1] == number[4] && number[2] == number[4]
+                     && number[3] == number[4];
 
   // decide, then act a cycle later on the same heads
   logic       act_admit;
