@@ -66,8 +66,7 @@ module reorder_buffer (
     logic [1:0]      merge_lo;
     logic [2:0]      merge_span;
     logic            merge_slot;
-    logic            forward_valid;
-    logic [6:0]      forward_entry;
+    logic            forward_hit;
     logic [WORD-1:0] forward_word;
     logic [WORD-1:0] best_word;
     logic [WORD-1:0] merged_word;
@@ -149,31 +148,24 @@ module reorder_buffer (
     end
 
     // Take the previous cycle's write of the same entry, which the read missed
-    assign best_word = (forward_valid && forward_entry == merge_entry) ? forward_word : read_word[WORD-1:0];
+    assign best_word = forward_hit ? forward_word : read_word[WORD-1:0];
 
     // Keep the most layers hit, then the lowest chi-square, then the lowest candidate
-    always_comb begin
-        if (merge_hits != best_word[90:88]) begin
-            better = merge_hits > best_word[90:88];
-        end else if (merge_chi2 != best_word[87:72]) begin
-            better = merge_chi2 < best_word[87:72];
-        end else begin
-            better = merge_lo < best_word[92:91];
-        end
-    end
+    // The three tests in turn are one unsigned comparison of {hits, ~chi2, ~lo}, which needs a single carry chain.
+    assign better = {merge_hits, ~merge_chi2, ~merge_lo} > {best_word[90:88], ~best_word[87:72], ~best_word[92:91]};
 
     assign merged_word = better ? {1'b0, 2'b00, merge_hits != 3'd0, merge_lo, merge_hits, merge_chi2, merge_state} : best_word;
 
+    // Compare the entries a cycle ahead, so that the merge select starts from a register
     always_ff @(posedge clk) begin
         if (rst) begin
-            forward_valid <= 1'b0;
+            forward_hit <= 1'b0;
         end else begin
-            forward_valid <= merge_valid;
+            forward_hit <= merge_valid && result_entry == merge_entry;
         end
     end
 
     always_ff @(posedge clk) begin
-        forward_entry <= merge_entry;
         forward_word <= merged_word;
     end
 

@@ -378,7 +378,7 @@ module back_tb;
             parked_grants += int'(grant_parked);
             bypasses += int'(grant_bypass);
             seconds += int'(grant_second);
-            forwards += int'(u_reorder.merge_valid && u_reorder.forward_valid && u_reorder.forward_entry == u_reorder.merge_entry);
+            forwards += int'(u_reorder.merge_valid && u_reorder.forward_hit);
             homes_blocked += int'(seed_out_valid && !seed_out_delimiter && 7'(seed_out_candidates) > u_arbiter.credits);
             if (u_arbiter.credits == 0) homes_empty = 1;
             stalled += int'(track_valid && !track_ready);
