@@ -5,18 +5,19 @@ module recip_table (
   output logic [15:0] value
 );
 
-  function automatic logic [15:0] entry(input int position);
-    return 16'((33'd1 << 25) / (2 * position + 513));
+  typedef logic [15:0] table_t [256];
+
+  function automatic table_t entries();
+    table_t result;
+    for (int position = 0; position < 256; position++) begin
+      result[position] = 16'((33'd1 << 25) / (2 * position + 513));
+    end
+    return result;
   endfunction
 
-  // Decode the index against every entry
-  always_comb begin
-    value = 16'h0;
-    for (int position = 0; position < 256; position++) begin
-      if (index == 8'(position)) begin
-        value = entry(position);
-      end
-    end
-  end
+  // Index a constant array, which synthesis maps to a balanced multiplexer tree
+  localparam table_t TABLE = entries();
+
+  assign value = TABLE[index];
 
 endmodule

@@ -97,11 +97,12 @@ module update_datapath #(
     return value[20] ? LOW : HIGH;
   endfunction
 
-  function automatic logic [17:0] saturate_wide(input logic [34:0] value);
-    if (value[34:17] == {18{value[34]}}) begin
-      return value[17:0];
+  function automatic logic [17:0] scale_saturate(input logic [17:0] shifted, input logic [17:0] high,
+                                                 input logic [16:0] sign_mask);
+    if (((high[16:0] ^ {17{high[17]}}) & sign_mask) == 17'h0) begin
+      return shifted;
     end
-    return value[34] ? LOW : HIGH;
+    return high[17] ? LOW : HIGH;
   endfunction
 
   function automatic logic [17:0] add_saturate(input logic [17:0] a, input logic [17:0] b, input logic subtract);
@@ -320,15 +321,21 @@ module update_datapath #(
   );
 
   // Scale the gains and the chi-square increment
+  // A gain fits when bits 17 + exponent to 33 of the unshifted product equal its sign. That test runs beside the
+  // shift under a mask decoded from the exponent, instead of on the shifted value.
   always_comb begin
-    logic [34:0] gain0_shifted;
-    logic [34:0] gain1_shifted;
+    logic [17:0] gain0_shifted;
+    logic [17:0] gain1_shifted;
     logic [20:0] chi_value;
-    gain0_shifted = $signed(kalman0_full_q) >>> exponent_q[2];
-    gain1_shifted = $signed(kalman1_full_q) >>> exponent_q[2];
+    logic [16:0] sign_mask;
+    gain0_shifted = 18'($signed(kalman0_full_q) >>> exponent_q[2]);
+    gain1_shifted = 18'($signed(kalman1_full_q) >>> exponent_q[2]);
     chi_value = chi_full_q >> exponent_q[2];
-    kalman0 = saturate_wide(gain0_shifted);
-    kalman1 = saturate_wide(gain1_shifted);
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
+      sign_mask[bit_index] = 5'(bit_index) >= exponent_q[2];
+    end
+    kalman0 = scale_saturate(gain0_shifted, kalman0_full_q[34:17], sign_mask);
+    kalman1 = scale_saturate(gain1_shifted, kalman1_full_q[34:17], sign_mask);
     chi_shifted = (chi_value[20:17] != 4'h0) ? 17'h1ffff : chi_value[16:0];
   end
 
