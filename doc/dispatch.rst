@@ -282,7 +282,10 @@ node's event slot.
 The read of cycle ``R + 1`` cannot see the write of that same cycle. When
 two results of one seed arrive in successive cycles, which happens when the
 two children of a parting pair both end, the second merge takes the first
-merge's word from a forwarding register instead of the read data.
+merge's word from a forwarding register instead of the read data. The
+match is registered in the cycle before, from the entry being merged and
+the entry of the node that ends, so a register selects the merge's word.
+The ranking is one unsigned comparison of ``{hits, ~chi2, ~lo}``.
 
 The merge owns the write port in cycle ``R + 1``, so admission waits in
 that cycle. The merge also owns the read port in cycle ``R``, and the drain

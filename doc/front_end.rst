@@ -294,13 +294,17 @@ last entry carries a last bit down the pipeline.
 
 The lane pipeline keeps the six stages of the stage table below, and
 carries the entry number, ``slot`` and the last bit through every stage.
-Each lane has its own slope registers (``curv``, ``tanl``), loaded in
-stage 1 from the entry named by stage 1, and its own intercept registers
-(``phi0``, ``z0``), loaded in stage 3 from the entry named by stage 3.
-Each lane keeps its stage 1 and stage 3 entry numbers in two copies, one
-for each 18-bit field, so that no select register drives more than one
-field's multiplexer. The window in stage 5 is selected by the lane's own
-stage 5 ``slot``.
+Each lane has its own slope and intercept registers (``curv``, ``phi0``,
+``tanl``, ``z0``), all loaded in stage 1 from the entry named by stage 1.
+The current register's entry number is decoded as it moves into stage 1,
+into a one-hot group of eight (3 bits) and a one-hot place in the group (8
+bits), so the ring's multiplexers need one AND gate for each entry and no
+decoder of their own. Each lane keeps this pair in two copies, one for the
+r-phi fields and one for the r-z fields. The stub's radius is registered
+in stage 1 as the Booth radix-4 digits of an unsigned 12-bit value (six
+digits of three bits and a seventh that is 0 or 1), in one copy for each
+of the lane's two multipliers. The window in stage 4 is selected by the
+lane's own stage 4 ``slot``.
 
 .. list-table:: Lane pipeline (cycle of the bank read = 0)
    :header-rows: 1
@@ -310,17 +314,31 @@ stage 5 ``slot``.
    * - 0
      - bank address
    * - 1
-     - stub from the bank into a register, slopes from the ring
+     - stub from the bank into a register, with the radius as Booth digits,
+       slopes and intercepts from the ring
    * - 2
-     - slope times radius, as three 18 x 4 partial products
+     - slope times radius plus intercept times 2^12, reduced to a
+       carry-save pair (``multiplier_18x18``)
    * - 3
-     - sum of the partial products, shifted down by 12, intercepts from the ring
+     - final add of the pair, shifted down by 12 and saturated, giving the
+       projection
    * - 4
-     - intercept added and saturated, giving the projection
-   * - 5
      - residual against the window of the lane's slot
+   * - 5
+     - result of the window test carried to the hit register
    * - 6
      - first two hits kept and later hits counted, and with the last bit the entry's ``layer_word[L]`` and ``done[L]`` written and the keep count cleared
+
+Folding the intercept into the product gives exactly the projection of
+the specification, because the slope times the radius, shifted down by 12,
+never leaves the 18-bit range (worker document, section Arithmetic
+identities). The window test in stage 4 forms neither the residual nor
+the negated window. It takes both bounds as the signs of three-term sums,
+``window - measured + projection`` and ``window + measured - projection``,
+each reduced to two terms and given its carry into the sign by a prefix
+tree. Stage 5 only carries the result, so that the lane keeps the six
+stages on which the specification counts the screen time (section
+Capacities).
 
 An entry whose trimmed list is not empty but holds no in-window stub is
 written with ``kept`` 0.
@@ -457,10 +475,15 @@ The fetch works through the admitted events as before: it starts at the
 slot record's place in the seed queue, reads the event's seeds, then
 fetches its delimiter and moves to the other slot. The list of each layer
 is trimmed at landing to the stubs stored for the event, so entries at or
-beyond the stub count take no cycle. ``oldest``, which frees the seed
-queue, is unchanged, because a seed's place in the queue is free once its
-state is in the ring. The ring can hold seeds of both slots at once, and
-each lane takes the half and the window from the entry's own ``slot``.
+beyond the stub count take no cycle. The landing decodes each ``done`` bit
+from the list fields (a delimiter, a length of 0, or a first index at or
+beyond the stored count) rather than from the trimmed length, because the
+seed queue's read data arrive late in the landing cycle and the bit goes
+to every entry. Both comparisons with the stored count are prefix trees.
+``oldest``, which frees the seed queue, is unchanged, because a seed's
+place in the queue is free once its state is in the ring. The ring can
+hold seeds of both slots at once, and each lane takes the half and the
+window from the entry's own ``slot``.
 
 A slot's record and halves stay valid while any entry of the slot is in
 the ring, because event control frees a slot and releases a half only
@@ -907,24 +930,33 @@ it has one.
 Size
 ----
 
-A synthesis of ``stream_front`` alone with Yosys, mapped to the SS LVT
-library with the SRAMs as black boxes, gives the figures below. They are
-estimates before placement. The eight 12 x 18 multiplications of the
-screen lanes take about half of the logic.
+A synthesis of ``stream_front`` alone by ``tests/unit/front/synth.sh``
+(Yosys mapped to the SS LVT library, SRAMs as black boxes) gives the
+figures below. They are estimates before placement, and the area leaves
+out the clock gates, whose cell that script does not load. The first
+column is the RTL before the changes to the lanes, the landing and the
+admission decision (commits 5afbd08, f0f3907 and da0136d), synthesized by
+the script of commit bb3c2b6, because the earlier script stopped at the
+assertions.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
+     - Commit bc9ab54
+     - Commit bb3c2b6
    * - cells
-     - 25,858
+     - 42,304
+     - 34,624
    * - flip-flops
-     - 5,238
+     - 8,040
+     - 7,732
    * - clock gates
-     - 27
+     - 132
+     - 132
    * - cell area
-     - 3,623 um2
+     - 5,679 um2
+     - 5,078 um2
 
 Verification
 ------------

@@ -748,6 +748,43 @@ test, and is listed here with that reason.
        took 444.5 and 459.8 cycles, because the stubs of an event could
        be written only after the event two before had freed its slot,
        about 107 cycles after that event's last seed was handed over.
+   * - 5afbd08, f0f3907
+     - The screen lanes read slopes and intercepts in stage 1 through an
+       entry select decoded as group and place, register the radius as
+       Booth digits, reduce slope times radius plus intercept times 2^12 to
+       a carry-save pair in stage 2 and finish the projection in stage 3.
+       The window test moves to stage 4, as the signs of two three-term
+       sums, and stage 5 carries its result. The landing decodes the
+       ``done`` bits from the list fields (front end document, section
+       Lanes). Cycle counts and tracks are unchanged.
+     - The placed paths of flow run 7 (RTL of commit 9eae8c1), whose setup
+       at SS after detailed placement failed on 89 endpoints, by 29.0 ps at
+       worst: the radius and slope registers into the partial products (17
+       endpoints), the stage 5 window select, the stage 1 and 3 entry
+       numbers, and the seed queue's read data into the ring's ``done``
+       bits (25 endpoints).
+   * - da0136d
+     - Admission tests the five head numbers for equality instead of
+       waiting for the older flags. Admissions and discards are unchanged.
+     - The same run: the path into the admission decision, -7.2 ps.
+   * - 364242b
+     - The reorder buffer registers its forwarding match a cycle ahead and
+       ranks results by one unsigned comparison. Tracks are unchanged.
+     - The same run: 32 endpoints from the merge entry number into the
+       register files' write data, -6.4 ps.
+   * - bb3c2b6
+     - The worker tests a gain's overflow on the unshifted product under a
+       mask decoded from the exponent, beside the shift, and indexes the
+       reciprocal table as a constant array. Results are unchanged.
+     - The same run: the exponent into the gains (-16.9 ps) and the
+       normalised variance through the table into the multiplicand
+       register (-12.2 ps).
+
+At commit bb3c2b6 the flow's synthesis gives 151,620 cells and
+27,315.5 um2 with the SRAMs (26,394 flops), against 165,963 cells and
+28,376.3 um2 for flow run 7 at commit 9eae8c1 and 166,795 cells and
+28,478.3 um2 at commit bc9ab54. Every bench interval is the same as at
+commit 50cf9cb, given in the next paragraph.
 
 At commit 50cf9cb the bench gives mean intervals of 416.9 cycles for
 ``screen``, 434.2 for ``screen_worst`` and 441.9 for ``screen_fill``

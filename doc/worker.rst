@@ -175,8 +175,8 @@ Stage contents
      - clamp ``S`` to 1 .. 131071 and normalise it to ``Sn`` and ``e``,
        final add of ``rr``
    * - 6
-     - table lookup ``y0 = T[idx]``, loaded into multiplier 1 with the
-       negated Booth digits of ``Sn``
+     - table lookup ``y0 = T[idx]`` in a constant array, loaded into
+       multiplier 1 with the negated Booth digits of ``Sn``
    * - 7, 8
      - first Newton product and its final add, which gives ``d`` and loads
        it into multiplier 3
@@ -245,6 +245,11 @@ reference model:
   because the row's complement is corrected by the one added above it.
 * ``res*res`` is above 131071 exactly when ``|res|`` is above 362, so the
   residual square is clamped from a flag set in cycle 4.
+* A gain product shifted right by ``e`` fits 18 bits exactly when bits
+  ``17 + e`` to 33 of the unshifted product equal its sign bit. In cycle 14
+  this test reads the unshifted product under a 17-bit mask decoded from
+  ``e``, in parallel with the shift, and only the final selection follows
+  both.
 
 Verification
 ------------
