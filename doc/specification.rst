@@ -772,10 +772,11 @@ test, and is listed here with that reason.
        ranks results by one unsigned comparison. Tracks are unchanged.
      - The same run: 32 endpoints from the merge entry number into the
        register files' write data, -6.4 ps.
-   * - bb3c2b6
+   * - bb3c2b6, and the next commit for the table
      - The worker tests a gain's overflow on the unshifted product under a
-       mask decoded from the exponent, beside the shift, and indexes the
-       reciprocal table as a constant array. Results are unchanged.
+       mask decoded from the exponent, beside the shift, and forms the
+       reciprocal table as an OR of its entries under exclusive index
+       decodes instead of a chain of 256 compares. Results are unchanged.
      - The same run: the exponent into the gains (-16.9 ps) and the
        normalised variance through the table into the multiplicand
        register (-12.2 ps).

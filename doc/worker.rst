@@ -175,8 +175,9 @@ Stage contents
      - clamp ``S`` to 1 .. 131071 and normalise it to ``Sn`` and ``e``,
        final add of ``rr``
    * - 6
-     - table lookup ``y0 = T[idx]`` in a constant array, loaded into
-       multiplier 1 with the negated Booth digits of ``Sn``
+     - table lookup ``y0 = T[idx]``, an OR of the 256 entries under their
+       index decodes, loaded into multiplier 1 with the negated Booth
+       digits of ``Sn``
    * - 7, 8
      - first Newton product and its final add, which gives ``d`` and loads
        it into multiplier 3

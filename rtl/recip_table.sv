@@ -5,19 +5,17 @@ module recip_table (
   output logic [15:0] value
 );
 
-  typedef logic [15:0] table_t [256];
-
-  function automatic table_t entries();
-    table_t result;
-    for (int position = 0; position < 256; position++) begin
-      result[position] = 16'((33'd1 << 25) / (2 * position + 513));
-    end
-    return result;
+  function automatic logic [15:0] entry(input int position);
+    return 16'((33'd1 << 25) / (2 * position + 513));
   endfunction
 
-  // Index a constant array, which synthesis maps to a balanced multiplexer tree
-  localparam table_t TABLE = entries();
-
-  assign value = TABLE[index];
+  // OR together every entry under its own index decode
+  // The decodes exclude each other, so no entry has priority and synthesis builds a tree rather than a chain.
+  always_comb begin
+    value = 16'h0;
+    for (int position = 0; position < 256; position++) begin
+      value = value | ({16{index == 8'(position)}} & entry(position));
+    end
+  end
 
 endmodule
