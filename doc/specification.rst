@@ -772,7 +772,7 @@ test, and is listed here with that reason.
        ranks results by one unsigned comparison. Tracks are unchanged.
      - The same run: 32 endpoints from the merge entry number into the
        register files' write data, -6.4 ps.
-   * - bb3c2b6, and the next commit for the table
+   * - bb3c2b6, 3472715
      - The worker tests a gain's overflow on the unshifted product under a
        mask decoded from the exponent, beside the shift, and forms the
        reciprocal table as an OR of its entries under exclusive index
@@ -781,10 +781,13 @@ test, and is listed here with that reason.
        normalised variance through the table into the multiplicand
        register (-12.2 ps).
 
-At commit bb3c2b6 the flow's synthesis gives 151,620 cells and
-27,315.5 um2 with the SRAMs (26,394 flops), against 165,963 cells and
-28,376.3 um2 for flow run 7 at commit 9eae8c1 and 166,795 cells and
-28,478.3 um2 at commit bc9ab54. Every bench interval is the same as at
+At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
+um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3
+um2 for flow run 7 at commit 9eae8c1 and 166,795 cells and 28,478.3 um2
+(26,717 flops) at commit bc9ab54. Commit bb3c2b6, with the reciprocal
+table as a constant array, gave 151,620 cells and 27,315.5 um2. The two
+differ only in the form of an equivalent table, so ABC's mapping alone
+moves the area by about 170 um2. Every bench interval is the same as at
 commit 50cf9cb, given in the next paragraph.
 
 At commit 50cf9cb the bench gives mean intervals of 416.9 cycles for

@@ -107,7 +107,11 @@ Open:
   while their run fails, `signoff` runs neither coverage nor mutants;
 - the release by layer adds about 48 um2 (Yosys on the changed modules
   alone), about 0.1% of the core, and no flow run has been made with it
-  yet;
+  yet; its layer counts in the crossbar are the worst core path of the
+  synthesized netlist at commit 3472715 (321.8 ps of slack at SS without
+  wires, from a return-register bit with 69 loads), in the range where
+  flow run 7's placed paths failed (207 to 346 ps on its synthesized
+  netlist), so they may fail at placement;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
   and the check of the Liberty models against extracted timing.
 
