@@ -9,13 +9,12 @@ module recip_table (
     return 16'((33'd1 << 25) / (2 * position + 513));
   endfunction
 
-  // Decode the index against every entry
+  // OR together every entry under its own index decode
+  // The decodes exclude each other, so no entry has priority and synthesis builds a tree rather than a chain.
   always_comb begin
     value = 16'h0;
     for (int position = 0; position < 256; position++) begin
-      if (index == 8'(position)) begin
-        value = entry(position);
-      end
+      value = value | ({16{index == 8'(position)}} & entry(position));
     end
   end
 

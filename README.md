@@ -95,14 +95,21 @@ Open:
   it; while that run fails, `signoff` counts no coverage or mutants in
   CI;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
-  route, on the ring's lane products and the seed queue's landing, which
-  need RTL fixes;
+  route, on the ring's lane products and the seed queue's landing. The
+  RTL now carries fixes for each of run 7's failing path groups (lanes,
+  window test, ring select, landing, admission, reorder write data,
+  worker gain and reciprocal table), each listed in the specification's
+  freeze section, timed so far only on the synthesized netlist without
+  wires; the crossbar's layer counts of the release by layer are now the
+  worst path of that netlist (321.8 ps of slack at SS without wires, in
+  the range where run 7's placed paths failed);
 - hold at FF on the SRAM write data pins (the reorder buffer in run 7,
   the parked store in run 6), and the gap of about 9 ps between
   global-route and extracted hold;
 - slew at SS on 155 pins (run 6), not traced on a routed design since;
-- utilization: 60.1% after global placement and 60.3% routed in run 6,
-  against the project's bounds of 60.0%, in the outline of RTL freeze;
+- utilization: 60.3% routed in run 6 against the project's bound of
+  60.0%; the present RTL synthesizes to 27,482 um2 with the SRAMs, 996
+  um2 less than the RTL of the 60.1% CI placement of commit 9c48401;
 - the ECO stage (`make eco`) has not yet run on this design. It repairs
   the finished design on its extracted parasitics and routes again only
   the nets that lost their wires (physical design notes, section ECO
