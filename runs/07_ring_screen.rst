@@ -12,10 +12,12 @@ gate copy's flops together in a chain (commit 9bddc85). The later RTL
 change that releases each layer's stub half on its own (commit 50cf9cb)
 is not in this run.
 
-Detailed routing was still running when these figures were written, so
-the run has no extracted timing and no sign-off yet. Its figures are
-judged at placement, after the clock tree and at global routing, against
-run 6 at the same points.
+Detailed routing was stopped at 80% of its first pass, after 40 minutes
+with 44.4 GB of memory and 29,001 violations open, because the RTL had
+meanwhile changed on every failing path group of this run (see
+Findings), so the run has no extracted timing and no sign-off. Its
+figures are judged at placement, after the clock tree and at global
+routing, against run 6 at the same points.
 
 Size
 ----
@@ -183,3 +185,9 @@ Findings
   apart, for example a register next to the macro.
 - The ring added 2,489 um2, about 600 more than estimated, and the
   placed utilization is now at the check's bound.
+
+The RTL fixes that followed (commit 3472715 and those before it, each
+listed in the specification's freeze section) were timed only on the
+synthesized netlist, without wires: the groups above went from 207 to
+346 ps of slack there to 360 to 667 ps, and synthesis gave 153,293 cells
+and 27,482 um2 with the SRAMs. A flow run of that RTL is the next step.

@@ -81,7 +81,7 @@ tree). A dash marks a stage that the run did not reach.
      - 06_route_repair.rst
    * - 7
      - 9eae8c1
-     - global routing with its repair; detailed routing not finished when recorded
+     - global routing with its repair; detailed routing stopped at 80% of its first pass
      - +0.4 (global route, after repair); -29.0 after detailed placement
      - 0.0 (global route, after repair)
      - +5.0 (global route, after repair)

@@ -32,8 +32,9 @@ with its reason in the specification's section on the freeze:
 
 Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
 registers, without the release by layer) through global routing (record
-of run 7). Its detailed routing had not finished when this was written,
-so no figure of it below is extracted or signed off. The bench, coverage
+of run 7). Its detailed routing was stopped, since the RTL has changed
+on all of its failing paths since, so no figure of it below is extracted
+or signed off. The bench, coverage
 and mutant figures are those of commit 9c48401.
 
 | Target | Specification | Measured | Source |
