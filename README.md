@@ -34,8 +34,9 @@ Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
 registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
-or signed off. The bench, coverage
-and mutant figures are those of commit 9c48401.
+or signed off. The bench figures are those of commit 9c48401, which
+commit 3472715 repeated exactly after the RTL fixes for run 7's paths,
+and the coverage and mutant figures are those of commit c09e523.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
