@@ -253,55 +253,92 @@ track. Later stubs of a layer are accepted, discarded and counted. The
 intakes never stall for an oversized event, so the streams cannot lock up.
 
 An event is fitted every 432 cycles when it has at most 80 candidates
-of four updates each and meets two bounds in every layer and one on the
-screen:
+of four updates each and meets three bounds in every layer:
 
 * the layer's list entries, summed over the seeds, are at most 224;
 * those entries and the layer's stored stubs together are at most 320;
-* the screen time defined below is at most 300 cycles.
+* the screen time defined below and the layer's stored stubs together
+  are at most 342 cycles.
 
-Beyond these bounds the block stays correct and is slower.
+The bounds are sufficient, not necessary. Beyond them the block stays
+correct, and an event may take longer than 432 cycles.
 
 A stub bank serves three users in each interval: the screen reads every
 list entry once, the updates read one stub for every node at the layer
 (at most 80), and the intake writes the next event's stubs. The entry
 bound of 224 is 432 - 80 - 128. The joint bound of 320 keeps a further
 32 cycles of each interval for the bank to wait at event boundaries,
-because a half is released about 28 cycles after the event's last update
-read and the next event's screen starts a few cycles after its admission.
-That margin is an estimate from the pipeline latencies.
+because a layer's half is released 4 cycles after the event's last read
+of that layer and the next event's screen starts a few cycles after its
+admission. That margin is an estimate from the pipeline latencies.
 
 The screen holds 24 seeds in a ring and each of its four lanes goes
 through them at its own pace, so a seed enters the ring only when the
-seed 24 places before it has been screened in every layer. With
-``w(s, L)`` the trimmed list length of seed ``s`` in layer ``L``, the
-screen time is the largest ``e(S - 1, L)`` of the event's ``S`` seeds,
-where::
+seed 24 places before it has been screened in every layer. The screen
+time is counted for the event alone, starting from an empty ring. Its
+seeds, then its delimiter, are the entries ``k = 0, 1, ...``, and
+``w(k, L)`` is the trimmed list length of entry ``k`` in layer ``L`` (0
+for the delimiter). Entry ``k`` can first be read in cycle ``a(k)``, lane
+``L`` has finished its list in cycle ``e(k, L)`` (the cycle after its last
+read), and the entry is done in cycle ``f(k)``::
 
-    e(s, L) = max(e(s - 1, L), max over K of e(s - 24, K)) + w(s, L)
+    a(k)    = max(a(k - 1) + 1, f(k - 24) + 11)
+    e(k, L) = max(e(k - 1, L), a(k)) + w(k, L)
+    f(k)    = max(f(k - 1), e(k, 0), e(k, 1), e(k, 2), e(k, 3))
 
-and ``e`` of a seed before the first is 0. While no lane gets 24 seeds
-ahead of another, the screen time equals the largest list total of a
-layer. Update reads, the fetch and the six-stage lane pipeline add about
-115 cycles to it, which leaves 432 cycles for 300.
+with ``a(0) = 0``, ``e`` and ``f`` of an entry before the first taken as
+0, and the term ``f(k - 24)`` left out for ``k`` below 24. The screen time
+is ``f`` of the delimiter. The first term of ``a(k)`` is the fetch, which
+lands one seed or delimiter a cycle, seeds without any list included.
+The second is the refill: entry ``k`` takes the place that entry
+``k - 24`` frees, and a lane reads it at the earliest 11 cycles after that
+entry is done (six lane stages to its ``done`` bit, the hand-over, the
+fetch, the landing and the lane's two registers). While
+no lane waits for the ring or the fetch, the screen time is the largest
+list total of a layer.
 
-The ring depth is the smallest that keeps the second design review's case
-S3 within the interval with margin. Its 80 seeds come in four blocks of
-20, and each block has seven-entry lists in one layer and one entry in
-the others, so every layer has 200 entries. Lanes that met at every seed
-took the sum of each seed's longest list, 560 cycles. By the rule above
-the case takes 320 cycles with a ring of 16, 301 with 20 and 297 with 24.
-With update reads at the case's rate of 87 an event on each bank, a cycle
-model of the screen alone estimates up to 444, 430 and 412 cycles. A ring of 20
-leaves 2 cycles, and 24 leaves 20. Deeper rings gain about 5 cycles for
-every four entries.
+The third bound counts the shares of the bank whose users finish last.
+While an event is screened, the bank's halves hold it and the event
+before it, so the stubs of the event after it can only be written once
+the event before has released its half. For layer 3 that happens about
+70 cycles after the screen of the event before has ended, because its
+last seed reads layer 3 72 cycles after layer 0 and a half is released 4
+cycles after the last read of its layer. The lower layers are released
+earlier. In the worst case the lane reads the bank in every
+cycle from then to the end of the screen, so the writes follow the
+screen, and each of up to 80 update reads takes one more cycle of the
+bank, from the lane or from the writes. The following event is admitted
+and its first entry read about 10 cycles after its last stub is written
+(the delimiter, the admission decision, the fetch, the landing and the
+lane's registers). An interval therefore takes at most the screen time,
+the layer's stored stubs, 80 and 10 cycles, so the bound is
+432 - 80 - 10 = 342.
+With every stub written before the screen ends, the same count without
+the stubs bounds the screen alone. Note that a seed without any list
+still costs a fetch cycle, so such seeds add to the screen time although
+they add no entry.
+
+The ring depth of 24 was chosen on the second design review's case S3.
+Its 80 seeds come in four blocks of 20, and each block has seven-entry
+lists in one layer and one entry in the others, so every layer has 200
+entries. Lanes that met at every seed took the sum of each seed's longest
+list, 560 cycles. By the rule above the case takes 342 cycles with a ring
+of 16, 312 with 20, 308 with 24 and 300 with 32, so beyond 20 entries a
+deeper ring gains about 4 cycles for every four entries. With the 80 stubs of its own
+tracks, S3 lies beyond the third bound at every depth up to 32 (388 with
+24 entries), and only a ring of 48 seeds would bring it within (322). The
+review's cases S6 and S7 lie beyond it too. S6 puts 48 seeds without
+lists ahead of S3 and stores 120 stubs a layer, so its screen time is 356
+cycles and 476 with the stubs. S7 has 88 seeds in blocks of 22 with
+seven-entry lists and 40 stubs a layer, which gives 340 and 380. The
+verification document gives the measured intervals of these cases.
 
 Note that the entry bound alone would not be enough. Seven-entry lists
 in layer 0 for seeds 0 to 31 and in layer 3 for seeds 48 to 79 keep 224
 entries in each layer, yet layer 3 cannot start until the ring has moved
-past seed 24, and the rule gives 399 cycles with 24 entries. Bringing
-such an event to 231 cycles would take a ring of 48 seeds, about twice
-the area, so the screen-time bound stands instead.
+past seed 24, and the rule gives 410 cycles with 24 entries. A ring of
+48 seeds would bring such an event to 272 cycles, at about twice the
+area, so the screen bound stands instead.
 
 Fitting
 -------
@@ -487,10 +524,13 @@ and seed count.
 
 At most two events are admitted at a time, one for each event slot. An
 event is admitted when a slot is free and all five intake heads carry the
-same event number. A slot is freed, and with it the event's five halves,
-once the event's last seed has been screened and every one of its seeds
-has ended. An event with no seeds is freed at once and still gives its
-track delimiter.
+same event number. A slot is freed once the event's last seed has been
+screened and every one of its seeds has ended. An event with no seeds is
+freed at once and still gives its track delimiter. The event's stub half
+of each layer is released earlier, once its last seed has been screened
+and no candidate of the event can read that layer again, so the next
+event but one can start to write that layer while the last candidates
+finish the layers above it.
 
 Dispatch
 --------
@@ -694,19 +734,74 @@ test, and is listed here with that reason.
        for it.
      - Review case S3. The bench case ``screen`` took 651 cycles an event
        with lanes that met at every seed.
+   * - 50cf9cb
+     - Each layer's stub half of an event is released once the event's
+       delimiter has been handed over and no node of the event can read
+       that layer again, instead of all halves when the slot is freed
+       (section Event control). The crossbar counts each slot's nodes by
+       the next layer that they may read (eight counters, 48 flops) and
+       event control keeps a flag for each slot and layer. Tracks are
+       unchanged. Yosys on the changed modules alone gives about 48 um2
+       and 59 flops more.
+     - The bank budget of the screen cases. At commit e09ec73 the bench
+       cases ``screen_worst`` (within every bound) and ``screen_fill``
+       took 444.5 and 459.8 cycles, because the stubs of an event could
+       be written only after the event two before had freed its slot,
+       about 107 cycles after that event's last seed was handed over.
+   * - 5afbd08, f0f3907
+     - The screen lanes read slopes and intercepts in stage 1 through an
+       entry select decoded as group and place, register the radius as
+       Booth digits, reduce slope times radius plus intercept times 2^12 to
+       a carry-save pair in stage 2 and finish the projection in stage 3.
+       The window test moves to stage 4, as the signs of two three-term
+       sums, and stage 5 carries its result. The landing decodes the
+       ``done`` bits from the list fields (front end document, section
+       Lanes). Cycle counts and tracks are unchanged.
+     - The placed paths of flow run 7 (RTL of commit 9eae8c1), whose setup
+       at SS after detailed placement failed on 89 endpoints, by 29.0 ps at
+       worst: the radius and slope registers into the partial products (17
+       endpoints), the stage 5 window select, the stage 1 and 3 entry
+       numbers, and the seed queue's read data into the ring's ``done``
+       bits (25 endpoints).
+   * - da0136d
+     - Admission tests the five head numbers for equality instead of
+       waiting for the older flags. Admissions and discards are unchanged.
+     - The same run: the path into the admission decision, -7.2 ps.
+   * - 364242b
+     - The reorder buffer registers its forwarding match a cycle ahead and
+       ranks results by one unsigned comparison. Tracks are unchanged.
+     - The same run: 32 endpoints from the merge entry number into the
+       register files' write data, -6.4 ps.
+   * - bb3c2b6, 3472715
+     - The worker tests a gain's overflow on the unshifted product under a
+       mask decoded from the exponent, beside the shift, and forms the
+       reciprocal table as an OR of its entries under exclusive index
+       decodes instead of a chain of 256 compares. Results are unchanged.
+     - The same run: the exponent into the gains (-16.9 ps) and the
+       normalised variance through the table into the multiplicand
+       register (-12.2 ps).
 
-At commit 9eae8c1 the bench case ``screen`` reports 499 cycles against
-432, and no further RTL change follows. The figure is one interval of
-three events. The interval is set by a loop over two events through the
-two halves of each stub bank. The stubs of an event are written only
-after the event two before it has freed its slot, and they then share
-the bank with the screen reads and update reads. Twelve events of the
-same distribution, run outside the repository, give 430.7 cycles on
-average. Note that the case has 92 candidates and up to 354 updates an
-event, above the bound of section Capacities. Within that bound, S3 with
-120 stubs in each layer gives 435.3 cycles and S6 gives 463.5, and no
-order of the bank's users that was tried brings both within 432. The
-front end document gives the trace and the figures.
+At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
+um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3
+um2 for flow run 7 at commit 9eae8c1 and 166,795 cells and 28,478.3 um2
+(26,717 flops) at commit bc9ab54. Commit bb3c2b6, with the reciprocal
+table as a constant array, gave 151,620 cells and 27,315.5 um2. The two
+differ only in the form of an equivalent table, so ABC's mapping alone
+moves the area by about 170 um2. Every bench interval is the same as at
+commit 50cf9cb, given in the next paragraph.
+
+At commit 50cf9cb the bench gives mean intervals of 416.9 cycles for
+``screen``, 434.2 for ``screen_worst`` and 441.9 for ``screen_fill``
+(20 events each). The interval is still set by a loop over two events
+through the two halves of each stub bank, now through the last layer,
+whose half is released about 70 cycles after the delimiter of the event
+two before has been handed over, because that event's last seed reads
+layer 3 three updates after layer 0. Within the bounds of section
+Capacities, ``screen_worst`` and events with their block of seven-entry
+lists in layer 3 alone (435.2 cycles, run outside the repository) still
+miss 432, so the bounds do not yet ensure the interval. Note that
+``screen`` has 92 candidates and up to 354 updates an event, above those
+bounds. The front end document gives the trace and the figures.
 
 Event marker
 ------------

@@ -38,7 +38,9 @@ and each new ``APPLIED`` record, so you can follow it in the log.
        phase that depends on the seed
      - 1.0396
    * - ``+case=NAME``
-     - case folder, to run a test on other vectors
+     - case folder, to run a test on other vectors; several names
+       separated by commas are sent one after another in one pass, each
+       as a group of events with its own interval
      - set by the test
    * - ``+cases=DIR``
      - folder that holds the cases
@@ -130,6 +132,9 @@ Every run applies these checks.
        specification and compared with ``counts.hex`` when the case is
        loaded; the mismatch count between the number of discard decisions
        and the number of discarded heads
+   * - event interval
+     - in ``screen`` and ``workload``, the mean interval of every case at
+       most 432 ``core_clk`` cycles (see Event interval)
    * - watchdog
      - no beat moved for 20,000 ``core_clk`` cycles, or 2 ms of simulated
        time, fails the run; a run stops after 20 errors
@@ -189,15 +194,27 @@ Runs
        from 255 to 0, delimiters carry junk, states saturate. Two seeds of
        every event that has seeds take their state and radii from the
        whole range, so the worker multipliers see operands with every bit
-       free.
+       free. In the last event, 36 seeds have seven-entry lists in layer 1
+       that start with two in-window stubs (for the shortest reset of
+       ``core_reset``), and the event ends with a layer-1 list of three
+       in-window stubs and then a list of one, so that lane 1 is idle with
+       both lists behind it while the updates of these seeds read bank 1
+       (see Mutants).
      - R4
      -
-   * - ``+test=screen``
-     - ``screen``
-     - Seeds with seven-entry lists in one layer and extra in-window
-       stubs. Prints the mean interval between events.
+   * - ``+test=screen +case=screen,screen_blocks,screen_spread``
+     - ``screen``, ``screen_blocks``, ``screen_spread``
+     - The screen cases that meet the interval, 20 events each, sent one
+       case after another with ``track_ready`` always high and no gaps
+       (see Event interval).
      -
-     - S3 (measured)
+     - S3, S7
+   * - ``+test=screen +case=screen_fill,screen_worst``
+     - ``screen_fill``, ``screen_worst``
+     - The screen cases that miss the interval, in a run of their own so
+       that the others stay judged. Listed in ``signoff/pending``.
+     -
+     - S6
    * - ``+test=config +seed=1``
      - ``config``, three passes
      - One stub layer leaves out an event, so that its heads are discarded
@@ -215,8 +232,12 @@ Runs
        senders drop ``_valid`` in reset and offer their next beat in the
        first cycle after the internal reset ends, and it must move at
        edge 5. The second is the shortest reset that the specification
-       allows, ``core_rst_n`` low across one rising edge, in mid-traffic,
-       with the same check of the first beats. The third comes at a random
+       allows, ``core_rst_n`` low across one rising edge, in mid-screen,
+       with the same check of the first beats. The senders stop before the
+       last event of the first pass until every earlier event has left,
+       and the reset comes 30 to 200 cycles after the last of that event's
+       delimiters, while lane 1 reads its seven-entry lists and holds kept
+       stubs. The third comes at a random
        time with the senders running. When each reset starts, the
        ``ID``, ``WINDOW``, ``CHI2_CUT`` and ``GENERATION`` registers are
        read, each with no wait state. Abort delimiter, resumed events
@@ -243,8 +264,10 @@ Runs
      - S4
    * - ``+test=workload``
      - ``workload``
-     - Twelve worst-case events (80 seeds, four updates each, screen time
-       224) with ``track_ready`` always high and no gaps. Prints
+     - Twelve worst-case events (80 seeds, four updates each, lists of
+       two or three entries, screen time 191 to 202 cycles by the rule of
+       the specification, 80 stubs a layer) with ``track_ready`` always
+       high and no gaps. Prints
        ``FIGURE event_interval_cycles N``, the mean interval in
        ``core_clk`` cycles between the delimiters of successive events
        with the first interval left out, rounded up. It is also the power
@@ -259,7 +282,7 @@ matter and has no run here.
 Results
 -------
 
-.. list-table:: Runs on the RTL at commit 8a157a7, from ``signoff run signoff/snowdrop_kfs.toml --only design,bench,coverage,mutants -j 4``
+.. list-table:: Runs at commit c8126aa (RTL of commit 9eae8c1), from ``signoff run signoff/snowdrop_kfs.toml --only design,bench --out build/signoff/bench -j 4``
    :header-rows: 1
 
    * - Run
@@ -267,52 +290,66 @@ Results
      - Wall time
    * - ``basic``
      - pass
-     - 0.05 s
+     - 0.09 s
    * - ``parting``
      - pass
-     - 0.06 s
+     - 0.19 s
    * - ``empty``
      - pass
-     - 0.05 s
+     - 0.14 s
    * - ``homes``
      - pass
-     - 0.60 s
+     - 1.28 s
    * - ``capacity``
      - pass
-     - 0.08 s
+     - 0.21 s
    * - ``random``
      - pass
-     - 0.13 s
-   * - ``screen``
-     - pass (mean interval 651 cycles)
-     - 0.14 s
+     - 0.25 s
+   * - ``screen``, cases ``screen``, ``screen_blocks``, ``screen_spread``
+     - pass, mean intervals 431.6, 411.0 and 426.9 cycles
+     - 1.31 s
+   * - ``screen``, cases ``screen_fill``, ``screen_worst``
+     - fail, mean intervals 459.8 and 444.5 cycles, listed in
+       ``signoff/pending``
+     - 1.60 s
    * - ``config``
      - pass
-     - 0.24 s
+     - 0.55 s
    * - ``core_reset``
      - pass
-     - 0.18 s
+     - 0.62 s
    * - ``fabric_reset``
      - pass
-     - 0.33 s
+     - 0.37 s
    * - ``workload``
-     - pass, ``event_interval_cycles`` 377 (mean 376.2)
-     - 0.16 s
+     - pass, ``event_interval_cycles`` 364 (mean 364.0)
+     - 0.29 s
 
-The eleven runs take about 2.0 s together, and the bench check with its
-Verilator build 59 s. In ``core_reset`` the three resets held
-``core_rst_n`` low for 6, 1 and 11 cycles. After each of them the ready
-outputs and ``track_valid`` were low from edge 4, the beats offered in the
-first cycle after the reset moved at edge 5, and the abort delimiter and
-the resumed events matched. The marker was checked in 32 cycles of core
-reset alone and in 12 cycles right after a reset, and the 56 AHB-Lite
-transfers, the reads made while the core was in reset among them, had no
-wait state. In ``fabric_reset`` the first transfers after the five resets
-waited 2, 1, 2, 0 and 0 cycles, and the marker was checked in 102 cycles
-of fabric reset alone. Before this commit the senders that a reset holds
-were released one cycle after the hold was set, by the rise of the
-previous reset, so the check that the first beat after a reset moves at
-edge 5 was not made. The shortest reset showed the fault.
+The twelve runs take about 6.9 s together, and the bench check with its
+Verilator build 46 s. ``signoff`` gives the bench OPEN, 15 of 16 items,
+with the one failing run on the pending list. With that run in
+``design.json``, ``signoff`` runs neither coverage nor mutants (see
+Coverage and Mutants).
+
+In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
+cycles. The shortest came 150 cycles after the last delimiter of event
+24 (0x12) had moved, with four of its tracks out. After each of them the
+ready outputs and ``track_valid`` were low from edge 4, the beats offered
+in the first cycle after the reset moved at edge 5, and the abort
+delimiter and the resumed events matched. The marker was checked in 32
+cycles of core reset alone and in 12 cycles right after a reset, and the
+56 AHB-Lite transfers, the reads made while the core was in reset among
+them, had no wait state. In ``fabric_reset``
+the first transfers after the five resets waited 2, 1, 2, 0 and 0 cycles,
+and the marker was checked in 101 cycles of fabric reset alone. Before
+commit 8a157a7 the senders that a reset holds were released one cycle
+after the hold was set, by the rise of the previous reset, so the check
+that the first beat after a reset moves at edge 5 was not made. The
+shortest reset showed the fault. A copy of the testbench that left layer
+3 paused before the last event of the first pass failed ``core_reset``
+with ``the delimiters of event 24 were not all sent in 20000 cycles``,
+so the shortest reset is never skipped without a failure.
 
 Each check above was seen to fail once. A wrapper that forced one fault
 at the ports of the design for each run gave a failing run for a flipped
@@ -334,15 +371,174 @@ back, and a stub intake that stored stubs beyond 127 over the start of its
 half failed ``capacity`` on the first track of the event that overflows
 every layer.
 
+Event interval
+--------------
+
+The testbench measures the event interval at the track port. It records
+the ``core_clk`` cycle at which each event's track delimiter leaves, and
+for every case of a run it prints the mean interval between successive
+delimiters of that case, with the case's first interval left out, because
+that one holds the filling of the pipeline or the change from the case
+before. In ``screen`` and ``workload`` a case whose mean is above 432
+cycles fails the run with ``ERROR ... mean interval N cycles is above
+432``. Successive events alternate between the two event slots, and a
+mean over an odd number of intervals would lean towards one of them, so
+every screen case has 20 events and the mean takes 18 intervals.
+
+``tests/gen_cases.py`` prints each event's screen time by the rule of the
+specification's section Capacities, the same with the largest stored stub
+count of a layer, and whether the event lies within the bounds of that
+section.
+
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, and at commit 50cf9cb
+   :header-rows: 1
+   :widths: 14 38 14 10 12 12
+
+   * - Case
+     - Events of the case
+     - Screen time, with stubs
+     - Within the bounds
+     - Mean interval
+     - At 50cf9cb
+   * - ``screen``
+     - review case S3: 80 seeds in four blocks of 20, each block with
+       seven entries in one layer and one in the others, 12 seeds with a
+       second in-window stub (92 candidates), 83 or 84 stubs a layer
+     - 303 to 308, 388 to 393
+     - no
+     - 431.6, pass
+     - 416.9, pass
+   * - ``screen_fill``
+     - review case S6: 48 seeds without lists, then S3 with one
+       candidate a seed, 120 stubs a layer
+     - 356, 476
+     - no
+     - 459.8, fail
+     - 441.9, fail
+   * - ``screen_blocks``
+     - review case S7: 88 seeds in four blocks of 22 with seven entries in
+       one layer, two seeds of each block without an in-window stub, two
+       seeds on every track, 40 stubs a layer, 80 candidates
+     - 340, 380
+     - no
+     - 411.0, pass
+     - 400.6, pass
+   * - ``screen_spread``
+     - 22 seeds without lists, then 80 seeds with two or three entries in
+       every layer, 224 entries and 96 stubs a layer, 80 candidates
+     - 246, 342
+     - yes
+     - 426.9, pass
+     - 411.4, pass
+   * - ``screen_worst``
+     - 30 seeds with one entry a layer, 22 without lists, 24 with seven
+       entries in every layer and 26 with one, 224 entries and 96 stubs a
+       layer, 80 candidates
+     - 246, 342
+     - yes
+     - 444.5, fail
+     - 434.2, fail
+   * - ``workload``
+     - 80 seeds with two or three entries a layer, 80 stubs a layer
+     - 191 to 202, 271 to 282
+     - yes
+     - 364.0, pass
+     - 362.2, pass
+
+``screen_worst`` was built from the specification's count for the third
+bound. An event on the bound keeps every bank as busy as the entry and
+bank bounds allow (224 reads, 96 stub writes and 80 update reads a layer),
+spends the 22 cycles that are left on seeds without lists, and reads its
+longest lists when the stubs of the event after next could start to be
+written, about 100 cycles after the screen of the event before has
+ended. ``screen_spread`` spreads its lists evenly and meets the interval.
+``screen_worst`` reads 168 entries of every bank in one block that starts
+about 52 cycles into the screen. Cases that moved this block by whole
+seeds (20 to 36 seeds with one entry ahead of the seeds without lists,
+written outside ``tests/cases`` and not kept) gave mean intervals from
+429.8 to 447.0 cycles over 10 events on the RTL of commit 9eae8c1. The
+longest came with 30 seeds ahead, which is the case kept.
+
+The two cases that miss were each sent alone to a copy of the testbench,
+not kept, that printed the cycle of every stub delimiter and of the
+fourth stub beat of each event.
+
+* In ``screen_worst`` the fourth stub beat of each event moves within 2
+  cycles before to 6 cycles after the track delimiter of the event two
+  before it, so the stub intakes wait for that event to release its
+  halves. The remaining stubs then take 349 to 357 cycles, because the
+  block of seven-entry lists (seeds 52 to 75) holds all four banks, and
+  the event is admitted only after its last stub. The intervals alternate
+  between 432 to 443 and 449 to 456 cycles. The count behind the third bound gives
+  246 + 96 + 80 + 10 = 432 cycles for this case, so the design spends
+  about 13 cycles an event more than that count, and the latencies that
+  the count uses (the release of a half 28 cycles after the last update
+  read, 10 cycles from the last stub written to the next event's first
+  read, the 11-cycle refill) should be compared with the RTL.
+* In ``screen_fill`` the fourth stub beat of each event moves 178 to 180
+  cycles after the track delimiter of the event two before, and the
+  remaining stubs take 173 to 177 cycles. The 48 seeds without lists
+  cost 48 fetch cycles an event, and the 120 stubs a layer wait for
+  cycles that the lanes' seven-entry blocks leave free. Each bank carries
+  200 reads, 80 update reads and 120 writes in an interval of about 460
+  cycles. The case lies beyond the third bound (476).
+
+From commit 50cf9cb each layer's stub half is released as soon as the
+event cannot read that layer again, instead of with the slot. The stubs
+of the event after next then start 1 to 70 cycles after the hand-over of
+the delimiter instead of 107, depending on the layer, and every screen
+case gains 10 to 18 cycles (last column). ``screen_worst`` still misses
+by 2.2 cycles, because its last layer is released last and is loaded as
+heavily as the others. The front end document, section Release by layer,
+gives the trace and cases with the block in one layer.
+
+At commit 9eae8c1, ``screen`` met the interval by 0.4 cycles. Over 10 events it gave 432.4
+and over 40 events (the case sent four times) 429.0, on the RTL of commit
+9eae8c1, so the margin is within the spread of the measurement.
+
+The check was seen to fail on ``screen_fill`` and ``screen_worst``, which
+is the run listed in ``signoff/pending``. Its log ends with::
+
+    [20238.5 ns] case screen_fill: 20 events, delimiters at core cycles 1426 to 10131, mean interval 459.8 cycles
+    [20238.5 ns] ERROR screen: case screen_fill: mean interval 459.8 cycles is above 432
+    [20238.5 ns] case screen_worst: 20 events, delimiters at core cycles 10564 to 19025, mean interval 444.5 cycles
+    [20238.5 ns] ERROR screen: case screen_worst: mean interval 444.5 cycles is above 432
+    BENCH FAIL
+
+The checks of a run with several cases were each seen to fail on the
+bench of commit e09ec73 with ``+test=screen`` and these case lists:
+``screen_worst,random`` (another configuration), ``screen_worst,config``
+(two configuration sets), a missing folder, an empty name after a comma,
+two cases with ``+repeat=2``, ``parting,screen_worst`` (a case of two
+events), ``parting`` alone (no interval measured), and ``screen_blocks``
+with ``screen_worst`` from a copy of the cases in which ``counts.hex`` of
+``screen_worst`` was changed.
+
 Coverage
 --------
 
 ``signoff run signoff/snowdrop_kfs.toml --only coverage -j 4`` builds the
-testbench with Verilator line coverage, runs the eleven runs and counts
+testbench with Verilator line coverage, runs every bench run and counts
 every line and branch of the RTL, with all instances of a module counted
 as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
+
+``signoff`` counts coverage only when every run passes. Since commit
+84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so with
+``design.json`` as committed the check stops with ``error run: run
+test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
+pass`` and stands in ``signoff/pending``. To measure the ring screen
+anyway, coverage and mutants were run at commit c8126aa on a working copy
+of ``design.json`` without that one run, which was not committed::
+
+    signoff run signoff/snowdrop_kfs.toml --only design,bench,coverage,mutants \
+        --out build/signoff/trial_c8126aa -j 4
+
+The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
+(100%) of the RTL of commit 9eae8c1, with no exclusion. The table below
+is the last run with every bench run in, at commit 8a157a7 on the RTL
+before the ring screen.
 
 .. list-table:: Coverage on the RTL of the freeze, last run at commit 8a157a7
    :header-rows: 1
@@ -405,17 +601,88 @@ Mutants
 
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
-them caught. On commit 8a157a7 (RTL of the freeze, testbench with the shortest core reset) it caught 26 of 30 and 18 of 20 in 416 s, the same six survivors as before the testbench change. Among them is an inverted bit 11 of a table entry
-in worker 2's r-z datapath, which fails ``homes`` with 14 track errors
-and ``core_reset`` with 2.
+them caught. Like coverage, it runs only when every bench run passes, so
+since commit 84d8cce it stops with ``error run: with no mutant on, run
+test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
+pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
+below come from the run with the working copy of ``design.json`` given
+under Coverage, which leaves that one run out.
 
-Six mutants survive. Each was tried by hand on a copy of the RTL in the
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Caught, all modules
+     - Caught, control
+     - Survivors
+     - Run
+   * - 8a157a7 (RTL of the freeze)
+     - 26 of 30
+     - 18 of 20
+     - six, in the table below
+     - ``--only mutants``, every bench run in, 416 s
+   * - 9eae8c1 (ring screen)
+     - 26 of 30
+     - 16 of 20
+     - 3, 8, 15, 19 (all), 91, 94, 95, 105 (control)
+     - ``--only lock,design,bench,coverage,mutants``, before the screen
+       cases were added
+   * - c8126aa (RTL of commit 9eae8c1)
+     - 26 of 30
+     - 18 of 20
+     - 3, 8, 15, 19 (all), 91, 94 (control)
+     - working copy without the failing run, 476 s
+
+At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
+datapath was among the caught mutants, and failed ``homes`` with 14 track
+errors and ``core_reset`` with 2. The ring screen drew three new control
+mutants that survived at commit 9eae8c1. Each was repeated on a build of
+the mutant testbench that ``signoff`` wrote (the command in
+``mutants/bench0/build.log.cmd``) with the present testbench, selecting
+the mutant with ``+signoff_mutant=N``. Two of them are now caught.
+
+* Survivor 105, ``stub_screen.sv:364``: ``queue_valid[queue_out]`` stuck
+  at 1 where lane 1's current register stalls. It differs only in a cycle
+  in which an update read takes bank 1 while the lane's current register
+  and its queue are empty. The current register then loads the stale
+  queue slot, which holds the list taken two lists before, and reads that
+  list again. The result goes to that list's ring entry, and in-window
+  stubs beyond two are counted again. While the list's seed has not left,
+  the result is the one already written, so only the drop count shows the
+  repeat, and no run showed it there before. The last event of case
+  ``random`` now ends with a list that drops a stub and a list of one
+  entry after it, and its seeds' updates read bank 1 after the lane has
+  finished. ``random`` fails with ``COUNTS dropped in-window stubs is 254,
+  expected 249``, and ``core_reset`` with 67 against 62.
+* Survivor 95, ``stub_screen.sv:547``: lane 1's ``keep_count`` without
+  its core reset. A reset while the lane holds one or two kept stubs
+  leaves them to the first layer-1 list after the reset, which then keeps
+  stubs at the old indexes, and no reset of ``core_reset`` showed it
+  before. The shortest reset of ``core_reset`` now comes while lane 1
+  reads the seven-entry lists of the last event of case ``random``, which
+  start with two in-window stubs, and the run fails on the first track of
+  event 31 (0x00). Over seeds 1 to 24 of ``core_reset``, 22 catch the
+  mutant. In the other two the first edge of the internal reset found the
+  last entry of a list in stage 6, which clears the count (seen in a copy
+  of the testbench that printed the lane's registers). The lists start
+  behind 40 stubs that no list reads. In a first version without them,
+  6 of seeds 1 to 16 missed the mutant. Five of them reset the core while
+  lane 1 read the first group, whose kept stubs (index 0 and 1) are also
+  those of the first list after the reset, and the sixth in a cycle with
+  the count clear.
+* Survivor 91 cannot change an output, and its argument is in the table
+  below with the five older ones. The older arguments stand as written;
+  the one for ``fakeram_256x64.sv:18`` is for a mutant of the draw at
+  commit 8a157a7 that the present draw does not hold.
+
+Each mutant in the table was tried by hand on a copy of the RTL in the
 build folder, with the mutation limited to the instance that ``signoff``
-names, and each argument below follows every path from the mutated term
-to a port. No legal input changes an output for any of them, so no run can
-catch them. The two arguments that rested on what the testbench does
-rather than on what the interface allows were rewritten, and the one for
-the final adder was replaced by an exhaustive count.
+names, or on the mutant testbench as above, and each argument follows
+every path from the mutated term to a port. No legal input changes an
+output for any of them, so no run can catch them. The two arguments that
+rested on what the testbench does rather than on what the interface
+allows were rewritten, and the one for the final adder was replaced by an
+exhaustive count.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +692,7 @@ the final adder was replaced by an exhaustive count.
      - Why no output changes
    * - ``prefix_adder.sv:23``, the level-4 term ``propagate_bits[4][18] &
        generate_bits[4][2]`` stuck at 0 in multiplier 1 of worker 2's
-       r-phi datapath
+       r-phi datapath (survivor 3)
      - The term only feeds the carry into sum bit 19, and it is 1 only
        when bits 0 to 2 of the carry-save pair carry out while bits 3 to 18
        all propagate. Bits 0 to 2 of the pair come from the first three
@@ -439,6 +706,7 @@ the final adder was replaced by an exhaustive count.
        ``ADDER TERM REACHED``, 1,479 values of ``Sn`` and 307 of 32,768
        plain products, and exits with status 1.
    * - ``config_regs.sv:55``, ``!fabric_rst`` stuck at 1 in ``write``
+       (survivor 8)
      - ``write`` differs only while ``fabric_rst`` is high. It reaches a
        port through three paths: the enables of the four ``WINDOW`` gates
        and the ``CHI2_CUT`` gate, each ORed with ``fabric_rst``; the data of
@@ -447,7 +715,7 @@ the final adder was replaced by an exhaustive count.
        reset branch comes first. ``ahb_hreadyout`` and ``ahb_hrdata`` do
        not use it.
    * - ``clock_gate.sv:12``, test enable of the ``WINDOW2`` gate stuck
-       at 0
+       at 0 (survivor 15)
      - The gated clock drives only the ``WINDOW2`` register, and the test
        enable opens the gate only while ``scan_enable`` is high. The
        interface keeps ``scan_enable`` low in functional operation and
@@ -458,12 +726,12 @@ the final adder was replaced by an exhaustive count.
        functional access. A rise of ``scan_enable`` during a reset changes
        nothing either, because the reset enables the gate.
    * - ``fakeregfile_128x64.sv:25``, read bit 47 of the reorder buffer's
-       high register file stuck at 1
+       high register file stuck at 1 (survivor 19)
      - The bit drives only ``read_word[111]``, and the reorder buffer reads
        ``read_word`` only in its bits 96 to 0, for the merge and for the
        drain.
    * - ``update_datapath.sv:146``, reset of ``phase`` lost in worker 1's
-       r-phi datapath
+       r-phi datapath (survivor 94)
      - The capture turn is reset to worker 2, so worker 1 captures nothing
        in reset and its first capture after the reset comes in the fourth
        cycle. Every bit that ``phase`` held before the reset leaves the
@@ -477,9 +745,36 @@ the final adder was replaced by an exhaustive count.
        intake has taken a delimiter and an event has been admitted and
        screened, far more than 4 cycles later. ``core_reset`` with the
        shortest reset in mid-traffic passed on the mutated copy with seeds
-       1 to 24.
+       1 to 24, and at commit c8126aa, with that reset in mid-screen, on the
+       mutant testbench with seeds 1 to 24 (survivor 94).
+   * - ``stub_screen.sv:606``, ``filled`` of ring entry 21 stuck at 1 in
+       the completion term of the head (survivor 91)
+     - The term differs only in a cycle in which the head select names
+       entry 21, the entry is not filled and its four ``done`` bits are
+       set. No reachable state has an entry that is not filled with a
+       ``done`` bit set. The core reset clears ``filled`` and every
+       ``done`` bit. ``filled`` is set only at landing, which writes all
+       four ``done`` bits in the same edge. Any other ``done`` bit is set
+       only by its lane's result, which comes with the last entry of a list
+       that the lane's scan took from the entry while it was filled and
+       that bit was clear. The scan takes an entry's list once for each
+       landing, because it cannot pass ``land_pointer``, and the entry
+       cannot be handed over before that result, because the hand-over
+       needs all four bits. The core reset clears the lanes' last bits,
+       queues and current registers with the entries, so no result from
+       before a reset arrives after it. ``filled`` is cleared only at the
+       hand-over, which clears the four bits in the same edge, and no
+       landing or result meets a hand-over on one entry: the fetch reads
+       only into an entry that the head has left, and a complete entry has
+       had every result. So the head is complete at entry 21 only when the
+       entry is filled, with or without the mutant, and ``filled`` has no
+       other use in this term. The RTL assertions ``land_on_free_entry`` and
+       ``result_to_waiting_entry`` check the two steps in every bench run.
+       Every run passed on the mutant, and ``core_reset`` passed on it with
+       seeds 1 to 24.
    * - ``fakeram_256x64.sv:18``, ``we_in`` stuck at 0 in ``!we_in`` of layer
-       3's stub bank (read data reloaded on write cycles)
+       3's stub bank (read data reloaded on write cycles), drawn at commit
+       8a157a7 only
      - The bank is written only in a cycle without a read, and both of its
        readers sample ``rd_out`` exactly one cycle after their read: the
        screen lane's ``stub`` register, used only with its valid bit, and
@@ -751,6 +1046,15 @@ no chain and are not checked.
 Limits
 ------
 
+* The event interval is a mean over 18 intervals of one case. The case
+  before it in the run and the start of the pipeline still move it by a
+  few cycles. On the RTL of commit 9eae8c1, ``screen`` gave 432.4 over 10
+  events and 429.0 over 40, and ``screen_fill`` 459.8 when sent first and
+  458.0 after ``screen``. A case within about 3 cycles of 432 can pass or
+  fail with the order of the cases and the number of events.
+* The screen cases cover the bounds at the points described in Event
+  interval. They do not prove that every event within the bounds meets
+  the interval, and ``screen_worst`` shows that one does not.
 * In ``config``, an event that took a generation from the middle of a
   switch is not compared. The run reports how many tracks that left out.
   With seed 1 there were none on the RTL of the results above, and other
@@ -772,9 +1076,19 @@ Limits
   section Registers without reset, in which the address-phase registers
   start with a transfer and hold ``ahb_hreadyout`` low through the first
   fabric reset, is not simulated.
-* The core reset run places its resets away from the boundary between the
-  two passes through the case. There the event numbers of the second pass
-  repeat those of the first, and the testbench's replay of the admission
-  rule cannot tell the passes apart.
+* The core reset run places its first and third resets away from the
+  boundary between the two passes through the case. There the event
+  numbers of the second pass repeat those of the first, and the
+  testbench's replay of the admission rule cannot tell the passes apart.
+  The shortest reset comes in the last event of the first pass, but only
+  after every intake has taken that event's delimiter, so every head after
+  it lies in the second pass.
+* The shortest reset of ``core_reset`` finds lane 1 holding a kept stub
+  in about six cycles of seven of the window in which it falls, because
+  the count is cleared with the last entry of every list. With seeds 1
+  to 24 at commit c8126aa, 2 resets fell in such a cycle, so a change of
+  the design's timing can move the reset of seed 3 there. Only lane 1 is
+  loaded in this way, and a lost keep-count reset in lanes 0, 2 and 3 is
+  seen only where a reset happens to fall in one of their lists.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.
