@@ -678,10 +678,11 @@ The ECO stage has not yet run on this design. An earlier trial of an ECO
 on flow run 6's routed database is not recorded: its script and log were
 not kept, so no figure of it is given here. The scripts of commits
 647c122 and 2ac6a52 were run end to end on a small routed example design
-of the ORFS installation, in ASAP7 with the same two corners. That trial found the
-two causes of extra routing that the steps above avoid (extraction in the
-repair session, and pin swaps), and each failure in the list above, apart
-from a real DRT-1231 stop, was seen to stop the stage once. On this
+of the ORFS installation, in ASAP7 with the same two corners. That trial
+found the two causes of extra routing that the steps above avoid
+(extraction in the repair session, and pin swaps), and each failure in
+the list above, apart from a real DRT-1231 stop, was seen to stop the
+stage once. On this
 design, both scripts were only read into OpenROAD with the flow's settings
 against flow run 7's globally placed database (commit 9eae8c1): they
 parse, the constraints load with the tree built, the delay and fill cells
