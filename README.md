@@ -50,7 +50,7 @@ and the coverage and mutant figures are those of commit c09e523.
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
 | Clock slew | 60 ps at TT | 58.7 ps at worst | `signoff` clocks, flow run 6 |
 | Cells | about 50,000 planned | 165,963 after synthesis (run 7); 151,717 placed in run 6 | flow runs 7 and 6 |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; 59.9% after global placement (run 7), 60.1% (CI, commit 9c48401); 60.3% routed (run 6) | `scripts/check_floorplan.py`, `scripts/check_layout.py` |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; 58.2% after global placement (CI, commit c09e523), 60.1% before the RTL fixes for run 7's paths (CI, commit 9c48401); 60.3% routed (run 6) | `scripts/check_floorplan.py`, `scripts/check_layout.py` |
 | SLVT share | at most 32% | 9.8% of placed cells (run 7); 12.6% routed (run 6) | flow runs 7 and 6 |
 | Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 293.8 / 69.6 ps, TT 233.5 / 53.9 ps, FF 205.3 / 49.2 ps, extracted | `scripts/check_clock_tree.py`, flow run 6 |
 | M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 6 |
@@ -114,8 +114,9 @@ Open:
   global-route and extracted hold;
 - slew at SS on 155 pins (run 6), not traced on a routed design since;
 - utilization: 60.3% routed in run 6 against the project's bound of
-  60.0%; the present RTL synthesizes to 27,482 um2 with the SRAMs, 996
-  um2 less than the RTL of the 60.1% CI placement of commit 9c48401;
+  60.0%; the present RTL reads 58.2% after global placement (CI, commit
+  c09e523), 1.9 points under that of commit 9c48401, and has not been
+  routed;
 - the ECO stage (`make eco`) has not yet run on this design. It repairs
   the finished design on its extracted parasitics and routes again only
   the nets that lost their wires (physical design notes, section ECO
