@@ -51,9 +51,9 @@ power-sources: floorplan
 	openroad -python -exit -threads 1 flow/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/snowdrop_kfs.power.toml
 
 # Hand-off views of the routed design
-# FINAL_ODB names the database that the views and their checks are built from, and its GDS lies beside it. For an
-# ECO, point it at that variant's 6_final.odb.
-FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+# FINAL_ODB names the database that the views and their checks are built from, the ECO's unless you name another,
+# and its GDS lies beside it.
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_ODB:.odb=.gds)
 VIEWS = build/views
 VIEWS_CORNERS = SS TT FF
@@ -119,15 +119,18 @@ views-check: views
 	$(PYTHON) scripts/check_models.py $(FINAL_ODB) $(VIEWS) $(MODEL_PARASITICS) --logs build/checks/models || status=1; \
 	exit $$status
 
-# Rebuild the level to GDS and sign it off
-# Every check runs even when one before it fails, and the target fails if any did.
-signoff: finish
+# Rebuild the level to GDS, repair it by ECO and sign it off
+# Every check runs even when one before it fails, and the target fails if any did. The checks read the ECO's
+# results, and the scan chains of the clock tree stage, which the ECO leaves in their order.
+signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --out build/signoff/snowdrop_kfs -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -D variant=$(ECO_VARIANT) \
+	  --out build/signoff/snowdrop_kfs -j 8 || status=1; \
 	bash tests/xcheck/run.sh build/sim/xcheck || status=1; \
-	$(PYTHON) tests/scan/flush.py $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
-	$(PYTHON) scripts/check_clock_tree.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+	$(PYTHON) tests/scan/flush.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
+	$(PYTHON) scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \
-	$(PYTHON) scripts/check_layout.py $(FLOW_RESULTS)/6_final.odb flow/settings/floorplan.mk $(FLOW_REPORTS)/synth_stat.txt || status=1; \
+	$(PYTHON) scripts/check_layout.py $(ECO_RESULTS)/6_final.odb flow/settings/floorplan.mk \
+	  $(FLOW_REPORTS)/synth_stat.txt || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
