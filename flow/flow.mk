@@ -42,9 +42,10 @@ endef
 
 .PHONY: synth floorplan place cts route finish eco-repair eco flow outline placed-image routed-image
 
-# Fail on a constraint that names nothing, which OpenSTA only warns about.
+# Fail on a constraint that names nothing, which OpenSTA only warns about, and on a missing synthesis log.
 synth:
 	$(call flow-stage,synth,none,$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+	@test -s $(FLOW_LOGS)/1_synth.log || { echo "synth: $(FLOW_LOGS)/1_synth.log is missing or empty"; exit 1; }
 	@! grep -E "\[WARNING STA-[0-9]+\] (.*'.*' not found|no valid objects)" $(FLOW_LOGS)/1_synth.log
 
 floorplan: synth

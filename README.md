@@ -122,9 +122,6 @@ Open:
   the nets that lost their wires (physical design notes, section ECO
   stage). An earlier ECO trial on run 6's database is not recorded, and
   its script and log were not kept, so none of its figures stands;
-- the synthesis target's check for constraints that name nothing
-  (`flow/flow.mk`) negates a grep of the synthesis log, so it passes
-  when that log is missing;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
   and their checks, written but not yet run on a routed database; before
   routing (flow run 7's clock tree and global-route databases) the scan
