@@ -40,6 +40,16 @@ proc place_beside {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Place a port's buffer on the core edge next to its pin
+# The buffer keeps the port's own net short, so the port's timing hardly depends on the chip's driver or load.
+proc place_at_pin {inst bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  place_beside $inst $x $y
+}
+
 # Sort scan flops by clock domain
 set core_flops {}
 set fabric_flops {}
@@ -127,16 +137,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {![llength $flops]} {
     utl::error FLW 932 "Scan chain $chain has no flops."
   }
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set in_net [$in_port getNet]
+  set out_net [$out_port getNet]
 
-  # Buffer the scan input beside the first flop
+  # Buffer the scan input at its pin
   set head [lindex $flops 0]
   set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $head_net
-  place_beside $buffer {*}[$head getLocation]
+  place_at_pin $buffer $in_port
 
   set previous $head_net
   foreach flop $flops {
@@ -146,12 +158,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # Buffer the scan output beside the last flop
+  # Buffer the scan output at its pin
   set tail [lindex $flops end]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  place_beside $buffer {*}[$tail getLocation]
+  place_at_pin $buffer $out_port
 
   set clock [expr {$chain < $core_chains ? "core_clk" : "fabric_clk"}]
   puts $report "$chain $clock [llength $flops] [$head getName] [$tail getName]"
