@@ -406,6 +406,8 @@ clock tree stage's hold repair from 4,955 endpoints and 2,355 hold
 buffers to 2,576 endpoints and 1,014 buffers, with setup unchanged (a
 trial of the clock tree stage alone, commit of this change). In run 6,
 4,256 of the 5,154 chains of hold buffers had ended on a scan input.
+Each scan port has a buffer placed at its pin, so that the port's own net
+stays short and the Liberty models can describe it.
 
 Flow settings
 -------------
@@ -1031,19 +1033,19 @@ global-route parasitics (``estimate_parasitics -global_routing``). There
 The clock pins' capacitances agreed to the last digit (``core_clk``
 2.823 fF and ``fabric_clk`` 13.351 fF at SS on ``5_1_grt.odb``).
 
-The scan ports miss because of their wiring, not of the check.
-``flow/scan_stitch.tcl`` places each scan port's buffer beside the head
-or tail flop of its chain, up to 120 um from the pin, so the port's net
-is a long RC wire (``scan_in[0]``: 21 fF and 3.95 kohm with placement
+The scan ports missed because of their wiring, not of the check. Up to
+flow run 7, ``flow/scan_stitch.tcl`` placed each scan port's buffer beside
+the head or tail flop of its chain, up to 120 um from the pin, so the
+port's net was a long RC wire (``scan_in[0]``: 21 fF and 3.95 kohm with placement
 parasitics, ``scan_out[0]``: 21 fF and 5.4 kohm at global route). A
 Liberty pin holds only the net's total capacitance, so a driver into
 ``scan_in[0]`` is timed about 11 ps slower than into the wire, and the
 model gives that port an easier hold than the layout has. For
 ``scan_out[0]`` the model's table leaves out part of the delay that the
-4 fF load adds through the wire's resistance. Buffers placed at the pins
-would put these wires behind cells of the block, where the model's arcs
-include them. This is open, and the routed database will show whether
-the miss stands.
+4 fF load adds through the wire's resistance. From commit 9433b1a each of these buffers is placed at its pin
+(within 3 um of it on run 7's placement), which puts the long wires
+behind cells of the block, where the model's arcs include them. Flow run
+8 is the first to be built that way.
 
 The check was seen to fail at TT on two spoiled copies of that corner's
 model, which passes unchanged. In one, the rising setup of
