@@ -69,7 +69,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=basic +case=basic,bounds",
       "+test=parting",
       "+test=empty",
       "+test=homes",

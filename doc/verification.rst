@@ -151,12 +151,15 @@ Runs
      - Stimulus and what it checks
      - Review findings
      - Other cases
-   * - ``+test=basic``
-     - ``basic``
+   * - ``+test=basic +case=basic,bounds``
+     - ``basic``, ``bounds``
      - Register map: a write and a read of every register, writes to
        read-only and unlisted offsets, byte and halfword writes, an idle
        transfer and one to another slave, a read in the cycle after a
-       write. Streams without gaps.
+       write. Streams without gaps. Then stubs on every window bound and
+       one unit beyond it, each ahead of a true stub in its list, so that
+       each window decision on a bound changes the track's candidate
+       number (see Mutants).
      - R11
      - register map
    * - ``+test=parting``
@@ -632,6 +635,11 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 3, 8, 15, 19 (all), 91, 94 (control)
      - working copy without the failing run, 476 s
+   * - c09e523 (RTL fixes for flow run 7's paths)
+     - 24 of 30
+     - 18 of 20
+     - 4, 6, 9, 15, 19, 26 (all), 91, 94 (control)
+     - working copy without the failing run, 540 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
@@ -674,6 +682,35 @@ the mutant with ``+signoff_mutant=N``. Two of them are now caught.
   below with the five older ones. The older arguments stand as written;
   the one for ``fakeram_256x64.sv:18`` is for a mutant of the draw at
   commit 8a157a7 that the present draw does not hold.
+
+The RTL fixes for flow run 7's paths drew two more survivors at commit
+c09e523 (survivors 4, 9, 15, 19, 91 and 94 of that draw are the ones
+argued below). Each was repeated on the mutant testbench as above with
+the eleven runs of the working copy, and every run passed on it. Both are
+now caught.
+
+* Survivor 26, ``stub_screen.sv:482``: bit 5 of ``multiplier_digits`` of
+  lane 1's r-phi multiplier stuck at 1. The bit is the negate bit of Booth
+  digit 1 of the radius, which is formed from radius bits 3 to 1. With bit
+  3 low and bits 2 and 1 not both low, the mutant negates a digit of 1 or
+  2, so the r-phi projection of a layer-1 stub is computed for a radius 8
+  or 16 smaller. That moves the projection by 8 or 16 times the slope over
+  4096, so only a stub that close to a bound can change its decision. A
+  count over every case folder, in a script that is not kept, found no
+  layer-1 decision that the mutant changes. The nearest moved residual
+  lies 33 units from its bound (case ``config``). The case ``bounds`` now
+  puts a stub on each window bound of both projections, and one unit
+  beyond it, in every layer, ahead of a true stub in its list. A kept
+  bound stub makes candidate 0, so the best track's candidate number tells
+  whether it was kept. Bits 3 to 1 of the radius take all eight values and
+  the slopes are 3000 or more. The run ``+test=basic +case=basic,bounds``
+  fails on the mutant with six track errors, all in the layer-1 event
+  (0x06) and in the groups whose radius bits 3 to 1 are 001, 010 and 011,
+  which are the six decisions that the count predicts::
+
+      [2016.1 ns] ERROR basic: event 5 (0x06) beat 8 of 65: expected last=0 data=2c000509ae00ed20552b9c49, got last=0 data=24000509ae00ed20552b9c49
+
+  It passes on the unchanged RTL.
 
 Each mutant in the table was tried by hand on a copy of the RTL in the
 build folder, with the mutation limited to the instance that ``signoff``

@@ -598,6 +598,59 @@ def case_empty():
     return write_case("empty", events, config)
 
 
+# Window bounds as (projection, side, units beyond the bound)
+BOUNDS = [(projection, side, beyond) for projection in (0, 1) for beyond in (0, 1) for side in (1, -1)]
+
+
+def bound_event(number, config, rng, layer):
+    """Put one stub of every list in a layer on a window bound or one unit beyond it
+
+    Each list of the layer holds the bound stub and then a true stub. A kept bound stub makes candidate 0 and moves
+    the true stub's candidate to number 1, so every window decision on a bound shows in the track. Eight groups of
+    eight seeds take every bound of both projections, inside and one unit beyond, and bits 3 to 1 of each group's
+    radius equal its group number, so that the two lowest Booth digits of the radius take every value. With slopes
+    of 3000 or more, an error of one in digit 1 or above moves the projection by at least two units.
+    """
+    event = Event(number, config, rng)
+    windows = (config.window_phi[layer], config.window_z[layer])
+    for group in range(8):
+        truth = random_truth(rng)
+        truth = (truth[0], rng.choice((-1, 1)) * rng.uniform(3000, 6000), truth[2],
+                 rng.choice((-1, 1)) * rng.uniform(3000, 24000))
+        r = (RADII[layer] + rng.randint(-40, 40)) & ~0xF | 2 * group | rng.randrange(2)
+        for projection, side, beyond in BOUNDS:
+            state = seed_state(truth, rng, (20, 20, 40, 40))
+            position = [arith.project(state[0], state[1], r), arith.project(state[2], state[3], r)]
+            position[projection] += side * (windows[projection] + beyond)
+            bound = Stub(clip(position[0]), clip(position[1]), r)
+            residuals = (arith.residual(state[0], state[1], r, bound.phi),
+                         arith.residual(state[2], state[3], r, bound.z))
+            assert residuals[projection] == side * (windows[projection] + beyond) and residuals[1 - projection] == 0
+
+            # list of the bound stub and a true stub in this layer, a true stub elsewhere
+            pointers = []
+            for other in range(model.LAYERS):
+                pointers.append(len(event.stubs[other]))
+                if other == layer:
+                    event.stubs[other].append(bound)
+                    event.stubs[other].append(event.make_stub("T", truth, state, other, r))
+                else:
+                    event.stubs[other].append(event.make_stub("T", truth, state, other, event.radius(other)))
+            counts = tuple(2 if other == layer else 1 for other in range(model.LAYERS))
+            kept = [1] * model.LAYERS
+            kept[layer] = 1 + (beyond == 0)
+            event.expect[len(event.seeds)] = {"kept": kept, "best": 1 - beyond, "hits": model.LAYERS}
+            event.seeds.append(Seed(*state, tuple(pointers), counts))
+    return event
+
+
+def case_bounds():
+    rng = random.Random(111)
+    config = Config()
+    events = [bound_event(5 + layer, config, rng, layer) for layer in range(model.LAYERS)]
+    return write_case("bounds", events, config)
+
+
 def case_homes():
     rng = random.Random(404)
     config = Config()
@@ -952,7 +1005,7 @@ def case_screen_worst():
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    for case in (case_basic, case_parting, case_empty, case_homes, case_capacity,
+    for case in (case_basic, case_parting, case_empty, case_bounds, case_homes, case_capacity,
                  case_random, case_workload, case_config, case_screen, case_screen_fill, case_screen_blocks,
                  case_screen_spread, case_screen_worst):
         case()

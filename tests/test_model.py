@@ -225,8 +225,8 @@ def test_after_reset_discards_to_first_delimiter():
 # Generated vectors
 
 CASES = Path(__file__).resolve().parent / "cases"
-CASE_NAMES = ("basic", "parting", "empty", "homes", "capacity", "random", "workload", "config", "screen", "screen_fill",
-              "screen_blocks", "screen_spread", "screen_worst")
+CASE_NAMES = ("basic", "parting", "empty", "bounds", "homes", "capacity", "random", "workload", "config", "screen",
+              "screen_fill", "screen_blocks", "screen_spread", "screen_worst")
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
