@@ -228,8 +228,8 @@ Runs
      - R10
      - D1
    * - ``+test=core_reset +seed=3``
-     - ``random``, two passes
-     - Three core resets. Before the first, the streams stop at different
+     - ``random``, three passes
+     - Four core resets. Before the first, the streams stop at different
        places: seeds and layer 0 inside event k, layer 1 just past its
        delimiter, layer 2 just before it, layer 3 inside event k + 1. The
        senders drop ``_valid`` in reset and offer their next beat in the
@@ -240,12 +240,17 @@ Runs
        last event of the first pass until every earlier event has left,
        and the reset comes 30 to 200 cycles after the last of that event's
        delimiters, while lane 1 reads its seven-entry lists and holds kept
-       stubs. The third comes at a random
-       time with the senders running. When each reset starts, the
-       ``ID``, ``WINDOW``, ``CHI2_CUT`` and ``GENERATION`` registers are
-       read, each with no wait state. Abort delimiter, resumed events
-       bit-exact, event marker in and right after each reset, ``APPLIED``
-       and ``COUNTS`` after the reset.
+       stubs. The third comes once an event has left after the second,
+       with layer 0 a whole event behind: seeds, layers 1 and 2 inside
+       event j, layer 3 just before its delimiter and layer 0 just before
+       the delimiter of event j - 1. Only layer 0's head is discarded, and
+       event j + 1 must follow the abort delimiter. The fourth comes at a
+       random time with the senders running, once an event has left after
+       the third. When each reset starts, the ``ID``, ``WINDOW``,
+       ``CHI2_CUT`` and ``GENERATION`` registers are read, each with no
+       wait state. Abort delimiter, resumed events bit-exact, event marker
+       in and right after each reset, ``APPLIED`` and ``COUNTS`` after the
+       last reset.
      - R8
      - S2, S5
    * - ``+test=fabric_reset +seed=4``
@@ -711,6 +716,33 @@ now caught.
       [2016.1 ns] ERROR basic: event 5 (0x06) beat 8 of 65: expected last=0 data=2c000509ae00ed20552b9c49, got last=0 data=24000509ae00ed20552b9c49
 
   It passes on the unchanged RTL.
+* Survivor 6, ``event_control.sv:69``: ``ahead != 8'd0`` inverted in the
+  older test of event control, in the term that compares the seed head
+  (``i`` = 4) with layer 3's head (``j`` = 3). In that term the mutant
+  marks the seed head older exactly when the two numbers are equal, and
+  never when layer 3 is ahead. The other three layers' terms are
+  unchanged, so the seed head's flag differs only in a mismatch decision
+  in which the seed head is not behind layers 0 to 2, and either equals
+  layer 3's head while another head is older, or is behind layer 3's head
+  alone. In the first case the mutant discards the seed head of the event
+  that should be admitted next, which loses that event's tracks. In the
+  second case it discards the seed head one decision later, which changes
+  only the mismatch count. No run of ``design.json`` made either case.
+  After every core reset of ``core_reset`` and in the mismatch of
+  ``config``, the seed head was behind one of layers 0 to 2, or newer than
+  every stub head. The third reset of ``core_reset`` now leaves the heads
+  at j + 1 for the seeds and layers 1 to 3 and at j for layer 0, the first
+  case. The run fails on the mutant on the first event after that reset,
+  which it drops::
+
+      [5566.7 ns] tracks resume at event 39 after the abort delimiter, 1 heads discarded on mismatch
+      [5566.7 ns] ERROR core_reset: event 39 (0x08) beat 0 of 5: expected last=0 data=2c00baf1f7c066bfb73796db, got last=0 data=240031f88d0071a03cbf13f0
+
+  It passes on the unchanged RTL. With seeds 1 to 24 every run passed on
+  the unchanged RTL and failed on the mutant. The second case still
+  changes only ``COUNTS``, whose mismatch field the testbench accepts
+  anywhere between the number of decisions and the number of discarded
+  heads, so a run of it would not catch the mutant.
 
 Each mutant in the table was tried by hand on a copy of the RTL in the
 build folder, with the mutation limited to the instance that ``signoff``
@@ -1113,9 +1145,9 @@ Limits
   section Registers without reset, in which the address-phase registers
   start with a transfer and hold ``ahb_hreadyout`` low through the first
   fabric reset, is not simulated.
-* The core reset run places its first and third resets away from the
-  boundary between the two passes through the case. There the event
-  numbers of the second pass repeat those of the first, and the
+* The core reset run places its first, third and fourth resets away from
+  the boundaries between the three passes through the case. There the
+  event numbers of one pass repeat those of the pass before, and the
   testbench's replay of the admission rule cannot tell the passes apart.
   The shortest reset comes in the last event of the first pass, but only
   after every intake has taken that event's delimiter, so every head after

@@ -1594,6 +1594,14 @@ module snowdrop_kfs_tb;
     end
   endtask
 
+  // Wait until the tracks have resumed after a core reset and one more event has left
+  task automatic wait_resumed_event();
+    while ((track_abort_pending || track_resume_pending) && !tracks_done) begin
+      @(negedge core_clk);
+    end
+    wait_events_out(track_event + 1);
+  endtask
+
   // Stall the seed stream for 500 cycles in the middle of an event
   task automatic seed_stall_scenario();
     int target = -1;
@@ -1618,6 +1626,7 @@ module snowdrop_kfs_tb;
   // Core resets in mid-traffic, the first with the streams at different positions
   task automatic core_reset_scenario();
     int k = -1;
+    int j = -1;
     int start;
     int pass_base;
     int last;
@@ -1666,8 +1675,42 @@ module snowdrop_kfs_tb;
     wait_core_cycles(random_range(RANDOM_SCENARIO, 30, 200));
     core_reset_pulse(1'b1, short_reset_cycles);
 
-    // A second reset at a random time, with the senders free-running
-    pass_base = events_in_run() * 2 / 3;
+    // A reset with layer 0 a whole event behind the other streams, whose heads then agree
+    // It waits for an event to leave after the short reset, so that the tracks resumed there are checked, and keeps
+    // eight events for the last reset.
+    wait_resumed_event();
+    start = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (event_of_beat(channel, next_index[channel]) + 1 > start) begin
+        start = event_of_beat(channel, next_index[channel]) + 1;
+      end
+    end
+    for (int e = start; e < events_in_run() - 8 && j < 0; e++) begin
+      if (beats_in_event(0, e % event_total) >= 2 && beats_in_event(2, e % event_total) >= 2
+          && beats_in_event(3, e % event_total) >= 2 && beats_in_event(0, (e + 1) % event_total) >= 1) begin
+        j = e;
+      end
+    end
+    if (j < 0) begin
+      fail("case has no event that suits the lagging layer");
+      return;
+    end
+    $display("[%0t] layer 0 stops before the delimiter of event %0d, the other streams around event %0d (0x%02h)",
+             $realtime, j - 1, j, event_number[j % event_total]);
+
+    // Seeds, layers 1 and 2 inside event j, layer 3 just before its delimiter, layer 0 just before that of event j - 1
+    pause_at[0] = first_index(0, j) + beats_in_event(0, j % event_total) / 2;
+    pause_at[1] = delimiter_index(1, j - 1);
+    pause_at[2] = first_index(2, j) + beats_in_event(2, j % event_total) / 2;
+    pause_at[3] = first_index(3, j) + beats_in_event(3, j % event_total) / 2;
+    pause_at[4] = delimiter_index(4, j);
+    wait_senders_paused(4000);
+    wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 40));
+    core_reset_pulse(1'b1, random_range(RANDOM_SCENARIO, 6, 12));
+
+    // A last reset at a random time, with the senders free-running, once tracks have resumed
+    wait_resumed_event();
+    pass_base = events_in_run() - event_total * 2 / 3;
     wait_events_out(pass_base);
     wait_core_cycles(random_range(RANDOM_SCENARIO, 0, 200));
     core_reset_pulse(1'b0, random_range(RANDOM_SCENARIO, 6, 12));
@@ -2007,7 +2050,7 @@ module snowdrop_kfs_tb;
         track_stall_percent = 10;
       end
       "core_reset": begin
-        repeats = 2;
+        repeats = 3;
         for (int channel = 0; channel < CHANNELS; channel++) begin
           gap_percent[channel] = 10;
         end
