@@ -340,6 +340,14 @@ with the one failing run on the pending list. With that run in
 ``design.json``, ``signoff`` runs neither coverage nor mutants (see
 Coverage and Mutants).
 
+At commit 60ad80a, with the case ``bounds`` and the lagging layer's
+reset, ``signoff run signoff/snowdrop_kfs.toml --only design,bench -j 2
+--out build/bench`` gave the design PASS and the bench OPEN again, 15 of
+16 items, with every run but the listed one passing and
+``event_interval_cycles`` 363. While a flow run shared the machine, the
+twelve runs took 15.6 s together, ``basic`` 0.48 s and ``core_reset``
+1.91 s of it, and the check 98 s.
+
 In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
 cycles. The shortest came 150 cycles after the last delimiter of event
 24 (0x12) had moved, with four of its tracks out. After each of them the
@@ -348,7 +356,11 @@ in the first cycle after the reset moved at edge 5, and the abort
 delimiter and the resumed events matched. The marker was checked in 32
 cycles of core reset alone and in 12 cycles right after a reset, and the
 56 AHB-Lite transfers, the reads made while the core was in reset among
-them, had no wait state. In ``fabric_reset``
+them, had no wait state. Since commit 60ad80a the run has a third reset
+with layer 0 a whole event behind, and three passes (see Mutants). In the
+bench run of that commit its four resets held ``core_rst_n`` low for 6, 1, 11 and 8 cycles, the
+marker was checked in 43 cycles of core reset alone and 15 right after,
+and the 63 transfers had no wait state. In ``fabric_reset``
 the first transfers after the five resets waited 2, 1, 2, 0 and 0 cycles,
 and the marker was checked in 101 cycles of fabric reset alone. Before
 commit 8a157a7 the senders that a reset holds were released one cycle
@@ -613,8 +625,15 @@ them caught. Like coverage, it runs only when every bench run passes, so
 since commit 84d8cce it stops with ``error run: with no mutant on, run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
-below come from the run with the working copy of ``design.json`` given
-under Coverage, which leaves that one run out.
+and later below come from runs with the working copy of ``design.json``
+given under Coverage, which leaves that one run out. The last one ran in
+a clone of commit 60ad80a with that copy::
+
+    signoff run signoff/snowdrop_kfs.toml --only mutants -j 2 --out build/mut
+
+It caught 26 of 30 (86.7%) and 18 of 20 (90%), both over the bars, with
+the same draw as at commit c09e523. Its only failing item was the pending
+row, which the working copy leaves with nothing to fail.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +664,12 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 4, 6, 9, 15, 19, 26 (all), 91, 94 (control)
      - working copy without the failing run, 540 s
+   * - 60ad80a (RTL of commit c09e523, cases ``bounds`` and the lagging
+       layer's reset)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control)
+     - ``--only mutants -j 2``, working copy without the failing run, 835 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
@@ -692,7 +717,8 @@ The RTL fixes for flow run 7's paths drew two more survivors at commit
 c09e523 (survivors 4, 9, 15, 19, 91 and 94 of that draw are the ones
 argued below). Each was repeated on the mutant testbench as above with
 the eleven runs of the working copy, and every run passed on it. Both are
-now caught.
+caught since commits 516f511 (survivor 26) and 60ad80a (survivor 6), and
+the run at commit 60ad80a gives the same failing lines as below.
 
 * Survivor 26, ``stub_screen.sv:482``: bit 5 of ``multiplier_digits`` of
   lane 1's r-phi multiplier stuck at 1. The bit is the negate bit of Booth

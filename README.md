@@ -34,17 +34,19 @@ Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
 registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
-or signed off. The bench figures are those of commit 9c48401, which
-commit 3472715 repeated exactly after the RTL fixes for run 7's paths,
-and the coverage and mutant figures are those of commit c09e523.
+or signed off. The throughput figures are those of commit 9c48401,
+which commit 3472715 repeated exactly after the RTL fixes for run 7's
+paths. The bench runs, the mutant figures and the workload's 363 cycles
+are those of commit 60ad80a, and the coverage figures those of commit
+c09e523.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, worst-case events | one every 432 cycles | 363 cycles | bench `workload`, commit 9c48401 |
 | Throughput, screen cases | one every 432 cycles | `screen` 416.9, `screen_spread` 411.4, `screen_blocks` 400.6; `screen_worst` 434.2 and `screen_fill` 441.9 missed | bench, commit 9c48401 |
-| Bench runs | all pass | 15 of 16 items; the run of `screen_fill` and `screen_worst` fails on the interval | `signoff` bench, commit 9c48401 |
+| Bench runs | all pass | 15 of 16 items; the run of `screen_fill` and `screen_worst` fails on the interval | `signoff` bench, commit 60ad80a |
 | Coverage | 90% of lines and branches | 100% and 100%, with the failing run left out | `signoff` coverage, commit c09e523 |
-| Mutants caught | 85% of 30, 70% of 20 control | 24 of 30 (under the bar) and 18 of 20, with the failing run left out; 26 of 30 at commit 9c48401, before the RTL fixes for run 7's paths | `signoff` mutants, commit c09e523 |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20, with the failing run left out; 24 of 30 at commit c09e523, before the tests for the two survivors of the RTL fixes for run 7's paths | `signoff` mutants, commit 60ad80a |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
 | Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
@@ -68,6 +70,9 @@ empty build folder. The coverage and mutant figures come from a run of
 uncommitted copy of `design.json` that leaves out the failing screen
 run, since `signoff` counts neither while a bench run fails; that run
 was repeated at commit c09e523, after the RTL fixes for run 7's paths.
+The mutant check was run again at commit 60ad80a, with the new tests for
+the two survivors of those fixes, by `signoff --only mutants` with the
+same copy.
 
 ## Closed and open
 
@@ -97,9 +102,6 @@ Open:
   seed's chain of updates, and the next-but-one event's stubs wait for
   it; while that run fails, `signoff` counts no coverage or mutants in
   CI;
-- two mutants that survive in the RTL fixes for run 7's paths, with no
-  test or argument yet (event control's older flag, a Booth digit of a
-  lane's multiplier), which leave 24 of 30 caught against the bar of 85%;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
   route, on the ring's lane products and the seed queue's landing. The
   RTL now carries fixes for each of run 7's failing path groups (lanes,
