@@ -151,12 +151,15 @@ Runs
      - Stimulus and what it checks
      - Review findings
      - Other cases
-   * - ``+test=basic``
-     - ``basic``
+   * - ``+test=basic +case=basic,bounds``
+     - ``basic``, ``bounds``
      - Register map: a write and a read of every register, writes to
        read-only and unlisted offsets, byte and halfword writes, an idle
        transfer and one to another slave, a read in the cycle after a
-       write. Streams without gaps.
+       write. Streams without gaps. Then stubs on every window bound and
+       one unit beyond it, each ahead of a true stub in its list, so that
+       each window decision on a bound changes the track's candidate
+       number (see Mutants).
      - R11
      - register map
    * - ``+test=parting``
@@ -225,8 +228,8 @@ Runs
      - R10
      - D1
    * - ``+test=core_reset +seed=3``
-     - ``random``, two passes
-     - Three core resets. Before the first, the streams stop at different
+     - ``random``, three passes
+     - Four core resets. Before the first, the streams stop at different
        places: seeds and layer 0 inside event k, layer 1 just past its
        delimiter, layer 2 just before it, layer 3 inside event k + 1. The
        senders drop ``_valid`` in reset and offer their next beat in the
@@ -237,12 +240,17 @@ Runs
        last event of the first pass until every earlier event has left,
        and the reset comes 30 to 200 cycles after the last of that event's
        delimiters, while lane 1 reads its seven-entry lists and holds kept
-       stubs. The third comes at a random
-       time with the senders running. When each reset starts, the
-       ``ID``, ``WINDOW``, ``CHI2_CUT`` and ``GENERATION`` registers are
-       read, each with no wait state. Abort delimiter, resumed events
-       bit-exact, event marker in and right after each reset, ``APPLIED``
-       and ``COUNTS`` after the reset.
+       stubs. The third comes once an event has left after the second,
+       with layer 0 a whole event behind: seeds, layers 1 and 2 inside
+       event j, layer 3 just before its delimiter and layer 0 just before
+       the delimiter of event j - 1. Only layer 0's head is discarded, and
+       event j + 1 must follow the abort delimiter. The fourth comes at a
+       random time with the senders running, once an event has left after
+       the third. When each reset starts, the ``ID``, ``WINDOW``,
+       ``CHI2_CUT`` and ``GENERATION`` registers are read, each with no
+       wait state. Abort delimiter, resumed events bit-exact, event marker
+       in and right after each reset, ``APPLIED`` and ``COUNTS`` after the
+       last reset.
      - R8
      - S2, S5
    * - ``+test=fabric_reset +seed=4``
@@ -332,6 +340,14 @@ with the one failing run on the pending list. With that run in
 ``design.json``, ``signoff`` runs neither coverage nor mutants (see
 Coverage and Mutants).
 
+At commit 60ad80a, with the case ``bounds`` and the lagging layer's
+reset, ``signoff run signoff/snowdrop_kfs.toml --only design,bench -j 2
+--out build/bench`` gave the design PASS and the bench OPEN again, 15 of
+16 items, with every run but the listed one passing and
+``event_interval_cycles`` 363. While a flow run shared the machine, the
+twelve runs took 15.6 s together, ``basic`` 0.48 s and ``core_reset``
+1.91 s of it, and the check 98 s.
+
 In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
 cycles. The shortest came 150 cycles after the last delimiter of event
 24 (0x12) had moved, with four of its tracks out. After each of them the
@@ -340,7 +356,11 @@ in the first cycle after the reset moved at edge 5, and the abort
 delimiter and the resumed events matched. The marker was checked in 32
 cycles of core reset alone and in 12 cycles right after a reset, and the
 56 AHB-Lite transfers, the reads made while the core was in reset among
-them, had no wait state. In ``fabric_reset``
+them, had no wait state. Since commit 60ad80a the run has a third reset
+with layer 0 a whole event behind, and three passes (see Mutants). In the
+bench run of that commit its four resets held ``core_rst_n`` low for 6, 1, 11 and 8 cycles, the
+marker was checked in 43 cycles of core reset alone and 15 right after,
+and the 63 transfers had no wait state. In ``fabric_reset``
 the first transfers after the five resets waited 2, 1, 2, 0 and 0 cycles,
 and the marker was checked in 101 cycles of fabric reset alone. Before
 commit 8a157a7 the senders that a reset holds were released one cycle
@@ -605,8 +625,15 @@ them caught. Like coverage, it runs only when every bench run passes, so
 since commit 84d8cce it stops with ``error run: with no mutant on, run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
-below come from the run with the working copy of ``design.json`` given
-under Coverage, which leaves that one run out.
+and later below come from runs with the working copy of ``design.json``
+given under Coverage, which leaves that one run out. The last one ran in
+a clone of commit 60ad80a with that copy::
+
+    signoff run signoff/snowdrop_kfs.toml --only mutants -j 2 --out build/mut
+
+It caught 26 of 30 (86.7%) and 18 of 20 (90%), both over the bars, with
+the same draw as at commit c09e523. Its only failing item was the pending
+row, which the working copy leaves with nothing to fail.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +659,17 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 3, 8, 15, 19 (all), 91, 94 (control)
      - working copy without the failing run, 476 s
+   * - c09e523 (RTL fixes for flow run 7's paths)
+     - 24 of 30
+     - 18 of 20
+     - 4, 6, 9, 15, 19, 26 (all), 91, 94 (control)
+     - working copy without the failing run, 540 s
+   * - 60ad80a (RTL of commit c09e523, cases ``bounds`` and the lagging
+       layer's reset)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control)
+     - ``--only mutants -j 2``, working copy without the failing run, 835 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
@@ -674,6 +712,63 @@ the mutant with ``+signoff_mutant=N``. Two of them are now caught.
   below with the five older ones. The older arguments stand as written;
   the one for ``fakeram_256x64.sv:18`` is for a mutant of the draw at
   commit 8a157a7 that the present draw does not hold.
+
+The RTL fixes for flow run 7's paths drew two more survivors at commit
+c09e523 (survivors 4, 9, 15, 19, 91 and 94 of that draw are the ones
+argued below). Each was repeated on the mutant testbench as above with
+the eleven runs of the working copy, and every run passed on it. Both are
+caught since commits 516f511 (survivor 26) and 60ad80a (survivor 6), and
+the run at commit 60ad80a gives the same failing lines as below.
+
+* Survivor 26, ``stub_screen.sv:482``: bit 5 of ``multiplier_digits`` of
+  lane 1's r-phi multiplier stuck at 1. The bit is the negate bit of Booth
+  digit 1 of the radius, which is formed from radius bits 3 to 1. With bit
+  3 low and bits 2 and 1 not both low, the mutant negates a digit of 1 or
+  2, so the r-phi projection of a layer-1 stub is computed for a radius 8
+  or 16 smaller. That moves the projection by 8 or 16 times the slope over
+  4096, so only a stub that close to a bound can change its decision. A
+  count over every case folder, in a script that is not kept, found no
+  layer-1 decision that the mutant changes. The nearest moved residual
+  lies 33 units from its bound (case ``config``). The case ``bounds`` now
+  puts a stub on each window bound of both projections, and one unit
+  beyond it, in every layer, ahead of a true stub in its list. A kept
+  bound stub makes candidate 0, so the best track's candidate number tells
+  whether it was kept. Bits 3 to 1 of the radius take all eight values and
+  the slopes are 3000 or more. The run ``+test=basic +case=basic,bounds``
+  fails on the mutant with six track errors, all in the layer-1 event
+  (0x06) and in the groups whose radius bits 3 to 1 are 001, 010 and 011,
+  which are the six decisions that the count predicts::
+
+      [2016.1 ns] ERROR basic: event 5 (0x06) beat 8 of 65: expected last=0 data=2c000509ae00ed20552b9c49, got last=0 data=24000509ae00ed20552b9c49
+
+  It passes on the unchanged RTL.
+* Survivor 6, ``event_control.sv:69``: ``ahead != 8'd0`` inverted in the
+  older test of event control, in the term that compares the seed head
+  (``i`` = 4) with layer 3's head (``j`` = 3). In that term the mutant
+  marks the seed head older exactly when the two numbers are equal, and
+  never when layer 3 is ahead. The other three layers' terms are
+  unchanged, so the seed head's flag differs only in a mismatch decision
+  in which the seed head is not behind layers 0 to 2, and either equals
+  layer 3's head while another head is older, or is behind layer 3's head
+  alone. In the first case the mutant discards the seed head of the event
+  that should be admitted next, which loses that event's tracks. In the
+  second case it discards the seed head one decision later, which changes
+  only the mismatch count. No run of ``design.json`` made either case.
+  After every core reset of ``core_reset`` and in the mismatch of
+  ``config``, the seed head was behind one of layers 0 to 2, or newer than
+  every stub head. The third reset of ``core_reset`` now leaves the heads
+  at j + 1 for the seeds and layers 1 to 3 and at j for layer 0, the first
+  case. The run fails on the mutant on the first event after that reset,
+  which it drops::
+
+      [5566.7 ns] tracks resume at event 39 after the abort delimiter, 1 heads discarded on mismatch
+      [5566.7 ns] ERROR core_reset: event 39 (0x08) beat 0 of 5: expected last=0 data=2c00baf1f7c066bfb73796db, got last=0 data=240031f88d0071a03cbf13f0
+
+  It passes on the unchanged RTL. With seeds 1 to 24 every run passed on
+  the unchanged RTL and failed on the mutant. The second case still
+  changes only ``COUNTS``, whose mismatch field the testbench accepts
+  anywhere between the number of decisions and the number of discarded
+  heads, so a run of it would not catch the mutant.
 
 Each mutant in the table was tried by hand on a copy of the RTL in the
 build folder, with the mutation limited to the instance that ``signoff``
@@ -1076,9 +1171,9 @@ Limits
   section Registers without reset, in which the address-phase registers
   start with a transfer and hold ``ahb_hreadyout`` low through the first
   fabric reset, is not simulated.
-* The core reset run places its first and third resets away from the
-  boundary between the two passes through the case. There the event
-  numbers of the second pass repeat those of the first, and the
+* The core reset run places its first, third and fourth resets away from
+  the boundaries between the three passes through the case. There the
+  event numbers of one pass repeat those of the pass before, and the
   testbench's replay of the admission rule cannot tell the passes apart.
   The shortest reset comes in the last event of the first pass, but only
   after every intake has taken that event's delimiter, so every head after
