@@ -1165,7 +1165,15 @@ Limits
   prints whether the second event was admitted while the first was in
   flight.
 * The mismatch count is checked within a range, because the number of
-  discard decisions depends on when the heads arrive.
+  discard decisions was taken to depend on when the heads arrive. A
+  reading of event control's RTL suggests that it depends only on the
+  order of the streams' events, in which case the count could be checked
+  exactly and the second case of survivor 6 would be caught. This has not
+  been tried.
+* Case ``bounds`` puts stubs on the window bounds for every value of
+  radius bits 3 to 1 only. The higher Booth digits of the lanes' radius
+  products stay near the layer radii in every case, so a stuck bit in
+  those digits may go unseen.
 * The testbench ties ``ahb_hready`` to ``ahb_hreadyout`` and its runs start
   from known register values, so the power-up case of the specification's
   section Registers without reset, in which the address-phase registers
