@@ -68,8 +68,10 @@ module dispatch_arbiter #(
 
     logic [12:0] parked_entry [HOMES];
     logic [12:0] parked_first;
+    logic [12:0] parked_second;
     logic [5:0] parked_head;
     logic [5:0] parked_next;
+    logic [HOMES-1:0] parked_next_select;
     logic [5:0] parked_tail;
     logic [6:0] parked_count;
     logic       parked_any;
@@ -194,9 +196,26 @@ module dispatch_arbiter #(
     // select out of the path from the grant to the stub banks. Parks and parked grants never meet in a cycle.
     assign parked_next = parked_head + 6'd1;
 
+    // Mark the entry behind the head in a one-hot register beside the binary pointer
+    // Each bit gates only its own row into the prefetch, so no pointer bit reaches all rows of the select. The
+    // reset joins the load enable, so that synthesis gates the register's clock rather than hang 64 enable
+    // selects on the grant.
+    always_ff @(posedge clk) begin
+        if (rst || grant_parked) begin
+            parked_next_select <= rst ? HOMES'(2) : {parked_next_select[HOMES-2:0], parked_next_select[HOMES-1]};
+        end
+    end
+
+    always_comb begin
+        parked_second = '0;
+        for (int row = 0; row < HOMES; row++) begin
+            parked_second = parked_second | (parked_entry[row] & {13{parked_next_select[row]}});
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (grant_parked) begin
-            parked_first <= parked_entry[parked_next];
+            parked_first <= parked_second;
         end else if (park && !parked_any) begin
             parked_first <= {return_next_layer, return_next_address, return_next_code};
         end
@@ -294,6 +313,8 @@ module dispatch_arbiter #(
         second_pending_copy == {4{second_pending}});
     head_entry_prefetched: assert property (@(posedge clk) disable iff (rst)
         parked_any |-> parked_first == parked_entry[parked_head]);
+    next_select_agrees: assert property (@(posedge clk) disable iff (rst)
+        parked_any |-> parked_next_select == HOMES'(1) << parked_next);
     second_child_follows: assert property (@(posedge clk) disable iff (rst)
         (grant && parting && !grant_second && WORKERS >= 4) |=> grant_second);
 
