@@ -206,8 +206,19 @@ select) in the synthesis of flow run 6.
 Each copy's cone ends at exactly 64 bits of the granted node register.
 Synthesis maps the original with its enable folded into the data input and
 the copies with an enable pin, which is the same function. Every bit of
-``parked_first`` has one load. ``parked_head`` still has 415 and 823 loads
-on its two low bits, which now end at ``parked_first`` beside the queue.
+``parked_first`` has one load. ``parked_head`` still had 415 and 823 loads
+on its two low bits, which then ended at ``parked_first`` beside the queue.
+
+Since commit 975061e the entry behind the head is also held as a one-hot
+register, ``parked_next_select``. Reset sets row 1, and every parked grant
+rotates it by one row as it increments ``parked_head``, so its single set
+bit marks the row at ``parked_head + 1``. The prefetch ORs the 64 entries,
+each ANDed with its own bit, so a bit of the register loads only its row's
+13 bits. ``parked_head`` keeps the store row and its own increment. The
+reset is part of the register's load enable, so synthesis gates its clock
+and the grant drives one clock gate instead of 64 enable selects. The
+figures are given with those of the reorder buffer under Fan-out of the
+merge and drain.
 
 Layer counts
 ------------
@@ -301,6 +312,117 @@ to the track output register, or to the skid register behind it while
 The drain reads at most every second cycle, which is enough for 129 beats
 in a 432-cycle event.
 
+Fan-out of the merge and drain
+------------------------------
+
+Six registers of the reorder buffer select a whole word or one of all 128
+entries. Since commit 53102e4 each of them has copies with the same reset
+and load, and each copy drives one group of the loads. The original and
+every copy carry the ``keep`` attribute, as the arbiter's do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Loads of each copy
+     - Loads kept by the original
+   * - ``merge_entry``
+     - ``merge_write_entry``, and ``merge_read_entry`` (eight of bits 3:0)
+     - the write decode of the 128 pending counts, and the read of one
+       group of 16 counts
+     - the write address, the forwarding match and the select of the group
+   * - ``head``
+     - ``head_read`` (two of bits 5:0)
+     - the open test of one half of the entries
+     - the read address and the select of the half
+   * - ``merge_valid``
+     - ``merge_valid_copy`` (four)
+     - a quarter of the write word
+     - the write enable and address, admission, the counts, the
+       forwarding match and ``seed_done``
+   * - ``forward_hit``
+     - ``forward_hit_copy`` (three)
+     - a quarter of the merge's word
+     - the top quarter of the merge's word
+   * - ``skid_valid``
+     - ``skid_valid_copy`` (four)
+     - a quarter of ``track_data``
+     - the output register's control, the drain and the skid register's
+       gate
+   * - ``abort_pending``
+     - ``abort_pending_copy`` (two)
+     - a half of the input word
+     - ``in_valid``
+
+The quarters of a word are bits 23:0, 47:24, 71:48 and 96:72, so that the
+ranked fields (bits 92 to 72) lie under one flop, and its halves are bits
+47:0 and 96:48. The pending counts are flops in eight groups of 16 entries
+rather than a memory, because synthesis gave the memory's read port a copy
+of the head pointer of its own, with 164 and 148 loads on its two low bits
+in flow run 8.
+
+You can synthesize one unit as the flow does, with the kit's SS Liberty, and
+time it without wires against the core clock::
+
+    MODULE=reorder_buffer MODULE_NETLIST=build/module/reorder.v \
+        yosys -c scripts/module_synth.tcl
+    MODULE=reorder_buffer MODULE_NETLIST=build/module/reorder.v \
+        MODULE_ODB=build/module/reorder.odb openroad -no_splash -exit scripts/module_timing.tcl
+    FANOUT_ODB=build/module/reorder.odb FANOUT_LIMIT=64 \
+        openroad -no_splash -exit scripts/register_fanout.tcl
+
+The loads are counted through buffers and inverters. A path's cells
+include the buffers that ABC inserts, two or three on each worst path.
+Before is commit 9433b1a, after is commit 975061e for the arbiter and
+53102e4 for the reorder buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arbiter before
+     - Arbiter after
+     - Reorder buffer before
+     - Reorder buffer after
+   * - area (um2)
+     - 523.8
+     - 484.4
+     - 1,185.6
+     - 1,217.0
+   * - flops
+     - 1,028
+     - 1,092
+     - 816
+     - 873
+   * - flops over 64 loads
+     - 2
+     - 0
+     - 10
+     - 0
+   * - most loads on one flop
+     - 834 (``parked_head[1]``)
+     - 34 (``second_pending``)
+     - 276 (``merge_entry[1]``)
+     - 57 (a bit of ``head_read``)
+   * - worst path
+     - 372.6 ps, 9 cells
+     - 374.3 ps, 11 cells
+     - 582.2 ps, 11 cells
+     - 579.5 ps, 11 cells
+   * - worst path through the split select
+     - 374.7 ps, 10 cells, ``parked_head`` to ``parked_first``
+     - 284.4 ps, 7 cells, ``parked_next_select`` to ``parked_first``
+     - 449.0 ps, 14 cells, ``merge_entry`` to the counts
+     - 414.9 ps, 13 cells, ``merge_read_entry`` to the counts
+
+The worst paths are those of the arbiter's counters and of the register
+files' read data through the ranking into their write data. ABC maps the
+paths that the changes do not touch differently from one version to the
+next, and some of them move by up to 42 ps in the arbiter and 58 ps in the
+reorder buffer (the ring tail's increment), all below each unit's worst
+path.
+
 Reset
 -----
 
@@ -355,6 +477,16 @@ Assertions
      - ``dispatch_arbiter``
      - while the parked queue holds a node, ``parked_first`` equals the
        queue entry at ``parked_head``
+   * - ``next_select_agrees``
+     - ``dispatch_arbiter``
+     - while the parked queue holds a node, ``parked_next_select`` has
+       exactly the bit of row ``parked_head + 1``
+   * - ``merge_copies_agree``, ``head_copies_agree``,
+       ``flag_copies_agree``
+     - ``reorder_buffer``
+     - every copy of ``merge_entry``, ``head``, ``merge_valid``,
+       ``forward_hit``, ``skid_valid`` and ``abort_pending`` equals the
+       original
    * - ``pending_no_underflow``, ``skid_never_overruns``
      - ``reorder_buffer``
      - the pending count and the skid register are never overrun
@@ -371,6 +503,16 @@ copy 2 of ``second_pending`` set to 0 where the others are set to 1,
 ``second_copies_agree`` failed at 85 ns, and with the load of
 ``parked_first`` on a park into an empty queue removed,
 ``head_entry_prefetched`` failed at 335 ns.
+
+The assertions on the copies of commits 975061e and 53102e4 were each seen
+to fail in the same unit test, on a spoiled copy of the unit:
+``next_select_agrees`` in cycle 34 with the one-hot register reset to row
+0, ``merge_copies_agree`` in cycle 7 with one group's copy of the entry
+number one higher, ``head_copies_agree`` in cycle 91 with one half's copy
+of the head pointer counting by two, and ``flag_copies_agree`` with one
+copy of ``merge_valid`` held low (cycle 33), of ``forward_hit`` held low
+(cycle 34), of ``skid_valid`` never set (cycle 2058) or of
+``abort_pending`` cleared in reset (cycle 7).
 
 The layer count assertions were each seen to fail in the unit test on a
 spoiled copy of ``state_crossbar.sv`` at commit 50cf9cb: ``count_in_range``

@@ -780,6 +780,36 @@ test, and is listed here with that reason.
      - The same run: the exponent into the gains (-16.9 ps) and the
        normalised variance through the table into the multiplicand
        register (-12.2 ps).
+   * - 975061e
+     - The parked queue keeps the entry behind its head as a one-hot
+       register (``parked_next_select``) beside the binary pointer, and
+       the prefetch ORs the 64 entries, each gated by its own bit. The
+       binary pointer keeps the store row. Cycle counts and tracks are
+       unchanged.
+     - The synthesized netlist of flow run 8 (the RTL of commit 3472715),
+       in which ``parked_head[1]`` and ``parked_head[0]`` drove 836 and 421
+       loads through the queue's 64-way select. The electrical repair
+       after placement buffers such nets into chains, and took 113 of
+       the 152 placement minutes of run 7.
+   * - 53102e4
+     - The reorder buffer keeps copies of ``merge_entry`` for the pending
+       counts' write decode and for each group of 16 entries of their
+       read, copies of the head pointer for each half of the drain's
+       open test, and copies of ``merge_valid``, ``forward_hit``,
+       ``skid_valid`` and ``abort_pending`` for the quarters or halves of
+       the words that they select. The pending counts are flops by entry
+       instead of a memory. Cycle counts and tracks are unchanged.
+     - The same netlist: ``merge_entry[0]`` to ``merge_entry[2]`` drove
+       387, 198 and 102 loads, ``skid_valid`` 197, ``forward_hit`` 195,
+       ``merge_valid`` 191, ``abort_pending`` 99, and the copy of the head
+       pointer that synthesis made for the counts' read port 164 and 148.
+
+The two changes of commits 975061e and 53102e4 have been synthesized and
+timed only unit by unit, without wires (dispatch document, section
+Fan-out of the merge and drain), and not yet in a flow run. On its own the arbiter
+loses 39.4 um2 and the reorder buffer gains 31.4 um2, and no flop of
+either unit drives more than 57 loads. The log of every bench run is the
+same as at commit 9433b1a.
 
 At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
 um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3

@@ -26,6 +26,10 @@ with its reason in the specification's section on the freeze:
   (review case S3), reviewed before its RTL (rows S6 to S11 of the
   review record);
 - the arbiter's wide registers are split into kept copies by load group;
+- the parked queue's prefetch selects by a one-hot register, and the
+  reorder buffer's merge and drain registers are split into kept copies
+  (commits 975061e and 53102e4), so far synthesized and timed unit by
+  unit only;
 - each layer's stub half is released as soon as no node of its event can
   read that layer (commit 50cf9cb), which brings the bench case `screen`
   from 431.6 to 416.9 cycles per event.
