@@ -536,7 +536,10 @@ of ``design.json`` without that one run, which was not committed::
         --out build/signoff/trial_c8126aa -j 4
 
 The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
-(100%) of the RTL of commit 9eae8c1, with no exclusion. The table below
+(100%) of the RTL of commit 9eae8c1, with no exclusion. The same command
+on an export of commit 53102e4, after the copies of the arbiter's and the
+reorder buffer's selects, reached 1178 of 1178 lines and 453 of 453
+branches. The table below
 is the last run with every bench run in, at commit 8a157a7 on the RTL
 before the ring screen.
 
@@ -632,6 +635,14 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 3, 8, 15, 19 (all), 91, 94 (control)
      - working copy without the failing run, 476 s
+   * - 53102e4 (copies of the arbiter's and reorder buffer's selects)
+     - 24 of 30
+     - 18 of 20
+     - the eight of commit c09e523 (``signoff/pending``), numbered 4, 6,
+       9, 15, 19, 26 (all), 91, 94 (control) in this draw; the one mutant
+       drawn in the changed code, ``half_open[1]`` stuck at 0 in
+       ``reorder_buffer.sv``, is caught by ``capacity``
+     - working copy without the failing run, 710 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
