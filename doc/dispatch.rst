@@ -413,7 +413,7 @@ Before is commit 9433b1a, after is commit 975061e for the arbiter and
    * - worst path through the split select
      - 374.7 ps, 10 cells, ``parked_head`` to ``parked_first``
      - 284.4 ps, 7 cells, ``parked_next_select`` to ``parked_first``
-     - 449.0 ps, 14 cells, ``merge_entry`` to the counts
+     - 449.0 ps, 13 cells, ``merge_entry`` to the counts
      - 414.9 ps, 13 cells, ``merge_read_entry`` to the counts
 
 The worst paths are those of the arbiter's counters and of the register
