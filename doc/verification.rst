@@ -556,7 +556,10 @@ of ``design.json`` without that one run, which was not committed::
         --out build/signoff/trial_c8126aa -j 4
 
 The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
-(100%) of the RTL of commit 9eae8c1, with no exclusion. The table below
+(100%) of the RTL of commit 9eae8c1, with no exclusion. The same command
+on an export of commit 53102e4, after the copies of the arbiter's and the
+reorder buffer's selects, reached 1178 of 1178 lines and 453 of 453
+branches. The table below
 is the last run with every bench run in, at commit 8a157a7 on the RTL
 before the ring screen.
 
@@ -670,6 +673,14 @@ row, which the working copy leaves with nothing to fail.
      - 18 of 20
      - 4, 9, 15, 19 (all), 91, 94 (control)
      - ``--only mutants -j 2``, working copy without the failing run, 835 s
+   * - 53102e4 (copies of the arbiter's and reorder buffer's selects)
+     - 24 of 30
+     - 18 of 20
+     - the eight of commit c09e523 (``signoff/pending``), numbered 4, 6,
+       9, 15, 19, 26 (all), 91, 94 (control) in this draw; the one mutant
+       drawn in the changed code, ``half_open[1]`` stuck at 0 in
+       ``reorder_buffer.sv``, is caught by ``capacity``
+     - working copy without the failing run, 710 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
