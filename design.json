@@ -76,7 +76,7 @@
       "+test=capacity",
       "+test=random +seed=1",
       "+test=screen +case=screen,screen_blocks,screen_spread",
-      "+test=screen +case=screen_fill,screen_worst",
+      "+test=screen +case=screen_fill,screen_worst,screen_layer3",
       "+test=config +seed=1",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",

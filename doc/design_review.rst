@@ -7,7 +7,9 @@ the case that failed, its severity, the fix or the reason for none, and
 the test or run that covers it. A second reading of the plan gave the
 cases S1 to S5, and the specification's own changes to the plan are D1 to
 D4. A review of the screen's ring of 24 seeds (the fix of S3), before its
-RTL was written, gave S6 to S11. Its cycle counts come from a cycle model
+RTL was written, gave S6 to S11. The change of the stub banks to regions after the
+measured miss of ``screen_worst`` gave S12 and S13, worked from the
+specification and the front end document of that change. The ring review's cycle counts come from a cycle model
 of the fetch, the ring, the lanes, admission, the arbiter and the bank's
 three users, run on the specification of commit 8f44ea6 and not kept in
 the repository. With lanes that meet at every seed, that model gives 376
@@ -170,11 +172,13 @@ protocol models document.
        shares, which puts this case beyond the bounds (476). At the limit
        ``screen_spread`` meets the interval and ``screen_worst`` misses it.
      - case ``screen_fill`` (48 empty seeds, then S3 with 120 stubs per
-       layer) of ``+test=screen +case=screen_fill,screen_worst``, mean
-       interval at most 432 cycles: 459.8 at commit c8126aa (RTL of commit
-       9eae8c1), a listed miss. At the limit, case ``screen_worst`` of the
-       same run gives 444.5, a listed miss, and case ``screen_spread`` of
-       ``+test=screen +case=screen,screen_blocks,screen_spread`` 426.9
+       layer) of ``+test=screen +case=screen_fill,screen_worst,screen_layer3``,
+       mean interval at most 432 cycles: 459.8 at commit c8126aa (RTL of commit
+       9eae8c1), a listed miss, and 431.9 with the stub regions (S12). At
+       the limit, case ``screen_worst`` of the same run gives 444.5 at
+       commit c8126aa and 421.7 with the regions, and case
+       ``screen_spread`` of ``+test=screen
+       +case=screen,screen_blocks,screen_spread`` 426.9 and 398.9
    * - S7
      - 88 seeds in blocks of 22, each block with seven entries in one layer
        and one in the others (220 entries per layer, 80 candidates), with
@@ -246,6 +250,44 @@ protocol models document.
        ahead of lane 0, with a seed in the hand-over register and with a
        delimiter in the ring; ``core_reset`` with the shortest reset in
        mid-screen
+   * - S12
+     - ``screen_worst`` lies within every bound (224 entries, 96 stubs and
+       342 bank cycles a layer, 80 candidates), yet takes 434.2 cycles an
+       event on the RTL of commit 50cf9cb. Its first 30 seeds are handed
+       over one every four cycles, as fast as the back end starts them,
+       so lane 3 runs out of entries while the stubs of the event after
+       next wait for the layer 3 half of the event two before. That half
+       is released about 70 cycles after the delimiter, after the last
+       seed's chain of updates, and bank 3 is idle in 27 of those cycles.
+       The third bound assumed the lane reads in every one of them.
+     - high
+     - Each bank becomes a ring of 256 stubs in four regions. An event's
+       stubs follow the previous event's, so the event after next writes
+       into the room that the two older events leave, and only the rest
+       waits for the release. Space is reclaimed in order of allocation.
+       The specification's third bound is derived again on that basis and
+       stated as confirmed by measured cases, not proved.
+     - ``screen_worst`` and ``screen_layer3`` (the block of seven-entry
+       lists in layer 3 alone, 435.1 cycles before the fix) of
+       ``+test=screen +case=screen_fill,screen_worst,screen_layer3``, and
+       ``screen_spread`` of ``+test=screen
+       +case=screen,screen_blocks,screen_spread``, mean interval at most
+       432 cycles: 421.7, 424.4 and 398.9 at the commit that adds the stub regions; the
+       cases of the front end document's section Stub regions, at most
+       424.2 within the bounds
+   * - S13
+     - A stub intake with four regions could start four events while its
+       event list holds two, so a third delimiter overwrote the list and
+       event control discarded heads that were not older (found on a copy
+       of the RTL, where ``screen_blocks`` with its 40-stub events failed
+       from its second event).
+     - high
+     - An event starts only while the list has room for its delimiter, as
+       well as a free region.
+     - ``screen_blocks`` of ``+test=screen
+       +case=screen,screen_blocks,screen_spread`` (four events of 40 stubs
+       fit in a bank at once), tracks bit-exact; front end unit test
+       ``+test=stream``, every kept stub read back
    * - D1
      - Configuration banks chosen by event-number parity: after a mismatch
        discard, events 8 and 10 are admitted back to back into one bank.

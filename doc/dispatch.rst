@@ -212,7 +212,7 @@ on its two low bits, which now end at ``parked_first`` beside the queue.
 Layer counts
 ------------
 
-The stream front releases each layer's stub half of an event as soon as
+The stream front releases each layer's stub region of an event as soon as
 the event cannot read that layer again. The crossbar tells it so through
 ``layer_pending``: bit ``4 * slot + layer`` is high while a live node of
 the slot may still read that layer or one below it. It counts the nodes of

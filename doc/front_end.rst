@@ -21,7 +21,7 @@ side of the crossing runs on ``core_clk`` under the core internal reset
      - pin register, skid buffer, seed queue (``sram_256x128``), event list of four events
    * - stub intake (4)
      - ``stub_intake``
-     - pin register, skid buffer, stub bank (``sram_256x64``), event list of two events
+     - pin register, skid buffer, stub bank (``sram_256x64``) in four regions, event list of two events
    * - event control
      - ``event_control``
      - admission, mismatch discard, two event slots with their configuration banks
@@ -84,22 +84,28 @@ only in these cases:
      - the event list holds four events
    * - stubs
      - first beat of an event (stub or delimiter)
-     - both halves of the bank are in use
+     - four regions of the bank are in use, or the event list holds two events
    * - stubs
      - stub within capacity
-     - an update read or a screen read uses the bank in this cycle
+     - an update read or a screen read uses the bank in this cycle, or the bank is full
 
 Stub banks and the seed queue
 -----------------------------
 
-Each stub bank holds two halves of 128 stubs. The intake takes a half at
-the first beat of an event (the delimiter, for an event without stubs),
-always the lower free half, and writes stub ``i`` of the event at address
-``{half, i}``. With the delimiter it records the event number, the half
-and the stub count. The half stays in use until event control releases
-it, when the event is discarded on a mismatch or when the event will not
-read that layer again (section Event admission). Halves of different
-layers are independent.
+Each stub bank is a ring of 256 stubs. The intake takes the next of four
+regions, in turn, at the first beat of an event (the delimiter, for an
+event without stubs), and writes the event's stubs at its write pointer,
+which runs on from the previous event's last stub, so stub ``i`` lies at
+``base + i`` modulo 256. With the delimiter it records the event number,
+the region, the base and the stub count. The region stays in use until
+event control releases it, when the event is discarded on a mismatch or
+when the event will not read that layer again (section Event admission).
+Regions are released in any order, but their entries are reclaimed in the
+order of allocation: while the oldest region is released, its stub count
+is added to the free pointer and the region returns to the pool, one a
+cycle. A stub is written only while the write pointer has not run a
+whole lap ahead of the free pointer (section Stub regions). Regions of
+different layers are independent.
 
 A bank serves one access in each cycle, in this order:
 
@@ -129,12 +135,12 @@ other cycle.
   has arrived since the last core reset, the event is admitted. The slots
   are used alternately, so events are screened in the order of admission.
 * When they differ, every head that is older than another head is
-  discarded and its half released, and the mismatch counter counts one.
+  discarded and its region released, and the mismatch counter counts one.
   Number ``a`` is older than ``b`` when ``(b - a) mod 256`` lies in 1 to
   128. Two heads that differ by exactly 128 are both discarded.
 
 At admission the slot records the event number, its seed count and place
-in the seed queue, the half and stub count of every layer, and the latest
+in the seed queue, the region, base and stub count of every layer, and the latest
 configuration received from the fabric. When the generation of that
 configuration differs from the one used by the previous admitted event
 (or when it is the first event since the core reset), the generation and
@@ -145,24 +151,25 @@ A slot is freed once its delimiter has been handed over and ``seed_done``
 has come for every one of its seeds. An event without seeds is freed as
 soon as its delimiter has been handed over.
 
-The stub halves of an admitted event are released layer by layer, each as
+The stub regions of an admitted event are released layer by layer, each as
 soon as the event cannot read that layer again. The back end counts each
 slot's live nodes by the next layer that they may read and drives
 ``layer_pending`` (bit ``4 * slot + layer``), which is high while any node
 of the slot counts at that layer or below (dispatch document, section
 Layer counts). Event control keeps a ``holding`` flag for each slot and
 layer, sets the slot's four flags at admission, and releases a layer's
-half in the first cycle in which the flag is set, the slot's delimiter has
+region in the first cycle in which the flag is set, the slot's delimiter has
 been handed over and ``layer_pending`` is low. The flag is then cleared,
-so a half is released exactly once.
+so a region is released exactly once, which the intake's assertion
+``region_released_once`` checks.
 
-.. list-table:: Release of the half of slot ``s``, layer ``L``
+.. list-table:: Release of the region of slot ``s``, layer ``L``
    :header-rows: 1
 
    * - Condition
      - Why it is needed
    * - ``holding[4s + L]``
-     - the half has not been released since the admission
+     - the region has not been released since the admission
    * - the slot's delimiter has been handed over
      - every seed of the event has been screened, so no screen read of the
        event follows, and every seed with candidates has been counted
@@ -170,15 +177,16 @@ so a half is released exactly once.
      - no node of the event can still read the layer
 
 Note that ``layer_pending`` of a layer includes every layer below it, so
-the halves of an event are released in layer order, layer 0 first. A
+the regions of an event are released in layer order, layer 0 first. A
 layer at or below which no node of the event counts, for example every
-layer of an event without seeds, is released with the delimiter. The stubs of the event
-after next are written from the cycle after the release. The last update
-read of a layer comes 2 cycles before the node reaches the issue
-register, where it is counted out, and the count is seen a cycle later,
-so the first write follows the last read by 4 cycles. By the time the slot
-is freed every half has been released, which the assertion
-``halves_released_by_free`` checks. A core reset clears the flags and the
+layer of an event without seeds, is released with the delimiter. Stubs of
+the event after next that did not fit into the free part of the bank are
+written from the second cycle after the release, when the region has been
+reclaimed. The last update read of a layer comes 2 cycles before the node
+reaches the issue register, where it is counted out, and the count is
+seen a cycle later, so such a write follows the last read by 5 cycles. By the time the slot
+is freed every region has been released, which the assertion
+``regions_released_by_free`` checks. A core reset clears the flags and the
 counts together.
 
 Stub screen
@@ -286,8 +294,10 @@ therefore stepped over while the lane issues, and cost no issue cycle.
 The current register takes the next register when it is empty or when
 it issues its last entry in this cycle, so a lane issues the lists of
 successive seeds without a gap. While the current register holds entries,
-the lane presents ``{half of its slot for layer L, stub index}`` to its
-bank. The lane stalls only in a cycle in which an update read takes the
+the lane presents its bank address to its bank. The address is loaded
+with the current register as the base of its slot's region plus the
+list's first index, and counts up beside the stub index, so no adder lies
+between the register and the bank. The lane stalls only in a cycle in which an update read takes the
 bank, and then presents the same address again. With every issue it
 decrements the entries left and increments the index. The issue of the
 last entry carries a last bit down the pipeline.
@@ -353,8 +363,9 @@ path and the candidate count are derived from the four layer words:
 ``kept`` 0 gives code 7, the last two layers (highest first) with ``kept``
 2 are the parting layers with code ``distance``, every other layer with a
 kept stub has code 0, and ``seed_out_candidates`` is 0, 1, 2 or 4 as
-before. The half of each layer comes from the slot record and the event
-number from ``event_of[slot]``. ``seed_out_path`` keeps the layout of the
+before. The stub address of each layer is the base of the slot's region
+plus the kept stub's index, modulo 256, and the event number comes from
+``event_of[slot]``. ``seed_out_path`` keeps the layout of the
 node word's path field. The ``seed_out_*`` outputs are therefore
 registers, and the admission logic of the arbiter sees none of the ring.
 
@@ -482,11 +493,11 @@ seed queue's read data arrive late in the landing cycle and the bit goes
 to every entry. Both comparisons with the stored count are prefix trees.
 ``oldest``, which frees the seed queue, is unchanged, because a seed's
 place in the queue is free once its state is in the ring. The ring can
-hold seeds of both slots at once, and each lane takes the half and the
+hold seeds of both slots at once, and each lane takes the base and the
 window from the entry's own ``slot``.
 
-A slot's record and halves stay valid while any entry of the slot is in
-the ring, because event control frees a slot and releases a half only
+A slot's record and regions stay valid while any entry of the slot is in
+the ring, because event control frees a slot and releases a region only
 after the slot's delimiter has been handed over, and the delimiter leaves
 the ring after every seed of the event.
 
@@ -897,6 +908,144 @@ lengthens ``screen_worst``.
      - 431.6
      - 442.5
 
+Stub regions
+~~~~~~~~~~~~
+
+From the commit that adds the stub regions each bank is a ring of 256 stubs in four
+regions instead of two halves of 128, so the stubs of the event after
+next need not wait for a whole half. They are written into whatever the
+two older events leave free, and only the rest waits for the release of
+the oldest event's region. In ``screen_worst`` each event stores 96 stubs
+a layer, so 64 of the 96 are written before the layer 3 release, in the
+cycles in which bank 3 stood idle before.
+
+.. list-table:: Intake registers of the regions
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``write_pointer``
+     - 9
+     - entry of the next stub write, with a lap bit
+   * - ``free_pointer``
+     - 9
+     - first entry of the oldest region not yet reclaimed, with a lap bit
+   * - ``region_held``
+     - 4
+     - region claimed and not released
+   * - ``region_size``
+     - 4 x 8
+     - stub count of each region, written with its delimiter
+   * - ``region_next``, ``region_tail``, ``region_total``
+     - 2, 2, 3
+     - next region to claim, oldest region not yet reclaimed, regions in use
+   * - ``fill_region``, ``fill_base``
+     - 2, 8
+     - region and base of the event being written
+
+The bank is full when the two pointers name the same entry on different
+laps. A region is reclaimed once it is the oldest and is no longer held,
+even if it was released before an older one. The write's late condition,
+an update read on the bank in the same cycle, reaches only the increment
+of ``write_pointer``, and the free test uses registers alone. The
+assertions ``region_released_once`` and ``bank_never_overfilled`` check
+that no region is released twice and that the write pointer never runs
+more than a lap ahead of the free pointer. The event list still holds
+two events, so an event starts only while the list has room for its
+delimiter.
+
+The table gives the mean interval on the bench at the commit that adds the stub regions
+(``signoff run signoff/snowdrop_kfs.toml --only design,bench``) and for
+the cases of the previous sections, made with the case generator's
+functions outside the repository and run on the same testbench with
+``+cases``, twelve events each (eight for S6). The cases with 128 stubs
+keep 30 seeds with one entry a layer first, then 16 or 18 seeds with
+seven entries in every layer, with or without 22 seeds without lists
+before them, and 80 candidates, and lie within every bound. The last row
+puts the block of ``screen_worst`` in layer 3 alone with 128 stubs, which
+lies beyond the third bound (374 cycles).
+
+.. list-table:: Mean interval in cycles
+   :header-rows: 1
+
+   * - Case
+     - Commit 50cf9cb
+     - With the stub regions
+   * - bench ``screen``
+     - 416.9
+     - 371.2
+   * - bench ``screen_blocks``
+     - 400.6
+     - 400.5
+   * - bench ``screen_spread``
+     - 411.4
+     - 398.9
+   * - bench ``screen_fill`` (S6)
+     - 441.9
+     - 431.9
+   * - bench ``screen_worst``
+     - 434.2
+     - 421.7
+   * - bench ``screen_layer3`` (block in layer 3 alone, 20 events)
+     - 435.1
+     - 424.4
+   * - bench ``workload``
+     - 362.2
+     - 355.0
+   * - bench ``homes``
+     - 388.8
+     - 379.7
+   * - S3 with 80, 100, 110, 120 stubs
+     - 393.8, 408.3, 412.4, 420.2
+     - 361.1, 380.5, 392.4, 409.9
+   * - S6 with 80, 100, 120 stubs
+     - 431.8, 431.8, 442.7
+     - 431.8, 431.8, 431.8
+   * - block in layer 0, 1, 2 alone
+     - 415.5, 419.7, 422.2
+     - 415.5, 419.7, 418.6
+   * - block in layer 3 alone
+     - 435.2
+     - 424.2
+   * - block four seeds earlier, later
+     - 433.6, 430.1
+     - 421.7, 421.5
+   * - block without the seeds that have no lists
+     - 407.5
+     - 401.2
+   * - twelve events as ``screen_worst``
+     - 435.0
+     - 421.0
+   * - 128 stubs, 16 or 18 seeds with seven entries
+     - 389.7, 402.3
+     - 389.7, 400.6
+   * - 128 stubs, 22 seeds without lists, then 18 with seven entries
+     - 419.2
+     - 418.9
+   * - 128 stubs, block in layer 3 alone (beyond the bounds)
+     - 455.0
+     - 454.6
+
+Every case within the bounds now meets 432 cycles, the worst at 424.4
+(``screen_layer3``), which the bench keeps as a case of its own.
+With 128 stubs in a layer nothing of the event after next fits before the
+release, so those cases gain little, but the screen bound leaves them
+more room. ``screen_fill`` lies beyond the bounds and meets the interval
+by 0.1 cycles. S6 stays at 431.8 for every stub count, because its 48
+seeds without lists hold the fetch at the start of each event.
+
+Two other changes at the cause were tried on copies of the RTL of commit
+50cf9cb and not kept. A ring of 32 seed entries instead of 24 gives 415.4
+cycles for ``screen_worst``, 414.4 with the block in layer 3 alone and
+419.1 with it four seeds earlier, but 445.1 for ``screen_fill`` and
+439.8 for the last row above. It adds eight entries of 127 flops (1,016
+flops) and widens the lanes' state multiplexers from 24 to 32 inputs, and
+was not synthesized. A ring of 28 entries gives 424.1 for
+``screen_worst``, 425.0 with the block in layer 3 and 445.8 for
+``screen_fill``. The regions cost 444 flops and about 356 um2 in all
+(specification, section Size and outline).
+
 Configuration
 -------------
 
@@ -972,7 +1121,9 @@ released a half at the delimiter whatever ``layer_pending`` showed,
 ``+test=stream`` failed from cycle 2576 (``update read gave bb9ec21ce01c,
 expected 47ed417bf9e6``). Screen
 results are compared with vectors from ``model/arith.py``, written by
-``tests/unit/front_vectors.py``. ``tests/unit/front/run.sh`` builds and runs
+``tests/unit/front_vectors.py``. Kept stub addresses are compared as
+indexes within the event, the path's address less the base of the slot's
+region, and every read back takes the stub at that index. ``tests/unit/front/run.sh`` builds and runs
 it, and ``tests/unit/front/synth.sh`` synthesizes the unit alone.
 
 .. list-table::
@@ -985,6 +1136,6 @@ it, and ``tests/unit/front/synth.sh`` synthesizes the unit alone.
    * - ``+test=screen``
      - screen rate of the 128-seed event against one trimmed list entry a cycle
    * - ``+test=reset``
-     - core reset with layer 0 past a delimiter and the other streams inside the event, discard up to the delimiter, one mismatch, half allocation checked by reading back kept stubs, reset-to-ready count, configuration taken after the reset
+     - core reset with layer 0 past a delimiter and the other streams inside the event, discard up to the delimiter, one mismatch, region allocation checked by reading back kept stubs, reset-to-ready count, configuration taken after the reset
    * - ``+test=fabric``
      - register reset values, writes, reads, halfword and unmapped writes, fabric resets after zero to five writes, a write in the first cycle after each reset, the core following each reset, a core reset alone

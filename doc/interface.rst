@@ -321,11 +321,14 @@ Where requests meet
      - an update read, a screen read and an intake write in one cycle
      - The update read is served, then the screen read, then the write.
        The intake waits, and its ready falls when its buffer fills.
-   * - bank halves
-     - a third event arriving while two are stored
-     - The intake stops taking beats of the third event until a half is
-       released, which happens when the oldest event has been screened and
-       can no longer read that layer.
+   * - bank regions
+     - an event arriving while the bank's 256 entries are taken, or while
+       four events hold regions
+     - The intake stops taking beats of the event until a region is
+       released and reclaimed, which happens when the oldest event has been
+       screened and can no longer read that layer. An event's stubs follow
+       the previous event's in the bank, so a third event is written as far
+       as the two before it leave room.
    * - seed queue
      - a screen read and an intake write in one cycle
      - The screen read is served and the write waits.

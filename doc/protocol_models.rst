@@ -113,7 +113,13 @@ configuration crossing and the fabric reset. It frees an event's halves
 together with its slot. The RTL releases each layer's half earlier, once
 no candidate of the event can read that layer (front end document, section
 Event admission). That rule was not modelled. It is checked by assertions
-in ``state_crossbar`` and ``event_control`` and by the unit testbenches. Event numbers run from 0 to 2
+in ``state_crossbar`` and ``event_control`` and by the unit testbenches. The
+RTL has also replaced the two halves of a bank by four regions of a ring
+of 256 stubs (front end document, section Stub regions). The model keeps
+the two halves, so the allocation of regions, their release out of order
+and the reclaim in order were not model-checked. They are checked by the
+assertions ``region_released_once`` and ``bank_never_overfilled`` in
+``stub_intake`` and by the bench and unit testbenches. Event numbers run from 0 to 2
 and are compared in plain order, because at most three events are stored at
 once and the modulo 256 comparison never wraps among them. Layers 2 and 3
 are left out because every stub layer has the same intake and the same part

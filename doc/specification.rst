@@ -260,16 +260,18 @@ of four updates each and meets three bounds in every layer:
 * the screen time defined below and the layer's stored stubs together
   are at most 342 cycles.
 
-The bounds are sufficient, not necessary. Beyond them the block stays
-correct, and an event may take longer than 432 cycles.
+The bounds are meant to be sufficient, not necessary. They rest on the
+bank shares below and on measured cases (section Size and outline), not
+on a proof. Beyond them the block stays correct, and an event may take
+longer than 432 cycles.
 
 A stub bank serves three users in each interval: the screen reads every
 list entry once, the updates read one stub for every node at the layer
 (at most 80), and the intake writes the next event's stubs. The entry
 bound of 224 is 432 - 80 - 128. The joint bound of 320 keeps a further
 32 cycles of each interval for the bank to wait at event boundaries,
-because a layer's half is released 4 cycles after the event's last read
-of that layer and the next event's screen starts a few cycles after its
+because a layer's region is free for writes 5 cycles after the event's
+last read of that layer and the next event's screen starts a few cycles after its
 admission. That margin is an estimate from the pipeline latencies.
 
 The screen holds 24 seeds in a ring and each of its four lanes goes
@@ -298,16 +300,18 @@ no lane waits for the ring or the fetch, the screen time is the largest
 list total of a layer.
 
 The third bound counts the shares of the bank whose users finish last.
-While an event is screened, the bank's halves hold it and the event
-before it, so the stubs of the event after it can only be written once
-the event before has released its half. For layer 3 that happens about
-70 cycles after the screen of the event before has ended, because its
-last seed reads layer 3 72 cycles after layer 0 and a half is released 4
-cycles after the last read of its layer. The lower layers are released
-earlier. In the worst case the lane reads the bank in every
-cycle from then to the end of the screen, so the writes follow the
-screen, and each of up to 80 update reads takes one more cycle of the
-bank, from the lane or from the writes. The following event is admitted
+While an event is screened, the bank holds it and the event before it,
+and the stubs of the event after it are written into the rest of the
+bank's 256 entries (section Event control). Only the stubs that do not
+fit there wait until the event before has released its region of the
+layer. For layer 3 that happens about 70 cycles after the screen of the
+event before has ended, because its last seed reads layer 3 72 cycles
+after layer 0 and a region is free for writes 5 cycles after the last
+read of its layer. The lower layers are released earlier. With 128 stubs in each
+of the three events no stub fits, and in the worst case the lane reads
+the bank in every cycle from the release to the end of the screen, so the
+writes follow the screen, and each of up to 80 update reads takes one more
+cycle of the bank, from the lane or from the writes. The following event is admitted
 and its first entry read about 10 cycles after its last stub is written
 (the delimiter, the admission decision, the fetch, the landing and the
 lane's registers). An interval therefore takes at most the screen time,
@@ -512,11 +516,17 @@ counters, and is read in the ``APPLIED`` register.
 Event control
 -------------
 
-Each stub bank holds two halves of 128 stubs. A stub intake writes each
-event into a free half of its own bank and records, with the event's
-delimiter, which half holds it. Halves of different layers need not match,
-and event control keeps the half of each layer for every admitted event.
-The screen and the updates address a stub as the layer's half and index.
+Each stub bank is a ring of 256 stubs, shared by up to four events. A
+stub intake writes the stubs of each event in order from the entry after
+the previous event's last stub, into a region of the bank, and records
+with the event's delimiter the region's number and first entry (its
+base). An event's region is released once the event cannot read that
+layer again, in any order, and its entries become free when every older
+region of the bank has been released too. The intake holds a stub back
+while the bank has no free entry. Regions of different layers need not
+match, and event control keeps the region and base of each layer for
+every admitted event. The screen and the updates address a stub as the
+layer's base plus its index, modulo 256.
 
 The seed queue is a ring of 256 seeds. An event's seeds stand in order,
 and its delimiter adds an entry to the event list with the event number
@@ -526,11 +536,11 @@ At most two events are admitted at a time, one for each event slot. An
 event is admitted when a slot is free and all five intake heads carry the
 same event number. A slot is freed once the event's last seed has been
 screened and every one of its seeds has ended. An event with no seeds is
-freed at once and still gives its track delimiter. The event's stub half
+freed at once and still gives its track delimiter. The event's stub region
 of each layer is released earlier, once its last seed has been screened
 and no candidate of the event can read that layer again, so the next
-event but one can start to write that layer while the last candidates
-finish the layers above it.
+event but one can write its remaining stubs into that layer while the last
+candidates finish the layers above it.
 
 Dispatch
 --------
@@ -655,6 +665,11 @@ which the RTL follows:
   reset.
 * A stub intake claims a half when an event starts and waits while both
   halves are taken. It claims no half while it discards after a reset.
+  The RTL has since replaced the two halves by four regions of a ring
+  (section Event control and the freeze table below). It claims a region
+  at the same point, waits while four are claimed or while two events
+  stand in its event list, and also holds a stub back while the bank is
+  full. That allocation has not been model-checked.
 * An event's delimiter takes its reorder buffer entry when it is handed
   over, without waiting for the seed head register.
 * The reorder buffer keeps each entry's kind, pending count and a written
@@ -780,6 +795,27 @@ test, and is listed here with that reason.
      - The same run: the exponent into the gains (-16.9 ps) and the
        normalised variance through the table into the multiplicand
        register (-12.2 ps).
+   * - this row's commit
+     - Each stub bank becomes a ring of 256 stubs in up to four regions,
+       one for each stored event, in place of two fixed halves (section
+       Event control). An event's stubs follow the previous event's in
+       the bank, its region is released as its half was, and the space is
+       reclaimed in order of allocation. Event control keeps a region
+       number and an 8-bit base for each layer of a slot, and the screen
+       lanes count the bank address beside the stub index from the base.
+       The hand-over adds the base to the kept stub's index, so the node
+       word's 8-bit stub address is unchanged in layout. Tracks are
+       unchanged. Yosys on each changed module alone (SS LVT, the flow's
+       ABC script) gives 214.5 um2 for a stub intake against 146.3, 261.6
+       for event control against 231.9 and 4,769.7 for the screen against
+       4,715.8, in all 356 um2 and 444 flops more, and the slowest path
+       from ``update_read`` into an intake register grows from 243 to
+       332 ps (front end document, section Stub regions).
+     - The bench case ``screen_worst``, within every bound of section
+       Capacities, took 434.2 cycles an event at commit 50cf9cb, because
+       bank 3 stood idle while the stubs of the event after next waited
+       for the layer 3 half of the event two before, which is released
+       only after its last seed's chain of updates.
 
 At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
 um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3
@@ -790,18 +826,30 @@ differ only in the form of an equivalent table, so ABC's mapping alone
 moves the area by about 170 um2. Every bench interval is the same as at
 commit 50cf9cb, given in the next paragraph.
 
-At commit 50cf9cb the bench gives mean intervals of 416.9 cycles for
+At commit 50cf9cb the bench gave mean intervals of 416.9 cycles for
 ``screen``, 434.2 for ``screen_worst`` and 441.9 for ``screen_fill``
-(20 events each). The interval is still set by a loop over two events
-through the two halves of each stub bank, now through the last layer,
-whose half is released about 70 cycles after the delimiter of the event
-two before has been handed over, because that event's last seed reads
-layer 3 three updates after layer 0. Within the bounds of section
-Capacities, ``screen_worst`` and events with their block of seven-entry
-lists in layer 3 alone (435.2 cycles, run outside the repository) still
-miss 432, so the bounds do not yet ensure the interval. Note that
-``screen`` has 92 candidates and up to 354 updates an event, above those
-bounds. The front end document gives the trace and the figures.
+(20 events each). The interval was set by a loop over two events through
+the two halves of each stub bank: the layer 3 half of an event is released
+about 70 cycles after its delimiter has been handed over, because its
+last seed reads layer 3 three updates after layer 0, and while the stubs
+of the event after next waited for that half, bank 3 stood idle in the
+cycles in which the back end paced the next event's first seeds.
+
+With the stub regions those stubs are written
+into the free part of the bank during that wait, as far as the three
+events' stubs fit in 256 entries. The bench then gives 371.2 cycles for
+``screen``, 421.7 for ``screen_worst``, 431.9 for ``screen_fill``, 398.9
+for ``screen_spread``, 400.5 for ``screen_blocks``, 355.0 for
+``workload``, 379.7 for ``homes`` and 424.4 for ``screen_layer3``, the
+block of ``screen_worst`` in layer 3 alone. Other cases within every
+bound, made with the case generator's functions outside the repository,
+give at most 424.2 cycles, and those with 128 stubs in a layer, where no stub of the
+event after next fits before the release, at most 418.9 (front end
+document, section Stub regions). The bounds are confirmed by these cases,
+not proved. ``screen_fill`` (review case S6) lies beyond the third bound
+and meets 432 cycles with 0.1 cycles to spare, and cases further beyond
+it can take longer. Note that ``screen`` has 92 candidates and up to 354
+updates an event, above those bounds.
 
 Event marker
 ------------

@@ -209,12 +209,13 @@ Runs
        (see Event interval).
      -
      - S3, S7
-   * - ``+test=screen +case=screen_fill,screen_worst``
-     - ``screen_fill``, ``screen_worst``
-     - The screen cases that miss the interval, in a run of their own so
-       that the others stay judged. Listed in ``signoff/pending``.
+   * - ``+test=screen +case=screen_fill,screen_worst,screen_layer3``
+     - ``screen_fill``, ``screen_worst``, ``screen_layer3``
+     - The screen cases at and beyond the third bound, in a run of their
+       own. All three missed the interval until the stub regions of
+       the commit that adds the stub regions.
      -
-     - S6
+     - S6, S12
    * - ``+test=config +seed=1``
      - ``config``, three passes
      - One stub layer leaves out an event, so that its heads are discarded
@@ -332,6 +333,13 @@ with the one failing run on the pending list. With that run in
 ``design.json``, ``signoff`` runs neither coverage nor mutants (see
 Coverage and Mutants).
 
+At the commit that adds the stub regions, with the stub regions and the case
+``screen_layer3``, the same command with ``-j 3`` passes all 16 items of
+the bench in 53 s. The twelve runs take 11.5 s together, the two screen
+runs 2.6 and 2.7 s of it, and every mean interval is in the table of
+section Event interval, with ``homes`` at 379.7 cycles and ``workload``
+at 355.0 (``event_interval_cycles`` 355).
+
 In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
 cycles. The shortest came 150 cycles after the last delimiter of event
 24 (0x12) had moved, with four of its tracks out. After each of them the
@@ -390,9 +398,9 @@ specification's section Capacities, the same with the largest stored stub
 count of a layer, and whether the event lies within the bounds of that
 section.
 
-.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, and at commit 50cf9cb
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, at commit 50cf9cb and at the commit that adds the stub regions
    :header-rows: 1
-   :widths: 14 38 14 10 12 12
+   :widths: 14 34 12 8 10 10 12
 
    * - Case
      - Events of the case
@@ -400,6 +408,7 @@ section.
      - Within the bounds
      - Mean interval
      - At 50cf9cb
+     - With the regions
    * - ``screen``
      - review case S3: 80 seeds in four blocks of 20, each block with
        seven entries in one layer and one in the others, 12 seeds with a
@@ -408,6 +417,7 @@ section.
      - no
      - 431.6, pass
      - 416.9, pass
+     - 371.2, pass
    * - ``screen_fill``
      - review case S6: 48 seeds without lists, then S3 with one
        candidate a seed, 120 stubs a layer
@@ -415,6 +425,7 @@ section.
      - no
      - 459.8, fail
      - 441.9, fail
+     - 431.9, pass
    * - ``screen_blocks``
      - review case S7: 88 seeds in four blocks of 22 with seven entries in
        one layer, two seeds of each block without an in-window stub, two
@@ -423,6 +434,7 @@ section.
      - no
      - 411.0, pass
      - 400.6, pass
+     - 400.5, pass
    * - ``screen_spread``
      - 22 seeds without lists, then 80 seeds with two or three entries in
        every layer, 224 entries and 96 stubs a layer, 80 candidates
@@ -430,6 +442,7 @@ section.
      - yes
      - 426.9, pass
      - 411.4, pass
+     - 398.9, pass
    * - ``screen_worst``
      - 30 seeds with one entry a layer, 22 without lists, 24 with seven
        entries in every layer and 26 with one, 224 entries and 96 stubs a
@@ -438,12 +451,23 @@ section.
      - yes
      - 444.5, fail
      - 434.2, fail
+     - 421.7, pass
+   * - ``screen_layer3``
+     - as ``screen_worst``, but the seven-entry lists in layer 3 alone, 224
+       entries in layer 3 and 80 in the others, 96 stubs a layer, 80
+       candidates
+     - 246, 342
+     - yes
+     -
+     - 435.1, fail (run on that RTL when the case was added)
+     - 424.4, pass
    * - ``workload``
      - 80 seeds with two or three entries a layer, 80 stubs a layer
      - 191 to 202, 271 to 282
      - yes
      - 364.0, pass
      - 362.2, pass
+     - 355.0, pass
 
 ``screen_worst`` was built from the specification's count for the third
 bound. An event on the bound keeps every bank as busy as the entry and
@@ -524,9 +548,15 @@ as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
 
-``signoff`` counts coverage only when every run passes. Since commit
-84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so with
-``design.json`` as committed the check stops with ``error run: run
+At the commit that adds the stub regions every bench run passes, and ``signoff run
+signoff/snowdrop_kfs.toml --only coverage,mutants -j 3`` gives 100% of
+lines and 100% of branches with all twelve runs, with no exclusion. Six
+points in constant functions or in code that constants switch off are
+not counted.
+
+``signoff`` counts coverage only when every run passes. From commit
+84d8cce to the stub regions the run of ``screen_fill`` and ``screen_worst`` failed, so with
+``design.json`` as committed the check stopped with ``error run: run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. To measure the ring screen
 anyway, coverage and mutants were run at commit c8126aa on a working copy
@@ -602,7 +632,7 @@ Mutants
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
 them caught. Like coverage, it runs only when every bench run passes, so
-since commit 84d8cce it stops with ``error run: with no mutant on, run
+from commit 84d8cce to the stub regions it stopped with ``error run: with no mutant on, run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
 below come from the run with the working copy of ``design.json`` given
@@ -632,6 +662,23 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 3, 8, 15, 19 (all), 91, 94 (control)
      - working copy without the failing run, 476 s
+   * - with the stub regions
+     - 25 of 30
+     - 18 of 20
+     - 4, 9, 15, 19, 26 (all), 91, 94 (control)
+     - ``--only coverage,mutants -j 3``, every bench run in, 622 s
+
+At the commit that adds the stub regions the draw of all modules holds the same
+mutants as before under new numbers: survivor 4 is the adder term of
+survivor 3 (``propagate_bits[90]`` is level 4, bit 18, of the 36-bit
+adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8, both
+argued in the table below. Survivor 26, a Booth digit of lane 1's phi
+multiplier (``multiplier_digits[5]`` stuck at 1, ``stub_screen.sv:488``),
+came with the lane changes of commit 5afbd08 and has neither a test nor
+an argument yet, so the draw stays under the bar of 26. The event
+control mutant ``ahead != 8'd0`` inverted, which survived at commit
+c09e523, is now caught by ``core_reset``. Every mutant drawn in the
+changed intake was caught.
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track

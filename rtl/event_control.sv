@@ -7,10 +7,11 @@ module event_control (
 
   input  logic [3:0]   stub_head_valid,
   input  logic [31:0]  stub_head_event,
-  input  logic [3:0]   stub_head_half,
+  input  logic [7:0]   stub_head_region,
+  input  logic [31:0]  stub_head_base,
   input  logic [31:0]  stub_head_count,
   output logic [3:0]   stub_head_pop,
-  output logic [7:0]   stub_release,
+  output logic [15:0]  stub_release,
 
   input  logic         seed_head_valid,
   input  logic [7:0]   seed_head_event,
@@ -25,7 +26,7 @@ module event_control (
   output logic [15:0]  slot_event,
   output logic [15:0]  slot_seeds,
   output logic [17:0]  slot_start,
-  output logic [7:0]   slot_halves,
+  output logic [63:0]  slot_bases,
   output logic [63:0]  slot_counts,
   output logic [255:0] slot_windows,
   output logic [15:0]  cut_slot0,
@@ -114,7 +115,7 @@ module event_control (
     end
   end
 
-  // Release a layer's half once the slot's delimiter has been handed over and no node can read the layer
+  // Release a layer's region once the slot's delimiter has been handed over and no node can read the layer
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int l = 0; l < 4; l++) begin
@@ -161,22 +162,24 @@ module event_control (
     end
   end
 
-  // release halves of discarded heads and of finished layers
+  // release the regions of discarded heads and of finished layers
+  logic [7:0] slot_regions [2];
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      stub_release[2*l +: 2] = 2'b00;
+      stub_release[4*l +: 4] = 4'h0;
       if (act_discard && act_mask[l]) begin
-        stub_release[2*l +: 2] = 2'b01 << stub_head_half[l];
+        stub_release[4*l +: 4] = 4'h1 << stub_head_region[2*l +: 2];
       end
       for (int s = 0; s < 2; s++) begin
         if (release_now[4*s + l]) begin
-          stub_release[2*l +: 2] = stub_release[2*l +: 2] | (2'b01 << slot_halves[4*s + l]);
+          stub_release[4*l +: 4] = stub_release[4*l +: 4] | (4'h1 << slot_regions[s][2*l +: 2]);
         end
       end
     end
   end
 
-  halves_released_by_free: assert property (@(posedge clk) disable iff (rst)
+  regions_released_by_free: assert property (@(posedge clk) disable iff (rst)
     (free_now[0] -> (holding[3:0] & ~release_now[3:0]) == 4'h0) && (free_now[1] -> (holding[7:4] & ~release_now[7:4]) == 4'h0));
 
   // slot records, loaded at admission
@@ -187,7 +190,8 @@ module event_control (
     logic [7:0]   event_number;
     logic [7:0]   seeds;
     logic [8:0]   start;
-    logic [3:0]   halves;
+    logic [7:0]   regions;
+    logic [31:0]  bases;
     logic [31:0]  counts;
     logic [127:0] windows;
     logic [15:0]  cut;
@@ -203,7 +207,8 @@ module event_control (
       event_number <= seed_head_event;
       seeds <= seed_head_count;
       start <= seed_head_start;
-      halves <= stub_head_half;
+      regions <= stub_head_region;
+      bases <= stub_head_base;
       counts <= stub_head_count;
       windows <= config_word[127:0];
       cut <= config_word[143:128];
@@ -212,7 +217,8 @@ module event_control (
     assign slot_event[8*s +: 8] = event_number;
     assign slot_seeds[8*s +: 8] = seeds;
     assign slot_start[9*s +: 9] = start;
-    assign slot_halves[4*s +: 4] = halves;
+    assign slot_regions[s] = regions;
+    assign slot_bases[32*s +: 32] = bases;
     assign slot_counts[32*s +: 32] = counts;
     assign slot_windows[128*s +: 128] = windows;
     assign slot_cut[s] = cut;

@@ -135,10 +135,11 @@ module stream_front (
   logic [191:0] bank_data;
   logic [3:0]   stub_head_valid;
   logic [31:0]  stub_head_event;
-  logic [3:0]   stub_head_half;
+  logic [7:0]   stub_head_region;
+  logic [31:0]  stub_head_base;
   logic [31:0]  stub_head_count;
   logic [3:0]   stub_head_pop;
-  logic [7:0]   stub_release;
+  logic [15:0]  stub_release;
 
   assign stub_valid = {stub3_valid, stub2_valid, stub1_valid, stub0_valid};
   assign stub_last = {stub3_last, stub2_last, stub1_last, stub0_last};
@@ -162,10 +163,11 @@ module stream_front (
       .read_data(bank_data[48*l +: 48]),
       .head_valid(stub_head_valid[l]),
       .head_event(stub_head_event[8*l +: 8]),
-      .head_half(stub_head_half[l]),
+      .head_region(stub_head_region[2*l +: 2]),
+      .head_base(stub_head_base[8*l +: 8]),
       .head_count(stub_head_count[8*l +: 8]),
       .head_pop(stub_head_pop[l]),
-      .release_half(stub_release[2*l +: 2]),
+      .release_region(stub_release[4*l +: 4]),
       .stub_drop(stub_drop[l])
     );
   end
@@ -221,7 +223,7 @@ module stream_front (
   logic [15:0]  slot_event;
   logic [15:0]  slot_seeds;
   logic [17:0]  slot_start;
-  logic [7:0]   slot_halves;
+  logic [63:0]  slot_bases;
   logic [63:0]  slot_counts;
   logic [255:0] slot_windows;
   logic         fetch_start;
@@ -235,7 +237,8 @@ module stream_front (
     .scan_enable(scan_enable),
     .stub_head_valid(stub_head_valid),
     .stub_head_event(stub_head_event),
-    .stub_head_half(stub_head_half),
+    .stub_head_region(stub_head_region),
+    .stub_head_base(stub_head_base),
     .stub_head_count(stub_head_count),
     .stub_head_pop(stub_head_pop),
     .stub_release(stub_release),
@@ -250,7 +253,7 @@ module stream_front (
     .slot_event(slot_event),
     .slot_seeds(slot_seeds),
     .slot_start(slot_start),
-    .slot_halves(slot_halves),
+    .slot_bases(slot_bases),
     .slot_counts(slot_counts),
     .slot_windows(slot_windows),
     .cut_slot0(cut_slot0),
@@ -277,7 +280,7 @@ module stream_front (
     .slot_event(slot_event),
     .slot_seeds(slot_seeds),
     .slot_start(slot_start),
-    .slot_halves(slot_halves),
+    .slot_bases(slot_bases),
     .slot_counts(slot_counts),
     .slot_windows(slot_windows),
     .fetch_start(fetch_start),

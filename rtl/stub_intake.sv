@@ -17,10 +17,11 @@ module stub_intake (
 
   output logic        head_valid,
   output logic [7:0]  head_event,
-  output logic        head_half,
+  output logic [1:0]  head_region,
+  output logic [7:0]  head_base,
   output logic [7:0]  head_count,
   input  logic        head_pop,
-  input  logic [1:0]  release_half,
+  input  logic [3:0]  release_region,
 
   output logic        stub_drop
 );
@@ -85,40 +86,56 @@ module stub_intake (
   // event filling state
   logic       resync;
   logic       filling;
-  logic       fill_half;
+  logic [1:0] fill_region;
+  logic [7:0] fill_base;
   logic [7:0] fill_count;
-  logic [1:0] half_busy;
-  logic       free_half;
-  logic       use_half;
+  logic [1:0] use_region;
+  logic [7:0] use_base;
   logic [7:0] use_count;
-  logic       have_half;
+  logic       have_region;
   logic       store;
   logic       write_stub;
   logic       write_free;
 
-  assign free_half = half_busy[0];
-  assign use_half = filling ? fill_half : free_half;
-  assign use_count = filling ? fill_count : 8'd0;
-  assign have_half = filling || half_busy != 2'b11;
-  assign store = !beat_last && !use_count[7];
-  assign write_free = !update_read && !screen_read;
-  assign beat_pop = beat_valid && (resync || (have_half && (!store || write_free)));
-  assign write_stub = beat_pop && !resync && store;
+  // regions of the bank, allocated in turn
+  logic [3:0] region_held;
+  logic [7:0] region_size [4];
+  logic [2:0] region_total;
+  logic [1:0] region_next;
+  logic [1:0] region_tail;
+  logic [8:0] write_pointer;
+  logic [8:0] free_pointer;
+  logic       space;
+  logic       reclaim;
+  logic       allocate;
 
   // event list
-  logic [16:0] list [2];
+  logic [25:0] list [2];
   logic [1:0]  list_count;
   logic        list_read;
   logic        list_write;
   logic        list_push;
 
+  assign use_region = filling ? fill_region : region_next;
+  assign use_base = filling ? fill_base : write_pointer[7:0];
+  assign use_count = filling ? fill_count : 8'd0;
+  assign have_region = filling || (region_total != 3'd4 && list_count != 2'd2);
+  assign space = !(write_pointer[7:0] == free_pointer[7:0] && write_pointer[8] != free_pointer[8]);
+  assign store = !beat_last && !use_count[7];
+  assign write_free = !update_read && !screen_read && space;
+  assign beat_pop = beat_valid && (resync || (have_region && (!store || write_free)));
+  assign write_stub = beat_pop && !resync && store;
+  assign allocate = beat_pop && !resync && !filling;
+  assign reclaim = region_total != 3'd0 && !region_held[region_tail];
+
+  // push at the delimiter
   assign list_push = beat_pop && !resync && beat_last;
   assign head_valid = list_count != 2'd0;
-  assign {head_event, head_half, head_count} = list[list_read];
+  assign {head_event, head_region, head_base, head_count} = list[list_read];
 
   always_ff @(posedge clk) begin
     if (list_push) begin
-      list[list_write] <= {beat_data[7:0], use_half, use_count};
+      list[list_write] <= {beat_data[7:0], use_region, use_base, use_count};
     end
   end
 
@@ -127,7 +144,12 @@ module stub_intake (
       resync <= 1'b1;
       filling <= 1'b0;
       fill_count <= 8'd0;
-      half_busy <= 2'b00;
+      region_held <= 4'h0;
+      region_total <= 3'd0;
+      region_next <= 2'd0;
+      region_tail <= 2'd0;
+      write_pointer <= 9'd0;
+      free_pointer <= 9'd0;
       list_count <= 2'd0;
       list_read <= 1'b0;
       list_write <= 1'b0;
@@ -140,14 +162,25 @@ module stub_intake (
         resync <= 1'b0;
       end
 
-      // fill the event's half
+      // fill the event's region
       if (beat_pop && !resync) begin
         filling <= !beat_last;
         fill_count <= beat_last ? 8'd0 : use_count + {7'd0, store};
       end
+      if (write_stub) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
 
-      // allocate and release halves
-      half_busy <= (half_busy | ((beat_pop && !resync && !filling) ? (2'b01 << free_half) : 2'b00)) & ~release_half;
+      // allocate regions at the first beat, release them in any order and reclaim their space in turn
+      region_held <= (region_held | (allocate ? 4'b0001 << region_next : 4'h0)) & ~release_region;
+      if (allocate) begin
+        region_next <= region_next + 2'd1;
+      end
+      if (reclaim) begin
+        region_tail <= region_tail + 2'd1;
+        free_pointer <= free_pointer + {1'b0, region_size[region_tail]};
+      end
+      region_total <= region_total + {2'd0, allocate} - {2'd0, reclaim};
 
       // head list
       if (list_push) begin
@@ -161,10 +194,19 @@ module stub_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_pop && !resync && !filling) begin
-      fill_half <= free_half;
+    if (allocate) begin
+      fill_region <= region_next;
+      fill_base <= write_pointer[7:0];
+    end
+    if (list_push) begin
+      region_size[use_region] <= use_count;
     end
   end
+
+  region_released_once: assert property (@(posedge clk) disable iff (rst)
+    (release_region & ~region_held) == 4'h0);
+  bank_never_overfilled: assert property (@(posedge clk) disable iff (rst)
+    write_pointer - free_pointer <= 9'd256);
 
   // stub bank
   logic        bank_enable;
@@ -174,7 +216,7 @@ module stub_intake (
 
   assign bank_write = write_stub;
   assign bank_enable = update_read || screen_read || write_stub;
-  assign bank_address = update_read ? update_address : (screen_read ? screen_address : {use_half, use_count[6:0]});
+  assign bank_address = update_read ? update_address : (screen_read ? screen_address : write_pointer[7:0]);
   assign read_data = bank_read[47:0];
 
   sram_256x64 u_bank (

@@ -9,7 +9,7 @@ module stub_screen (
   input  logic [15:0]  slot_event,
   input  logic [15:0]  slot_seeds,
   input  logic [17:0]  slot_start,
-  input  logic [7:0]   slot_halves,
+  input  logic [63:0]  slot_bases,
   input  logic [63:0]  slot_counts,
   input  logic [255:0] slot_windows,
   output logic         fetch_start,
@@ -51,7 +51,7 @@ module stub_screen (
   logic [7:0]   event_of [2];
   logic [7:0]   seeds_of [2];
   logic [8:0]   start_of [2];
-  logic [3:0]   halves_of [2];
+  logic [31:0]  bases_of [2];
   logic [31:0]  counts_of [2];
   logic [127:0] windows_of [2];
 
@@ -60,7 +60,7 @@ module stub_screen (
       event_of[s] = slot_event[8*s +: 8];
       seeds_of[s] = slot_seeds[8*s +: 8];
       start_of[s] = slot_start[9*s +: 9];
-      halves_of[s] = slot_halves[4*s +: 4];
+      bases_of[s] = slot_bases[32*s +: 32];
       counts_of[s] = slot_counts[32*s +: 32];
       windows_of[s] = slot_windows[128*s +: 128];
     end
@@ -271,7 +271,7 @@ module stub_screen (
     logic [6:0]  current_index;
     logic [4:0]  current_entry;
     logic        current_slot;
-    logic        current_half;
+    logic [7:0]  current_address;
 
     assign stall = update_read_valid && update_read_layer == 2'(l);
 
@@ -287,7 +287,7 @@ module stub_screen (
     logic        queue_full;
     logic        queue_in;
     logic        queue_out;
-    logic [16:0] queue_entry [2];
+    logic [15:0] queue_entry [2];
 
     assign scan_any = scan_pointer != land_pointer;
     assign scan_word = word_of[l][scan_pointer[4:0]][9:0];
@@ -308,7 +308,7 @@ module stub_screen (
     // queue of two lists ahead of the current register
     // Fullness is a register and a same-cycle take does not make room, so the update read that stalls the
     // current register never reaches the scan or the ring multiplexers.
-    logic [16:0] queue_head;
+    logic [15:0] queue_head;
     logic        take_if_stall;
     logic        take_if_go;
     logic        dequeue;
@@ -343,22 +343,28 @@ module stub_screen (
     always_ff @(posedge clk) begin
       for (int k = 0; k < 2; k++) begin
         if (scan_take && queue_in == 1'(k)) begin
-          queue_entry[k] <= {scan_pointer[4:0], scan_slot, halves_of[scan_slot][l], scan_word};
+          queue_entry[k] <= {scan_pointer[4:0], scan_slot, scan_word};
         end
       end
     end
 
     // current register, which issues one list entry a cycle
-    // Both next values are formed without the update read, which only selects between them.
-    logic [17:0] loaded;
-    logic [17:0] advanced;
-    logic [17:0] next_if_stall;
-    logic [17:0] next_if_go;
+    // Both next values are formed without the update read, which only selects between them. The bank address
+    // is the region's base plus the stub index, counted beside the index so that no adder feeds the bank.
+    logic [24:0] loaded;
+    logic [24:0] advanced;
+    logic [24:0] next_if_stall;
+    logic [24:0] next_if_go;
+    logic [7:0]  loaded_base;
 
     assign issue = current_valid && !stall;
-    assign loaded = {queue_head[9:7] == 3'd1, queue_head[9:7], queue_head[6:0], queue_head[16:12], queue_head[11], queue_head[10]};
-    assign advanced = {current_left == 3'd2, current_left - 3'd1, current_index + 7'd1, current_entry, current_slot, current_half};
-    assign next_if_stall = current_valid ? {current_last, current_left, current_index, current_entry, current_slot, current_half} : loaded;
+    assign loaded_base = bases_of[queue_head[10]][8*l +: 8];
+    assign loaded = {queue_head[9:7] == 3'd1, queue_head[9:7], queue_head[6:0], loaded_base + {1'b0, queue_head[6:0]},
+                     queue_head[15:11], queue_head[10]};
+    assign advanced = {current_left == 3'd2, current_left - 3'd1, current_index + 7'd1, current_address + 8'd1,
+                       current_entry, current_slot};
+    assign next_if_stall = current_valid ? {current_last, current_left, current_index, current_address, current_entry,
+                                            current_slot} : loaded;
     assign next_if_go = take_if_go ? loaded : advanced;
 
     always_ff @(posedge clk) begin
@@ -373,14 +379,14 @@ module stub_screen (
 
     always_ff @(posedge clk) begin
       if (stall) begin
-        {current_last, current_left, current_index, current_entry, current_slot, current_half} <= next_if_stall;
+        {current_last, current_left, current_index, current_address, current_entry, current_slot} <= next_if_stall;
       end else begin
-        {current_last, current_left, current_index, current_entry, current_slot, current_half} <= next_if_go;
+        {current_last, current_left, current_index, current_address, current_entry, current_slot} <= next_if_go;
       end
     end
 
     assign bank_read[l] = current_valid;
-    assign bank_address[8*l +: 8] = {current_half, current_index};
+    assign bank_address[8*l +: 8] = current_address;
 
     // valid and last bits of stages 1 to 6
     logic [5:1] stage_valid;
@@ -650,7 +656,7 @@ module stub_screen (
         parting = parting + 2'd1;
       end
       any = any || kept != 2'd0;
-      path[11*l +: 11] = {code, halves_of[head_slot][l], head_word[l][6:0]};
+      path[11*l +: 11] = {code, bases_of[head_slot][8*l +: 8] + {1'b0, head_word[l][6:0]}};
     end
     if (!any) begin
       candidates = 3'd0;

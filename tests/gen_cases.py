@@ -950,11 +950,29 @@ def case_screen_worst():
     return write_case("screen_worst", events, config)
 
 
+
+def case_screen_layer3():
+    """screen_worst with its block of seven-entry lists in layer 3 alone
+
+    Layer 3 carries 224 entries and the others 80, so the bank whose region is released last is the one that
+    reads the block. Before the stub banks were split into regions this was the worst case within the bounds.
+    """
+    rng = random.Random(959)
+    config = Config()
+    block = (1, 1, 1, 7)
+    rows = [(1, 1, 1, 1)] * 30 + [(0, 0, 0, 0)] * 22 + [block] * 24 + [(1, 1, 1, 1)] * 26
+    events = []
+    for number in range(180, 200):
+        event = table_event(number, config, rng, rows, BANK_BOUND - ENTRY_BOUND)
+        assert within_bounds(event, 80)
+        events.append(event)
+    return write_case("screen_layer3", events, config)
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for case in (case_basic, case_parting, case_empty, case_homes, case_capacity,
                  case_random, case_workload, case_config, case_screen, case_screen_fill, case_screen_blocks,
-                 case_screen_spread, case_screen_worst):
+                 case_screen_spread, case_screen_worst, case_screen_layer3):
         case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {size} bytes")

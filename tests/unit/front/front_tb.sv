@@ -239,6 +239,7 @@ module front_tb;
   logic [7:0]   check_event [$];
   logic         check_slot [$];
   logic [43:0]  check_path [$];
+  logic [31:0]  check_base [$];
   logic         done_queue [$];
   int           check_layer;
   int           check_stage;
@@ -251,7 +252,7 @@ module front_tb;
   logic         stall_driver = 1'b0;
   logic [7:0]   pending_before = '0;
 
-  // Mark the layers that queued seeds may still read, for the release of the stub halves
+  // Mark the layers that queued seeds may still read, for the release of the stub regions
   // The head seed is read from check_layer on, and every later seed from layer 0.
   function automatic logic [7:0] queue_pending();
     logic [7:0] value;
@@ -274,7 +275,7 @@ module front_tb;
     value[126:124] = seed_out_candidates;
     for (int l = 0; l < 4; l++) begin
       value[107 + 3*l +: 3] = seed_out_path[11*l + 8 +: 3];
-      value[79 + 7*l +: 7] = seed_out_path[11*l +: 7];
+      value[79 + 7*l +: 7] = 7'(seed_out_path[11*l +: 8] - dut.slot_bases[32*seed_out_slot + 8*l +: 8]);
     end
     value[71:0] = seed_out_state;
     return value;
@@ -298,6 +299,7 @@ module front_tb;
       check_event.delete();
       check_slot.delete();
       check_path.delete();
+      check_base.delete();
       done_queue.delete();
       check_layer = 0;
       check_stage = 0;
@@ -315,6 +317,7 @@ module front_tb;
           check_event.push_back(seed_out_event);
           check_slot.push_back(seed_out_slot);
           check_path.push_back(seed_out_path);
+          check_base.push_back(dut.slot_bases[32*seed_out_slot +: 32]);
         end
       end
       seed_out_ready <= int'($urandom_range(99)) < ready_percent;
@@ -326,6 +329,7 @@ module front_tb;
         void'(check_event.pop_front());
         void'(check_slot.pop_front());
         void'(check_path.pop_front());
+        void'(check_base.pop_front());
       end else if (check_event.size() != 0 && int'($urandom_range(99)) < read_percent) begin
         path = check_path[0];
         while (check_layer < 4 && (path[11*check_layer + 8 +: 3] == 3'd7
@@ -337,7 +341,7 @@ module front_tb;
           logic [7:0] address;
           int         index;
           address = path[11*check_layer +: 8] + (check_stage == 1 ? 8'(path[11*check_layer + 8 +: 3]) : 8'd0);
-          index = first_stub[check_layer][check_event[0]] + int'(address[6:0]);
+          index = first_stub[check_layer][check_event[0]] + int'(8'(address - check_base[0][8*check_layer +: 8]));
           update_read_valid <= 1'b1;
           update_read_layer <= 2'(check_layer);
           update_read_address <= address;
@@ -355,6 +359,7 @@ module front_tb;
           void'(check_event.pop_front());
           void'(check_slot.pop_front());
           void'(check_path.pop_front());
+          void'(check_base.pop_front());
           check_layer = 0;
           check_stage = 0;
         end

@@ -28,23 +28,27 @@ with its reason in the specification's section on the freeze:
 - the arbiter's wide registers are split into kept copies by load group;
 - each layer's stub half is released as soon as no node of its event can
   read that layer (commit 50cf9cb), which brings the bench case `screen`
-  from 431.6 to 416.9 cycles per event.
+  from 431.6 to 416.9 cycles per event;
+- each stub bank is a ring of 256 stubs in four regions instead of two
+  halves (the commit that adds the stub regions, review cases S12 and S13), so the stubs of
+  the event after next are written while the event two before still
+  holds its region, which brings `screen_worst` from 434.2 to 421.7
+  cycles and every screen case within 432.
 
 Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
 registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
-or signed off. The bench figures are those of commit 9c48401, which
-commit 3472715 repeated exactly after the RTL fixes for run 7's paths,
-and the coverage and mutant figures are those of commit c09e523.
+or signed off. The bench, coverage and mutant figures are those of
+the commit that adds the stub regions.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case events | one every 432 cycles | 363 cycles | bench `workload`, commit 9c48401 |
-| Throughput, screen cases | one every 432 cycles | `screen` 416.9, `screen_spread` 411.4, `screen_blocks` 400.6; `screen_worst` 434.2 and `screen_fill` 441.9 missed | bench, commit 9c48401 |
-| Bench runs | all pass | 15 of 16 items; the run of `screen_fill` and `screen_worst` fails on the interval | `signoff` bench, commit 9c48401 |
-| Coverage | 90% of lines and branches | 100% and 100%, with the failing run left out | `signoff` coverage, commit c09e523 |
-| Mutants caught | 85% of 30, 70% of 20 control | 24 of 30 (under the bar) and 18 of 20, with the failing run left out; 26 of 30 at commit 9c48401, before the RTL fixes for run 7's paths | `signoff` mutants, commit c09e523 |
+| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, the commit that adds the stub regions |
+| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, the commit that adds the stub regions |
+| Bench runs | all pass | 16 of 16 items | `signoff` bench, the commit that adds the stub regions |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, the commit that adds the stub regions |
+| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (under the bar) and 18 of 20 | `signoff` mutants, the commit that adds the stub regions |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
 | Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
@@ -57,17 +61,16 @@ and the coverage and mutant figures are those of commit c09e523.
 | IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
 | Routing and DRC | clean | 0 global-route overflow (run 7); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 7, `signoff` run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, commit 9c48401 |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, the commit that adds the stub regions |
 | Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage, and its routing stage and sign-off at commit 974055b (record
 of run 6). Flow run 7 ran in a clean clone of commit 9eae8c1 with an
-empty build folder. The coverage and mutant figures come from a run of
-`signoff --only design,bench,coverage,mutants` at commit 9c48401 with an
-uncommitted copy of `design.json` that leaves out the failing screen
-run, since `signoff` counts neither while a bench run fails; that run
-was repeated at commit c09e523, after the RTL fixes for run 7's paths.
+empty build folder. The bench figures come from `signoff run
+signoff/snowdrop_kfs.toml --only design,bench -j 3` and the coverage and
+mutant figures from `--only coverage,mutants -j 3`, with every bench run
+in `design.json`.
 
 ## Closed and open
 
@@ -77,6 +80,9 @@ Closed:
   review (S6 to S11) entered with its tests;
 - the bit-exact reference model and its testbench cases, the two Murphi
   models;
+- every screen case of the bench within 432 cycles, `screen_worst` and
+  `screen_layer3` within the specification's bounds among them, with the
+  stub regions (review cases S12 and S13);
 - the RTL of every unit, with the changes after freeze listed in the
   specification; the testbench with the shortest core reset in
   mid-traffic, the reset checks and the screen cases;
@@ -91,15 +97,17 @@ Closed:
   check (run 6).
 
 Open:
-- the screen cases `screen_worst` (434.2 cycles, within the
-  specification's bounds) and `screen_fill` (441.9, review case S6,
-  beyond them): layer 3's stub half is released only after the last
-  seed's chain of updates, and the next-but-one event's stubs wait for
-  it; while that run fails, `signoff` counts no coverage or mutants in
-  CI;
-- two mutants that survive in the RTL fixes for run 7's paths, with no
-  test or argument yet (event control's older flag, a Booth digit of a
-  lane's multiplier), which leave 24 of 30 caught against the bar of 85%;
+- the stub regions (the commit that adds the stub regions) add about 356 um2 and 444
+  flops by Yosys on the changed modules alone, so utilization rises by
+  about 0.7 points of the core; the slowest path from an update read
+  into a stub intake register grows from 243 to 332 ps in the intake
+  alone, not yet timed in the whole design; the Murphi messages model
+  still has two halves a bank, so the regions are covered by assertions
+  and the testbenches only; `screen_fill` (review case S6, beyond the
+  bounds) meets 432 cycles by 0.1 cycles;
+- a mutant that survives in the RTL fixes for run 7's paths, with no
+  test or argument yet (a Booth digit of a lane's multiplier), which
+  leaves 25 of 30 caught against the bar of 85%;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
   route, on the ring's lane products and the seed queue's landing. The
   RTL now carries fixes for each of run 7's failing path groups (lanes,
