@@ -272,7 +272,7 @@ protocol models document.
        ``+test=screen +case=screen_fill,screen_worst,screen_layer3``, and
        ``screen_spread`` of ``+test=screen
        +case=screen,screen_blocks,screen_spread``, mean interval at most
-       432 cycles: 421.7, 424.4 and 398.9 at the commit that adds the stub regions; the
+       432 cycles: 421.7, 424.4 and 398.9 at commit 8d69884; the
        cases of the front end document's section Stub regions, at most
        424.2 within the bounds
    * - S13

@@ -911,7 +911,7 @@ lengthens ``screen_worst``.
 Stub regions
 ~~~~~~~~~~~~
 
-From the commit that adds the stub regions each bank is a ring of 256 stubs in four
+From commit 8d69884 each bank is a ring of 256 stubs in four
 regions instead of two halves of 128, so the stubs of the event after
 next need not wait for a whole half. They are written into whatever the
 two older events leave free, and only the rest waits for the release of
@@ -955,7 +955,7 @@ more than a lap ahead of the free pointer. The event list still holds
 two events, so an event starts only while the list has room for its
 delimiter.
 
-The table gives the mean interval on the bench at the commit that adds the stub regions
+The table gives the mean interval on the bench at commit 8d69884
 (``signoff run signoff/snowdrop_kfs.toml --only design,bench``) and for
 the cases of the previous sections, made with the case generator's
 functions outside the repository and run on the same testbench with
@@ -971,7 +971,7 @@ lies beyond the third bound (374 cycles).
 
    * - Case
      - Commit 50cf9cb
-     - With the stub regions
+     - Commit 8d69884
    * - bench ``screen``
      - 416.9
      - 371.2

@@ -795,7 +795,7 @@ test, and is listed here with that reason.
      - The same run: the exponent into the gains (-16.9 ps) and the
        normalised variance through the table into the multiplicand
        register (-12.2 ps).
-   * - this row's commit
+   * - 8d69884
      - Each stub bank becomes a ring of 256 stubs in up to four regions,
        one for each stored event, in place of two fixed halves (section
        Event control). An event's stubs follow the previous event's in
@@ -835,7 +835,7 @@ last seed reads layer 3 three updates after layer 0, and while the stubs
 of the event after next waited for that half, bank 3 stood idle in the
 cycles in which the back end paced the next event's first seeds.
 
-With the stub regions those stubs are written
+With the stub regions of commit 8d69884 those stubs are written
 into the free part of the bank during that wait, as far as the three
 events' stubs fit in 256 entries. The bench then gives 371.2 cycles for
 ``screen``, 421.7 for ``screen_worst``, 431.9 for ``screen_fill``, 398.9

@@ -213,7 +213,7 @@ Runs
      - ``screen_fill``, ``screen_worst``, ``screen_layer3``
      - The screen cases at and beyond the third bound, in a run of their
        own. All three missed the interval until the stub regions of
-       the commit that adds the stub regions.
+       commit 8d69884.
      -
      - S6, S12
    * - ``+test=config +seed=1``
@@ -333,7 +333,7 @@ with the one failing run on the pending list. With that run in
 ``design.json``, ``signoff`` runs neither coverage nor mutants (see
 Coverage and Mutants).
 
-At the commit that adds the stub regions, with the stub regions and the case
+At commit 8d69884, with the stub regions and the case
 ``screen_layer3``, the same command with ``-j 3`` passes all 16 items of
 the bench in 53 s. The twelve runs take 11.5 s together, the two screen
 runs 2.6 and 2.7 s of it, and every mean interval is in the table of
@@ -398,7 +398,7 @@ specification's section Capacities, the same with the largest stored stub
 count of a layer, and whether the event lies within the bounds of that
 section.
 
-.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, at commit 50cf9cb and at the commit that adds the stub regions
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, at commit 50cf9cb and at commit 8d69884
    :header-rows: 1
    :widths: 14 34 12 8 10 10 12
 
@@ -408,7 +408,7 @@ section.
      - Within the bounds
      - Mean interval
      - At 50cf9cb
-     - With the regions
+     - At 8d69884
    * - ``screen``
      - review case S3: 80 seeds in four blocks of 20, each block with
        seven entries in one layer and one in the others, 12 seeds with a
@@ -548,7 +548,7 @@ as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
 
-At the commit that adds the stub regions every bench run passes, and ``signoff run
+At commit 8d69884 every bench run passes, and ``signoff run
 signoff/snowdrop_kfs.toml --only coverage,mutants -j 3`` gives 100% of
 lines and 100% of branches with all twelve runs, with no exclusion. Six
 points in constant functions or in code that constants switch off are
@@ -662,13 +662,13 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 3, 8, 15, 19 (all), 91, 94 (control)
      - working copy without the failing run, 476 s
-   * - with the stub regions
+   * - 8d69884 (stub regions)
      - 25 of 30
      - 18 of 20
      - 4, 9, 15, 19, 26 (all), 91, 94 (control)
      - ``--only coverage,mutants -j 3``, every bench run in, 622 s
 
-At the commit that adds the stub regions the draw of all modules holds the same
+At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of
 survivor 3 (``propagate_bits[90]`` is level 4, bit 18, of the 36-bit
 adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8, both

@@ -30,7 +30,7 @@ with its reason in the specification's section on the freeze:
   read that layer (commit 50cf9cb), which brings the bench case `screen`
   from 431.6 to 416.9 cycles per event;
 - each stub bank is a ring of 256 stubs in four regions instead of two
-  halves (the commit that adds the stub regions, review cases S12 and S13), so the stubs of
+  halves (commit 8d69884, review cases S12 and S13), so the stubs of
   the event after next are written while the event two before still
   holds its region, which brings `screen_worst` from 434.2 to 421.7
   cycles and every screen case within 432.
@@ -40,15 +40,15 @@ registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
 or signed off. The bench, coverage and mutant figures are those of
-the commit that adds the stub regions.
+commit 8d69884.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, the commit that adds the stub regions |
-| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, the commit that adds the stub regions |
-| Bench runs | all pass | 16 of 16 items | `signoff` bench, the commit that adds the stub regions |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, the commit that adds the stub regions |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (under the bar) and 18 of 20 | `signoff` mutants, the commit that adds the stub regions |
+| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 8d69884 |
+| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 8d69884 |
+| Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 8d69884 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 8d69884 |
+| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (under the bar) and 18 of 20 | `signoff` mutants, commit 8d69884 |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
 | Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
@@ -61,7 +61,7 @@ the commit that adds the stub regions.
 | IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
 | Routing and DRC | clean | 0 global-route overflow (run 7); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 7, `signoff` run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, the commit that adds the stub regions |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, commit 8d69884 |
 | Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
@@ -97,7 +97,7 @@ Closed:
   check (run 6).
 
 Open:
-- the stub regions (the commit that adds the stub regions) add about 356 um2 and 444
+- the stub regions (commit 8d69884) add about 356 um2 and 444
   flops by Yosys on the changed modules alone, so utilization rises by
   about 0.7 points of the core; the slowest path from an update read
   into a stub intake register grows from 243 to 332 ps in the intake
