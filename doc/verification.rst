@@ -156,7 +156,11 @@ Runs
      - Register map: a write and a read of every register, writes to
        read-only and unlisted offsets, byte and halfword writes, an idle
        transfer and one to another slave, a read in the cycle after a
-       write. Streams without gaps.
+       write. Streams without gaps. The last event ends with a seed of
+       steep slope whose layer 1 list holds, after its own stub, stubs
+       8 units inside both edges of the phi window, at a radius whose
+       second Booth digit is +1, so that an error in a partial product of
+       lane 1 moves one of them across the edge.
      - R11
      - register map
    * - ``+test=parting``
@@ -667,6 +671,12 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 4, 9, 15, 19, 26 (all), 91, 94 (control)
      - ``--only coverage,mutants -j 3``, every bench run in, 622 s
+   * - edge seed of ``basic``
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control)
+     - ``--only design,bench,coverage,mutants -j 3``, 676 s for the
+       mutants
 
 At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of
@@ -674,8 +684,13 @@ survivor 3 (``propagate_bits[90]`` is level 4, bit 18, of the 36-bit
 adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8, both
 argued in the table below. Survivor 26, a Booth digit of lane 1's phi
 multiplier (``multiplier_digits[5]`` stuck at 1, ``stub_screen.sv:488``),
-came with the lane changes of commit 5afbd08 and has neither a test nor
-an argument yet, so the draw stays under the bar of 26. The event
+came with the lane changes of commit 5afbd08. It turns a digit of +1 or
++2 into -1 or -2 and leaves zero digits alone, and the layer 1 radius of
+the screen cases (1600) has a zero second digit. At the commit that adds the edge seed the
+case ``basic`` ends with a seed that catches it (section Runs): on the
+mutant testbench of that run with ``+signoff_mutant=26``, ``basic`` fails
+with ``COUNTS dropped in-window stubs is 0, expected 1``, and the draw
+reaches 26 of 30. The event
 control mutant ``ahead != 8'd0`` inverted, which survived at commit
 c09e523, is now caught by ``core_reset``. Every mutant drawn in the
 changed intake was caught.

@@ -85,6 +85,10 @@ class Event:
         if kind == "F":
             return Stub(clip(seed_phi + sign * 0.9 * window_phi), clip(seed_z + rng.choice((-1, 1)) * 0.9 * window_z), r)
 
+        # just inside the phi window, at its upper or its lower edge
+        if kind in "Ee":
+            return Stub(clip(seed_phi + (1 if kind == "E" else -1) * (window_phi - 8)), clip(seed_z), r)
+
         # background inside the window
         if kind == "B":
             return Stub(clip(seed_phi + rng.uniform(-0.95, 0.95) * window_phi),
@@ -498,6 +502,11 @@ def case_basic():
             specs = [rng.choice(shapes) for _ in range(model.LAYERS)]
             event.add_seed(random_truth(rng), specs, expect={"candidates": 1 if any("T" in s for s in specs) else 0})
         events.append(event)
+
+    # Put stubs just inside both edges of layer 1's phi window for a seed with a steep slope, at a radius whose second
+    # Booth digit is +1, so that a wrong partial product of lane 1 moves one of them across the edge.
+    events[-1].add_seed((20000, 90000, 500, 3000), ["T", "TEe", "T", "T"], radii=(800, 1602, 2400, 3200),
+                        expect={"candidates": 2, "dropped": 1})
     return write_case("basic", events, config)
 
 

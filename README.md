@@ -39,16 +39,18 @@ Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
 registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
-or signed off. The bench, coverage and mutant figures are those of
-commit 8d69884.
+or signed off. The bench figures are those of commit 8d69884, which
+the commit that adds the edge seed repeated with only the interval of `basic` changed,
+and the mutant figures those of the commit that adds the edge seed, whose case `basic`
+catches a Booth digit mutant of a screen lane.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 8d69884 |
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 8d69884 |
 | Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 8d69884 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 8d69884 |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (under the bar) and 18 of 20 | `signoff` mutants, commit 8d69884 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 8d69884 and the commit that adds the edge seed |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 (25 of 30 at commit 8d69884) | `signoff` mutants, the commit that adds the edge seed |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
 | Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
@@ -68,9 +70,10 @@ Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage, and its routing stage and sign-off at commit 974055b (record
 of run 6). Flow run 7 ran in a clean clone of commit 9eae8c1 with an
 empty build folder. The bench figures come from `signoff run
-signoff/snowdrop_kfs.toml --only design,bench -j 3` and the coverage and
-mutant figures from `--only coverage,mutants -j 3`, with every bench run
-in `design.json`.
+signoff/snowdrop_kfs.toml --only design,bench -j 3`, the coverage and
+mutant figures from `--only coverage,mutants -j 3` at commit 8d69884 and
+from `--only design,bench,coverage,mutants -j 3` at the commit that adds the edge seed,
+with every bench run in `design.json`.
 
 ## Closed and open
 
@@ -105,9 +108,6 @@ Open:
   still has two halves a bank, so the regions are covered by assertions
   and the testbenches only; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
-- a mutant that survives in the RTL fixes for run 7's paths, with no
-  test or argument yet (a Booth digit of a lane's multiplier), which
-  leaves 25 of 30 caught against the bar of 85%;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
   route, on the ring's lane products and the seed queue's landing. The
   RTL now carries fixes for each of run 7's failing path groups (lanes,
