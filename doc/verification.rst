@@ -671,7 +671,7 @@ under Coverage, which leaves that one run out.
      - 18 of 20
      - 4, 9, 15, 19, 26 (all), 91, 94 (control)
      - ``--only coverage,mutants -j 3``, every bench run in, 622 s
-   * - edge seed of ``basic``
+   * - 499a043 (edge seed of ``basic``)
      - 26 of 30
      - 18 of 20
      - 4, 9, 15, 19 (all), 91, 94 (control)
@@ -686,7 +686,7 @@ argued in the table below. Survivor 26, a Booth digit of lane 1's phi
 multiplier (``multiplier_digits[5]`` stuck at 1, ``stub_screen.sv:488``),
 came with the lane changes of commit 5afbd08. It turns a digit of +1 or
 +2 into -1 or -2 and leaves zero digits alone, and the layer 1 radius of
-the screen cases (1600) has a zero second digit. At the commit that adds the edge seed the
+the screen cases (1600) has a zero second digit. At commit 499a043 the
 case ``basic`` ends with a seed that catches it (section Runs): on the
 mutant testbench of that run with ``+signoff_mutant=26``, ``basic`` fails
 with ``COUNTS dropped in-window stubs is 0, expected 1``, and the draw

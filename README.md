@@ -40,8 +40,8 @@ registers, without the release by layer) through global routing (record
 of run 7). Its detailed routing was stopped, since the RTL has changed
 on all of its failing paths since, so no figure of it below is extracted
 or signed off. The bench figures are those of commit 8d69884, which
-the commit that adds the edge seed repeated with only the interval of `basic` changed,
-and the mutant figures those of the commit that adds the edge seed, whose case `basic`
+commit 499a043 repeated with only the interval of `basic` changed,
+and the mutant figures those of commit 499a043, whose case `basic`
 catches a Booth digit mutant of a screen lane.
 
 | Target | Specification | Measured | Source |
@@ -49,8 +49,8 @@ catches a Booth digit mutant of a screen lane.
 | Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 8d69884 |
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 8d69884 |
 | Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 8d69884 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 8d69884 and the commit that adds the edge seed |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 (25 of 30 at commit 8d69884) | `signoff` mutants, the commit that adds the edge seed |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commits 8d69884 and 499a043 |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 (25 of 30 at commit 8d69884) | `signoff` mutants, commit 499a043 |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
 | Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
@@ -72,7 +72,7 @@ of run 6). Flow run 7 ran in a clean clone of commit 9eae8c1 with an
 empty build folder. The bench figures come from `signoff run
 signoff/snowdrop_kfs.toml --only design,bench -j 3`, the coverage and
 mutant figures from `--only coverage,mutants -j 3` at commit 8d69884 and
-from `--only design,bench,coverage,mutants -j 3` at the commit that adds the edge seed,
+from `--only design,bench,coverage,mutants -j 3` at commit 499a043,
 with every bench run in `design.json`.
 
 ## Closed and open
