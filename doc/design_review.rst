@@ -7,9 +7,11 @@ the case that failed, its severity, the fix or the reason for none, and
 the test or run that covers it. A second reading of the plan gave the
 cases S1 to S5, and the specification's own changes to the plan are D1 to
 D4. A review of the screen's ring of 24 seeds (the fix of S3), before its
-RTL was written, gave S6 to S11. The change of the stub banks to regions after the
-measured miss of ``screen_worst`` gave S12 and S13, worked from the
-specification and the front end document of that change. The ring review's cycle counts come from a cycle model
+RTL was written, gave S6 to S11. S12 and S13 come from no
+review: S12 is the bench miss of ``screen_worst`` that led to the stub
+regions, and S13 a fault of a first version of that change, found on the
+bench before it was committed. The regions have not yet been reviewed by
+reviewers without a part in them. The ring review's cycle counts come from a cycle model
 of the fetch, the ring, the lanes, admission, the arbiter and the bank's
 three users, run on the specification of commit 8f44ea6 and not kept in
 the repository. With lanes that meet at every seed, that model gives 376

@@ -948,7 +948,13 @@ The bank is full when the two pointers name the same entry on different
 laps. A region is reclaimed once it is the oldest and is no longer held,
 even if it was released before an older one. The write's late condition,
 an update read on the bank in the same cycle, reaches only the increment
-of ``write_pointer``, and the free test uses registers alone. The
+of ``write_pointer``, and the free test uses registers alone. Yosys on the
+intake alone (SS LVT, the flow's ABC script, inputs at the clock edge,
+no wires) still maps the path from ``update_read`` to ``write_pointer``
+in 332 ps, against 243 ps from ``update_read`` to the skid buffer before,
+and the arbiter alone drives ``update_read_layer`` at 316 ps. The whole
+path, about 680 ps without wires against about 590, has not been timed
+in a synthesis or placement of the whole design. The
 assertions ``region_released_once`` and ``bank_never_overfilled`` check
 that no region is released twice and that the write pointer never runs
 more than a lap ahead of the free pointer. The event list still holds

@@ -104,9 +104,10 @@ Open:
   flops by Yosys on the changed modules alone, so utilization rises by
   about 0.7 points of the core; the slowest path from an update read
   into a stub intake register grows from 243 to 332 ps in the intake
-  alone, not yet timed in the whole design; the Murphi messages model
+  alone, about 680 ps with the arbiter's 316 ps, not yet timed in the
+  whole design; the Murphi messages model
   still has two halves a bank, so the regions are covered by assertions
-  and the testbenches only; `screen_fill` (review case S6, beyond the
+  and the testbenches only, and they have had no independent review; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
   route, on the ring's lane products and the seed queue's landing. The
