@@ -977,11 +977,127 @@ def case_screen_layer3():
         events.append(event)
     return write_case("screen_layer3", events, config)
 
+def case_screen_mixed():
+    """Two kinds of event within every bound, taken in turn
+
+    The first kind has 128 stubs a layer, 22 seeds without lists, 16 seeds with seven entries in every layer and
+    64 with one. The second is an event of screen_worst. The loop through the regions of a bank spans two events,
+    so taken in turn the pair gives a longer interval than either kind alone.
+    """
+    rng = random.Random(969)
+    config = Config()
+    heavy = [(0, 0, 0, 0)] * 22 + [(7, 7, 7, 7)] * 16 + [(1, 1, 1, 1)] * 64
+    worst = [(1, 1, 1, 1)] * 30 + [(0, 0, 0, 0)] * 22 + [(7, 7, 7, 7)] * 24 + [(1, 1, 1, 1)] * 26
+    events = []
+    for number in range(200, 220):
+        if number % 2 == 0:
+            event = table_event(number, config, rng, heavy, 128)
+        else:
+            event = table_event(number, config, rng, worst, BANK_BOUND - ENTRY_BOUND)
+        assert within_bounds(event, 80)
+        events.append(event)
+    return write_case("screen_mixed", events, config)
+
+
+# Stub regions
+
+def placed_event(number, config, rng, sizes, plans):
+    """Build an event whose lists sit at chosen indexes of each layer
+
+    Each plan gives, for every layer, None or the list's first index and the kinds of its entries. Entries at or
+    beyond the layer's size are listed but not stored. A list may cover another seed's stubs, and every stub that no
+    list places lies 100000 away in z, outside every window.
+    """
+    event = Event(number, config, rng)
+    stubs = [[None] * size for size in sizes]
+    for plan in plans:
+        truth = random_truth(rng, curv=2000)
+        state = seed_state(truth, rng)
+        pointers = []
+        counts = []
+        for layer, place in enumerate(plan):
+            if place is None:
+                pointers.append(rng.randrange(128))
+                counts.append(0)
+                continue
+            first, kinds = place
+            r = event.radius(layer)
+            for offset, kind in enumerate(kinds):
+                if first + offset < sizes[layer] and stubs[layer][first + offset] is None:
+                    stubs[layer][first + offset] = event.make_stub(kind, truth, state, layer, r)
+            pointers.append(first)
+            counts.append(len(kinds))
+        event.seeds.append(Seed(*state, tuple(pointers), tuple(counts)))
+    for layer in range(model.LAYERS):
+        event.stubs[layer] = [stub if stub is not None else
+                              Stub(clip(rng.uniform(-100000, 100000)), 100000, event.radius(layer))
+                              for stub in stubs[layer]]
+    return event
+
+
+def case_regions():
+    """Events of very different sizes through the four regions of each stub bank
+
+    The first events give a layer of 128 stubs, an empty layer, a layer of one stub and one of 127, with lists at
+    both ends of the region and lists cut by the stored count, then an event with no stubs and no seeds. Event 0x42
+    fills every bank with 128 stubs and has 49 seeds that read all four layers, and event 0x43 has 100 stubs a layer
+    and no seeds, so it releases its regions at its delimiter while 0x42 still holds every layer. Event 0x44 then finds
+    28 free entries and waits for 0x42, after which both regions are reclaimed in consecutive cycles. The later
+    events start where the earlier ones left each write pointer. Where a region runs past entry 255 far enough to
+    hold a seven-entry list across the end of the ring, one seed reads such a list, with in-window stubs at entries
+    255 and 1, so that its lane address and its second candidate's stub address both wrap.
+    """
+    rng = random.Random(1212)
+    config = Config()
+    events = []
+    written = [0] * model.LAYERS
+
+    def add(event):
+        for layer in range(model.LAYERS):
+            written[layer] += event.stored(layer)
+        events.append(event)
+
+    add(placed_event(0x40, config, rng, (128, 0, 1, 127), [
+        ((0, "T"), None, (0, "T"), (0, "T")),
+        ((121, "OOOOOTT"), None, None, (120, "OOOOOTT")),
+        ((125, "OTOOOOO"), (0, "TT"), (0, "TO"), (124, "TOOOOOO")),
+        ((64, "T"), (5, "T"), None, (64, "OT")),
+    ]))
+    add(placed_event(0x41, config, rng, (0, 0, 0, 0), []))
+    plans = [tuple((2 * position + layer % 2, "T") for layer in range(model.LAYERS)) for position in range(48)]
+    plans.append(((120, "T"), (121, "T"), (126, "TT"), (126, "TT")))
+    add(placed_event(0x42, config, rng, (128, 128, 128, 128), plans))
+    add(placed_event(0x43, config, rng, (100, 100, 100, 100), []))
+    plans = [tuple((16 * position + layer, "OT") for layer in range(model.LAYERS)) for position in range(8)]
+    add(placed_event(0x44, config, rng, (128, 128, 128, 128), plans))
+    add(placed_event(0x45, config, rng, (30, 128, 0, 77), [
+        ((28, "TOOO"), (100, "T"), (0, "T"), (70, "OOOOOOT")),
+        ((0, "T"), (127, "T"), None, (76, "T")),
+    ]))
+
+    # lists across the end of the ring
+    for number in range(0x46, 0x52):
+        sizes = tuple(rng.choice((64, 96, 110, 128)) for _ in range(model.LAYERS))
+        plan = []
+        for layer in range(model.LAYERS):
+            first = (254 - written[layer]) % 256
+            if first + 7 <= sizes[layer]:
+                plan.append((first, "OTOTOOO"))
+            else:
+                plan.append((rng.randrange(sizes[layer] - 2), "TO"))
+        plans = [tuple(plan)]
+        for _ in range(rng.randint(3, 8)):
+            plans.append(tuple((rng.randrange(size - 2), rng.choice(("T", "OT", "TO"))) for size in sizes))
+        add(placed_event(number, config, rng, sizes, plans))
+    return write_case("regions", events, config, CONFIG_B)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for case in (case_basic, case_parting, case_empty, case_homes, case_capacity,
                  case_random, case_workload, case_config, case_screen, case_screen_fill, case_screen_blocks,
-                 case_screen_spread, case_screen_worst, case_screen_layer3):
+                 case_screen_spread, case_screen_worst, case_screen_layer3, case_screen_mixed,
+                 case_regions):
         case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {size} bytes")
