@@ -10,8 +10,13 @@ D4. A review of the screen's ring of 24 seeds (the fix of S3), before its
 RTL was written, gave S6 to S11. S12 and S13 come from no
 review: S12 is the bench miss of ``screen_worst`` that led to the stub
 regions, and S13 a fault of a first version of that change, found on the
-bench before it was committed. The regions have not yet been reviewed by
-reviewers without a part in them. The ring review's cycle counts come from a cycle model
+bench before it was committed. The stub regions (commit 8d69884 and the
+commits after it) were then reviewed apart from their design, on the RTL
+of commit f25df69, which gave S14 to S18. S14 and S15 are findings, and
+S16 to S18 record the areas that were worked and held. Their runs are
+those of ``tests/regions/run.sh`` (verification document, section Stub
+region runs), each the top-level testbench under a monitor of the
+regions. The ring review's cycle counts come from a cycle model
 of the fetch, the ring, the lanes, admission, the arbiter and the bank's
 three users, run on the specification of commit 8f44ea6 and not kept in
 the repository. With lanes that meet at every seed, that model gives 376
@@ -290,6 +295,101 @@ protocol models document.
        +case=screen,screen_blocks,screen_spread`` (four events of 40 stubs
        fit in a bank at once), tracks bit-exact; front end unit test
        ``+test=stream``, every kept stub read back
+   * - S14
+     - The interface document lets a stub intake stop only while its bank's
+       256 entries are taken or four events hold regions, and the
+       specification's section Event control only while the bank has no free
+       entry. The intake also holds the first beat of an event while two of
+       its events wait for admission. Case ``random`` with the seed stream
+       held at the first seed of event 0xfe: every stub stream delivers the
+       delimiters of 0xfe and 0xff and then stops at the first beat of 0x00,
+       although events 0xfe to 0x01 need at most 241 entries of a bank and
+       only two events hold regions. A sender or a checker built from the
+       interface document expects four events.
+     - medium
+     - Open. The interface document's row on bank regions and the
+       specification's section Event control must state that an intake
+       starts an event only while fewer than two of its events wait for
+       admission, that this wait ends with an admission or a mismatch
+       discard, and that a released region counts among the four until it is
+       reclaimed. The RTL need not change, because admission needs the
+       delimiters of all five streams.
+     - run ``hold`` (``+test=basic +case=random +hold_seeds_at=4``): fails
+       on the RTL of commit f25df69, 2 of the 4 events that the interface
+       document allows taken in every layer; tracks bit-exact once the seeds
+       are released
+   * - S15
+     - No case within the bounds missed 432 cycles, but the third bound is
+       measured, not derived. Its derivation puts the layer 3 release of the
+       event before at about 70 cycles after that event's screen, and lets
+       the writes of the event after next follow the screen of the event in
+       between. The release waits for every node of the event, because
+       ``layer_pending`` of layer 3 covers all layers, so it trails the
+       delimiter by 78 cycles in ``+test=screen
+       +case=screen_fill,screen_worst,screen_layer3``, 79 in
+       ``screen_mixed``, 108 for event 0x42 of case ``regions`` (49 seeds of
+       four layers), where the writes of 0x44 waited for it after 0x43 had
+       been screened, and by up to 154 in ``fabric_reset`` on ``regions``.
+       Two kinds of event within the bounds taken in turn give a longer
+       interval than either alone: ``screen_mixed`` gives 426.5 cycles,
+       above the 424.4 that the documents give as the worst within the
+       bounds. Of 484 event sequences within the bounds, made from rows of
+       the case generator's ``table_event`` outside the repository (336 from
+       a grid of one repeated event, 148 from eight kinds of event, alone or
+       two or three in turn), the longest gave 426.7.
+     - low
+     - None in the RTL, since the margin is 5.3 cycles. The specification
+       should state the third bound as confirmed by measurement, without the
+       premise that the release falls within the next screen, and name
+       ``screen_mixed`` as the worst case found.
+     - run ``mixed`` (``+test=screen +case=screen_mixed``, 20 events that
+       alternate 128 stubs a layer with a block of 16 seven-entry seeds and
+       an event of ``screen_worst``): 426.5 cycles, passes
+   * - S16
+     - No failing case. Worked on case ``regions``: an event with 128, 0, 1
+       and 127 stubs in its layers and lists at both ends of each region and
+       beyond the stored count; an event with no stubs and no seeds; 0x42
+       with 128 stubs a layer; 0x43 with 100 stubs and no seeds, released
+       while 0x42 holds every layer; 0x44 with 128 stubs, which in layers 1
+       to 3 waits with 28 entries free until both regions are reclaimed in
+       consecutive cycles; twelve later events of 64 to 128 stubs a layer,
+       with 16 lists across the end of the ring whose in-window stubs lie at
+       entries 255 and 1. The per-slot base is 8 bits in the slot record,
+       the lane address, the hand-over sum and the arbiter's second stub
+       address, and every sum wraps modulo 256 as the ring does.
+     - none
+     - None needed.
+     - runs ``basic`` and ``gaps`` (``+test=basic`` and ``+test=random`` on
+       ``regions``): pass; in ``basic`` every layer has 2 releases out of
+       order, 31 to 67 lane reads and 3 to 5 second stubs past entry 255. On
+       copies of the RTL, reclaiming the oldest region at any release failed
+       ``basic`` (``bank_never_overfilled``) and hung ``gaps``, and a
+       hand-over sum held at 255 failed both
+   * - S17
+     - No failing case. Worked on admission: with the seed stream held (run
+       ``hold``) every intake takes two events that wait for admission and
+       holds the first beat of the third, never overwriting its list, and
+       layers 2 and 3 also wait at four regions, 141 and 263 cycles.
+     - none
+     - None needed. The documents' rule is S14.
+     - runs ``basic``, ``gaps`` and ``hold``: tracks bit-exact. A copy of
+       the RTL without the list test (the fault of S13) failed ``basic`` at
+       event 0x4c and hung ``hold``
+   * - S18
+     - No failing case. Worked on resets: a core reset taken while every
+       intake holds three regions, layers 1 to 3 hold 256 entries with event
+       0x44 waiting in mid-event, and a released region of 0x43 waits to be
+       reclaimed; the three core resets of ``core_reset``, each with regions
+       held in every layer; the five fabric resets of ``fabric_reset``, each
+       with regions held in layers 0, 2 and 3. One internal reset clears the
+       pointers, region flags, event lists, holding flags and layer counts
+       together. Region sizes, bases and slot records have no reset and are
+       written before they are read.
+     - none
+     - None needed.
+     - runs ``full_reset`` (``+test=basic +case=regions +reset_when_full``),
+       ``core_reset`` (``+test=core_reset +seed=3 +case=regions``) and
+       ``fabric_reset`` (``+test=fabric_reset +seed=4 +case=regions``): pass
    * - D1
      - Configuration banks chosen by event-number parity: after a mismatch
        discard, events 8 and 10 are admitted back to back into one bank.

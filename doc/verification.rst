@@ -1105,6 +1105,61 @@ shift one at a time, never together, and the clock gate is the script's
 own model rather than the kit's. The synchronizers' first stages are on
 no chain and are not checked.
 
+Stub region runs
+----------------
+
+``tests/regions/run.sh`` makes seven directed runs of the stub regions
+outside ``design.json``. It builds the top-level testbench under
+``tests/regions/region_monitor.sv``, which reads the intakes, event
+control and the screen lanes by hierarchical name and prints, for each
+layer, the region events that the run reached: events of 0 and 128
+stubs, writes, lane reads and second stubs past entry 255, releases out
+of order, reclaims in consecutive cycles, the cycles that beats waited
+for a full bank, for four regions and for the event list, resets taken
+while regions were held, and how long after its event's delimiter a
+region was released. Set ``RUNS`` to make some of them. The script ends
+with ``REGIONS PASS`` or ``REGIONS FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+   * - ``basic``
+     - ``+test=basic +case=regions``
+     - case ``regions`` (events of 0, 1, 127 and 128 stubs a layer, an
+       empty event, a release out of order, a wait with 28 entries free,
+       lists across the end of the ring)
+   * - ``gaps``
+     - ``+test=random +case=regions``
+     - the same with gaps and track stalls
+   * - ``full_reset``
+     - ``+test=basic +case=regions +reset_when_full``
+     - a core reset taken as soon as an intake waits for a full bank
+       behind a region released out of order
+   * - ``core_reset``
+     - ``+test=core_reset +seed=3 +case=regions``
+     - the three core resets of ``core_reset`` on ``regions``
+   * - ``fabric_reset``
+     - ``+test=fabric_reset +seed=4 +case=regions``
+     - fabric resets while regions are held
+   * - ``hold``
+     - ``+test=basic +case=random +hold_seeds_at=4``
+     - the seed stream held at the first seed of event 0xfe, with the
+       whole events that each stub stream delivers compared with the
+       interface document's rule (review case S14)
+   * - ``mixed``
+     - ``+test=screen +case=screen_mixed``
+     - two kinds of event within the bounds in turn, mean interval at most
+       432 cycles (review case S15)
+
+On the RTL of commit f25df69 every run passes except ``hold``, a listed
+miss (review case S14), in which every stub stream stops after 2 of the 4
+events that the interface document allows. ``mixed`` gives 426.5 cycles.
+The script takes about 2.5 minutes on three threads, most of it the
+build.
+
 Limits
 ------
 
@@ -1152,5 +1207,17 @@ Limits
   the design's timing can move the reset of seed 3 there. Only lane 1 is
   loaded in this way, and a lost keep-count reset in lanes 0, 2 and 3 is
   seen only where a reset happens to fall in one of their lists.
+* The watchdog counts a finished AHB-Lite transfer as progress, so in the
+  runs that poll the registers (``random``, ``config``, ``fabric_reset``)
+  a core that stops is caught only by the time limit of 2 ms. On a copy
+  of the RTL that reclaims a region while an older one is held,
+  ``+test=random +case=regions`` ran 379 s of wall time before it failed
+  there.
+* The third core reset of ``core_reset`` assumes that the seed stream
+  still has events to send after it. With a case whose seed stream ends
+  before that reset, no event can be admitted afterwards and the run
+  stops at the watchdog. A first version of case ``regions``, with 12
+  events of few seeds, did so with every seed sent, so the case has 18
+  events.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.

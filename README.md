@@ -107,7 +107,10 @@ Open:
   alone, about 680 ps with the arbiter's 316 ps, not yet timed in the
   whole design; the Murphi messages model
   still has two halves a bank, so the regions are covered by assertions
-  and the testbenches only, and they have had no independent review; `screen_fill` (review case S6, beyond the
+  and the testbenches only; their review (cases S14 to S18 of the review
+  record) found the interface document's rule for holding a stub stream
+  wrong (S14, the run `hold` of `tests/regions/run.sh` fails) and the
+  third screen bound measured rather than derived (S15); `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
 - setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
   route, on the ring's lane products and the seed queue's landing. The
