@@ -156,7 +156,11 @@ Runs
      - Register map: a write and a read of every register, writes to
        read-only and unlisted offsets, byte and halfword writes, an idle
        transfer and one to another slave, a read in the cycle after a
-       write. Streams without gaps. Then stubs on every window bound and
+       write. Streams without gaps. The last event ends with a seed of
+       steep slope whose layer 1 list holds, after its own stub, stubs
+       8 units inside both edges of the phi window, at a radius whose
+       second Booth digit is +1, so that an error in a partial product of
+       lane 1 moves one of them across the edge. Then, in case ``bounds``, stubs on every window bound and
        one unit beyond it, each ahead of a true stub in its list, so that
        each window decision on a bound changes the track's candidate
        number (see Mutants).
@@ -212,12 +216,13 @@ Runs
        (see Event interval).
      -
      - S3, S7
-   * - ``+test=screen +case=screen_fill,screen_worst``
-     - ``screen_fill``, ``screen_worst``
-     - The screen cases that miss the interval, in a run of their own so
-       that the others stay judged. Listed in ``signoff/pending``.
+   * - ``+test=screen +case=screen_fill,screen_worst,screen_layer3``
+     - ``screen_fill``, ``screen_worst``, ``screen_layer3``
+     - The screen cases at and beyond the third bound, in a run of their
+       own. All three missed the interval until the stub regions of
+       commit 8d69884.
      -
-     - S6
+     - S6, S12
    * - ``+test=config +seed=1``
      - ``config``, three passes
      - One stub layer leaves out an event, so that its heads are discarded
@@ -347,6 +352,12 @@ reset, ``signoff run signoff/snowdrop_kfs.toml --only design,bench -j 2
 ``event_interval_cycles`` 363. While a flow run shared the machine, the
 twelve runs took 15.6 s together, ``basic`` 0.48 s and ``core_reset``
 1.91 s of it, and the check 98 s.
+At commit 8d69884, with the stub regions and the case
+``screen_layer3``, the same command with ``-j 3`` passes all 16 items of
+the bench in 53 s. The twelve runs take 11.5 s together, the two screen
+runs 2.6 and 2.7 s of it, and every mean interval is in the table of
+section Event interval, with ``homes`` at 379.7 cycles and ``workload``
+at 355.0 (``event_interval_cycles`` 355).
 
 In ``core_reset`` the three resets held ``core_rst_n`` low for 6, 1 and 11
 cycles. The shortest came 150 cycles after the last delimiter of event
@@ -410,9 +421,9 @@ specification's section Capacities, the same with the largest stored stub
 count of a layer, and whether the event lies within the bounds of that
 section.
 
-.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, and at commit 50cf9cb
+.. list-table:: Screen cases, runs at commit e09ec73 (RTL of commit 9eae8c1), the same at commit c8126aa, at commit 50cf9cb and at commit 8d69884
    :header-rows: 1
-   :widths: 14 38 14 10 12 12
+   :widths: 14 34 12 8 10 10 12
 
    * - Case
      - Events of the case
@@ -420,6 +431,7 @@ section.
      - Within the bounds
      - Mean interval
      - At 50cf9cb
+     - At 8d69884
    * - ``screen``
      - review case S3: 80 seeds in four blocks of 20, each block with
        seven entries in one layer and one in the others, 12 seeds with a
@@ -428,6 +440,7 @@ section.
      - no
      - 431.6, pass
      - 416.9, pass
+     - 371.2, pass
    * - ``screen_fill``
      - review case S6: 48 seeds without lists, then S3 with one
        candidate a seed, 120 stubs a layer
@@ -435,6 +448,7 @@ section.
      - no
      - 459.8, fail
      - 441.9, fail
+     - 431.9, pass
    * - ``screen_blocks``
      - review case S7: 88 seeds in four blocks of 22 with seven entries in
        one layer, two seeds of each block without an in-window stub, two
@@ -443,6 +457,7 @@ section.
      - no
      - 411.0, pass
      - 400.6, pass
+     - 400.5, pass
    * - ``screen_spread``
      - 22 seeds without lists, then 80 seeds with two or three entries in
        every layer, 224 entries and 96 stubs a layer, 80 candidates
@@ -450,6 +465,7 @@ section.
      - yes
      - 426.9, pass
      - 411.4, pass
+     - 398.9, pass
    * - ``screen_worst``
      - 30 seeds with one entry a layer, 22 without lists, 24 with seven
        entries in every layer and 26 with one, 224 entries and 96 stubs a
@@ -458,12 +474,23 @@ section.
      - yes
      - 444.5, fail
      - 434.2, fail
+     - 421.7, pass
+   * - ``screen_layer3``
+     - as ``screen_worst``, but the seven-entry lists in layer 3 alone, 224
+       entries in layer 3 and 80 in the others, 96 stubs a layer, 80
+       candidates
+     - 246, 342
+     - yes
+     -
+     - 435.1, fail (run on that RTL when the case was added)
+     - 424.4, pass
    * - ``workload``
      - 80 seeds with two or three entries a layer, 80 stubs a layer
      - 191 to 202, 271 to 282
      - yes
      - 364.0, pass
      - 362.2, pass
+     - 355.0, pass
 
 ``screen_worst`` was built from the specification's count for the third
 bound. An event on the bound keeps every bank as busy as the entry and
@@ -544,9 +571,15 @@ as one. It needs 90% of each. ``signoff`` judges toggles only in RTL
 without procedures, and every module here has them, so it gives no toggle
 figure. No exclusion is needed.
 
-``signoff`` counts coverage only when every run passes. Since commit
-84d8cce the run of ``screen_fill`` and ``screen_worst`` fails, so with
-``design.json`` as committed the check stops with ``error run: run
+At commit 8d69884 every bench run passes, and ``signoff run
+signoff/snowdrop_kfs.toml --only coverage,mutants -j 3`` gives 100% of
+lines and 100% of branches with all twelve runs, with no exclusion. Six
+points in constant functions or in code that constants switch off are
+not counted.
+
+``signoff`` counts coverage only when every run passes. From commit
+84d8cce to the stub regions the run of ``screen_fill`` and ``screen_worst`` failed, so with
+``design.json`` as committed the check stopped with ``error run: run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. To measure the ring screen
 anyway, coverage and mutants were run at commit c8126aa on a working copy
@@ -625,7 +658,7 @@ Mutants
 ``signoff run signoff/snowdrop_kfs.toml --only mutants -j 4`` draws 30
 mutants over all modules and 20 in control logic, and needs 26 and 14 of
 them caught. Like coverage, it runs only when every bench run passes, so
-since commit 84d8cce it stops with ``error run: with no mutant on, run
+from commit 84d8cce to the stub regions it stopped with ``error run: with no mutant on, run
 test=screen,case=screen_fill,screen_worst of snowdrop_kfs_tb does not
 pass`` and stands in ``signoff/pending``. The figures of commit c8126aa
 and later below come from runs with the working copy of ``design.json``
@@ -681,6 +714,34 @@ row, which the working copy leaves with nothing to fail.
        drawn in the changed code, ``half_open[1]`` stuck at 0 in
        ``reorder_buffer.sv``, is caught by ``capacity``
      - working copy without the failing run, 710 s
+   * - 8d69884 (stub regions)
+     - 25 of 30
+     - 18 of 20
+     - 4, 9, 15, 19, 26 (all), 91, 94 (control)
+     - ``--only coverage,mutants -j 3``, every bench run in, 622 s
+   * - 499a043 (edge seed of ``basic``)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control)
+     - ``--only design,bench,coverage,mutants -j 3``, 676 s for the
+       mutants
+
+At commit 8d69884 the draw of all modules holds the same
+mutants as before under new numbers: survivor 4 is the adder term of
+survivor 3 (``propagate_bits[90]`` is level 4, bit 18, of the 36-bit
+adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8, both
+argued in the table below. Survivor 26, a Booth digit of lane 1's phi
+multiplier (``multiplier_digits[5]`` stuck at 1, ``stub_screen.sv:488``),
+came with the lane changes of commit 5afbd08. It turns a digit of +1 or
++2 into -1 or -2 and leaves zero digits alone, and the layer 1 radius of
+the screen cases (1600) has a zero second digit. At commit 499a043 the
+case ``basic`` ends with a seed that catches it (section Runs): on the
+mutant testbench of that run with ``+signoff_mutant=26``, ``basic`` fails
+with ``COUNTS dropped in-window stubs is 0, expected 1``, and the draw
+reaches 26 of 30. The event
+control mutant ``ahead != 8'd0`` inverted, which survived at commit
+c09e523, is now caught by ``core_reset``. Every mutant drawn in the
+changed intake was caught.
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
@@ -1149,6 +1210,61 @@ shift one at a time, never together, and the clock gate is the script's
 own model rather than the kit's. The synchronizers' first stages are on
 no chain and are not checked.
 
+Stub region runs
+----------------
+
+``tests/regions/run.sh`` makes seven directed runs of the stub regions
+outside ``design.json``. It builds the top-level testbench under
+``tests/regions/region_monitor.sv``, which reads the intakes, event
+control and the screen lanes by hierarchical name and prints, for each
+layer, the region events that the run reached: events of 0 and 128
+stubs, writes, lane reads and second stubs past entry 255, releases out
+of order, reclaims in consecutive cycles, the cycles that beats waited
+for a full bank, for four regions and for the event list, resets taken
+while regions were held, and how long after its event's delimiter a
+region was released. Set ``RUNS`` to make some of them. The script ends
+with ``REGIONS PASS`` or ``REGIONS FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+   * - ``basic``
+     - ``+test=basic +case=regions``
+     - case ``regions`` (events of 0, 1, 127 and 128 stubs a layer, an
+       empty event, a release out of order, a wait with 28 entries free,
+       lists across the end of the ring)
+   * - ``gaps``
+     - ``+test=random +case=regions``
+     - the same with gaps and track stalls
+   * - ``full_reset``
+     - ``+test=basic +case=regions +reset_when_full``
+     - a core reset taken as soon as an intake waits for a full bank
+       behind a region released out of order
+   * - ``core_reset``
+     - ``+test=core_reset +seed=3 +case=regions``
+     - the three core resets of ``core_reset`` on ``regions``
+   * - ``fabric_reset``
+     - ``+test=fabric_reset +seed=4 +case=regions``
+     - fabric resets while regions are held
+   * - ``hold``
+     - ``+test=basic +case=random +hold_seeds_at=4``
+     - the seed stream held at the first seed of event 0xfe, with the
+       whole events that each stub stream delivers compared with the
+       interface document's rule (review case S14)
+   * - ``mixed``
+     - ``+test=screen +case=screen_mixed``
+     - two kinds of event within the bounds in turn, mean interval at most
+       432 cycles (review case S15)
+
+On the RTL of commit f25df69 every run passes except ``hold``, a listed
+miss (review case S14), in which every stub stream stops after 2 of the 4
+events that the interface document allows. ``mixed`` gives 426.5 cycles.
+The script takes about 2.5 minutes on three threads, most of it the
+build.
+
 Limits
 ------
 
@@ -1204,5 +1320,17 @@ Limits
   the design's timing can move the reset of seed 3 there. Only lane 1 is
   loaded in this way, and a lost keep-count reset in lanes 0, 2 and 3 is
   seen only where a reset happens to fall in one of their lists.
+* The watchdog counts a finished AHB-Lite transfer as progress, so in the
+  runs that poll the registers (``random``, ``config``, ``fabric_reset``)
+  a core that stops is caught only by the time limit of 2 ms. On a copy
+  of the RTL that reclaims a region while an older one is held,
+  ``+test=random +case=regions`` ran 379 s of wall time before it failed
+  there.
+* The third core reset of ``core_reset`` assumes that the seed stream
+  still has events to send after it. With a case whose seed stream ends
+  before that reset, no event can be admitted afterwards and the run
+  stops at the watchdog. A first version of case ``regions``, with 12
+  events of few seeds, did so with every seed sent, so the case has 18
+  events.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.
