@@ -55,3 +55,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "register_fanout: $found nets"
+
+# Report every input port over the limit, when asked
+# A unit synthesized alone sees the registers of its neighbours as input ports, so their loads in the unit show
+# only here.
+if {[info exists ::env(FANOUT_PORTS)] && $::env(FANOUT_PORTS)} {
+    puts "register_fanout: input ports with more than $limit loads"
+    set ports 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set loads [count_loads [$port getNet]]
+        if {$loads > $limit} {
+            puts [format "%6d %s" $loads [$port getName]]
+            incr ports
+        }
+    }
+    puts "register_fanout: $ports input ports"
+}
