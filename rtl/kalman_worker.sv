@@ -21,7 +21,7 @@ module kalman_worker (
   logic [75:0] carry_stage [5];
   logic [15:0] cut_stage [5];
   logic [15:0] increment_q;
-  logic [2:0]  failed_q;
+  logic [6:0]  failed_q;
   logic [15:0] chi2_q;
 
   logic [16:0] chi_phi;
@@ -99,7 +99,7 @@ module kalman_worker (
     .state_in({issue_node[125:72], issue_node[35:0]}),
     .measurement_in(issue_stub[17:0]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q[0]),
+    .failed(failed_q[2:0]),
     .chi(chi_phi),
     .state_out(state_phi)
   );
@@ -113,7 +113,7 @@ module kalman_worker (
     .state_in({issue_node[179:126], issue_node[71:36]}),
     .measurement_in(issue_stub[35:18]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q[1]),
+    .failed(failed_q[5:3]),
     .chi(chi_z),
     .state_out(state_z)
   );
@@ -128,10 +128,10 @@ module kalman_worker (
     increment_q <= (chi_total[17:16] != 2'h0) ? 16'hffff : chi_total[15:0];
   end
 
-  // Hold the cut decision in three copies
-  // The copies split the failure select of the two datapaths and of the
+  // Hold the cut decision in seven copies
+  // Three copies select a third of each datapath's state and one the
   // result fields, and keep stops synthesis from merging them.
-  for (genvar copy = 0; copy < 3; copy++) begin : g_failed
+  for (genvar copy = 0; copy < 7; copy++) begin : g_failed
     (* keep *)
     always_ff @(posedge clk) begin
       if (phase[0]) begin
@@ -165,11 +165,15 @@ module kalman_worker (
       result_node[179:126] <= state_z[89:36];
     end
     if (result_load[2]) begin
-      result_node[195:180] <= failed_q[2] ? chi2_old : chi2_q;
-      result_node[198:196] <= failed_q[2] ? hits_old : hits_old + 3'd1;
+      result_node[195:180] <= failed_q[6] ? chi2_old : chi2_q;
+      result_node[198:196] <= failed_q[6] ? hits_old : hits_old + 3'd1;
       result_node[255:199] <= carry_stage[4][75:19];
-      result_failed <= failed_q[2];
+      result_failed <= failed_q[6];
     end
   end
+
+  // Check the copies
+  failed_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    phase[1] |-> failed_q == {7{failed_q[0]}});
 
 endmodule

@@ -9,7 +9,7 @@ module update_datapath #(
   input  logic [89:0] state_in,
   input  logic [17:0] measurement_in,
   input  logic [11:0] radius_in,
-  input  logic        failed,
+  input  logic [2:0]  failed,
   output logic [16:0] chi,
   output logic [89:0] state_out
 );
@@ -55,7 +55,12 @@ module update_datapath #(
   logic [20:0] variance_sum_q;
   logic        square_large_q;
   logic [16:0] normal_q;
-  logic [4:0]  exponent_q [3];
+  logic [15:0] index_low_q;
+  logic [15:0] index_high_q;
+  logic [4:0]  exponent_q [2];
+  logic [4:0]  shift_coarse_q [2];
+  logic [3:0]  shift_fine_q [2];
+  logic [16:0] sign_mask_q;
   logic [16:0] residual_square_q [2];
   logic [15:0] seed_q;
   logic [15:0] reciprocal_q;
@@ -123,6 +128,22 @@ module update_datapath #(
   function automatic logic [26:0] select4_digits(input logic [3:0] one_hot, input logic [26:0] a, input logic [26:0] b,
                                                  input logic [26:0] c, input logic [26:0] d);
     return ({27{one_hot[0]}} & a) | ({27{one_hot[1]}} & b) | ({27{one_hot[2]}} & c) | ({27{one_hot[3]}} & d);
+  endfunction
+
+  // Shift right by four times the coarse step plus the fine step, each one-hot, in two levels of selects
+  function automatic logic [20:0] shift_right(input logic [34:0] value, input logic [4:0] coarse,
+                                              input logic [3:0] fine);
+    logic [23:0] part;
+    logic [20:0] shifted;
+    part = 24'h0;
+    for (int step = 0; step < 5; step++) begin
+      part = part | ({24{coarse[step]}} & 24'(value >> (4 * step)));
+    end
+    shifted = 21'h0;
+    for (int step = 0; step < 4; step++) begin
+      shifted = shifted | ({21{fine[step]}} & 21'(part >> step));
+    end
+    return shifted;
   endfunction
 
   function automatic logic [26:0] booth_digits(input logic [17:0] value);
@@ -316,26 +337,24 @@ module update_datapath #(
   end
 
   recip_table table_rom (
-    .index(normal_q[15:8]),
+    .index_low(index_low_q),
+    .index_high(index_high_q),
     .value(seed)
   );
 
   // Scale the gains and the chi-square increment
   // A gain fits when bits 17 + exponent to 33 of the unshifted product equal its sign. That test runs beside the
-  // shift under a mask decoded from the exponent, instead of on the shifted value.
+  // shift under a mask decoded from the exponent, instead of on the shifted value. The exponent is at most 16, so
+  // the gains' bits never reach past the product's sign bit and need no sign fill.
   always_comb begin
     logic [17:0] gain0_shifted;
     logic [17:0] gain1_shifted;
     logic [20:0] chi_value;
-    logic [16:0] sign_mask;
-    gain0_shifted = 18'($signed(kalman0_full_q) >>> exponent_q[2]);
-    gain1_shifted = 18'($signed(kalman1_full_q) >>> exponent_q[2]);
-    chi_value = chi_full_q >> exponent_q[2];
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      sign_mask[bit_index] = 5'(bit_index) >= exponent_q[2];
-    end
-    kalman0 = scale_saturate(gain0_shifted, kalman0_full_q[34:17], sign_mask);
-    kalman1 = scale_saturate(gain1_shifted, kalman1_full_q[34:17], sign_mask);
+    gain0_shifted = 18'(shift_right(kalman0_full_q, shift_coarse_q[0], shift_fine_q[0]));
+    gain1_shifted = 18'(shift_right(kalman1_full_q, shift_coarse_q[0], shift_fine_q[0]));
+    chi_value = shift_right({14'h0, chi_full_q}, shift_coarse_q[1], shift_fine_q[1]);
+    kalman0 = scale_saturate(gain0_shifted, kalman0_full_q[34:17], sign_mask_q);
+    kalman1 = scale_saturate(gain1_shifted, kalman1_full_q[34:17], sign_mask_q);
     chi_shifted = (chi_value[20:17] != 4'h0) ? 17'h1ffff : chi_value[16:0];
   end
 
@@ -346,6 +365,10 @@ module update_datapath #(
     projection_q <= saturate(product[0][32:12]);
     variance_sum_q <= product[0][32:12];
     normal_q <= normal;
+    for (int value = 0; value < 16; value++) begin
+      index_low_q[value] <= normal[11:8] == 4'(value);
+      index_high_q[value] <= normal[15:12] == 4'(value);
+    end
     kalman0_full_q <= product[1][34:0];
     kalman1_full_q <= product[2][34:0];
     chi_full_q <= product[3][32:12];
@@ -366,7 +389,9 @@ module update_datapath #(
       residual_square_q[1] <= residual_square_q[0];
       exponent_q[0] <= exponent;
       exponent_q[1] <= exponent_q[0];
-      exponent_q[2] <= exponent_q[1];
+      for (int bit_index = 0; bit_index < 17; bit_index++) begin
+        sign_mask_q[bit_index] <= 5'(bit_index) >= exponent_q[1];
+      end
     end
     if (gain_load[0]) begin
       gain0_q[0] <= gain0;
@@ -398,6 +423,19 @@ module update_datapath #(
     end
   end
 
+  // Decode the exponent into one-hot shift steps, one copy for the gains and one for chi-square
+  // The decode runs a stage ahead, when the exponent moves to its last register, so the shift in cycle 14
+  // starts from flops. Synthesis merges equal flops, so each copy sits in its own block with the keep attribute.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (square_load) begin
+        shift_coarse_q[copy] <= 5'(1) << exponent_q[1][4:2];
+        shift_fine_q[copy] <= 4'(1) << exponent_q[1][1:0];
+      end
+    end
+  end
+
   assign chi = chi_q;
 
   // Apply the update, or keep the old state on a failed cut
@@ -408,6 +446,15 @@ module update_datapath #(
     add_saturate(x1_last, update_x1_q, 1'b0),
     add_saturate(x0_last, update_x0_q, 1'b0)
   };
-  assign state_out = failed ? state_stage[4] : state_new;
+  for (genvar third = 0; third < 3; third++) begin : g_state_out
+    assign state_out[30 * third +: 30] = failed[third] ? state_stage[4][30 * third +: 30] : state_new[30 * third +: 30];
+  end
+
+  // Check the decoded index and shift steps
+  index_one_hot: assert property (@(posedge clk) disable iff (rst)
+    index_low_q == 16'(1) << normal_q[11:8] && index_high_q == 16'(1) << normal_q[15:12]);
+  shift_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    square_load |=> shift_coarse_q[1] == shift_coarse_q[0] && shift_fine_q[1] == shift_fine_q[0]
+      && $onehot(shift_coarse_q[0]) && $onehot(shift_fine_q[0]));
 
 endmodule

@@ -12,7 +12,7 @@ verilator --lint-only -Wall --top-module kalman_worker \
   rtl/kalman_worker.sv rtl/update_datapath.sv rtl/multiplier_18x18.sv rtl/prefix_adder.sv rtl/recip_table.sv
 
 echo "worker_run: building the testbench"
-verilator --binary --timing -j 4 -Wno-fatal --top-module worker_tb -Mdir "$out/obj" -o worker_tb \
+verilator --binary --timing --assert -j 4 -Wno-fatal --top-module worker_tb -Mdir "$out/obj" -o worker_tb \
   tests/unit/worker_tb.sv rtl/kalman_worker.sv rtl/update_datapath.sv rtl/multiplier_18x18.sv \
   rtl/prefix_adder.sv rtl/recip_table.sv > "$out/verilator_build.log"
 
