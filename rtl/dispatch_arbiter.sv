@@ -23,6 +23,7 @@ module dispatch_arbiter #(
 
     // return register
     input  logic        return_continue,
+    input  logic [3:0]  return_continue_copy,
     input  logic        return_end,
     input  logic [2:0]  return_span,
     input  logic [1:0]  return_next_layer,
@@ -147,6 +148,7 @@ module dispatch_arbiter #(
 
     // Copy the pending flag for the crossbar's granted node register
     // Each copy selects the bypass for a quarter of that register's 256 bits, so no single net reaches them all.
+    // The crossbar's copies of the continue flag take the same quarters.
     for (genvar copy = 0; copy < 4; copy++) begin : g_second_copy
         (* keep *)
         always_ff @(posedge clk) begin
@@ -159,7 +161,7 @@ module dispatch_arbiter #(
             end
         end
 
-        assign grant_bypass_copy[copy] = turn_open && !second_pending_copy[copy] && return_continue;
+        assign grant_bypass_copy[copy] = turn_open && !second_pending_copy[copy] && return_continue_copy[copy];
     end
 
     always_ff @(posedge clk) begin

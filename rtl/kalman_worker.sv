@@ -9,6 +9,7 @@ module kalman_worker (
   input  logic [47:0]  issue_stub,
   input  logic [15:0]  issue_cut,
   output logic         result_valid,
+  output logic [3:0]   result_valid_copy,
   output logic [255:0] result_node,
   output logic         result_failed
 );
@@ -147,11 +148,25 @@ module kalman_worker (
   end
 
   // Load the result
+  // The valid flag has a copy for each quarter of the node word, which the
+  // crossbar's merge selects with it.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= phase[3] & valid_stage[4];
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_result_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        result_valid_copy[quarter] <= 1'b0;
+      end else begin
+        result_valid_copy[quarter] <= phase[3] & valid_stage[4];
+      end
     end
   end
 
@@ -175,5 +190,7 @@ module kalman_worker (
   // Check the copies
   failed_copies_agree: assert property (@(posedge clk) disable iff (rst)
     phase[1] |-> failed_q == {7{failed_q[0]}});
+  valid_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    result_valid_copy == {4{result_valid}});
 
 endmodule

@@ -115,11 +115,13 @@ module snowdrop_kfs #(
     logic [15:0]         issue_cut;
     logic [POOL-1:0]     issue_capture;
     logic [POOL-1:0]     result_valid;
+    logic [POOL*4-1:0]   result_valid_copy;
     logic [POOL*256-1:0] result_node;
     logic [POOL-1:0]     result_failed;
 
     logic [255:0]        return_node;
     logic                return_continue;
+    logic [3:0]          return_continue_copy;
     logic                return_end;
     logic [2:0]          return_span;
     logic [1:0]          return_next_layer;
@@ -216,6 +218,7 @@ module snowdrop_kfs #(
         .admit_entry         (admit_entry),
         .admit               (admit),
         .return_continue     (return_continue),
+        .return_continue_copy(return_continue_copy),
         .return_end          (return_end),
         .return_span         (return_span),
         .return_next_layer   (return_next_layer),
@@ -283,10 +286,12 @@ module snowdrop_kfs #(
         .issue_cut           (issue_cut),
         .issue_capture       (issue_capture),
         .result_valid        (result_valid),
+        .result_valid_copy   (result_valid_copy),
         .result_node         (result_node),
         .result_failed       (result_failed),
         .return_node         (return_node),
         .return_continue     (return_continue),
+        .return_continue_copy(return_continue_copy),
         .return_end          (return_end),
         .return_span         (return_span),
         .return_next_layer   (return_next_layer),
@@ -306,6 +311,7 @@ module snowdrop_kfs #(
             .issue_stub   (issue_stub),
             .issue_cut    (issue_cut),
             .result_valid (result_valid[worker]),
+            .result_valid_copy(result_valid_copy[4 * worker +: 4]),
             .result_node  (result_node[256 * worker +: 256]),
             .result_failed(result_failed[worker])
         );

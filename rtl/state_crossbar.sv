@@ -42,12 +42,14 @@ module state_crossbar #(
 
     // worker results
     input  logic [WORKERS-1:0]       result_valid,
+    input  logic [WORKERS*4-1:0]     result_valid_copy,
     input  logic [WORKERS*256-1:0]   result_node,
     input  logic [WORKERS-1:0]       result_failed,
 
     // return register
     output logic [255:0]             return_node,
     output logic                     return_continue,
+    output logic [3:0]               return_continue_copy,
     output logic                     return_end,
     output logic [2:0]               return_span,
     output logic [1:0]               return_next_layer,
@@ -65,6 +67,7 @@ module state_crossbar #(
     localparam int LO = 209;
     localparam logic [2:0] SKIPPED = 3'd7;
     localparam logic [31:0] BLOCK_COPY = {2'd3, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3, 2'd2, 2'd3, 2'd0, 2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd1, 2'd0};
+    localparam int LO_COPY = int'(BLOCK_COPY[2 * (LO / 16) +: 2]);
 
     // start covariances: r-phi 2048, 0, 2048 and r-z 8192, 0, 8192
     localparam logic [107:0] START_COVARIANCE = {18'd8192, 18'd0, 18'd8192, 18'd2048, 18'd0, 18'd2048};
@@ -74,8 +77,9 @@ module state_crossbar #(
     logic         granted_clk;
     logic         issue_clk;
     logic         slot_valid;
-    logic         from_store;
     logic         from_issue;
+    logic [7:0]   select_store;
+    logic [3:0]   select_issue;
     logic [1:0]   slot_layer;
     logic [7:0]   slot_address;
     logic [2:0]   slot_offset;
@@ -94,6 +98,7 @@ module state_crossbar #(
     logic [1:0]   parting_count;
 
     logic         issue_parting;
+    logic         issue_cut_slot;
     logic         issue_first;
     logic         issue_slot;
     logic [1:0]   issue_layer;
@@ -115,8 +120,6 @@ module state_crossbar #(
     end
 
     always_ff @(posedge clk) begin
-        from_store <= grant_parked;
-        from_issue <= grant_second;
         slot_layer <= grant_layer;
         slot_address <= grant_address;
         slot_offset <= grant_offset;
@@ -138,14 +141,35 @@ module state_crossbar #(
         end
     end
 
-    // Select the node word of the slot
-    always_comb begin
-        if (from_store) begin
-            source_node = store_read_data;
-        end else if (from_issue) begin
-            source_node = issue_node;
-        end else begin
-            source_node = granted_node;
+    // Select the node word of the slot with copies of the source decode
+    // Copy N of the issue select takes the blocks that BLOCK_COPY gives to copy N of the bypass grant, and copies
+    // 2N and 2N + 1 of the store select take their low and high bytes. The copies are equal flops, so each sits in
+    // its own block with the keep attribute. from_issue, which also steps lo for a second child, is the copy that
+    // selects lo's block, so that the field's two selects are one signal.
+    for (genvar copy = 0; copy < 8; copy++) begin : g_select_store
+        (* keep *)
+        always_ff @(posedge clk) begin
+            select_store[copy] <= grant_parked;
+        end
+    end
+
+    for (genvar copy = 0; copy < 4; copy++) begin : g_select_issue
+        (* keep *)
+        always_ff @(posedge clk) begin
+            select_issue[copy] <= grant_second;
+        end
+    end
+
+    assign from_issue = select_issue[LO_COPY];
+
+    for (genvar block = 0; block < 16; block++) begin : g_source
+        localparam int COPY = int'(BLOCK_COPY[2 * block +: 2]);
+
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            localparam int LOW = 16 * block + 8 * half;
+
+            assign source_node[LOW +: 8] = select_store[2 * COPY + half] ? store_read_data[LOW +: 8]
+                : select_issue[COPY] ? issue_node[LOW +: 8] : granted_node[LOW +: 8];
         end
     end
 
@@ -195,7 +219,16 @@ module state_crossbar #(
         issue_stub <= update_read_data;
     end
 
-    assign issue_cut = issue_node[SLOT] ? cut_slot1 : cut_slot0;
+    // Copy the slot bit for the cut select, which the slot's node counters would otherwise share
+    // The copy loads on the free-running clock under the same enable, so synthesis cannot merge it into the
+    // issue register, whose other bits keep their enable decodes.
+    always_ff @(posedge clk) begin
+        if (slot_valid) begin
+            issue_cut_slot <= next_issue_node[SLOT];
+        end
+    end
+
+    assign issue_cut = issue_cut_slot ? cut_slot1 : cut_slot0;
 
     // Mark a first child whose sibling reads the same layer after it
     always_ff @(posedge clk) begin
@@ -214,12 +247,16 @@ module state_crossbar #(
     assign issue_capture = capture_turn[WORKERS-1:0];
 
     // Merge the worker results
+    // Each quarter of a worker's node word is selected by its own copy of the worker's valid flag.
     always_comb begin
         merged_node = '0;
         merged_valid = 1'b0;
         merged_failed = 1'b0;
         for (int worker = 0; worker < WORKERS; worker++) begin
-            merged_node = merged_node | (result_node[256 * worker +: 256] & {256{result_valid[worker]}});
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                merged_node[64 * quarter +: 64] = merged_node[64 * quarter +: 64]
+                    | (result_node[256 * worker + 64 * quarter +: 64] & {64{result_valid_copy[4 * worker + quarter]}});
+            end
             merged_valid = merged_valid | result_valid[worker];
             merged_failed = merged_failed | (result_valid[worker] & result_failed[worker]);
         end
@@ -250,22 +287,52 @@ module state_crossbar #(
     end
 
     // Load the return register
+    (* keep *)
     always_ff @(posedge clk) begin
         if (rst) begin
             return_continue <= 1'b0;
+        end else begin
+            return_continue <= merged_valid && !merged_failed && has_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
             return_end <= 1'b0;
             return_cut <= 1'b0;
         end else begin
-            return_continue <= merged_valid && !merged_failed && has_next;
             return_end <= merged_valid && (merged_failed || !has_next);
             return_cut <= merged_valid && merged_failed && has_next;
         end
     end
 
+    // Copy the continue flag for the arbiter's bypass grant copies
+    // Synthesis folds each grant copy into the bypass select of its blocks of the granted node register, which
+    // would hang every block on the one flag.
+    for (genvar copy = 0; copy < 4; copy++) begin : g_continue
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                return_continue_copy[copy] <= 1'b0;
+            end else begin
+                return_continue_copy[copy] <= merged_valid && !merged_failed && has_next;
+            end
+        end
+    end
+
+    // Keep the node's layer field apart from the equal next layer, which loads every row of the parked queue
+    (* keep *)
     always_ff @(posedge clk) begin
         return_node <= merged_node;
         return_node[LAYER +: 2] <= next_layer;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
         return_next_layer <= next_layer;
+    end
+
+    always_ff @(posedge clk) begin
         return_next_address <= merged_node[PATH + 11 * next_layer +: 8];
         return_next_code <= merged_node[PATH + 11 * next_layer + 8 +: 3];
         return_span <= 3'd1 << parting_count;
@@ -350,6 +417,12 @@ module state_crossbar #(
         issue_valid |-> layer_counted[{issue_slot, issue_first ? 2'd0 : issue_layer}]);
     cut_node_counted: assert property (@(posedge clk) disable iff (rst)
         return_cut |-> layer_counted[{return_node[SLOT], return_next_layer}]);
+    source_copies_agree: assert property (@(posedge clk) disable iff (rst)
+        select_store == {8{select_store[0]}} && select_issue == {4{select_issue[0]}});
+    continue_copies_agree: assert property (@(posedge clk) disable iff (rst)
+        return_continue_copy == {4{return_continue}});
+    cut_slot_agrees: assert property (@(posedge clk) disable iff (rst)
+        issue_valid |-> issue_cut_slot == issue_node[SLOT]);
     second_stub_matches_path: assert property (@(posedge clk) disable iff (rst)
         (slot_valid && from_issue) |-> (issue_node[LAYER +: 2] == slot_layer && issue_node[PATH + 11 * slot_layer +: 8] + {5'd0, slot_offset} == slot_address));
 

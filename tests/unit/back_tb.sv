@@ -69,10 +69,12 @@ module back_tb;
     logic [15:0]         issue_cut;
     logic [WORKERS-1:0]  issue_capture;
     logic [WORKERS-1:0]  result_valid;
+    logic [WORKERS*4-1:0] result_valid_copy;
     logic [WORKERS*256-1:0] result_node;
     logic [WORKERS-1:0]  result_failed;
     logic [255:0]        return_node;
     logic                return_continue;
+    logic [3:0]          return_continue_copy;
     logic                return_end;
     logic [2:0]          return_span;
     logic [1:0]          return_next_layer;
@@ -92,7 +94,8 @@ module back_tb;
         .seed_out_path(seed_out_path), .seed_out_candidates(seed_out_candidates),
         .seed_out_slot(seed_out_slot),
         .admit_room(admit_room), .admit_entry(admit_entry), .admit(admit),
-        .return_continue(return_continue), .return_end(return_end), .return_span(return_span),
+        .return_continue(return_continue), .return_continue_copy(return_continue_copy),
+        .return_end(return_end), .return_span(return_span),
         .return_next_layer(return_next_layer), .return_next_address(return_next_address),
         .return_next_code(return_next_code),
         .grant_second(grant_second), .grant_bypass(grant_bypass), .grant_bypass_copy(grant_bypass_copy), .grant_parked(grant_parked),
@@ -120,8 +123,9 @@ module back_tb;
         .cut_slot0(CUT0), .cut_slot1(CUT1),
         .issue_valid(issue_valid), .issue_node(issue_node), .issue_stub(issue_stub),
         .issue_cut(issue_cut), .issue_capture(issue_capture),
-        .result_valid(result_valid), .result_node(result_node), .result_failed(result_failed),
-        .return_node(return_node), .return_continue(return_continue), .return_end(return_end),
+        .result_valid(result_valid), .result_valid_copy(result_valid_copy), .result_node(result_node),
+        .result_failed(result_failed), .return_node(return_node), .return_continue(return_continue),
+        .return_continue_copy(return_continue_copy), .return_end(return_end),
         .return_span(return_span), .return_next_layer(return_next_layer),
         .return_next_address(return_next_address), .return_next_code(return_next_code),
         .layer_pending(layer_pending)
@@ -132,6 +136,7 @@ module back_tb;
             .clk(clk), .rst(rst), .issue_capture(issue_capture[worker]),
             .issue_valid(issue_valid), .issue_node(issue_node), .issue_stub(issue_stub),
             .issue_cut(issue_cut), .result_valid(result_valid[worker]),
+            .result_valid_copy(result_valid_copy[4 * worker +: 4]),
             .result_node(result_node[256 * worker +: 256]), .result_failed(result_failed[worker])
         );
     end

@@ -11,6 +11,7 @@ module back_worker_model (
     input  logic [47:0]  issue_stub,
     input  logic [15:0]  issue_cut,
     output logic         result_valid,
+    output logic [3:0]   result_valid_copy,
     output logic [255:0] result_node,
     output logic         result_failed
 );
@@ -53,6 +54,7 @@ module back_worker_model (
     end
 
     assign result_valid = stage[DEPTH - 1][257];
+    assign result_valid_copy = {4{result_valid}};
     assign result_failed = stage[DEPTH - 1][256];
     assign result_node = stage[DEPTH - 1][255:0];
 

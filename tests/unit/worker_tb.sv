@@ -22,6 +22,7 @@ module worker_tb;
   logic [47:0]  issue_stub;
   logic [15:0]  issue_cut;
   logic         result_valid;
+  logic [3:0]   result_valid_copy;
   logic [255:0] result_node;
   logic         result_failed;
 
@@ -46,6 +47,7 @@ module worker_tb;
     .issue_stub,
     .issue_cut,
     .result_valid,
+    .result_valid_copy,
     .result_node,
     .result_failed
   );
@@ -65,6 +67,13 @@ module worker_tb;
 
   // Compare every output cycle with the expected slot
   always @(negedge clk) begin
+    if (!rst && result_valid_copy !== {4{result_valid}}) begin
+      failures++;
+      if (failures <= 10) begin
+        $display("worker_tb: result_valid_copy %b against result_valid %b at edge %0d", result_valid_copy,
+                 result_valid, edge_number);
+      end
+    end
     if (pending.size() > 0 && pending[0].edge_number + longint'(LATENCY) == edge_number) begin
       if (result_valid !== 1'b1 || result_node !== pending[0].node || result_failed !== pending[0].failed) begin
         failures++;
