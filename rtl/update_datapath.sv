@@ -450,9 +450,9 @@ module update_datapath #(
     assign state_out[30 * third +: 30] = failed[third] ? state_stage[4][30 * third +: 30] : state_new[30 * third +: 30];
   end
 
-  // Check the decoded index and shift steps
+  // Check the decoded index in the table's cycle, and the shift steps after each load
   index_one_hot: assert property (@(posedge clk) disable iff (rst)
-    index_low_q == 16'(1) << normal_q[11:8] && index_high_q == 16'(1) << normal_q[15:12]);
+    phase[1] |-> index_low_q == 16'(1) << normal_q[11:8] && index_high_q == 16'(1) << normal_q[15:12]);
   shift_copies_agree: assert property (@(posedge clk) disable iff (rst)
     square_load |=> shift_coarse_q[1] == shift_coarse_q[0] && shift_fine_q[1] == shift_fine_q[0]
       && $onehot(shift_coarse_q[0]) && $onehot(shift_fine_q[0]));
