@@ -220,6 +220,105 @@ and the grant drives one clock gate instead of 64 enable selects. The
 figures are given with those of the reorder buffer under Fan-out of the
 merge and drain.
 
+Fan-out of the issue and return buses
+-------------------------------------
+
+In the synthesized netlist of flow run 8 the crossbar's source decode and
+return flags, and each worker's ``result_valid``, drove up to 477 loads.
+Since commit 607c275 each of them has copies with the same reset and load,
+and each copy drives one group of the loads. Every copy carries the
+``keep`` attribute. The store and issue selects use the block groups of
+``BLOCK_COPY``, so each copy serves the same part of the issue bus as the
+bypass grant copy of that group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Loads of each copy
+     - Loads kept by the original
+   * - ``from_store``
+     - ``select_store`` (eight)
+     - the low or the high byte of the four blocks of one group
+     - none, the register is gone
+   * - ``from_issue``
+     - ``select_issue`` (four)
+     - the four blocks of one group
+     - ``from_issue`` is the copy of the group that holds ``lo``, and also
+       steps ``lo`` and marks a parting first child
+   * - ``return_continue``
+     - ``return_continue_copy`` (four)
+     - the arbiter's ``grant_bypass_copy`` of the same number, which
+       synthesis folds into the bypass select of its group
+     - the grant order, parking and the stub read select
+   * - ``result_valid`` of each worker
+     - ``result_valid_copy`` (four)
+     - one quarter of the worker's node word in the merge
+     - the merged valid and failed flags
+   * - ``issue_node[201]`` (slot)
+     - ``issue_cut_slot``
+     - the select of ``issue_cut``
+     - the layer counts
+
+``issue_cut_slot`` loads on the free-running clock under the issue
+register's enable, so it equals the issue register's slot bit whenever
+that register holds a slot, and synthesis cannot merge the two. The node's layer field ``return_node[200:199]`` and
+``return_next_layer`` hold the same value, and synthesis merged them, so
+the queue's 64 rows hung on the node's field. Both now carry the
+``keep`` attribute.
+
+The figures below come from the commands under Fan-out of the merge and
+drain with ``MODULE=state_crossbar`` and ``MODULE=dispatch_arbiter``, and
+with ``FANOUT_PORTS=1``, which also counts the loads of the unit's input
+ports, since a unit synthesized alone sees its neighbours' registers as
+ports. Before is commit ed9c8e6 and after is commit 607c275.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Crossbar before
+     - Crossbar after
+     - Arbiter before
+     - Arbiter after
+   * - area (um2)
+     - 539.2
+     - 545.2
+     - 484.4
+     - 481.9
+   * - flops
+     - 900
+     - 917
+     - 1,092
+     - 1,092
+   * - clock gates
+     - 7
+     - 10
+     - 68
+     - 68
+   * - most loads on one flop
+     - 402 (``from_store``)
+     - 65 (a copy of the store select)
+     - 34 (``second_pending``)
+     - 35 (``second_pending``)
+   * - worst path
+     - 317.6 ps, 6 cells, into a layer count
+     - 332.1 ps, 7 cells (1 buffer), into a layer count
+     - 374.3 ps, 11 cells (3 buffers), into the credits
+     - 378.9 ps, 9 cells (3 buffers), into the parked count
+
+In the crossbar each ``result_valid`` port has 260 loads before and each
+``result_valid_copy`` port 64 to 66 after. From the source decode into
+the issue register, the worst path takes 250.0 ps through 5 cells (1
+buffer) from ``from_issue`` before, and 262.9 ps through 6 cells (2
+buffers) from a copy of the issue select after, with the same 4 logic
+cells. The worst paths of both units run into the layer counts and the
+arbiter's counters, which the change does not touch, and move with ABC's
+mapping. The arbiter's ports ``return_next_layer``, ``return_next_address``
+and ``return_next_code`` keep 66 loads each (the 64 queue rows, the
+prefetch and the stub read select).
+
 Layer counts
 ------------
 
@@ -487,6 +586,14 @@ Assertions
      - every copy of ``merge_entry``, ``head``, ``merge_valid``,
        ``forward_hit``, ``skid_valid`` and ``abort_pending`` equals the
        original
+   * - ``source_copies_agree``, ``continue_copies_agree``
+     - ``state_crossbar``
+     - every copy of the store and issue selects equals copy 0, and every
+       copy of ``return_continue`` equals the original
+   * - ``cut_slot_agrees``
+     - ``state_crossbar``
+     - while the issue register holds a slot, ``issue_cut_slot`` equals its
+       slot bit
    * - ``pending_no_underflow``, ``skid_never_overruns``
      - ``reorder_buffer``
      - the pending count and the skid register are never overrun
@@ -513,6 +620,13 @@ of the head pointer counting by two, and ``flag_copies_agree`` with one
 copy of ``merge_valid`` held low (cycle 33), of ``forward_hit`` held low
 (cycle 34), of ``skid_valid`` never set (cycle 2058) or of
 ``abort_pending`` cleared in reset (cycle 7).
+
+The assertions on the crossbar's copies of commit 607c275 were each seen
+to fail in the same unit test, on a spoiled copy of ``state_crossbar.sv``:
+``source_copies_agree`` in cycle 9 with issue copy 1 never set and in
+cycle 38 with store copy 6 never set, ``continue_copies_agree`` in cycle 31
+with copy 3 set on a failed return, and ``cut_slot_agrees`` in cycle 15
+with the copy taken from the bit below the slot bit.
 
 The layer count assertions were each seen to fail in the unit test on a
 spoiled copy of ``state_crossbar.sv`` at commit 50cf9cb: ``count_in_range``

@@ -803,6 +803,33 @@ test, and is listed here with that reason.
        387, 198 and 102 loads, ``skid_valid`` 197, ``forward_hit`` 195,
        ``merge_valid`` 191, ``abort_pending`` 99, and the copy of the head
        pointer that synthesis made for the counts' read port 164 and 148.
+   * - 17055f2, ed7b77c
+     - Each datapath decodes its exponent into one-hot shift steps (two
+       copies) and the gains' overflow mask when the exponent reaches its
+       last register, and registers the reciprocal table's index as two
+       one-hot nibbles beside the normalised variance. The worker keeps
+       seven copies of the cut decision, three for the thirds of each
+       datapath's state and one for the result. Cycle counts and results
+       are unchanged.
+     - The same netlist, in which each worker's last exponent registers
+       drove 85 to 209 loads a bit through the shifts of the gains and
+       of chi-square, ``normal_q[11:8]`` 79 to 138 through the table, and
+       ``failed_q[0]`` and ``failed_q[1]`` 133 to 186 through the
+       failure select.
+   * - 607c275
+     - The crossbar decodes the slot's source into eight copies of the
+       store select and four of the issue select, by the block groups of
+       the bypass grant copies, and gives the arbiter four copies of
+       ``return_continue`` for those grant copies. Each worker gives the
+       merge four copies of ``result_valid``, one for each quarter of its
+       node word. The cut select takes its own copy of the slot bit, and
+       the node's layer field is kept apart from ``return_next_layer``.
+       Cycle counts and tracks are unchanged.
+     - The same netlist: ``from_store`` drove 477 loads, ``from_issue``
+       236, ``return_continue`` 159 (126 of them in the granted node's
+       bypass select), each worker's ``result_valid`` 258 in the merge,
+       and ``return_node[200:199]``, merged with ``return_next_layer``,
+       75 and 74.
 
 The two changes of commits 975061e and 53102e4 have been synthesized and
 timed only unit by unit, without wires (dispatch document, section
@@ -810,6 +837,14 @@ Fan-out of the merge and drain), and not yet in a flow run. On its own the arbit
 loses 39.4 um2 and the reorder buffer gains 31.4 um2, and no flop of
 either unit drives more than 57 loads. The log of every bench run is the
 same as at commit 9433b1a.
+
+The changes of commits 17055f2 and 607c275 have likewise been synthesized
+and timed only unit by unit (worker document, section Fan-out, and
+dispatch document, section Fan-out of the issue and return buses). On its
+own the worker loses 60.1 um2 and the crossbar gains 6.0 um2, and no flop
+of either unit drives more than 65 loads. The decode of the table index
+adds one AND of four bits to cycle 5 of the update. The log of every
+bench run is the same as at commit ed9c8e6.
 
 At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
 um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3

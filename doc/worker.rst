@@ -50,6 +50,11 @@ Ports
      - out
      - 1
      - high for the one cycle after the result register is loaded
+   * - ``result_valid_copy``
+     - out
+     - 4
+     - four copies of ``result_valid``, one for each quarter of
+       ``result_node`` in the crossbar's merge
    * - ``result_node``
      - out
      - 256
@@ -91,7 +96,8 @@ slot, in its phase, and holds its value for the four cycles up to the next
 slot's write. A value that is read later than that is
 copied forward in the same phase, so the covariance gains ``g0`` and ``g1``
 pass through four registers, the residual through four, the exponent through
-three and the squared residual through two. The incoming state, chi-square,
+two and then its decoded form (section Fan-out), and the squared residual
+through two. The incoming state, chi-square,
 hits, cut and the other node fields pass through the capture register and
 four stage registers.
 
@@ -175,9 +181,9 @@ Stage contents
      - clamp ``S`` to 1 .. 131071 and normalise it to ``Sn`` and ``e``,
        final add of ``rr``
    * - 6
-     - table lookup ``y0 = T[idx]``, an OR of the 256 entries under their
-       index decodes, loaded into multiplier 1 with the negated Booth
-       digits of ``Sn``
+     - table lookup ``y0 = T[idx]``, an OR of the 256 entries, each under
+       the AND of one bit of each one-hot nibble of ``idx``, loaded into
+       multiplier 1 with the negated Booth digits of ``Sn``
    * - 7, 8
      - first Newton product and its final add, which gives ``d`` and loads
        it into multiplier 3
@@ -248,9 +254,113 @@ reference model:
   residual square is clamped from a flag set in cycle 4.
 * A gain product shifted right by ``e`` fits 18 bits exactly when bits
   ``17 + e`` to 33 of the unshifted product equal its sign bit. In cycle 14
-  this test reads the unshifted product under a 17-bit mask decoded from
-  ``e``, in parallel with the shift, and only the final selection follows
-  both.
+  this test reads the unshifted product under a 17-bit mask, registered
+  with the exponent, in parallel with the shift, and only the final
+  selection follows both.
+* ``e`` is at most 16, so bits 0 to 17 of a gain product shifted right by
+  ``e`` come from bits 0 to 33 of the product and never from beyond its
+  sign bit (bit 34). The shift therefore needs no sign fill.
+
+Fan-out
+-------
+
+A register that selects a whole word, or that feeds a wide decode, is
+split so that no flop of the worker drives more than about 64 loads. Each
+split keeps every cycle count and result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Form
+     - Loads
+   * - last exponent register
+     - ``shift_coarse_q`` and ``shift_fine_q``, the one-hot steps ``e / 4``
+       (five bits) and ``e mod 4`` (four bits), one copy for the two gains
+       and one for chi-square, and ``sign_mask_q``, the gains' overflow
+       mask. All three are decoded from ``exponent_q[1]`` and loaded when
+       it moves on.
+     - the shift of each gain or of chi-square, two levels of AND-OR
+       selects
+   * - table index, ``normal_q[15:8]``
+     - ``index_low_q`` and ``index_high_q``, the one-hot nibbles of
+       ``Sn[11:8]`` and ``Sn[15:12]``, loaded in every cycle beside
+       ``normal_q``
+     - each table entry's select is the AND of one bit of each
+   * - ``failed_q``
+     - seven copies: three for each datapath, one for each third of its
+       state (bits 29:0, 59:30 and 89:60 of ``state_out``), and one for the
+       result's chi-square, hits and ``result_failed``
+     - the failure select of its part
+   * - ``result_valid``
+     - four copies in ``result_valid_copy``
+     - one quarter of ``result_node`` in the crossbar's merge
+
+Moving the two decodes a stage ahead keeps every cycle's boundaries. The
+exponent's decode sits between its second and last registers, where there
+is no other logic, and leaves cycle 14 with the two levels of selects and
+the saturation. The index decode adds
+one AND of four bits to the normalisation in cycle 5, and the table in
+cycle 6 then needs only an AND of two register bits for each entry. The
+copies of ``failed_q`` and ``result_valid`` are equal flops and carry the
+``keep`` attribute, as do the two copies of the shift steps.
+
+You can synthesize the worker alone as the flow does, with the kit's SS
+Liberty, and time it without wires against the core clock::
+
+    MODULE=kalman_worker MODULE_NETLIST=build/module/worker.v \
+        yosys -c scripts/module_synth.tcl
+    MODULE=kalman_worker MODULE_NETLIST=build/module/worker.v \
+        MODULE_ODB=build/module/worker.odb openroad -no_splash -exit scripts/module_timing.tcl
+    FANOUT_ODB=build/module/worker.odb FANOUT_LIMIT=64 \
+        openroad -no_splash -exit scripts/register_fanout.tcl
+
+Before is commit ed9c8e6, whose worker is that of commit 9433b1a, and
+after is commit 607c275. A path's cells include the buffers that ABC
+inserts, given in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - area (um2)
+     - 3,513.7
+     - 3,453.6
+   * - flops
+     - 3,979
+     - 4,093
+   * - flops over 64 loads
+     - 20
+     - 0
+   * - most loads on one flop
+     - 210 (``exponent_q[2][1]`` of r-phi)
+     - 63 (a coarse shift step)
+   * - worst path
+     - 545.9 ps, 15 cells (2), multiplier 1 of r-z into ``addend_q[0]``
+     - 564.1 ps, 16 cells (3), multiplier 1 of r-phi into ``update_x1_q``
+   * - from the exponent into the gains and chi-square
+     - 506.3 ps, 13 cells (7)
+     - 375.1 ps, 7 cells (2), from a coarse step
+   * - from the table index into multiplier 1
+     - 493.3 ps, 13 cells (2), from ``normal_q``
+     - 446.9 ps, 10 cells (3), from ``index_low_q``
+   * - from ``variance_sum_q`` into cycle 5's registers
+     - 521.1 ps, 13 cells (1), into ``normal_q``
+     - 534.4 ps, 11 cells (1), into ``index_low_q``
+   * - from the cut decision into the result
+     - 313.8 ps, 9 cells (2)
+     - 278.6 ps, 6 cells (3)
+
+The deepest path into cycle 5's registers has 15 cells before and after.
+The reciprocal table alone maps to 90.5 um2 with a binary index and to
+74.0 um2 with the one-hot nibbles. ABC trades the slack of paths far below
+the clock period for area, so paths that the change does not touch move
+from one synthesis to the next. The worst path above is one of them: two
+netlists of the worker that differ only by the four flops of
+``result_valid_copy`` (commits 17055f2 and 607c275) put it at 581.0 ps and
+564.1 ps, and their other endpoints differ by up to 169 ps.
 
 Verification
 ------------
@@ -266,3 +376,34 @@ innovation variances, saturated residuals and increments, cuts on both
 sides of the increment, idle slots and gaps, every capture phase after
 reset, and resets with slots in flight. Every segment after a reset starts
 with a valid slot, so a capture in the first cycle after reset is checked.
+The testbench also checks that ``result_valid_copy`` equals
+``result_valid`` in every cycle outside reset, and it is built with the
+worker's assertions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Checks
+   * - ``failed_copies_agree``
+     - ``kalman_worker``
+     - after each load, every copy of ``failed_q`` equals copy 0
+   * - ``valid_copies_agree``
+     - ``kalman_worker``
+     - every copy of ``result_valid`` equals the original
+   * - ``index_one_hot``
+     - ``update_datapath``
+     - in the table's cycle of each slot, the index nibbles are the one-hot
+       forms of ``normal_q[11:8]`` and ``normal_q[15:12]``
+   * - ``shift_copies_agree``
+     - ``update_datapath``
+     - after each load, the two copies of the shift steps are equal and
+       one-hot
+
+Each was seen to fail once in this testbench on a spoiled copy of the
+worker: ``failed_copies_agree`` at 32 ns with one copy held low,
+``valid_copies_agree`` at 27 ns with one copy held low, ``index_one_hot``
+at 77 ns with one bit of the low nibble never set, and
+``shift_copies_agree`` at 15 ns with one copy's fine step decoded from the
+first exponent register.
