@@ -559,7 +559,9 @@ The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
 (100%) of the RTL of commit 9eae8c1, with no exclusion. The same command
 on an export of commit 53102e4, after the copies of the arbiter's and the
 reorder buffer's selects, reached 1178 of 1178 lines and 453 of 453
-branches. The table below
+branches, and on an export of commit ed7b77c, after the decoded registers
+and copies of the workers and the crossbar, 1215 of 1215 lines and 464 of
+464 branches. The table below
 is the last run with every bench run in, at commit 8a157a7 on the RTL
 before the ring screen.
 
@@ -681,6 +683,17 @@ row, which the working copy leaves with nothing to fail.
        drawn in the changed code, ``half_open[1]`` stuck at 0 in
        ``reorder_buffer.sv``, is caught by ``capacity``
      - working copy without the failing run, 710 s
+   * - ed7b77c (decoded registers and copies of the workers and the
+       crossbar)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control), those of commit 60ad80a; the
+       four mutants drawn in the changed code (a table entry's select
+       stuck at 1, a bit of the index decode stuck at 0, ``!from_issue``
+       stuck at 0 in the parting mark, and ``merged_valid &&
+       !merged_failed`` stuck at 1 in ``return_continue``) are caught by
+       ``basic``, ``random``, ``parting`` and ``empty``
+     - working copy without the failing run, 702 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track
