@@ -120,9 +120,17 @@ module state_crossbar #(
     end
 
     always_ff @(posedge clk) begin
-        slot_layer <= grant_layer;
         slot_address <= grant_address;
         slot_offset <= grant_offset;
+    end
+
+    // Load the slot's layer on a grant only
+    // The stream front registers the same layer for its bank data select, and synthesis would merge the two and hang
+    // that select on the crossbar's flop. The layer is read only in the cycle after a grant.
+    always_ff @(posedge clk) begin
+        if (grant_second || grant_bypass || grant_parked || grant_seed) begin
+            slot_layer <= grant_layer;
+        end
     end
 
     clock_gate u_granted_gate (
@@ -376,7 +384,7 @@ module state_crossbar #(
         end else begin : g_later
             assign enter = issue_valid && issue_has_next && {issue_slot, issue_next_layer} == 3'(index);
             assign leave_issue = issue_valid && !issue_parting && !issue_first && {issue_slot, issue_layer} == 3'(index);
-            assign leave_cut = return_cut && {return_node[SLOT], return_next_layer} == 3'(index);
+            assign leave_cut = return_cut && {return_node[SLOT], return_node[LAYER +: 2]} == 3'(index);
         end
 
         assign step = {2'd0, enter} - {2'd0, leave_issue} - {2'd0, leave_cut};
