@@ -263,16 +263,22 @@ bypass grant copy of that group.
 
 ``issue_cut_slot`` loads on the free-running clock under the issue
 register's enable, so it equals the issue register's slot bit whenever
-that register holds a slot, and synthesis cannot merge the two. The node's layer field ``return_node[200:199]`` and
-``return_next_layer`` hold the same value, and synthesis merged them, so
-the queue's 64 rows hung on the node's field. Both now carry the
-``keep`` attribute.
+that register holds a slot, and synthesis cannot merge the two. The
+node's layer field ``return_node[200:199]`` and ``return_next_layer`` hold
+the same value, and synthesis merged them, so the queue's 64 rows hung on
+the node's field. Both now carry the ``keep`` attribute, and the layer
+counts read the node's field. For the same reason ``slot_layer`` loads
+only in a grant cycle since commit bcc139e: the stream front registers the
+same grant layer as ``update_layer`` for its bank data select, and a
+synthesis of the whole design merged the two into one flop of 229 and 134
+loads. ``slot_layer`` is read only in the cycle after a grant.
 
 The figures below come from the commands under Fan-out of the merge and
 drain with ``MODULE=state_crossbar`` and ``MODULE=dispatch_arbiter``, and
 with ``FANOUT_PORTS=1``, which also counts the loads of the unit's input
 ports, since a unit synthesized alone sees its neighbours' registers as
-ports. Before is commit ed9c8e6 and after is commit 607c275.
+ports. Before is commit ed9c8e6, and after is commit bcc139e for the
+crossbar and 607c275 for the arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +290,7 @@ ports. Before is commit ed9c8e6 and after is commit 607c275.
      - Arbiter after
    * - area (um2)
      - 539.2
-     - 545.2
+     - 536.6
      - 484.4
      - 481.9
    * - flops
@@ -304,14 +310,14 @@ ports. Before is commit ed9c8e6 and after is commit 607c275.
      - 35 (``second_pending``)
    * - worst path
      - 317.6 ps, 6 cells, into a layer count
-     - 332.1 ps, 7 cells (1 buffer), into a layer count
+     - 335.2 ps, 7 cells, into a layer count
      - 374.3 ps, 11 cells (3 buffers), into the credits
      - 378.9 ps, 9 cells (3 buffers), into the parked count
 
 In the crossbar each ``result_valid`` port has 260 loads before and each
 ``result_valid_copy`` port 64 to 66 after. From the source decode into
 the issue register, the worst path takes 250.0 ps through 5 cells (1
-buffer) from ``from_issue`` before, and 262.9 ps through 6 cells (2
+buffer) from ``from_issue`` before, and 263.0 ps through 6 cells (2
 buffers) from a copy of the issue select after, with the same 4 logic
 cells. The worst paths of both units run into the layer counts and the
 arbiter's counters, which the change does not touch, and move with ABC's

@@ -816,20 +816,23 @@ test, and is listed here with that reason.
        of chi-square, ``normal_q[11:8]`` 79 to 138 through the table, and
        ``failed_q[0]`` and ``failed_q[1]`` 133 to 186 through the
        failure select.
-   * - 607c275
+   * - 607c275, bcc139e
      - The crossbar decodes the slot's source into eight copies of the
        store select and four of the issue select, by the block groups of
        the bypass grant copies, and gives the arbiter four copies of
        ``return_continue`` for those grant copies. Each worker gives the
        merge four copies of ``result_valid``, one for each quarter of its
-       node word. The cut select takes its own copy of the slot bit, and
-       the node's layer field is kept apart from ``return_next_layer``.
-       Cycle counts and tracks are unchanged.
+       node word. The cut select takes its own copy of the slot bit, the
+       node's layer field is kept apart from ``return_next_layer``, and
+       the slot's layer loads on a grant only. Cycle counts and tracks are
+       unchanged.
      - The same netlist: ``from_store`` drove 477 loads, ``from_issue``
        236, ``return_continue`` 159 (126 of them in the granted node's
        bypass select), each worker's ``result_valid`` 258 in the merge,
        and ``return_node[200:199]``, merged with ``return_next_layer``,
-       75 and 74.
+       75 and 74. A synthesis of the whole design at commit fd028ab then
+       merged the slot's layer with the stream front's equal
+       ``update_layer``, at 229 and 134 loads.
 
 The two changes of commits 975061e and 53102e4 have been synthesized and
 timed only unit by unit, without wires (dispatch document, section
@@ -838,13 +841,24 @@ loses 39.4 um2 and the reorder buffer gains 31.4 um2, and no flop of
 either unit drives more than 57 loads. The log of every bench run is the
 same as at commit 9433b1a.
 
-The changes of commits 17055f2 and 607c275 have likewise been synthesized
-and timed only unit by unit (worker document, section Fan-out, and
-dispatch document, section Fan-out of the issue and return buses). On its
-own the worker loses 60.1 um2 and the crossbar gains 6.0 um2, and no flop
-of either unit drives more than 65 loads. The decode of the table index
-adds one AND of four bits to cycle 5 of the update. The log of every
-bench run is the same as at commit ed9c8e6.
+The changes of commits 17055f2, 607c275 and bcc139e have likewise been
+synthesized and timed unit by unit (worker document, section Fan-out, and
+dispatch document, section Fan-out of the issue and return buses), and
+not yet in a flow run. On its own the worker loses 60.1 um2 and the
+crossbar 2.6 um2, and no flop of either unit drives more than 65 loads.
+The decode of the table index adds one AND of four bits to cycle 5 of the
+update. The log of every bench run is the same as at commit ed9c8e6.
+
+The same synthesis script run on the whole design at commit bcc139e
+(``MODULE=snowdrop_kfs``), which is not the flow's synthesis, gives
+144,554 cells and 26,919.3 um2 with the SRAMs, and 69 flop nets over 64
+loads against 156 in flow run 8: 36 in the stub screen, the core and
+fabric reset registers (717 and 102), the stream front's ``update_layer``
+(192 and 96), two address bits of the configuration registers (135 and
+72), five copies that synthesis makes of the intakes' skid flags (98 and
+226), 21 in the crossbar at 65 or 66 (the store selects, ``from_issue``
+and the next layer, address and code, whose 64 loads are the parked
+queue's rows) and one copy of ``failed_q`` at 72.
 
 At commit 3472715 the flow's synthesis gives 153,293 cells and 27,482.5
 um2 with the SRAMs (26,402 flops), against 165,963 cells and 28,376.3

@@ -561,7 +561,8 @@ on an export of commit 53102e4, after the copies of the arbiter's and the
 reorder buffer's selects, reached 1178 of 1178 lines and 453 of 453
 branches, and on an export of commit ed7b77c, after the decoded registers
 and copies of the workers and the crossbar, 1215 of 1215 lines and 464 of
-464 branches. The table below
+464 branches (1217 of 1217 and 466 of 466 at commit bcc139e). The table
+below
 is the last run with every bench run in, at commit 8a157a7 on the RTL
 before the ring screen.
 
@@ -694,6 +695,11 @@ row, which the working copy leaves with nothing to fail.
        !merged_failed`` stuck at 1 in ``return_continue``) are caught by
        ``basic``, ``random``, ``parting`` and ``empty``
      - working copy without the failing run, 702 s
+   * - bcc139e (the slot's layer loaded on a grant)
+     - 26 of 30
+     - 18 of 20
+     - the same draw and survivors as at commit ed7b77c
+     - working copy without the failing run, 703 s
 
 At commit 8a157a7 an inverted bit 11 of a table entry in worker 2's r-z
 datapath was among the caught mutants, and failed ``homes`` with 14 track

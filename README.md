@@ -32,8 +32,8 @@ with its reason in the specification's section on the freeze:
   unit only;
 - the workers' exponent and table index are decoded a stage ahead into
   one-hot registers, and the workers' and the crossbar's wide selects are
-  split into kept copies (commits 17055f2 and 607c275), also synthesized
-  and timed unit by unit only;
+  split into kept copies (commits 17055f2, 607c275 and bcc139e), also
+  synthesized and timed unit by unit only;
 - each layer's stub half is released as soon as no node of its event can
   read that layer (commit 50cf9cb), which brings the bench case `screen`
   from 431.6 to 416.9 cycles per event.
