@@ -592,7 +592,10 @@ The other eleven runs reached 1061 of 1061 lines and 427 of 427 branches
 (100%) of the RTL of commit 9eae8c1, with no exclusion. The same command
 on an export of commit 53102e4, after the copies of the arbiter's and the
 reorder buffer's selects, reached 1178 of 1178 lines and 453 of 453
-branches. The table below
+branches, and on an export of commit ed7b77c, after the decoded registers
+and copies of the workers and the crossbar, 1215 of 1215 lines and 464 of
+464 branches (1217 of 1217 and 466 of 466 at commit bcc139e). The table
+below
 is the last run with every bench run in, at commit 8a157a7 on the RTL
 before the ring screen.
 
@@ -725,6 +728,22 @@ row, which the working copy leaves with nothing to fail.
      - 4, 9, 15, 19 (all), 91, 94 (control)
      - ``--only design,bench,coverage,mutants -j 3``, 676 s for the
        mutants
+   * - ed7b77c (decoded registers and copies of the workers and the
+       crossbar)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control), those of commit 60ad80a; the
+       four mutants drawn in the changed code (a table entry's select
+       stuck at 1, a bit of the index decode stuck at 0, ``!from_issue``
+       stuck at 0 in the parting mark, and ``merged_valid &&
+       !merged_failed`` stuck at 1 in ``return_continue``) are caught by
+       ``basic``, ``random``, ``parting`` and ``empty``
+     - working copy without the failing run, 702 s
+   * - bcc139e (the slot's layer loaded on a grant)
+     - 26 of 30
+     - 18 of 20
+     - the same draw and survivors as at commit ed7b77c
+     - working copy without the failing run, 703 s
 
 At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of

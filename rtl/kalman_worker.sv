@@ -9,6 +9,7 @@ module kalman_worker (
   input  logic [47:0]  issue_stub,
   input  logic [15:0]  issue_cut,
   output logic         result_valid,
+  output logic [3:0]   result_valid_copy,
   output logic [255:0] result_node,
   output logic         result_failed
 );
@@ -21,7 +22,7 @@ module kalman_worker (
   logic [75:0] carry_stage [5];
   logic [15:0] cut_stage [5];
   logic [15:0] increment_q;
-  logic [2:0]  failed_q;
+  logic [6:0]  failed_q;
   logic [15:0] chi2_q;
 
   logic [16:0] chi_phi;
@@ -99,7 +100,7 @@ module kalman_worker (
     .state_in({issue_node[125:72], issue_node[35:0]}),
     .measurement_in(issue_stub[17:0]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q[0]),
+    .failed(failed_q[2:0]),
     .chi(chi_phi),
     .state_out(state_phi)
   );
@@ -113,7 +114,7 @@ module kalman_worker (
     .state_in({issue_node[179:126], issue_node[71:36]}),
     .measurement_in(issue_stub[35:18]),
     .radius_in(issue_stub[47:36]),
-    .failed(failed_q[1]),
+    .failed(failed_q[5:3]),
     .chi(chi_z),
     .state_out(state_z)
   );
@@ -128,10 +129,10 @@ module kalman_worker (
     increment_q <= (chi_total[17:16] != 2'h0) ? 16'hffff : chi_total[15:0];
   end
 
-  // Hold the cut decision in three copies
-  // The copies split the failure select of the two datapaths and of the
+  // Hold the cut decision in seven copies
+  // Three copies select a third of each datapath's state and one the
   // result fields, and keep stops synthesis from merging them.
-  for (genvar copy = 0; copy < 3; copy++) begin : g_failed
+  for (genvar copy = 0; copy < 7; copy++) begin : g_failed
     (* keep *)
     always_ff @(posedge clk) begin
       if (phase[0]) begin
@@ -147,11 +148,25 @@ module kalman_worker (
   end
 
   // Load the result
+  // The valid flag has a copy for each quarter of the node word, which the
+  // crossbar's merge selects with it.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= phase[3] & valid_stage[4];
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_result_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        result_valid_copy[quarter] <= 1'b0;
+      end else begin
+        result_valid_copy[quarter] <= phase[3] & valid_stage[4];
+      end
     end
   end
 
@@ -165,11 +180,17 @@ module kalman_worker (
       result_node[179:126] <= state_z[89:36];
     end
     if (result_load[2]) begin
-      result_node[195:180] <= failed_q[2] ? chi2_old : chi2_q;
-      result_node[198:196] <= failed_q[2] ? hits_old : hits_old + 3'd1;
+      result_node[195:180] <= failed_q[6] ? chi2_old : chi2_q;
+      result_node[198:196] <= failed_q[6] ? hits_old : hits_old + 3'd1;
       result_node[255:199] <= carry_stage[4][75:19];
-      result_failed <= failed_q[2];
+      result_failed <= failed_q[6];
     end
   end
+
+  // Check the copies
+  failed_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    phase[1] |-> failed_q == {7{failed_q[0]}});
+  valid_copies_agree: assert property (@(posedge clk) disable iff (rst)
+    result_valid_copy == {4{result_valid}});
 
 endmodule
