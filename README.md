@@ -24,64 +24,58 @@ with its reason in the specification's section on the freeze:
 
 - the stub screen is a ring of 24 seeds with four independent lanes
   (review case S3), reviewed before its RTL (rows S6 to S11 of the
-  review record);
-- the arbiter's wide registers are split into kept copies by load group;
-- the parked queue's prefetch selects by a one-hot register, and the
-  reorder buffer's merge and drain registers are split into kept copies
-  (commits 975061e and 53102e4), so far synthesized and timed unit by
-  unit only;
-- the workers' exponent and table index are decoded a stage ahead into
-  one-hot registers, and the workers' and the crossbar's wide selects are
-  split into kept copies (commits 17055f2, 607c275 and bcc139e), also
-  synthesized and timed unit by unit only;
-- each layer's stub half is released as soon as no node of its event can
-  read that layer (commit 50cf9cb), which brings the bench case `screen`
-  from 431.6 to 416.9 cycles per event;
+  review record), with fixes for run 7's failing paths (commit 3472715);
 - each stub bank is a ring of 256 stubs in four regions instead of two
-  halves (commit 8d69884, review cases S12 and S13), so the stubs of
-  the event after next are written while the event two before still
-  holds its region, which brings `screen_worst` from 434.2 to 421.7
-  cycles and every screen case within 432.
+  halves (commit 8d69884, review cases S12 to S18), which brings
+  `screen_worst` from 434.2 to 421.7 cycles and every screen case
+  within 432;
+- the wide select registers are split into kept copies, decoded a stage
+  early or kept one-hot: the arbiter's parked queue and the reorder
+  buffer (commits 975061e and 53102e4), the workers and the crossbar
+  (commits 17055f2, 607c275 and bcc139e). No flop of those units drives
+  more than about 65 loads, by Yosys on each unit alone.
 
-Flow run 7 built the RTL of commit 9eae8c1 (the ring and the split
-registers, without the release by layer) through global routing (record
-of run 7). Its detailed routing was stopped, since the RTL has changed
-on all of its failing paths since, so no figure of it below is extracted
-or signed off. The bench figures are those of commit 8d69884, which
-commit 499a043 repeated with only the interval of `basic` changed,
-and the mutant figures those of commit 499a043, whose case `basic`
-catches a Booth digit mutant of a screen lane.
+Flow run 8 (record of run 8) built the RTL of commit 3472715, without
+the stub regions and the copies, in a clean clone of commit 9433b1a. It
+reached detailed routing: setup at SS -6.0 ps after placement (run 7:
+-29.0 ps), +30.3 ps and hold +4.9 ps after the repair on global-route
+parasitics, no overflow. Its detailed routing was stopped when this
+state was recorded, so it has no extracted or sign-off figure. No flow
+run has built the RTL of the main branch yet; the CI placement of
+commit d1edfb8 (regions and the first copies) reads 58.6%.
+
+The functional figures are those of commit 4f5a00a, the present RTL:
+`signoff run signoff/snowdrop_kfs.toml --only
+design,bench,coverage,mutants -j 3` with every bench run in
+`design.json`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 8d69884 |
-| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 8d69884 |
-| Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 8d69884 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commits 8d69884 and 499a043 |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 (25 of 30 at commit 8d69884) | `signoff` mutants, commit 499a043 |
-| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +0.4 ps at global route after repair (run 7); +8.1 ps extracted (run 6) | flow run 7, `signoff` slack run 6 |
-| Hold at FF | slack >= 0 | +5.0 ps at global route after repair (run 7); -6.1 ps extracted on 5 endpoints (run 6) | flow run 7, `signoff` slack run 6 |
+| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 4f5a00a |
+| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 4f5a00a |
+| Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 4f5a00a |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 4f5a00a |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, commit 4f5a00a |
+| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +30.3 ps at global route after repair (run 8); +8.1 ps extracted (run 6) | flow run 8, `signoff` slack run 6 |
+| Hold at FF | slack >= 0 | +4.9 ps at global route after repair (run 8); -6.1 ps extracted on 5 endpoints (run 6) | flow run 8, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
 | Clock slew | 60 ps at TT | 58.7 ps at worst | `signoff` clocks, flow run 6 |
-| Cells | about 50,000 planned | 165,963 after synthesis (run 7); 151,717 placed in run 6 | flow runs 7 and 6 |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; 58.2% after global placement (CI, commit c09e523), 60.1% before the RTL fixes for run 7's paths (CI, commit 9c48401); 60.3% routed (run 6) | `scripts/check_floorplan.py`, `scripts/check_layout.py` |
-| SLVT share | at most 32% | 9.8% of placed cells (run 7); 12.6% routed (run 6) | flow runs 7 and 6 |
+| Cells | about 50,000 planned, 145,000 corrected | 153,293 after synthesis (run 8, RTL 3472715), 153,369 (CI, commit d1edfb8); 151,717 placed in run 6 | flow runs 8 and 6, CI |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.4% (run 8's synthesis with scan flops and SRAMs); 60% after detailed placement (run 8); 58.6% after global placement (CI, commit d1edfb8); 60.3% routed (run 6) | `report_design_area`, `scripts/check_floorplan.py`, `scripts/check_layout.py` |
+| SLVT share | at most 32% | 16.8% of placed cells (run 8); 12.6% routed (run 6) | flow runs 8 and 6 |
 | Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 293.8 / 69.6 ps, TT 233.5 / 53.9 ps, FF 205.3 / 49.2 ps, extracted | `scripts/check_clock_tree.py`, flow run 6 |
 | M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 6 |
 | IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
-| Routing and DRC | clean | 0 global-route overflow (run 7); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 7, `signoff` run 6 |
+| Routing and DRC | clean | 0 global-route overflow (run 8); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 8, `signoff` run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, commit 8d69884 |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit d1edfb8 |
 | Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage, and its routing stage and sign-off at commit 974055b (record
-of run 6). Flow run 7 ran in a clean clone of commit 9eae8c1 with an
-empty build folder. The bench figures come from `signoff run
-signoff/snowdrop_kfs.toml --only design,bench -j 3`, the coverage and
-mutant figures from `--only coverage,mutants -j 3` at commit 8d69884 and
-from `--only design,bench,coverage,mutants -j 3` at commit 499a043,
-with every bench run in `design.json`.
+of run 6). Flow runs 7 and 8 ran in clean clones (commits 9eae8c1 and
+9433b1a). CI (`.ci/run` in a clean clone with an empty HOME) passed at
+commit d1edfb8 in 34 minutes.
 
 ## Closed and open
 
@@ -99,6 +93,9 @@ Closed:
   mid-traffic, the reset checks and the screen cases;
 - the registers without reset (the event marker and the AHB-Lite address
   phase), each with its reason in the specification and tested;
+- the two mutants that survived the RTL fixes for run 7's paths, caught
+  by the case `bounds`, the edge seed of `basic` and a third core reset
+  in `core_reset`;
 - the split registers of run 6's failing paths, which no longer end a
   failing path at placement (run 7);
 - constraints for modes `func` and `shift`, the floorplan, pin plan, M7
@@ -108,46 +105,46 @@ Closed:
   check (run 6).
 
 Open:
-- the stub regions (commit 8d69884) add about 356 um2 and 444
-  flops by Yosys on the changed modules alone, so utilization rises by
-  about 0.7 points of the core; the slowest path from an update read
-  into a stub intake register grows from 243 to 332 ps in the intake
-  alone, about 680 ps with the arbiter's 316 ps, not yet timed in the
-  whole design; the Murphi messages model
-  still has two halves a bank, so the regions are covered by assertions
-  and the testbenches only; their review (cases S14 to S18 of the review
-  record) found the interface document's rule for holding a stub stream
-  wrong (S14, the run `hold` of `tests/regions/run.sh` fails) and the
-  third screen bound measured rather than derived (S15); `screen_fill` (review case S6, beyond the
-  bounds) meets 432 cycles by 0.1 cycles;
-- setup at SS after the RTL changes: run 7 reached only +0.4 ps at global
-  route, on the ring's lane products and the seed queue's landing. The
-  RTL now carries fixes for each of run 7's failing path groups (lanes,
-  window test, ring select, landing, admission, reorder write data,
-  worker gain and reciprocal table), each listed in the specification's
-  freeze section, timed so far only on the synthesized netlist without
-  wires; the crossbar's layer counts of the release by layer are now the
-  worst path of that netlist (321.8 ps of slack at SS without wires, in
-  the range where run 7's placed paths failed);
-- hold at FF on the SRAM write data pins (the reorder buffer in run 7,
-  the parked store in run 6), and the gap of about 9 ps between
-  global-route and extracted hold;
+- the stub regions' review (cases S14 to S18 of the review record)
+  found the interface document's rule for holding a stub stream wrong
+  (S14: the RTL stops an intake while two of its events wait for
+  admission, and the run `hold` of `tests/regions/run.sh` fails), and the
+  third screen bound measured rather than derived (S15); the Murphi
+  messages model still has two halves a bank, so the regions are covered
+  by assertions and the testbenches only; `screen_fill` (review case S6,
+  beyond the bounds) meets 432 cycles by 0.1 cycles;
+- setup at SS of the present RTL: no flow run has built the regions or
+  the copies. The regions lengthen the path from an update read into a
+  stub intake register to about 680 ps without wires (Yosys, units
+  alone), and decoding the workers' table index a stage early adds one
+  gate level to their cycle 5;
+- hold at FF after extraction: run 8 repaired hold to +4.9 ps on
+  global-route parasitics, which read hold about 9 ps better than
+  extraction in run 6 (-6.1 ps there, on a stub intake's scan input and
+  the parked store's write data pins); the ECO stage is meant to close
+  that gap on extracted parasitics;
 - slew at SS on 155 pins (run 6), not traced on a routed design since;
-- utilization: 60.3% routed in run 6 against the project's bound of
-  60.0%; the present RTL reads 58.2% after global placement (CI, commit
-  c09e523), 1.9 points under that of commit 9c48401, and has not been
-  routed;
+- utilization: the synthesized cells with scan flops and the SRAMs
+  already fill 59.4% of the core in run 8 (starting utilization, the
+  statement's 53% being such a figure), and detailed placement reached
+  60%, so the project's bound of 60.0% routed cannot be met by repair
+  alone. Run 6 routed at 60.3%. Fewer clock gate copies (20 flops
+  instead of 10) saved 0.4 points on run 7's placement at the cost of
+  more hold buffers (record of run 8), and is not taken;
 - the ECO stage (`make eco`) has not yet run on this design. It repairs
   the finished design on its extracted parasitics and routes again only
   the nets that lost their wires (physical design notes, section ECO
-  stage). An earlier ECO trial on run 6's database is not recorded, and
-  its script and log were not kept, so none of its figures stands;
+  stage);
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
-  and their checks, written but not yet run on a routed database; before
-  routing (flow run 7's clock tree and global-route databases) the scan
-  ports `scan_in[0]`, `scan_in[1]` and `scan_out[0]` missed the 10 ps
-  model agreement by up to 3.2 ps, because their buffers sit by the
-  chains, up to 120 um from the pins.
+  and their checks, written but not yet run on a routed database. Before
+  routing (flow run 7) the scan ports `scan_in[0]`, `scan_in[1]` and
+  `scan_out[0]` missed the 10 ps model agreement by up to 3.2 ps, because
+  their buffers stood by the chains; from commit 9433b1a they stand at
+  their pins, which no model check has yet been run on;
+- placement takes over two hours, most of it in the electrical repair on
+  the few nets with hundreds of loads (run 8), and detailed routing
+  needs 45 to 49 GB with eight threads, so that it swaps on this
+  machine and a full run takes about seven hours.
 
 ## Using the repository
 
@@ -179,7 +176,10 @@ with its repair 26, detailed routing 91 with up to 48.7 GB of memory, and
 the finishing stage 9; `signoff` then takes about 41 minutes and the
 project's own checks about 10. With the ring screen (flow run 7),
 placement took 152 minutes, 113 of them in the electrical repair, the
-clock tree stage 13 and global routing with its repair 44. On a machine with 47 GB, add swap before
+clock tree stage 13 and global routing with its repair 44. In flow run
+8 placement took 135 minutes (117 in the electrical repair), the clock
+tree stage 14, and pin access, global routing and its repair 36; its
+detailed routing needed 47 GB and 7 GB of swap in its second pass. On a machine with 47 GB, add swap before
 routing: run 5's first detailed routing was stopped for lack of memory
 without it.
 
