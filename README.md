@@ -42,7 +42,7 @@ reached detailed routing: setup at SS -6.0 ps after placement (run 7:
 parasitics, no overflow. Its detailed routing was stopped when this
 state was recorded, so it has no extracted or sign-off figure. No flow
 run has built the RTL of the main branch yet; the CI placement of
-commit d1edfb8 (regions and the first copies) reads 58.6%.
+commit 4f5a00a reads 58.7%.
 
 The functional figures are those of commit 4f5a00a, the present RTL:
 `signoff run signoff/snowdrop_kfs.toml --only
@@ -60,22 +60,22 @@ design,bench,coverage,mutants -j 3` with every bench run in
 | Hold at FF | slack >= 0 | +4.9 ps at global route after repair (run 8); -6.1 ps extracted on 5 endpoints (run 6) | flow run 8, `signoff` slack run 6 |
 | Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
 | Clock slew | 60 ps at TT | 58.7 ps at worst | `signoff` clocks, flow run 6 |
-| Cells | about 50,000 planned, 145,000 corrected | 153,293 after synthesis (run 8, RTL 3472715), 153,369 (CI, commit d1edfb8); 151,717 placed in run 6 | flow runs 8 and 6, CI |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.4% (run 8's synthesis with scan flops and SRAMs); 60% after detailed placement (run 8); 58.6% after global placement (CI, commit d1edfb8); 60.3% routed (run 6) | `report_design_area`, `scripts/check_floorplan.py`, `scripts/check_layout.py` |
+| Cells | about 50,000 planned, 145,000 corrected | 153,293 after synthesis (run 8, RTL 3472715), 150,554 (CI, commit 4f5a00a); 151,717 placed in run 6 | flow runs 8 and 6, CI |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.4% (run 8's synthesis with scan flops and SRAMs) and 59.7% (CI, commit 4f5a00a); 60% after detailed placement (run 8); 58.7% after global placement (CI, commit 4f5a00a); 60.3% routed (run 6) | `report_design_area`, `scripts/check_floorplan.py`, `scripts/check_layout.py` |
 | SLVT share | at most 32% | 16.8% of placed cells (run 8); 12.6% routed (run 6) | flow runs 8 and 6 |
 | Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 293.8 / 69.6 ps, TT 233.5 / 53.9 ps, FF 205.3 / 49.2 ps, extracted | `scripts/check_clock_tree.py`, flow run 6 |
 | M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 6 |
 | IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
 | Routing and DRC | clean | 0 global-route overflow (run 8); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 8, `signoff` run 6 |
 | Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit d1edfb8 |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit 4f5a00a |
 | Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
 Flow run 6 was built in a clean clone of commit d204c79 through the clock
 tree stage, and its routing stage and sign-off at commit 974055b (record
 of run 6). Flow runs 7 and 8 ran in clean clones (commits 9eae8c1 and
 9433b1a). CI (`.ci/run` in a clean clone with an empty HOME) passed at
-commit d1edfb8 in 34 minutes.
+commits d1edfb8 (34 minutes) and 4f5a00a (28 minutes).
 
 ## Closed and open
 
