@@ -133,3 +133,47 @@ where run 7's hold repair had stalled at -4.8 ps on the reorder buffer's
 write data pins, whose setup path from ``merge_entry`` failed at
 placement. Commit 364242b registers the forwarding match a cycle ahead;
 the paths into those pins were not traced in this run.
+
+Detailed routing
+----------------
+
+The router's own pin access took about 18 minutes more. Its passes read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 6
+     - Run 8
+   * - first, at its end
+     - 44,924
+     - 55,389
+   * - second
+     - 5,339
+     - 8,643
+   * - third
+     - 3,360
+     - 6,488
+
+With eight threads the router held 45 to 47 GB of the machine's 47 GB and
+used up to 7.3 GB of swap. The first two passes took about 50 minutes
+each and the third about 35 (run 6: 89 minutes for the whole routing),
+and the violations fell more slowly than in run 6. The run was stopped
+in its fourth pass, when this state was recorded, so run 8 has no routed
+database, extraction, ECO or sign-off.
+
+Findings
+--------
+
+- The RTL fixes for run 7's paths hold: setup at placement improved from
+  -29.0 to -6.0 ps, and the repair on global-route parasitics reached
+  its 30 ps margin with hold at 4.9 ps.
+- The starting utilization is 59.4% (21,287 um2 of synthesized cells,
+  1,925 um2 more for the scan flops and 6,331 um2 of SRAMs over 49,773
+  um2 of core), so the routed bound of 60% cannot be met by repair
+  alone.
+- Placement time is set by the electrical repair on a few nets with
+  hundreds of loads. The copies of commits 975061e to bcc139e, not in
+  this run, take the largest of them below about 65 loads.
+- Detailed routing swaps at eight threads on this machine; the next run
+  should judge fewer threads against the time lost to swapping.

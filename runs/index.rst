@@ -89,3 +89,13 @@ tree). A dash marks a stage that the run did not reach.
      - -
      - 30,826 with the SRAMs, after placement
      - 07_ring_screen.rst
+   * - 8
+     - 3472715
+     - detailed routing, stopped in its fourth pass
+     - +30.3 (global route, after repair); -6.0 after detailed placement
+     - 0.0 (global route, after repair)
+     - +4.9 (global route, after repair)
+     - 0 at global route
+     - 6,488 in the router after its third pass
+     - 30,031 with the SRAMs, after placement
+     - 08_routed_fixes.rst

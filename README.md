@@ -39,7 +39,8 @@ Flow run 8 (record of run 8) built the RTL of commit 3472715, without
 the stub regions and the copies, in a clean clone of commit 9433b1a. It
 reached detailed routing: setup at SS -6.0 ps after placement (run 7:
 -29.0 ps), +30.3 ps and hold +4.9 ps after the repair on global-route
-parasitics, no overflow. Its detailed routing was stopped when this
+parasitics, no overflow. Its detailed routing was stopped in its fourth
+pass with 6,488 violations open (run 6: 3,360 at that point) when this
 state was recorded, so it has no extracted or sign-off figure. No flow
 run has built the RTL of the main branch yet; the CI placement of
 commit 4f5a00a reads 58.7%.
