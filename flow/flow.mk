@@ -35,12 +35,22 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/snowdrop_kfs/$(ECO_VARIANT)
 
 # Run a stage unless its inputs and the stage before it are unchanged
 # $(1) stage, $(2) stage before, $(3) result, $(4) inputs, $(5) flow targets
+# $(6) environment of the stage's commands
 define flow-stage
 	cd $(FLOW_ROOT) && if $(STAGE) check $(STAMPS) $(1) $(2) $(3) -- $(4); then true; else \
-	  $(ORFS) $(5) && $(STAGE) write $(STAMPS) $(1) $(2) $(3) -- $(4); fi
+	  $(6) $(ORFS) $(5) && $(STAGE) write $(STAMPS) $(1) $(2) $(3) -- $(4); fi
 endef
 
-.PHONY: synth floorplan place cts route finish eco-repair eco flow outline placed-image routed-image
+# Route with jemalloc in place of the C library's allocator
+# On flow run 8's database with four threads, the router's pin access took 19.5 minutes with it against 29.0 without,
+# and its first tenth of routing 6.1 against 6.6 minutes, with the same memory. The routes of the two allocators were
+# not compared.
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = LD_PRELOAD=$(ROUTE_ALLOCATOR)
+route-allocator:
+	@test -f $(ROUTE_ALLOCATOR) || { echo "route: $(ROUTE_ALLOCATOR) is missing (Debian package libjemalloc2)"; exit 1; }
+
+.PHONY: synth floorplan place cts route finish eco-repair eco flow outline placed-image routed-image route-allocator
 
 # Fail on a constraint that names nothing, which OpenSTA only warns about, and on a missing synthesis log.
 synth:
@@ -57,10 +67,13 @@ place: floorplan
 cts: place
 	$(call flow-stage,cts,place,$(FLOW_RESULTS)/4_cts.odb,$(CTS_INPUTS),do-cts)
 
-# Detailed routing on 12 threads took 44 GB and was stopped for lack of memory, so it runs on 8 as the other
-# stages do.
-route: cts
-	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),do-route)
+# Route on 12 threads
+# The router's memory grows with the routed area, not with its threads: on flow run 8's database it held 13.4 GB at
+# a tenth of its first pass on four threads and 15.5 GB on eight, and 45 to 48 GB by the pass's end, so the
+# machine's swap is needed at any thread count. The routes repeat exactly only at a fixed count.
+ROUTE_THREADS = 12
+route: cts route-allocator
+	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_THREADS) do-route,$(ROUTE_ENV))
 
 finish: route
 	$(call flow-stage,finish,route,$(FLOW_RESULTS)/6_final.gds,$(FINISH_INPUTS),do-finish do-gds)
@@ -72,9 +85,9 @@ eco-repair: finish
 	$(call flow-stage,eco_repair,finish,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_REPAIR_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_repair run)
 
-eco: eco-repair
+eco: eco-repair route-allocator
 	$(call flow-stage,eco,eco_repair,$(ECO_RESULTS)/6_final.gds,$(ECO_ROUTE_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run do-gds)
+	  NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run do-gds,$(ROUTE_ENV))
 
 flow: eco
 

@@ -151,7 +151,8 @@ Open:
 
 The project needs these installed tools: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Icarus Verilog 13, KLayout, rumur and Python 3 with pytest.
+Verilator, Icarus Verilog 13, KLayout, rumur, Python 3 with pytest, and
+jemalloc (Debian package libjemalloc2), which the routing stages load.
 
 The test command is `make ci`. It runs the model's checks, the four-state
 reset check, `signoff` lock, design, bench, coverage and mutants, the flow
