@@ -409,6 +409,15 @@ trial of the clock tree stage alone, commit of this change). In run 6,
 Each scan port has a buffer placed at its pin, so that the port's own net
 stays short and the Liberty models can describe it.
 
+``flow/scan_enable_tree.tcl`` buffers ``scan_enable`` before the placement
+repair: a leaf buffer for each 5.4 um tile of the core, a column buffer for
+each column of tiles, and a root buffer at the pin (34 columns and 1,447
+tiles on flow run 9's global placement). Up to flow run 8 the clock tree
+stage built this tree, so the placement repair saw 27,822 loads on the
+port's net, and estimated that net's parasitics again after each flop it
+resized. On run 9's global placement, the repair's last 45,000 nets took
+over an hour that way, and under five minutes with the tree built first.
+
 Flow settings
 -------------
 

@@ -20,7 +20,7 @@ source $::env(FLOW_DIR)/clock_gate_split.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Free scan_enable for timing repair
-# Placement keeps it at 0, so that repair_design leaves its 24,000 loads to the tree that scan_stitch.tcl builds.
+# Placement keeps it at 0, so that repair_design leaves the tree that flow/scan_enable_tree.tcl builds as it is.
 unset_case_analysis [get_ports scan_enable]
 
 # Detach the SRAM clock pins

@@ -21,7 +21,7 @@ FLOW_COMMON = flow/config.mk flow/orfs.mk flow/stage.py flow/parasitics.tcl flow
 SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_COMMON) flow/settings/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.py flow/floorplan.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = flow/settings/place.mk flow/place_repair.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/settings/place.mk flow/scan_enable_tree.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl \
   flow/cts_finish.tcl flow/sram_clock_join.tcl
 ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl

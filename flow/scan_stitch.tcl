@@ -5,7 +5,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 15
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set tree_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 # Trace a clock net back through gates and buffers to its port
 proc clock_port {net} {
@@ -170,50 +169,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts "Scan chain $chain on $clock: [llength $flops] flops"
 }
 close $report
-
-# Buffer scan_enable as a two-level tree
-# The enable is held constant in both modes, so repair_design leaves its 24,000 loads on one net. Each tile of the
-# core gets a leaf buffer, and the leaves of each column share a column buffer fed from the root at the pin.
-set enable_net [[$block findBTerm scan_enable] getNet]
-set tile [expr {round(5.4 * $dbu)}]
-set core [$block getCoreArea]
-array unset tiles
-foreach iterm [$enable_net getITerms] {
-  set location [[$iterm getInst] getLocation]
-  set column [expr {([lindex $location 0] - [$core xMin]) / $tile}]
-  set row [expr {([lindex $location 1] - [$core yMin]) / $tile}]
-  lappend tiles($column,$row) $iterm
-}
-set root_net [odb::dbNet_create $block scan_enable_root]
-set root [odb::dbInst_create $block $tree_master scan_enable_root_buffer]
-[$root findITerm A] connect $enable_net
-[$root findITerm Y] connect $root_net
-set pin_box [lindex [[lindex [[$block findBTerm scan_enable] getBPins] 0] getBoxes] 0]
-place_beside $root [$pin_box xMin] [$core yMin]
-array unset column_nets
-set leaves 0
-foreach key [lsort [array names tiles]] {
-  lassign [split $key ,] column row
-  if {![info exists column_nets($column)]} {
-    set column_net [odb::dbNet_create $block "scan_enable_column_$column"]
-    set column_buffer [odb::dbInst_create $block $tree_master "scan_enable_column_buffer_$column"]
-    [$column_buffer findITerm A] connect $root_net
-    [$column_buffer findITerm Y] connect $column_net
-    place_beside $column_buffer [expr {[$core xMin] + $column * $tile + $tile / 2}] [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 2}]
-    set column_nets($column) $column_net
-  }
-  set leaf_net [odb::dbNet_create $block "scan_enable_tile_${column}_$row"]
-  set leaf [odb::dbInst_create $block $buffer_master "scan_enable_tile_buffer_${column}_$row"]
-  [$leaf findITerm A] connect $column_nets($column)
-  [$leaf findITerm Y] connect $leaf_net
-  place_beside $leaf [expr {[$core xMin] + $column * $tile + $tile / 2}] [expr {[$core yMin] + $row * $tile + $tile / 2}]
-  foreach iterm $tiles($key) {
-    $iterm disconnect
-    $iterm connect $leaf_net
-  }
-  incr leaves
-}
-puts "scan_enable tree: [array size column_nets] column buffers, $leaves tile buffers"
 
 # Join the new cells to the supplies and legalize them
 global_connect
