@@ -415,8 +415,9 @@ each column of tiles, and a root buffer at the pin (34 columns and 1,447
 tiles on flow run 9's global placement). Up to flow run 8 the clock tree
 stage built this tree, so the placement repair saw 27,822 loads on the
 port's net, and estimated that net's parasitics again after each flop it
-resized. On run 9's global placement, the repair's last 45,000 nets took
-over an hour that way, and under five minutes with the tree built first.
+resized. On run 9's global placement the repair had passed 136,000 of its
+142,703 driver nets after 80 minutes when it was stopped, and with the
+tree built first it ended in 1,000 s (run 8: 7,028 s).
 
 Flow settings
 -------------
