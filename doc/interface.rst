@@ -191,6 +191,78 @@ the beat moves. The block holds ``track_valid``, ``track_last`` and
 ``track_data`` the same way. Ready may fall at any edge, and no beat is
 lost when it does.
 
+Stub stream ready
+~~~~~~~~~~~~~~~~~
+
+Cycle ``c`` is the cycle that starts at edge ``c``. A stub intake keeps
+the beats that have moved and that it has not yet taken, at most three. In
+each cycle it takes at most one beat, the oldest, and a beat that moves at
+edge ``c`` can be taken in cycle ``c``. ``stubN_ready`` is a register. At
+the edge that ends a cycle it is set high when no beat is left untaken
+after that cycle, or when one beat is left and ``stubN_ready`` was low in
+that cycle, and it is cleared otherwise. So a stream that is taken in
+every cycle runs at one beat a cycle. With a beat offered at every edge
+and taken in every cycle before cycle ``c``, an intake that holds its
+oldest beat from cycle ``c`` on still lets one beat move at edge ``c + 1``
+and none from edge ``c + 2``, and once it takes a beat again in cycle
+``d``, the next beat moves at edge ``d + 2``.
+
+The intake holds its oldest beat in a cycle only in the cases below, and
+takes it otherwise. A beat to which both rows apply is held while either
+condition is true.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Beat
+     - Held while
+   * - first beat of an event (its first stub, or the delimiter of an
+       event without stubs)
+     - two events of the stream wait for admission, or four regions of the
+       bank are in use
+   * - stub 0 to 127 of an event
+     - the 256 entries of the bank are in use, or an update read or a
+       screen read uses the bank in that cycle (specification, section
+       Dispatch)
+
+The counts in these conditions are taken at the start of the cycle:
+
+* An event waits for admission from the cycle after the intake takes its
+  delimiter up to the cycle in which event control admits the event or
+  discards it on a mismatch (specification, section Core reset alone).
+  In the cycle after that the intake can start another event.
+* The intake takes the next of the bank's four regions, in turn, when it
+  takes the first beat of an event, and the region is in use from the
+  next cycle. Event control releases the region when it discards the
+  event, or once the event has been screened and no candidate can read the
+  layer (specification, section Event control). A released region stays in
+  use until it is reclaimed. Regions are reclaimed in the order in which
+  they were taken, one a cycle: a region is reclaimed in the first cycle
+  after its release in which every region taken before it has been
+  reclaimed in an earlier cycle, and it is free from the cycle after the
+  reclaim.
+* A stored stub uses an entry from the cycle after it is taken, and the
+  entries of a region are free from the cycle after its reclaim. Stubs
+  beyond 127 of an event use no entry and are never held. A delimiter uses
+  no entry either, and is held only as the first beat of an event.
+
+A core reset ends every wait. The intake drops its untaken beats, its
+waiting events and its regions, ``stubN_ready`` is low as given under
+Reset, and after the reset the intake takes every beat up to and
+including its next delimiter, which it discards. A fabric reset alone
+changes nothing here, because admission uses the configuration that the
+core already holds.
+
+Because an event is admitted only when all five streams have delivered
+its delimiter, a stub stream that is two whole events ahead of the others
+holds the first beat of its next event, whatever room its bank has. So
+never hold one stream back until another has run more than two events
+ahead of it, because the two would then wait for each other. With the
+seed stream stopped inside event ``k`` and every earlier event admitted,
+for example, each stub stream delivers events ``k`` and ``k + 1``, as far
+as its bank has room, and then holds the first beat of event ``k + 2``.
+
 Reset
 ~~~~~
 
@@ -322,10 +394,12 @@ Where requests meet
      - The update read is served, then the screen read, then the write.
        The intake waits, and its ready falls when its buffer fills.
    * - bank regions
-     - an event arriving while the bank's 256 entries are taken, or while
-       four events hold regions
-     - The intake stops taking beats of the event until a region is
-       released and reclaimed, which happens when the oldest event has been
+     - an event arriving while two events of the stream wait for
+       admission, while four regions are in use, or while the bank's 256
+       entries are taken
+     - The intake holds the beat, as section Stub stream ready gives, until
+       an event is admitted or discarded, or until the oldest region is
+       released and reclaimed, which happens once its event has been
        screened and can no longer read that layer. An event's stubs follow
        the previous event's in the bank, so a third event is written as far
        as the two before it leave room.

@@ -522,11 +522,23 @@ the previous event's last stub, into a region of the bank, and records
 with the event's delimiter the region's number and first entry (its
 base). An event's region is released once the event cannot read that
 layer again, in any order, and its entries become free when every older
-region of the bank has been released too. The intake holds a stub back
-while the bank has no free entry. Regions of different layers need not
-match, and event control keeps the region and base of each layer for
-every admitted event. The screen and the updates address a stub as the
+region of the bank has been released too. Regions of different layers
+need not match, and event control keeps the region and base of each layer
+for every admitted event. The screen and the updates address a stub as the
 layer's base plus its index, modulo 256.
+
+A stub intake starts an event, by taking its first stub or the delimiter
+of an event without stubs, only while fewer than two of its events wait
+for admission and fewer than four of its regions are in use. An event
+waits for admission from its delimiter until event control admits it or
+discards it on a mismatch, and a released region stays in use until it is
+reclaimed. The intake holds a stub back while the bank has no free entry.
+A core reset ends every wait and frees every region, and a fabric reset
+alone changes none of them. The limit of two waiting events keeps the
+intake's event list at two entries. Events are admitted in order, once all
+five streams have delivered their delimiters, so a third waiting event
+could not be admitted before the two ahead of it. The interface document
+gives the cycle of each step at the port (section Stub stream ready).
 
 The seed queue is a ring of 256 seeds. An event's seeds stand in order,
 and its delimiter adds an entry to the event list with the event number
