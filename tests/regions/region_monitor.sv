@@ -176,6 +176,249 @@ module region_monitor_tb;
     end
   end
 
+  // Stop rule of the interface document, section Stub stream ready, replayed on each stub stream. The model
+  // keeps the untaken beats, the waiting events, the regions and the entries in use from the port's moves and
+  // from the admissions, discards, releases and bank reads that the rule names, and predicts in every cycle
+  // whether the intake takes its oldest beat and what stubN_ready shows.
+  bit seeds_held = 1'b0;
+  int rule_cycles [LAYERS];
+  int rule_held_list [LAYERS];
+  int rule_held_regions [LAYERS];
+  int rule_held_full [LAYERS];
+  int rule_held_read [LAYERS];
+  int rule_list_while_held [LAYERS];
+  int rule_admissions [LAYERS];
+  int rule_discards [LAYERS];
+  bit rule_failed [LAYERS];
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_rule
+    bit untaken_last [$];
+    bit ready = 1'b0;
+    bit discarding = 1'b1;
+    bit filling = 1'b0;
+    int fill_beats = 0;
+    int fill_stored = 0;
+    int fill_region = 0;
+    int waiting = 0;
+    bit region_used [4];
+    bit region_held [4];
+    int region_size [4];
+    int region_next = 0;
+    int region_tail = 0;
+    int region_total = 0;
+    int entries = 0;
+    int edge_number = 0;
+
+    initial begin
+      rule_cycles[l] = 0;
+      rule_held_list[l] = 0;
+      rule_held_regions[l] = 0;
+      rule_held_full[l] = 0;
+      rule_held_read[l] = 0;
+      rule_list_while_held[l] = 0;
+      rule_admissions[l] = 0;
+      rule_discards[l] = 0;
+      rule_failed[l] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        region_used[r] = 1'b0;
+        region_held[r] = 1'b0;
+        region_size[r] = 0;
+      end
+    end
+
+    always @(posedge bench.core_clk) begin
+      logic rst;
+      logic valid;
+      logic last;
+      logic ready_pin;
+      logic bank_read;
+      logic admit;
+      logic discard;
+      logic [3:0] release_regions;
+      logic taken_by_intake;
+      bit take;
+      bit first;
+      bit store;
+      bit head_last;
+      bit hold_list;
+      bit hold_regions;
+      bit hold_full;
+      bit hold_read;
+      bit reclaim;
+      bit next_ready;
+      int this_cycle;
+
+      // Sample the cycle that this edge ends, counting the first edge as edge 1 and cycle c from edge c
+      edge_number++;
+      this_cycle = edge_number - 1;
+      rst = bench.dut.rst;
+      valid = bench.channel_valid[l + 1];
+      last = bench.channel_last[l + 1];
+      ready_pin = bench.channel_ready[l + 1];
+      bank_read = bench.dut.u_front.update_read[l] || bench.dut.u_front.screen_read[l];
+      admit = bench.dut.u_front.u_event_control.act_admit;
+      discard = bench.dut.u_front.u_event_control.act_discard && bench.dut.u_front.u_event_control.act_mask[l];
+      release_regions = bench.dut.u_front.stub_release[4 * l +: 4];
+      taken_by_intake = `INTAKE.beat_pop;
+
+      if (!rule_failed[l]) begin
+        // Compare the ready pin with the rule
+        if (ready_pin !== ready) begin
+          rule_failed[l] = 1'b1;
+          bench.fail($sformatf("stub%0d: stub%0d_ready is %b in cycle %0d, the stop rule gives %b (%0d beats untaken, %0d events waiting, %0d regions and %0d entries in use)",
+                               l, l, ready_pin, this_cycle, ready, untaken_last.size(), waiting, region_total, entries));
+        end
+
+        if (rst) begin
+          // A core reset drops everything, and a beat that moves at the edge ending a reset cycle is lost
+          untaken_last.delete();
+          ready = 1'b0;
+          discarding = 1'b1;
+          filling = 1'b0;
+          fill_beats = 0;
+          fill_stored = 0;
+          waiting = 0;
+          for (int r = 0; r < 4; r++) begin
+            region_used[r] = 1'b0;
+            region_held[r] = 1'b0;
+          end
+          region_next = 0;
+          region_tail = 0;
+          region_total = 0;
+          entries = 0;
+          if (taken_by_intake) begin
+            rule_failed[l] = 1'b1;
+            bench.fail($sformatf("stub%0d: the intake took a beat in cycle %0d in reset", l, this_cycle));
+          end
+        end else begin
+          rule_cycles[l]++;
+
+          // Decide whether the oldest untaken beat is taken in this cycle
+          take = 1'b0;
+          first = 1'b0;
+          store = 1'b0;
+          head_last = 1'b0;
+          hold_list = 1'b0;
+          hold_regions = 1'b0;
+          hold_full = 1'b0;
+          hold_read = 1'b0;
+          if (untaken_last.size() != 0) begin
+            head_last = untaken_last[0];
+            if (discarding) begin
+              take = 1'b1;
+            end else begin
+              first = !filling;
+              store = !head_last && fill_stored < 128;
+              hold_list = first && waiting >= 2;
+              hold_regions = first && region_total >= 4;
+              hold_full = store && entries >= 256;
+              hold_read = store && bank_read;
+              take = !(hold_list || hold_regions || hold_full || hold_read);
+            end
+          end
+          if (hold_list) begin
+            rule_held_list[l]++;
+            if (seeds_held) begin
+              rule_list_while_held[l]++;
+            end
+          end
+          if (hold_regions) begin
+            rule_held_regions[l]++;
+          end
+          if (hold_full) begin
+            rule_held_full[l]++;
+          end
+          if (hold_read) begin
+            rule_held_read[l]++;
+          end
+          if (taken_by_intake !== take) begin
+            rule_failed[l] = 1'b1;
+            bench.fail($sformatf("stub%0d: the intake %s its oldest beat in cycle %0d, the stop rule %s it (%0d beats untaken, %0d events waiting, %0d regions and %0d entries in use, bank read %b)",
+                                 l, taken_by_intake ? "took" : "held", this_cycle, take ? "takes" : "holds",
+                                 untaken_last.size(), waiting, region_total, entries, bank_read));
+          end
+
+          // A released region is reclaimed once it is the oldest in use, with the counts of this cycle
+          reclaim = region_total != 0 && !region_held[region_tail];
+          next_ready = int'(untaken_last.size()) - int'(take) + int'(ready) <= 1;
+
+          // Take the beat
+          if (take) begin
+            void'(untaken_last.pop_front());
+            if (discarding) begin
+              discarding = !head_last;
+            end else begin
+              if (first) begin
+                fill_region = region_next;
+                region_used[region_next] = 1'b1;
+                region_held[region_next] = 1'b1;
+                region_next = (region_next + 1) % 4;
+                region_total++;
+              end
+              if (head_last) begin
+                region_size[fill_region] = fill_stored;
+                waiting++;
+                filling = 1'b0;
+                fill_beats = 0;
+                fill_stored = 0;
+              end else begin
+                filling = 1'b1;
+                fill_beats++;
+                if (store) begin
+                  fill_stored++;
+                  entries++;
+                end
+              end
+            end
+          end
+
+          // End the wait of an admitted or discarded event
+          if (admit || discard) begin
+            if (admit) begin
+              rule_admissions[l]++;
+            end else begin
+              rule_discards[l]++;
+            end
+            if (waiting == 0) begin
+              rule_failed[l] = 1'b1;
+              bench.fail($sformatf("stub%0d: event control took a head in cycle %0d with no event waiting", l, this_cycle));
+            end else begin
+              waiting--;
+            end
+          end
+
+          // Reclaim, then release
+          if (reclaim) begin
+            entries -= region_size[region_tail];
+            region_used[region_tail] = 1'b0;
+            region_tail = (region_tail + 1) % 4;
+            region_total--;
+          end
+          for (int r = 0; r < 4; r++) begin
+            if (release_regions[r]) begin
+              if (!region_held[r]) begin
+                rule_failed[l] = 1'b1;
+                bench.fail($sformatf("stub%0d: region %0d released in cycle %0d while not held", l, r, this_cycle));
+              end
+              region_held[r] = 1'b0;
+            end
+          end
+          ready = next_ready;
+        end
+
+        // Keep the beat that moves at this edge
+        if (valid === 1'b1 && ready_pin === 1'b1 && !rst) begin
+          untaken_last.push_back(last);
+          if (untaken_last.size() > 3) begin
+            rule_failed[l] = 1'b1;
+            bench.fail($sformatf("stub%0d: %0d beats untaken in cycle %0d, more than the intake keeps", l,
+                                 untaken_last.size(), this_cycle));
+          end
+        end
+      end
+    end
+  end
+
   // Take a core reset while an intake waits for a full bank behind a region released out of order
   initial begin
     if ($test$plusargs("reset_when_full")) begin
@@ -186,44 +429,32 @@ module region_monitor_tb;
     end
   end
 
-  // Hold the seed stream at the first seed of an event, and count the whole events that each stub intake takes
-  // meanwhile. The interface document lets an intake stop only while the bank's 256 entries are taken or four
-  // events hold regions, so with small events every stub stream should deliver four delimiters.
+  // Hold the seed stream at the first seed of an event. The stop rule's model checks every stub stream by cycle
+  // meanwhile, and the run fails unless every stream reached the wait for two events.
   initial begin
     int hold_event;
     if ($value$plusargs("hold_seeds_at=%d", hold_event)) begin
       wait (bench.pause_at[0] == (1 << 30));
       bench.pause_at[0] = bench.first_index(0, hold_event);
+      seeds_held = 1'b1;
       $display("[region] seed stream held at the first seed of event %0d", hold_event);
       wait (bench.track_event >= hold_event);
       repeat (2000) @(posedge bench.core_clk);
       for (int channel = 1; channel <= LAYERS; channel++) begin
         int taken;
-        int allowed;
-        int used;
         taken = 0;
-        allowed = 0;
-        used = 0;
         for (int e = hold_event; e < bench.event_total; e++) begin
-          int stubs;
           if (bench.delimiter_index(channel, e) < bench.next_index[channel]) begin
             taken++;
           end
-          stubs = bench.beats_in_event(channel, e);
-          stubs = stubs > 128 ? 128 : stubs;
-          if (allowed == 4 || used + stubs > 256) begin
-            break;
-          end
-          used += stubs;
-          allowed++;
         end
-        $display("[region] stub%0d took %0d whole events while the seeds were held, the interface document allows %0d",
-                 channel - 1, taken, allowed);
-        if (taken < allowed) begin
-          bench.fail($sformatf("stub%0d stopped after %0d whole events with the seeds held, the interface allows %0d",
-                               channel - 1, taken, allowed));
+        $display("[region] stub%0d took %0d whole events while the seeds were held, and held the first beat of the next for %0d cycles with two events waiting",
+                 channel - 1, taken, rule_list_while_held[channel - 1]);
+        if (rule_list_while_held[channel - 1] == 0) begin
+          bench.fail($sformatf("stub%0d never waited for two events while the seeds were held", channel - 1));
         end
       end
+      seeds_held = 1'b0;
       bench.pause_at[0] = 1 << 30;
     end
   end
@@ -314,6 +545,19 @@ module region_monitor_tb;
 
   final begin
     for (int l = 0; l < LAYERS; l++) begin
+      string verdict;
+      if (rule_failed[l]) begin
+        verdict = "FAILED";
+      end else begin
+        verdict = "matched";
+      end
+      $display("REGIONS layer %0d: stop rule %s in %0d cycles, held %0d for two waiting events, %0d for four regions, %0d for a full bank, %0d for bank reads, after %0d admissions and %0d discards",
+               l, verdict, rule_cycles[l], rule_held_list[l], rule_held_regions[l],
+               rule_held_full[l], rule_held_read[l], rule_admissions[l], rule_discards[l]);
+      if (rule_cycles[l] == 0) begin
+        $display("REGIONS layer %0d: ERROR the stop rule was checked in no cycle", l);
+        $display("BENCH FAIL");
+      end
       $display("REGIONS layer %0d: %0d events (%0d empty, %0d of 128 stubs), at most %0d regions", l, allocations[l],
                empty_events[l], full_events[l], most_regions[l]);
       $display("REGIONS layer %0d: past entry 255 %0d writes, %0d lane reads, %0d second stubs", l, wrapped_writes[l],
