@@ -307,17 +307,22 @@ protocol models document.
        only two events hold regions. A sender or a checker built from the
        interface document expects four events.
      - medium
-     - Open. The interface document's row on bank regions and the
-       specification's section Event control must state that an intake
-       starts an event only while fewer than two of its events wait for
-       admission, that this wait ends with an admission or a mismatch
-       discard, and that a released region counts among the four until it is
-       reclaimed. The RTL need not change, because admission needs the
-       delimiters of all five streams.
-     - run ``hold`` (``+test=basic +case=random +hold_seeds_at=4``): fails
-       on the RTL of commit f25df69, 2 of the 4 events that the interface
-       document allows taken in every layer; tracks bit-exact once the seeds
-       are released
+     - Fixed in the documents at commit fc367fc. The interface document
+       (section Stub stream ready and its row on bank regions) and the
+       specification's section Event control state that an intake starts an
+       event only while fewer than two of its events wait for admission,
+       that this wait ends with an admission or a mismatch discard, and that
+       a released region counts among the four until it is reclaimed, with
+       the cycle of each step at the port. The RTL is unchanged, because
+       admission needs the delimiters of all five streams.
+     - run ``hold`` (``+test=basic +case=random +hold_seeds_at=4``): failed
+       against the earlier text on the RTL of commit f25df69, 2 of the 4
+       events that it allowed taken in every layer. From commit 27d12d5 the
+       region monitor checks every stub stream against the documented rule
+       in every cycle of every region run. ``hold`` passes on the RTL of
+       commit 4f5a00a, every stream taking 2 events and then holding the
+       next for 2020 to 2143 cycles, and fails on a copy whose intake starts
+       an event only while no event waits (stub0, cycle 1159)
    * - S15
      - No case within the bounds missed 432 cycles, but the third bound is
        measured, not derived. Its derivation puts the layer 3 release of the

@@ -1244,6 +1244,18 @@ while regions were held, and how long after its event's delimiter a
 region was released. Set ``RUNS`` to make some of them. The script ends
 with ``REGIONS PASS`` or ``REGIONS FAIL``.
 
+In every run the monitor also checks each stub stream against the stop
+rule of the interface document (section Stub stream ready). It keeps its
+own copy of the untaken beats, the waiting events, the regions and the
+entries in use, fed by the moves at the port, the internal reset, and
+the admissions, mismatch discards, region releases and bank reads that
+the rule names. In every cycle it predicts whether the intake takes its
+oldest beat and what ``stubN_ready`` shows, and the run fails on the
+first cycle in which the intake's take or the ready pin differs, so a
+stream that stops a cycle early or late fails as well as one that does
+not stop. Each layer's line ``stop rule matched in N cycles`` gives the
+cycles checked and how many of them held a beat for each reason.
+
 .. list-table::
    :header-rows: 1
 
@@ -1270,19 +1282,112 @@ with ``REGIONS PASS`` or ``REGIONS FAIL``.
      - fabric resets while regions are held
    * - ``hold``
      - ``+test=basic +case=random +hold_seeds_at=4``
-     - the seed stream held at the first seed of event 0xfe, with the
-       whole events that each stub stream delivers compared with the
-       interface document's rule (review case S14)
+     - the seed stream held at the first seed of event 0xfe for 2000
+       cycles after the tracks before it have left, so that every stub
+       stream waits with two events (review case S14); fails unless every
+       stream held a beat for that reason
    * - ``mixed``
      - ``+test=screen +case=screen_mixed``
      - two kinds of event within the bounds in turn, mean interval at most
        432 cycles (review case S15)
 
-On the RTL of commit f25df69 every run passes except ``hold``, a listed
-miss (review case S14), in which every stub stream stops after 2 of the 4
-events that the interface document allows. ``mixed`` gives 426.5 cycles.
-The script takes about 2.5 minutes on three threads, most of it the
-build.
+On the RTL of commit f25df69 every run passed except ``hold``, which
+counted whole events against the interface document's earlier text (four
+events while the bank had room) and failed, every stub stream stopping
+after 2 of them (review case S14). The documents now state the wait for
+admission, and the check became the stop rule above. On the RTL of commit
+4f5a00a, whose intakes and event control are those of commit f25df69,
+every run passes at commit 27d12d5, with the rule matched in every cycle
+of every layer.
+
+.. list-table:: Stop rule in the region runs, RTL of commit 4f5a00a (cycles with a beat held, summed over the four layers)
+   :header-rows: 1
+
+   * - Run
+     - Cycles checked a layer
+     - Two events waiting
+     - Four regions
+     - Full bank
+     - Bank reads
+     - Admissions, discards a layer
+   * - ``basic``
+     - 4,074
+     - 487
+     - 0
+     - 297
+     - 1,451
+     - 18, 0
+   * - ``gaps``
+     - 4,574
+     - 719
+     - 0
+     - 60
+     - 1,357
+     - 18, 0
+   * - ``full_reset``
+     - 3,934
+     - 490
+     - 0
+     - 168
+     - 976
+     - 12, 5
+   * - ``core_reset``
+     - 9,485
+     - 2,468
+     - 0
+     - 781
+     - 4,023
+     - 39, 7 to 10
+   * - ``fabric_reset``
+     - 7,382
+     - 494
+     - 0
+     - 273
+     - 3,236
+     - 36, 0
+   * - ``hold``
+     - 6,724
+     - 10,236
+     - 404
+     - 0
+     - 4,925
+     - 25, 0
+   * - ``mixed``
+     - 9,890
+     - 0
+     - 0
+     - 4,076
+     - 20,976
+     - 20, 0
+
+In ``hold`` every stub stream took the 2 events 0xfe and 0xff while the
+seeds were held and then held the first beat of event 0x00 for 2020 to
+2143 cycles. Layers 2 and 3 also held a first beat for four regions, 141
+and 263 cycles, each of them while two events waited as well. ``mixed``
+gives 426.5 cycles. The Verilator build takes about 1.5 minutes on three
+threads, and the seven runs 8 s together. With the documents' fix the bench
+runs of ``design.json`` were made again on the same RTL, ``signoff run
+signoff/snowdrop_kfs.toml --only design,bench -j 3``: all twelve pass (16
+of 16 items, 61 s), with the mean intervals of section Event interval and
+``event_interval_cycles`` 355.
+
+The stop rule's check was seen to fail on three copies, built in the
+build folder and not kept, each with ``RUNS=hold``:
+
+* an RTL copy whose intake starts an event only while no event waits
+  (``list_count == 2'd0`` for ``list_count != 2'd2``) failed with
+  ``stub0: the intake held its oldest beat in cycle 1159, the stop rule
+  takes it (1 beats untaken, 1 events waiting, ...)``, and every layer
+  within five cycles;
+* a monitor copy without the wait for admission, the earlier text, failed
+  on the RTL as it is with ``stub2: the intake held its oldest beat in
+  cycle 1674, the stop rule takes it (1 beats untaken, 2 events
+  waiting, ...)``;
+* a monitor copy that ends the wait one cycle after the admission failed
+  with ``stub0: the intake took its oldest beat in cycle 3850, the stop
+  rule holds it (2 beats untaken, 2 events waiting, ...)``, the first
+  cycle after an admission in which an intake held with two events
+  started an event.
 
 Limits
 ------
@@ -1353,3 +1458,9 @@ Limits
   events.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.
+* The stop rule's check takes the admissions, mismatch discards, region
+  releases and bank reads from the RTL, because the rule is stated in
+  terms of them. A wrong time of one of those events is caught by the
+  track and interval checks and the RTL assertions, not by this check. It
+  runs in the region runs only, not in the bench runs of ``design.json``,
+  which may not reach inside the design.
