@@ -1,11 +1,18 @@
 -- Snowdrop-KFS message model
 
 const
+  -- Sizes of the run of the back end. model/run_models.sh checks the stub banks in a second run, with five
+  -- events, two stubs an event, a ring of two entries, one layer, seeds without candidates and no core reset.
   EVENTS: 3;
   LAYERS: 2;
   SEEDS: 1;
+  SHAPES: 5;
   QUEUE: 2;
   LIST: 2;
+  WAITING: 2;
+  REGIONS: 4;
+  RING: 1;
+  STUBS: 0;
   HOMES: 4;
   ROWS: 4;
   ENTRIES: 3;
@@ -21,7 +28,13 @@ type
   LastEvent: -1..EVENTS - 1;
   Layer: 0..LAYERS - 1;
   LayerCount: 0..LAYERS;
-  Half: 0..1;
+  Region: 0..REGIONS - 1;
+  RegionCount: 0..REGIONS;
+  BankIndex: 0..RING - 1;
+  BankCount: 0..RING;
+  StubCount: 0..STUBS;
+  WaitIndex: 0..WAITING - 1;
+  WaitCount: 0..WAITING;
   Slot: 0..1;
   SlotCount: 0..2;
   SeedIndex: 0..SEEDS - 1;
@@ -37,19 +50,33 @@ type
   EntryCount: 0..ENTRIES;
   Candidates: 0..4;
   Mask: 0..3;
-  Shape: 0..4;
+  Shape: 0..SHAPES - 1;
 
-  HalfState: enum { HalfFree, HalfStored, HalfAdmitted };
-  HalfRecord: record
-    state: HalfState;
+  RegionState: enum { RegionFree, RegionFilling, RegionWaiting, RegionAdmitted, RegionReleased };
+  RegionRecord: record
+    state: RegionState;
     event: EventNumber;
     slot: Slot;
+    base: BankIndex;
+    size: StubCount;
   end;
 
+  -- The model alone keeps owner, the region whose stub each entry of the bank holds.
   StubIntake: record
     discard: boolean;
-    count: 0..2;
-    order: array [0..1] of Half;
+    filling: boolean;
+    fillRegion: Region;
+    fillCount: StubCount;
+    list: array [WaitIndex] of Region;
+    listCount: WaitCount;
+    regions: array [Region] of RegionRecord;
+    next: Region;
+    tail: Region;
+    total: RegionCount;
+    writePointer: BankIndex;
+    freePointer: BankIndex;
+    used: BankCount;
+    owner: array [BankIndex] of Region;
   end;
 
   SeedWord: record
@@ -70,7 +97,8 @@ type
     seedsLeft: SeedCount;
     delimiterDone: boolean;
     outstanding: SeedCount;
-    halves: array [Layer] of Half;
+    regions: array [Layer] of Region;
+    holding: array [Layer] of boolean;
   end;
 
   Node: record
@@ -108,6 +136,7 @@ var
   seedSend: EventCount;
   seedSent: SeedCount;
   stubSend: array [Layer] of EventCount;
+  stubSent: array [Layer] of StubCount;
   seedTotal: array [EventNumber] of SeedCount;
   resets: 0..RESETS;
 
@@ -119,7 +148,6 @@ var
   list: array [ListIndex] of ListEntry;
   listCount: ListCount;
   stub: array [Layer] of StubIntake;
-  halves: array [Layer] of array [Half] of HalfRecord;
 
   -- event control
   slots: array [Slot] of SlotRecord;
@@ -214,7 +242,7 @@ begin
     return false;
   endif;
   for l: Layer do
-    if stub[l].count = 0 then
+    if stub[l].listCount = 0 then
       return false;
     endif;
   endfor;
@@ -223,7 +251,7 @@ end;
 
 function StubHead(l: Layer): EventNumber;
 begin
-  return halves[l][stub[l].order[0]].event;
+  return stub[l].regions[stub[l].list[0]].event;
 end;
 
 function HeadsAgree(): boolean;
@@ -274,13 +302,14 @@ end;
 
 procedure PopStub(l: Layer);
 begin
-  if stub[l].count = 2 then
-    stub[l].order[0] := stub[l].order[1];
-  else
-    undefine stub[l].order[0];
-  endif;
-  undefine stub[l].order[1];
-  stub[l].count := stub[l].count - 1;
+  for i: WaitIndex do
+    if i + 1 < stub[l].listCount then
+      stub[l].list[i] := stub[l].list[i + 1];
+    else
+      undefine stub[l].list[i];
+    endif;
+  endfor;
+  stub[l].listCount := stub[l].listCount - 1;
 end;
 
 procedure DropSeedHead();
@@ -296,16 +325,98 @@ begin
   PopList();
 end;
 
-procedure DropStubHead(l: Layer);
-var h: Half;
+-- Reclaim the oldest regions while they are released. The RTL reclaims one a cycle, and the model does it in the
+-- step of the release, because a later reclaim only holds the intake longer.
+procedure Reclaim(l: Layer);
+var r: Region;
 begin
-  h := stub[l].order[0];
-  if halves[l][h].state != HalfStored then
-    error "discard of a half that holds no stored event";
+  while stub[l].total > 0 & stub[l].regions[stub[l].tail].state = RegionReleased do
+    r := stub[l].tail;
+    for i: BankIndex do
+      if i < stub[l].regions[r].size then
+        undefine stub[l].owner[(stub[l].freePointer + i) % RING];
+      endif;
+    endfor;
+    stub[l].freePointer := (stub[l].freePointer + stub[l].regions[r].size) % RING;
+    stub[l].used := stub[l].used - stub[l].regions[r].size;
+    undefine stub[l].regions[r];
+    stub[l].regions[r].state := RegionFree;
+    stub[l].tail := (r + 1) % REGIONS;
+    stub[l].total := stub[l].total - 1;
+  end;
+end;
+
+procedure DropStubHead(l: Layer);
+var r: Region;
+begin
+  r := stub[l].list[0];
+  if stub[l].regions[r].state != RegionWaiting then
+    error "discard of a region that holds no waiting event";
   endif;
-  halves[l][h].state := HalfFree;
-  undefine halves[l][h].event;
+  stub[l].regions[r].state := RegionReleased;
   PopStub(l);
+  Reclaim(l);
+end;
+
+-- Stub regions
+
+function StubMayStart(l: Layer): boolean;
+begin
+  return stub[l].listCount < WAITING & stub[l].total < REGIONS;
+end;
+
+function StubMayStore(l: Layer): boolean;
+begin
+  return stub[l].used < RING;
+end;
+
+procedure StartEvent(l: Layer);
+var r: Region;
+begin
+  r := stub[l].next;
+  if stub[l].regions[r].state != RegionFree then
+    error "region taken while in use";
+  endif;
+  stub[l].regions[r].state := RegionFilling;
+  stub[l].regions[r].event := stubSend[l];
+  stub[l].regions[r].base := stub[l].writePointer;
+  stub[l].regions[r].size := 0;
+  stub[l].fillRegion := r;
+  stub[l].filling := true;
+  stub[l].next := (r + 1) % REGIONS;
+  stub[l].total := stub[l].total + 1;
+end;
+
+procedure WriteStub(l: Layer);
+begin
+  stub[l].owner[stub[l].writePointer] := stub[l].fillRegion;
+  stub[l].writePointer := (stub[l].writePointer + 1) % RING;
+  stub[l].used := stub[l].used + 1;
+  stub[l].fillCount := stub[l].fillCount + 1;
+end;
+
+procedure EndEvent(l: Layer);
+var r: Region;
+begin
+  r := stub[l].fillRegion;
+  stub[l].regions[r].state := RegionWaiting;
+  stub[l].regions[r].size := stub[l].fillCount;
+  stub[l].list[stub[l].listCount] := r;
+  stub[l].listCount := stub[l].listCount + 1;
+  stub[l].filling := false;
+  undefine stub[l].fillRegion;
+  stub[l].fillCount := 0;
+end;
+
+procedure ReleaseRegion(l: Layer; r: Region; s: Slot);
+begin
+  if stub[l].regions[r].state != RegionAdmitted | stub[l].regions[r].slot != s then
+    error "slot releases a region that it does not own";
+  endif;
+  stub[l].regions[r].state := RegionReleased;
+  undefine stub[l].regions[r].slot;
+  slots[s].holding[l] := false;
+  Reclaim(l);
 end;
 
 -- Track stream checker
@@ -407,14 +518,14 @@ end;
 -- Dispatch
 
 procedure StubRead(node: Node);
-var h: Half;
+var r: Region;
 begin
   if !slots[node.slot].active | slots[node.slot].event != node.event then
     error "update granted for a slot that no longer holds its event";
   endif;
-  h := slots[node.slot].halves[node.layer];
-  if halves[node.layer][h].state != HalfAdmitted | halves[node.layer][h].event != node.event then
-    error "update reads a half that holds another event";
+  r := slots[node.slot].regions[node.layer];
+  if stub[node.layer].regions[r].state != RegionAdmitted | stub[node.layer].regions[r].event != node.event then
+    error "update reads a region that was released or holds another event";
   endif;
 end;
 
@@ -493,14 +604,20 @@ begin
   undefine list;
   listCount := 0;
   for l: Layer do
+    undefine stub[l];
     stub[l].discard := true;
-    stub[l].count := 0;
-    undefine stub[l].order;
-    for h: Half do
-      halves[l][h].state := HalfFree;
-      undefine halves[l][h].event;
-      undefine halves[l][h].slot;
+    stub[l].filling := false;
+    stub[l].fillCount := 0;
+    stub[l].listCount := 0;
+    for r: Region do
+      stub[l].regions[r].state := RegionFree;
     endfor;
+    stub[l].next := 0;
+    stub[l].tail := 0;
+    stub[l].total := 0;
+    stub[l].writePointer := 0;
+    stub[l].freePointer := 0;
+    stub[l].used := 0;
   endfor;
   for s: Slot do
     undefine slots[s];
@@ -537,6 +654,7 @@ begin
   seedSent := 0;
   for l: Layer do
     stubSend[l] := 0;
+    stubSent[l] := 0;
   endfor;
   for e: EventNumber do
     seedTotal[e] := 0;
@@ -589,31 +707,47 @@ begin
   seedSent := 0;
 end;
 
-ruleset l: Layer; h: Half do
+-- The intake takes the next region in turn at an event's first beat, a stub or the delimiter, and starts an
+-- event only while fewer than two of its events wait for admission and fewer than four regions are in use.
+ruleset l: Layer do
+  rule "stub beat"
+    stubSend[l] < EVENTS & stubSent[l] < STUBS
+    & (stub[l].discard | ((stub[l].filling | StubMayStart(l)) & StubMayStore(l)))
+  ==>
+  begin
+    if !stub[l].discard then
+      if !stub[l].filling then
+        StartEvent(l);
+      endif;
+      WriteStub(l);
+    endif;
+    stubSent[l] := stubSent[l] + 1;
+  end;
+
   rule "stub delimiter"
-    stubSend[l] < EVENTS & (stub[l].discard | halves[l][h].state = HalfFree)
+    stubSend[l] < EVENTS & (stub[l].discard | stub[l].filling | StubMayStart(l))
   ==>
   begin
     if stub[l].discard then
       stub[l].discard := false;
     else
-      halves[l][h].state := HalfStored;
-      halves[l][h].event := stubSend[l];
-      stub[l].order[stub[l].count] := h;
-      stub[l].count := stub[l].count + 1;
+      if !stub[l].filling then
+        StartEvent(l);
+      endif;
+      EndEvent(l);
     endif;
     stubSend[l] := stubSend[l] + 1;
+    stubSent[l] := 0;
   end;
+
 end;
 
-ruleset r: 0..RESETS - 1 do
-  rule "core reset"
-    resets = r
-  ==>
-  begin
-    resets := resets + 1;
-    CoreReset();
-  end;
+rule "core reset"
+  resets < RESETS
+==>
+begin
+  resets := resets + 1;
+  CoreReset();
 end;
 
 -- Event control
@@ -622,7 +756,7 @@ ruleset s: Slot do
   rule "admit event"
     AllHeads() & HeadsAgree() & !slots[s].active
   ==>
-  var h: Half;
+  var r: Region;
   begin
     slots[s].active := true;
     slots[s].event := list[0].event;
@@ -630,13 +764,14 @@ ruleset s: Slot do
     slots[s].delimiterDone := false;
     slots[s].outstanding := 0;
     for l: Layer do
-      h := stub[l].order[0];
-      if halves[l][h].state != HalfStored then
-        error "admitted half holds no stored event";
+      r := stub[l].list[0];
+      if stub[l].regions[r].state != RegionWaiting then
+        error "admitted region holds no waiting event";
       endif;
-      halves[l][h].state := HalfAdmitted;
-      halves[l][h].slot := s;
-      slots[s].halves[l] := h;
+      stub[l].regions[r].state := RegionAdmitted;
+      stub[l].regions[r].slot := s;
+      slots[s].regions[l] := r;
+      slots[s].holding[l] := true;
       PopStub(l);
     endfor;
     PopList();
@@ -669,22 +804,50 @@ begin
 end;
 
 ruleset s: Slot do
+  -- The slot's last regions are released in the cycle that frees it.
   rule "free slot"
     slots[s].active & slots[s].delimiterDone & slots[s].outstanding = 0
   ==>
-  var h: Half;
   begin
     for l: Layer do
-      h := slots[s].halves[l];
-      if halves[l][h].state != HalfAdmitted | halves[l][h].slot != s then
-        error "slot frees a half that it does not own";
+      if slots[s].holding[l] then
+        ReleaseRegion(l, slots[s].regions[l], s);
       endif;
-      halves[l][h].state := HalfFree;
-      undefine halves[l][h].event;
-      undefine halves[l][h].slot;
     endfor;
     undefine slots[s];
     slots[s].active := false;
+  end;
+end;
+
+-- A live node of a slot may still read layer l or one below it: a seed head reads layer 0, a parked node its
+-- layer, and a node in flight the layer after the one it read.
+function LayerPending(s: Slot; l: Layer): boolean;
+begin
+  if seedHead.valid then
+    if seedHead.node.slot = s then
+      return true;
+    endif;
+  endif;
+  for i: NodeIndex do
+    if nodes[i].state = NodeParked then
+      if nodes[i].node.slot = s & nodes[i].node.layer <= l then
+        return true;
+      endif;
+    elsif nodes[i].state = NodeFlight then
+      if nodes[i].node.slot = s & nodes[i].node.layer < l then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+ruleset s: Slot; l: Layer do
+  rule "release layer"
+    slots[s].active & slots[s].holding[l] & slots[s].delimiterDone & !LayerPending(s, l)
+  ==>
+  begin
+    ReleaseRegion(l, slots[s].regions[l], s);
   end;
 end;
 
@@ -704,6 +867,11 @@ begin
   if seed.event != slots[s].event then
     error "screen takes a seed of another event";
   endif;
+  for l: Layer do
+    if !slots[s].holding[l] then
+      error "screen reads a region that was released";
+    endif;
+  endfor;
   PopQueue();
   slots[s].seedsLeft := slots[s].seedsLeft - 1;
   slots[s].outstanding := slots[s].outstanding + 1;
@@ -854,10 +1022,16 @@ begin
   if seedSend < EVENTS | AllHeads() | seedHead.valid | robCount > 0 | abortDue then
     return false;
   endif;
+  -- An intake may end with events that the other streams never delivered, waiting for good.
   for l: Layer do
     if stubSend[l] < EVENTS then
       return false;
     endif;
+    for r: Region do
+      if stub[l].regions[r].state != RegionFree & stub[l].regions[r].state != RegionWaiting then
+        return false;
+      endif;
+    endfor;
   endfor;
   for s: Slot do
     if slots[s].active then
@@ -940,22 +1114,24 @@ invariant "pending count matches live candidates"
     rob[e].kind = EntrySeed -> rob[e].pending = LiveCandidates(e)
   endforall;
 
-invariant "an admitted half belongs to one active slot"
+invariant "an admitted region belongs to one active slot"
   forall l: Layer do
-    forall h: Half do
-      halves[l][h].state = HalfAdmitted ->
-        (slots[halves[l][h].slot].active
-         & slots[halves[l][h].slot].halves[l] = h
-         & slots[halves[l][h].slot].event = halves[l][h].event)
+    forall r: Region do
+      stub[l].regions[r].state = RegionAdmitted ->
+        (slots[stub[l].regions[r].slot].active
+         & slots[stub[l].regions[r].slot].holding[l]
+         & slots[stub[l].regions[r].slot].regions[l] = r
+         & slots[stub[l].regions[r].slot].event = stub[l].regions[r].event)
     endforall
   endforall;
 
-invariant "an active slot owns its halves"
+invariant "an active slot owns the regions that it holds"
   forall s: Slot do
     slots[s].active ->
       forall l: Layer do
-        halves[l][slots[s].halves[l]].state = HalfAdmitted
-        & halves[l][slots[s].halves[l]].slot = s
+        slots[s].holding[l] ->
+          (stub[l].regions[slots[s].regions[l]].state = RegionAdmitted
+           & stub[l].regions[slots[s].regions[l]].slot = s)
       endforall
   endforall;
 
@@ -967,5 +1143,86 @@ invariant "outstanding seeds match the reorder buffer"
 
 -- Progress
 
-liveness "every admitted seed ends and the streams drain"
+liveness "every admitted seed ends, the streams drain and every region is reclaimed"
   Quiet();
+
+-- Regions
+
+function Written(l: Layer; r: Region): StubCount;
+begin
+  if stub[l].regions[r].state = RegionFilling then
+    return stub[l].fillCount;
+  endif;
+  return stub[l].regions[r].size;
+end;
+
+function Live(l: Layer; r: Region): boolean;
+begin
+  return stub[l].regions[r].state = RegionFilling | stub[l].regions[r].state = RegionWaiting
+         | stub[l].regions[r].state = RegionAdmitted;
+end;
+
+-- The regions in use are the total from the tail in the order of allocation, each starting where the one before
+-- it ends, with increasing event numbers. The event list names the waiting regions in that order.
+function RegionsInOrder(l: Layer): boolean;
+var r: Region;
+    before: Region;
+    place: BankIndex;
+    stubs: 0..REGIONS * STUBS;
+    waiting: WaitCount;
+begin
+  place := stub[l].freePointer;
+  stubs := 0;
+  waiting := 0;
+  for i: Region do
+    r := (stub[l].tail + i) % REGIONS;
+    if i < stub[l].total then
+      if stub[l].regions[r].state = RegionFree | stub[l].regions[r].base != place then
+        return false;
+      endif;
+      if i > 0 then
+        before := (r + REGIONS - 1) % REGIONS;
+        if stub[l].regions[before].event >= stub[l].regions[r].event then
+          return false;
+        endif;
+      endif;
+      if stub[l].regions[r].state = RegionFilling then
+        if i != stub[l].total - 1 | !stub[l].filling | stub[l].fillRegion != r then
+          return false;
+        endif;
+      endif;
+      if stub[l].regions[r].state = RegionWaiting then
+        if waiting >= stub[l].listCount then
+          return false;
+        endif;
+        if stub[l].list[waiting] != r then
+          return false;
+        endif;
+        waiting := waiting + 1;
+      endif;
+      place := (place + Written(l, r)) % RING;
+      stubs := stubs + Written(l, r);
+    elsif stub[l].regions[r].state != RegionFree then
+      return false;
+    endif;
+  endfor;
+  return place = stub[l].writePointer & stubs = stub[l].used & waiting = stub[l].listCount
+         & stub[l].next = (stub[l].tail + stub[l].total) % REGIONS;
+end;
+
+invariant "no two live events share an entry"
+  forall l: Layer do
+    forall r: Region do
+      Live(l, r) ->
+        forall i: BankIndex do
+          i < Written(l, r) ->
+            (!isundefined(stub[l].owner[(stub[l].regions[r].base + i) % RING])
+             & stub[l].owner[(stub[l].regions[r].base + i) % RING] = r)
+        endforall
+    endforall
+  endforall;
+
+invariant "regions stand in the order of allocation"
+  forall l: Layer do
+    RegionsInOrder(l)
+  endforall;

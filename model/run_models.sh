@@ -20,6 +20,22 @@ for tool in rumur cc timeout patch; do
 done
 mkdir -p "$out"
 
+# sizes of the message model's second run, in which the regions of a stub bank collide
+regions_sizes="EVENTS=5 STUBS=2 RING=2 LAYERS=1 SHAPES=1 RESETS=0 ENTRIES=2 QUEUE=1"
+
+# set constants of a model file in place; fails when one is missing
+resize() {
+  local file=$1 pair name
+  for pair in $2; do
+    name=${pair%%=*}
+    if ! grep -q "^  $name: [0-9a-z]*;" "$file"; then
+      echo "FAIL: no constant $name in $file" >&2
+      return 1
+    fi
+    sed -i "s/^  $name: [0-9a-z]*;/  $name: ${pair#*=};/" "$file"
+  done
+}
+
 # build and run one model; prints the verdict line, returns the checker status
 check() {
   local source=$1 work=$2 name
@@ -37,11 +53,20 @@ check() {
   return $status
 }
 
-# run the models
+# run the models, the message model twice
 failed=0
-for name in messages pipeline; do
+for name in messages messages_regions pipeline; do
   echo "model $name: checking"
-  if check "$root/model/$name.m" "$out" && grep -q "No error found" "$out/$name.log"; then
+  case $name in
+    messages_regions)
+      cp "$root/model/messages.m" "$out/$name.m"
+      resize "$out/$name.m" "$regions_sizes" || { failed=1; continue; }
+      ;;
+    *)
+      cp "$root/model/$name.m" "$out/$name.m"
+      ;;
+  esac
+  if check "$out/$name.m" "$out" && grep -q "No error found" "$out/$name.log"; then
     echo "model $name: PASS"
   else
     echo "model $name: FAIL, see $out/$name.log"
@@ -60,6 +85,9 @@ if [ $faults -eq 1 ]; then
     cp "$root"/model/*.m "$work/model/"
     patch --quiet -p1 -d "$work" < "$fault"
     target=$(sed -n 's|^+++ b/||p' "$fault" | head -1)
+    case $name in
+      messages_regions_*) resize "$work/$target" "$regions_sizes" || { failed=1; continue; } ;;
+    esac
     echo "fault $name: checking $target"
     if check "$work/$target" "$work"; then
       echo "fault $name: FAIL, the checker found nothing"
