@@ -294,7 +294,9 @@ protocol models document.
      - ``screen_blocks`` of ``+test=screen
        +case=screen,screen_blocks,screen_spread`` (four events of 40 stubs
        fit in a bank at once), tracks bit-exact; front end unit test
-       ``+test=stream``, every kept stub read back
+       ``+test=stream``, every kept stub read back; the message model's run
+       ``messages_regions``, whose planted fault ``list_overflow`` breaks
+       the order of the regions in three steps
    * - S14
      - The interface document lets a stub intake stop only while its bank's
        256 entries are taken or four events hold regions, and the

@@ -675,13 +675,12 @@ which the RTL follows:
 * The five intake heads are compared only when every intake holds a whole
   event, which after the first admission can only differ after a core
   reset.
-* A stub intake claims a half when an event starts and waits while both
-  halves are taken. It claims no half while it discards after a reset.
-  The RTL has since replaced the two halves by four regions of a ring
-  (section Event control and the freeze table below). It claims a region
-  at the same point, waits while four are claimed or while two events
-  stand in its event list, and also holds a stub back while the bank is
-  full. That allocation has not been model-checked.
+* A stub intake takes the next of its four regions, in turn, when an event
+  starts, and starts events and writes stubs by the rule of section Event
+  control. It takes no region while it discards after a reset. A released
+  region is reclaimed only once it is the oldest in use. The two halves
+  that the models first had were replaced by these regions in the RTL
+  (freeze table below), and the message model was then extended to them.
 * An event's delimiter takes its reorder buffer entry when it is handed
   over, without waiting for the seed head register.
 * The reorder buffer keeps each entry's kind, pending count and a written

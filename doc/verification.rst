@@ -1458,6 +1458,13 @@ Limits
   events.
 * ``scan_enable`` stays low in every run. What the interface requires after
   a scan test is not simulated, since the RTL has no chains.
+* The limit of four regions never holds a stub intake on its own in the
+  RTL, because events are admitted into the two slots in turn and an event
+  releases all its regions before its slot is freed, so four regions are in
+  use only while two events wait. A copy of the RTL without that limit
+  passes all seven region runs, and a mutant that removes it would survive.
+  The message model, which lets either free slot take the next event, needs
+  the limit (protocol models document, section Cases for the testbench).
 * The stop rule's check takes the admissions, mismatch discards, region
   releases and bank reads from the RTL, because the rule is stated in
   terms of them. A wrong time of one of those events is caught by the

@@ -103,17 +103,20 @@ Closed:
   reservation and power grid, through global placement in CI;
 - scan stitching by location with each clock gate copy's flops kept
   together, the clock tree, routing to GDS and a `signoff` run of every
-  check (run 6).
+  check (run 6);
+- review case S14: the interface document and the specification state
+  when a stub intake holds its stream, including the wait while two of its
+  events wait for admission, and every run of `tests/regions/run.sh`
+  checks each stub stream against that rule by cycle; the Murphi message
+  model covers the four regions of a stub bank, with ownership, order and
+  deadlock checked in a second run at the banks' size.
 
 Open:
-- the stub regions' review (cases S14 to S18 of the review record)
-  found the interface document's rule for holding a stub stream wrong
-  (S14: the RTL stops an intake while two of its events wait for
-  admission, and the run `hold` of `tests/regions/run.sh` fails), and the
-  third screen bound measured rather than derived (S15); the Murphi
-  messages model still has two halves a bank, so the regions are covered
-  by assertions and the testbenches only; `screen_fill` (review case S6,
-  beyond the bounds) meets 432 cycles by 0.1 cycles;
+- the stub regions' review found the third screen bound measured rather
+  than derived (S15); the limit of four regions in a stub bank never binds
+  alone in the RTL, so no test reaches it and a copy of the RTL without it
+  passes every region run; `screen_fill` (review case S6, beyond the
+  bounds) meets 432 cycles by 0.1 cycles;
 - setup at SS of the present RTL: no flow run has built the regions or
   the copies. The regions lengthen the path from an update read into a
   stub intake register to about 680 ps without wires (Yosys, units
@@ -162,7 +165,7 @@ the floorplan and scan checks.
 |---|---|
 | `make ci` | the test command above |
 | `make cases` | writes the testbench cases from the reference model |
-| `make model` | runs the two Murphi models (about four minutes) |
+| `make model` | runs the Murphi models, the message model at two sizes, and their planted faults (about eight minutes) |
 | `make xcheck` | the four-state reset check (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
