@@ -67,8 +67,9 @@ capacity of an event is 128 seeds and 128 stubs in each layer. Later data
 beats of the event are taken, dropped and counted, so an oversized event
 never stalls a stream.
 
-An intake holds a beat back, with ``_ready`` falling two cycles later,
-only in these cases:
+An intake holds a beat back only in these cases. For the stub streams, the
+interface document gives the cycle at which each count changes and how
+``_ready`` follows the beats held (section Stub stream ready).
 
 .. list-table::
    :header-rows: 1
