@@ -280,6 +280,9 @@ bbc9a87, which took 7 minutes 45 s in all. The state counts of the
 passing runs are complete and repeat from run to run. The counts of the
 planted faults depend on the order in which the two threads meet the error.
 Before the regions, the message model gave 675,741 states in 81 s.
+``make model`` at commit 0d11fbe gave the same counts for the three passing
+runs in 98, 131 and 62 s, caught every planted fault, and took 8 minutes
+11 s.
 
 .. list-table::
    :header-rows: 1
