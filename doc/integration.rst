@@ -296,21 +296,21 @@ latch inside the block. ``scan_enable`` selects the scan inputs of the
 flops and is also the test enable of the clock gates, so all gated clocks
 run while it is high.
 
-.. list-table:: Scan chains (flow run 6, to be replaced by the final run)
+.. list-table:: Scan chains (flow run 9)
    :header-rows: 1
 
    * - Chains
      - Ports
      - Clock
      - Length (flops)
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1564
-   * - 2, 4, 7, 9, 12, 14
+     - 1804
+   * - 3, 7, 11, 14
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1565
+     - 1805
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``fabric_clk``
