@@ -155,6 +155,44 @@ foreach net [$block getNets] {
   }
 }
 
+# Destroy the wires of the nets in the router's remaining violations
+# The detailed router can end with a few violations that its last passes did not clear (one M4 spacing at an SRAM
+# pin in flow run 9). Each net that its report names is routed again with the changed nets.
+set drc_report $::env(REPORTS_DIR)/../$::env(ECO_INPUT_VARIANT)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "ECO: the router's report $drc_report is missing"
+}
+set handle [open $drc_report]
+set drc_text [read $handle]
+close $handle
+set drc_nets {}
+foreach line [split $drc_text \n] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach source [lrange [split [string trim $line] " "] 1 end] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net NULL
+    foreach candidate [lsort -unique [list $name [string map {\\ {}} $name]]] {
+      if {$net eq "NULL"} {
+        set net [$block findNet $candidate]
+      }
+    }
+    if {$net eq "NULL"} {
+      error "ECO: net $name of the router's report is not in the design"
+    }
+    if {[$net getName] ni $drc_nets} {
+      lappend drc_nets [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "ECO: [llength $drc_nets] nets of the router's violations to route again: [join $drc_nets {, }]"
+
 # Close the incremental global route
 # New cells can leave a little overflow, which the detailed router clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
