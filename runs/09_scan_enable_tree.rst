@@ -100,3 +100,63 @@ parasitics read and did::
     worst slack min 4.1
 
 The stage took 18 minutes (run 8: 36).
+
+Detailed routing
+----------------
+
+Detailed routing took 106 minutes on 12 threads with jemalloc, pin
+access included (run 6: 89 minutes on eight; run 8 was stopped in its
+fourth pass after about three hours). Its memory rose to 46.1 GB within
+each pass and fell back between the parts of a pass, with at most 1.9 GB
+of swap in use. The violations fell as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 6
+     - Run 8
+     - Run 9
+     - Run 9, minutes
+   * - first
+     - 44,924
+     - 55,389
+     - 54,522
+     - 27.9
+   * - second
+     - 5,339
+     - 8,643
+     - 8,685
+     - 30.5
+   * - third
+     - 3,360
+     - 6,488
+     - 6,402
+     - 19.5
+   * - fourth
+     - 115
+     - -
+     - 248
+     - 8.5
+   * - fifth
+     - 3
+     - -
+     - 14
+     - 0.9
+   * - last
+     - 0
+     - -
+     - 1
+     - -
+
+From the sixth pass on, 41 further passes of under a minute each left one
+violation::
+
+    violation type: Metal Spacing
+        srcs: net:return_node\[253\] inst:u_store.u_sram.u_macro
+        bbox = (106.6360, 153.5520) - (106.7040, 153.5760) on Layer M4
+
+It lies at a write data pin of the parked store's SRAM, whose pins are all
+on M4 at its west edge. From commit e58335c the ECO stage routes again
+every net that the router's report names, with the nets that the repair
+changes.
