@@ -160,3 +160,157 @@ It lies at a write data pin of the parked store's SRAM, whose pins are all
 on M4 at its west edge. From commit e58335c the ECO stage routes again
 every net that the router's report names, with the nets that the repair
 changes.
+
+Sign-off before the ECO stage
+-----------------------------
+
+The finishing stage took 11 minutes. ``signoff run
+signoff/snowdrop_kfs.toml -D work=build/flow -D variant=base`` then ran
+on the finished database in five groups side by side, each with
+``--only`` and an out folder of its own: timing, layout, decks, logic,
+and the project's checks without the function group, whose RTL figures
+are those of commit 4f5a00a (the same RTL). The slack check read, in
+mode ``func`` (``shift`` is the same for hold and easier for setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS
+     - +10.7
+     - +19.6
+   * - TT
+     - +187.7
+     - +9.7
+   * - FF
+     - +268.9
+     - -5.7, 6 of 59,118 endpoints, -9.3 in all
+
+The six hold misses are all crossbar ``return_node`` flops into the
+parked store's SRAM write data pins::
+
+    u_crossbar.return_node[116]$_DFF_P_/CLK     0.1594
+    u_store.u_sram.u_macro/wd_in[116]           0.2451 data arrival
+    u_store.u_sram.u_macro/clk                  0.1984
+    library hold time                           0.0500
+    slack (VIOLATED)                           -0.0057
+
+The SRAM's clock arrives 39 ps after the flop's, and its 50 ps hold time
+leaves 86 ps of data path too short by 5.7 ps. The repair after global
+routing had read hold +4.1 ps on its own parasitics. Slew missed on 337
+pins at SS (worst 0.363 ns against 0.32 ns) and on 6 at TT and 12 at FF,
+the latter at the scan enable tree's column buffers, whose nets run the
+height of the core. The tree is held constant through placement and the
+clock tree's repairs, so only the ECO stage repairs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - hold at FF misses, above; every other item passes
+   * - electrical
+     - slew misses, above; capacitance passes
+   * - parasitics, corners
+     - pass
+   * - placement, grid, lvs
+     - pass (LVS traces metal to the cells' pins, the kit having no deck)
+   * - size, structure, crossings, equiv, rtl, gatesim
+     - pass (gatesim 24 of 24 items)
+   * - lock
+     - pass
+   * - goals, record
+     - error in a run without the groups that give their figures
+
+The project's checks on the same database: ``scripts/check_clock_tree.py``
+passes (insertion and skew of ``core_clk``: SS 303.6 / 62.3 ps, TT 239.9
+/ 47.5 ps, FF 206.8 / 39.8 ps), ``tests/scan/flush.py`` flushes 16 of 16
+chains (27,436 flops), and ``scripts/check_layout.py`` passes every item
+but utilization::
+
+    FAIL  utilization: 64.8% (outline sized at 53%, accepted 51.5 to 60.0% after taps, port buffers and repair)
+    INFO  starting utilization: 59.7% (21378 um2 of synthesized cells, 2001 um2 more for scan flops, 6331 um2 of SRAMs, over 49773 um2 of core)
+    PASS  SLVT share: 16.8% of 155465 cells (at most 32%)
+    PASS  M7 bands free of wiring: 61 bands, 4330 M7 shapes, 0 in a band
+
+By kind, the routed cells fill the core as follows (cell area over the
+core's 49,773 um2, from the finished database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Share of the core
+   * - logic, with synthesis buffers and resized cells
+     - 114,143
+     - 12,786
+     - 25.7%
+   * - flops
+     - 27,442
+     - 10,017
+     - 20.1%
+   * - SRAMs
+     - 8
+     - 6,331
+     - 12.7%
+   * - repair buffers
+     - 5,134
+     - 1,160
+     - 2.3%
+   * - clock gate copies (ICGx3)
+     - 3,659
+     - 1,067
+     - 2.1%
+   * - clock buffers
+     - 1,232
+     - 331
+     - 0.7%
+   * - hold buffers
+     - 2,373
+     - 242
+     - 0.5%
+   * - taps
+     - 5,926
+     - 173
+     - 0.3%
+   * - scan enable tree
+     - 1,482
+     - 158
+     - 0.3%
+
+ECO stage
+---------
+
+``make eco-repair`` read the finished database with its extracted
+parasitics::
+
+    ECO repair, before repair (extracted)
+    worst slack max 10.7
+    worst slack min -5.7
+    [INFO RSZ-0034] Found 275 slew violations.
+    [INFO RSZ-0036] Found 3 capacitance violations.
+    [INFO RSZ-0038] Inserted 496 buffers in 261 nets.
+    ECO repair, after slew and load repair
+    worst slack min -8.2
+    [INFO RSZ-0046] Found 172 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 170 hold buffers.
+    ECO repair, after repair
+    worst slack max 10.7
+    worst slack min 5.0
+    ECO: 700 cells added or resized, 155431 locked
+    ECO: 1 nets of the router's violations to route again: return_node\[253\]
+    ECO: 1220 nets to route again, listed in eco_rerouted_nets.txt, of 1219 changed
+
+Its routing (``make eco``) ran on six threads beside the sign-off
+groups, instead of the flow's twelve.
+
+Not done
+--------
+
+The ECO stage's routed result was not signed off in this run, and the
+hand-off views and their checks were not built from it.

@@ -99,3 +99,13 @@ tree). A dash marks a stage that the run did not reach.
      - 6,488 in the router after its third pass
      - 30,031 with the SRAMs, after placement
      - 08_routed_fixes.rst
+   * - 9
+     - 03c5380
+     - GDS and sign-off before the ECO stage; ECO repair
+     - +10.7 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - -5.7 at FF (sign-off, extracted); +5.0 after the ECO repair
+     - 0 at global route
+     - 1 in the router
+     - 32,265 with the SRAMs, routed (64.8%)
+     - 09_scan_enable_tree.rst

@@ -10,16 +10,25 @@ to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 6: the stub banks in the west
+The picture is the routed design of flow run 9: the stub banks in the west
 column, the seed queue and parked store in the centre band, and the reorder
 buffer's register files on the east edge.
 
 ## Status
 
-The design is not signed off. The last build with a complete sign-off
-run is flow run 6 (RTL of commit e76fe03, record of run 6): setup met at
-every corner, and hold at FF, slew at SS and the routed utilization
-missed. Since then the RTL has changed after freeze, each change listed
+The design is not signed off. Flow run 9 (record of run 9) built the
+present RTL (commit 03c5380, the RTL of the main branch) to GDS in a
+clean clone, with the flow of commit e58335c, and `signoff` ran on its
+finished database before the ECO stage, in groups side by side. Setup is
+met at every corner, and routing, LVS, equivalence, the gate-level bench
+and the crossings pass. Hold at FF misses by 5.7 ps on 6 endpoints, the
+parked store's SRAM write data pins, and slew at SS misses on 337 pins;
+the routed utilization is 64.8% against the project's 60%. The ECO stage
+(`make eco`) repaired 275 slew misses and hold to +5.0 ps on the
+extracted parasitics; its routing and a sign-off of its result had not
+ended when this state was recorded.
+
+The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
 
 - the stub screen is a ring of 24 seeds with four independent lanes
@@ -30,20 +39,7 @@ with its reason in the specification's section on the freeze:
   `screen_worst` from 434.2 to 421.7 cycles and every screen case
   within 432;
 - the wide select registers are split into kept copies, decoded a stage
-  early or kept one-hot: the arbiter's parked queue and the reorder
-  buffer (commits 975061e and 53102e4), the workers and the crossbar
-  (commits 17055f2, 607c275 and bcc139e). No flop of those units drives
-  more than about 65 loads, by Yosys on each unit alone.
-
-Flow run 8 (record of run 8) built the RTL of commit 3472715, without
-the stub regions and the copies, in a clean clone of commit 9433b1a. It
-reached detailed routing: setup at SS -6.0 ps after placement (run 7:
--29.0 ps), +30.3 ps and hold +4.9 ps after the repair on global-route
-parasitics, no overflow. Its detailed routing was stopped in its fourth
-pass with 6,488 violations open (run 6: 3,360 at that point) when this
-state was recorded, so it has no extracted or sign-off figure. No flow
-run has built the RTL of the main branch yet; the CI placement of
-commit 4f5a00a reads 58.7%.
+  early or kept one-hot (commits 975061e to bcc139e).
 
 The functional figures are those of commit 4f5a00a, the present RTL:
 `signoff run signoff/snowdrop_kfs.toml --only
@@ -57,26 +53,27 @@ design,bench,coverage,mutants -j 3` with every bench run in
 | Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 4f5a00a |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 4f5a00a |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, commit 4f5a00a |
-| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +30.3 ps at global route after repair (run 8); +8.1 ps extracted (run 6) | flow run 8, `signoff` slack run 6 |
-| Hold at FF | slack >= 0 | +4.9 ps at global route after repair (run 8); -6.1 ps extracted on 5 endpoints (run 6) | flow run 8, `signoff` slack run 6 |
-| Slew and load | Liberty and SDC limits | 155 pins over in slew at SS (worst 0.373 ns against 0.32 ns), none at TT and FF | `signoff` electrical, flow run 6 |
+| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.7 ps at SS, +187.7 ps at TT, +268.9 ps at FF, extracted, before the ECO | `signoff` slack, flow run 9 |
+| Hold at FF | slack >= 0 | -5.7 ps on 6 of 59,118 endpoints (-9.3 ps in all; SS +19.6 ps, TT +9.7 ps), crossbar `return_node` into the parked store's SRAM write data pins, extracted, before the ECO; +5.0 ps after the ECO repair on extracted parasitics, before its routing | `signoff` slack and `make eco-repair`, flow run 9 |
+| Slew and load | Liberty and SDC limits | 337 pins over in slew at SS (worst 0.363 ns against 0.32 ns), 6 at TT and 12 at FF on the scan enable tree's column nets, before the ECO; the ECO repair buffered 275 slew and 3 load misses on extracted parasitics | `signoff` electrical and `make eco-repair`, flow run 9 |
 | Clock slew | 60 ps at TT | 58.7 ps at worst | `signoff` clocks, flow run 6 |
-| Cells | about 50,000 planned, 145,000 corrected | 153,293 after synthesis (run 8, RTL 3472715), 150,554 (CI, commit 4f5a00a); 151,717 placed in run 6 | flow runs 8 and 6, CI |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.4% (run 8's synthesis with scan flops and SRAMs) and 59.7% (CI, commit 4f5a00a); 60% after detailed placement (run 8); 58.7% after global placement (CI, commit 4f5a00a); 60.3% routed (run 6) | `report_design_area`, `scripts/check_floorplan.py`, `scripts/check_layout.py` |
-| SLVT share | at most 32% | 16.8% of placed cells (run 8); 12.6% routed (run 6) | flow runs 8 and 6 |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 293.8 / 69.6 ps, TT 233.5 / 53.9 ps, FF 205.3 / 49.2 ps, extracted | `scripts/check_clock_tree.py`, flow run 6 |
-| M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 6 |
+| Cells | about 50,000 planned, 145,000 corrected | 150,554 after synthesis; 155,465 routed without fill, decap and taps | `signoff` size and `scripts/check_layout.py`, flow run 9 |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.7% (synthesized cells with scan flops and SRAMs over the core), 61% after detailed placement, 64.8% routed, against the project's 60% | `scripts/check_layout.py` and `report_design_area`, flow run 9 |
+| SLVT share | at most 32% | 16.8% of routed cells | `scripts/check_layout.py`, flow run 9 |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 303.6 / 62.3 ps, TT 239.9 / 47.5 ps, FF 206.8 / 39.8 ps, extracted | `scripts/check_clock_tree.py`, flow run 9 |
+| M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 9 |
 | IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
-| Routing and DRC | clean | 0 global-route overflow (run 8); 0 router violations, DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 8, `signoff` run 6 |
-| Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 6 |
+| Routing and DRC | clean | 0 global-route overflow; 1 router violation left (M4 spacing at the parked store's SRAM), which the ECO stage routes again (run 9); DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 9, `signoff` run 6 |
+| Scan chains | every chain shifts | 16 of 16 chains flushed, 27,436 flops | `tests/scan/flush.py`, flow run 9 |
 | Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit 4f5a00a |
 | Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
 
-Flow run 6 was built in a clean clone of commit d204c79 through the clock
-tree stage, and its routing stage and sign-off at commit 974055b (record
-of run 6). Flow runs 7 and 8 ran in clean clones (commits 9eae8c1 and
-9433b1a). CI (`.ci/run` in a clean clone with an empty HOME) passed at
-commits d1edfb8 (34 minutes) and 4f5a00a (28 minutes).
+Flow run 9 ran in a clean clone of commit 03c5380 with the flow of
+commits e4bc539 to e58335c pulled in before each stage that reads it
+(record of run 9); its sign-off groups ran with `-D work=build/flow -D
+variant=base` on the finished database. The IR drop row still gives run
+6's figure. CI (`.ci/run` in a clean clone with an empty HOME) passed at
+commits 36eea14 (25 minutes) and b6412a9.
 
 ## Closed and open
 
@@ -117,38 +114,36 @@ Open:
   alone in the RTL, so no test reaches it and a copy of the RTL without it
   passes every region run; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
-- setup at SS of the present RTL: no flow run has built the regions or
-  the copies. The regions lengthen the path from an update read into a
-  stub intake register to about 680 ps without wires (Yosys, units
-  alone), and decoding the workers' table index a stage early adds one
-  gate level to their cycle 5;
-- hold at FF after extraction: run 8 repaired hold to +4.9 ps on
-  global-route parasitics, which read hold about 9 ps better than
-  extraction in run 6 (-6.1 ps there, on a stub intake's scan input and
-  the parked store's write data pins); the ECO stage is meant to close
-  that gap on extracted parasitics;
-- slew at SS on 155 pins (run 6), not traced on a routed design since;
-- utilization: the synthesized cells with scan flops and the SRAMs
-  already fill 59.4% of the core in run 8 (starting utilization, the
-  statement's 53% being such a figure), and detailed placement reached
-  60%, so the project's bound of 60.0% routed cannot be met by repair
-  alone. Run 6 routed at 60.3%. Fewer clock gate copies (20 flops
-  instead of 10) saved 0.4 points on run 7's placement at the cost of
-  more hold buffers (record of run 8), and is not taken;
-- the ECO stage (`make eco`) has not yet run on this design. It repairs
-  the finished design on its extracted parasitics and routes again only
-  the nets that lost their wires (physical design notes, section ECO
-  stage);
+- hold at FF: run 9 misses by 5.7 ps on 6 endpoints after extraction,
+  all of them crossbar `return_node` flops into the parked store's SRAM
+  write data pins, whose 50 ps hold time meets a clock about 40 ps later
+  than the flops'. The repair after global routing had read +4.1 ps. The
+  ECO stage's repair reads +5.0 ps on the extracted parasitics; its
+  routed result is not yet signed off;
+- slew at SS on 337 pins of run 9 before the ECO (worst 0.363 ns against
+  0.32 ns), and at TT and FF on the scan enable tree's column nets, which
+  the placement and clock tree repairs leave alone while `scan_enable` is
+  held constant; the ECO repair buffered 275 slew misses, and the rest
+  are not traced yet;
+- utilization: 64.8% routed in run 9 against the project's bound of
+  60.0%. The synthesized cells with scan flops and the SRAMs already fill
+  59.7% of the core (starting utilization, the statement's 53% being such
+  a figure), and the flow added 6.3 points: repair buffers 2.3, clock
+  gate copies 2.1, clock buffers 0.7, hold buffers 0.5, taps 0.3 and the
+  scan enable tree 0.3. Fewer clock gate copies (20 flops instead of 10)
+  saved 0.4 points on run 7's placement at the cost of more hold buffers
+  (record of run 8), and is not taken;
+- the ECO stage of run 9: its repair ended (700 cells added or resized,
+  1,220 nets to route again); its routing, sign-off and the project's
+  checks on its result had not ended when this state was recorded;
 - the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
   and their checks, written but not yet run on a routed database. Before
   routing (flow run 7) the scan ports `scan_in[0]`, `scan_in[1]` and
   `scan_out[0]` missed the 10 ps model agreement by up to 3.2 ps, because
   their buffers stood by the chains; from commit 9433b1a they stand at
   their pins, which no model check has yet been run on;
-- placement takes over two hours, most of it in the electrical repair on
-  the few nets with hundreds of loads (run 8), and detailed routing
-  needs 45 to 49 GB with eight threads, so that it swaps on this
-  machine and a full run takes about seven hours.
+- the worst setup path at placement runs from the synchronized core reset
+  (623 loads) through nine buffers of its tree, about 440 ps (run 9).
 
 ## Using the repository
 
@@ -175,18 +170,14 @@ the floorplan and scan checks.
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff`, the project's own checks and the view checks on the ECO's results (hours) |
 
-On eight threads (flow run 6) synthesis takes about 12 minutes, the
-floorplan 4, placement about 70, the clock tree stage 7, global routing
-with its repair 26, detailed routing 91 with up to 48.7 GB of memory, and
-the finishing stage 9; `signoff` then takes about 41 minutes and the
-project's own checks about 10. With the ring screen (flow run 7),
-placement took 152 minutes, 113 of them in the electrical repair, the
-clock tree stage 13 and global routing with its repair 44. In flow run
-8 placement took 135 minutes (117 in the electrical repair), the clock
-tree stage 14, and pin access, global routing and its repair 36; its
-detailed routing needed 47 GB and 7 GB of swap in its second pass. On a machine with 47 GB, add swap before
-routing: run 5's first detailed routing was stopped for lack of memory
-without it.
+In flow run 9, on eight threads up to global routing and twelve for
+routing, placement took 27 minutes, the clock tree stage 13, pin access,
+global routing and its repair 18, detailed routing 106 with up to 46 GB
+of memory and 1.9 GB of swap, and the finishing stage 11. Synthesis takes
+about 12 minutes and the floorplan 4 (flow run 6). `signoff` in five
+groups side by side took about 45 minutes. On a machine with 47 GB, add
+swap before routing: run 5's first detailed routing was stopped for lack
+of memory without it.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
