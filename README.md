@@ -20,8 +20,8 @@ The design is not signed off. Flow run 9 (record of run 9) built the
 present RTL (commit 03c5380, the RTL of the main branch) to GDS in a
 clean clone, with the flow of commit e58335c, and `signoff` ran on its
 finished database before the ECO stage, in groups side by side. Setup is
-met at every corner, and routing, LVS, equivalence, the gate-level bench
-and the crossings pass. Hold at FF misses by 5.7 ps on 6 endpoints, the
+met at every corner, and placement, the grid, LVS, equivalence, the
+gate-level bench and the crossings pass. Hold at FF misses by 5.7 ps on 6 endpoints, the
 parked store's SRAM write data pins, and slew at SS misses on 337 pins;
 the routed utilization is 64.8% against the project's 60%. The ECO stage
 (`make eco`) repaired 275 slew misses and hold to +5.0 ps on the
