@@ -23,10 +23,10 @@ finished database before the ECO stage, in groups side by side. Setup is
 met at every corner, and placement, the grid, LVS, equivalence, the
 gate-level bench and the crossings pass. Hold at FF misses by 5.7 ps on 6 endpoints, the
 parked store's SRAM write data pins, and slew at SS misses on 337 pins;
-the routed utilization is 64.8% against the project's 60%. The ECO stage
-(`make eco`) repaired 275 slew misses and hold to +5.0 ps on the
-extracted parasitics; its routing and a sign-off of its result had not
-ended when this state was recorded.
+the routed utilization is 64.8% against the project's 60%. The ECO
+stage's repair (`make eco-repair`) buffered 275 slew misses and brought
+hold to +5.0 ps on the extracted parasitics; its routing and a sign-off
+of its result had not ended when this state was recorded.
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -101,6 +101,11 @@ Closed:
 - scan stitching by location with each clock gate copy's flops kept
   together, the clock tree, routing to GDS and a `signoff` run of every
   check (run 6);
+- the present RTL placed, routed and finished in flow run 9, with setup
+  met at every corner after extraction, insertion and skew within their
+  targets at every corner, and 16 of 16 scan chains flushed; placement
+  takes 27 minutes with the scan enable tree built before its repair,
+  and detailed routing 106 minutes on 12 threads;
 - review case S14: the interface document and the specification state
   when a stub intake holds its stream, including the wait while two of its
   events wait for admission, and every run of `tests/regions/run.sh`
