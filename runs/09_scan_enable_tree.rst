@@ -214,8 +214,17 @@ clock tree's repairs, so only the ECO stage repairs it.
      - hold at FF misses, above; every other item passes
    * - electrical
      - slew misses, above; capacitance passes
-   * - parasitics, corners
+   * - clocks
+     - clock slew at TT 63.86 ps against 60 ps on 2 of 27,442 clock pins
+       (``u_reorder.g_pending[5].g_entry[8].left[0]`` and one more); skew
+       and port skew pass
+   * - parasitics, corners, sdc, constrained, exceptions
      - pass
+   * - macros, power, ir
+     - pass (power and IR drop are estimates, since the SRAMs' power is
+       what their views and the configuration state)
+   * - routing, drc
+     - had not ended when this record was written
    * - placement, grid, lvs
      - pass (LVS traces metal to the cells' pins, the kit having no deck)
    * - size, structure, crossings, equiv, rtl, gatesim

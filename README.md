@@ -20,8 +20,10 @@ The design is not signed off. Flow run 9 (record of run 9) built the
 present RTL (commit 03c5380, the RTL of the main branch) to GDS in a
 clean clone, with the flow of commit e58335c, and `signoff` ran on its
 finished database before the ECO stage, in groups side by side. Setup is
-met at every corner, and placement, the grid, LVS, equivalence, the
-gate-level bench and the crossings pass. Hold at FF misses by 5.7 ps on 6 endpoints, the
+met at every corner, and placement, the grid, macros, power, IR drop,
+LVS, equivalence, the gate-level bench, the crossings, the SDC,
+constraints and exceptions pass. Clock slew at TT misses on 2 clock
+pins (63.86 ps against 60 ps); routing and DRC had not ended. Hold at FF misses by 5.7 ps on 6 endpoints, the
 parked store's SRAM write data pins, and slew at SS misses on 337 pins;
 the routed utilization is 64.8% against the project's 60%. The ECO
 stage's repair (`make eco-repair`) buffered 275 slew misses and brought
@@ -56,7 +58,7 @@ design,bench,coverage,mutants -j 3` with every bench run in
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.7 ps at SS, +187.7 ps at TT, +268.9 ps at FF, extracted, before the ECO | `signoff` slack, flow run 9 |
 | Hold at FF | slack >= 0 | -5.7 ps on 6 of 59,118 endpoints (-9.3 ps in all; SS +19.6 ps, TT +9.7 ps), crossbar `return_node` into the parked store's SRAM write data pins, extracted, before the ECO; +5.0 ps after the ECO repair on extracted parasitics, before its routing | `signoff` slack and `make eco-repair`, flow run 9 |
 | Slew and load | Liberty and SDC limits | 337 pins over in slew at SS (worst 0.363 ns against 0.32 ns), 6 at TT and 12 at FF on the scan enable tree's column nets, before the ECO; the ECO repair buffered 275 slew and 3 load misses on extracted parasitics | `signoff` electrical and `make eco-repair`, flow run 9 |
-| Clock slew | 60 ps at TT | 58.7 ps at worst | `signoff` clocks, flow run 6 |
+| Clock slew | 60 ps at TT | 63.86 ps on 2 of 27,442 clock pins (reorder buffer entry flops), before the ECO | `signoff` clocks, flow run 9 |
 | Cells | about 50,000 planned, 145,000 corrected | 150,554 after synthesis; 155,465 routed without fill, decap and taps | `signoff` size and `scripts/check_layout.py`, flow run 9 |
 | Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.7% (synthesized cells with scan flops and SRAMs over the core), 61% after detailed placement, 64.8% routed, against the project's 60% | `scripts/check_layout.py` and `report_design_area`, flow run 9 |
 | SLVT share | at most 32% | 16.8% of routed cells | `scripts/check_layout.py`, flow run 9 |
@@ -138,6 +140,8 @@ Open:
   scan enable tree 0.3. Fewer clock gate copies (20 flops instead of 10)
   saved 0.4 points on run 7's placement at the cost of more hold buffers
   (record of run 8), and is not taken;
+- clock slew at TT on 2 reorder buffer clock pins in run 9 (63.86 ps
+  against 60 ps), not traced yet;
 - the ECO stage of run 9: its repair ended (700 cells added or resized,
   1,220 nets to route again); its routing, sign-off and the project's
   checks on its result had not ended when this state was recorded;
