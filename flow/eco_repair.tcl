@@ -68,6 +68,61 @@ foreach net [$block getNets] {
   }
 }
 
+
+# Give the SRAM clock pins leaf buffers of their own
+# The clock tree stage joins each SRAM clock pin to the nearest leaf net of the register tree after the tree is
+# built, so the leaf buffer, sized for its flops, also drives the SRAM pins and the wire to them. In flow run 9 this
+# took two flops of the reorder buffer's leaf to 63.9 ps at TT against the 60 ps clock slew limit. Each such
+# leaf gets a second buffer of the same cell, on the same input net and at the same place, that drives only the
+# SRAM pins, so the SRAM clock keeps the flops' depth in the tree. The timing repair below sees the change.
+set sram_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    dict lappend sram_leaves [$net getName] $iterm
+  }
+}
+set sram_buffers 0
+dict for {name pins} $sram_leaves {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ECO: the SRAM clock net $name has no driver"
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    puts "ECO: SRAM clock net $name is driven by [$driver_inst getName] ([$master getName]), left as it is"
+    continue
+  }
+  set others [expr {[llength [$net getITerms]] - 1 - [llength $pins]}]
+  if {$others == 0} {
+    continue
+  }
+  set input_net [[$driver_inst findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master eco_sram_clkbuf_$sram_buffers]
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setOrient [$driver_inst getOrient]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block eco_sram_clknet_$sram_buffers]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $leaf
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $leaf
+  }
+  puts "ECO: [join [lmap pin $pins {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}] {, }] moved from\
+    $name ($others other loads) to [$buffer getName] on [$input_net getName]"
+  incr sram_buffers
+}
+puts "ECO: $sram_buffers leaf buffers for SRAM clock pins"
 # Repair slew and load
 # Global-route parasitics read a repaired net's slew lower than extraction does, so the limit is kept with a margin.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
