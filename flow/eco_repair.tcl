@@ -22,20 +22,6 @@ proc eco_report {label} {
 # Nets that the repair changes are estimated from their new global routes.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-
-# Read the constraints again with the tree built, as the clock tree stage does
-set ::clock_tree_built 1
-set ::env(FLOW_SCAN_ENABLE_FREE) 1
-source $::env(FLOW_SDC)
-
-# Read the finished design's extracted parasitics
-# Extraction rewrites the wires that it reads, so this session reads the finishing stage's SPEF and never
-# extracts. ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(ECO_INPUT_VARIANT)/6_final.spef
-}
-eco_report "before repair (extracted)"
 
 # Record every cell and the pins of every signal net
 proc eco_cells {block} {
@@ -74,7 +60,10 @@ foreach net [$block getNets] {
 # built, so the leaf buffer, sized for its flops, also drives the SRAM pins and the wire to them. In flow run 9 this
 # took two flops of the reorder buffer's leaf to 63.9 ps at TT against the 60 ps clock slew limit. Each such
 # leaf gets a second buffer of the same cell, on the same input net and at the same place, that drives only the
-# SRAM pins, so the SRAM clock keeps the flops' depth in the tree. The timing repair below sees the change.
+# SRAM pins, so the SRAM clock keeps the flops' depth in the tree. The edit is made before the parasitics are
+# estimated, since the repairs stop on nets changed outside them (EST-0104). Until the changed nets are routed,
+# the parent and leaf nets keep the finished design's extracted parasitics and the new nets are estimated from
+# their global routes; the timing repair below sees the change.
 set sram_leaves [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -123,6 +112,21 @@ dict for {name pins} $sram_leaves {
   incr sram_buffers
 }
 puts "ECO: $sram_buffers leaf buffers for SRAM clock pins"
+estimate_parasitics -global_routing
+
+# Read the constraints again with the tree built, as the clock tree stage does
+set ::clock_tree_built 1
+set ::env(FLOW_SCAN_ENABLE_FREE) 1
+source $::env(FLOW_SDC)
+
+# Read the finished design's extracted parasitics
+# Extraction rewrites the wires that it reads, so this session reads the finishing stage's SPEF and never
+# extracts. ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(ECO_INPUT_VARIANT)/6_final.spef
+}
+eco_report "before repair (extracted, with the SRAM clock buffers)"
+
 # Repair slew and load
 # Global-route parasitics read a repaired net's slew lower than extraction does, so the limit is kept with a margin.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
