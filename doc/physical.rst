@@ -256,7 +256,14 @@ which runs north to the centre of the core, and the tree builder's H-tree
 with sink clusters covers the worker bands and the centre band below it.
 The SRAM clock pins are taken off the tree before clock tree synthesis
 and joined to the nearest leaf of the register tree after it, so that
-they are not balanced on a separate macro tree. The flow estimates clock
+they are not balanced on a separate macro tree. Each leaf that they join
+gets a second buffer of the leaf buffer's cell, on the same input net and
+at the same place, that drives only the SRAM pins
+(``flow/sram_clock_join.tcl``): the SRAMs keep the flops' depth in the
+tree, and the leaf buffer, sized for its flops, no longer drives the wire
+to the SRAM. In flow run 9, where the SRAM pins shared the leaf, two flops
+of the reorder buffer's leaf read 63.9 ps of clock slew at TT against the
+60 ps limit. The flow estimates clock
 wires with M5's resistance and capacitance (``set_wire_rc -clock -layer
 M5`` in ``flow/parasitics.tcl``), because the platform's default assumes
 the thin layers. The targets are an insertion delay of at most 350 ps at

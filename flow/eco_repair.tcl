@@ -22,6 +22,20 @@ proc eco_report {label} {
 # Nets that the repair changes are estimated from their new global routes.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
+
+# Read the constraints again with the tree built, as the clock tree stage does
+set ::clock_tree_built 1
+set ::env(FLOW_SCAN_ENABLE_FREE) 1
+source $::env(FLOW_SDC)
+
+# Read the finished design's extracted parasitics
+# Extraction rewrites the wires that it reads, so this session reads the finishing stage's SPEF and never
+# extracts. ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(ECO_INPUT_VARIANT)/6_final.spef
+}
+eco_report "before repair (extracted)"
 
 # Record every cell and the pins of every signal net
 proc eco_cells {block} {
@@ -53,79 +67,6 @@ foreach net [$block getNets] {
     dict set wired_before [$net getName] 1
   }
 }
-
-
-# Give the SRAM clock pins leaf buffers of their own
-# The clock tree stage joins each SRAM clock pin to the nearest leaf net of the register tree after the tree is
-# built, so the leaf buffer, sized for its flops, also drives the SRAM pins and the wire to them. In flow run 9 this
-# took two flops of the reorder buffer's leaf to 63.9 ps at TT against the 60 ps clock slew limit. Each such
-# leaf gets a second buffer of the same cell, on the same input net and at the same place, that drives only the
-# SRAM pins, so the SRAM clock keeps the flops' depth in the tree. The edit is made before the parasitics are
-# estimated, since the repairs stop on nets changed outside them (EST-0104). Until the changed nets are routed,
-# the parent and leaf nets keep the finished design's extracted parasitics and the new nets are estimated from
-# their global routes; the timing repair below sees the change.
-set sram_leaves [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
-      continue
-    }
-    dict lappend sram_leaves [$net getName] $iterm
-  }
-}
-set sram_buffers 0
-dict for {name pins} $sram_leaves {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "ECO: the SRAM clock net $name has no driver"
-  }
-  set driver_inst [$driver getInst]
-  set master [$driver_inst getMaster]
-  if {![string match BUF* [$master getName]]} {
-    puts "ECO: SRAM clock net $name is driven by [$driver_inst getName] ([$master getName]), left as it is"
-    continue
-  }
-  set others [expr {[llength [$net getITerms]] - 1 - [llength $pins]}]
-  if {$others == 0} {
-    continue
-  }
-  set input_net [[$driver_inst findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $master eco_sram_clkbuf_$sram_buffers]
-  $buffer setLocation {*}[$driver_inst getLocation]
-  $buffer setOrient [$driver_inst getOrient]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block eco_sram_clknet_$sram_buffers]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $leaf
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $leaf
-  }
-  puts "ECO: [join [lmap pin $pins {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}] {, }] moved from\
-    $name ($others other loads) to [$buffer getName] on [$input_net getName]"
-  incr sram_buffers
-}
-puts "ECO: $sram_buffers leaf buffers for SRAM clock pins"
-estimate_parasitics -global_routing
-
-# Read the constraints again with the tree built, as the clock tree stage does
-set ::clock_tree_built 1
-set ::env(FLOW_SCAN_ENABLE_FREE) 1
-source $::env(FLOW_SDC)
-
-# Read the finished design's extracted parasitics
-# Extraction rewrites the wires that it reads, so this session reads the finishing stage's SPEF and never
-# extracts. ASAP7 has one set of extraction rules, so the one SPEF serves the slow and the fast corner.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(ECO_INPUT_VARIANT)/6_final.spef
-}
-eco_report "before repair (extracted, with the SRAM clock buffers)"
 
 # Repair slew and load
 # Global-route parasitics read a repaired net's slew lower than extraction does, so the limit is kept with a margin.
