@@ -346,8 +346,9 @@ protocol models document.
        two or three in turn), the longest gave 426.7.
      - low
      - None in the RTL, since the margin is 5.3 cycles. The specification
-       should state the third bound as confirmed by measurement, without the
-       premise that the release falls within the next screen, and name
+       (section Capacities) states the third bound as confirmed by
+       measurement, gives the measured release times instead of the premise
+       that the release falls within the next screen, and names
        ``screen_mixed`` as the worst case found.
      - run ``mixed`` (``+test=screen +case=screen_mixed``, 20 events that
        alternate 128 stubs a layer with a block of 16 seven-entry seeds and

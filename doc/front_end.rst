@@ -1034,8 +1034,10 @@ lies beyond the third bound (374 cycles).
      - 455.0
      - 454.6
 
-Every case within the bounds now meets 432 cycles, the worst at 424.4
-(``screen_layer3``), which the bench keeps as a case of its own.
+Every case of one repeated event within the bounds now meets 432 cycles,
+the worst at 424.4 (``screen_layer3``), which the bench keeps as a case of
+its own. Two kinds of event in turn give up to 426.5 in the bench
+(``screen_mixed``, review case S15).
 With 128 stubs in a layer nothing of the event after next fits before the
 release, so those cases gain little, but the screen bound leaves them
 more room. ``screen_fill`` lies beyond the bounds and meets the interval

@@ -304,10 +304,16 @@ While an event is screened, the bank holds it and the event before it,
 and the stubs of the event after it are written into the rest of the
 bank's 256 entries (section Event control). Only the stubs that do not
 fit there wait until the event before has released its region of the
-layer. For layer 3 that happens about 70 cycles after the screen of the
-event before has ended, because its last seed reads layer 3 72 cycles
-after layer 0 and a region is free for writes 5 cycles after the last
-read of its layer. The lower layers are released earlier. With 128 stubs in each
+layer. The release of layer 3 waits for every node of that event, because
+layer 3's count of pending nodes covers all layers, so it trails the
+event's delimiter by 78 cycles in the bench cases ``screen_fill``,
+``screen_worst`` and ``screen_layer3``, 79 in ``screen_mixed``, 108 for an
+event with seeds of four layers in case ``regions``, and up to 154 under
+the fabric resets of run ``fabric_reset`` (review case S15). The lower
+layers are released earlier. The count below assumes that the release
+falls within the screen of the next event, which those figures do not
+always give, so the third bound is a figure confirmed by measurement, not
+a derived one. With 128 stubs in each
 of the three events no stub fits, and in the worst case the lane reads
 the bank in every cycle from the release to the end of the screen, so the
 writes follow the screen, and each of up to 80 update reads takes one more
@@ -935,8 +941,14 @@ block of ``screen_worst`` in layer 3 alone. Other cases within every
 bound, made with the case generator's functions outside the repository,
 give at most 424.2 cycles, and those with 128 stubs in a layer, where no stub of the
 event after next fits before the release, at most 418.9 (front end
-document, section Stub regions). The bounds are confirmed by these cases,
-not proved. ``screen_fill`` (review case S6) lies beyond the third bound
+document, section Stub regions). Two kinds of event within the bounds
+taken in turn give a longer interval than either alone: the bench case
+``screen_mixed``, which alternates 128 stubs a layer with a block of 16
+seven-entry seeds and an event of ``screen_worst``, gives 426.5 cycles,
+the worst case within the bounds that the bench holds, and of 484 such
+sequences made outside the repository from the case generator's event
+table the longest gave 426.7 (review case S15). The bounds are confirmed
+by these cases, not proved. ``screen_fill`` (review case S6) lies beyond the third bound
 and meets 432 cycles with 0.1 cycles to spare, and cases further beyond
 it can take longer. Note that ``screen`` has 92 candidates and up to 354
 updates an event, above those bounds.

@@ -116,8 +116,8 @@ Closed:
   deadlock checked in a second run at the banks' size.
 
 Open:
-- the stub regions' review found the third screen bound measured rather
-  than derived (S15); the limit of four regions in a stub bank never binds
+- the third screen bound is confirmed by measurement, not derived, as
+  the specification now states (review case S15); the limit of four regions in a stub bank never binds
   alone in the RTL, so no test reaches it and a copy of the RTL without it
   passes every region run; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
