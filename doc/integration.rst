@@ -12,9 +12,10 @@ to you and takes its supply from your M8 straps.
 
 The ports, registers and protocol are in the interface description, and
 the floorplan and power grid in the physical design notes. The figures on
-this page come from flow run 6 (built from commit d204c79 and routed at
-974055b) and are to be replaced by those of the final run. Flow run 6 is
-not signed off (section Estimates and open points).
+this page come from flow run 10 (the RTL of commit 03c5380, the flow of
+commit cd8a266, built by ``make signoff`` with its ECO stage), the
+database of release 1.0, except where a table names another run. Flow run
+10 is not signed off (section Estimates and open points).
 
 Column and channels
 -------------------
@@ -81,7 +82,7 @@ The marker crosses each channel on nine straight M5 wires, from the outputs
 of the lower instance to the inputs of the upper one at the same x. Keep
 those M5 tracks free in the channels.
 
-.. list-table:: South and north pins (flow run 6 layout)
+.. list-table:: South and north pins (flow run 6 layout, the same pin plan in run 10)
    :header-rows: 1
 
    * - Ports
@@ -153,7 +154,7 @@ balance them against other sinks, count the mean arrival at the port
 registers as the pin's insertion, because the port budgets count from
 that mean (interface description, section Timing at the ports).
 
-.. list-table:: Clock latency, extracted (flow run 6, to be replaced by the final run)
+.. list-table:: Clock latency, extracted (flow run 10)
    :header-rows: 1
 
    * - Figure (ps)
@@ -161,32 +162,27 @@ that mean (interface description, section Timing at the ports).
      - TT
      - FF
    * - ``core_clk`` insertion, latest flop or SRAM (limit 350)
-     - 293.8
-     - 233.5
-     - 205.3
+     - 297.1
+     - 237.7
+     - 207.4
    * - ``core_clk`` skew over every flop and SRAM (limit 80)
-     - 69.6
-     - 53.9
-     - 49.2
+     - 55.1
+     - 44.5
+     - 39.8
    * - ``core_clk`` mean arrival at the port registers
-     - 244.5
-     - 196.4
-     - 172.2
-   * - ``core_clk`` largest departure from that mean at a port register
-     - 40.3
-     - 30.4
-     - 26.5
+     - 262.3
+     - 209.5
+     - 182.1
    * - ``fabric_clk`` mean arrival at the port registers
-     - 104.8
-     - 79.1
-     - 66.4
-   * - ``fabric_clk`` largest departure from that mean at a port register
-     - 24.0
-     - 17.8
-     - 14.2
+     - 102.3
+     - 76.7
+     - 63.7
 
 The first two rows come from ``scripts/check_clock_tree.py`` on the routed
-database and its SPEF, the others from the clocks check of ``signoff``.
+database and its SPEF, the others from the clocks check of ``signoff``. The
+largest departure of a port register from the mean was not read for run
+10; in run 6 it was 40.3 ps for ``core_clk`` and 24.0 ps for
+``fabric_clk`` at SS.
 
 Event marker chain
 ------------------
@@ -205,7 +201,7 @@ holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
 models. In flow run 6 the legs are much shorter:
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 6, to be replaced by the final run)
+.. list-table:: Marker legs from the mean clock arrival (flow run 6; not yet read for run 10)
    :header-rows: 1
 
    * - Figure
@@ -349,7 +345,7 @@ instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks
 differ by your skew. A lockup latch at the joint removes the hold risk.
 
-In flow run 6 all 16 chains were flushed in simulation
+In flow run 10 all 16 chains were flushed in simulation
 (``tests/scan/flush.py``), one clock at a time. Shifting both clocks
 together is timed in the shift mode but was not simulated.
 
@@ -389,22 +385,21 @@ rail. Design your grid for the chip's total limit less 3% on each rail,
 rather than less the figures below, because a later run may use more of the
 block's share.
 
-.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 6, to be replaced by the final run)
+.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 10)
    :header-rows: 1
 
    * - Rail
      - Worst drop
-     - Where
    * - VSS
      - 1.71% (12.0 mV)
-     - ``u_reorder.u_low.u_macro`` at (179.42, 156.96) um
    * - VDD
-     - 1.18% (8.2 mV)
-     - ``u_reorder.u_high.u_macro`` at (179.42, 120.62) um
+     - 1.18% (8.3 mV)
 
-The block drew 120.5 mW in that run, about 172 mA per instance and 1.55 A
+The block drew 125.4 mW in that run, about 179 mA per instance and 1.61 A
 for the column. Both figures come from the power and IR checks of
-``signoff``.
+``signoff``. In run 6 the worst points of both rails were at the reorder
+buffer's SRAMs (``u_reorder.u_low.u_macro`` and ``u_reorder.u_high.u_macro``);
+run 10's places were not read.
 
 Views
 -----
@@ -414,22 +409,39 @@ Views
 models against the extracted timing (port setup, hold and clock-to-out
 within 10 ps at each corner) and checks the LEF abstract.
 
+Each view is a file of ``build/views/`` and a target of its own, so one
+view can be built alone with ``make`` and its path, for example ``make
+build/views/snowdrop_kfs.lef``. ``FINAL_ODB=PATH`` builds the views from
+another routed database than the ECO stage's.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File and command
      - Contents
    * - GDS
+     - ``snowdrop_kfs.gds``, copied from the ECO stage's GDS
      - the full layout
    * - LEF abstract
+     - ``snowdrop_kfs.lef``, written by ``flow/abstract_lef.py``
      - outline, pins, M7 supply straps, obstructions (section Column and
        channels)
    * - Liberty models
+     - ``snowdrop_kfs_SS.lib``, ``snowdrop_kfs_TT.lib``,
+       ``snowdrop_kfs_FF.lib``, each written by ``flow/views_model.tcl`` in
+       an OpenSTA session of its own
      - SS, TT and FF, with the block's clock latency in the arcs
    * - netlist
-     - the routed design in Verilog, with an SDC for each mode (``func``,
-       ``shift``)
+     - ``snowdrop_kfs.v``, written by ``flow/views_netlist.tcl``
+     - the routed design in Verilog
+   * - SDC
+     - ``snowdrop_kfs.func.sdc`` and ``snowdrop_kfs.shift.sdc``, written by
+       ``flow/views_sdc.tcl``
+     - the constraints of each mode, ``func`` and ``shift``
    * - SPEF
+     - ``snowdrop_kfs_SS.spef``, written by ``flow/views_netlist.tcl``;
+       ``snowdrop_kfs_TT.spef`` and ``snowdrop_kfs_FF.spef`` are links to it
      - the extracted parasitics of SS, TT and FF
 
 For a flat check of the chip, or of the scan shift mode, time the netlist
@@ -449,28 +461,27 @@ corner, so the arcs are right for a driver of that strength. The models
 hold no derate and no clock uncertainty, so apply your own.
 
 ``make views-check`` compares the models with the routed database at each
-corner (physical design notes, section Checking the views). It has not
-been run on a routed database yet. On flow run 7's clock tree and
-globally routed databases, with estimated parasitics on both sides, every
-port outside the scan chains agreed within 3.2 ps. ``scan_in[0]``,
-``scan_in[1]`` and ``scan_out[0]`` missed by up to 13.2 ps, because
-their buffers sit by the chains and their long port nets cannot be
-described by a pin capacitance or an output table. Treat the scan ports'
-figures in the models as estimates.
+corner (physical design notes, section Checking the views). On flow run
+10's database every one of the 559 ports agreed within 3.3 ps at SS, 2.8 ps
+at TT and 2.9 ps at FF, and the clock pins' capacitance in the models
+equals the routed figure (``core_clk`` 2.521, 2.716 and 3.014 fF,
+``fabric_clk`` 8.017, 8.212 and 8.511 fF at SS, TT and FF). The LEF check
+passed every item: the outline, 561 pins with none different, the 61 M7
+bands open, and M1 to M7 covered elsewhere.
 
 Estimates and open points
 -------------------------
 
 The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
-by 10%, and the block's setup closure (+8.1 ps at SS in flow run 6) rests
+by 10%, and the block's setup closure (+10.9 ps at SS in flow run 10) rests
 on that. No port path passes through an SRAM. The power and IR figures
 use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
 for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
 and activity from a simulation without cell delays, so they are estimates
 as well.
 
-Flow run 6 misses three targets, as the status in the README lists: hold
-at FF by 6.1 ps on five endpoints in both modes (among them scan paths of a
-stub intake), the slew limit at SS on 155 pins, and the project's
-utilization bound (60.3% against 60.0%). Models and views written from it
-carry these misses.
+Flow run 10 misses two targets, as the status in the README lists: hold
+at FF by 0.3 ps on one scan input inside the block, in both modes, and
+the project's utilization bound (65.0% against 60.0%). The views are
+written from it and carry the hold miss, which lies on an internal scan
+path and in no port's arc.

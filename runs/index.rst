@@ -109,3 +109,13 @@ tree). A dash marks a stage that the run did not reach.
      - 1 in the router
      - 32,265 with the SRAMs, routed (64.8%)
      - 09_scan_enable_tree.rst
+   * - 10
+     - 03c5380
+     - GDS, ECO stage, sign-off and views, built by ``make signoff`` in a clean clone
+     - +10.9 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - -0.3 at FF on 1 endpoint (sign-off, extracted)
+     - 0 at global route
+     - 0 in the router, 0 in the kit's deck
+     - 32,188 with the SRAMs, routed (65.0%)
+     - 10_eco_signoff.rst

@@ -10,25 +10,26 @@ to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 9: the stub banks in the west
-column, the seed queue and parked store in the centre band, and the reorder
-buffer's register files on the east edge.
+The picture is the routed design of flow run 10 after its ECO stage: the
+stub banks in the west column, the seed queue and parked store in the
+centre band, and the reorder buffer's register files on the east edge.
 
 ## Status
 
-The design is not signed off. Flow run 9 (record of run 9) built the
-present RTL (commit 03c5380, the RTL of the main branch) to GDS in a
-clean clone, with the flow of commit e58335c, and `signoff` ran on its
-finished database before the ECO stage, in groups side by side. Setup is
-met at every corner, and placement, the grid, macros, power, IR drop,
-LVS, equivalence, the gate-level bench, the crossings, the SDC,
-constraints and exceptions pass. Clock slew at TT misses on 2 clock
-pins (63.86 ps against 60 ps); routing and DRC had not ended. Hold at FF misses by 5.7 ps on 6 endpoints, the
-parked store's SRAM write data pins, and slew at SS misses on 337 pins;
-the routed utilization is 64.8% against the project's 60%. The ECO
-stage's repair (`make eco-repair`) buffered 275 slew misses and brought
-hold to +5.0 ps on the extracted parasitics; its routing and a sign-off
-of its result had not ended when this state was recorded.
+Release 1.0 (tag `v1.0`) is the state of flow run 10, and **the design is
+not signed off**. Flow run 10 (record of run 10) built the RTL of commit
+03c5380 to GDS by `make signoff` in a clean clone, with the flow of commit
+cd8a266, the ECO stage included, and `signoff` ended with SIGNOFF FAIL:
+hold at FF misses by 0.3 ps on one scan path, and the routed utilization
+is 65.0% against the project's bound of 60%. These two stay in
+`signoff/pending` after the attempts listed there. Setup is met at every
+corner, slew and clock slew at every corner, and the floorplan, grid,
+macros, power, IR drop, LVS, DRC in the deck's windows, equivalence, the
+gate-level bench, the crossings, the SDC, constraints and exceptions pass.
+The hand-off views built from run 10's database pass their checks: the LEF
+abstract against the layout, and the Liberty models within 3.3 ps of the
+extracted timing at SS, TT and FF. `runs/signoff.csv` holds the figures of
+run 10.
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -43,39 +44,36 @@ with its reason in the specification's section on the freeze:
 - the wide select registers are split into kept copies, decoded a stage
   early or kept one-hot (commits 975061e to bcc139e).
 
-The functional figures are those of commit 4f5a00a, the present RTL:
-`signoff run signoff/snowdrop_kfs.toml --only
-design,bench,coverage,mutants -j 3` with every bench run in
-`design.json`.
+The functional figures are those of `signoff` in flow run 10, on the RTL
+of commit 03c5380, whose sources are those of commit 4f5a00a.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, commit 4f5a00a |
-| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9 | bench, commit 4f5a00a |
-| Bench runs | all pass | 16 of 16 items | `signoff` bench, commit 4f5a00a |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, commit 4f5a00a |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, commit 4f5a00a |
-| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.7 ps at SS, +187.7 ps at TT, +268.9 ps at FF, extracted, before the ECO | `signoff` slack, flow run 9 |
-| Hold at FF | slack >= 0 | -5.7 ps on 6 of 59,118 endpoints (-9.3 ps in all; SS +19.6 ps, TT +9.7 ps), crossbar `return_node` into the parked store's SRAM write data pins, extracted, before the ECO; +5.0 ps after the ECO repair on extracted parasitics, before its routing | `signoff` slack and `make eco-repair`, flow run 9 |
-| Slew and load | Liberty and SDC limits | 337 pins over in slew at SS (worst 0.363 ns against 0.32 ns), 6 at TT and 12 at FF on the scan enable tree's column nets, before the ECO; the ECO repair buffered 275 slew and 3 load misses on extracted parasitics | `signoff` electrical and `make eco-repair`, flow run 9 |
-| Clock slew | 60 ps at TT | 63.86 ps on 2 of 27,442 clock pins (reorder buffer entry flops), before the ECO | `signoff` clocks, flow run 9 |
-| Cells | about 50,000 planned, 145,000 corrected | 150,554 after synthesis; 155,465 routed without fill, decap and taps | `signoff` size and `scripts/check_layout.py`, flow run 9 |
-| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.7% (synthesized cells with scan flops and SRAMs over the core), 61% after detailed placement, 64.8% routed, against the project's 60% | `scripts/check_layout.py` and `report_design_area`, flow run 9 |
-| SLVT share | at most 32% | 16.8% of routed cells | `scripts/check_layout.py`, flow run 9 |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 303.6 / 62.3 ps, TT 239.9 / 47.5 ps, FF 206.8 / 39.8 ps, extracted | `scripts/check_clock_tree.py`, flow run 9 |
-| M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 9 |
-| IR drop | 3% per rail | 1.71% (12.0 mV) on VSS, 1.18% (8.2 mV) on VDD, at 120.5 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 6 |
-| Routing and DRC | clean | 0 global-route overflow; 1 router violation left (M4 spacing at the parked store's SRAM), which the ECO stage routes again (run 9); DRC 0 in the 107 of 532 windows that the deck ran on (run 6) | flow run 9, `signoff` run 6 |
-| Scan chains | every chain shifts | 16 of 16 chains flushed, 27,436 flops | `tests/scan/flush.py`, flow run 9 |
-| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, CI at commit 4f5a00a |
-| Liberty models against extracted timing | within 10 ps | not run on a routed database yet | `scripts/check_models.py` |
+| Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, flow run 10 |
+| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9; `screen_mixed` 426.5 (region run `mixed`) | bench and `tests/regions/run.sh`, commit 4f5a00a |
+| Bench runs | all pass | 16 of 16 items | `signoff` bench, flow run 10 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, flow run 10 |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, flow run 10 |
+| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.9 ps at SS, +227.1 ps at TT, +319.6 ps at FF, extracted | `signoff` slack, flow run 10 |
+| Hold at FF | slack >= 0 | -0.3 ps on 1 of 59,118 endpoints, a scan input of the parked store's registers (SS +21.3 ps, TT +9.6 ps), extracted, after the ECO stage | `signoff` slack, flow run 10 |
+| Slew and load | Liberty and SDC limits | none over at SS, TT and FF | `signoff` electrical, flow run 10 |
+| Clock slew | 60 ps at TT | none over | `signoff` clocks, flow run 10 |
+| Cells | about 50,000 planned, 145,000 corrected | 150,546 after synthesis; 156,091 routed without fill, decap and taps | `signoff` size and `scripts/check_layout.py`, flow run 10 |
+| Outline | 1.5 : 1 at 53% utilization | 185.76 x 278.64 um; starting utilization 59.7% (synthesized cells with scan flops and SRAMs over the core, run 9, same synthesis), 61% after detailed placement, 65.0% routed, against the project's 60% | `scripts/check_layout.py` and `report_design_area`, flow runs 9 and 10 |
+| SLVT share | at most 32% | 16.8% of routed cells | `scripts/check_layout.py`, flow run 10 |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 297.1 / 55.1 ps, TT 237.7 / 44.5 ps, FF 207.4 / 39.8 ps, extracted | `scripts/check_clock_tree.py`, flow run 10 |
+| M7 reservation | a third of the tracks clear | 61 bands, no wire in any | `scripts/check_layout.py`, flow run 10 |
+| IR drop | 3% per rail | 1.71% (12.0 mV) at 125.4 mW; an estimate, since the SRAM power is the specification's figure | `signoff` ir, flow run 10 |
+| Routing and DRC | clean | 0 global-route overflow; 0 router violations after the ECO routing; DRC 0 in the deck's windows | `signoff` routing and drc, flow run 10 |
+| Scan chains | every chain shifts | 16 of 16 chains flushed | `tests/scan/flush.py`, flow run 10 |
+| Control outputs after reset | none unknown | 0 unknown samples | `tests/xcheck/run.sh`, flow run 10 |
+| Liberty models against extracted timing | within 10 ps | SS 3.3 ps, TT 2.8 ps, FF 2.9 ps at worst over 559 ports | `scripts/check_models.py`, flow run 10 |
+| LEF abstract against the layout | same outline and pins, bands open | all items pass, 561 pins, 61 bands open | `scripts/check_lef.py`, flow run 10 |
 
-Flow run 9 ran in a clean clone of commit 03c5380 with the flow of
-commits e4bc539 to e58335c pulled in before each stage that reads it
-(record of run 9); its sign-off groups ran with `-D work=build/flow -D
-variant=base` on the finished database. The IR drop row still gives run
-6's figure. CI (`.ci/run` in a clean clone with an empty HOME) passed at
-commits 36eea14 (25 minutes) and b6412a9.
+Flow run 10 ran in a clean clone with `make signoff`, which ran twice: the
+ECO routing stops by design on a pin without access (DRT-1231), records
+the net and routes it with the next attempt. CI (`.ci/run` in a clean
+clone with an empty HOME) passed at commit 18d7921 (exit 0).
 
 ## Closed and open
 
@@ -103,6 +101,11 @@ Closed:
 - scan stitching by location with each clock gate copy's flops kept
   together, the clock tree, routing to GDS and a `signoff` run of every
   check (run 6);
+- slew and clock slew at every corner (run 10): the ECO stage buffers
+  the slew misses on extracted parasitics, and the clock tree stage gives
+  the SRAM clock pins buffers of their own;
+- the ECO stage (`make eco`), run by `make signoff` in run 10, and the
+  hand-off views with their LEF and model checks, passing on run 10;
 - the present RTL placed, routed and finished in flow run 9, with setup
   met at every corner after extraction, insertion and skew within their
   targets at every corner, and 16 of 16 scan chains flushed; placement
@@ -121,36 +124,21 @@ Open:
   alone in the RTL, so no test reaches it and a copy of the RTL without it
   passes every region run; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
-- hold at FF: run 9 misses by 5.7 ps on 6 endpoints after extraction,
-  all of them crossbar `return_node` flops into the parked store's SRAM
-  write data pins, whose 50 ps hold time meets a clock about 40 ps later
-  than the flops'. The repair after global routing had read +4.1 ps. The
-  ECO stage's repair reads +5.0 ps on the extracted parasitics; its
-  routed result is not yet signed off;
-- slew at SS on 337 pins of run 9 before the ECO (worst 0.363 ns against
-  0.32 ns), and at TT and FF on the scan enable tree's column nets, which
-  the placement and clock tree repairs leave alone while `scan_enable` is
-  held constant; the ECO repair buffered 275 slew misses, and the rest
-  are not traced yet;
-- utilization: 64.8% routed in run 9 against the project's bound of
+- hold at FF: run 10 misses by 0.3 ps on one endpoint after the ECO
+  stage, the scan input of `u_arbiter.g_parked[23].entry[7]` from a
+  screen lane's `stage_last[6]`. The ECO repair read +5.0 ps with its
+  5 ps margin on extracted parasitics and the global routes of the
+  changed nets; the routed result lost 5.3 ps on that path. A second ECO
+  pass on the ECO's routed result has not been run;
+- utilization: 65.0% routed in run 10 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
-  a figure), and the flow added 6.3 points: repair buffers 2.3, clock
-  gate copies 2.1, clock buffers 0.7, hold buffers 0.5, taps 0.3 and the
-  scan enable tree 0.3. Fewer clock gate copies (20 flops instead of 10)
-  saved 0.4 points on run 7's placement at the cost of more hold buffers
-  (record of run 8), and is not taken;
-- clock slew at TT on 2 reorder buffer clock pins in run 9 (63.86 ps
-  against 60 ps), not traced yet;
-- the ECO stage of run 9: its repair ended (700 cells added or resized,
-  1,220 nets to route again); its routing, sign-off and the project's
-  checks on its result had not ended when this state was recorded;
-- the hand-off views (LEF abstract, Liberty models, netlist, SPEF, SDC)
-  and their checks, written but not yet run on a routed database. Before
-  routing (flow run 7) the scan ports `scan_in[0]`, `scan_in[1]` and
-  `scan_out[0]` missed the 10 ps model agreement by up to 3.2 ps, because
-  their buffers stood by the chains; from commit 9433b1a they stand at
-  their pins, which no model check has yet been run on;
+  a figure), and the flow added 6.3 points in run 9 (repair buffers 2.3,
+  clock gate copies 2.1, clock buffers 0.7, hold buffers 0.5, taps 0.3,
+  the scan enable tree 0.3) and the ECO stage 0.2 more. Fewer clock gate
+  copies (20 flops instead of 10) saved 0.4 points on run 7's placement
+  at the cost of more hold buffers (record of run 8), and is not taken;
+- the marker legs in the integration notes are still run 6's figures;
 - the worst setup path at placement runs from the synchronized core reset
   (623 loads) through nine buffers of its tree, about 440 ps (run 9).
 
@@ -179,14 +167,14 @@ the floorplan and scan checks.
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff`, the project's own checks and the view checks on the ECO's results (hours) |
 
-In flow run 9, on eight threads up to global routing and twelve for
-routing, placement took 27 minutes, the clock tree stage 13, pin access,
-global routing and its repair 18, detailed routing 106 with up to 46 GB
-of memory and 1.9 GB of swap, and the finishing stage 11. Synthesis takes
-about 12 minutes and the floorplan 4 (flow run 6). `signoff` in five
-groups side by side took about 45 minutes. On a machine with 47 GB, add
-swap before routing: run 5's first detailed routing was stopped for lack
-of memory without it.
+In flow run 10, on eight threads up to global routing and twelve for
+routing, synthesis took 5 minutes, the floorplan 2, placement 18, the
+clock tree stage 7, pin access, global routing and its repair 12,
+detailed routing 52 with up to 46.9 GB of memory, the finishing stage 7,
+the ECO repair 6 and its routing 28, `signoff` on eight jobs 50, and the
+own checks with the views 18. On a machine with 47 GB, add swap before
+routing: run 5's first detailed routing was stopped for lack of memory
+without it.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
