@@ -199,26 +199,27 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 6 the legs are much shorter:
+models. In flow run 10 the legs are much shorter. They were read with
+OpenSTA on the views' netlist, functional SDC and SPEF, at SS and FF:
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 6; not yet read for run 10)
+.. list-table:: Marker legs from the mean clock arrival (flow run 10)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 319.7 ps (output setup slack 308.9 ps)
+     - 310.1 ps (output setup slack 318.5 ps)
    * - SS, ``event_*_in`` pin to register, with setup
-     - 216.5 ps (setup slack 412.1 ps)
+     - 221.9 ps (setup slack 406.7 ps)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
        and the skew between the two instances' ``core_clk`` pins
-     - 472.4 ps
+     - 476.6 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 130.2 ps (output hold slack 120.2 ps)
+     - 126.3 ps (output hold slack 116.3 ps)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 130 ps later than the lower one's, less the hold
+may arrive up to about 126 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets

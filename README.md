@@ -73,7 +73,9 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 Flow run 10 ran in a clean clone with `make signoff`, which ran twice: the
 ECO routing stops by design on a pin without access (DRT-1231), records
 the net and routes it with the next attempt. CI (`.ci/run` in a clean
-clone with an empty HOME) passed at commit 18d7921 (exit 0).
+clone with an empty HOME) passed at commits 18d7921 and a3e14a0 (exit
+0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
+ECO database.
 
 ## Closed and open
 
@@ -138,7 +140,6 @@ Open:
   the scan enable tree 0.3) and the ECO stage 0.2 more. Fewer clock gate
   copies (20 flops instead of 10) saved 0.4 points on run 7's placement
   at the cost of more hold buffers (record of run 8), and is not taken;
-- the marker legs in the integration notes are still run 6's figures;
 - the worst setup path at placement runs from the synchronized core reset
   (623 loads) through nine buffers of its tree, about 440 ps (run 9).
 
