@@ -16,7 +16,7 @@ centre band, and the reorder buffer's register files on the east edge.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is the state of flow run 10, and **the design is
+Release 1.0 (tag `v1.0`, commit 35ae224) is the state of flow run 10, and **the design is
 not signed off**. Flow run 10 (record of run 10) built the RTL of commit
 03c5380 to GDS by `make signoff` in a clean clone, with the flow of commit
 cd8a266, the ECO stage included, and `signoff` ended with SIGNOFF FAIL:
