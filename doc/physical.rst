@@ -525,7 +525,7 @@ Flow settings
      - ``flow/settings/eco.mk``, ``flow/eco_repair.tcl``,
        ``flow/eco_route.tcl``
      - the repair of what the finished design still misses, on its
-       extracted parasitics (see ECO stage)
+       extracted parasitics, in two rounds (see ECO stage)
 
 Running the flow
 ----------------
@@ -556,12 +556,16 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
    * - ``make finish``
      - extraction, the final report and the GDS (``6_final.odb``,
        ``6_final.gds``)
-   * - ``make eco-repair``
-     - the ECO's repair and placement on the finished design
-       (``eco/eco_repaired.odb``)
-   * - ``make eco``
-     - the ECO's routing, extraction and GDS (``eco/6_final.odb``,
+   * - ``make eco1``
+     - the ECO's first round on the finished design: repair, placement,
+       routing, extraction and GDS (``eco/6_final.odb``,
        ``eco/6_final.gds``)
+   * - ``make eco-repair``
+     - the ECO's second round's repair and placement on the first round's
+       result (``eco2/eco_repaired.odb``)
+   * - ``make eco``
+     - the second round's routing, extraction and GDS
+       (``eco2/6_final.odb``, ``eco2/6_final.gds``)
    * - ``make signoff``
      - everything above, then ``signoff``, the project's own checks and
        the view checks on the ECO's results
@@ -582,23 +586,34 @@ ECO stage
 
 The ECO stage repairs what the finished design still misses, on the
 parasitics of its routed wires, and routes again only the nets that lost
-their wires. It reads ``6_final.odb`` and ``6_final.spef`` of the flow's
-variant (``base``) and leaves them as they were. Its results go to a
-variant of their own, ``eco``
-(``build/flow/results/asap7/snowdrop_kfs/eco/``), under the names that the
-finishing stage uses, so sign-off and the project's checks read them by
-changing only the variant. ``make signoff`` judges ``eco``, and you judge
-the finished design before its ECO with ``-D variant=base``.
+their wires. It runs in two rounds of the same two steps. Round one reads
+``6_final.odb`` and ``6_final.spef`` of the flow's variant (``base``) and
+writes the variant ``eco``; round two reads round one's routed and
+extracted result and writes the variant ``eco2``
+(``build/flow/results/asap7/snowdrop_kfs/eco2/``). Neither round changes
+the database that it reads. Each writes its results under the names that
+the finishing stage uses, so sign-off and the project's checks read any of
+them by changing only the variant. ``make signoff`` judges ``eco2``; you
+judge round one's result with ``-D variant=eco`` and the finished design
+before the ECO with ``-D variant=base``.
 
-The stage runs in two steps, each stamped by the content of its inputs as
-the other stages are. The repair step (``flow/eco_repair.tcl``, log
+Round two exists because a round's repair reads the nets that it changes
+from their global routes until its routing step extracts them. In flow
+run 10, round one read +5.0 ps of hold at FF with its 5 ps margin on the
+path into the scan input of ``u_arbiter.g_parked[23].entry[7]``, and the
+routed, extracted result read -0.3 ps there (record of run 10). Round two
+repairs such a loss on extracted parasitics, and changes only the few
+nets that it touches, whose own estimate is then the only one left.
+
+Each step is stamped by the content of its inputs, as the other stages
+are. The repair step (``flow/eco_repair.tcl``, log
 ``7_1_eco_repair.log``) does the following:
 
 #. It removes the fill cells, opens an incremental global route on the
    guides stored in the database, reads the functional constraints with
-   the scan enable free, as the clock tree stage does, and reads the
-   finishing stage's SPEF for the slow and the fast corner. The step never
-   extracts, because extraction rewrites the wires that it reads.
+   the scan enable free, as the clock tree stage does, and reads the SPEF
+   of the variant before it for the slow and the fast corner. The step
+   never extracts, because extraction rewrites the wires that it reads.
 #. It repairs slew and load, then setup at SS and hold at both corners,
    with the delay cells freed for hold. Buffer removal is left out,
    because the incremental global router loses the merged nets
@@ -607,8 +622,11 @@ the other stages are. The repair step (``flow/eco_repair.tcl``, log
 #. It locks every cell that the repair left alone and legalizes the new
    and resized cells around them.
 #. It destroys the wires of every net whose pins changed or whose cells
-   were added, moved or given another footprint, and closes the
-   incremental global route, which gives those nets new guides.
+   were added, moved or given another footprint, and of every net in the
+   remaining violations of the router before it (``5_route_drc.rpt`` of
+   ``base`` for round one, ``eco_route_drc.rpt`` of ``eco`` for round
+   two), and closes the incremental global route, which gives those nets
+   new guides.
 #. It lists in ``eco_rerouted_nets.txt`` every signal net that has lost
    its wires and every new net. The list is read from the database,
    because the timing repair can also take the wires off a net that it
@@ -621,13 +639,11 @@ leaves the other wires in place. It then fills, connects the supplies and
 writes ``6_final.odb``, ``6_final.sdc``, ``6_final.v`` and ``6_final.def``
 before it extracts ``6_final.spef`` and reports the timing. ORFS streams
 ``6_final.gds`` from the DEF. A later functional or metal-only ECO starts
-from ``eco/6_final.odb``.
+from ``eco2/6_final.odb``.
 
-In the trial described under What has been run, the router's passes
-still covered the whole die and took about as long as a full route of
-that design. Until the stage has run here, plan on a time and memory near
-those of the flow's detailed routing (flow run 6: 89 minutes and 48.7 GB
-at its peak on eight threads).
+In flow run 10 (one round), the router's pin access and passes still
+covered the whole die: the routing step took 28 minutes, 23 of them in
+the router, for 1,168 nets.
 
 .. list-table::
    :header-rows: 1
@@ -643,15 +659,16 @@ at its peak on eight threads).
      - 5 ps
      - the same for the few paths through changed nets
    * - ``ECO_HOLD_MARGIN``
-     - 5 ps
+     - 5 ps, in both rounds
      - a new hold buffer's nets are estimated from their global routes
        until the routing step extracts them
    * - ``ECO_SETUP_PASSES``
      - 100
      - bounds the setup repair
-   * - ``ECO_VARIANT``
-     - ``eco``
-     - the variant of the results
+   * - ``ECO_ROUND1_VARIANT``, ``ECO_VARIANT``
+     - ``eco``, ``eco2``
+     - the variants of the two rounds' results; ``ECO_VARIANT`` is the
+       one that sign-off and the views read
 
 The stage adds no setting to ``flow/config.mk`` and reads ``eco.mk`` from
 ``flow/flow.mk``, so a change to it reruns the ECO alone.
@@ -660,8 +677,9 @@ Running the ECO on a finished build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` rebuilds only what is out of date, so on a build folder whose
-stages are stamped from the same flow files it runs the two ECO steps
-alone. For a build folder other than ``build/flow``, give its path::
+stages are stamped from the same flow files it runs the ECO steps alone.
+``make eco1`` stops after round one. For a build folder other than
+``build/flow``, give its path::
 
    make eco FLOW_WORK=/path/to/build/flow
 
@@ -671,51 +689,28 @@ The stage writes its results, logs and stamps into that folder, beside the
 When the stage fails
 ~~~~~~~~~~~~~~~~~~~~
 
-Every failure stops ``make`` with a non-zero exit, and the stage is not
-stamped. The stage fails when:
+Every failure stops ``make`` with a non-zero exit, and the step is not
+stamped. A step fails when:
 
-* OpenROAD stops on an error or crashes in either step;
+* OpenROAD stops on an error or crashes;
 * legalization moved a cell that was locked;
 * cells or nets were changed, but no net was found to route again;
 * a net to route has no guides;
+* the router's report of the variant before it is missing;
 * the detailed router stops, leaves a violation
   (``eco_route_drc.rpt``) or leaves a net unrouted.
 
 The detailed router can stop with DRT-1231 (a pin without access point)
-on a net that the repair did not touch. The routing step then reads the
-nets named in the error from ``7_2_eco_detailed_route.log``, adds them to
-``eco_access_nets.txt`` and fails. Run ``make eco`` again: the repair step
-is still stamped, and the routing step destroys the wires of those nets
-before it routes, so they are routed again from their stored guides. A
-new repair clears the file. If the error names no net that the step can
-read, it fails with a pointer to the log.
-
-What has been run
-~~~~~~~~~~~~~~~~~
-
-The ECO stage has not yet run on this design. An earlier trial of an ECO
-on flow run 6's routed database is not recorded: its script and log were
-not kept, so no figure of it is given here. The scripts of commits
-647c122 and 2ac6a52 were run end to end on a small routed example design
-of the ORFS installation, in ASAP7 with the same two corners. That trial
-found the two causes of extra routing that the steps above avoid
-(extraction in the repair session, and pin swaps), and each failure in
-the list above, apart from a real DRT-1231 stop, was seen to stop the
-stage once. On this
-design, both scripts were only read into OpenROAD with the flow's settings
-against flow run 7's globally placed database (commit 9eae8c1): they
-parse, the constraints load with the tree built, the delay and fill cells
-are found, and recording the 161,078 cells and 156,309 nets takes 2 s and
-7 s. The repair step, with only the SPEF left out, also ran on run 7's
-globally routed database (``5_1_grt.odb`` after the routing stage's
-repair, since run 7 was stopped in detailed routing). On global-route
-parasitics it inserted 330 buffers on 167 nets for slew, 10 buffers for
-setup and 10 hold buffers, legalized the 393 new and resized cells (at
-most 14.8 um) around 169,031 locked ones, and ended at +4.6 ps in setup
-and +5.0 ps in hold, in 7 minutes and 5.3 GB on four threads. Its
-incremental global route closed with congestion (GRT-0115), which the
-stage allows and leaves to the detailed router. The routing step, and
-both steps on a routed database of this design, are still to be run.
+on a net that the repair did not touch (flow run 10, on
+``scan_enable_tile_16_13``). The routing step then reads the nets named
+in the error from ``7_2_eco_detailed_route.log``, adds them to
+``eco_access_nets.txt`` and fails. ``make`` then runs the routing step
+again, up to three times in all, as long as each stop has recorded a new
+net: the step destroys the wires of the recorded nets before it routes,
+so they are routed again from their stored guides. Any other failure, or
+a stop that records no new net, ends the step at once. A new repair
+clears the file. If the error names no net that the step can read, it
+fails with a pointer to the log.
 
 Checking the layout
 -------------------

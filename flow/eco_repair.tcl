@@ -1,4 +1,5 @@
 # ECO repair on the routed design
+# Each round reads the routed and extracted result of the variant before it (ECO_INPUT_VARIANT).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(ECO_INPUT_VARIANT)/6_final.odb ../$::env(ECO_INPUT_VARIANT)/6_final.sdc
@@ -157,8 +158,9 @@ foreach net [$block getNets] {
 
 # Destroy the wires of the nets in the router's remaining violations
 # The detailed router can end with a few violations that its last passes did not clear (one M4 spacing at an SRAM
-# pin in flow run 9). Each net that its report names is routed again with the changed nets.
-set drc_report $::env(REPORTS_DIR)/../$::env(ECO_INPUT_VARIANT)/5_route_drc.rpt
+# pin in flow run 9). Each net that its report names is routed again with the changed nets. The report is the
+# routing stage's for round one and round one's ECO routing's for round two.
+set drc_report $::env(REPORTS_DIR)/../$::env(ECO_INPUT_VARIANT)/$::env(ECO_INPUT_DRC)
 if {![file exists $drc_report]} {
   error "ECO: the router's report $drc_report is missing"
 }

@@ -50,7 +50,7 @@ ROUTE_ENV = LD_PRELOAD=$(ROUTE_ALLOCATOR)
 route-allocator:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "route: $(ROUTE_ALLOCATOR) is missing (Debian package libjemalloc2)"; exit 1; }
 
-.PHONY: synth floorplan place cts route finish eco-repair eco flow outline placed-image routed-image route-allocator
+.PHONY: synth floorplan place cts route finish eco1-repair eco1 eco-repair eco flow outline placed-image routed-image route-allocator
 
 # Fail on a constraint that names nothing, which OpenSTA only warns about, and on a missing synthesis log.
 synth:
@@ -79,15 +79,47 @@ finish: route
 	$(call flow-stage,finish,route,$(FLOW_RESULTS)/6_final.gds,$(FINISH_INPUTS),do-finish do-gds)
 
 # Repair what the finished design still misses, on its extracted parasitics, and route the changed nets again
-# The finished design is left as it was. The repair and the routing are stamped apart, so that a failed routing
-# starts again from the repaired database.
-eco-repair: finish
-	$(call flow-stage,eco_repair,finish,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_REPAIR_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_repair run)
+# The design before each round is left as it was. The repair and the routing are stamped apart, so that a failed
+# routing starts again from the repaired database.
+# $(1) stage name, $(2) stage before, $(3) variant, $(4) variant read, $(5) router report of the variant read
+define eco-repair-stage
+	$(call flow-stage,$(1)_repair,$(2),$(FLOW_WORK)/results/asap7/snowdrop_kfs/$(3)/eco_repaired.odb,$(ECO_REPAIR_INPUTS),\
+	  FLOW_VARIANT=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_repair run,\
+	  ECO_INPUT_VARIANT=$(4) ECO_INPUT_DRC=$(5))
+endef
+
+# The routing is tried up to three times: a stop on DRT-1231 records the nets without pin access in
+# eco_access_nets.txt, and the next attempt routes them too. Any other failure stops at once.
+# $(1) stage name, $(2) variant
+define eco-route-stage
+	cd $(FLOW_ROOT) && access=$(FLOW_WORK)/results/asap7/snowdrop_kfs/$(2)/eco_access_nets.txt && \
+	if $(STAGE) check $(STAMPS) $(1) $(1)_repair $(FLOW_WORK)/results/asap7/snowdrop_kfs/$(2)/6_final.gds -- \
+	  $(ECO_ROUTE_INPUTS); then true; else \
+	  for attempt in 1 2 3; do \
+	    before=$$(cat $$access 2>/dev/null | wc -l); \
+	    if $(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=7_2_eco_route run do-gds; then \
+	      $(STAGE) write $(STAMPS) $(1) $(1)_repair $(FLOW_WORK)/results/asap7/snowdrop_kfs/$(2)/6_final.gds -- \
+	        $(ECO_ROUTE_INPUTS); exit $$?; fi; \
+	    after=$$(cat $$access 2>/dev/null | wc -l); \
+	    if [ $$after -le $$before ]; then echo "$(1): routing failed, not on pin access"; exit 1; fi; \
+	    echo "$(1): attempt $$attempt stopped on pin access, $$after nets recorded"; \
+	  done; echo "$(1): three attempts stopped on pin access"; exit 1; fi
+endef
+
+# Round one on the finished design
+eco1-repair: finish
+	$(call eco-repair-stage,eco,finish,$(ECO_ROUND1_VARIANT),$(FLOW_VARIANT),5_route_drc.rpt)
+
+eco1: eco1-repair route-allocator
+	$(call eco-route-stage,eco,$(ECO_ROUND1_VARIANT))
+
+# Round two on round one's routed result
+eco-repair: eco1
+	$(call eco-repair-stage,eco2,eco,$(ECO_VARIANT),$(ECO_ROUND1_VARIANT),eco_route_drc.rpt)
 
 eco: eco-repair route-allocator
-	$(call flow-stage,eco,eco_repair,$(ECO_RESULTS)/6_final.gds,$(ECO_ROUTE_INPUTS),FLOW_VARIANT=$(ECO_VARIANT) \
-	  NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run do-gds,$(ROUTE_ENV))
+	$(call eco-route-stage,eco2,$(ECO_VARIANT))
 
 flow: eco
 

@@ -2,11 +2,11 @@ include = ["signoff/snowdrop_kfs.limits.toml", "signoff/snowdrop_kfs.power.toml"
 design = "design.json"
 patience = 4
 
-# Flow work folder and the variant judged; another run is judged with -D work=build/NAME, and the finished
-# design before its ECO with -D variant=base
+# Flow work folder and the variant judged, the ECO's second round; another run is judged with -D work=build/NAME,
+# the finished design before its ECO with -D variant=base and the first ECO round's result with -D variant=eco
 [vars]
 work = "build/flow"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "$work/results/asap7/snowdrop_kfs/base/1_2_yosys.v"

@@ -1,8 +1,13 @@
 # ECO settings
 
-# The ECO reads the finished design of the flow's own variant and writes its results under a variant of its own.
-ECO_VARIANT ?= eco
+# The ECO runs in two rounds, each a repair on extracted parasitics and a routing of the nets that it changed. Round
+# one reads the finished design of the flow's own variant; round two reads round one's routed and extracted result,
+# so that what round one's routing lost against its estimate is repaired on extracted parasitics again. ECO_VARIANT
+# is the last round's variant, which sign-off and the views read.
+ECO_VARIANT ?= eco2
+ECO_ROUND1_VARIANT = eco
 export ECO_INPUT_VARIANT = $(FLOW_VARIANT)
+export ECO_INPUT_DRC = 5_route_drc.rpt
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 5

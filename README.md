@@ -163,7 +163,7 @@ the floorplan and scan checks.
 | `make xcheck` | the four-state reset check (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
-| `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, into the variant `eco` |
+| `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, in two rounds: round one into the variant `eco` (`make eco1` stops there), round two on round one's extracted result into `eco2` |
 | `make views` | writes the hand-off views of the routed design into `build/views` (`FINAL_ODB` names another database) |
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff`, the project's own checks and the view checks on the ECO's results (hours) |
