@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff views views-check
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff own-checks views views-check
 
 all: finish
 
@@ -119,18 +119,33 @@ views-check: views
 	$(PYTHON) scripts/check_models.py $(FINAL_ODB) $(VIEWS) $(MODEL_PARASITICS) --logs build/checks/models || status=1; \
 	exit $$status
 
-# Rebuild the level to GDS, repair it by ECO and sign it off
-# Every check runs even when one before it fails, and the target fails if any did. The checks read the ECO's
-# results, and the scan chains of the clock tree stage, which the ECO leaves in their order.
-signoff: eco
+# The project's own checks of the final database, and its views
+# Each check runs even when one before it fails, and the target fails if any did.
+own-checks:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -D variant=$(ECO_VARIANT) \
-	  --out build/signoff/snowdrop_kfs -j 8 || status=1; \
 	bash tests/xcheck/run.sh build/sim/xcheck || status=1; \
 	$(PYTHON) tests/scan/flush.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \
 	$(PYTHON) scripts/check_layout.py $(ECO_RESULTS)/6_final.odb flow/settings/floorplan.mk \
 	  $(FLOW_REPORTS)/synth_stat.txt || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
+
+# Rebuild the level to GDS, repair it by ECO and sign it off
+# The checks read the ECO's results, and the scan chains of the clock tree stage, which the ECO leaves in their
+# order. The own checks and the views are built beside signoff, into a log that is printed once both have ended;
+# the view checks follow, since the model check compares the models with signoff's extraction. Every check runs
+# even when one before it fails, and the target fails if any did.
+OWN_CHECKS_LOG = build/checks/own_checks.log
+signoff: eco
+	mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	status=0; \
+	$(MAKE) own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -D variant=$(ECO_VARIANT) \
+	  --out build/signoff/snowdrop_kfs -j 8 || status=1; \
+	wait $$own || status=1; \
+	echo "signoff: the own checks and the views, from $(OWN_CHECKS_LOG)"; \
+	cat $(OWN_CHECKS_LOG); \
 	$(MAKE) views-check || status=1; \
 	exit $$status
