@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff own-checks views views-check
+.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs
 
 all: finish
 
@@ -108,6 +108,12 @@ $(VIEWS)/snowdrop_kfs_%.lib: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/snowdrop_kfs.v VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS)/work/model.sdc \
 	  VIEWS_SLEWS=$(VIEWS)/work/slews_$*.sdc VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl \
 	  > $(@D)/logs/model_$*.log 2>&1 || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
+
+# Event marker legs of the views at SS and FF, each corner in a session of its own
+marker-legs: views
+	for corner in SS FF; do \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner sta -no_init -threads 2 -exit scripts/marker_legs.tcl || exit 1; \
+	done
 
 # Check the LEF abstract and the Liberty models against the final database
 # The models are compared with the database timed on sign-off's own extraction, so run signoff on that database

@@ -200,7 +200,12 @@ Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
 models. In flow run 10 the legs are much shorter. They were read with
-OpenSTA on the views' netlist, functional SDC and SPEF, at SS and FF:
+OpenSTA on the views' netlist, functional SDC and SPEF, at SS and FF, each
+corner in a session of its own. ``make marker-legs``
+(``scripts/marker_legs.tcl``) reads them the same way; it was written
+after run 10's figures were read and has run only on a netlist of the
+nine marker registers without the rest of the block, so the table below
+has not yet been read again with it:
 
 .. list-table:: Marker legs from the mean clock arrival (flow run 10)
    :header-rows: 1

@@ -567,8 +567,9 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
      - the second round's routing, extraction and GDS
        (``eco2/6_final.odb``, ``eco2/6_final.gds``)
    * - ``make signoff``
-     - everything above, then ``signoff``, the project's own checks and
-       the view checks on the ECO's results
+     - everything above, then ``signoff`` with the project's own checks
+       and the views built beside it, and the view checks after it, on
+       the ECO's results
    * - ``make views``
      - the hand-off views of ``FINAL_ODB`` (by default the ECO's
        ``6_final.odb``) in ``build/views/``

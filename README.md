@@ -130,8 +130,14 @@ Open:
   stage, the scan input of `u_arbiter.g_parked[23].entry[7]` from a
   screen lane's `stage_last[6]`. The ECO repair read +5.0 ps with its
   5 ps margin on extracted parasitics and the global routes of the
-  changed nets; the routed result lost 5.3 ps on that path. A second ECO
-  pass on the ECO's routed result has not been run;
+  changed nets; the routed result lost 5.3 ps on that path. The ECO
+  stage now runs a second round, which repairs the first round's routed
+  result on its extracted parasitics and routes the nets that it changes
+  (commit b59bcde). Flow run 11, `make signoff` in a clean clone of
+  commit de08867 on a machine about 2.2 times slower than run 10's, had
+  repeated run 10 exactly through detailed placement and reached detailed
+  routing when this README was written, and has given no figure of the
+  second round yet;
 - utilization: 65.0% routed in run 10 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
@@ -166,7 +172,8 @@ the floorplan and scan checks.
 | `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, in two rounds: round one into the variant `eco` (`make eco1` stops there), round two on round one's extracted result into `eco2` |
 | `make views` | writes the hand-off views of the routed design into `build/views` (`FINAL_ODB` names another database) |
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
-| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff`, the project's own checks and the view checks on the ECO's results (hours) |
+| `make marker-legs` | the event marker's legs at SS and FF, timed on the views |
+| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff` with the project's own checks and the views beside it, and the view checks after it, on the ECO's results (hours) |
 
 In flow run 10, on eight threads up to global routing and twelve for
 routing, synthesis took 5 minutes, the floorplan 2, placement 18, the
