@@ -646,6 +646,12 @@ In flow run 10 (one round), the router's pin access and passes still
 covered the whole die: the routing step took 28 minutes, 23 of them in
 the router, for 1,168 nets.
 
+In flow run 11 (record of run 11), round one repeated run 10's ECO
+exactly, and round two's repair stopped with RSZ-0074: a net that round
+one had routed again has global routes, loaded from round one's guides,
+that reach two of its three pins, and the repair could not estimate it.
+Round two has not yet run to an end.
+
 .. list-table::
    :header-rows: 1
 

@@ -119,3 +119,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router, 0 in the kit's deck
      - 32,188 with the SRAMs, routed (65.0%)
      - 10_eco_signoff.rst
+   * - 11
+     - 03c5380
+     - ECO stage in two rounds, by ``make signoff`` in a clean clone; stopped in round two's repair (RSZ-0074)
+     - +10.9 after round one (flow's report, extracted)
+     - 0 after round one (flow's report, extracted)
+     - -0.3 at FF after round one (flow's report, extracted), as run 10
+     - 0 at global route
+     - 0 in the router after round one
+     - not read
+     - 11_eco_rounds.rst

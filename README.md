@@ -72,9 +72,10 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 
 Flow run 10 ran in a clean clone with `make signoff`, which ran twice: the
 ECO routing stops by design on a pin without access (DRT-1231), records
-the net and routes it with the next attempt. CI (`.ci/run` in a clean
-clone with an empty HOME) passed at commits 18d7921 and a3e14a0 (exit
-0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
+the net and routes it with the next attempt. Flow run 11 (RTL of commit 03c5380, flow of commit 7bc93d1) has given
+no figure beyond run 10's, since it stopped in the ECO's second round. CI (`.ci/run` in a clean
+clone with an empty HOME) passed at commits b59bcde and 7bc93d1 (exit
+0); the commits after them change only documents and the pending rows. `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
@@ -133,11 +134,14 @@ Open:
   changed nets; the routed result lost 5.3 ps on that path. The ECO
   stage now runs a second round, which repairs the first round's routed
   result on its extracted parasitics and routes the nets that it changes
-  (commit b59bcde). Flow run 11, `make signoff` in a clean clone of
-  commit de08867 on a machine about 2.2 times slower than run 10's, had
-  repeated run 10 exactly through detailed placement and reached detailed
-  routing when this README was written, and has given no figure of the
-  second round yet;
+  (commit b59bcde). Flow run 11 (record of run 11), `make signoff` in a
+  clean clone on a machine about 2.2 times slower than run 10's,
+  repeated run 10 exactly through the first ECO round (+10.9 ps setup at
+  SS, -0.3 ps hold at FF, extracted), and the second round's repair then
+  stopped with RSZ-0074 on a net that the first round had routed again:
+  its global routes, loaded from the first round's guides, reach two of
+  its three pins. A second-round repair that estimates the changed nets
+  from placement is the next step; it has not run to an end;
 - utilization: 65.0% routed in run 10 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
