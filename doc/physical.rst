@@ -615,6 +615,9 @@ are. The repair step (``flow/eco_repair.tcl``, log
    the scan enable free, as the clock tree stage does, and reads the SPEF
    of the variant before it for the slow and the fast corner. The step
    never extracts, because extraction rewrites the wires that it reads.
+   The nets that the repair changes are estimated from their global
+   routes in round one and from placement in round two
+   (``ECO_ESTIMATE``).
 #. It repairs slew and load, then setup at SS and hold at both corners,
    with the delay cells freed for hold. Buffer removal is left out,
    because the incremental global router loses the merged nets
@@ -650,7 +653,12 @@ In flow run 11 (record of run 11), round one repeated run 10's ECO
 exactly, and round two's repair stopped with RSZ-0074: a net that round
 one had routed again has global routes, loaded from round one's guides,
 that reach two of its three pins, and the repair could not estimate it.
-Round two has not yet run to an end.
+The same repair step, with the changed nets estimated from placement,
+then ran on run 11's database as a trial outside ``make``: it read
++10.9 / -0.3 ps, buffered 9 slew misses (15 buffers), added 8 hold
+buffers for 10 endpoints and ended at +10.9 / +5.0 ps, with 24 cells
+new or resized and 42 nets to route again. Round two now estimates from
+placement; its routing has not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +680,11 @@ Round two has not yet run to an end.
    * - ``ECO_SETUP_PASSES``
      - 100
      - bounds the setup repair
+   * - ``ECO_ESTIMATE``
+     - ``global_routing`` in round one, ``placement`` in round two
+     - in round two, the global routes loaded from round one's guides can
+       miss a pin of a net that round one routed again (RSZ-0074 in flow
+       run 11)
    * - ``ECO_ROUND1_VARIANT``, ``ECO_VARIANT``
      - ``eco``, ``eco2``
      - the variants of the two rounds' results; ``ECO_VARIANT`` is the

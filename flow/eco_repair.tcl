@@ -20,10 +20,12 @@ proc eco_report {label} {
 }
 
 # Open an incremental global route on the routed guides
-# Nets that the repair changes are estimated from their new global routes.
+# Nets that the repair changes are estimated from their new global routes in round one, and from placement in
+# round two (ECO_ESTIMATE): there the global routes loaded from round one's guides can miss a pin of a net that
+# round one routed again, which stopped the repair with RSZ-0074 in flow run 11.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -$::env(ECO_ESTIMATE)
 
 # Read the constraints again with the tree built, as the clock tree stage does
 set ::clock_tree_built 1

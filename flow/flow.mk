@@ -81,11 +81,12 @@ finish: route
 # Repair what the finished design still misses, on its extracted parasitics, and route the changed nets again
 # The design before each round is left as it was. The repair and the routing are stamped apart, so that a failed
 # routing starts again from the repaired database.
-# $(1) stage name, $(2) stage before, $(3) variant, $(4) variant read, $(5) router report of the variant read
+# $(1) stage name, $(2) stage before, $(3) variant, $(4) variant read, $(5) router report of the variant read,
+# $(6) parasitics of the changed nets (global_routing or placement)
 define eco-repair-stage
 	$(call flow-stage,$(1)_repair,$(2),$(FLOW_WORK)/results/asap7/snowdrop_kfs/$(3)/eco_repaired.odb,$(ECO_REPAIR_INPUTS),\
 	  FLOW_VARIANT=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_repair run,\
-	  ECO_INPUT_VARIANT=$(4) ECO_INPUT_DRC=$(5))
+	  ECO_INPUT_VARIANT=$(4) ECO_INPUT_DRC=$(5) ECO_ESTIMATE=$(6))
 endef
 
 # The routing is tried up to three times: a stop on DRT-1231 records the nets without pin access in
@@ -109,14 +110,14 @@ endef
 
 # Round one on the finished design
 eco1-repair: finish
-	$(call eco-repair-stage,eco,finish,$(ECO_ROUND1_VARIANT),$(FLOW_VARIANT),5_route_drc.rpt)
+	$(call eco-repair-stage,eco,finish,$(ECO_ROUND1_VARIANT),$(FLOW_VARIANT),5_route_drc.rpt,global_routing)
 
 eco1: eco1-repair route-allocator
 	$(call eco-route-stage,eco,$(ECO_ROUND1_VARIANT))
 
 # Round two on round one's routed result
 eco-repair: eco1
-	$(call eco-repair-stage,eco2,eco,$(ECO_VARIANT),$(ECO_ROUND1_VARIANT),eco_route_drc.rpt)
+	$(call eco-repair-stage,eco2,eco,$(ECO_VARIANT),$(ECO_ROUND1_VARIANT),eco_route_drc.rpt,placement)
 
 eco: eco-repair route-allocator
 	$(call eco-route-stage,eco2,$(ECO_VARIANT))

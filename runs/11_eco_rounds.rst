@@ -89,7 +89,25 @@ incremental global route wrote, those routes reach two of its three pins.
 Round one never met this, because it started from the guides of the
 flow's full global route. A repair step for round two that estimates
 the changed nets from placement (``estimate_parasitics -placement``)
-instead of global routes would not build such a tree; it was started on
-run 11's database as a trial outside the flow (variant ``eco2test``, not
-recorded here) and had not ended when this record was written. The
-hold miss of -0.3 ps stays open.
+instead of global routes builds no such tree. It was run on run 11's
+database as a trial outside ``make``: ``flow/eco_repair.tcl`` of commit
+b0e1faf with that one line changed, through the ORFS ``run`` target with
+the round's settings, into the variant ``eco2test`` (12 minutes on eight
+threads)::
+
+    ECO repair, before repair (extracted)                    setup +10.9, hold -0.3 ps
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0038] Inserted 15 buffers in 9 nets.
+    ECO repair, after slew and load repair                   setup +10.9, hold -0.7 ps
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    ECO repair, after placement (extracted, changed nets estimated)   setup +10.9, hold +5.0 ps
+    ECO: 24 cells added or resized, 156091 locked
+    ECO: 42 nets to route again, listed in eco_rerouted_nets.txt, of 41 changed
+
+The slew misses are those within the repair's 10% margin on round one's
+extracted parasitics. Round two of the ECO stage now estimates from
+placement (commit after b0e1faf). The trial's routing was not run, so
+the hold miss of -0.3 ps stays open until round two is routed and
+signed off.

@@ -8,6 +8,7 @@ ECO_VARIANT ?= eco2
 ECO_ROUND1_VARIANT = eco
 export ECO_INPUT_VARIANT = $(FLOW_VARIANT)
 export ECO_INPUT_DRC = 5_route_drc.rpt
+export ECO_ESTIMATE = global_routing
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 5

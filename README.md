@@ -140,8 +140,10 @@ Open:
   SS, -0.3 ps hold at FF, extracted), and the second round's repair then
   stopped with RSZ-0074 on a net that the first round had routed again:
   its global routes, loaded from the first round's guides, reach two of
-  its three pins. A second-round repair that estimates the changed nets
-  from placement is the next step; it has not run to an end;
+  its three pins. Round two now estimates the changed nets from
+  placement; run as a trial on run 11's database, that repair ended at
+  +5.0 ps of hold with 8 hold buffers and 15 slew buffers (24 cells, 42
+  nets to route), and its routing and sign-off have not run;
 - utilization: 65.0% routed in run 10 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
