@@ -92,7 +92,7 @@ the changed nets from placement (``estimate_parasitics -placement``)
 instead of global routes builds no such tree. It was run on run 11's
 database as a trial outside ``make``: ``flow/eco_repair.tcl`` of commit
 b0e1faf with that one line changed, through the ORFS ``run`` target with
-the round's settings, into the variant ``eco2test`` (12 minutes on eight
+the round's settings, into the variant ``eco2test`` (11 minutes on eight
 threads)::
 
     ECO repair, before repair (extracted)                    setup +10.9, hold -0.3 ps
@@ -108,6 +108,6 @@ threads)::
 
 The slew misses are those within the repair's 10% margin on round one's
 extracted parasitics. Round two of the ECO stage now estimates from
-placement (commit after b0e1faf). The trial's routing was not run, so
+placement (commit f0fbc11). The trial's routing was not run, so
 the hold miss of -0.3 ps stays open until round two is routed and
 signed off.
