@@ -29,7 +29,9 @@ gate-level bench, the crossings, the SDC, constraints and exceptions pass.
 The hand-off views built from run 10's database pass their checks: the LEF
 abstract against the layout, and the Liberty models within 3.3 ps of the
 extracted timing at SS, TT and FF. `runs/signoff.csv` holds the figures of
-run 10.
+run 10. The flow has since gained a second ECO round (commits
+b59bcde and f0fbc11), which has not yet run to sign-off (record of run
+11).
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -72,10 +74,11 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 
 Flow run 10 ran in a clean clone with `make signoff`, which ran twice: the
 ECO routing stops by design on a pin without access (DRT-1231), records
-the net and routes it with the next attempt. Flow run 11 (RTL of commit 03c5380, flow of commit 7bc93d1) has given
-no figure beyond run 10's, since it stopped in the ECO's second round. CI (`.ci/run` in a clean
+the net and routes it with the next attempt. Flow run 11 (RTL of commit
+03c5380, flow of commit 7bc93d1) has given no figure beyond run 10's,
+since it stopped in the ECO's second round. CI (`.ci/run` in a clean
 clone with an empty HOME) passed at commits b59bcde and 7bc93d1 (exit
-0); the commits after them change only documents and the pending rows. `runs/signoff.csv` was written by `signoff run --record` on run 10's
+0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
