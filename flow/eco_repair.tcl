@@ -40,6 +40,20 @@ foreach corner {slow fast} {
 }
 eco_report "before repair (extracted)"
 
+# Name of an instance without the escapes that the database keeps
+proc eco_plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Endpoints whose hold slack is below the margin at either corner
+proc eco_hold_ends {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  return [lsort -unique $ends]
+}
+
 # Record every cell and the pins of every signal net
 proc eco_cells {block} {
   set cells [dict create]
@@ -81,9 +95,64 @@ eco_report "after slew and load repair"
 # out too, because every swap that the repair tries takes the wires off its nets, even when it is undone.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES) \
   -skip_buffer_removal -skip_pin_swap -verbose
+# The hold misses are listed first, with the cells that stand before the hold repair, for the step after it.
+set hold_ends [eco_hold_ends $::env(ECO_HOLD_MARGIN)]
+set cells_before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_hold [eco_plain_name [$inst getName]] 1
+}
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 set_dont_use [get_lib_cells */HB*]
+eco_report "after hold repair"
+
+# Give a delay cell to each hold miss that the hold repair left without a new cell on its path
+# The hold repair can take the wire off a net and leave the net as it was; the net is then timed from its estimate.
+# In flow run 12 the estimate of the net from u_front.u_stub_screen.g_lane[3].stage_last[6] read the path into
+# u_arbiter.g_parked[23].entry[7]/SI 5.3 ps slower than extraction, so the repair counted that endpoint met and
+# added nothing on its path, and the routed result missed hold by 0.3 ps after both rounds. Each endpoint that
+# missed the hold margin on the extracted parasitics before the hold repair, and whose worst hold path now passes
+# no cell that the hold repair added, gets a delay cell (ECO_HOLD_CELL) at its pin, if its setup slack can spare
+# the cell's delay (ECO_HOLD_SETUP_ROOM).
+set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+if {$hold_cell eq ""} {
+  error "ECO: the hold delay cell $::env(ECO_HOLD_CELL) is not in the libraries"
+}
+set delay_cells 0
+foreach pin $hold_ends {
+  set end [get_full_name $pin]
+  set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+  if {[llength $path] != 1} {
+    error "ECO: no hold path to $end"
+  }
+  # A path is read before the next search, which frees it.
+  set hold_slack [format %.1f [get_property $path slack]]
+  set new_cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin is_port]} {
+      continue
+    }
+    set cell [eco_plain_name [get_full_name [get_cells -of_objects $point_pin]]]
+    if {![dict exists $cells_before_hold $cell]} {
+      lappend new_cells $cell
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    continue
+  }
+  set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+  set setup_slack [expr {[llength $setup] == 1 ? [get_property $setup slack] : "INF"}]
+  if {$setup_slack ne "INF" && $setup_slack < $::env(ECO_HOLD_SETUP_ROOM)} {
+    puts "ECO: hold miss at $end left as it is: setup slack $setup_slack ps"
+    continue
+  }
+  insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold_$delay_cells
+  puts "ECO: delay cell eco_hold_$delay_cells at $end, hold slack $hold_slack ps read with no new cell on its\
+    path, setup slack $setup_slack ps"
+  incr delay_cells
+}
+puts "ECO: $delay_cells delay cells at hold misses without a new cell on their path, of [llength $hold_ends] misses"
 eco_report "after repair"
 
 # Legalize the new and resized cells only
