@@ -199,21 +199,20 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 10 the legs are much shorter. They were read with
-OpenSTA on the views' netlist, functional SDC and SPEF, at SS and FF, each
-corner in a session of its own. ``make marker-legs``
-(``scripts/marker_legs.tcl``) reads them the same way; it was written
-after run 10's figures were read and has run only on a netlist of the
-nine marker registers without the rest of the block, so the table below
-has not yet been read again with it:
+models. In flow run 12 the legs are much shorter. ``make marker-legs``
+(``scripts/marker_legs.tcl``) reads them with OpenSTA on the views'
+netlist, functional SDC and SPEF, at SS and FF, each corner in a session
+of its own; the table gives its output on run 12's views. Run 10's
+figures, read with OpenSTA in the same way before the script existed,
+differed by at most 1.0 ps.
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 10)
+.. list-table:: Marker legs from the mean clock arrival (flow run 12, ``make marker-legs``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 310.1 ps (output setup slack 318.5 ps)
+     - 310.0 ps (output setup slack 318.6 ps)
    * - SS, ``event_*_in`` pin to register, with setup
      - 221.9 ps (setup slack 406.7 ps)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
@@ -221,10 +220,10 @@ has not yet been read again with it:
      - 476.6 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 126.3 ps (output hold slack 116.3 ps)
+     - 125.3 ps (output hold slack 115.3 ps)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 126 ps later than the lower one's, less the hold
+may arrive up to about 125 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets
@@ -473,7 +472,9 @@ at TT and 2.9 ps at FF, and the clock pins' capacitance in the models
 equals the routed figure (``core_clk`` 2.521, 2.716 and 3.014 fF,
 ``fabric_clk`` 8.017, 8.212 and 8.511 fF at SS, TT and FF). The LEF check
 passed every item: the outline, 561 pins with none different, the 61 M7
-bands open, and M1 to M7 covered elsewhere.
+bands open, and M1 to M7 covered elsewhere. On flow run 12's database the
+models agreed within 3.3 ps at SS, 2.8 ps at TT and 3.0 ps at FF, and the
+LEF check passed every item again.
 
 Estimates and open points
 -------------------------
@@ -486,8 +487,16 @@ for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
 and activity from a simulation without cell delays, so they are estimates
 as well.
 
-Flow run 10 misses two targets, as the status in the README lists: hold
-at FF by 0.3 ps on one scan input inside the block, in both modes, and
-the project's utilization bound (65.0% against 60.0%). The views are
-written from it and carry the hold miss, which lies on an internal scan
+Flow runs 10 and 12 miss two targets, as the status in the README lists:
+hold at FF by 0.3 ps on one scan input inside the block, in both modes,
+and the project's utilization bound (65.0% against 60.0%). The views are
+written from them and carry the hold miss, which lies on an internal scan
 path and in no port's arc.
+
+In flow run 12 the gate-level runs of ``signoff`` on the final netlist
+reached the power-up case of the AHB-Lite slave from random starts: with
+``ahb_hready`` tied to ``ahb_hreadyout``, an address-phase register that
+starts with a transfer holds ``ahb_hreadyout`` low through the fabric
+reset and two edges after it. Take ``ahb_hready`` from the bus, high while
+the bus is in reset, as section Resets asks; the RTL change that removes
+the case has not been made.

@@ -623,6 +623,15 @@ are. The repair step (``flow/eco_repair.tcl``, log
    because the incremental global router loses the merged nets
    (GRT-0013). Pin swaps are left out too, because every swap that the
    repair tries takes the wires off its nets, even when it is undone.
+#. It lists, before the hold repair, the endpoints below the hold margin
+   on the extracted parasitics. After the hold repair, each of them whose
+   worst hold path passes no cell that the hold repair added gets a delay
+   cell (``ECO_HOLD_CELL``) at its pin with ``insert_buffer -load_pins``,
+   where its setup slack is at least ``ECO_HOLD_SETUP_ROOM``. The hold
+   repair can take the wire off a net and leave the net as it was; the net
+   is then timed from its estimate, which can read the path slower than
+   extraction, so that the repair counts the endpoint met and adds
+   nothing (flow run 12, below).
 #. It locks every cell that the repair left alone and legalizes the new
    and resized cells around them.
 #. It destroys the wires of every net whose pins changed or whose cells
@@ -660,6 +669,21 @@ buffers for 10 endpoints and ended at +10.9 / +5.0 ps, with 24 cells
 new or resized and 42 nets to route again. Round two now estimates from
 placement; its routing has not yet run.
 
+In flow run 12 (record of run 12), both rounds ran in ``make signoff``.
+Round one repeated runs 10 and 11 again, and its routing stopped once on
+DRT-1231 and routed the recorded net in its second attempt, by itself.
+Round two repeated run 11's trial (24 cells, 42 nets), its routing
+ended with no violation in 38 minutes of the router, and the extracted
+result read +10.1 ps of setup at SS and the same -0.3 ps of hold at FF.
+The hold repair of both rounds had taken the wire off the net into
+``u_arbiter.g_parked[23].entry[7]/SI`` and read it from its estimate,
+about 5 ps slower than extraction, so it added no cell there. The step
+that gives such endpoints a delay cell (commit f8cd417) ran on run 12's
+database as a trial of round two's repair outside ``make``: it put one
+``HB4xp67_ASAP7_75t_R`` at that pin, of the 10 endpoints below the
+margin, and ended with 25 cells and 43 nets to route. Its routing and
+sign-off have not run.
+
 .. list-table::
    :header-rows: 1
 
@@ -680,6 +704,11 @@ placement; its routing has not yet run.
    * - ``ECO_SETUP_PASSES``
      - 100
      - bounds the setup repair
+   * - ``ECO_HOLD_CELL``, ``ECO_HOLD_SETUP_ROOM``
+     - ``HB4xp67_ASAP7_75t_R``, 60 ps
+     - the delay cell that the hold repair itself chose in run 12 (55.3 ps
+       at FF on the pin of run 12's miss, from the estimate), given only
+       where setup can spare it
    * - ``ECO_ESTIMATE``
      - ``global_routing`` in round one, ``placement`` in round two
      - in round two, the global routes loaded from round one's guides can

@@ -1429,7 +1429,11 @@ Limits
   from known register values, so the power-up case of the specification's
   section Registers without reset, in which the address-phase registers
   start with a transfer and hold ``ahb_hreadyout`` low through the first
-  fabric reset, is not simulated.
+  fabric reset, is not simulated by the bench on the RTL. ``signoff``'s
+  gate-level runs from random starts reach it on the final netlist of
+  flow run 12, where every run fails from two of the three starts with
+  ``hreadyout is 0 with no transfer in its data phase`` (record of run
+  12); it is listed in ``signoff/pending`` until the RTL changes.
 * The core reset run places its first, third and fourth resets away from
   the boundaries between the three passes through the case. There the
   event numbers of one pass repeat those of the pass before, and the

@@ -129,3 +129,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router after round one
      - not read
      - 11_eco_rounds.rst
+   * - 12
+     - 03c5380
+     - both ECO rounds, sign-off, views, by ``make signoff`` on run 11's build folder; SIGNOFF FAIL (gate-level runs from random starts, hold)
+     - +10.1 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - -0.3 at FF on 1 endpoint (sign-off, extracted), the same path as run 10
+     - 0 at global route
+     - 0 in the router, 0 in the kit's deck
+     - 32,191 with the SRAMs, routed (65.0%)
+     - 12_eco_round_two.rst

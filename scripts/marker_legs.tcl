@@ -36,10 +36,12 @@ set period [get_property [get_clocks core_clk] period]
 set handle [open $views/snowdrop_kfs.func.sdc]
 set sdc [read $handle]
 close $handle
-foreach {pattern label} [list {set_clock_uncertainty\s+-setup\s+31(\.0+)?\s+\[get_clocks\s+\{?core_clk\}?\]} \
-  "setup uncertainty of core_clk" {set_clock_uncertainty\s+-hold\s+10(\.0+)?\s+\[get_clocks\s+\{?[^\]]*core_clk} \
+# OpenSTA's write_sdc names the clock bare; the flow's SDC names it with get_clocks.
+set clock_name {(core_clk|\[get_clocks\s+\{?core_clk\}?\])}
+foreach {pattern label} [list "set_clock_uncertainty\\s+-setup\\s+31(\\.0+)?\\s+$clock_name\\s*$" \
+  "setup uncertainty of core_clk" "set_clock_uncertainty\\s+-hold\\s+10(\\.0+)?\\s+$clock_name\\s*$" \
   "hold uncertainty of core_clk"] {
-  if {![regexp $pattern $sdc]} {
+  if {![regexp -line $pattern $sdc]} {
     error "marker legs: the SDC does not give the $label that this script assumes"
   }
 }

@@ -10,7 +10,7 @@ to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 10 after its ECO stage: the
+The picture is the routed design of flow run 12 after its ECO stage: the
 stub banks in the west column, the seed queue and parked store in the
 centre band, and the reorder buffer's register files on the east edge.
 
@@ -29,9 +29,18 @@ gate-level bench, the crossings, the SDC, constraints and exceptions pass.
 The hand-off views built from run 10's database pass their checks: the LEF
 abstract against the layout, and the Liberty models within 3.3 ps of the
 extracted timing at SS, TT and FF. `runs/signoff.csv` holds the figures of
-run 10. The flow has since gained a second ECO round (commits
-b59bcde and f0fbc11), which has not yet run to sign-off (record of run
-11).
+run 10.
+
+Flow run 12 (record of run 12, RTL of commit 03c5380, flow of commit
+1b33997) ran the ECO stage's two rounds and `signoff` on run 11's build
+folder and ended with SIGNOFF FAIL: the second ECO round left hold at FF
+at -0.3 ps on the same path, and the gate-level runs on the final netlist
+fail from two of the three random starts, because the AHB-Lite
+address-phase register, which has no reset, can start with a transfer and
+hold `ahb_hreadyout` low through the fabric reset when `ahb_hready` is tied
+to `ahb_hreadyout` (open list below). Setup at SS is +10.1 ps there.
+Commit f8cd417 adds a step to the ECO repair for the hold miss's cause;
+it has run only as a trial of the repair on run 12's database.
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -53,11 +62,12 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 |---|---|---|---|
 | Throughput, worst-case events | one every 432 cycles | 355 cycles | bench `workload`, flow run 10 |
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9; `screen_mixed` 426.5 (region run `mixed`) | bench and `tests/regions/run.sh`, commit 4f5a00a |
-| Bench runs | all pass | 16 of 16 items | `signoff` bench, flow run 10 |
+| Bench runs | all pass | 16 of 16 items | `signoff` bench, flow runs 10 and 12 |
+| Gate-level runs | all pass, from three random starts and all ones | 24 of 24 in run 10; 12 of 24 in run 12, where every run on the final netlist fails from two random starts (`ahb_hreadyout` low through the fabric reset) | `signoff` gatesim, flow runs 10 and 12 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, flow run 10 |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, flow run 10 |
-| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.9 ps at SS, +227.1 ps at TT, +319.6 ps at FF, extracted | `signoff` slack, flow run 10 |
-| Hold at FF | slack >= 0 | -0.3 ps on 1 of 59,118 endpoints, a scan input of the parked store's registers (SS +21.3 ps, TT +9.6 ps), extracted, after the ECO stage | `signoff` slack, flow run 10 |
+| Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.9 ps at SS, +227.1 ps at TT, +319.6 ps at FF, extracted; +10.1, +226.8 and +319.3 ps in run 12 | `signoff` slack, flow runs 10 and 12 |
+| Hold at FF | slack >= 0 | -0.3 ps on 1 of 59,118 endpoints, a scan input of the parked store's registers (SS +21.3 ps, TT +9.6 ps), extracted, after the ECO stage; the same endpoint at -0.3 ps after the second ECO round in run 12 | `signoff` slack, flow runs 10 and 12 |
 | Slew and load | Liberty and SDC limits | none over at SS, TT and FF | `signoff` electrical, flow run 10 |
 | Clock slew | 60 ps at TT | none over | `signoff` clocks, flow run 10 |
 | Cells | about 50,000 planned, 145,000 corrected | 150,546 after synthesis; 156,091 routed without fill, decap and taps | `signoff` size and `scripts/check_layout.py`, flow run 10 |
@@ -75,10 +85,11 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 Flow run 10 ran in a clean clone with `make signoff`, which ran twice: the
 ECO routing stops by design on a pin without access (DRT-1231), records
 the net and routes it with the next attempt. Flow run 11 (RTL of commit
-03c5380, flow of commit 7bc93d1) has given no figure beyond run 10's,
-since it stopped in the ECO's second round. CI (`.ci/run` in a clean
-clone with an empty HOME) passed at commits b59bcde and 7bc93d1 (exit
-0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
+03c5380, flow of commit 7bc93d1) stopped in the ECO's second round; flow
+run 12 went on from its build folder with the flow of commit 1b33997, and
+the ECO routing's retry on DRT-1231 ran there by itself. CI (`.ci/run` in
+a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1 and
+f8cd417 (exit 0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
@@ -130,24 +141,29 @@ Open:
   alone in the RTL, so no test reaches it and a copy of the RTL without it
   passes every region run; `screen_fill` (review case S6, beyond the
   bounds) meets 432 cycles by 0.1 cycles;
-- hold at FF: run 10 misses by 0.3 ps on one endpoint after the ECO
-  stage, the scan input of `u_arbiter.g_parked[23].entry[7]` from a
-  screen lane's `stage_last[6]`. The ECO repair read +5.0 ps with its
-  5 ps margin on extracted parasitics and the global routes of the
-  changed nets; the routed result lost 5.3 ps on that path. The ECO
-  stage now runs a second round, which repairs the first round's routed
-  result on its extracted parasitics and routes the nets that it changes
-  (commit b59bcde). Flow run 11 (record of run 11), `make signoff` in a
-  clean clone on a machine about 2.2 times slower than run 10's,
-  repeated run 10 exactly through the first ECO round (+10.9 ps setup at
-  SS, -0.3 ps hold at FF, extracted), and the second round's repair then
-  stopped with RSZ-0074 on a net that the first round had routed again:
-  its global routes, loaded from the first round's guides, reach two of
-  its three pins. Round two now estimates the changed nets from
-  placement; run as a trial on run 11's database, that repair ended at
-  +5.0 ps of hold with 8 hold buffers and 15 slew buffers (24 cells, 42
-  nets to route), and its routing and sign-off have not run;
-- utilization: 65.0% routed in run 10 against the project's bound of
+- hold at FF: runs 10 and 12 miss by 0.3 ps on one endpoint after the
+  ECO stage, the scan input of `u_arbiter.g_parked[23].entry[7]` from a
+  screen lane's `stage_last[6]`, with no cell between them. Run 12 ran
+  the ECO's second round on the first round's routed and extracted result
+  and found the cause: the hold repair takes the wire off that net, times
+  it from its estimate, which reads the path about 5 ps slower than
+  extraction, counts the endpoint met and adds no cell. Commit f8cd417
+  gives each hold miss that the hold repair leaves without a new cell on
+  its path a delay cell at its pin; a trial of round two's repair on run
+  12's database put one there (25 cells, 43 nets to route), and its
+  routing and sign-off have not run;
+- gate-level runs on the final netlist (run 12): the AHB-Lite
+  address-phase register `data_valid` has no reset and loads only while
+  `ahb_hready` is high, and `ahb_hreadyout` is low while it and the
+  internal reset are set. With `ahb_hready` tied to `ahb_hreadyout`, as in
+  the testbench and in the usual single-slave connection, a start with
+  `data_valid` set holds `ahb_hreadyout` low through the fabric reset,
+  against the interface description's row for a fabric reset alone. The
+  specification describes this power-up case, and the integration notes
+  ask for `ahb_hready` from the bus; `signoff`'s random starts reach it on
+  run 12's netlist, and run 10's passed by the draw of its random values.
+  It needs an RTL change after freeze, not yet made, and a new flow run;
+- utilization: 65.0% routed in runs 10 and 12 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
   a figure), and the flow added 6.3 points in run 9 (repair buffers 2.3,
