@@ -681,8 +681,9 @@ about 5 ps slower than extraction, so it added no cell there. The step
 that gives such endpoints a delay cell (commit f8cd417) ran on run 12's
 database as a trial of round two's repair outside ``make``: it put one
 ``HB4xp67_ASAP7_75t_R`` at that pin, of the 10 endpoints below the
-margin, and ended with 25 cells and 43 nets to route. Its routing and
-sign-off have not run.
+margin, and ended with 25 cells and 43 nets to route. Routed and
+extracted outside ``make``, the trial read +10.2 ps of setup and +4.4 ps
+of hold in the routing step's report; it has not been signed off.
 
 .. list-table::
    :header-rows: 1

@@ -99,9 +99,19 @@ database, outside ``make`` (variant ``eco2trial``, four threads,
 
 The other nine endpoints each have a new cell on their path. The probe
 session gave the delay cell 55.3 ps at FF and read the endpoint at
-+58.5 ps from the estimate. The trial's routing and sign-off have not
-run; the step also changes round one, so ``make signoff`` will run both
-rounds again.
++58.5 ps from the estimate. The trial's repaired database was then routed
+by ``flow/eco_route.tcl`` through the ORFS ``run`` target, also outside
+``make`` (eight threads, about 80 minutes beside a CI run): violations
+184, 18, 12, 4, 4, 0, and the flow's own extracted report, both corners in
+one session as for round two above::
+
+    ECO result (extracted)
+    worst slack max 10.2
+    worst slack min 4.4
+
+Round two's same report read +10.1 / -0.3 ps, as ``signoff`` did. The
+trial has not been signed off, and the step also changes round one, so
+``make signoff`` will run both rounds again.
 
 Sign-off
 --------

@@ -40,7 +40,9 @@ address-phase register, which has no reset, can start with a transfer and
 hold `ahb_hreadyout` low through the fabric reset when `ahb_hready` is tied
 to `ahb_hreadyout` (open list below). Setup at SS is +10.1 ps there.
 Commit f8cd417 adds a step to the ECO repair for the hold miss's cause;
-it has run only as a trial of the repair on run 12's database.
+a trial of round two with it on run 12's database, routed and extracted
+outside `make`, read +10.2 ps of setup and +4.4 ps of hold in the flow's
+own report, and has not been signed off.
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -150,8 +152,9 @@ Open:
   extraction, counts the endpoint met and adds no cell. Commit f8cd417
   gives each hold miss that the hold repair leaves without a new cell on
   its path a delay cell at its pin; a trial of round two's repair on run
-  12's database put one there (25 cells, 43 nets to route), and its
-  routing and sign-off have not run;
+  12's database put one there (25 cells, 43 nets), and its routing,
+  outside `make`, gave +10.2 ps setup and +4.4 ps hold in the flow's
+  extracted report; it has not been signed off;
 - gate-level runs on the final netlist (run 12): the AHB-Lite
   address-phase register `data_valid` has no reset and loads only while
   `ahb_hready` is high, and `ahb_hreadyout` is low while it and the
