@@ -90,8 +90,9 @@ the net and routes it with the next attempt. Flow run 11 (RTL of commit
 03c5380, flow of commit 7bc93d1) stopped in the ECO's second round; flow
 run 12 went on from its build folder with the flow of commit 1b33997, and
 the ECO routing's retry on DRT-1231 ran there by itself. CI (`.ci/run` in
-a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1 and
-f8cd417 (exit 0). `runs/signoff.csv` was written by `signoff run --record` on run 10's
+a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1, f8cd417
+and 3cebda8 (exit 0); the commits after 3cebda8 change only documents,
+runs/ and signoff/pending. `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
