@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs
+.PHONY: all cases model-test model check ci xcheck ahb-powerup signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs
 
 all: finish
 
@@ -19,6 +19,10 @@ model-test:
 # Run the Murphi protocol models (outside CI)
 model:
 	bash model/run_models.sh
+
+# AHB-Lite slave from random power-up states
+ahb-powerup:
+	bash tests/unit/ahb/run.sh build/sim/ahb
 
 # Four-state check of the control outputs after reset
 xcheck:
@@ -44,7 +48,7 @@ early: global-place
 floorplan-check: global-place
 	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk
 
-ci: model-test xcheck signoff-function early floorplan-check
+ci: model-test xcheck ahb-powerup signoff-function early floorplan-check
 
 # Feed points of the IR-drop analysis at the chip's M8 crossings
 power-sources: floorplan
@@ -130,6 +134,7 @@ views-check: views
 own-checks:
 	status=0; \
 	bash tests/xcheck/run.sh build/sim/xcheck || status=1; \
+	bash tests/unit/ahb/run.sh build/sim/ahb || status=1; \
 	$(PYTHON) tests/scan/flush.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \

@@ -33,12 +33,28 @@ module config_regs (
   logic       data_word;
   logic [9:0] data_address;
 
+  // ahb_hready at the last three edges, without reset
+  // A data_valid that powers up set holds ahb_hreadyout low in the reset, and with ahb_hready taken from
+  // ahb_hreadyout it would never load. It is cleared at an edge at which ahb_hready is low for the fourth time in a
+  // row with the internal reset in force. A transfer taken after fabric_rst_n rises sees ahb_hready low at two edges
+  // in the reset, three if the synchronizer resolves the rise one edge late, so it is never cleared.
+  logic [2:0] ready_history;
+  logic       stale_clear;
+
+  always_ff @(posedge fabric_clk) begin
+    ready_history <= {ready_history[1:0], ahb_hready};
+  end
+
+  assign stale_clear = fabric_rst && ready_history == 3'b000;
+
   always_ff @(posedge fabric_clk) begin
     if (ahb_hready) begin
       data_valid <= ahb_hsel && ahb_htrans[1];
       data_write <= ahb_hwrite;
       data_word <= ahb_hsize == 3'd2;
       data_address <= ahb_haddr[11:2];
+    end else if (stale_clear) begin
+      data_valid <= 1'b0;
     end
   end
 
