@@ -1069,9 +1069,24 @@ the master drives IDLE, which clears it, and ``ahb_hreadyout`` stays high.
 A transfer whose address phase is taken while the internal reset is still
 in force holds ``ahb_hreadyout`` low until the reset ends, and then
 completes. A transfer presented in the first cycle after ``fabric_rst_n``
-rises therefore sees two wait states. Note that a transfer presented
-while ``fabric_rst_n`` is still low is held in the same way, against the
-AHB-Lite rule that a master in reset drives IDLE.
+rises therefore sees two wait states.
+
+If ``data_valid`` powers up set, ``ahb_hreadyout`` is low while the
+internal reset is in force, and with ``ahb_hready`` taken from
+``ahb_hreadyout`` the register would never load the master's IDLE. Three
+flops without reset (``ready_history``) keep ``ahb_hready`` of the last three
+edges, and ``data_valid`` is cleared at an edge at which ``ahb_hready`` is low
+for the fourth time in a row with the internal reset in force. A transfer
+taken after ``fabric_rst_n`` rises waits at most two such edges (three if
+the synchronizer resolves the rise one edge late), so the clear never
+reaches it. A transfer that a master presents while ``fabric_rst_n`` is
+still low, against the AHB-Lite rule that a master in reset drives IDLE,
+is held in the same way, and dropped at the fourth edge of its wait if
+the internal reset is still in force then. ``tests/unit/ahb/run.sh`` (``make
+ahb-powerup``) runs the slave and its reset synchronizer from 64 random
+starts for each of two reset lengths, four address-phase edges and two
+sources of ``ahb_hready``; the RTL before this change fails 20 of the 1,024
+runs.
 
 The fabric side sends its whole configuration (152 bits) in a transmit
 register whenever its request equals the synchronized acknowledge, so the

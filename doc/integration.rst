@@ -235,11 +235,14 @@ its domain, and the flops behind it have synchronous resets, so the
 domain's clock must run while its reset is asserted. At power-up the
 outputs are unknown until the reset has reached them. Each reset may be
 asserted alone, for at least two cycles of its clock. ``fabric_rst_n``
-must be the reset of the AHB-Lite bus that reaches the block, and
-``ahb_hready`` must come from that bus, never from the block's own
-``ahb_hreadyout`` alone, because the slave's address-phase registers have
-no reset and are cleared by an IDLE transfer with ``ahb_hready`` high. The cycle counts from a reset pin to the ports are in the
-interface description, section Reset.
+must be the reset of the AHB-Lite bus that reaches the block, so that
+the master drives IDLE while it is low. ``ahb_hready`` is the bus's HREADY,
+or ``ahb_hreadyout`` itself on a bus with this slave alone. The slave's
+address-phase registers have no reset; at power-up with ``fabric_rst_n``
+low, ``ahb_hreadyout`` is high after the fourth rising edge of
+``fabric_clk`` whatever they start at (RTL of commit 917fc0b; specification,
+section Registers without reset). The cycle counts from a reset pin to the
+ports are in the interface description, section Reset.
 
 .. list-table:: One reset alone, as seen at the ports
    :header-rows: 1
@@ -273,7 +276,8 @@ interface description, section Reset.
      - Unaffected.
    * - ``fabric_rst_n``
      - ``ahb_hreadyout``, ``ahb_hresp``
-     - ``ahb_hreadyout`` is high while the domain is in reset. A transfer
+     - ``ahb_hreadyout`` is high while the domain is in reset (at
+       power-up, after the fourth edge of ``fabric_clk``). A transfer
        whose address phase comes after the pin rises but while the internal
        reset still holds is accepted, and ``ahb_hreadyout`` stays low
        through its data phase until the reset ends. The response is
@@ -497,6 +501,6 @@ In flow run 12 the gate-level runs of ``signoff`` on the final netlist
 reached the power-up case of the AHB-Lite slave from random starts: with
 ``ahb_hready`` tied to ``ahb_hreadyout``, an address-phase register that
 starts with a transfer holds ``ahb_hreadyout`` low through the fabric
-reset and two edges after it. Take ``ahb_hready`` from the bus, high while
-the bus is in reset, as section Resets asks; the RTL change that removes
-the case has not been made.
+reset and two edges after it. The RTL of commit 917fc0b clears such a
+register in the reset (section Resets); no flow run has built it yet, so
+the views of run 12 still carry the old slave.

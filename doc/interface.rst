@@ -275,9 +275,11 @@ the abort flag. Hold each reset port low for at least two cycles of its
 clock.
 
 ``fabric_rst_n`` is the reset of the AHB-Lite bus, so the master drives
-IDLE while it is low, as AHB-Lite requires. Drive ``ahb_hready`` from the
-bus, which holds it high in reset (see the specification, section
-Registers without reset).
+IDLE while it is low, as AHB-Lite requires. ``ahb_hready`` is the bus's
+HREADY, which on a bus with this slave alone may be ``ahb_hreadyout``
+itself. At power-up, with ``fabric_rst_n`` low, ``ahb_hreadyout`` is high
+after the fourth rising edge of ``fabric_clk`` whatever the registers start
+at (see the specification, section Registers without reset).
 
 Each reset can be asserted alone. The ports then behave as follows.
 
@@ -304,7 +306,8 @@ Each reset can be asserted alone. The ports then behave as follows.
        ``WINDOW3``, ``CHI2_CUT`` and ``GENERATION`` keep their values, and
        ``APPLIED`` and ``COUNTS`` are cleared
      - ``ahb_hreadyout`` high and ``ahb_hresp`` low while ``fabric_rst_n`` is
-       low; the registers return to their reset values
+       low (at power-up, after the fourth edge); the registers return to
+       their reset values
 
 A transfer whose address phase comes at edge 1 or 2 after ``fabric_rst_n``
 rises is accepted. ``ahb_hreadyout`` is low in its data phase until the

@@ -81,7 +81,8 @@ or count that has a reset, and it is read only while that bit is set.
        is taken only while the intake's registered ready, which is reset,
        was high.
    * - AHB-Lite address phase (``data_valid``, ``data_write``,
-       ``data_word``, ``data_address`` in ``config_regs``)
+       ``data_word``, ``data_address`` and ``ready_history`` in
+       ``config_regs``)
      - A transfer whose address phase comes after ``fabric_rst_n`` has risen
        but while the internal reset is still in force must be kept and
        completed once the reset ends (see Fabric reset alone). A
@@ -100,11 +101,21 @@ or count that has a reset, and it is read only while that bit is set.
 The address-phase registers are loaded from the bus only at an edge at
 which ``ahb_hready`` is high. At power-up they hold any value, and
 ``ahb_hreadyout`` is low while ``data_valid`` and the internal reset are
-both set. If ``ahb_hready`` is taken from ``ahb_hreadyout`` alone and
-``data_valid`` powers up set, the slave therefore keeps ``ahb_hreadyout`` low
-through the first fabric reset and then completes whatever transfer the
-registers held. The integration notes ask for ``ahb_hready`` from the bus,
-which is high while the bus is in reset.
+both set. With ``ahb_hready`` taken from ``ahb_hreadyout`` alone, as on a
+bus with one slave, a ``data_valid`` that powers up set would then never
+load. A three-bit shift register without reset (``ready_history``) keeps
+``ahb_hready`` of the last three edges, and ``data_valid`` is cleared at an
+edge at which ``ahb_hready`` is low for the fourth time in a row while the
+internal reset is in force. At power-up with ``fabric_rst_n`` low, the
+internal reset is in force from edge 4, counting the first rising edge of
+``fabric_clk`` as edge 1, so ``ahb_hreadyout`` is high after edge 4 whatever
+the flops start at, as AHB-Lite asks of a slave in reset. A transfer
+taken after ``fabric_rst_n`` rises sees ``ahb_hready`` low at two edges with
+the internal reset in force, or three if the synchronizer resolves the
+rise one edge late, so it is never cleared. A transfer that a master
+presents while ``fabric_rst_n`` is low, against the rule that it drives
+IDLE in reset, is dropped at the fourth such edge and completes without
+effect.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -886,6 +897,17 @@ test, and is listed here with that reason.
        75 and 74. A synthesis of the whole design at commit fd028ab then
        merged the slot's layer with the stream front's equal
        ``update_layer``, at 229 and 134 loads.
+   * - 917fc0b
+     - The AHB-Lite slave keeps ``ahb_hready`` of the last three edges in
+       ``ready_history`` (three flops without reset) and clears
+       ``data_valid`` at an edge at which ``ahb_hready`` is low for the
+       fourth time in a row while the internal reset is in force (section
+       Registers without reset). Transfers, wait states and register
+       values are unchanged from a start of zeros.
+     - The gate-level runs of ``signoff`` on the final netlist of flow run
+       12 from random starts: ``data_valid`` started set, and with
+       ``ahb_hready`` tied to ``ahb_hreadyout`` the slave held
+       ``ahb_hreadyout`` low through the fabric reset.
 
 The two changes of commits 975061e and 53102e4 have been synthesized and
 timed only unit by unit, without wires (dispatch document, section

@@ -1428,12 +1428,30 @@ Limits
 * The testbench ties ``ahb_hready`` to ``ahb_hreadyout`` and its runs start
   from known register values, so the power-up case of the specification's
   section Registers without reset, in which the address-phase registers
-  start with a transfer and hold ``ahb_hreadyout`` low through the first
-  fabric reset, is not simulated by the bench on the RTL. ``signoff``'s
-  gate-level runs from random starts reach it on the final netlist of
-  flow run 12, where every run fails from two of the three starts with
-  ``hreadyout is 0 with no transfer in its data phase`` (record of run
-  12); it is listed in ``signoff/pending`` until the RTL changes.
+  start with a transfer, is not simulated by the bench on the RTL.
+  ``signoff``'s gate-level runs from random starts reached it on the final
+  netlist of flow run 12, where every run failed from two of the three
+  starts with ``hreadyout is 0 with no transfer in its data phase``
+  (record of run 12). The RTL of commit 917fc0b clears such a register in
+  the reset. ``make ahb-powerup`` (``tests/unit/ahb/run.sh``, in ``make ci``
+  and in the own checks of ``make signoff``) simulates the slave with its
+  reset synchronizer in Verilator from 64 random starts (every variable
+  random) for each of two reset lengths (2 and 6 edges), four edges of the
+  first address phase after the rise (1, 2, 3 and 5) and two sources of
+  ``ahb_hready`` (tied to ``ahb_hreadyout``, and a bus that holds it high in
+  reset). Each run checks that ``ahb_hreadyout`` is high after the fourth
+  edge while ``fabric_rst_n`` is low, that ``ahb_hresp`` stays low, the edges
+  at which the write is taken and completes, and that a read returns it.
+  All 1,024 runs pass at commit 917fc0b; with the previous
+  ``config_regs`` (``CONFIG_REGS=`` the file at commit 81be784) 20 fail: the
+  runs with the 6-edge reset and ``ahb_hready`` tied, from seeds 14, 22, 41,
+  50 and 59, in which ``data_valid`` and the internal reset start set. The
+  runs with the 2-edge reset do not fail on it, because the port is low
+  for too few edges for the check of ``ahb_hreadyout`` in reset.
+  The late resolution of the synchronizer that the clear allows for is
+  argued in the specification, not simulated. The gate-level runs on a
+  netlist with this RTL wait for the next flow run; the pending row stays
+  until then.
 * The core reset run places its first, third and fourth resets away from
   the boundaries between the three passes through the case. There the
   event numbers of one pass repeat those of the pass before, and the

@@ -166,7 +166,10 @@ Open:
   specification describes this power-up case, and the integration notes
   ask for `ahb_hready` from the bus; `signoff`'s random starts reach it on
   run 12's netlist, and run 10's passed by the draw of its random values.
-  It needs an RTL change after freeze, not yet made, and a new flow run;
+  The RTL of commit 917fc0b clears such a register in the reset, and
+  `make ahb-powerup` runs the slave from 1,024 random starts (all pass;
+  the previous RTL fails 20). No flow run has built that RTL to a final
+  netlist yet, so the gate-level row stays open;
 - utilization: 65.0% routed in runs 10 and 12 against the project's bound of
   60.0%. The synthesized cells with scan flops and the SRAMs already fill
   59.7% of the core (starting utilization, the statement's 53% being such
@@ -186,7 +189,7 @@ Verilator, Icarus Verilog 13, KLayout, rumur, Python 3 with pytest, and
 jemalloc (Debian package libjemalloc2), which the routing stages load.
 
 The test command is `make ci`. It runs the model's checks, the four-state
-reset check, `signoff` lock, design, bench, coverage and mutants, the flow
+reset check, the AHB-Lite slave from random power-up states, `signoff` lock, design, bench, coverage and mutants, the flow
 through global placement, `signoff --early` on the placed database and
 the floorplan and scan checks.
 
@@ -196,6 +199,7 @@ the floorplan and scan checks.
 | `make cases` | writes the testbench cases from the reference model |
 | `make model` | runs the Murphi models, the message model at two sizes, and their planted faults (about eight minutes) |
 | `make xcheck` | the four-state reset check (under a minute) |
+| `make ahb-powerup` | the AHB-Lite slave and its reset synchronizer from 1,024 random power-up states in Verilator (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
 | `make eco` | repairs the finished design on its extracted parasitics and routes the changed nets again, in two rounds: round one into the variant `eco` (`make eco1` stops there), round two on round one's extracted result into `eco2` |
