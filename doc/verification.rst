@@ -577,6 +577,17 @@ lines and 100% of branches with all twelve runs, with no exclusion. Six
 points in constant functions or in code that constants switch off are
 not counted.
 
+At commit 917fc0b, ``signoff run signoff/snowdrop_kfs.toml --only
+design,bench,coverage,mutants --out build/signoff/function -j 4`` gives
+1238 of 1240 lines (99.8%) and 476 of 477 branches (99.8%), with no
+exclusion. The two lines and the branch not reached are the power-up
+clear of the AHB-Lite address phase (``config_regs.sv`` lines 56 and 57),
+which the bench cannot reach: its runs start from zeros and tie
+``ahb_hready`` to ``ahb_hreadyout``, so ``ahb_hready`` is never low at four
+edges in a row in the reset. ``make ahb-powerup`` (section Limits,
+the bullet on the AHB-Lite power-up case) reaches it from random starts; its
+figures are not counted here.
+
 ``signoff`` counts coverage only when every run passes. From commit
 84d8cce to the stub regions the run of ``screen_fill`` and ``screen_worst`` failed, so with
 ``design.json`` as committed the check stopped with ``error run: run
@@ -744,11 +755,20 @@ row, which the working copy leaves with nothing to fail.
      - 18 of 20
      - the same draw and survivors as at commit ed7b77c
      - working copy without the failing run, 703 s
+   * - 917fc0b (power-up clear of the AHB-Lite address phase)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 15, 19 (all), 91, 94 (control), those of commit ed7b77c;
+       survivor 9 is now at ``config_regs.sv:71``, and no mutant was drawn
+       in the new lines
+     - ``--only design,bench,coverage,mutants -j 4`` (bench 16 of 16,
+       coverage 3 of 3), 607 s for the mutants
 
 At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of
 survivor 3 (``propagate_bits[90]`` is level 4, bit 18, of the 36-bit
-adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8, both
+adder) and survivor 9 the ``config_regs.sv:55`` term of survivor 8 (line
+71 from commit 917fc0b), both
 argued in the table below. Survivor 26, a Booth digit of lane 1's phi
 multiplier (``multiplier_digits[5]`` stuck at 1, ``stub_screen.sv:488``),
 came with the lane changes of commit 5afbd08. It turns a digit of +1 or

@@ -66,8 +66,8 @@ of commit 03c5380, whose sources are those of commit 4f5a00a.
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9; `screen_mixed` 426.5 (region run `mixed`) | bench and `tests/regions/run.sh`, commit 4f5a00a |
 | Bench runs | all pass | 16 of 16 items | `signoff` bench, flow runs 10 and 12 |
 | Gate-level runs | all pass, from three random starts and all ones | 24 of 24 in run 10; 12 of 24 in run 12, where every run on the final netlist fails from two random starts (`ahb_hreadyout` low through the fabric reset) | `signoff` gatesim, flow runs 10 and 12 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, flow run 10 |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20 | `signoff` mutants, flow run 10 |
+| Coverage | 90% of lines and branches | 100% and 100% in run 10; 99.8% (1238 of 1240) and 99.8% (476 of 477) at commit 917fc0b, whose power-up clear of the AHB-Lite address phase the bench cannot reach from its zero start (`make ahb-powerup` does) | `signoff` coverage, flow run 10 and `--only design,bench,coverage,mutants` at 917fc0b |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 18 of 20, in run 10 and at commit 917fc0b | `signoff` mutants, flow run 10 and `--only design,bench,coverage,mutants` at 917fc0b |
 | Setup at SS, 5% OCV | slack >= 0 at 1039.6 ps | +10.9 ps at SS, +227.1 ps at TT, +319.6 ps at FF, extracted; +10.1, +226.8 and +319.3 ps in run 12 | `signoff` slack, flow runs 10 and 12 |
 | Hold at FF | slack >= 0 | -0.3 ps on 1 of 59,118 endpoints, a scan input of the parked store's registers (SS +21.3 ps, TT +9.6 ps), extracted, after the ECO stage; the same endpoint at -0.3 ps after the second ECO round in run 12 | `signoff` slack, flow runs 10 and 12 |
 | Slew and load | Liberty and SDC limits | none over at SS, TT and FF | `signoff` electrical, flow run 10 |
