@@ -112,13 +112,33 @@ eco_report "after hold repair"
 # u_arbiter.g_parked[23].entry[7]/SI 5.3 ps slower than extraction, so the repair counted that endpoint met and
 # added nothing on its path, and the routed result missed hold by 0.3 ps after both rounds. Each endpoint that
 # missed the hold margin on the extracted parasitics before the hold repair, and whose worst hold path now passes
-# no cell that the hold repair added, gets a delay cell (ECO_HOLD_CELL) at its pin, if its setup slack can spare
-# the cell's delay (ECO_HOLD_SETUP_ROOM).
-set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
-if {$hold_cell eq ""} {
-  error "ECO: the hold delay cell $::env(ECO_HOLD_CELL) is not in the libraries"
+# no cell that the hold repair added, gets a delay cell at its pin: the first of ECO_HOLD_CELLS (longest delay
+# first) that leaves the endpoint's setup slack at ECO_SETUP_MARGIN or more. In flow run 13 a single HB4xp67 took
+# a register file's write data input from +61.6 to -64.2 ps of setup at SS, so each cell is tried in place and
+# timed, and where even the last one breaks setup the cell is taken out again and the miss left as it is.
+set hold_cells {}
+foreach name $::env(ECO_HOLD_CELLS) {
+  set lib_cell [lindex [get_lib_cells */$name] 0]
+  if {$lib_cell eq ""} {
+    error "ECO: the hold delay cell $name is not in the libraries"
+  }
+  lappend hold_cells $lib_cell
 }
+if {[llength $hold_cells] == 0} {
+  error "ECO: ECO_HOLD_CELLS names no delay cell"
+}
+
+# Setup slack at a pin, read before the next search frees the path
+proc eco_setup_slack {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+  if {[llength $path] != 1} {
+    return INF
+  }
+  return [get_property $path slack]
+}
+
 set delay_cells 0
+set taken_out 0
 foreach pin $hold_ends {
   set end [get_full_name $pin]
   set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
@@ -141,18 +161,43 @@ foreach pin $hold_ends {
   if {[llength $new_cells] > 0} {
     continue
   }
-  set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
-  set setup_slack [expr {[llength $setup] == 1 ? [get_property $setup slack] : "INF"}]
-  if {$setup_slack ne "INF" && $setup_slack < $::env(ECO_HOLD_SETUP_ROOM)} {
-    puts "ECO: hold miss at $end left as it is: setup slack $setup_slack ps"
+  set setup_before [eco_setup_slack $pin]
+  if {$setup_before ne "INF" && $setup_before < $::env(ECO_SETUP_MARGIN)} {
+    puts "ECO: hold miss at $end left as it is: setup slack [format %.1f $setup_before] ps"
     continue
   }
-  insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold_$delay_cells
-  puts "ECO: delay cell eco_hold_$delay_cells at $end, hold slack $hold_slack ps read with no new cell on its\
-    path, setup slack $setup_slack ps"
+  set name eco_hold_$delay_cells
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] -buffer_name $name
+  set placed ""
+  foreach lib_cell $hold_cells {
+    if {[get_full_name [get_lib_cells -of_objects [get_cells $name]]] ne [get_full_name $lib_cell]} {
+      replace_cell [get_cells $name] $lib_cell
+    }
+    set setup_after [eco_setup_slack $pin]
+    if {$setup_after eq "INF" || $setup_after >= $::env(ECO_SETUP_MARGIN)} {
+      set placed [get_name $lib_cell]
+      break
+    }
+  }
+  if {$placed eq ""} {
+    # Reconnect the pin to its own net and take the cell out
+    set in_net [get_nets -of_objects [get_pins $name/A]]
+    set out_net [get_nets -of_objects [get_pins $name/Y]]
+    disconnect_pin [get_full_name $out_net] $pin
+    connect_pin [get_full_name $in_net] $pin
+    delete_instance [get_cells $name]
+    delete_net $out_net
+    puts "ECO: hold miss at $end left as it is: setup slack [format %.1f $setup_before] ps, [format %.1f $setup_after]\
+      ps with the last delay cell, which was taken out again"
+    incr taken_out
+    continue
+  }
+  puts "ECO: delay cell $name ($placed) at $end, hold slack $hold_slack ps read with no new cell on its path, setup\
+    slack [format %.1f $setup_before] ps before the cell and [format %.1f $setup_after] ps after it"
   incr delay_cells
 }
-puts "ECO: $delay_cells delay cells at hold misses without a new cell on their path, of [llength $hold_ends] misses"
+puts "ECO: $delay_cells delay cells at hold misses without a new cell on their path, $taken_out taken out again for\
+  setup, of [llength $hold_ends] misses"
 eco_report "after repair"
 
 # Legalize the new and resized cells only

@@ -14,7 +14,6 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_PASSES = 100
 export ECO_HOLD_MARGIN = 5
-# A hold miss that the hold repair leaves without a new cell on its path gets this delay cell at its pin, where its
-# setup slack is at least the room given (ps).
-export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
-export ECO_HOLD_SETUP_ROOM = 60
+# A hold miss that the hold repair leaves without a new cell on its path gets the first of these delay cells, longest
+# delay first, that leaves its setup slack at ECO_SETUP_MARGIN or more.
+export ECO_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
