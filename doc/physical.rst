@@ -626,12 +626,20 @@ are. The repair step (``flow/eco_repair.tcl``, log
 #. It lists, before the hold repair, the endpoints below the hold margin
    on the extracted parasitics. After the hold repair, each of them whose
    worst hold path passes no cell that the hold repair added gets a delay
-   cell (``ECO_HOLD_CELL``) at its pin with ``insert_buffer -load_pins``,
-   where its setup slack is at least ``ECO_HOLD_SETUP_ROOM``. The hold
-   repair can take the wire off a net and leave the net as it was; the net
-   is then timed from its estimate, which can read the path slower than
-   extraction, so that the repair counts the endpoint met and adds
-   nothing (flow run 12, below).
+   cell at its pin with ``insert_buffer -load_pins``: the first of
+   ``ECO_HOLD_CELLS``, longest delay first, that leaves the endpoint's
+   setup slack at ``ECO_SETUP_MARGIN`` or more, tried in place with
+   ``replace_cell``. Where even the last one breaks setup, the cell is
+   taken out again and the miss is left as it is. The hold repair can take
+   the wire off a net and leave the net as it was; the net is then timed
+   from its estimate, which can read the path slower than extraction, so
+   that the repair counts the endpoint met and adds nothing (flow run 12,
+   below). The first form of the step (commit f8cd417) gave every such
+   endpoint an ``HB4xp67`` where its setup slack was at least 60 ps; in
+   flow run 13 that took the setup slack at SS of the whole design from
+   +7.4 to -64.2 ps, on register file write data inputs that had 61.6 and
+   75.6 ps of setup slack, because the cell's delay at SS is far above
+   60 ps there.
 #. It locks every cell that the repair left alone and legalizes the new
    and resized cells around them.
 #. It destroys the wires of every net whose pins changed or whose cells
@@ -705,11 +713,11 @@ of hold in the routing step's report; it has not been signed off.
    * - ``ECO_SETUP_PASSES``
      - 100
      - bounds the setup repair
-   * - ``ECO_HOLD_CELL``, ``ECO_HOLD_SETUP_ROOM``
-     - ``HB4xp67_ASAP7_75t_R``, 60 ps
+   * - ``ECO_HOLD_CELLS``
+     - ``HB4xp67_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_R``
      - the delay cell that the hold repair itself chose in run 12 (55.3 ps
-       at FF on the pin of run 12's miss, from the estimate), given only
-       where setup can spare it
+       at FF on the pin of run 12's miss, from the estimate) first, then
+       the shorter ones, each kept only where setup can spare it
    * - ``ECO_ESTIMATE``
      - ``global_routing`` in round one, ``placement`` in round two
      - in round two, the global routes loaded from round one's guides can

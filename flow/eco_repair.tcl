@@ -166,11 +166,19 @@ foreach pin $hold_ends {
     puts "ECO: hold miss at $end left as it is: setup slack [format %.1f $setup_before] ps"
     continue
   }
-  set name eco_hold_$delay_cells
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] -buffer_name $name
+  # insert_buffer appends a number to the name that it is given, so the new cell is found as the pin's driver.
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] -buffer_name eco_hold_$delay_cells
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "ECO: no single driver of $end after its delay cell was inserted"
+  }
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {![string match eco_hold_* $name]} {
+    error "ECO: $end is driven by $name after its delay cell was inserted"
+  }
   set placed ""
   foreach lib_cell $hold_cells {
-    if {[get_full_name [get_lib_cells -of_objects [get_cells $name]]] ne [get_full_name $lib_cell]} {
+    if {[get_name [get_lib_cells -of_objects [get_cells $name]]] ne [get_name $lib_cell]} {
       replace_cell [get_cells $name] $lib_cell
     }
     set setup_after [eco_setup_slack $pin]
@@ -181,11 +189,11 @@ foreach pin $hold_ends {
   }
   if {$placed eq ""} {
     # Reconnect the pin to its own net and take the cell out
-    set in_net [get_nets -of_objects [get_pins $name/A]]
-    set out_net [get_nets -of_objects [get_pins $name/Y]]
-    disconnect_pin [get_full_name $out_net] $pin
-    connect_pin [get_full_name $in_net] $pin
-    delete_instance [get_cells $name]
+    set in_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set out_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+    disconnect_pin $out_net $end
+    connect_pin $in_net $end
+    delete_instance $name
     delete_net $out_net
     puts "ECO: hold miss at $end left as it is: setup slack [format %.1f $setup_before] ps, [format %.1f $setup_after]\
       ps with the last delay cell, which was taken out again"
