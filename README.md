@@ -102,9 +102,9 @@ the net and routes it with the next attempt. Flow run 11 (RTL of commit
 03c5380, flow of commit 7bc93d1) stopped in the ECO's second round; flow
 run 12 went on from its build folder with the flow of commit 1b33997, and
 the ECO routing's retry on DRT-1231 ran there by itself. CI (`.ci/run` in
-a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1, f8cd417
-and 3cebda8 (exit 0); the commits after 3cebda8 change only documents,
-runs/ and signoff/pending. `runs/signoff.csv` was written by `signoff run --record` on run 10's
+a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1, f8cd417,
+3cebda8, fd225fa and e531cc3 (exit 0); the commits after e531cc3 change
+only the README. `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
@@ -227,7 +227,9 @@ routing, synthesis took 5 minutes, the floorplan 2, placement 18, the
 clock tree stage 7, pin access, global routing and its repair 12,
 detailed routing 52 with up to 46.9 GB of memory, the finishing stage 7,
 the ECO repair 6 and its routing 28, `signoff` on eight jobs 50, and the
-own checks with the views 18. On a machine with 47 GB, add swap before
+own checks with the views 18. On the slower machine of flow runs 12 and
+13 the same stages took 12, 4, 45, 20, 25 and 111 minutes (run 13), the
+finishing stage 19 and the ECO repair 10. On a machine with 47 GB, add swap before
 routing: run 5's first detailed routing was stopped for lack of memory
 without it.
 
