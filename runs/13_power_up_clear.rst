@@ -13,8 +13,8 @@ run 12's, about 2.2 times slower than run 10's, so the run cannot reach
 sign-off in one session: the stages that ended are stamped, and a later
 ``make signoff`` goes on from the first stage that did not. Every stage
 ran on eight threads, the detailed routing on twelve. This record holds
-the stages up to ECO round one's repair; round one's routing was running
-when it was written.
+the stages up to ECO round two's routing; ``signoff`` was running when it
+was written, and its verdict is not recorded here.
 
 Stages
 ------
@@ -131,9 +131,37 @@ path. Whether the delay cells hold at FF after routing, and whether the
 register file inputs keep their setup slack of 5.1 to 21.9 ps, is for the
 routed and extracted result to show.
 
+ECO routing, both rounds
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - ECO round one, routing, extraction and GDS
+     - 53
+     - violations 6,486, 315, 150, 6, 0; -25.8 / +4.8 ps (flow's report,
+       extracted)
+   * - ECO round two, repair
+     - 8
+     - -25.8 / +3.7 ps before; 9 slew misses, 10 buffers; 10 hold
+       endpoints, 10 hold buffers, no delay cell; +5.7 / +5.0 ps after; 23
+       cells, 43 nets to route
+   * - ECO round two, routing, extraction and GDS
+     - 46
+     - violations 194, 13, 12, 1, 1, 0; +5.8 / +5.0 ps (flow's report,
+       extracted, both corners in one session)
+
+Round one's routing lost 30.9 ps of setup against its repair's estimate
+(+5.1 to -25.8 ps), far more than in runs 10 to 12 (+10.8 to +10.9), and
+round two's repair on the extracted result took it back to +5.7 ps by
+resizing. Neither figure is ``signoff``'s; the worst setup path of round
+one was not read.
+
 What stays to be run
 --------------------
 
-ECO round one's routing, round two, ``signoff``, the own checks and the
-views. The gate-level runs of ``signoff`` on this RTL's netlists, which
+``signoff``, the own checks and the views, on round two's database. The gate-level runs of ``signoff`` on this RTL's netlists, which
 the pending row for ``gatesim`` waits on, come with that ``signoff``.

@@ -141,11 +141,11 @@ tree). A dash marks a stage that the run did not reach.
      - 12_eco_round_two.rst
    * - 13
      - 917fc0b
-     - ECO round one's repair, by ``make signoff`` in a clean clone (flow of commits f8cd417 to 1e26f55); round one's routing not ended when recorded
-     - -7.7 routed and extracted before the ECO; +5.1 after its repair (changed nets estimated)
+     - both ECO rounds, by ``make signoff`` in a clean clone (flow of commits f8cd417 to 1e26f55); ``signoff`` not ended when recorded
+     - -7.7 routed and extracted before the ECO; +5.8 after round two (flow's report, extracted)
      - not read
-     - -0.2 at FF before the ECO; +5.0 after its repair (changed nets estimated)
+     - -0.2 at FF before the ECO; +5.0 after round two (flow's report, extracted)
      - 0 at global route
-     - 0 in the router before the ECO
+     - 0 in the router after round two
      - 30,439 with the SRAMs, placed (61%)
      - 13_power_up_clear.rst

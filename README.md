@@ -46,15 +46,15 @@ own report, and has not been signed off.
 
 Flow run 13 (record of run 13) builds the RTL of commit 917fc0b, which
 clears a power-up address phase of the AHB-Lite slave in the reset, by
-`make signoff` in a clean clone. It has reached ECO round one: routed with
-no router violation, -7.7 ps setup at SS and -0.2 ps hold at FF after
-extraction, and +5.1 / +5.0 ps after the ECO repair on the changed nets'
-estimates. Its first ECO repair showed that the delay-cell step of commit
+`make signoff` in a clean clone. It has reached the end of the ECO stage:
+routed with no router violation, -7.7 ps setup at SS and -0.2 ps hold at
+FF after extraction before the ECO, and +5.8 / +5.0 ps after both ECO
+rounds in the flow's own extracted report (not `signoff`'s). Its first ECO repair showed that the delay-cell step of commit
 f8cd417 breaks setup (-64.2 ps: the cell's delay at SS is about 140 ps
 against its 60 ps of room), so commits d3eeb44 and 1e26f55 try each
 delay cell in place, longest first, and keep one only where setup keeps
-its margin. Round one's routing, round two and `signoff` stay to be run;
-a later `make signoff` in the same build folder goes on from there.
+its margin. `signoff` on it stays to be run; a later `make signoff` in
+the same build folder goes on from there.
 
 The RTL has changed after freeze since flow run 6, each change listed
 with its reason in the specification's section on the freeze:
@@ -169,7 +169,8 @@ Open:
   outside `make`, gave +10.2 ps setup and +4.4 ps hold in the flow's
   extracted report; it has not been signed off. In run 13 that step broke
   setup, and commits d3eeb44 and 1e26f55 give it a setup check for each
-  cell; run 13's ECO rounds with it have not ended;
+  cell; with it run 13's ECO rounds read +5.8 / +5.0 ps in the flow's
+  report, not yet signed off;
 - gate-level runs on the final netlist (run 12): the AHB-Lite
   address-phase register `data_valid` has no reset and loads only while
   `ahb_hready` is high, and `ahb_hreadyout` is low while it and the
