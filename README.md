@@ -104,7 +104,7 @@ run 12 went on from its build folder with the flow of commit 1b33997, and
 the ECO routing's retry on DRT-1231 ran there by itself. CI (`.ci/run` in
 a clean clone with an empty HOME) passed at commits b59bcde, 7bc93d1, f8cd417,
 3cebda8, fd225fa and e531cc3 (exit 0); the commits after e531cc3 change
-only the README. `runs/signoff.csv` was written by `signoff run --record` on run 10's
+only the README and runs/. `runs/signoff.csv` was written by `signoff run --record` on run 10's
 ECO database.
 
 ## Closed and open
