@@ -128,11 +128,11 @@ flow: eco
 outline: synth
 	python3 $(FLOW_ROOT)/flow/floorplan.py size $(FLOW_REPORTS)/synth_stat.txt $(FLOW_ROOT)/flow/settings/floorplan.mk
 
-# Pictures of the placed and routed design
+# Pictures of the placed design and of the routed one after the ECO rounds
 placed-image: place
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_FULL=$(FLOW_WORK)/placed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl
 
-routed-image: finish
-	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_FULL=$(FLOW_WORK)/routed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/routed.png \
+routed-image: eco
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_FULL=$(FLOW_WORK)/routed_full.png IMAGE_PNG=$(FLOW_ROOT)/runs/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/layout_image.tcl
