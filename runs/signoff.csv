@@ -1,15 +1,15 @@
 name,figure,value
 snowdrop_kfs,bench_event_interval_cycles,355
-snowdrop_kfs,cell_area_um2,25857.1
+snowdrop_kfs,cell_area_um2,25874.8
 snowdrop_kfs,core_area_um2,49772.6
 snowdrop_kfs,die_area_um2,51760.2
 snowdrop_kfs,excepted_endpoints,828
 snowdrop_kfs,exceptions,14
-snowdrop_kfs,hold_slack_ns,-0.000288
+snowdrop_kfs,hold_slack_ns,0.005
 snowdrop_kfs,max_delays_ns,1.0396
 snowdrop_kfs,period_ns,1.0396
-snowdrop_kfs,power_mw,125.383
-snowdrop_kfs,setup_slack_ns,0.010928
-snowdrop_kfs,synth_cells,150546
-snowdrop_kfs,timed_endpoints,118874
-snowdrop_kfs,wire_length_um,1.05874e+06
+snowdrop_kfs,power_mw,125.172
+snowdrop_kfs,setup_slack_ns,0.005761
+snowdrop_kfs,synth_cells,150844
+snowdrop_kfs,timed_endpoints,118676
+snowdrop_kfs,wire_length_um,1.05768e+06
