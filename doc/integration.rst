@@ -12,10 +12,11 @@ to you and takes its supply from your M8 straps.
 
 The ports, registers and protocol are in the interface description, and
 the floorplan and power grid in the physical design notes. The figures on
-this page come from flow run 10 (the RTL of commit 03c5380, the flow of
-commit cd8a266, built by ``make signoff`` with its ECO stage), the
-database of release 1.0, except where a table names another run. Flow run
-10 is not signed off (section Estimates and open points).
+this page come from flow run 13 (the RTL of commit 917fc0b, the flow of
+commit 1e26f55, built by ``make signoff`` with its ECO stage), the
+database of the release, except where a table names another run. Every
+check of ``signoff`` passes on it; the project's own bound on routed
+utilization is not met (section Estimates and open points).
 
 Column and channels
 -------------------
@@ -82,7 +83,7 @@ The marker crosses each channel on nine straight M5 wires, from the outputs
 of the lower instance to the inputs of the upper one at the same x. Keep
 those M5 tracks free in the channels.
 
-.. list-table:: South and north pins (flow run 6 layout, the same pin plan in run 10)
+.. list-table:: South and north pins (flow run 6 layout, the same pin plan in runs 10 to 13)
    :header-rows: 1
 
    * - Ports
@@ -154,7 +155,7 @@ balance them against other sinks, count the mean arrival at the port
 registers as the pin's insertion, because the port budgets count from
 that mean (interface description, section Timing at the ports).
 
-.. list-table:: Clock latency, extracted (flow run 10)
+.. list-table:: Clock latency, extracted (flow run 13)
    :header-rows: 1
 
    * - Figure (ps)
@@ -162,27 +163,36 @@ that mean (interface description, section Timing at the ports).
      - TT
      - FF
    * - ``core_clk`` insertion, latest flop or SRAM (limit 350)
-     - 297.1
-     - 237.7
-     - 207.4
+     - 291.1
+     - 230.9
+     - 201.5
    * - ``core_clk`` skew over every flop and SRAM (limit 80)
-     - 55.1
-     - 44.5
-     - 39.8
+     - 54.4
+     - 42.2
+     - 37.7
    * - ``core_clk`` mean arrival at the port registers
-     - 262.3
-     - 209.5
-     - 182.1
+     - 258.2
+     - 205.8
+     - 178.6
+   * - ``core_clk`` largest departure of a port register from that mean
+     - 24.4
+     - 18.6
+     - 15.7
    * - ``fabric_clk`` mean arrival at the port registers
-     - 102.3
-     - 76.7
-     - 63.7
+     - 111.7
+     - 86.7
+     - 74.6
+   * - ``fabric_clk`` largest departure of a port register from that mean
+     - 22.9
+     - 16.6
+     - 12.9
 
 The first two rows come from ``scripts/check_clock_tree.py`` on the routed
-database and its SPEF, the others from the clocks check of ``signoff``. The
-largest departure of a port register from the mean was not read for run
-10; in run 6 it was 40.3 ps for ``core_clk`` and 24.0 ps for
-``fabric_clk`` at SS.
+database and its SPEF, the others from the clocks check of ``signoff``
+(its port skew items). In each case the port register furthest from the
+mean is early: ``u_front.g_layer[3].u_stub_intake.stub_ready`` for
+``core_clk`` and ``u_front.u_config_regs.generation[6]`` for
+``fabric_clk``.
 
 Event marker chain
 ------------------
@@ -199,31 +209,30 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 12 the legs are much shorter. ``make marker-legs``
+models. In flow run 13 the legs are much shorter. ``make marker-legs``
 (``scripts/marker_legs.tcl``) reads them with OpenSTA on the views'
 netlist, functional SDC and SPEF, at SS and FF, each corner in a session
-of its own; the table gives its output on run 12's views. Run 10's
-figures, read with OpenSTA in the same way before the script existed,
-differed by at most 1.0 ps.
+of its own; the table gives its output on run 13's views. Run 12's
+figures differed by at most 6.0 ps.
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 12, ``make marker-legs``)
+.. list-table:: Marker legs from the mean clock arrival (flow run 13, ``make marker-legs``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 310.0 ps (output setup slack 318.6 ps)
+     - 304.9 ps (output setup slack 323.7 ps)
    * - SS, ``event_*_in`` pin to register, with setup
-     - 221.9 ps (setup slack 406.7 ps)
+     - 227.9 ps (setup slack 400.7 ps)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
        and the skew between the two instances' ``core_clk`` pins
-     - 476.6 ps
+     - 475.8 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 125.3 ps (output hold slack 115.3 ps)
+     - 130.9 ps (output hold slack 120.9 ps)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 125 ps later than the lower one's, less the hold
+may arrive up to about 130 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets
@@ -301,7 +310,7 @@ latch inside the block. ``scan_enable`` selects the scan inputs of the
 flops and is also the test enable of the clock gates, so all gated clocks
 run while it is high.
 
-.. list-table:: Scan chains (flow run 9)
+.. list-table:: Scan chains (flow run 13)
    :header-rows: 1
 
    * - Chains
@@ -319,7 +328,7 @@ run while it is high.
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``fabric_clk``
-     - 372
+     - 375
 
 The lengths of each run are in the flow's chain report
 (``scan_chains.txt`` among its reports). The scan flops have only an
@@ -354,7 +363,7 @@ instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks
 differ by your skew. A lockup latch at the joint removes the hold risk.
 
-In flow run 10 all 16 chains were flushed in simulation
+In flow run 13 all 16 chains were flushed in simulation
 (``tests/scan/flush.py``), one clock at a time. Shifting both clocks
 together is timed in the shift mode but was not simulated.
 
@@ -394,7 +403,7 @@ rail. Design your grid for the chip's total limit less 3% on each rail,
 rather than less the figures below, because a later run may use more of the
 block's share.
 
-.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 10)
+.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 13)
    :header-rows: 1
 
    * - Rail
@@ -404,11 +413,12 @@ block's share.
    * - VDD
      - 1.18% (8.3 mV)
 
-The block drew 125.4 mW in that run, about 179 mA per instance and 1.61 A
+The block drew 125.2 mW in that run, about 179 mA per instance and 1.61 A
 for the column. Both figures come from the power and IR checks of
-``signoff``. In run 6 the worst points of both rails were at the reorder
-buffer's SRAMs (``u_reorder.u_low.u_macro`` and ``u_reorder.u_high.u_macro``);
-run 10's places were not read.
+``signoff``. The worst points of both rails are at the reorder buffer's
+register files on the east edge: VSS at ``u_reorder.u_low.u_macro``
+(179.42, 156.96 um) and VDD at ``u_reorder.u_high.u_macro`` (179.42,
+120.62 um), as in run 6.
 
 Views
 -----
@@ -471,36 +481,37 @@ hold no derate and no clock uncertainty, so apply your own.
 
 ``make views-check`` compares the models with the routed database at each
 corner (physical design notes, section Checking the views). On flow run
-10's database every one of the 559 ports agreed within 3.3 ps at SS, 2.8 ps
+13's database every one of the 559 ports agreed within 3.8 ps at SS, 3.3 ps
 at TT and 2.9 ps at FF, and the clock pins' capacitance in the models
-equals the routed figure (``core_clk`` 2.521, 2.716 and 3.014 fF,
-``fabric_clk`` 8.017, 8.212 and 8.511 fF at SS, TT and FF). The LEF check
+equals the routed figure (``core_clk`` 2.504, 2.699 and 2.998 fF,
+``fabric_clk`` 8.745, 8.940 and 9.238 fF at SS, TT and FF). The LEF check
 passed every item: the outline, 561 pins with none different, the 61 M7
-bands open, and M1 to M7 covered elsewhere. On flow run 12's database the
-models agreed within 3.3 ps at SS, 2.8 ps at TT and 3.0 ps at FF, and the
-LEF check passed every item again.
+bands open, and M1 to M7 covered elsewhere. On flow runs 10 and 12 the
+models agreed within 3.3 ps at SS and 3.0 ps at TT and FF.
+
+The block's hold slack at FF is +5.0 ps inside it, the margin that its
+ECO stage repairs to. Flat timing of a top with the block's netlist and
+SPEF can read hold inside a block a few picoseconds worse than the block
+alone, so time the column flat once before tape-out, or keep your own
+margin on the block's internal hold.
 
 Estimates and open points
 -------------------------
 
 The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
-by 10%, and the block's setup closure (+10.9 ps at SS in flow run 10) rests
+by 10%, and the block's setup closure (+5.8 ps at SS in flow run 13) rests
 on that. No port path passes through an SRAM. The power and IR figures
 use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
 for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
 and activity from a simulation without cell delays, so they are estimates
 as well.
 
-Flow runs 10 and 12 miss two targets, as the status in the README lists:
-hold at FF by 0.3 ps on one scan input inside the block, in both modes,
-and the project's utilization bound (65.0% against 60.0%). The views are
-written from them and carry the hold miss, which lies on an internal scan
-path and in no port's arc.
+Flow run 13 misses one target of the project's own, as the status in the
+README lists: routed utilization is 65.1% against the project's bound of
+60.0%, in the outline fixed at RTL freeze. It does not change the views.
 
-In flow run 12 the gate-level runs of ``signoff`` on the final netlist
-reached the power-up case of the AHB-Lite slave from random starts: with
-``ahb_hready`` tied to ``ahb_hreadyout``, an address-phase register that
-starts with a transfer holds ``ahb_hreadyout`` low through the fabric
-reset and two edges after it. The RTL of commit 917fc0b clears such a
-register in the reset (section Resets); no flow run has built it yet, so
-the views of run 12 still carry the old slave.
+Flow runs 10 and 12 missed hold at FF by 0.3 ps on one internal scan
+input, and run 12's final netlist failed the gate-level runs from random
+starts in the power-up case of the AHB-Lite slave. Run 13 carries the RTL
+of commit 917fc0b, which clears that case in the reset (section Resets),
+and passes both; use its views, not those of earlier runs.

@@ -693,6 +693,17 @@ margin, and ended with 25 cells and 43 nets to route. Routed and
 extracted outside ``make``, the trial read +10.2 ps of setup and +4.4 ps
 of hold in the routing step's report; it has not been signed off.
 
+In flow run 13 (record of run 13, RTL of commit 917fc0b), round one's
+repair with the setup-checked step (commits d3eeb44 and 1e26f55) put 12
+delay cells (nine ``HB4xp67``, three ``HB2xp67``) on hold misses and
+took none out. Its routing lost 31 to 36 ps of setup on the three
+register file write data pins that had the ``HB2xp67`` cells, because
+the check reads the cell's own wires from their estimate, and round one
+ended at -25.8 / +4.8 ps. Round two swapped the threshold voltage of
+three cells on those paths and added 10 hold buffers elsewhere, and its
+routed, extracted result read +5.8 ps of setup at SS and +5.0 ps of hold
+at FF, as ``signoff`` does.
+
 .. list-table::
    :header-rows: 1
 

@@ -1469,9 +1469,11 @@ Limits
   runs with the 2-edge reset do not fail on it, because the port is low
   for too few edges for the check of ``ahb_hreadyout`` in reset.
   The late resolution of the synchronizer that the clear allows for is
-  argued in the specification, not simulated. The gate-level runs on a
-  netlist with this RTL wait for the next flow run; the pending row stays
-  until then.
+  argued in the specification, not simulated. In flow run 13, the first
+  to build this RTL, ``signoff``'s 24 gate-level runs pass on the
+  synthesized and the final netlist from the three random starts and from
+  all ones (record of run 13). The bench itself still does not reach the
+  clear (section Coverage).
 * The core reset run places its first, third and fourth resets away from
   the boundaries between the three passes through the case. There the
   event numbers of one pass repeat those of the pass before, and the
