@@ -141,11 +141,11 @@ tree). A dash marks a stage that the run did not reach.
      - 12_eco_round_two.rst
    * - 13
      - 917fc0b
-     - both ECO rounds, by ``make signoff`` in a clean clone (flow of commits f8cd417 to 1e26f55); ``signoff`` not ended when recorded
-     - -7.7 routed and extracted before the ECO; +5.8 after round two (flow's report, extracted)
-     - not read
-     - -0.2 at FF before the ECO; +5.0 after round two (flow's report, extracted)
+     - sign-off, by ``make signoff`` in a clean clone (flow of commits f8cd417 to 1e26f55), both ECO rounds, own checks and views; every check of ``signoff`` passes and the two old pending rows are removed after it, then SIGNOFF PASS with ``--record`` and ``--release``; the project's utilization bound stays open
+     - +5.8 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - +5.0 at FF (sign-off, extracted)
      - 0 at global route
-     - 0 in the router after round two
-     - 30,439 with the SRAMs, placed (61%)
+     - 0 in the router, 0 in the kit's deck
+     - 32,206 with the SRAMs, routed (65.1%)
      - 13_power_up_clear.rst
