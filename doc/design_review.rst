@@ -6,7 +6,11 @@ it and had only the statement of work and the plan. Each finding below has
 the case that failed, its severity, the fix or the reason for none, and
 the test or run that covers it. A second reading of the plan gave the
 cases S1 to S5, and the specification's own changes to the plan are D1 to
-D4. A review of the screen's ring of 24 seeds (the fix of S3), before its
+D4. The floorplan of the second outline (196.56 x 294.84 um) was read
+against the statement of work and the record of flow run 13 before its
+first flow run, which gave O1 to O8; the reader worked the generated
+floorplan and globally placed databases and a trial of the spare-cell
+step on a copy of the latter. A review of the screen's ring of 24 seeds (the fix of S3), before its
 RTL was written, gave S6 to S11. S12 and S13 come from no
 review: S12 is the bench miss of ``screen_worst`` that led to the stub
 regions, and S13 a fault of a first version of that change, found on the
@@ -424,3 +428,78 @@ protocol models document.
      - low
      - S is taken as 1, which gives the largest reciprocal.
      - worker unit test; ``random``
+   * - O1
+     - Spare gates and ties without supplies: the spare-cell step set
+       ``dont_touch`` before ``global_connect``, which then skipped them
+       (240 warnings ODB-0383), so 240 of 288 spare cells had VDD and VSS
+       on no net in a trial on the globally placed database.
+     - high
+     - The supplies are joined before the flag is set.
+     - trial of the step and a detailed placement on a copy of the
+       globally placed database: 0 spare supply pins without a net;
+       ``signoff`` grid and LVS on the routed result
+   * - O2
+     - Spare flops outside full scan: plain ``DFFHQNx1`` flops added after
+       the scan swap sit on no chain, and ``check_floorplan.py`` on the
+       legalized trial failed with 48 plain flops beyond the synchronizers.
+     - high
+     - The spare flops are ``SDFHx1`` on ``scan_enable`` with their output
+       looped to their scan input, as the scan swap leaves every flop, so
+       the chains take them.
+     - scan flush (``tests/scan/flush.py``) on the final netlist, which
+       fails on a scan flop on no chain
+   * - O3
+     - A spare cluster moved off a keep-out by 4 um still reached 8 of its
+       12 cells into the keep-out of the seed queue or parked store, and
+       legalization scattered them up to 8.7 um.
+     - low
+     - The whole row of the cluster is tested against the keep-outs and
+       moved by its length and 1 um.
+     - ``spare_cells.txt`` of the placement stage against the legalized
+       cells
+   * - O4
+     - The plan counted 13 cells a cluster and 312 in all; the step makes
+       12 and 288.
+     - low
+     - Corrected in the physical design notes.
+     - the step's own count in the placement log
+   * - O5
+     - The seed queue, mirrored to face east, turned its pins away from
+       both of its users: at global placement 1,978 of the 2,126 cells on
+       its signal pins lay west of it, so about 266 nets crossed the SRAM,
+       and the channel shares counted its pins for the wrong channel.
+     - medium
+     - The seed queue faces west (R0), and the shares count its pins for
+       the front-end channel (1.2, 1.0 and 0.95).
+     - global placement and global routing of the first flow run on this
+       outline (runs record)
+   * - O6
+     - The column pitch of 302.4 um leaves a channel of 7.56 um above a
+       294.84 um instance, which holds the 123 south-pin tracks at 45% of
+       M4 and M6 but lies under no VDD row of the chip's uniform M8 grid
+       (VDD at 291.6 and 313.2 um from the lower instance's south edge),
+       so the cells that the integration notes place in the channel would
+       have no supply.
+     - medium
+     - The integration notes give 345.6 um as the pitch, whose 50.76 um
+       channel lies under VSS and VDD rows, and say that 302.4 um serves
+       only a channel with no cells.
+     - integration notes, section Column and channels; not tried in a
+       chip layout
+   * - O7
+     - The outline change was not traced: the specification still called
+       the first outline final, the notes gave the marker 139 um each way,
+       and the first outline's synthesis figures were quoted without the
+       scan flops.
+     - medium
+     - The specification's section Size and outline gives the reason for
+       the new outline, and the figures are corrected.
+     - the lock's die-area goal, checked by ``signoff`` goals
+   * - O8
+     - The register files, flush with the core edge at x 186.04 um, were
+       off the 0.432 um macro grid, and the M5 VSS strap over their west
+       edges lost its 88 vias (PDN-0110), leaving one VSS strap on each.
+     - low
+     - The east column is snapped to the grid, 0.28 um inside the core
+       edge, and the text says that upper SRAM edges fall inside a row.
+     - the floorplan log: no PDN-0110 at the register files

@@ -2,7 +2,7 @@ Physical design
 ===============
 
 Snowdrop-KFS is hardened as one flat ASAP7 macro with eight SRAMs. The die
-is 185.76 um wide and 278.64 um tall, routes signals on M2 to M7 and leaves
+is 196.56 um wide and 294.84 um tall, routes signals on M2 to M7 and leaves
 a third of M7 to the chip. Seeds and stubs enter on the west edge, tracks
 leave on the east edge, and the AHB-Lite slave, the clocks, the resets and
 the scan ports sit on the south edge. The flow is OpenROAD-flow-scripts
@@ -16,41 +16,52 @@ Outline
 The outline is sized from the synthesized netlist at 53% utilization,
 with every flop counted at the area of the scan flop that replaces it and
 the SRAMs counted at their LEF size. ``flow/floorplan.py size`` does the
-arithmetic from Yosys's cell report.
+arithmetic from Yosys's cell report, and ``make outline`` prints it for
+the present synthesis. The figures below are for the RTL of commit
+917fc0b.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - standard cells after synthesis (139,631 cells)
-     - 18,675
-   * - scan flops over plain flops (21,706 flops)
-     - 1,583
+   * - standard cells after synthesis (150,852 cells)
+     - 21,423
+   * - scan flops over plain flops
+     - 2,001
    * - SRAMs (four 256x64, one 256x128, one 64x256, two 128x64)
      - 6,331
    * - total
-     - 26,589
+     - 29,755
    * - core needed at 53%
-     - 50,168
+     - 56,142
 
 The die width ``W`` follows from a core of ``(W - 2m)(1.5 W - 2m)`` with a
 core margin ``m`` of 2.16 um, which holds the pins. ``W`` is rounded to a
 multiple of 2.16 um (40 placement sites), so that the height ``1.5 W`` is a
 whole number of row pairs (12 rows for each step). This gives a die of
-185.76 x 278.64 um and a core of 181.44 x 274.32 um (49,773 um2), at 53.4%.
-These numbers are fixed in ``DIE_AREA`` and ``CORE_AREA``. When the RTL
-changes, you rerun ``make outline`` and copy its two lines into
-``flow/config.mk`` until the outline is frozen at RTL freeze.
+196.56 x 294.84 um and a core of 192.24 x 290.52 um (55,850 um2), at 53.3%.
+One width step moves the utilization by about 1.2 points at this size,
+which is the tolerance of the starting-utilization check (section
+Checking the layout). These numbers are set in ``DIE_AREA`` and
+``CORE_AREA`` of ``flow/settings/floorplan.mk``.
+
+The first outline, 185.76 x 278.64 um, was sized the same way from an
+early synthesis of the full design (139,631 cells, 26,589 um2 with the
+scan flops and SRAMs, 53.4% of its 49,773 um2 core). The changes
+to the RTL after freeze (the screen ring, the stub regions and the kept
+register copies) took the same outline to 59.8% at the start and 65.1%
+after routing (flow run 13), so the outline was sized again for the RTL
+of commit 917fc0b. The RTL did not change.
 
 Floorplan
 ---------
 
 The SRAMs are placed by ``flow/floorplan.py plan``, which finds them by
 master name and tells the four stub banks apart by the layer index in
-their instance names. Every SRAM has its pins on its
-west edge on M4 and blocks M1 to M4, so no SRAM is rotated. A mirrored SRAM
-(MY) faces its pins east.
+their instance names. Every SRAM has its pins on its west edge on M4 and
+blocks M1 to M4, so no SRAM is rotated. A mirrored SRAM (MY) faces its
+pins east.
 
 .. list-table::
    :header-rows: 1
@@ -62,53 +73,147 @@ west edge on M4 and blocks M1 to M4, so no SRAM is rotated. A mirrored SRAM
    * - stub bank, layer 0
      - ``u_front.g_layer[0].u_stub_intake.u_bank.u_macro``
      - MY
-     - 2.160, 15.120
+     - 2.160, 17.280
    * - stub bank, layer 1
      - ``u_front.g_layer[1].u_stub_intake.u_bank.u_macro``
      - MY
-     - 2.160, 84.240
+     - 2.160, 90.720
    * - stub bank, layer 2
      - ``u_front.g_layer[2].u_stub_intake.u_bank.u_macro``
      - MY
-     - 2.160, 153.360
+     - 2.160, 162.000
    * - stub bank, layer 3
      - ``u_front.g_layer[3].u_stub_intake.u_bank.u_macro``
      - MY
-     - 2.160, 220.320
+     - 2.160, 235.440
    * - seed queue
      - ``u_front.u_seed_intake.u_queue.u_macro``
-     - MY
-     - 54.432, 97.200
+     - R0
+     - 63.504, 105.840
    * - parked store
      - ``u_store.u_sram.u_macro``
      - R0
-     - 106.704, 116.640
+     - 117.072, 123.120
    * - reorder buffer
      - ``u_reorder.u_high.u_macro``
      - R0
-     - 175.240, 103.680
+     - 185.760, 112.320
    * - reorder buffer
      - ``u_reorder.u_low.u_macro``
      - R0
-     - 175.240, 140.400
+     - 185.760, 149.040
 
-The west column holds the stub banks against the core's west edge, one in
-each quarter of the core height from layer 0 in the south, with their pins
-facing the intake and screen logic east of them. The centre band, at
-mid-height, holds the seed queue (pins east, towards the dispatch arbiter)
-and the parked store (pins west, towards the same arbiter and issue
-register). The two reorder buffer register files stand against the east
-edge about the middle, pins west, beside the track pins. The space between
-the west column, the seed queue, the parked store and the east column is
-split into three equal channels of 35.5 um. The worker bands fill the core
-south and north of the centre band, and the placer is left to arrange them,
-since the workers have no SRAM.
+The placement follows the data flow from west to east. The west column
+holds the stub banks against the core's west edge, one in each quarter of
+the core height from layer 0 in the south, with their pins facing the
+intake and screen logic east of them and each bank beside its own stub
+port. The centre band, at mid-height, holds the seed queue with its pins
+west, towards the seed intake that writes it and the stub screen that
+reads it, and the parked store with its pins west, towards the dispatch
+arbiter and the issue register. The two reorder buffer register files
+stand against the east edge about the middle, pins west, beside the track
+port. In the first outline the seed queue faced east, away from both of
+its users: at global placement of this outline in that orientation, 1,978
+of the 2,126 cells on its signal pins lay west of it.
+
+The width between the columns and the centre band's SRAMs is shared out
+among three channels by the SRAM pins that face them (the LEF's pins,
+supply pins included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Holds
+     - SRAM pins faced
+     - Share
+     - Width (um)
+   * - front end, west of the seed queue
+     - stub intakes, stub screen, seed intake
+     - 833 (stub banks 564, over the whole height, and seed queue 269)
+     - 1.2
+     - 44.6
+   * - dispatch, between the seed queue and the parked store
+     - dispatch arbiter, crossbar, issue register
+     - 523 (parked store)
+     - 1.0
+     - 36.8
+   * - reorder, east of the parked store
+     - reorder buffer, track output, event marker
+     - 424 (two register files)
+     - 0.95
+     - 35.4
+
+In the first outline the three channels were equal at 35.5 um, and flow
+run 13 routed them with no overflow (M2 42.7%, M3 51.9% of the global
+router's capacity). The reorder channel keeps about that width, because
+its logic has not changed, and the front-end channel, which faces the
+most pins and holds the front end (about 26,000 cells), takes the largest
+share of the rest. The worker bands fill the core south and north of the centre
+band, 103.7 um deep south of the seed queue and 102.8 um north of it,
+8.6 and 7.6 um deeper than in the first outline, and the
+placer is left to arrange them, since the workers have no SRAM. Run 13's
+database is not kept, so its congestion map could not be read again; the
+channels are judged by this outline's own global routing (runs record).
 
 Macro origins are snapped to 0.432 um in x and 2.16 um in y from the core
-corner, which puts every SRAM pin on an M4 track and every SRAM edge on a
-row boundary. Each SRAM has a keep-out of 2.16 um (eight rows) on every
-side. The rows are cut there (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
-SRAM power grid uses the same halo.
+corner, which puts every SRAM pin on an M4 track and every SRAM's lower
+edge on a row boundary. The register files stand 0.28 um inside the core's
+east edge, the nearest grid point, so that the M5 strap over their west
+edges lies wholly on them and keeps its vias to their supply bars. The
+SRAM heights are not whole rows, so their upper edges fall inside a row,
+which the keep-out covers. Each SRAM has a keep-out of 2.16 um (eight
+rows) on every side. The rows are cut there (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
+SRAM power grid uses the same halo. The two register files stand 3.12 um
+apart, so their keep-outs overlap and no row runs between them.
+
+Spare cells
+-----------
+
+``flow/spare_cells.tcl`` adds spare cells for a later metal-only ECO after
+global placement, before the placement repair. They stand in 24 clusters,
+centred on the middle of each tile of a 4 x 6 grid over the core, each
+laid out in one row. A cluster that reaches into an SRAM's keep-out is
+moved west of it by its own length and 1 um. Each cluster holds 12
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count per cluster
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gates
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - inverters and a buffer
+   * - ``AO22x1``, ``AOI22x1``
+     - 1 each
+     - a multiplexer with an inverter on the select, since the kit has no
+       multiplexer cell
+   * - ``SDFHx1``
+     - 2
+     - scan flops
+   * - ``TIELOx1``
+     - 1
+     - the tie cell that holds every input of the cluster low
+
+The gates and the tie cells, and the tie nets, are ``dont_touch``, so that
+no repair of the placement, clock tree, routing or ECO stages resizes,
+moves into a path or buffers them. They are joined to the supplies before
+the flag is set, because ``global_connect`` skips a ``dont_touch`` cell
+(ODB-0383, which every later ``global_connect`` prints for them). The
+flops are left free, because a ``dont_touch`` flop stops the clock tree
+builder (ODB-0370). They are scan flops with their clock on ``core_clk``,
+their scan enable on ``scan_enable`` and their data input on the tie, so
+the tree and the scan enable tree reach them and the chains take them
+like any register, and full scan holds. The other outputs are left open.
+The flow writes the clusters with their places to ``spare_cells.txt`` in
+the placement reports, 288 cells in all. On a copy of this outline's
+globally placed database, the step and a detailed placement left no
+supply pin of a spare cell without a net.
 
 Pin plan
 --------
@@ -124,38 +229,38 @@ Pin plan
    * - ``stubN_valid``, ``stubN_ready``, ``stubN_last``, ``stubN_data``
      - west
      - M6
-     - centred on bank N (y 29.4 to 41.7, 99.3 to 111.6, 168.6 to 180.0,
-       234.6 to 246.9)
+     - centred on bank N (y 32.5 to 43.9, 105.0 to 117.3, 177.2 to 188.6,
+       250.5 to 262.9)
      - 3 tracks
    * - ``seed_valid``, ``seed_ready``, ``seed_last``, ``seed_data``
      - west
      - M6
-     - mid-height, y 125.6 to 152.0
+     - mid-height, y 134.6 to 161.0
      - 3 tracks
    * - ``track_valid``, ``track_ready``, ``track_last``, ``track_data``
      - east
      - M6
-     - mid-height beside the reorder buffer, y 128.1 to 150.5
+     - mid-height beside the reorder buffer, y 136.1 to 158.5
      - 3 tracks
    * - ``ahb_*``
      - south
      - M5
-     - x 47.5 to 65.4, below the configuration unit
+     - x 50.5 to 68.9, below the configuration unit
      - 4 tracks
    * - ``fabric_rst_n``, ``fabric_clk``, ``core_clk``, ``core_rst_n``
      - south
      - M5
-     - x 92.1 to 93.3, ``core_clk`` at the middle (92.892)
+     - x 97.5 to 98.7, ``core_clk`` at the middle (98.268)
      - 8 tracks
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - x 125.5 to 132.7
+     - x 133.5 to 140.2
      - 4 tracks
    * - ``event_sync_in``, ``event_number_in``
      - south
      - M5
-     - x 156.636 to 158.172, in the channel west of the reorder buffer
+     - x 167.580 to 169.116, in the middle of the reorder channel
      - 4 tracks
    * - ``event_sync_out``, ``event_number_out``
      - north
@@ -179,7 +284,8 @@ Counted from the die's west edge, the M7 tracks (pitch 64 nm, first track
 at 16 nm) form periods of 48, and the first 16 tracks of each period are
 reserved. Band ``k`` therefore covers x from ``3.072 k`` to
 ``3.072 k + 0.992`` um (the tracks' wire edges) over the whole die height,
-61 bands in all. Because the bands are counted from the west edge, stacked
+64 bands in all across the 196.56 um width (``k`` from 0 to 63, the last
+from 193.536 to 194.528 um). Because the bands are counted from the west edge, stacked
 instances line them up. Each band is a signal routing obstruction on M7,
 and no supply strap enters it. The LEF abstract must show the bands free
 of obstruction, so these blockages must be left out when the abstract is
@@ -234,7 +340,14 @@ west of the band to its east (the VSS strap of the second period spans x
 4.592 to 5.136 um in flow run 6's database), so one strap of 0.544 um (the
 widest in the layer's width table) takes about 9 of the 32 free tracks of
 its period. The chip's M8 straps feed the block where they cross these M7
-straps, at the M8 pitch that the integration notes give. The vias from M6
+straps, at the M8 pitch that the integration notes give. On this outline
+there are 31 VDD straps (x 7.936 to 192.256 um) and 31 VSS straps (x 4.864
+to 189.184 um), and the M8 rows, VDD at y = 10.8 + 21.6 n um (14 rows, to
+291.6) and VSS at y = 21.6 + 21.6 n um (13 rows, to 280.8), cross them at
+434 VDD and 403 VSS feed points. ``make power-sources`` writes these
+points from the floorplan's grid into the sign-off power table
+(``signoff/snowdrop_kfs.power.toml``, which says that it is generated).
+The vias from M6
 to M7 are cut 80 nm apart (``-cut_pitch``), because pdngen's default array
 puts them 34 nm apart against the V6 rule of 45 nm.
 
@@ -349,7 +462,7 @@ register next to each pin, are:
      - 696.7; 2675
 
 The event marker's 628.6 ps must carry the marker from the south edge to
-its register and on to the north edge, 139 um each way. The AHB-Lite ports
+its register and on to the north edge, about 147 um each way. The AHB-Lite ports
 have 1775 ps for the address decode and the zero-wait read data. In the
 shift mode every port has 30% of the 10 ns period (3000 ps) outside.
 Minimum delays are 0 everywhere.
@@ -628,7 +741,7 @@ are. The repair step (``flow/eco_repair.tcl``, log
    worst hold path passes no cell that the hold repair added gets a delay
    cell at its pin with ``insert_buffer -load_pins``: the first of
    ``ECO_HOLD_CELLS``, longest delay first, that leaves the endpoint's
-   setup slack at ``ECO_SETUP_MARGIN`` or more, tried in place with
+   setup slack at ``ECO_HOLD_CELL_SETUP_MARGIN`` or more, tried in place with
    ``replace_cell``. Where even the last one breaks setup, the cell is
    taken out again and the miss is left as it is. The hold repair can take
    the wire off a net and leave the net as it was; the net is then timed
@@ -704,6 +817,15 @@ three cells on those paths and added 10 hold buffers elsewhere, and its
 routed, extracted result read +5.8 ps of setup at SS and +5.0 ps of hold
 at FF, as ``signoff`` does.
 
+The delay cell's check now keeps ``ECO_HOLD_CELL_SETUP_MARGIN`` of 41 ps
+in place of ``ECO_SETUP_MARGIN``. The cell stands where legalization puts
+it, outside the SRAM's 2.16 um keep-out, and its wires are estimated
+until the routing step extracts them. In run 13 the routing read the
+three register file pins 31 to 36 ps slower than that estimate, so the
+check allows the larger figure on top of the 5 ps margin. A cell that
+cannot leave 41 ps is taken out again, and the miss goes to round two,
+whose hold repair reads round one's extracted wires.
+
 .. list-table::
    :header-rows: 1
 
@@ -724,6 +846,13 @@ at FF, as ``signoff`` does.
    * - ``ECO_SETUP_PASSES``
      - 100
      - bounds the setup repair
+   * - ``ECO_HOLD_CELL_SETUP_MARGIN``
+     - 41 ps
+     - the setup slack that a delay cell must leave, read with the cell's
+       new wires estimated: ``ECO_SETUP_MARGIN`` and the 36 ps that the
+       routing of round one took in flow run 13 from the worst of the
+       three register file write data pins whose cells passed a check at
+       5 ps
    * - ``ECO_HOLD_CELLS``
      - ``HB4xp67_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_R``
      - the delay cell that the hold repair itself chose in run 12 (55.3 ps

@@ -744,15 +744,21 @@ screen product, and in the worker's operand and stage registers.
    * - dispatch, parked store, buses, reorder buffer
      - about 8,800
 
-The outline is 1.5 times as tall as it is wide and holds the cells and
-SRAMs at 53% utilization: a die of 185.76 x 278.64 um (51,760 um2) with a
-core of 181.44 x 274.32 um inside a 2.16 um margin. Both edges are
-multiples of the placement grid.
+The outline is 1.5 times as tall as it is wide and holds the cells, the
+scan flops and the SRAMs at 53% utilization: a die of 196.56 x 294.84 um
+(57,954 um2) with a core of 192.24 x 290.52 um inside a 2.16 um margin,
+at 53.3% for the RTL of commit 917fc0b. Both edges are multiples of the
+placement grid.
 
 The RTL is frozen at commit e76fe03, whose synthesis gives 145,320 cells
-and 25,887 um2 with the SRAMs, and the outline above is final. A later
-change to the RTL needs a reason from a report, a review or a failing
-test, and is listed here with that reason.
+and 25,887 um2 with the SRAMs. A later change to the RTL needs a reason
+from a report, a review or a failing test, and is listed here with that
+reason. The outline fixed at freeze, 185.76 x 278.64 um, was sized from an
+early synthesis of the full design at 53.4%. The changes below took the
+synthesized cells with scan flops and SRAMs to 59.8% of that core at
+commit 917fc0b, and 65.1% after routing in flow run 13, so the outline was
+sized again from that synthesis with the same rule (physical design
+notes, section Outline). The RTL did not change with it.
 
 .. list-table::
    :header-rows: 1

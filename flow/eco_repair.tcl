@@ -107,15 +107,15 @@ set_dont_use [get_lib_cells */HB*]
 eco_report "after hold repair"
 
 # Give a delay cell to each hold miss that the hold repair left without a new cell on its path
-# The hold repair can take the wire off a net and leave the net as it was; the net is then timed from its estimate.
-# In flow run 12 the estimate of the net from u_front.u_stub_screen.g_lane[3].stage_last[6] read the path into
-# u_arbiter.g_parked[23].entry[7]/SI 5.3 ps slower than extraction, so the repair counted that endpoint met and
-# added nothing on its path, and the routed result missed hold by 0.3 ps after both rounds. Each endpoint that
-# missed the hold margin on the extracted parasitics before the hold repair, and whose worst hold path now passes
-# no cell that the hold repair added, gets a delay cell at its pin: the first of ECO_HOLD_CELLS (longest delay
-# first) that leaves the endpoint's setup slack at ECO_SETUP_MARGIN or more. In flow run 13 a single HB4xp67 took
-# a register file's write data input from +61.6 to -64.2 ps of setup at SS, so each cell is tried in place and
-# timed, and where even the last one breaks setup the cell is taken out again and the miss left as it is.
+# The hold repair can take the wire off a net and leave the net as it was; the net is then timed from its estimate. In
+# flow run 12 the estimate of the net from u_front.u_stub_screen.g_lane[3].stage_last[6] read the path into
+# u_arbiter.g_parked[23].entry[7]/SI 5.3 ps slower than extraction, so the repair counted that endpoint met and added
+# nothing on its path, and the routed result missed hold by 0.3 ps after both rounds. Each endpoint that missed the
+# hold margin on the extracted parasitics before the hold repair, and whose worst hold path now passes no cell that
+# the hold repair added, gets a delay cell at its pin: the first of ECO_HOLD_CELLS (longest delay first) that leaves
+# the endpoint's setup slack at ECO_HOLD_CELL_SETUP_MARGIN or more. In flow run 13 a single HB4xp67 took a register
+# file's write data input from +61.6 to -64.2 ps of setup at SS, so each cell is tried in place and timed, and where
+# even the last one breaks setup the cell is taken out again and the miss left as it is.
 set hold_cells {}
 foreach name $::env(ECO_HOLD_CELLS) {
   set lib_cell [lindex [get_lib_cells */$name] 0]
@@ -162,7 +162,7 @@ foreach pin $hold_ends {
     continue
   }
   set setup_before [eco_setup_slack $pin]
-  if {$setup_before ne "INF" && $setup_before < $::env(ECO_SETUP_MARGIN)} {
+  if {$setup_before ne "INF" && $setup_before < $::env(ECO_HOLD_CELL_SETUP_MARGIN)} {
     puts "ECO: hold miss at $end left as it is: setup slack [format %.1f $setup_before] ps"
     continue
   }
@@ -182,7 +182,7 @@ foreach pin $hold_ends {
       replace_cell [get_cells $name] $lib_cell
     }
     set setup_after [eco_setup_slack $pin]
-    if {$setup_after eq "INF" || $setup_after >= $::env(ECO_SETUP_MARGIN)} {
+    if {$setup_after eq "INF" || $setup_after >= $::env(ECO_HOLD_CELL_SETUP_MARGIN)} {
       set placed [get_name $lib_cell]
       break
     }

@@ -27,10 +27,18 @@ PIN_LENGTH = 0.384
 # Keep pins this far from a supply strap, so that each can leave its edge on its own track.
 STRAP_CLEARANCE = 0.1
 
+# Shares of the free width in the centre band: the front-end channel west of the seed queue, the dispatch channel
+# between the seed queue and the parked store, and the reorder channel east of the parked store. The front-end
+# channel faces the stub banks and the seed queue (833 LEF pins) and holds the intakes and the screen, the dispatch
+# channel faces the parked store (523) and holds the arbiter and the crossbar, and the reorder channel faces the two
+# register files (424). The reorder channel keeps about its width of the first outline (35.5 um), since its logic
+# has not changed.
+CHANNEL_SHARES = (1.2, 1.0, 0.95)
+
 # Planned orientation of each macro: pins face east when mirrored (MY), west in R0.
 ORIENTATION = {
     "fakeram_256x64": "MY",
-    "fakeram_256x128": "MY",
+    "fakeram_256x128": "R0",
     "fakeram7_64x256": "R0",
     "fakeregfile_128x64": "R0",
 }
@@ -246,24 +254,26 @@ def plan_macros(design):
         placed.append((name, master, core_x0, y, width, height))
     column_width = banks[0][2]
 
-    # East column: the reorder buffer pair, stacked about the middle, flush with the east edge
+    # East column: the reorder buffer pair, stacked about the middle, against the east edge on the macro grid
     reorder = macros_of(design, "fakeregfile_128x64", 2)
     gap = 2 * halo
     for index, (name, master, width, height) in enumerate(reorder):
         y = middle - gap / 2 - height if index == 0 else middle + gap / 2
-        placed.append((name, master, core_x1 - width, snap(y, core_y0, MACRO_STEP_Y), width, height))
-    east_width = reorder[0][2]
+        x = core_x0 + math.floor((core_x1 - width - core_x0) / MACRO_STEP_X) * MACRO_STEP_X
+        placed.append((name, master, x, snap(y, core_y0, MACRO_STEP_Y), width, height))
+    east_width = core_x1 - placed[-1][2]
 
-    # Centre band: seed queue and parked store, with three equal logic channels between the columns
+    # Centre band: seed queue and parked store, with the free width shared out among the three logic channels
     seed_queue = macros_of(design, "fakeram_256x128", 1)[0]
     parked = macros_of(design, "fakeram7_64x256", 1)[0]
-    channel = (core_x1 - core_x0 - column_width - east_width - seed_queue[2] - parked[2]) / 3
-    x = core_x0 + column_width + channel
-    for name, master, width, height in (seed_queue, parked):
+    free = core_x1 - core_x0 - column_width - east_width - seed_queue[2] - parked[2]
+    channels = [free * share / sum(CHANNEL_SHARES) for share in CHANNEL_SHARES]
+    x = core_x0 + column_width + channels[0]
+    for (name, master, width, height), channel in zip((seed_queue, parked), channels[1:]):
         placed.append((name, master, snap(x, core_x0, MACRO_STEP_X), snap(middle - height / 2, core_y0, MACRO_STEP_Y),
                        width, height))
         x += width + channel
-    event_x = core_x1 - east_width - channel / 2
+    event_x = core_x1 - east_width - channels[2] / 2
     return placed, event_x
 
 

@@ -21,7 +21,7 @@ FLOW_COMMON = flow/config.mk flow/orfs.mk flow/stage.py flow/parasitics.tcl flow
 SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_COMMON) flow/settings/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.py flow/floorplan.tcl \
   flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = flow/settings/place.mk flow/scan_enable_tree.tcl flow/place_repair.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/settings/place.mk flow/place_prepare.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl \
   flow/cts_finish.tcl flow/sram_clock_join.tcl
 ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl
@@ -50,7 +50,19 @@ ROUTE_ENV = LD_PRELOAD=$(ROUTE_ALLOCATOR)
 route-allocator:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "route: $(ROUTE_ALLOCATOR) is missing (Debian package libjemalloc2)"; exit 1; }
 
-.PHONY: synth floorplan place cts route finish eco1-repair eco1 eco-repair eco flow outline placed-image routed-image route-allocator
+# Stop before routing unless memory and swap together hold what the detailed router needs
+# The router peaked at 47.0 GB in flow run 13 and at 48.0 GB in a rebuild of it, so 52 GB leaves about 8% over the
+# larger figure. The machine's 47 GB of memory is not enough alone: add swap (swapon) before routing.
+ROUTE_MEMORY_GB = 52
+ROUTE_MEMORY_CHECK = awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { total += $$2 } \
+  END { have = total / 1048576; \
+    if (have < need) { printf "route: memory and swap hold %.1f GB, and the detailed router needs %d GB: add swap\n", have, need; exit 1 } \
+    printf "route: memory and swap hold %.1f GB of the %d GB that the detailed router needs\n", have, need }' /proc/meminfo
+route-memory:
+	@$(ROUTE_MEMORY_CHECK)
+
+.PHONY: synth floorplan place cts route finish eco1-repair eco1 eco-repair eco flow outline placed-image routed-image route-allocator \
+  route-memory
 
 # Fail on a constraint that names nothing, which OpenSTA only warns about, and on a missing synthesis log.
 synth:
@@ -73,7 +85,7 @@ cts: place
 # machine's swap is needed at any thread count. The routes repeat exactly only at a fixed count.
 ROUTE_THREADS = 12
 route: cts route-allocator
-	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_THREADS) do-route,$(ROUTE_ENV))
+	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_THREADS) do-route,$(ROUTE_MEMORY_CHECK) && $(ROUTE_ENV))
 
 finish: route
 	$(call flow-stage,finish,route,$(FLOW_RESULTS)/6_final.gds,$(FINISH_INPUTS),do-finish do-gds)
@@ -96,6 +108,7 @@ define eco-route-stage
 	cd $(FLOW_ROOT) && access=$(FLOW_WORK)/results/asap7/snowdrop_kfs/$(2)/eco_access_nets.txt && \
 	if $(STAGE) check $(STAMPS) $(1) $(1)_repair $(FLOW_WORK)/results/asap7/snowdrop_kfs/$(2)/6_final.gds -- \
 	  $(ECO_ROUTE_INPUTS); then true; else \
+	  $(ROUTE_MEMORY_CHECK) || exit 1; \
 	  for attempt in 1 2 3; do \
 	    before=$$(cat $$access 2>/dev/null | wc -l); \
 	    if $(ROUTE_ENV) $(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \

@@ -82,7 +82,9 @@ output_ns = [0.0, 2.1]
 figure = "bench_event_interval_cycles"
 max = 432
 
-# Outline fixed at RTL freeze: die 185.76 x 278.64 um
+# Outline at the statement's 53% starting utilization for the RTL of release 1.1 (commit 917fc0b):
+# 150,852 synthesized cells with scan flops and the SRAMs, 29,755 um2, need a core of 56,142 um2;
+# die 196.56 x 294.84 um, core 192.24 x 290.52 um, 53.3%
 [[goal]]
 figure = "die_area_um2"
-max = 51761
+max = 57954

@@ -15,5 +15,9 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_PASSES = 100
 export ECO_HOLD_MARGIN = 5
 # A hold miss that the hold repair leaves without a new cell on its path gets the first of these delay cells, longest
-# delay first, that leaves its setup slack at ECO_SETUP_MARGIN or more.
+# delay first, that leaves its setup slack at ECO_HOLD_CELL_SETUP_MARGIN or more.
 export ECO_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+# The delay cell's setup check times the cell's new wires from estimates. In flow run 13 the routing of round one
+# read the three register file write data pins that took a cell 31 to 36 ps slower than that check, so the check
+# keeps 36 ps for the routing on top of ECO_SETUP_MARGIN.
+export ECO_HOLD_CELL_SETUP_MARGIN = 41

@@ -1,9 +1,9 @@
 # Floorplan settings
 
-# The outline is fixed from the first synthesis of the full design (physical design notes, Outline).
+# Outline from make outline on the synthesis of the RTL of commit 917fc0b (physical design notes, Outline)
 export CORE_MARGIN_UM = 2.16
-export DIE_AREA = 0 0 185.76 278.64
-export CORE_AREA = 2.16 2.16 183.60 276.48
+export DIE_AREA = 0 0 196.56 294.84
+export CORE_AREA = 2.16 2.16 194.40 292.68
 export TARGET_UTILIZATION = 53
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SYNC_FIRST_STAGE = *_sync.first*

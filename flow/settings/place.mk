@@ -5,7 +5,7 @@
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_prepare.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # The stock metrics reports take minutes a stage at this size, and flow/place_report.tcl writes the figures used.
 export SKIP_REPORT_METRICS = 1
