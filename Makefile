@@ -44,9 +44,9 @@ global-place: floorplan
 early: global-place
 	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early -j 4
 
-# Floorplan and scan targets of the globally placed design
+# Floorplan and scan targets of the globally placed design, and the starting utilization of its synthesis
 floorplan-check: global-place
-	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk
+	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk $(FLOW_REPORTS)/synth_stat.txt
 
 ci: model-test xcheck ahb-powerup signoff-function early floorplan-check
 
@@ -121,15 +121,18 @@ marker-legs: views
 
 # Check the LEF abstract and the Liberty models against the final database
 # The models are compared with the database timed on sign-off's own extraction, so run signoff on that database
-# first or name another folder of CORNER.spef files.
+# first, or name another folder of parasitics and the name of each corner's SPEF in it, with CORNER for the corner
+# (MODEL_PARASITICS=build/views MODEL_SPEF_NAME=snowdrop_kfs_CORNER.spef for the views' own).
 MODEL_PARASITICS ?= build/signoff/snowdrop_kfs/parasitics
+MODEL_SPEF_NAME ?= CORNER.spef
 views-check: views
 	status=0; \
 	$(PYTHON) scripts/check_lef.py $(VIEWS)/snowdrop_kfs.lef $(FINAL_ODB) flow/settings/floorplan.mk || status=1; \
-	$(PYTHON) scripts/check_models.py $(FINAL_ODB) $(VIEWS) $(MODEL_PARASITICS) --logs build/checks/models || status=1; \
+	$(PYTHON) scripts/check_models.py $(FINAL_ODB) $(VIEWS) $(MODEL_PARASITICS) --spef-name $(MODEL_SPEF_NAME) \
+	  --logs build/checks/models || status=1; \
 	exit $$status
 
-# The project's own checks of the final database, and its views
+# The project's own checks of the final database
 # Each check runs even when one before it fails, and the target fails if any did.
 own-checks:
 	status=0; \
@@ -140,23 +143,24 @@ own-checks:
 	  --logs build/signoff/clock_tree || status=1; \
 	$(PYTHON) scripts/check_layout.py $(ECO_RESULTS)/6_final.odb flow/settings/floorplan.mk \
 	  $(FLOW_REPORTS)/synth_stat.txt || status=1; \
-	$(MAKE) views || status=1; \
 	exit $$status
 
 # Rebuild the level to GDS, repair it by ECO and sign it off
 # The checks read the ECO's results, and the scan chains of the clock tree stage, which the ECO leaves in their
-# order. The own checks and the views are built beside signoff, into a log that is printed once both have ended;
-# the view checks follow, since the model check compares the models with signoff's extraction. Every check runs
-# even when one before it fails, and the target fails if any did.
+# order. The views are built first, because the faults of the LEF and model checks are planted in signoff's copy of
+# the build folder. The own checks then run beside signoff, into a log that is printed once both have ended, and
+# the view checks follow, because the model check compares the models with signoff's extraction, which signoff
+# empties at its start. Every check runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS_LOG = build/checks/own_checks.log
 signoff: eco
 	mkdir -p $(dir $(OWN_CHECKS_LOG)); \
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(MAKE) own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -D variant=$(ECO_VARIANT) \
 	  --out build/signoff/snowdrop_kfs -j 8 || status=1; \
 	wait $$own || status=1; \
-	echo "signoff: the own checks and the views, from $(OWN_CHECKS_LOG)"; \
+	echo "signoff: the own checks, from $(OWN_CHECKS_LOG)"; \
 	cat $(OWN_CHECKS_LOG); \
 	$(MAKE) views-check || status=1; \
 	exit $$status

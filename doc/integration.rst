@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Snowdrop-KFS is delivered as one hard macro of 185.76 x 278.64 um. The chip
+Snowdrop-KFS is delivered as one hard macro of 196.56 x 294.84 um. The chip
 places nine instances in a column, one for each phi sector, with the
 tracklet engines to the west and the track merger to the east. Seeds and
 stubs enter on the west edge and tracks leave on the east edge, both on M6.
@@ -11,12 +11,15 @@ edge, both on M5. The block uses M1 to M7, leaves a third of the M7 tracks
 to you and takes its supply from your M8 straps.
 
 The ports, registers and protocol are in the interface description, and
-the floorplan and power grid in the physical design notes. The figures on
-this page come from flow run 13 (the RTL of commit 917fc0b, the flow of
-commit 1e26f55, built by ``make signoff`` with its ECO stage), the
-database of the release, except where a table names another run. Every
-check of ``signoff`` passes on it; the project's own bound on routed
-utilization is not met (section Estimates and open points).
+the floorplan and power grid in the physical design notes. The outline,
+pins, reserved bands, supply straps and feed rows on this page are those
+of the second outline (196.56 x 294.84 um), from its floorplan. The
+timing, power and scan figures still come from flow run 13 (the RTL of
+commit 917fc0b on the first outline, 185.76 x 278.64 um, release 1.1),
+where a table names it, until a routed run of the second outline replaces
+them. Every check of ``signoff`` passes on run 13; the project's own bound
+on routed utilization is not met there (section Estimates and open
+points).
 
 Column and channels
 -------------------
@@ -37,8 +40,8 @@ to M6 and its abstract obstructs M1 to M7 over the whole outline except the
 reserved bands. A routing channel between each pair of instances is
 therefore needed.
 
-**Recommended rule:** stack the instances at a pitch of 302.4 um, which
-leaves a channel of 23.76 um above each instance. The rule needs no change
+**Recommended rule:** stack the instances at a pitch of 345.6 um, which
+leaves a channel of 50.76 um above each instance. The rule needs no change
 to the block. It has not been tried in a chip layout.
 
 At its busiest point a channel must hold one horizontal track for each
@@ -50,7 +53,9 @@ multiple of the horizontal routing pitches (36, 48, 64 and 80 nm), the row
 height (0.27 um) and the M8 feed period (21.6 um). Then each instance has
 its pins on your tracks, your rows continue through the channels, and one
 uniform M8 grid meets each instance at the rows it was signed off with
-(section Power).
+(section Power). Finally, the cells that you put in a channel need both
+rails, so a channel must lie under at least one VDD and one VSS row of
+that grid.
 
 .. list-table:: Channel height
    :header-rows: 1
@@ -63,27 +68,37 @@ uniform M8 grid meets each instance at the rows it was signed off with
      - 20.8 + 15.6 = 36.5
    * - height for 123 tracks at half use
      - 6.75 um
-   * - smallest multiple of 43.2 um at or above 278.64 + 6.75 um
-     - 302.4 um (7 steps)
-   * - channel height
-     - 23.76 um
+   * - smallest multiple of 43.2 um at or above 294.84 + 6.75 um
+     - 302.4 um (7 steps), channel 7.56 um
+   * - M8 rows over that channel, from the lower instance's south edge
+     - VSS at 302.4 um only (on the upper instance's edge); the nearest
+       VDD rows are at 291.6 and 313.2 um, over the instances
+   * - smallest such multiple whose channel lies under both rails
+     - 345.6 um (8 steps), channel 50.76 um, under VSS at 302.4 and
+       324.0 um and VDD at 313.2 and 334.8 um
    * - column height, nine instances
-     - 2697.84 um
+     - 3059.64 um
 
-The 123 tracks take 14% of the M4 and M6 tracks of a channel, and the rest
-of it is yours: rows for each instance's clock driver, the AHB-Lite select
-and read multiplexer, scan joints and repeaters. You reach a channel from
+The 123 tracks take 7% of the M4 and M6 tracks of a 50.76 um channel,
+and the rest of it is yours: rows for each instance's clock driver, the
+AHB-Lite select and read multiplexer, scan joints and repeaters. The
+pitch of 302.4 um, which the first outline used with a channel of
+23.76 um, leaves only 7.56 um above this outline. That holds the 123
+tracks at 45% of M4 and M6, but no cell, because no VDD row of the grid
+lies over it. Use 302.4 um only if every driver, multiplexer and repeater
+of the column stands outside it, beside the column or at its ends, and
+the channels carry wires alone. You reach a channel from
 either end on M4 and M6, or from above and below on M7 in the reserved
-bands, which pass over the instances. Band 30 (x 92.160 to 93.152 um)
-lies over the clock and reset pins, so a clock spine in it can drop into
-each channel beside them. Leave at least one channel height below the
+bands, which pass over the instances. Band 32 (x 98.304 to 99.296 um)
+begins 36 nm east of the ``core_clk`` pin and lies over ``core_rst_n``,
+so a clock spine in it can drop into each channel beside them. Leave at least one channel height below the
 lowest instance for its south pins.
 
 The marker crosses each channel on nine straight M5 wires, from the outputs
 of the lower instance to the inputs of the upper one at the same x. Keep
 those M5 tracks free in the channels.
 
-.. list-table:: South and north pins (flow run 6 layout, the same pin plan in runs 10 to 13)
+.. list-table:: South and north pins (the floorplan of this outline)
    :header-rows: 1
 
    * - Ports
@@ -94,19 +109,19 @@ those M5 tracks free in the channels.
        ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``ahb_hrdata``, in this order
      - south
-     - 47.532 to 65.436
+     - 50.508 to 68.940
      - 0.192, with gaps at the supply straps
    * - ``fabric_rst_n``, ``fabric_clk``, ``core_clk``, ``core_rst_n``
      - south
-     - 92.124 to 93.276
+     - 97.500 to 98.652
      - 0.384
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - south
-     - 125.484 to 132.684
+     - 133.548 to 140.220
      - 0.192, with gaps at the supply straps
    * - ``event_sync_in``, ``event_number_in[0]`` to ``[7]``
      - south
-     - 156.636 to 158.172
+     - 167.244 to 168.780
      - 0.192
    * - ``event_sync_out``, ``event_number_out[0]`` to ``[7]``
      - north
@@ -123,7 +138,7 @@ M7 reservation
 16 of every 48 M7 tracks are left to the chip, counted from the die's west
 edge (M7 pitch 64 nm, first track at 16 nm). Band ``k`` covers x from
 ``3.072 k`` to ``3.072 k + 0.992`` um over the whole height, with ``k`` from
-0 to 60. The block puts no signal, clock or supply wire in a band, and its
+0 to 63. The block puts no signal, clock or supply wire in a band, and its
 abstract leaves the bands free of obstruction. Because the instances are at
 the same x, the bands line up over the whole column and your buses can
 cross it on them.
@@ -141,7 +156,7 @@ M6, nor on M7 outside the bands.
 Clocks
 ------
 
-``core_clk`` (x 92.892 um) and ``fabric_clk`` (x 92.508 um) enter at the
+``core_clk`` (x 98.268 um) and ``fabric_clk`` (x 97.884 um) enter at the
 middle of the south edge. Inside, a buffer beside the ``core_clk`` pin
 drives a trunk to the core's centre and an H-tree below it (physical design
 notes, section Clocking plan). The two clocks are asynchronous, so you need
@@ -370,10 +385,10 @@ together is timed in the shift mode but was not simulated.
 Power
 -----
 
-The block's supply pins are its M7 straps, 29 of VDD and 30 of VSS, each
-0.544 um wide and running from y 2.151 to 276.489 um between the reserved
-bands. VSS straps are centred at x = 4.864 + 6.144 j um (j = 0 to 29) and
-VDD straps at x = 7.936 + 6.144 j um (j = 0 to 28). Run your M8 straps east
+The block's supply pins are its M7 straps, 31 of VDD and 31 of VSS, each
+0.544 um wide and running from y 2.151 to 292.689 um between the reserved
+bands. VSS straps are centred at x = 4.864 + 6.144 j um and VDD straps at
+x = 7.936 + 6.144 j um (j = 0 to 30). Run your M8 straps east
 to west over the column at the rows below, measured from each instance's
 south edge, and put a via stack at every crossing of an M8 strap with an M7
 strap of the same net.
@@ -385,13 +400,13 @@ strap of the same net.
      - Rows (um from the south edge)
      - Feed points per instance
    * - VDD
-     - 10.8 + 21.6 k, k = 0 to 12
-     - 377
+     - 10.8 + 21.6 k, k = 0 to 13
+     - 434
    * - VSS
-     - 21.6 k, k = 1 to 12
-     - 360
+     - 21.6 k, k = 1 to 13
+     - 403
 
-At the instance pitch of 302.4 um these rows belong to one uniform M8 grid
+At the instance pitch of 345.6 um these rows belong to one uniform M8 grid
 over the whole column, with VDD and VSS alternating every 10.8 um. The
 block's static drop was signed off with these feed points. More feed
 points can only lower it, and fewer are not covered by the sign-off.

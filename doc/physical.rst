@@ -260,7 +260,7 @@ Pin plan
    * - ``event_sync_in``, ``event_number_in``
      - south
      - M5
-     - x 167.580 to 169.116, in the middle of the reorder channel
+     - x 167.244 to 168.780, in the middle of the reorder channel
      - 4 tracks
    * - ``event_sync_out``, ``event_number_out``
      - north
@@ -927,20 +927,23 @@ stops, or a corner that takes more than an hour.
    * - Command
      - Database
      - Targets
-   * - ``scripts/check_floorplan.py DB [SETTINGS]``
+   * - ``scripts/check_floorplan.py DB [SETTINGS [SYNTH_STAT]]``
      - globally placed or later (``3_3_place_gp.odb`` in CI)
-     - outline, utilization, SRAMs, scan, pins, event marker, routing
-       layers, M7 bands
+     - outline, utilization, starting utilization, SRAMs, scan, pins,
+       event marker, routing layers, M7 bands
    * - ``scripts/check_clock_tree.py DB [SPEF] [--logs FOLDER]``
      - after the clock tree
      - insertion delay and skew of ``core_clk`` at SS, TT and FF
-   * - ``scripts/check_layout.py DB [SETTINGS]``
+   * - ``scripts/check_layout.py DB [SETTINGS [SYNTH_STAT]]``
      - routed
-     - outline, utilization, pins, event marker, SLVT share, M7 bands in
-       the wiring
+     - outline, utilization, starting utilization, pins, event marker,
+       SLVT share, M7 bands in the wiring
 
 ``SETTINGS`` is ``flow/settings/floorplan.mk`` unless you name another
-file.
+file. ``SYNTH_STAT`` is the synthesis report (``synth_stat.txt`` in the
+flow's reports of the variant ``base``), and the starting utilization is
+checked only when you give it. ``make floorplan-check`` and ``make
+signoff`` give it.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -948,15 +951,58 @@ Floorplan check
 ``check_floorplan.py`` checks the outline against ``DIE_AREA``, the
 aspect ratio (1.5 within one row) and the utilization. The utilization
 counts cells, taps and SRAMs and leaves out fill and decaps. It may lie
-between 51.5% and 60%, which allows for the rounding of the outline and
-for the taps, port buffers and repairs that placement adds. It then
-checks the orientation, status and keep-out of every SRAM, the stub banks
-in the west column and the reorder buffer in the east column, a scan flop
-with its SE on ``scan_enable`` (or on a buffer of its tree) for every flop
-except the synchronizers' first stages, the test enable of every clock
-gate, every pin on its edge and layer, the event marker's north and south
-pins within one M5 track of each other, the routing layers M2 to M7, the
-die's M7 track grid, and every M7 band blocked and free of supply shapes.
+between the target less one width step of the outline (51.8% at the
+present outline, see below) and 60%, which allows for the rounding of the
+outline and for the taps, port buffers and repairs that placement adds.
+It then checks the orientation, status and keep-out of every SRAM, the
+stub banks against the core's west edge, the reorder buffer within one
+macro step (0.432 um) of the core's east edge, a scan flop with its SE
+on ``scan_enable`` (or on a buffer of its tree) for every flop except the
+synchronizers' first stages, the test enable of every clock gate, every
+pin on its edge and layer, the event marker's north and south pins within
+one M5 track of each other, the routing layers M2 to M7, the die's M7
+track grid, and every M7 band blocked and free of supply shapes.
+
+Given the synthesis report, the check also holds the starting
+utilization to the target. This is the figure that the outline is sized
+by (section Outline): the synthesized cells with every flop counted at
+its scan twin's area, plus the SRAMs, over the core. It fails when it
+differs from ``TARGET_UTILIZATION`` by more than one width step of the
+outline changes it, since ``make outline`` rounds the width to that step.
+The step is taken at the database's own outline. It is the utilization
+times the ratio of the core to a core one step narrower, less one, where
+the narrower core loses ``WIDTH_STEP`` (2.16 um) in width and ``ASPECT``
+times that (3.24 um) in height, both from ``flow/floorplan.py``. The
+check prints the step beside the figure. The SRAM area of the report must
+equal that of the database's SRAMs, so that a report of another
+synthesis fails rather than gives a figure. A miss is open while
+``signoff/pending`` lists it under the key ``starting_utilization``.
+
+On a globally placed database of the present outline (RTL of commit
+917fc0b, floorplan of commit 8c898b8) every check passes::
+
+   $ python3 scripts/check_floorplan.py build/flow/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb flow/settings/floorplan.mk build/flow/reports/asap7/snowdrop_kfs/base/synth_stat.txt
+   PASS  utilization: 52.4% (outline sized at 53%, accepted 51.8 to 60.0% after the outline's rounding, taps, port buffers and repair)
+   PASS  starting utilization: 53.3% against 53% within 1.21 points, the change of one 2.16 um width step at this outline (21423 um2 of synthesized cells, 2001 um2 more for scan flops, 6331 um2 of SRAMs, over 55850 um2 of core) from build/flow/reports/asap7/snowdrop_kfs/base/synth_stat.txt
+   All floorplan checks passed.
+
+Flow run 13's database is not kept, so its outline is rebuilt on the
+present synthesis. ``tests/faults/run13_outline.py`` sets run 13's die
+(185.76 x 278.64 um) and core (181.44 x 274.32 um) in a database and
+leaves every instance, pin and row where it was. On that copy of the same
+database the starting utilization reads 59.8%, as in run 13, and fails.
+The outline and the SRAMs that now stand outside the core fail with it.
+These commands were run by ``signoff run signoff/snowdrop_kfs.toml --only
+faults`` in its copy of the build folder, where the check first passed on
+the unchanged database as above (section Faults of the own checks)::
+
+   $ python3 tests/faults/run13_outline.py build/flow/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb
+   run13_outline: die 185.76 x 278.64 um, core 181.44 x 274.32 um
+   $ python3 scripts/check_floorplan.py build/flow/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb flow/settings/floorplan.mk build/flow/reports/asap7/snowdrop_kfs/base/synth_stat.txt
+   FAIL  outline: die 185.76 x 278.64 um, settings 0 0 196.56 294.84
+   PASS  utilization: 58.8% (outline sized at 53%, accepted 51.7 to 60.0% after the outline's rounding, taps, port buffers and repair)
+   FAIL  starting utilization: 59.8% against 53% within 1.44 points, the change of one 2.16 um width step at this outline (21423 um2 of synthesized cells, 2001 um2 more for scan flops, 6331 um2 of SRAMs, over 49773 um2 of core) from build/flow/reports/asap7/snowdrop_kfs/base/synth_stat.txt
+   FAILED: outline, starting utilization, macro u_front.g_layer\[3\].u_stub_intake.u_bank.u_macro placement, macro u_reorder.u_high.u_macro placement, macro u_reorder.u_low.u_macro placement, reorder buffer in the east column
 
 The check was seen to fail on a spoiled copy of the placed database, with
 the parked store mirrored (which also moved it over rows and cells) and
@@ -1044,21 +1090,16 @@ Routed layout check
 ~~~~~~~~~~~~~~~~~~~
 
 ``check_layout.py`` repeats the outline, utilization, pin and event
-marker checks of the floorplan check on the routed database, and adds
-two checks. The SLVT share counts the standard cells by the threshold of
-their master (``_L``, ``_R`` or ``_SL`` at the end of the name), leaves
-out fill, decaps and taps, and may be at most 32%. A cell of no known
-threshold fails. Given the synthesis report as a third argument, the
-check also prints the starting utilization beside the routed one: the
-synthesized cells with every flop counted at its scan twin's area, plus
-the SRAMs, over the core. The statement of work's 53% is such a starting
-figure. The outline was sized at 53% from the first synthesis of the
-full design, and the frozen RTL's synthesis (flow run 6) starts at
-55.8% of the same core, because keeping the workers whole and
-registering their operands added cells after the outline was fixed. The
-routed bound stays at 60% of the core, the outline's 53% plus seven
-points for taps, the clock tree and repair, so that a design which
-starts higher has less room for repair buffers. The M7 check finds every M7 shape of the layout and
+marker checks of the floorplan check on the routed database, and the
+starting-utilization check when you give the synthesis report. The
+routed bound stays at 60% of the core, the target's 53% plus seven
+points for taps, the clock tree and repair. Its pending key is
+``routed_utilization``, so that a row for the routed design does not
+cover the placed one. It adds two checks of its own. The SLVT
+share counts the standard cells by the threshold of their master
+(``_L``, ``_R`` or ``_SL`` at the end of the name), leaves out fill,
+decaps and taps, and may be at most 32%. A cell of no known threshold
+fails. The M7 check finds every M7 shape of the layout and
 fails if one enters a reserved band. It counts the wires of every net
 with their end extensions, the M7 ends of vias, patches, special wiring
 and the supply straps with their vias. The regular wiring is read from a
@@ -1091,13 +1132,20 @@ On the unmodified trial database the other checks pass, with a
 utilization of 57.1% and an SLVT share of 12.3%, and the M7 check fails
 because nothing is routed yet.
 
+No routed database of the present outline exists yet. On its globally
+placed database the check gave the same starting utilization as the
+floorplan check (53.3%, PASS), an SLVT share of 16.1%, and failed the
+utilization under the pending row of the routed design, under which
+nothing fails there (``nothing fails under the pending row
+routed_utilization: remove the row``), and the M7 check for want of
+routing.
+
 Checking the views
 ------------------
 
 ``make views-check`` builds the hand-off views (integration notes, section
-Views) and checks them with two scripts of the project, and ``make
-signoff`` runs it after ``signoff``. Both print every check as they run
-and exit with 1 if any check fails or cannot run.
+Views) and checks them with two scripts of the project. Both print every
+check as they run and exit with 1 if any check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -1106,7 +1154,7 @@ and exit with 1 if any check fails or cannot run.
      - Checks
    * - ``scripts/check_lef.py LEF DB [SETTINGS]``
      - the LEF abstract against the database it was written from
-   * - ``scripts/check_models.py DB VIEWS PARASITICS [--corners ...] [--logs FOLDER]``
+   * - ``scripts/check_models.py DB VIEWS PARASITICS [--spef-name NAME] [--corners ...] [--logs FOLDER]``
      - the Liberty models ``VIEWS/snowdrop_kfs_CORNER.lib`` against the
        database timed on ``PARASITICS/CORNER.spef``
 
@@ -1116,7 +1164,21 @@ by default the ECO's ``6_final.odb``, which ``make signoff`` also has
 ``signoff`` extracted from it (``MODEL_PARASITICS``, by default
 ``build/signoff/snowdrop_kfs/parasitics``), so that the check does not
 rest on the views' own extraction. If you name another database, name
-the parasitics of a sign-off run on it as well.
+the parasitics of a sign-off run on it as well. ``--spef-name``
+(``MODEL_SPEF_NAME`` in ``make``) names each corner's file in that folder,
+with ``CORNER`` standing for the corner. With ``MODEL_PARASITICS=build/views
+MODEL_SPEF_NAME=snowdrop_kfs_CORNER.spef`` the models are compared with
+the views' own SPEF, as in the model fault (section Faults of the own
+checks).
+
+``make signoff`` builds the views first, then runs ``signoff`` with the
+own checks beside it, and runs ``make views-check`` once both have ended.
+The views must exist before ``signoff`` starts, because its faults check
+plants the LEF and model faults in a copy of the build folder. The view
+checks come last, because ``signoff`` empties
+``build/signoff/snowdrop_kfs`` at its start and writes the parasitics
+that the model check reads during the run. A step that fails does not
+stop the ones after it, and the target fails if any did.
 
 LEF abstract check
 ~~~~~~~~~~~~~~~~~~
@@ -1134,13 +1196,17 @@ under an obstruction or a supply pin.
 
 On the abstract of flow run 7's floorplan (``2_floorplan.odb``, commit
 9eae8c1: 561 pins, 59 M7 supply straps and 238 M7 obstructions) every
-check passed. A copy of that abstract with one M7 obstruction added over
-band 5 failed::
+check passed, and a copy of that abstract with one M7 obstruction added
+over band 5 failed. The same was seen on the present outline, with an
+abstract that ``flow/abstract_lef.py`` wrote from the floorplan database
+of commit 8c898b8 (561 pins, 62 M7 supply straps and 250 M7
+obstructions). Every check passed, and after
+``tests/faults/lef_band_obstruction.py`` had added the obstruction over
+band 5 (``RECT 15.360 0.000 16.352 294.840`` on M7) the check failed::
 
-   $ python3 scripts/check_lef.py build/test/lef/band_covered.lef build/run7/2_floorplan.odb flow/settings/floorplan.mk
-   PASS  M7 bands as stated: 61 bands of 0.992 um every 3.072 um, 61 on the die's M7 tracks
-   FAIL  M7 bands open: 61 bands, 239 M7 obstructions and 59 M7 supply shapes, 1 in a band
-         obstruction at x 15.360 to 16.352, y 0.000 to 278.640
+   PASS  M7 bands as stated: 64 bands of 0.992 um every 3.072 um, 64 on the die's M7 tracks
+   FAIL  M7 bands open: 64 bands, 251 M7 obstructions and 62 M7 supply shapes, 1 in a band
+         obstruction at x 15.360 to 16.352, y 0.000 to 294.840
    FAILED: M7 bands open
 
 Model agreement check
@@ -1275,6 +1341,65 @@ model, which passes unchanged. In one, the rising setup of
 
 A corner whose model is missing fails as ``FAIL  TT: ... snowdrop_kfs_TT.lib
 not found`` and ``FAIL  TT: not read``.
+
+Faults of the own checks
+------------------------
+
+Three faults in ``signoff/snowdrop_kfs.toml`` make every sign-off run show
+the starting-utilization, LEF and model checks failing on a bad input
+(``signoff help project``, section faults). ``signoff`` plants each in a
+copy of the project and its build folder. It runs the fault's command on
+the copy, where it must pass, then the fault's script, which spoils one
+built file of the copy, and then the command again, which must fail and
+print the line given. Each script says in its first line that it is a
+deliberate test fault. It writes the spoiled file beside the original and
+renames it over it, so that a file that the copy shares with the build
+folder is replaced and not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Bad input
+     - Command
+     - Line printed
+   * - ``run13_outline``
+     - run 13's die and core in ``base/3_3_place_gp.odb``
+       (``tests/faults/run13_outline.py``)
+     - ``check_floorplan.py`` with the synthesis report
+     - ``FAIL  starting utilization``
+   * - ``lef_band_obstruction``
+     - an M7 obstruction over band 5 in ``build/views/snowdrop_kfs.lef``
+       (``tests/faults/lef_band_obstruction.py``)
+     - ``check_lef.py`` against the judged ``6_final.odb``
+     - ``FAIL  M7 bands open``
+   * - ``model_setup_shift``
+     - the setup arcs of ``seed_valid`` on ``core_clk`` moved by 20 ps
+       in ``build/views/snowdrop_kfs_TT.lib``
+       (``tests/faults/model_setup_shift.py``)
+     - ``check_models.py`` at TT against the views' own SPEF
+     - ``seed_valid setup core_clk rise: model``
+
+The commands read the flow's work folder and variant from ``$work`` and
+``$variant``, as ``make signoff`` sets them, and the views from
+``build/views``. The model fault is judged at TT alone, which keeps its two
+runs of the check to one corner each. It is compared with the views' own
+SPEF, because ``signoff`` empties its parasitics folder at the start of
+the run and the faults check may run before the extraction is written.
+
+``signoff run signoff/snowdrop_kfs.toml --only faults`` was run once, on
+the build of the present outline when it had reached global placement.
+``run13_outline`` passed (``the command exited with 1 and printed 'FAIL
+starting utilization'``). The LEF and model faults could not be judged,
+because no routed database and so no views existed. Both stopped on the
+clean copy (``the command fails without the fault``), the LEF check on
+the missing ``6_final.odb`` and the model check on the missing
+``6_final.odb`` at TT, so the faults check ended as ``ERROR``. The LEF
+fault's script and check were run by hand on an abstract of the
+floorplan (section LEF abstract check). The model fault's script was run
+only on a small model that ``write_timing_model`` wrote for two flops, in
+which it moved both setup tables of ``seed_valid`` by 20 ps. Neither the
+model fault nor ``--spef-name`` has been run on the full design's models.
 
 First placement
 ---------------

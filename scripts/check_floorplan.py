@@ -1,6 +1,6 @@
 """Floorplan check of a placed Snowdrop-KFS database
 
-usage: check_floorplan.py PLACED.odb [SETTINGS.mk]
+usage: check_floorplan.py PLACED.odb [SETTINGS.mk [SYNTH_STAT.txt]]
 """
 
 import fnmatch
@@ -14,10 +14,13 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-threads", "1", __file__, *sys.argv[1:]])
 
+sys.path.insert(0, os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow")))
+import floorplan as sizing
+
 # Planned orientation of each SRAM: MY faces the pins east, R0 west.
 ORIENTATION = {
     "fakeram_256x64": "MY",
-    "fakeram_256x128": "MY",
+    "fakeram_256x128": "R0",
     "fakeram7_64x256": "R0",
     "fakeregfile_128x64": "R0",
 }
@@ -27,7 +30,6 @@ M7_OFFSET = 0.016
 M7_PITCH = 0.064
 M7_WIDTH = 0.032
 PLACEMENT_ALLOWANCE = 7.0
-OUTLINE_ROUNDING = 1.5
 
 failures = []
 open_items = []
@@ -109,7 +111,17 @@ def check_outline(block, settings):
            f"{height / width:.4f} (1.5 within one row of {ROW_HEIGHT} um)")
 
 
-def check_utilization(block, settings):
+def width_step_change(block, utilization):
+    """Points of utilization that one width step narrower would add at this outline"""
+    # The outline keeps its margins and aspect, so the core loses one step in width and 1.5 steps in height.
+    core = box_um(block.getCoreArea(), block)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    narrower = (width - sizing.WIDTH_STEP) * (height - sizing.ASPECT * sizing.WIDTH_STEP)
+    return utilization * (width * height / narrower - 1)
+
+
+def check_utilization(block, settings, key="placed_utilization"):
     # Count cells, taps and SRAMs over the core, without fill and decaps
     core = box_um(block.getCoreArea(), block)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -120,9 +132,46 @@ def check_utilization(block, settings):
             cell_area += um(master.getWidth(), block) * um(master.getHeight(), block)
     utilization = 100 * cell_area / core_area
     target = float(settings["TARGET_UTILIZATION"])
-    report("utilization", target - OUTLINE_ROUNDING <= utilization <= target + PLACEMENT_ALLOWANCE,
-           f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {target - OUTLINE_ROUNDING:.1f} to "
-           f"{target + PLACEMENT_ALLOWANCE:.1f}% after taps, port buffers and repair)", key="placed_utilization")
+    low = target - width_step_change(block, target)
+    high = target + PLACEMENT_ALLOWANCE
+    report("utilization", low <= utilization <= high,
+           f"{utilization:.1f}% (outline sized at {target:.0f}%, accepted {low:.1f} to {high:.1f}% after the "
+           f"outline's rounding, taps, port buffers and repair)", key=key)
+
+
+def check_starting_utilization(block, settings, stat_path):
+    # Count the synthesized cells with every flop at its scan twin's area, and the SRAMs, over the core
+    # flow/floorplan.py stops with a message of its own on a report that it can't use.
+    name = "starting utilization"
+    if not os.path.isfile(stat_path):
+        report(name, False, f"{stat_path} not found")
+        return
+    try:
+        logic_area, scan_area, macro_area = sizing.synthesized_area(stat_path, sizing.platform_folder())
+    except SystemExit as error:
+        report(name, False, f"can't read {stat_path}: {error}")
+        return
+    except (OSError, KeyError, ValueError) as error:
+        report(name, False, f"can't read {stat_path}: {type(error).__name__} {error}")
+        return
+
+    # Hold the report to this database by the SRAMs, which synthesis and the floorplan share
+    placed_macros = sum(um(inst.getMaster().getWidth(), block) * um(inst.getMaster().getHeight(), block)
+                        for inst in block.getInsts() if inst.getMaster().isBlock())
+    if abs(placed_macros - macro_area) > 1.0:
+        report(name, False, f"{macro_area:.0f} um2 of SRAMs in {stat_path}, {placed_macros:.0f} um2 in the database")
+        return
+
+    core = box_um(block.getCoreArea(), block)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100 * (logic_area + scan_area + macro_area) / core_area
+    target = float(settings["TARGET_UTILIZATION"])
+    step = width_step_change(block, utilization)
+    report(name, abs(utilization - target) <= step,
+           f"{utilization:.1f}% against {target:.0f}% within {step:.2f} points, the change of one "
+           f"{sizing.WIDTH_STEP} um width step at this outline ({logic_area:.0f} um2 of synthesized cells, "
+           f"{scan_area:.0f} um2 more for scan flops, {macro_area:.0f} um2 of SRAMs, over {core_area:.0f} um2 of "
+           f"core) from {stat_path}", key="starting_utilization")
 
 
 def check_pins(block):
@@ -195,11 +244,12 @@ def overlaps(a, b):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__)
     odb_path = sys.argv[1]
-    settings_path = sys.argv[2] if len(sys.argv) == 3 else os.path.normpath(
+    settings_path = sys.argv[2] if len(sys.argv) >= 3 else os.path.normpath(
         os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow/settings/floorplan.mk"))
+    stat_path = sys.argv[3] if len(sys.argv) == 4 else None
     settings = read_settings(settings_path)
     print(f"Checking {odb_path} against {settings_path}", flush=True)
     block = open_block(odb_path)
@@ -208,6 +258,8 @@ def main():
 
     check_outline(block, settings)
     check_utilization(block, settings)
+    if stat_path:
+        check_starting_utilization(block, settings, stat_path)
 
     # Judge cells in keep-outs only once the cells sit on rows, because global placement ignores keep-outs
     row_origins = {row.getOrigin()[1] for row in block.getRows()}
@@ -244,10 +296,13 @@ def main():
     banks = [box for name, master, box in boxes if master == "fakeram_256x64"]
     report("stub banks in the west column", len(banks) == 4 and all(abs(box[0] - core[0]) < 0.001 for box in banks),
            f"{len(banks)} banks, x {sorted(round(box[0], 3) for box in banks)}")
+
+    # The register files stand on the macro grid, so their east edges may fall short of the core's by less than a step
     reorder = [box for name, master, box in boxes if master == "fakeregfile_128x64"]
     report("reorder buffer in the east column",
-           len(reorder) == 2 and all(abs(box[2] - core[2]) < 0.001 for box in reorder),
-           f"{len(reorder)} register files, east edges {sorted(round(box[2], 3) for box in reorder)}")
+           len(reorder) == 2 and all(-0.001 < core[2] - box[2] < sizing.MACRO_STEP_X for box in reorder),
+           f"{len(reorder)} register files, east edges {sorted(round(box[2], 3) for box in reorder)}, core's "
+           f"east edge {core[2]:.3f} (within one macro step of {sizing.MACRO_STEP_X} um)")
 
     # Follow scan_enable through the buffers of its tree, which the clock tree stage builds
     enable_nets = set()

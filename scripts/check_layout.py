@@ -156,18 +156,6 @@ def read_m7_routing(def_path, block):
     return nets, routed, shapes
 
 
-def starting_utilization(block, stat_path):
-    # Report the synthesized cells, with every flop at its scan twin's area, and the SRAMs over the core
-    sys.path.insert(0, os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../flow")))
-    import floorplan as sizing
-    logic_area, scan_area, macro_area = sizing.synthesized_area(stat_path, sizing.platform_folder())
-    core = floorplan.box_um(block.getCoreArea(), block)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    print(f"INFO  starting utilization: {100 * (logic_area + scan_area + macro_area) / core_area:.1f}% "
-          f"({logic_area:.0f} um2 of synthesized cells, {scan_area:.0f} um2 more for scan flops, "
-          f"{macro_area:.0f} um2 of SRAMs, over {core_area:.0f} um2 of core) from {stat_path}", flush=True)
-
-
 def main():
     if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__)
@@ -182,9 +170,9 @@ def main():
     progress(f"read {len(block.getInsts())} instances")
 
     floorplan.check_outline(block, settings)
-    floorplan.check_utilization(block, settings)
+    floorplan.check_utilization(block, settings, key="routed_utilization")
     if stat_path:
-        starting_utilization(block, stat_path)
+        floorplan.check_starting_utilization(block, settings, stat_path)
     floorplan.check_pins(block)
 
     # Count standard cells by the threshold suffix of their masters, without fill, decaps and taps
@@ -247,7 +235,9 @@ def main():
                      f"y {y0 / dbu:.3f} to {y1 / dbu:.3f}" for name, kind, x0, y0, x1, y1 in inside[:5]))
 
     progress("done")
-    print(f"{'FAILED: ' + ', '.join(floorplan.failures) if floorplan.failures else 'All layout checks passed.'}",
+    if floorplan.open_items:
+        print(f"Open, listed in signoff/pending: {', '.join(floorplan.open_items)}", flush=True)
+    print(f"{'FAILED: ' + ', '.join(floorplan.failures) if floorplan.failures else 'All other layout checks passed.' if floorplan.open_items else 'All layout checks passed.'}",
           flush=True)
     sys.exit(1 if floorplan.failures else 0)
 

@@ -1,6 +1,6 @@
 """Check of the Liberty models against the routed design
 
-usage: check_models.py ROUTED.odb VIEWS_FOLDER PARASITICS_FOLDER [--corners SS TT FF] [--logs FOLDER]
+usage: check_models.py ROUTED.odb VIEWS_FOLDER PARASITICS_FOLDER [--spef-name NAME] [--corners SS TT FF] [--logs FOLDER]
 """
 
 import argparse
@@ -172,10 +172,10 @@ print_port_figures {{{' '.join(CLOCK_PORTS)}}}
     return script
 
 
-def check_corner(corner, odb_path, views, parasitics, folder):
+def check_corner(corner, odb_path, views, parasitics, spef_name, folder):
     """Figures of one corner: {port: (worst difference, detail)}, failures"""
     liberty_path = os.path.join(views, f"{DESIGN}_{corner}.lib")
-    spef_path = os.path.join(parasitics, f"{corner}.spef")
+    spef_path = os.path.join(parasitics, spef_name.replace("CORNER", corner))
     for path in (odb_path, liberty_path, spef_path, SDC_FILE, LIBRARIES_TCL, FIGURES_TCL):
         if not os.path.isfile(path):
             raise CornerError(f"{path} not found")
@@ -255,19 +255,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb", help="routed database")
     parser.add_argument("views", help="folder of the Liberty models snowdrop_kfs_CORNER.lib")
-    parser.add_argument("parasitics", help="folder of the extracted CORNER.spef")
+    parser.add_argument("parasitics", help="folder of the extracted parasitics of each corner")
+    parser.add_argument("--spef-name", default="CORNER.spef",
+                        help="name of each corner's SPEF in the parasitics folder, CORNER standing for the corner")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--logs", default=os.path.join(PROJECT_DIR, "build/checks/models"))
     args = parser.parse_args()
     os.makedirs(args.logs, exist_ok=True)
-    print(f"Checking the models in {args.views} against {args.odb}, within {LIMIT_PS:.0f} ps, at {DRIVER} and "
-          f"{LOAD_FF:.0f} fF", flush=True)
+    print(f"Checking the models in {args.views} against {args.odb} with {os.path.join(args.parasitics, args.spef_name)}, "
+          f"within {LIMIT_PS:.0f} ps, at {DRIVER} and {LOAD_FF:.0f} fF", flush=True)
 
     # Two corners at a time, each session on two threads
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         futures = {corner: pool.submit(check_corner, corner, os.path.abspath(args.odb), os.path.abspath(args.views),
-                                       os.path.abspath(args.parasitics), os.path.abspath(args.logs))
+                                       os.path.abspath(args.parasitics), args.spef_name, os.path.abspath(args.logs))
                    for corner in args.corners}
         for corner, future in futures.items():
             try:

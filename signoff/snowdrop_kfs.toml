@@ -112,3 +112,27 @@ scheme = "qualified"
 from = ["u_front.u_config_sync.status"]
 to = ["u_front.u_config_sync.applied_out", "u_front.u_config_sync.counts_out"]
 reason = "status bus, held while a transfer is pending and loaded when the synchronized status request toggles"
+
+# Faults of the project's own checks, each planted in signoff's copy of the build folder
+# make signoff builds the views before signoff starts, so that the copy holds them. The model fault compares with
+# the views' own SPEF, because signoff empties its own parasitics folder at the start of the run.
+[[fault]]
+name = "run13_outline"
+build = "python3 tests/faults/run13_outline.py $work/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb"
+command = "python3 scripts/check_floorplan.py $work/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb flow/settings/floorplan.mk $work/reports/asap7/snowdrop_kfs/base/synth_stat.txt"
+says = "FAIL  starting utilization"
+needs = ["$work/results/asap7/snowdrop_kfs/base/3_3_place_gp.odb", "$work/reports/asap7/snowdrop_kfs/base/synth_stat.txt"]
+
+[[fault]]
+name = "lef_band_obstruction"
+build = "python3 tests/faults/lef_band_obstruction.py build/views/snowdrop_kfs.lef"
+command = "python3 scripts/check_lef.py build/views/snowdrop_kfs.lef $work/results/asap7/snowdrop_kfs/$variant/6_final.odb flow/settings/floorplan.mk"
+says = "FAIL  M7 bands open"
+needs = ["build/views/snowdrop_kfs.lef", "$work/results/asap7/snowdrop_kfs/$variant/6_final.odb"]
+
+[[fault]]
+name = "model_setup_shift"
+build = "python3 tests/faults/model_setup_shift.py build/views/snowdrop_kfs_TT.lib"
+command = "python3 scripts/check_models.py $work/results/asap7/snowdrop_kfs/$variant/6_final.odb build/views build/views --spef-name snowdrop_kfs_CORNER.spef --corners TT --logs build/faults/models"
+says = "seed_valid setup core_clk rise: model"
+needs = ["build/views/snowdrop_kfs_TT.lib", "build/views/snowdrop_kfs_TT.spef", "$work/results/asap7/snowdrop_kfs/$variant/6_final.odb"]
