@@ -680,8 +680,8 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
      - the second round's routing, extraction and GDS
        (``eco2/6_final.odb``, ``eco2/6_final.gds``)
    * - ``make signoff``
-     - everything above, then ``signoff`` with the project's own checks
-       and the views built beside it, and the view checks after it, on
+     - everything above, then the views, then ``signoff`` with the
+       project's own checks beside it, and the view checks after it, on
        the ECO's results
    * - ``make views``
      - the hand-off views of ``FINAL_ODB`` (by default the ECO's

@@ -199,7 +199,7 @@ the floorplan and scan checks.
 | `make views` | writes the hand-off views of the routed design into `build/views` (`FINAL_ODB` names another database) |
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make marker-legs` | the event marker's legs at SS and FF, timed on the views |
-| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then runs `signoff` with the project's own checks and the views beside it, and the view checks after it, on the ECO's results (hours) |
+| `make signoff` | rebuilds the design to GDS and runs the ECO stage, then builds the views and runs `signoff` with the project's own checks beside it, and the view checks after it, on the ECO's results (hours) |
 
 In flow run 10, on eight threads up to global routing and twelve for
 routing, synthesis took 5 minutes, the floorplan 2, placement 18, the
