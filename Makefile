@@ -4,7 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck ahb-powerup signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs
+.PHONY: all cases model-test model check ci xcheck ahb-powerup signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs \
+  release-views
 
 all: finish
 
@@ -112,6 +113,13 @@ $(VIEWS)/snowdrop_kfs_%.lib: $(VIEWS)/snowdrop_kfs_%.spef $(VIEWS)/snowdrop_kfs.
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/snowdrop_kfs.v VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS)/work/model.sdc \
 	  VIEWS_SLEWS=$(VIEWS)/work/slews_$*.sdc VIEWS_LIBERTY=$@ sta -no_init -threads 2 -exit flow/views_model.tcl \
 	  > $(@D)/logs/model_$*.log 2>&1 || { tail -20 $(@D)/logs/model_$*.log; exit 1; }
+
+# Copy the release's small views into the repository, where signoff's rebuilt check compares them with a rebuild
+RELEASE_VIEWS = snowdrop_kfs.lef snowdrop_kfs_SS.lib snowdrop_kfs_TT.lib snowdrop_kfs_FF.lib snowdrop_kfs.func.sdc \
+  snowdrop_kfs.shift.sdc
+release-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) views/
 
 # Event marker legs of the views at SS and FF, each corner in a session of its own
 marker-legs: views
