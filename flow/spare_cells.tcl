@@ -78,7 +78,7 @@ for {set row 0} {$row < $rows} {incr row} {
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master spare_${cluster}_$name]
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         switch -- [$mterm getName] {
