@@ -136,3 +136,16 @@ build = "python3 tests/faults/model_setup_shift.py build/views/snowdrop_kfs_TT.l
 command = "python3 scripts/check_models.py $work/results/asap7/snowdrop_kfs/$variant/6_final.odb build/views build/views --spef-name snowdrop_kfs_CORNER.spef --corners TT --logs build/faults/models"
 says = "seed_valid setup core_clk rise: model"
 needs = ["build/views/snowdrop_kfs_TT.lib", "build/views/snowdrop_kfs_TT.spef", "$work/results/asap7/snowdrop_kfs/$variant/6_final.odb"]
+
+# Release views, written by make views and copied into views/ by make release-views
+[[rebuilt]]
+committed = "views/snowdrop_kfs.lef"
+built = "build/views/snowdrop_kfs.lef"
+
+[[rebuilt]]
+committed = "views/snowdrop_kfs_*.lib"
+built = "build/views/snowdrop_kfs_*.lib"
+
+[[rebuilt]]
+committed = "views/snowdrop_kfs.*.sdc"
+built = "build/views/snowdrop_kfs.*.sdc"
