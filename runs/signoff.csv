@@ -1,8 +1,8 @@
 name,figure,value
 snowdrop_kfs,bench_event_interval_cycles,355
-snowdrop_kfs,cell_area_um2,25874.8
-snowdrop_kfs,core_area_um2,49772.6
-snowdrop_kfs,die_area_um2,51760.2
+snowdrop_kfs,cell_area_um2,25931.9
+snowdrop_kfs,core_area_um2,55849.6
+snowdrop_kfs,die_area_um2,57953.8
 snowdrop_kfs,excepted_endpoints,828
 snowdrop_kfs,exceptions,14
 snowdrop_kfs,hold_slack_ns,0.005
