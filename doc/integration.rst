@@ -14,12 +14,10 @@ The ports, registers and protocol are in the interface description, and
 the floorplan and power grid in the physical design notes. The outline,
 pins, reserved bands, supply straps and feed rows on this page are those
 of the second outline (196.56 x 294.84 um), from its floorplan. The
-timing, power and scan figures still come from flow run 13 (the RTL of
-commit 917fc0b on the first outline, 185.76 x 278.64 um, release 1.1),
-where a table names it, until a routed run of the second outline replaces
-them. Every check of ``signoff`` passes on run 13; the project's own bound
-on routed utilization is not met there (section Estimates and open
-points).
+timing, power and scan figures come from flow run 14, the RTL of commit
+917fc0b routed in that outline, where a table names it. ``signoff`` gives
+SIGNOFF PASS on run 14, and every check of the project's own passes
+there.
 
 Column and channels
 -------------------
@@ -170,7 +168,7 @@ balance them against other sinks, count the mean arrival at the port
 registers as the pin's insertion, because the port budgets count from
 that mean (interface description, section Timing at the ports).
 
-.. list-table:: Clock latency, extracted (flow run 13)
+.. list-table:: Clock latency, extracted (flow run 14)
    :header-rows: 1
 
    * - Figure (ps)
@@ -178,36 +176,37 @@ that mean (interface description, section Timing at the ports).
      - TT
      - FF
    * - ``core_clk`` insertion, latest flop or SRAM (limit 350)
-     - 291.1
-     - 230.9
-     - 201.5
+     - 295.8
+     - 238.0
+     - 209.9
    * - ``core_clk`` skew over every flop and SRAM (limit 80)
-     - 54.4
-     - 42.2
-     - 37.7
+     - 53.4
+     - 42.8
+     - 38.9
    * - ``core_clk`` mean arrival at the port registers
-     - 258.2
-     - 205.8
-     - 178.6
+     - 264.2
+     - 212.5
+     - 185.8
    * - ``core_clk`` largest departure of a port register from that mean
-     - 24.4
-     - 18.6
-     - 15.7
+     - 21.2
+     - 16.3
+     - 14.0
    * - ``fabric_clk`` mean arrival at the port registers
-     - 111.7
-     - 86.7
-     - 74.6
+     - 106.5
+     - 79.8
+     - 66.0
    * - ``fabric_clk`` largest departure of a port register from that mean
-     - 22.9
-     - 16.6
-     - 12.9
+     - 26.0
+     - 19.8
+     - 16.5
 
 The first two rows come from ``scripts/check_clock_tree.py`` on the routed
 database and its SPEF, the others from the clocks check of ``signoff``
 (its port skew items). In each case the port register furthest from the
-mean is early: ``u_front.g_layer[3].u_stub_intake.stub_ready`` for
-``core_clk`` and ``u_front.u_config_regs.generation[6]`` for
-``fabric_clk``.
+mean is early: for ``core_clk``
+``g_worker[2].u_worker.datapath_phi.g_multiplier[2].multiplier_unit.carry_q[24]``
+at SS and TT and ``u_front.g_layer[3].u_stub_intake.pin_data[19]`` at FF,
+and for ``fabric_clk`` ``u_front.u_config_regs.generation[0]``.
 
 Event marker chain
 ------------------
@@ -224,30 +223,31 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 13 the legs are much shorter. ``make marker-legs``
+models. In flow run 14 the legs are much shorter. ``make marker-legs``
 (``scripts/marker_legs.tcl``) reads them with OpenSTA on the views'
 netlist, functional SDC and SPEF, at SS and FF, each corner in a session
-of its own; the table gives its output on run 13's views. Run 12's
-figures differed by at most 6.0 ps.
+of its own; the table gives its output on run 14's views. On run 13's
+views, in the first outline, the figures differed by at most 15.4 ps
+(clock to pin 304.9 ps).
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 13, ``make marker-legs``)
+.. list-table:: Marker legs from the mean clock arrival (flow run 14, ``make marker-legs``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 304.9 ps (output setup slack 323.7 ps)
+     - 320.3 ps (output setup slack 308.3 ps, ``event_number_out[2]``)
    * - SS, ``event_*_in`` pin to register, with setup
-     - 227.9 ps (setup slack 400.7 ps)
+     - 219.5 ps (setup slack 409.1 ps, ``event_number_in[4]``)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
        and the skew between the two instances' ``core_clk`` pins
-     - 475.8 ps
+     - 468.8 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 130.9 ps (output hold slack 120.9 ps)
+     - 136.3 ps (output hold slack 126.3 ps, ``event_number_out[6]``)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 130 ps later than the lower one's, less the hold
+may arrive up to about 136 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets
@@ -325,21 +325,21 @@ latch inside the block. ``scan_enable`` selects the scan inputs of the
 flops and is also the test enable of the clock gates, so all gated clocks
 run while it is high.
 
-.. list-table:: Scan chains (flow run 13)
+.. list-table:: Scan chains (flow run 14)
    :header-rows: 1
 
    * - Chains
      - Ports
      - Clock
      - Length (flops)
-   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1804
-   * - 3, 7, 11, 14
+     - 1807
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1805
+     - 1808
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``fabric_clk``
@@ -378,8 +378,8 @@ instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks
 differ by your skew. A lockup latch at the joint removes the hold risk.
 
-In flow run 13 all 16 chains were flushed in simulation
-(``tests/scan/flush.py``), one clock at a time. Shifting both clocks
+In flow run 14 all 16 chains, 27,487 flops with the 48 spare flops, were
+flushed in simulation (``tests/scan/flush.py``), one clock at a time. Shifting both clocks
 together is timed in the shift mode but was not simulated.
 
 Power
@@ -418,22 +418,23 @@ rail. Design your grid for the chip's total limit less 3% on each rail,
 rather than less the figures below, because a later run may use more of the
 block's share.
 
-.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 13)
+.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 14)
    :header-rows: 1
 
    * - Rail
      - Worst drop
    * - VSS
-     - 1.71% (12.0 mV)
+     - 1.36% (9.5 mV)
    * - VDD
-     - 1.18% (8.3 mV)
+     - 1.02% (7.2 mV)
 
-The block drew 125.2 mW in that run, about 179 mA per instance and 1.61 A
+The block drew 125.4 mW in that run, about 179 mA per instance and 1.61 A
 for the column. Both figures come from the power and IR checks of
 ``signoff``. The worst points of both rails are at the reorder buffer's
-register files on the east edge: VSS at ``u_reorder.u_low.u_macro``
-(179.42, 156.96 um) and VDD at ``u_reorder.u_high.u_macro`` (179.42,
-120.62 um), as in run 6.
+register files on the east edge: VSS at ``u_reorder.u_high.u_macro``
+(189.94, 128.88 um) and VDD at ``u_reorder.u_low.u_macro`` (189.94,
+165.98 um). In run 13, in the first outline, the worst rail was VSS at
+1.71% (12.0 mV).
 
 Views
 -----
@@ -496,13 +497,14 @@ hold no derate and no clock uncertainty, so apply your own.
 
 ``make views-check`` compares the models with the routed database at each
 corner (physical design notes, section Checking the views). On flow run
-13's database every one of the 559 ports agreed within 3.8 ps at SS, 3.3 ps
+14's database every one of the 559 ports agreed within 3.9 ps at SS, 3.4 ps
 at TT and 2.9 ps at FF, and the clock pins' capacitance in the models
-equals the routed figure (``core_clk`` 2.504, 2.699 and 2.998 fF,
-``fabric_clk`` 8.745, 8.940 and 9.238 fF at SS, TT and FF). The LEF check
-passed every item: the outline, 561 pins with none different, the 61 M7
-bands open, and M1 to M7 covered elsewhere. On flow runs 10 and 12 the
-models agreed within 3.3 ps at SS and 3.0 ps at TT and FF.
+equals the routed figure (``core_clk`` 2.508, 2.703 and 3.001 fF,
+``fabric_clk`` 9.989, 10.184 and 10.482 fF at SS, TT and FF). The LEF check
+passed every item: the outline, 561 pins with none different, the 64 M7
+bands open, and M1 to M7 covered elsewhere. On flow run 13's database, in
+the first outline, the models agreed within 3.8 ps at SS, 3.3 ps at TT and
+2.9 ps at FF.
 
 The block's hold slack at FF is +5.0 ps inside it, the margin that its
 ECO stage repairs to. Flat timing of a top with the block's netlist and
@@ -514,19 +516,21 @@ Estimates and open points
 -------------------------
 
 The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
-by 10%, and the block's setup closure (+5.8 ps at SS in flow run 13) rests
-on that. No port path passes through an SRAM. The power and IR figures
+by 10%, and the block's setup closure (+15.5 ps at SS in flow run 14)
+rests on that. No port path passes through an SRAM. The power and IR figures
 use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
 for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
 and activity from a simulation without cell delays, so they are estimates
 as well.
 
-Flow run 13 misses one target of the project's own, as the status in the
-README lists: routed utilization is 65.1% against the project's bound of
-60.0%, in the outline fixed at RTL freeze. It does not change the views.
+Flow run 13, in the outline fixed at RTL freeze, missed one target of
+the project's own: routed utilization was 65.1% against the project's
+bound of 60.0%. In the second outline, run 14 routes at 58.1% and meets
+it.
 
 Flow runs 10 and 12 missed hold at FF by 0.3 ps on one internal scan
 input, and run 12's final netlist failed the gate-level runs from random
-starts in the power-up case of the AHB-Lite slave. Run 13 carries the RTL
-of commit 917fc0b, which clears that case in the reset (section Resets),
-and passes both; use its views, not those of earlier runs.
+starts in the power-up case of the AHB-Lite slave. Runs 13 and 14 carry
+the RTL of commit 917fc0b, which clears that case in the reset (section
+Resets), and pass both. Use run 14's views, in the second outline; those
+of earlier runs have the first outline's size and pins.

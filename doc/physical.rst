@@ -826,6 +826,12 @@ check allows the larger figure on top of the 5 ps margin. A cell that
 cannot leave 41 ps is taken out again, and the miss goes to round two,
 whose hold repair reads round one's extracted wires.
 
+In flow run 14 (record of run 14, second outline), round one put 11 delay
+cells on hold misses, three of them at register file write data pins,
+each leaving 50.9 to 52.2 ps of setup on estimated wires, and took none
+out. Its routing read +15.3 ps of setup at SS against the repair's
++15.7 ps, so the routed cells' wires stayed within the 36 ps allowed.
+
 .. list-table::
    :header-rows: 1
 
