@@ -101,7 +101,8 @@ ECO rounds
      - 5
      - +15.7 / -0.8 ps before (extracted; run 13: -7.7 / -0.2); 232 slew
        misses, 415 buffers in 221 nets (run 13: 286, 485 in 255); 179
-       hold endpoints, 36 hold buffers (run 13: 145, 8); 11 delay cells
+       hold endpoints, 175 hold buffers (the resizer's message says 36,
+       see below; run 13: 145 endpoints, 8 in the message); 11 delay cells
        (three ``HB3xp67`` or ``HB2xp67`` at register file write data
        pins, eight ``HB4xp67``), none taken out; +15.7 / +5.0 ps after;
        636 cells added or resized, 1,118 nets to route
@@ -134,6 +135,51 @@ Round one's routing kept setup at SS positive: the extracted result read
 +15.3 ps against the repair's +15.7 ps, so the whole design, the three
 pins included, kept at least 15.3 ps after the cells' wires were routed
 (run 13: -25.8 ps after round one's routing).
+
+Buffers by stage
+----------------
+
+``scripts/buffer_area.py`` counts the buffers of each class in each
+stage's database by the names that the steps give them (repair:
+``load_slew``, ``wire`` and ``rebuffer`` buffers; hold: ``hold`` buffers
+and the ECO's ``eco_hold_`` delay cells; clock tree: ``clkbuf``,
+``clkload`` and ``sram_clkbuf_`` cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Repair (cells, um2)
+     - Hold (cells, um2)
+     - Clock tree (cells, um2)
+   * - placement (``3_place``)
+     - 3,938, 991.6
+     - 0
+     - 0
+   * - clock tree (``4_cts``)
+     - 4,276, 1,079.9
+     - 2,333, 238.1
+     - 2,178, 540.9
+   * - routing (``5_route``) and finishing (``6_final``)
+     - 4,552, 1,122.1
+     - 2,486, 253.7
+     - 2,178, 540.9
+   * - ECO round one (``eco/6_final``)
+     - 4,967, 1,189.8
+     - 2,672, 272.6
+     - 2,178, 540.9
+   * - ECO round two (``eco2/6_final``)
+     - 4,975, 1,191.1
+     - 2,679, 273.4
+     - 2,178, 540.9
+
+In round one the database gained 415 repair buffers, as the resizer's
+message says, and 175 hold buffers with 11 delay cells, where its closing
+message (RSZ-0032) says 36 hold buffers: the buffer column of its table
+of passes drops back to 0 at pass 70 and to 6 at pass 150, so the message
+counts only the buffers since the last restart. Run 13's ECO figures of 8
+and 10 hold buffers come from the same message and may be low as well;
+its databases are not kept, so they cannot be counted again.
 
 Sign-off
 --------
@@ -248,8 +294,14 @@ Before and after, by class
      - 30,488 um2 (3,937 buffers in 1,706 nets; run 13's count was not
        recorded)
    * - hold buffers: clock tree, global route, ECO rounds
-     - 2,240, 172, 8 and 10
-     - 2,333, 153, 36 and 7
+     - 2,240, 172, 8 and 10 (the ECO figures from the resizer's message,
+       which undercounts)
+     - 2,333, 153, 175 and 7 (counted in the databases)
+   * - buffers in the routed design (``scripts/buffer_area.py``): repair,
+       hold with the delay cells, clock tree
+     - not recorded (the database is not kept)
+     - 4,975 cells, 1,191.1 um2; 2,679 cells, 273.4 um2; 2,178 cells,
+       540.9 um2
    * - ECO slew buffers, round one
      - 485 in 255 nets
      - 415 in 221 nets
@@ -272,6 +324,66 @@ Before and after, by class
      - 17.9%
      - 17.9%
 
-What was not run: the full ``signoff run --record`` and ``--release`` of
-this database, and a ``make signoff`` with the renewed figures of record.
-The marker legs (``make marker-legs``) were not run on run 14's views.
+Sign-off with the renewed figures
+---------------------------------
+
+``make signoff`` ran again in the same clone, pulled to commit 45d6239,
+with every stage up to date by its content stamps and the views up to
+date, so it ran ``signoff`` on eight jobs (53 minutes) with the own checks
+beside it, then the view checks::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 328 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS snowdrop_kfs: 31 passed; not applicable: frozen, antenna, levels
+
+The ``rebuilt`` check now passed 6 of 6 items, and every figure and own
+check repeated the first run's, the model check's clock pins included
+(``core_clk`` 2.508, 2.703 and 3.001 fF, ``fabric_clk`` 9.989, 10.184
+and 10.482 fF at SS, TT and FF, the same in the model and routed).
+``make`` exited 0.
+
+``signoff run --record`` on the same database (``--out
+build/signoff/record``) then gave SIGNOFF PASS (30 checks passed;
+``record`` not applicable, as it writes) and renewed the remaining
+figures of record from run 13's to run 14's, committed in 32f37e8::
+
+    figures: bench_event_interval_cycles=355 synth_cells=1.5084e+05 die_area_um2=57954 core_area_um2=55850
+      cell_area_um2=25932 wire_length_um=1.0457e+06 power_mw=125.44 period_ns=1.0396 setup_slack_ns=0.015468
+      hold_slack_ns=0.004985 timed_endpoints=1.1879e+05 exceptions=14 excepted_endpoints=828 max_delays_ns=1.0396
+
+Other figures from the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff``, run 14)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` largest departure of a port register from the mean
+     - 21.2 ps
+     - 16.3 ps
+     - 14.0 ps
+   * - ``fabric_clk`` mean arrival at the port registers, largest
+       departure
+     - 106.5, 26.0 ps
+     - 79.8, 19.8 ps
+     - 66.0, 16.5 ps
+
+IR drop: VSS 1.36% (9.52 mV) at ``u_reorder.u_high.u_macro`` (189.94,
+128.88 um), VDD 1.02% (7.17 mV) at ``u_reorder.u_low.u_macro`` (189.94,
+165.98 um).
+
+``make marker-legs`` on run 14's views gave::
+
+    marker legs, corner SS
+      output setup slack 308.3 ps at event_number_out[2]; clock to pin 320.3 ps
+      input setup slack 409.1 ps at event_number_in[4]; pin to register with setup 219.5 ps
+      room for the channel and the skew between two instances: 468.8 ps
+    marker legs, corner FF
+      output hold slack 126.3 ps at event_number_out[6]; earliest change at the pin 136.3 ps
+
+The scan chains of run 14 hold 1,807 flops (chains 0, 1, 3, 5, 7, 9, 11
+and 13), 1,808 (chains 2, 4, 6, 8, 10, 12 and 14) and 375 (chain 15, on
+``fabric_clk``), 27,487 in all.
