@@ -352,6 +352,15 @@ figures of record from run 13's to run 14's, committed in 32f37e8::
       cell_area_um2=25932 wire_length_um=1.0457e+06 power_mw=125.44 period_ns=1.0396 setup_slack_ns=0.015468
       hold_slack_ns=0.004985 timed_endpoints=1.1879e+05 exceptions=14 excepted_endpoints=828 max_delays_ns=1.0396
 
+``signoff run --release`` on the same database at commit c22e08d (its own
+``--out``) gave the release verdict::
+
+    PASS  faults       3 of 3 items passed, 338 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS snowdrop_kfs: 31 passed; not applicable: frozen, antenna, levels
+
+This is release 2.0.
+
 Other figures from the sign-off run:
 
 .. list-table::

@@ -151,7 +151,7 @@ tree). A dash marks a stage that the run did not reach.
      - 13_power_up_clear.rst
    * - 14
      - 917fc0b
-     - sign-off in the second outline (196.56 x 294.84 um), by ``make signoff`` in a clean clone (flow of commits 8c898b8 to ef1d283), both ECO rounds, own checks and views; every check of ``signoff`` but ``record`` passes, which compared the new outline with run 13's areas; the area figures renewed after it
+     - sign-off in the second outline (196.56 x 294.84 um), by ``make signoff`` in a clean clone (flow of commits 8c898b8 to ef1d283), both ECO rounds, own checks and views; every check of ``signoff`` but ``record`` passes, which compared the new outline with run 13's areas; with the area figures renewed, ``make signoff`` again at 45d6239 gives SIGNOFF PASS, then SIGNOFF PASS with ``--record`` and ``--release``
      - +15.5 (sign-off, extracted)
      - 0 (sign-off, extracted)
      - +5.0 at FF (sign-off, extracted)

@@ -17,30 +17,25 @@ files on the east edge.
 
 ## Status
 
-**Not yet signed off in the second outline: SIGNOFF FAIL on the record
-check alone.** Flow run 14 built the RTL of commit 917fc0b in the outline
-of 196.56 x 294.84 um by `make signoff` in a clean clone (commit ef1d283;
-the clone was pulled to commit 1399e49, which empties `signoff/pending`,
-before the own checks ran). `signoff` passed 29 checks, setup, hold,
-slew, clocks, IR drop, DRC, LVS, equivalence, the gate-level runs, the
-goals (the die-area goal among them) and the faults of the own checks
-included, and failed only `record`: `runs/signoff.csv` still held run
-13's die and core areas (51,760 and 49,773 um2), which the new outline
-moves by 12%. `make signoff` exited with status 2 for that verdict
-alone. Every own check passed (four-state reset, AHB-Lite power-up, scan flush, clock tree, layout with the starting and routed
-utilization, LEF, models), and `signoff/pending` is empty.
-`signoff run --only placement,record --record` on the same database then
-renewed the three area figures in `runs/signoff.csv`; the other figures
-of record lay within 2% of run 13's. The next `make signoff`, whose
-stages are all stamped, runs `signoff` and the own checks again with
-those figures; it has not been run, nor have the full `--record` and
-`--release` runs of release 2.0.
+**Signed off: release 2.0, SIGNOFF PASS.** Flow run 14 built the RTL of
+commit 917fc0b in the outline of 196.56 x 294.84 um by `make signoff` in
+a clean clone. Its first `make signoff` (flow of commit ef1d283) failed
+only on the record check, since `runs/signoff.csv` still held run 13's
+die and core areas. Once those were renewed, `make signoff` in the same
+clone at commit 45d6239, with every stage up to date by its content
+stamps, gave SIGNOFF PASS (31 checks passed; frozen, antenna and levels
+not applicable), every own check passed (four-state reset, AHB-Lite
+power-up, scan flush, clock tree, layout with the starting and routed
+utilization, LEF, models), and `make` exited 0. `signoff/pending` is
+empty. `signoff run --record` on the same database renewed
+`runs/signoff.csv` (commit 32f37e8), and `signoff run --release` at commit
+c22e08d gave SIGNOFF PASS.
 
 ## Targets and results
 
 Every figure is from flow run 14 (RTL of commit 917fc0b, flow of commit
-ef1d283, `make signoff` in a clean clone, record of run 14) unless the row
-names another source.
+ef1d283, `make signoff` in a clean clone at commit 45d6239, record of run
+14) unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -62,14 +57,18 @@ names another source.
 | Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 2.9 ps at worst over 559 ports (`stub1_data[27]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commit
-06b1e63 and at ccb2ca2 (exit 0); the commits after ccb2ca2 change only
-the README, `runs/` and `runs/signoff.csv`.
+c22e08d (exit 0); the commit after it changes only the README and
+`runs/`.
 
 ## Releases
 
 A fresh clone holds no tags, so releases are named by commit.
 
-- **Release 2.0**, not yet made: it waits on a `make signoff` with the renewed figures of record ending in SIGNOFF PASS, then `signoff run --record` and `--release`; its views, from run 14, are already in `views/`.
+- **Release 2.0**, commit c22e08d: flow run 14 in the second outline
+  (196.56 x 294.84 um), signed off by `signoff run --release` (SIGNOFF
+  PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty
+  models and SDCs are in `views/`. To rebuild it, run `make signoff` in a
+  clean clone at that commit.
 - **Release 1.1**, commit 422c2d4: flow run 13 in the first outline
   (185.76 x 278.64 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 29 checks), with the routed utilization of 65.1% left open
@@ -106,14 +105,11 @@ Closed:
   a rebuild gives them again;
 - faults of the own starting-utilization, LEF and model checks in the
   sign-off configuration, so that every `signoff` run shows each of them
-  failing on its bad input.
+  failing on its bad input;
+- the integration notes give run 14's outline, pins, bands, feed rows,
+  clock latency, marker legs, scan chains, IR drop and model agreement.
 
 Open:
-- release 2.0: `make signoff` with run 14's figures of record, then
-  `signoff run --record` and `--release` (section Status);
-- the integration notes give run 14's outline, pins, bands and feed rows,
-  but still run 13's clock latency, marker legs, scan chains, IR drop
-  and model agreement;
 - the third screen bound is confirmed by measurement, not derived (review
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
@@ -121,7 +117,10 @@ Open:
 - hold at FF has +5.0 ps inside the block, the ECO's margin, and flat
   timing of the chip's column has not been run;
 - the column pitch of 345.6 um in the integration notes has not been
-  tried in a chip layout.
+  tried in a chip layout;
+- the resizer's closing message undercounts hold buffers (36 in ECO round
+  one, where the database gained 175), so the ECO hold-buffer counts of
+  earlier records, which came from it, may be low.
 
 ## Using the repository
 
