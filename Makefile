@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
 .PHONY: all cases model-test model check ci xcheck ahb-powerup signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs \
-  release-views
+  release-views column-timing
 
 all: finish
 
@@ -125,6 +125,19 @@ release-views: views
 marker-legs: views
 	for corner in SS FF; do \
 	  $(VIEWS_ENV) VIEWS_CORNER=$$corner sta -no_init -threads 2 -exit scripts/marker_legs.tcl || exit 1; \
+	done
+
+# Flat timing of a column of instances from the views, at SS and FF, each corner in a session of its own
+# A report, not a check: it prints the worst setup and hold slack inside each instance and across each marker joint.
+# COLUMN_INSTANCES=1 gives the block alone on the same netlist and SPEF.
+COLUMN_INSTANCES ?= 9
+column-timing: views
+	mkdir -p build/column
+	for corner in SS FF; do \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner COLUMN_INSTANCES=$(COLUMN_INSTANCES) COLUMN_DIR=build/column \
+	    sta -no_init -threads 4 -exit scripts/column_timing.tcl > build/column/column_$(COLUMN_INSTANCES)_$$corner.log 2>&1 \
+	    || { tail -5 build/column/column_$(COLUMN_INSTANCES)_$$corner.log; exit 1; }; \
+	  sed -n '/^column timing, corner/,$$p' build/column/column_$(COLUMN_INSTANCES)_$$corner.log; \
 	done
 
 # Check the LEF abstract and the Liberty models against the final database

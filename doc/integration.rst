@@ -509,8 +509,47 @@ the first outline, the models agreed within 3.8 ps at SS, 3.3 ps at TT and
 The block's hold slack at FF is +5.0 ps inside it, the margin that its
 ECO stage repairs to. Flat timing of a top with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
-alone, so time the column flat once before tape-out, or keep your own
-margin on the block's internal hold.
+alone, so time the column flat once more with your own clock tree and
+channel wires before tape-out, or keep your own margin on the block's
+internal hold.
+
+``make column-timing`` (``scripts/column_timing.tcl``) times a column of
+nine instances flat in OpenSTA, one corner in a session, from the views'
+netlist with the views' SPEF read under each instance's path. The event
+marker is chained from each instance's outputs to the next one's inputs
+with no wire between them, and each instance's clock pins are driven from
+a top port of their own through the SDC's driving cell, so that the nine
+clocks are ideal and equal at the pins. The clocks, uncertainties,
+derates and case analysis are those of the functional SDC; the other
+ports carry no budget, so only paths inside the instances and across the
+marker joints are timed. ``COLUMN_INSTANCES=1`` gives the block alone on
+the same files. On flow run 14's views it read:
+
+.. list-table:: Flat column of nine instances (flow run 14's views, ``make column-timing``)
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - setup slack inside each instance
+     - +15.47
+     - +310.36
+   * - hold slack inside each instance
+     - +22.61
+     - +4.98
+   * - setup slack across each marker joint
+     - +488.80
+     - +709.12
+   * - hold slack across each marker joint
+     - +290.05
+     - +156.71
+
+Every instance read the same slack as the block alone (one instance, and
+``signoff``'s +15.5 ps of setup at SS and +5.0 ps of hold at FF), so
+this column, with its clock pins equal, costs no internal margin. The
+joint figures are the room that your clock skew between neighbours and
+the channel wire may take. Not modelled: your clock tree and its skew,
+the channel wires, and the top's supply.
 
 Estimates and open points
 -------------------------

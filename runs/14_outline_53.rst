@@ -396,3 +396,30 @@ IR drop: VSS 1.36% (9.52 mV) at ``u_reorder.u_high.u_macro`` (189.94,
 The scan chains of run 14 hold 1,807 flops (chains 0, 1, 3, 5, 7, 9, 11
 and 13), 1,808 (chains 2, 4, 6, 8, 10, 12 and 14) and 375 (chain 15, on
 ``fabric_clk``), 27,487 in all.
+
+Flat column
+-----------
+
+``make column-timing`` (commit after c22e08d; nine instances of run 14's
+views, each corner in a session of its own on four threads, about seven
+minutes a corner) read, for every one of the nine instances::
+
+    column timing, corner SS, 9 instance(s)
+      u_0 setup slack 15.47 ps at u_0/u_front.u_stub_screen.g_entry[14].u_seed_gate.u_icg_split10/ENA
+      u_0 hold slack 22.61 ps at u_0/g_worker[2].u_worker.carry_stage[0][50]$_DFFE_PP_/SI
+      joint u_0 to u_1 setup slack 488.80 ps at u_1/u_event_marker.number_out[2]$_DFF_P_/D
+      joint u_0 to u_1 hold slack 290.05 ps at u_1/u_event_marker.number_out[6]$_DFF_P_/D
+    column timing, corner FF, 9 instance(s)
+      u_0 setup slack 310.36 ps at u_0/u_reorder.u_low.u_macro/wdata_in[62]
+      u_0 hold slack 4.98 ps at u_0/g_worker[0].u_worker.datapath_z.state_stage[0][380]$_DFFE_PP_/D
+      joint u_0 to u_1 setup slack 709.12 ps at u_1/u_event_marker.number_out[3]$_DFF_P_/D
+      joint u_0 to u_1 hold slack 156.71 ps at u_1/u_event_marker.number_out[6]$_DFF_P_/D
+
+The other eight instances and joints read the same figures. One instance
+alone (``COLUMN_INSTANCES=1``) read +310.36 and +4.98 ps at FF, and two
+read the same at SS and FF, so the column costs no margin inside an
+instance when the clocks at its pins are ideal and equal. The script
+stopped with an error on a views folder without the corner's SPEF and on
+``COLUMN_INSTANCES=0``, and, before its report was read from the right
+scope, on a report that it could not read ("no endpoint read"), rather
+than printing nothing.

@@ -114,8 +114,11 @@ Open:
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
   432 cycles by 0.1 cycles;
-- hold at FF has +5.0 ps inside the block, the ECO's margin, and flat
-  timing of the chip's column has not been run;
+- hold at FF has +5.0 ps inside the block, the ECO's margin; flat timing
+  of a column of nine instances (`make column-timing`, ideal and equal
+  clocks at the pins, no channel wire) reads the same +4.98 ps inside
+  each, but flat timing with the chip's clock tree and channel wires has
+  not been run;
 - the column pitch of 345.6 um in the integration notes has not been
   tried in a chip layout;
 - the resizer's closing message undercounts hold buffers (36 in ECO round
@@ -148,6 +151,7 @@ the floorplan and scan checks.
 | `make release-views` | the views, then copies the LEF, the three Liberty models and the two SDCs into `views/`, which `signoff` compares with each rebuild |
 | `make views-check` | the views, then the LEF and model-agreement checks against the routed design |
 | `make marker-legs` | the event marker's legs at SS and FF, timed on the views |
+| `make column-timing` | flat timing of nine instances from the views, chained by the event marker, at SS and FF (`COLUMN_INSTANCES` sets the count) |
 | `make signoff` | rebuilds the design to GDS and runs the ECO stage, then builds the views and runs `signoff` with the project's own checks beside it, and the view checks after it, on the ECO's results (hours) |
 
 In flow run 14, on eight threads up to global routing and twelve for
