@@ -56,9 +56,9 @@ ef1d283, `make signoff` in a clean clone at commit 45d6239, record of run
 | Scan, reset, AHB-Lite power-up | every chain shifts; no control output unknown | 16 of 16 chains flushed (27,487 scan flops, the 48 spare flops among them); four-state reset check and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make ahb-powerup` |
 | Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 2.9 ps at worst over 559 ports (`stub1_data[27]` hold) | `scripts/check_models.py` |
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at commit
-c22e08d (exit 0); the commit after it changes only the README and
-`runs/`.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
+c22e08d and ab73c65 (exit 0); the commit after ab73c65 changes only the
+README.
 
 ## Releases
 
