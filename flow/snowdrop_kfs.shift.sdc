@@ -89,8 +89,9 @@ set_max_delay 1039.6 -ignore_clock_latency -from [get_clocks fabric_clk] -to [ge
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Reset ports
-# Each reset port is asynchronous and passes a two-stage synchronizer in its own domain. Its input delay only names
-# that domain, and the path is bounded to one core period of data delay with no hold check.
+# Each reset port is asynchronous and passes a two-stage synchronizer in its own domain and another in the other
+# domain, which the configuration crossing watches. Its input delay only names its own domain, and every path from it
+# is bounded to one core period of data delay with no hold check.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_max_delay 1039.6 -ignore_clock_latency -from $reset_ports

@@ -5,6 +5,8 @@ module config_sync (
   input  logic         fabric_rst,
   input  logic         core_clk,
   input  logic         rst,
+  input  logic         core_rst_n,
+  input  logic         fabric_rst_n,
   input  logic         scan_enable,
 
   input  logic [151:0] config_in,
@@ -67,7 +69,28 @@ module config_sync (
     .q(request_seen)
   );
 
-  assign take = !rst && request_seen != acknowledge;
+  // Watch the fabric reset port from the core
+  // request and transmit hold power-up or shifted values until the fabric's own reset has acted, which can be up to
+  // two fabric_clk edges after its port rises. The core takes nothing while it sees the port low and for 15 cycles
+  // after it sees it rise.
+  logic       fabric_released;
+  logic [3:0] fabric_settle;
+
+  sync_cell u_fabric_reset_sync (
+    .clk(core_clk),
+    .d(fabric_rst_n),
+    .q(fabric_released)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!fabric_released) begin
+      fabric_settle <= 4'hf;
+    end else if (fabric_settle != 4'h0) begin
+      fabric_settle <= fabric_settle - 4'h1;
+    end
+  end
+
+  assign take = !rst && fabric_released && fabric_settle == 4'h0 && request_seen != acknowledge;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -155,7 +178,24 @@ module config_sync (
     .q(status_request_seen)
   );
 
-  assign accept = !fabric_rst && status_request_seen != status_acknowledge;
+  // Watch the core reset port from the fabric
+  // status_request and status hold power-up or shifted values until the core's own reset has acted, up to two
+  // core_clk edges after its port rises. The fabric takes nothing while it sees the port low and for one more cycle
+  // after it sees it rise.
+  logic core_released;
+  logic core_settled;
+
+  sync_cell u_core_reset_sync (
+    .clk(fabric_clk),
+    .d(core_rst_n),
+    .q(core_released)
+  );
+
+  always_ff @(posedge fabric_clk) begin
+    core_settled <= core_released;
+  end
+
+  assign accept = !fabric_rst && core_released && core_settled && status_request_seen != status_acknowledge;
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin

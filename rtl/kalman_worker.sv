@@ -97,6 +97,7 @@ module kalman_worker (
     .clk,
     .rst,
     .capture(issue_capture),
+    .stage_valid(valid_stage),
     .state_in({issue_node[125:72], issue_node[35:0]}),
     .measurement_in(issue_stub[17:0]),
     .radius_in(issue_stub[47:36]),
@@ -111,6 +112,7 @@ module kalman_worker (
     .clk,
     .rst,
     .capture(issue_capture),
+    .stage_valid(valid_stage),
     .state_in({issue_node[179:126], issue_node[71:36]}),
     .measurement_in(issue_stub[35:18]),
     .radius_in(issue_stub[47:36]),
@@ -189,7 +191,7 @@ module kalman_worker (
 
   // Check the copies
   failed_copies_agree: assert property (@(posedge clk) disable iff (rst)
-    phase[1] |-> failed_q == {7{failed_q[0]}});
+    phase[1] && valid_stage[4] |-> failed_q == {7{failed_q[0]}});
   valid_copies_agree: assert property (@(posedge clk) disable iff (rst)
     result_valid_copy == {4{result_valid}});
 

@@ -411,7 +411,7 @@ module reorder_buffer (
     pending_no_underflow: assert property (@(posedge clk) disable iff (rst)
         merge_valid |-> pending[merge_entry[6:4]][merge_entry[3:0]] >= merge_span);
     merge_copies_agree: assert property (@(posedge clk) disable iff (rst)
-        merge_write_entry == merge_entry && merge_read_entry == {8{merge_entry[3:0]}});
+        merge_valid |-> merge_write_entry == merge_entry && merge_read_entry == {8{merge_entry[3:0]}});
     head_copies_agree: assert property (@(posedge clk) disable iff (rst)
         head_read[0] == head[5:0] && head_read[1] == head[5:0]);
     flag_copies_agree: assert property (@(posedge clk) disable iff (rst)

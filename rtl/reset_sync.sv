@@ -3,10 +3,9 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
+  output logic released,
   output logic rst
 );
-
-  logic released;
 
   // synchronize the port
   sync_cell u_sync (

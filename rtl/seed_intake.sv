@@ -3,6 +3,7 @@
 module seed_intake (
   input  logic         clk,
   input  logic         rst,
+  input  logic         released,
 
   input  logic         seed_valid,
   output logic         seed_ready,
@@ -75,7 +76,8 @@ module seed_intake (
       if (beat_pop && skid_count != 2'd0) begin
         skid_read <= !skid_read;
       end
-      seed_ready <= ({1'b0, skid_count_next} + {2'b0, seed_ready}) <= 3'd1;
+      // Drop the ready an edge before the internal reset, since a beat taken at that edge would be lost
+      seed_ready <= released && ({1'b0, skid_count_next} + {2'b0, seed_ready}) <= 3'd1;
       ready_seen <= seed_ready;
     end
   end

@@ -68,6 +68,7 @@ module snowdrop_kfs #(
     localparam int POOL = WORKERS < 4 ? WORKERS : 4;
 
     logic                rst;
+    logic                core_released;
 
     logic                seed_out_valid;
     logic                seed_out_ready;
@@ -131,14 +132,17 @@ module snowdrop_kfs #(
     // Synchronize the core reset
     reset_sync u_core_reset (
         .clk  (core_clk),
-        .rst_n(core_rst_n),
-        .rst  (rst)
+        .rst_n   (core_rst_n),
+        .released(core_released),
+        .rst     (rst)
     );
 
     // Intakes, screen, event control and configuration
     stream_front u_front (
         .core_clk            (core_clk),
         .rst                 (rst),
+        .released            (core_released),
+        .core_rst_n          (core_rst_n),
         .fabric_clk          (fabric_clk),
         .fabric_rst_n        (fabric_rst_n),
         .scan_enable         (scan_enable),

@@ -426,7 +426,7 @@ module state_crossbar #(
     cut_node_counted: assert property (@(posedge clk) disable iff (rst)
         return_cut |-> layer_counted[{return_node[SLOT], return_next_layer}]);
     source_copies_agree: assert property (@(posedge clk) disable iff (rst)
-        select_store == {8{select_store[0]}} && select_issue == {4{select_issue[0]}});
+        slot_valid |-> select_store == {8{select_store[0]}} && select_issue == {4{select_issue[0]}});
     continue_copies_agree: assert property (@(posedge clk) disable iff (rst)
         return_continue_copy == {4{return_continue}});
     cut_slot_agrees: assert property (@(posedge clk) disable iff (rst)

@@ -3,6 +3,8 @@
 module stream_front (
   input  logic         core_clk,
   input  logic         rst,
+  input  logic         released,
+  input  logic         core_rst_n,
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
   input  logic         scan_enable,
@@ -68,6 +70,7 @@ module stream_front (
   reset_sync u_fabric_reset (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),
+    .released(),
     .rst(fabric_rst)
   );
 
@@ -109,6 +112,8 @@ module stream_front (
     .fabric_rst(fabric_rst),
     .core_clk(core_clk),
     .rst(rst),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
     .scan_enable(scan_enable),
     .config_in(fabric_config),
     .applied_out(fabric_applied),
@@ -152,6 +157,7 @@ module stream_front (
     stub_intake u_stub_intake (
       .clk(core_clk),
       .rst(rst),
+      .released(released),
       .stub_valid(stub_valid[l]),
       .stub_ready(stub_ready[l]),
       .stub_last(stub_last[l]),
@@ -202,6 +208,7 @@ module stream_front (
   seed_intake u_seed_intake (
     .clk(core_clk),
     .rst(rst),
+    .released(released),
     .seed_valid(seed_valid),
     .seed_ready(seed_ready),
     .seed_last(seed_last),

@@ -3,6 +3,7 @@
 module stub_intake (
   input  logic        clk,
   input  logic        rst,
+  input  logic        released,
 
   input  logic        stub_valid,
   output logic        stub_ready,
@@ -78,7 +79,8 @@ module stub_intake (
       if (beat_pop && skid_count != 2'd0) begin
         skid_read <= !skid_read;
       end
-      stub_ready <= ({1'b0, skid_count_next} + {2'b0, stub_ready}) <= 3'd1;
+      // Drop the ready an edge before the internal reset, since a beat taken at that edge would be lost
+      stub_ready <= released && ({1'b0, skid_count_next} + {2'b0, stub_ready}) <= 3'd1;
       ready_seen <= stub_ready;
     end
   end

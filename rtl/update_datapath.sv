@@ -6,6 +6,7 @@ module update_datapath #(
   input  logic        clk,
   input  logic        rst,
   input  logic        capture,
+  input  logic [4:0]  stage_valid,
   input  logic [89:0] state_in,
   input  logic [17:0] measurement_in,
   input  logic [11:0] radius_in,
@@ -451,10 +452,11 @@ module update_datapath #(
   end
 
   // Check the decoded index in the table's cycle, and the shift steps after each load
+  // Both read registers without reset, so each check runs only when its stage holds a node.
   index_one_hot: assert property (@(posedge clk) disable iff (rst)
-    phase[1] |-> index_low_q == 16'(1) << normal_q[11:8] && index_high_q == 16'(1) << normal_q[15:12]);
+    phase[1] && stage_valid[1] |-> index_low_q == 16'(1) << normal_q[11:8] && index_high_q == 16'(1) << normal_q[15:12]);
   shift_copies_agree: assert property (@(posedge clk) disable iff (rst)
-    square_load |=> shift_coarse_q[1] == shift_coarse_q[0] && shift_fine_q[1] == shift_fine_q[0]
+    square_load && stage_valid[3] |=> shift_coarse_q[1] == shift_coarse_q[0] && shift_fine_q[1] == shift_fine_q[0]
       && $onehot(shift_coarse_q[0]) && $onehot(shift_fine_q[0]));
 
 endmodule

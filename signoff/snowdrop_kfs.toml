@@ -85,16 +85,16 @@ reason = "registers are 32-bit words, so the two low address bits are ignored, a
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.u_sync.first"]
+to = ["u_core_reset.u_sync.first", "u_front.u_config_sync.u_core_reset_sync.first"]
 modes = ["func"]
-reason = "asynchronous reset port into its two-stage synchronizer on core_clk"
+reason = "asynchronous reset port into its two-stage synchronizer on core_clk, and into the one on fabric_clk that holds the status transfer while the core is in reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_front.u_fabric_reset.u_sync.first"]
+to = ["u_front.u_fabric_reset.u_sync.first", "u_front.u_config_sync.u_fabric_reset_sync.first"]
 modes = ["func"]
-reason = "asynchronous reset port into its two-stage synchronizer on fabric_clk"
+reason = "asynchronous reset port into its two-stage synchronizer on fabric_clk, and into the one on core_clk that holds the configuration transfer while the fabric is in reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -14,6 +14,7 @@ module front_tb;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
   logic rst;
+  logic released;
 
   always #(CORE_HALF) core_clk = !core_clk;
   always #(FABRIC_HALF) fabric_clk = !fabric_clk;
@@ -21,6 +22,7 @@ module front_tb;
   reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .released(released),
     .rst(rst)
   );
 
@@ -73,6 +75,8 @@ module front_tb;
   stream_front dut (
     .core_clk(core_clk),
     .rst(rst),
+    .released(released),
+    .core_rst_n(core_rst_n),
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_rst_n),
     .scan_enable(1'b0),

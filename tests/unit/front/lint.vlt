@@ -7,3 +7,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/config_regs.sv" -match "*ahb_haddr*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/config_regs.sv" -match "*ahb_htrans*"
 // The kit's model of the clock gate cell
 lint_off -file "*build/front/kit/*"
+// The fabric domain has no stream ready to drop ahead of its reset
+lint_off -rule PINCONNECTEMPTY -file "*rtl/stream_front.sv" -match "*released*"

@@ -1,0 +1,406 @@
+// Configuration crossing under resets
+
+`timescale 1ns/100fs
+
+module crossing_tb;
+
+  localparam realtime CORE_PERIOD = 1.0396;
+  localparam realtime FABRIC_PERIOD = 4.0;
+  localparam logic [151:0] RESET_CONFIG = {8'd0, 16'h0400, {4{32'h0400_0200}}};
+  localparam logic [151:0] WRITTEN_CONFIG = {8'd1, 16'h0400, {3{32'h0400_0200}}, 32'h0580_0180};
+
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic rst;
+  logic fabric_rst;
+
+  logic [151:0] config_in;
+  logic         write_config = 1'b0;
+  logic         config_valid;
+  logic [151:0] config_out;
+  logic [16:0]  applied_out;
+  logic [31:0]  counts_out;
+  logic [11:0]  core_cycles;
+  logic         applied_valid;
+  logic [7:0]   applied_generation;
+  logic [7:0]   applied_event;
+
+  int scenario = 1;
+  int phase = 0;
+  int errors = 0;
+  realtime core_phase;
+  realtime fabric_phase;
+
+  reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .rst(rst)
+  );
+
+  reset_sync u_fabric_reset (
+    .clk(fabric_clk),
+    .rst_n(fabric_rst_n),
+    .rst(fabric_rst)
+  );
+
+  // The reset ports are connected only where config_sync has them, so that the bench also builds on the version
+  // without them and can be seen to fail there.
+  config_sync dut (
+    .fabric_clk(fabric_clk),
+    .fabric_rst(fabric_rst),
+    .core_clk(core_clk),
+    .rst(rst),
+`ifdef CROSSING_RESET_PORTS
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+`endif
+    .scan_enable(1'b0),
+    .config_in(config_in),
+    .applied_out(applied_out),
+    .counts_out(counts_out),
+    .config_valid(config_valid),
+    .config_out(config_out),
+    .applied_valid(applied_valid),
+    .applied_generation(applied_generation),
+    .applied_event(applied_event),
+    .mismatch(1'b0),
+    .stub_drop(4'd0),
+    .seed_drop(1'b0),
+    .window_drop(4'd0)
+  );
+
+  // fabric configuration registers
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      config_in <= RESET_CONFIG;
+    end else if (write_config) begin
+      config_in <= WRITTEN_CONFIG;
+    end
+  end
+
+  // core status after its reset
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      core_cycles <= 12'd0;
+    end else if (core_cycles != 12'hfff) begin
+      core_cycles <= core_cycles + 12'd1;
+    end
+  end
+
+  assign applied_valid = core_cycles >= 12'd20;
+  assign applied_generation = applied_valid ? 8'd1 : 8'd0;
+  assign applied_event = applied_valid ? core_cycles[11:4] : 8'd0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0.4f ns] ERROR %s", $realtime, message);
+  endtask
+
+  // clocks
+  task automatic drive_core_clock(input realtime start);
+    #(start);
+    forever begin
+      core_clk = 1'b1;
+      #(CORE_PERIOD / 2);
+      core_clk = 1'b0;
+      #(CORE_PERIOD / 2);
+    end
+  endtask
+
+  task automatic drive_fabric_clock(input realtime start);
+    #(start);
+    forever begin
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD / 2);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2);
+    end
+  endtask
+
+  // Reset ports change between edges, at least 5% of a period away from either, to avoid a tie with an edge.
+  function automatic realtime between(input realtime period);
+    return period * (0.05 + 0.9 * real'($urandom % 1000) / 1000.0);
+  endfunction
+
+  // Edge counts and reset milestones
+  int      core_edge = 0;
+  int      fabric_edge = 0;
+  bit      fabric_rise_seen = 1'b0;
+  bit      fabric_reset_over = 1'b0;
+  realtime fabric_reset_end;
+  bit      written = 1'b0;
+  bit      written_taken = 1'b0;
+  bit      bounded = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge++;
+  end
+
+  always @(negedge fabric_rst) begin
+    if (fabric_rise_seen && !fabric_reset_over) begin
+      fabric_reset_over = 1'b1;
+      fabric_reset_end = $realtime;
+      $display("[%0.4f ns] fabric internal reset ends", $realtime);
+    end
+  end
+
+  // Status words that the core presented after its reset
+  bit presented[logic [16:0]];
+
+  function automatic bit allowed(input logic [151:0] value);
+    return (value === RESET_CONFIG && !written_taken) || (value === WRITTEN_CONFIG && written);
+  endfunction
+
+  // Check the core side between edges
+  bit core_reset_acted = 1'b0;
+  bit valid_seen = 1'b0;
+  logic last_rst = 1'b0;
+  int reset_end_edge = 0;
+
+  always @(negedge core_clk) begin
+    if (core_reset_acted) begin
+      if (last_rst === 1'b1 && config_valid !== 1'b0) begin
+        fail($sformatf("config_valid %b with the core reset in force", config_valid));
+      end
+      if (!fabric_reset_over && config_valid !== 1'b0) begin
+        fail($sformatf("config_valid %b before the fabric reset ended, config_out %h", config_valid, config_out));
+      end
+      if (config_valid === 1'b1) begin
+        if (!allowed(config_out)) begin
+          fail($sformatf("config_out %h is no configuration that the fabric held", config_out));
+        end
+        if (!valid_seen) begin
+          valid_seen = 1'b1;
+          $display("[%0.4f ns] config_valid rises %0d core cycles after the core reset ended, config_out %s",
+                   $realtime, core_edge - reset_end_edge,
+                   config_out === RESET_CONFIG ? "reset value" : config_out === WRITTEN_CONFIG ? "written" : "other");
+          if (bounded && core_edge - reset_end_edge > 16) begin
+            fail($sformatf("fresh copy %0d core cycles after the core reset ended, more than 16",
+                           core_edge - reset_end_edge));
+          end
+        end
+        if (config_out === WRITTEN_CONFIG) begin
+          written_taken = 1'b1;
+        end
+      end else if (valid_seen) begin
+        fail("config_valid fell without a core reset");
+      end
+    end
+
+    // Count from edge 3, where the power-up reset is in force
+    if (rst === 1'b1 && core_edge >= 3) begin
+      core_reset_acted = 1'b1;
+      valid_seen = 1'b0;
+    end
+    if (core_reset_acted && last_rst === 1'b1 && rst === 1'b0) begin
+      reset_end_edge = core_edge;
+      $display("[%0.4f ns] core internal reset ends", $realtime);
+    end
+    if (core_reset_acted && rst === 1'b0) begin
+      presented[{applied_valid, applied_event, applied_generation}] = 1'b1;
+    end
+    last_rst = rst;
+  end
+
+  // Check the fabric side between edges
+  bit fabric_reset_acted = 1'b0;
+  bit applied_seen = 1'b0;
+
+  always @(negedge fabric_clk) begin
+    if (fabric_reset_acted) begin
+      if (!(applied_out === 17'd0 && counts_out === 32'd0)
+          && !(counts_out === 32'd0 && presented.exists(applied_out))) begin
+        fail($sformatf("applied_out %05h counts_out %08h were never presented by the core after its reset",
+                       applied_out, counts_out));
+      end
+      if (applied_out[16] === 1'b1 && !applied_seen) begin
+        applied_seen = 1'b1;
+        $display("[%0.4f ns] applied_out valid, %05h", $realtime, applied_out);
+      end
+    end
+    if (fabric_rst === 1'b1 && fabric_edge >= 3) begin
+      fabric_reset_acted = 1'b1;
+    end
+  end
+
+  // Reset port steps
+  task automatic release_core(input int edges);
+    repeat (edges) @(posedge core_clk);
+    #(between(CORE_PERIOD));
+    core_rst_n = 1'b1;
+    $display("[%0.4f ns] core_rst_n rises after %0d core edges", $realtime, edges);
+  endtask
+
+  task automatic release_fabric(input int edges);
+    repeat (edges) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    fabric_rst_n = 1'b1;
+    fabric_rise_seen = 1'b1;
+    $display("[%0.4f ns] fabric_rst_n rises after %0d fabric edges", $realtime, edges);
+  endtask
+
+  task automatic wait_config(input logic [151:0] value);
+    int cycles = 0;
+    do begin
+      @(negedge core_clk);
+      cycles++;
+    end while (!(config_valid === 1'b1 && config_out === value) && cycles < 300);
+    if (cycles >= 300) begin
+      fail($sformatf("config_out did not show %h in 300 core cycles", value));
+    end
+  endtask
+
+  // Scenarios
+  task automatic core_first();
+    int core_edges = 2 + $urandom % 3;
+    int hold = 200 + $urandom % 401;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    release_core(core_edges);
+    repeat (hold) @(posedge core_clk);
+    #(between(CORE_PERIOD));
+    fabric_rst_n = 1'b1;
+    fabric_rise_seen = 1'b1;
+    $display("[%0.4f ns] fabric_rst_n rises %0d core cycles later", $realtime, hold);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  task automatic fabric_clock_late();
+    int core_edges = 2 + $urandom % 3;
+    int idle = 100 + $urandom % 301;
+    int fabric_edges = 2 + $urandom % 4;
+    fork
+      drive_core_clock(core_phase);
+    join_none
+    release_core(core_edges);
+    repeat (idle) @(posedge core_clk);
+    $display("[%0.4f ns] fabric_clk starts", $realtime);
+    fork
+      drive_fabric_clock(fabric_phase);
+    join_none
+    release_fabric(fabric_edges);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  task automatic both_short();
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    repeat (2) @(posedge fabric_clk);
+    #(FABRIC_PERIOD * (real'(phase) + 0.5) / 10.0);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    fabric_rise_seen = 1'b1;
+    $display("[%0.4f ns] both reset ports rise, %0d core edges seen low", $realtime, core_edge);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  task automatic core_clock_late();
+    int fabric_edges = 2 + $urandom % 4;
+    int core_edges = 2 + $urandom % 4;
+    fork
+      drive_fabric_clock(fabric_phase);
+    join_none
+    release_fabric(fabric_edges);
+    repeat (500) @(posedge fabric_clk);
+    $display("[%0.4f ns] core_clk starts, applied_out %05h counts_out %08h", $realtime, applied_out, counts_out);
+    fork
+      drive_core_clock(core_phase);
+    join_none
+    release_core(core_edges);
+    repeat (150) @(posedge fabric_clk);
+  endtask
+
+  task automatic core_reset_alone();
+    int core_edges = 2 + $urandom % 3;
+    int fabric_edges = 2 + $urandom % 4;
+    int delay = $urandom % 40;
+    int low = 2 + $urandom % 5;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    fork
+      release_core(core_edges);
+      release_fabric(fabric_edges);
+    join
+    wait_config(RESET_CONFIG);
+
+    // Write the configuration as a bus write would
+    @(posedge fabric_clk);
+    #(0.3);
+    write_config = 1'b1;
+    written = 1'b1;
+    @(posedge fabric_clk);
+    #(0.3);
+    write_config = 1'b0;
+    wait_config(WRITTEN_CONFIG);
+    $display("[%0.4f ns] written configuration taken", $realtime);
+
+    repeat (delay) @(posedge core_clk);
+    #(between(CORE_PERIOD));
+    core_rst_n = 1'b0;
+    bounded = 1'b1;
+    $display("[%0.4f ns] core_rst_n falls for %0d core edges", $realtime, low);
+    repeat (low) @(posedge core_clk);
+    #(between(CORE_PERIOD));
+    core_rst_n = 1'b1;
+    $display("[%0.4f ns] core_rst_n rises", $realtime);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  // Watchdog
+  initial begin
+    #(10000.0);
+    fail("watchdog: the run did not end in 10 us");
+    $display("CROSSING FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("scenario=%d", scenario));
+    void'($value$plusargs("phase=%d", phase));
+    core_phase = 0.1 + real'($urandom % 10396) * 0.0001;
+    fabric_phase = 0.1 + real'($urandom % 40000) * 0.0001;
+    $display("run: scenario %0d phase %0d, first core edge %0.4f ns, first fabric edge %0.4f ns", scenario, phase,
+             core_phase, fabric_phase);
+    $display("run: power-up request %b status_request %b acknowledge %b status_acknowledge %b", dut.request,
+             dut.status_request, dut.acknowledge, dut.status_acknowledge);
+
+    case (scenario)
+      1: core_first();
+      2: fabric_clock_late();
+      3: both_short();
+      4: core_clock_late();
+      5: core_reset_alone();
+      default: fail($sformatf("unknown +scenario=%0d", scenario));
+    endcase
+
+    // Check the final state
+    if (config_valid !== 1'b1) begin
+      fail("config_valid low at the end");
+    end else if (config_out !== (written ? WRITTEN_CONFIG : RESET_CONFIG)) begin
+      fail($sformatf("config_out %h at the end", config_out));
+    end
+    if (applied_out[16] !== 1'b1) begin
+      fail($sformatf("applied_out %05h at the end, no valid record", applied_out));
+    end
+
+    if (errors == 0) begin
+      $display("CROSSING PASS");
+    end else begin
+      $display("CROSSING FAIL");
+    end
+    $finish;
+  end
+
+endmodule
