@@ -55,11 +55,14 @@ intake keeps up, and no beat is lost when it stops.
    * - first beat moves
      - 5
    * - ``_ready`` falls, counted from the first edge after ``core_rst_n`` falls
-     - 4
+     - 3
+   * - internal reset starts
+     - 3
 
-Note that ``_ready`` is cleared by the internal reset itself, so it falls
-one edge after the reset takes hold. A beat that moves at that edge is
-lost with the rest of the event, which the intake drops anyway.
+Note that ``_ready`` is cleared from the reset synchronizer's second stage
+(``released`` of ``reset_sync``), one edge ahead of the internal reset, so
+that no beat moves while the reset is in force. A beat that moves at edge
+3 is taken before the reset and dropped with the rest of the event.
 
 After every core reset each intake drops beats up to and including its
 next delimiter, and from then on it stores whole events only. The
@@ -1096,7 +1099,11 @@ synchronized request differs from its acknowledge. The status record
 the same way. Both crossings use ``sync_cell``, and the request,
 acknowledge and received registers of each side are cleared by that
 side's reset, so a reset of either side alone ends with the core holding
-the fabric's current values. After a core reset the core takes a fresh
+the fabric's current values. Each side also synchronizes the other side's
+reset port and takes nothing while it sees that port low, nor for 15 core
+cycles (one fabric cycle on the status side) after it sees it rise, so
+neither side loads a request or bus that the other side's reset has not
+yet cleared. After a core reset the core takes a fresh
 copy within 16 cycles of the end of the reset, and admits no event before
 it has one.
 

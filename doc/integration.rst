@@ -258,7 +258,12 @@ pins. Each passes a two-stage synchronizer and one distribution stage in
 its domain, and the flops behind it have synchronous resets, so the
 domain's clock must run while its reset is asserted. At power-up the
 outputs are unknown until the reset has reached them. Each reset may be
-asserted alone, for at least two cycles of its clock. ``fabric_rst_n``
+asserted alone, for at least two cycles of its clock. At power-up and
+after a scan test, hold both ports low together, each for at least two
+cycles of its running clock, and then release them in any order. Each
+side of the configuration crossing watches the other side's reset port,
+so the core admits no event before the fabric has been reset and has
+sent its values. ``fabric_rst_n``
 must be the reset of the AHB-Lite bus that reaches the block, so that
 the master drives IDLE while it is low. ``ahb_hready`` is the bus's HREADY,
 or ``ahb_hreadyout`` itself on a bus with this slave alone. The slave's
@@ -371,8 +376,9 @@ was shifted in.
 
 Both SDCs hold ``scan_enable`` constant, so its switching is not timed.
 Switch it while both clocks are stopped. Keep it low in functional
-operation, and after a scan test reset both domains with ``scan_enable``
-low from at least three cycles of each clock before the reset ports rise. A capture at the functional rate
+operation, and after a scan test reset both domains together with
+``scan_enable`` low from at least three cycles of each clock before the
+reset ports rise. A capture at the functional rate
 is timed by the functional mode. If you join the chains of adjacent
 instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks

@@ -269,8 +269,9 @@ Reset
 Counting the first rising edge after a reset port rises as edge 1, the
 domain's internal reset ends at edge 3, the stream ready outputs rise at
 edge 4 and the first beat can move at edge 5. Every ready and valid output
-of the domain is low from edge 4 after the reset port falls until edge 4
-after it rises. The first track beat after a core reset is a delimiter with
+of the domain is low until edge 4 after the reset port rises. The stream
+ready outputs fall at edge 3 after the port falls, so no beat moves while
+the internal reset is in force, and ``track_valid`` falls at edge 4. The first track beat after a core reset is a delimiter with
 the abort flag. Hold each reset port low for at least two cycles of its
 clock.
 
@@ -291,8 +292,8 @@ Each reset can be asserted alone. The ports then behave as follows.
      - Core reset alone
      - Fabric reset alone
    * - ``seed_ready``, ``stubN_ready``, ``track_valid``
-     - low from edge 4 after ``core_rst_n`` falls until edge 4 after it
-       rises
+     - low from edge 3 (the readies) or edge 4 (``track_valid``) after
+       ``core_rst_n`` falls until edge 4 after it rises
      - unaffected
    * - ``track_last``, ``track_data``
      - no value while ``track_valid`` is low
@@ -315,6 +316,12 @@ internal reset ends, and the transfer completes at edge 4 with the
 registers already at their reset values: a write takes effect and a read
 returns the value after the reset. A transfer whose address phase comes at
 edge 3 or later has no wait state.
+
+At power-up, and after a scan test, hold both reset ports low together,
+each for at least two cycles of its running clock, before either rises.
+They may rise in any order. Until both domains have been reset, the
+configuration crossing loads nothing in either direction, so ``APPLIED``
+stays invalid and no event is admitted.
 
 ``scan_enable`` must be low in functional operation. After a scan test,
 lower it and then reset both domains, with ``scan_enable`` low from at

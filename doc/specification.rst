@@ -38,8 +38,10 @@ own domain and one registered distribution stage, and every flop of the
 domain has a synchronous reset or none. Counting the first rising edge
 after the port changes as edge 1, the internal reset starts at edge 3
 after the port falls and ends at edge 3 after it rises. The ``_ready`` and
-``_valid`` outputs are registers, so each of them is low from edge 4 after
-the port falls until edge 4 after it rises.
+``_valid`` outputs are registers, low until edge 4 after the port rises.
+Each ``_valid`` output falls at edge 4 after the port falls. The stream
+ready outputs are cleared from the synchronizer's second stage, so they
+fall at edge 3, and no beat moves while the internal reset is in force.
 
 Counting the first rising edge of ``core_clk`` after ``core_rst_n`` rises as
 edge 1, the internal reset ends at edge 3, the stream ready outputs rise at
@@ -47,7 +49,9 @@ edge 4 and the first beat can move at edge 5. A beat that is offered
 earlier waits. The AHB-Lite slave follows the same count on ``fabric_clk``.
 
 A reset port must stay low for at least two cycles of its clock, so that
-the synchronizer samples it low at least once. The internal reset then
+the synchronizer samples it low at least once. At power-up and after a
+scan test both reset ports must be low together, each for at least two
+cycles of its running clock, and they may then rise in any order. The internal reset then
 lasts at least one cycle, which is enough, because every register with a
 reset takes it in one edge. The shortest reset that the testbench applies
 holds the port low across a single rising edge.
@@ -95,8 +99,10 @@ or count that has a reset, and it is read only while that bit is set.
      - They make the reset.
    * - configuration crossing (``transmit``, ``status``, ``config_out``)
      - Each bus is loaded only under its toggle handshake, whose flops are
-       reset. The core's copy is reloaded within 16 cycles after a core
-       reset, before any event is admitted.
+       reset, and only once the receiving side has seen the sending side's
+       reset port high (see Configuration crossing). The core's copy is
+       reloaded within 16 cycles after a core reset, before any event is
+       admitted.
 
 The address-phase registers are loaded from the bus only at an edge at
 which ``ahb_hready`` is high. At power-up they hold any value, and
@@ -521,6 +527,16 @@ pending. After a reset of either side alone, the request and acknowledge
 may disagree, and the next transfer simply completes, so the core always
 ends up with the fabric's current values, whatever the number of earlier
 transfers.
+
+Until a side's own reset has acted, its request and bus hold power-up or
+shifted values, so each side watches the other side's reset port through
+a synchronizer of its own. The core takes no transfer while it sees
+``fabric_rst_n`` low and for 15 ``core_clk`` cycles after it sees it rise,
+which covers the two ``fabric_clk`` edges that the fabric's reset may take
+to clear the request. The fabric takes no status record while it sees
+``core_rst_n`` low and for one ``fabric_clk`` cycle after it sees it rise.
+A core that leaves reset while the fabric is still in reset therefore
+admits no event until the fabric has sent its reset values.
 
 The core keeps two configuration banks, one for each event slot. When it
 admits an event it copies the latest received configuration into that
