@@ -138,10 +138,9 @@ other cycle.
 * When the five event numbers agree, a slot is free and a configuration
   has arrived since the last core reset, the event is admitted. The slots
   are used alternately, so events are screened in the order of admission.
-* When they differ, every head that is older than another head is
-  discarded and its region released, and the mismatch counter counts one.
-  Number ``a`` is older than ``b`` when ``(b - a) mod 256`` lies in 1 to
-  128. Two heads that differ by exactly 128 are both discarded.
+* When they differ, the heads are discarded by the mismatch rule of the
+  specification (section Core reset alone), each with its region
+  released, and the mismatch counter counts one.
 
 At admission the slot records the event number, its seed count and place
 in the seed queue, the region, base and stub count of every layer, and the latest

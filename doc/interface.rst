@@ -305,7 +305,8 @@ Each reset can be asserted alone. The ports then behave as follows.
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - every transfer completes with no wait state; ``ID``, ``WINDOW0`` to
        ``WINDOW3``, ``CHI2_CUT`` and ``GENERATION`` keep their values, and
-       ``APPLIED`` and ``COUNTS`` are cleared
+       ``APPLIED`` and ``COUNTS`` keep theirs while ``core_rst_n`` is low
+       and are cleared within ten ``fabric_clk`` cycles after it rises
      - ``ahb_hreadyout`` high and ``ahb_hresp`` low while ``fabric_rst_n`` is
        low (at power-up, after the fourth edge); the registers return to
        their reset values
@@ -333,7 +334,8 @@ Registers
 The registers are 32-bit words on the AHB-Lite slave. ``ahb_haddr[1:0]`` is
 ignored. Only 32-bit transfers (``ahb_hsize`` = 2) write, and a write of
 another size is ignored. Unlisted offsets read as 0 and ignore writes.
-Every response is OKAY.
+Bits outside the listed fields read as 0 and ignore writes. Every response
+is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +354,7 @@ Every response is OKAY.
      - ``WINDOW0`` to ``WINDOW3``
      - RW
      - 0x04000200
-     - [15:0] r-phi window of layer L, [31:16] r-z window
+     - [15:0] r-phi window of layer L, [31:16] r-z window, both unsigned
    * - 0x020
      - ``CHI2_CUT``
      - RW
@@ -377,9 +379,12 @@ Every response is OKAY.
        dropped beyond two, counted for each seed
 
 ``APPLIED`` is valid once a record has reached the fabric domain since the
-last reset of either domain. The counters saturate at 255 and are cleared
-by a core reset. ``APPLIED`` and ``COUNTS`` lag the core by a few
-``fabric_clk`` cycles.
+last reset of either domain. The counters saturate at 255 and start again
+from 0 after a core reset. Beats that an intake discards after a core reset, up to
+and including its first delimiter, are not counted. ``APPLIED`` and
+``COUNTS`` lag the core by at most ten ``fabric_clk`` cycles. They keep
+their values while ``core_rst_n`` is low and are cleared within ten
+``fabric_clk`` cycles after it rises.
 
 Reads have no wait state. The address phase is registered, and the data
 phase drives ``ahb_hrdata`` from that registered address. A read in the
@@ -398,7 +403,9 @@ Where requests meet
      - an AHB-Lite write while events are in flight
      - Each event uses one set of values, the one received when it was
        admitted. The first event with a new generation is reported in
-       ``APPLIED``. Writes between two transfers are merged.
+       ``APPLIED``. Writes between two transfers are merged. An event whose
+       five delimiters all move ten or more ``fabric_clk`` cycles after the
+       data phase of a write uses that write or a later one.
    * - stub bank of a layer
      - an update read, a screen read and an intake write in one cycle
      - The update read is served, then the screen read, then the write.

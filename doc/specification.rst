@@ -139,11 +139,11 @@ one delimiter first, which is discarded.
 
 An event is admitted only when the heads of all five intakes carry the
 same event number. The decision waits until every intake holds a head.
-Event numbers are compared modulo 256: number ``a`` is older than ``b`` when
-``(b - a) mod 256`` lies in 1 to 127. When the five heads differ, the
-newest head is the one that no other head is newer than, and every head
-older than it is discarded. When no head is newest (the numbers spread
-over 128 or more), all five heads are discarded. The mismatch counter is
+Number ``a`` is older than ``b`` when ``(b - a) mod 256`` lies in 1 to
+128, so two numbers 128 apart are each older than the other. When the
+five heads differ, every head that is older than another head is
+discarded, so heads that spread over 128 or more are all discarded. The
+mismatch counter is
 incremented once for each such decision, however many heads it discards.
 
 After every core reset the first beat on the track stream is a delimiter
