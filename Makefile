@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/snowdrop_kfs.toml
 
-.PHONY: all cases model-test model check ci xcheck ahb-powerup signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs \
+.PHONY: all cases model-test model check ci xcheck ahb-powerup crossing reset-units signoff-function early floorplan-check power-sources signoff own-checks views views-check marker-legs \
   release-views column-timing
 
 all: finish
@@ -24,6 +24,14 @@ model:
 # AHB-Lite slave from random power-up states
 ahb-powerup:
 	bash tests/unit/ahb/run.sh build/sim/ahb
+
+# Configuration crossing from random power-up states, in every order of the two resets
+crossing:
+	bash tests/unit/crossing/run.sh build/sim/crossing
+
+# Stream readies at reset entry, and the datapath assertions of an idle worker after power-up
+reset-units:
+	bash tests/unit/reset/run.sh build/sim/reset
 
 # Four-state check of the control outputs after reset
 xcheck:
@@ -49,7 +57,7 @@ early: global-place
 floorplan-check: global-place
 	$(PYTHON) scripts/check_floorplan.py $(GLOBAL_PLACED_ODB) flow/settings/floorplan.mk $(FLOW_REPORTS)/synth_stat.txt
 
-ci: model-test xcheck ahb-powerup signoff-function early floorplan-check
+ci: model-test xcheck ahb-powerup crossing reset-units signoff-function early floorplan-check
 
 # Feed points of the IR-drop analysis at the chip's M8 crossings
 power-sources: floorplan
@@ -159,6 +167,8 @@ own-checks:
 	status=0; \
 	bash tests/xcheck/run.sh build/sim/xcheck || status=1; \
 	bash tests/unit/ahb/run.sh build/sim/ahb || status=1; \
+	bash tests/unit/crossing/run.sh build/sim/crossing || status=1; \
+	bash tests/unit/reset/run.sh build/sim/reset || status=1; \
 	$(PYTHON) tests/scan/flush.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.txt build/scan || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  --logs build/signoff/clock_tree || status=1; \

@@ -89,7 +89,8 @@ module crossing_tb;
     end
   end
 
-  assign applied_valid = core_cycles >= 12'd20;
+  // Apply the configuration late enough that a cleared APPLIED shows after a core reset
+  assign applied_valid = core_cycles >= 12'd100;
   assign applied_generation = applied_valid ? 8'd1 : 8'd0;
   assign applied_event = applied_valid ? core_cycles[11:4] : 8'd0;
 
@@ -133,6 +134,10 @@ module crossing_tb;
   bit      written = 1'b0;
   bit      written_taken = 1'b0;
   bit      bounded = 1'b0;
+  int      fall_fabric_edge = 0;
+  int      rise_fabric_edge = 0;
+  bit      core_low = 1'b0;
+  bit      core_rose = 1'b0;
 
   always @(posedge core_clk) begin
     core_edge++;
@@ -176,10 +181,11 @@ module crossing_tb;
           fail($sformatf("config_out %h is no configuration that the fabric held", config_out));
         end
         if (!valid_seen) begin
+          string shown;
+          shown = config_out === RESET_CONFIG ? "reset value" : config_out === WRITTEN_CONFIG ? "written" : "other";
           valid_seen = 1'b1;
           $display("[%0.4f ns] config_valid rises %0d core cycles after the core reset ended, config_out %s",
-                   $realtime, core_edge - reset_end_edge,
-                   config_out === RESET_CONFIG ? "reset value" : config_out === WRITTEN_CONFIG ? "written" : "other");
+                   $realtime, core_edge - reset_end_edge, shown);
           if (bounded && core_edge - reset_end_edge > 16) begin
             fail($sformatf("fresh copy %0d core cycles after the core reset ended, more than 16",
                            core_edge - reset_end_edge));
@@ -209,8 +215,11 @@ module crossing_tb;
   end
 
   // Check the fabric side between edges
-  bit fabric_reset_acted = 1'b0;
-  bit applied_seen = 1'b0;
+  bit          fabric_reset_acted = 1'b0;
+  bit          applied_seen = 1'b0;
+  bit          kept_taken = 1'b0;
+  bit          cleared = 1'b0;
+  logic [48:0] kept;
 
   always @(negedge fabric_clk) begin
     if (fabric_reset_acted) begin
@@ -222,6 +231,32 @@ module crossing_tb;
       if (applied_out[16] === 1'b1 && !applied_seen) begin
         applied_seen = 1'b1;
         $display("[%0.4f ns] applied_out valid, %05h", $realtime, applied_out);
+      end
+    end
+
+    // A record already on its way may still land at the first two edges after core_rst_n falls, before the
+    // fabric's synchronizer has seen the port low, so the values are compared from edge 2 on.
+    if (core_low && fabric_edge >= fall_fabric_edge + 2) begin
+      if (!kept_taken) begin
+        kept_taken = 1'b1;
+        kept = {applied_out, counts_out};
+      end else if ({applied_out, counts_out} !== kept) begin
+        fail($sformatf("applied_out %05h counts_out %08h changed from %05h %08h while core_rst_n is low",
+                       applied_out, counts_out, kept[48:32], kept[31:0]));
+        kept = {applied_out, counts_out};
+      end
+    end
+
+    // Check the clear within ten cycles after core_rst_n rises
+    if (core_rose && !cleared) begin
+      if (applied_out[16] === 1'b0 && counts_out === 32'd0) begin
+        cleared = 1'b1;
+        $display("[%0.4f ns] applied_out and counts_out cleared at fabric edge %0d after core_rst_n rose",
+                 $realtime, fabric_edge - rise_fabric_edge);
+      end else if (fabric_edge - rise_fabric_edge >= 10) begin
+        cleared = 1'b1;
+        fail($sformatf("applied_out %05h counts_out %08h at fabric edge %0d after core_rst_n rose", applied_out,
+                       counts_out, fabric_edge - rise_fabric_edge));
       end
     end
     if (fabric_rst === 1'b1 && fabric_edge >= 3) begin
@@ -243,6 +278,17 @@ module crossing_tb;
     fabric_rst_n = 1'b1;
     fabric_rise_seen = 1'b1;
     $display("[%0.4f ns] fabric_rst_n rises after %0d fabric edges", $realtime, edges);
+  endtask
+
+  task automatic wait_applied();
+    int cycles = 0;
+    do begin
+      @(negedge fabric_clk);
+      cycles++;
+    end while (applied_out[16] !== 1'b1 && cycles < 100);
+    if (cycles >= 100) begin
+      fail("applied_out not valid in 100 fabric cycles");
+    end
   endtask
 
   task automatic wait_config(input logic [151:0] value);
@@ -324,7 +370,7 @@ module crossing_tb;
     int core_edges = 2 + $urandom % 3;
     int fabric_edges = 2 + $urandom % 4;
     int delay = $urandom % 40;
-    int low = 2 + $urandom % 5;
+    int low = $urandom % 2 == 1 ? 2 + $urandom % 5 : 20 + $urandom % 41;
     fork
       drive_core_clock(core_phase);
       drive_fabric_clock(fabric_phase);
@@ -345,15 +391,21 @@ module crossing_tb;
     write_config = 1'b0;
     wait_config(WRITTEN_CONFIG);
     $display("[%0.4f ns] written configuration taken", $realtime);
+    wait_applied();
 
     repeat (delay) @(posedge core_clk);
     #(between(CORE_PERIOD));
     core_rst_n = 1'b0;
     bounded = 1'b1;
+    core_low = 1'b1;
+    fall_fabric_edge = fabric_edge;
     $display("[%0.4f ns] core_rst_n falls for %0d core edges", $realtime, low);
     repeat (low) @(posedge core_clk);
     #(between(CORE_PERIOD));
     core_rst_n = 1'b1;
+    core_low = 1'b0;
+    core_rose = 1'b1;
+    rise_fabric_edge = fabric_edge;
     $display("[%0.4f ns] core_rst_n rises", $realtime);
     repeat (60) @(posedge fabric_clk);
   endtask
@@ -393,6 +445,9 @@ module crossing_tb;
     end
     if (applied_out[16] !== 1'b1) begin
       fail($sformatf("applied_out %05h at the end, no valid record", applied_out));
+    end
+    if (core_rose && !cleared) begin
+      fail("applied_out not cleared after core_rst_n rose");
     end
 
     if (errors == 0) begin
