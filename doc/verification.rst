@@ -1142,6 +1142,73 @@ one case and one order of reset releases, samples once a cycle, and says
 nothing about whether a known value is right, which is the testbench's
 job.
 
+Reset and crossing unit tests
+-----------------------------
+
+Two Verilator tests drive single units from random power-up states
+(``--x-initial unique`` with a random seed for each start). ``make
+crossing`` and ``make reset-units`` run them, and both are part of ``make
+ci`` and of the own checks of ``make signoff``. Each script takes the
+build folder as its first argument and, as an option, a folder of RTL in
+place of ``rtl/``, and ends with a PASS or FAIL line. A missing tool, kit
+model or source file, a failed build, a time-out and a run without a
+verdict all fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Test
+     - Stimulus and checks
+     - Result on the current RTL
+   * - ``tests/unit/crossing`` (``CROSSING PASS``)
+     - ``config_sync`` between its two reset synchronizers, 64 starts of
+       each scenario and 10 release phases in the third: the core leaves
+       reset 200 to 600 cycles before the fabric, the fabric clock starts
+       late with its reset held 2 to 5 cycles, both ports low for two
+       ``fabric_clk`` cycles and released together, the core clock idle
+       with ``core_rst_n`` low, and a core reset alone. ``config_valid``
+       stays low until the fabric's reset has ended, ``config_out`` holds
+       only values that the fabric held, ``APPLIED`` and ``COUNTS`` show
+       only records that the core presented after its reset, keep their
+       values while ``core_rst_n`` is low and are cleared within ten
+       ``fabric_clk`` cycles after it rises, and a core reset alone gets a
+       fresh copy within 16 cycles
+     - 896 of 896 runs; fresh copy 1 to 12 core cycles after the reset,
+       ``APPLIED`` and ``COUNTS`` cleared at fabric edge 2 to 7 after the
+       rise; 28 to 44 s
+   * - ``tests/unit/reset``, entry (``RESET ENTRY PASS``)
+     - ``reset_sync`` with the seed intake and four stub intakes, a beat
+       offered on every stream in every cycle, ``core_rst_n`` dropped six
+       times at six phases of the cycle for ten cycles: every ready is low
+       in every cycle with the internal reset in force, and the readies
+       rise at edge 4 after the rise
+     - pass
+   * - ``tests/unit/reset``, idle (``RESET UNIT PASS``)
+     - ``kalman_worker`` from 32 random starts, with the capture turn of
+       the crossbar, no node issued and random data on the issue bus, its
+       assertions on from edge 4 after ``core_rst_n`` rises for 200 cycles,
+       then 64 turns with 39 nodes compared with the model; every
+       qualified assertion must have been armed
+     - 32 of 32 starts, each arming ``index_one_hot`` 78 times,
+       ``shift_copies_agree`` 78 and ``failed_copies_agree`` 39; about 26 s
+       for both reset tests
+
+Each test was seen to fail on the RTL of commit b1ce4a1, run through the
+RTL folder argument. The crossing test failed 463 of 896 runs: the core
+set ``config_valid`` with the fabric's power-up ``transmit`` before the
+fabric's reset had ended (scenarios 1 to 3), and ``APPLIED`` read valid
+with a random record while the core clock was idle (4 and 5). The entry
+test failed at edge 4 after every fall, with every ready high while the
+internal reset was in force, and the idle test failed 15 of 32 starts on
+``shift_copies_agree``, 5 to 9 edges after the assertions were switched
+on. The idle test does not fail in every start on that RTL, because in
+the other starts the power-up values that reach the shift steps happen
+to agree and decode to one-hot steps.
+These are unit tests. The top-level case of the faults, events offered
+from the first cycle with the fabric's reset held 200 to 600 cycles, is
+not run as a test of its own.
+
 Scan shift flush
 ----------------
 
