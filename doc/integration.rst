@@ -17,7 +17,10 @@ of the second outline (196.56 x 294.84 um), from its floorplan. The
 timing, power and scan figures come from flow run 14, the RTL of commit
 917fc0b routed in that outline, where a table names it. ``signoff`` gives
 SIGNOFF PASS on run 14, and every check of the project's own passes
-there.
+there. The RTL of commit e6a87bf changes the reset and crossing logic
+(section Resets) and adds five ``core_clk`` and two ``fabric_clk`` scan
+flops. Its layout has not been signed off, so the figures below are run
+14's until a signed-off run replaces them.
 
 Column and channels
 -------------------

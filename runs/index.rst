@@ -159,3 +159,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router, 0 in the kit's deck
      - 32,263 with the SRAMs, routed (58.1%)
      - 14_outline_53.rst
+   * - 15
+     - e6a87bf
+     - finishing, in the second outline by ``make eco`` in a clean clone, stopped at the start of the ECO stage; views, ``signoff`` and the own checks not run
+     - +31.0 (after global routing's repair)
+     - 0 (after global routing's repair)
+     - +4.4 (after global routing's repair)
+     - 0 at global route
+     - 0 in the router
+     - 32,327 with the SRAMs, routed (58%)
+     - 15_reset_crossing.rst

@@ -17,25 +17,39 @@ files on the east edge.
 
 ## Status
 
-**Signed off: release 2.0, SIGNOFF PASS.** Flow run 14 built the RTL of
-commit 917fc0b in the outline of 196.56 x 294.84 um by `make signoff` in
-a clean clone. Its first `make signoff` (flow of commit ef1d283) failed
-only on the record check, since `runs/signoff.csv` still held run 13's
-die and core areas. Once those were renewed, `make signoff` in the same
-clone at commit 45d6239, with every stage up to date by its content
-stamps, gave SIGNOFF PASS (31 checks passed; frozen, antenna and levels
-not applicable), every own check passed (four-state reset, AHB-Lite
-power-up, scan flush, clock tree, layout with the starting and routed
-utilization, LEF, models), and `make` exited 0. `signoff/pending` is
-empty. `signoff run --record` on the same database renewed
-`runs/signoff.csv` (commit 32f37e8), and `signoff run --release` at commit
-c22e08d gave SIGNOFF PASS.
+**Not signed off at the head of main.** Commit e6a87bf mends three faults
+of the reset and crossing logic found at the ports: the core could fit
+events with a configuration that the fabric never held when it left reset
+before the fabric, the stream readies let a beat move at edge 4 after
+`core_rst_n` fell, and two datapath assertions failed on an idle block
+after a power-up reset. Its unit tests (`make crossing`, `make
+reset-units`) pass, and `.ci/run` in a clean clone at commit f50a284
+passed, with `signoff`'s design, bench, coverage and mutants groups. Flow run 15 builds that RTL in the same outline and reached the
+finished, routed design (0 router violations, 58% utilization); its ECO
+stage, views and `signoff` have not run, so no
+layout of the mended RTL is signed off yet. The record is
+`runs/15_reset_crossing.rst`.
+
+**Last sign-off: release 2.0, SIGNOFF PASS, on the RTL before the mends.**
+Flow run 14 built the RTL of commit 917fc0b in the outline of 196.56 x
+294.84 um by `make signoff` in a clean clone. Its first `make signoff`
+(flow of commit ef1d283) failed only on the record check, since
+`runs/signoff.csv` still held run 13's die and core areas. Once those
+were renewed, `make signoff` in the same clone at commit 45d6239, with
+every stage up to date by its content stamps, gave SIGNOFF PASS (31
+checks passed; frozen, antenna and levels not applicable), every own
+check passed (four-state reset, AHB-Lite power-up, scan flush, clock
+tree, layout with the starting and routed utilization, LEF, models), and
+`make` exited 0. `signoff/pending` is empty. `signoff run --record` on
+the same database renewed `runs/signoff.csv` (commit 32f37e8), and
+`signoff run --release` at commit c22e08d gave SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure is from flow run 14 (RTL of commit 917fc0b, flow of commit
-ef1d283, `make signoff` in a clean clone at commit 45d6239, record of run
-14) unless the row names another source.
+Every figure is from flow run 14 (RTL of commit 917fc0b, before the
+reset and crossing mends; flow of commit ef1d283, `make signoff` in a
+clean clone at commit 45d6239, record of run 14) unless the row names
+another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,7 +82,8 @@ A fresh clone holds no tags, so releases are named by commit.
   (196.56 x 294.84 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty
   models and SDCs are in `views/`. To rebuild it, run `make signoff` in a
-  clean clone at that commit.
+  clean clone at that commit. Its RTL has the three reset and crossing
+  faults that commit e6a87bf mends (section Status).
 - **Release 1.1**, commit 422c2d4: flow run 13 in the first outline
   (185.76 x 278.64 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 29 checks), with the routed utilization of 65.1% left open
@@ -107,9 +122,30 @@ Closed:
   sign-off configuration, so that every `signoff` run shows each of them
   failing on its bad input;
 - the integration notes give run 14's outline, pins, bands, feed rows,
-  clock latency, marker legs, scan chains, IR drop and model agreement.
+  clock latency, marker legs, scan chains, IR drop and model agreement;
+- the mends of the reset and crossing faults in the RTL (commit e6a87bf),
+  with a unit test of each that fails on the RTL before them and passes
+  on the mended RTL, in `make ci` and in the own checks of `make
+  signoff`, and the documents that give the new reset edges and the
+  crossing's wait for the other side's reset.
 
 Open:
+- the layout and sign-off of the mended RTL: flow run 15 reached
+  the finished, routed design, and its ECO stage, views, `signoff` and own checks
+  have not run; the figures of this README and of the integration notes
+  are run 14's, on the RTL before the mends, and `views/` holds run 14's
+  views;
+- after a core reset alone the core can take a transfer on a synchronized
+  request up to two cycles old, in the cycle in which the fabric reloads
+  its transmit register, since the reset clears the core's acknowledge; a
+  configuration written just before could then be copied torn until the
+  next transfer a few cycles later; RTL simulation cannot show it, and it
+  is older than the mends;
+- the core's wait of 15 cycles after it sees `fabric_rst_n` rise covers
+  the fabric's reset at its rated 4.0 ns period, and would be too short
+  for a `fabric_clk` period above about 7.5 ns;
+- the top-level case of the configuration fault (events offered from the
+  first cycle while the fabric's reset is held) is not a test of its own;
 - the third screen bound is confirmed by measurement, not derived (review
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
@@ -133,7 +169,8 @@ Verilator, Icarus Verilog 13, KLayout, rumur, Python 3 with pytest, and
 jemalloc (Debian package libjemalloc2), which the routing stages load.
 
 The test command is `make ci`. It runs the model's checks, the four-state
-reset check, the AHB-Lite slave from random power-up states, `signoff` lock, design, bench, coverage and mutants, the flow
+reset check, the AHB-Lite slave from random power-up states, the reset and
+crossing unit tests, `signoff` lock, design, bench, coverage and mutants, the flow
 through global placement, `signoff --early` on the placed database and
 the floorplan and scan checks.
 
@@ -143,6 +180,8 @@ the floorplan and scan checks.
 | `make cases` | writes the testbench cases from the reference model |
 | `make model` | runs the Murphi models, the message model at two sizes, and their planted faults (about eight minutes) |
 | `make xcheck` | the four-state reset check (under a minute) |
+| `make crossing` | the configuration crossing between its two reset synchronizers from random power-up states, in every order of the two resets, in Verilator (under a minute) |
+| `make reset-units` | the stream readies at reset entry, and an idle worker's assertions after a power-up reset, from random power-up states in Verilator (under a minute) |
 | `make ahb-powerup` | the AHB-Lite slave and its reset synchronizer from 1,024 random power-up states in Verilator (under a minute) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, in `build/flow`; a stage is rebuilt when the content of its inputs changes |
 | `make power-sources` | writes the feed points of `signoff/snowdrop_kfs.power.toml` from the floorplan's grid |
@@ -162,7 +201,9 @@ the ECO repair 5 and 5 and its routing 29 and 34 in rounds one and two,
 the views 6, and `signoff` on eight jobs 58 with the own checks
 beside it. The routing stages stop unless memory and swap together hold
 52 GB; on a machine with 47 GB, add swap before routing. The machines of
-flow runs 12 and 13 were about three times slower.
+flow runs 12 and 13 were about three times slower, and that of run 15
+about twice as slow (synthesis 10 minutes, detailed routing 131 with up
+to 49.0 GB).
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
