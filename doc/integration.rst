@@ -328,7 +328,8 @@ ports are in the interface description, section Reset.
 Scan
 ----
 
-Every flop except the first stages of the six synchronizers is on one of
+Every flop except the first stages of the synchronizers (six in run 14,
+eight in the RTL of commit e6a87bf) is on one of
 16 scan chains. No chain mixes the two clocks, so no chain needs a lockup
 latch inside the block. ``scan_enable`` selects the scan inputs of the
 flops and is also the test enable of the clock gates, so all gated clocks
