@@ -161,11 +161,11 @@ tree). A dash marks a stage that the run did not reach.
      - 14_outline_53.rst
    * - 15
      - e6a87bf
-     - finishing, in the second outline by ``make eco`` in a clean clone, stopped at the start of the ECO stage; views, ``signoff`` and the own checks not run
-     - +31.0 (after global routing's repair)
-     - 0 (after global routing's repair)
-     - +4.4 (after global routing's repair)
+     - sign-off of the reset and crossing mends in the second outline, by ``make eco`` in a clean clone (stopped after finishing, then both ECO rounds), views, and ``make signoff`` at 42c57bf with the own checks; every check of ``signoff`` but ``record`` passes, which fails on the endpoints under the exceptions (844, 828 recorded); every own check passes
+     - +11.6 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - +5.0 at FF (sign-off, extracted)
      - 0 at global route
-     - 0 in the router
-     - 32,327 with the SRAMs, routed (58%)
+     - 0 in the router, 0 in the kit's deck
+     - 32,234 with the SRAMs, routed (58.0%)
      - 15_reset_crossing.rst
