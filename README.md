@@ -10,69 +10,74 @@ are stacked north to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 14 after its ECO stage: the
+The picture is the routed design of flow run 15 after its ECO stage: the
 stub banks in the west column, the seed queue and parked store in the
 centre band, both with their pins west, and the reorder buffer's register
 files on the east edge.
 
 ## Status
 
-**Not signed off at the head of main.** Commit e6a87bf mends three faults
-of the reset and crossing logic found at the ports: the core could fit
-events with a configuration that the fabric never held when it left reset
-before the fabric, the stream readies let a beat move at edge 4 after
+**Not signed off at the head of main: flow run 15 fails only
+`signoff`'s record check.** Flow run 15 builds the RTL of commit e6a87bf
+in the outline of 196.56 x 294.84 um. That RTL mends three faults of the
+reset and crossing logic found at the ports: the core could fit events
+with a configuration that the fabric never held when it left reset before
+the fabric, the stream readies let a beat move at edge 4 after
 `core_rst_n` fell, and two datapath assertions failed on an idle block
-after a power-up reset. Its unit tests (`make crossing`, `make
-reset-units`) pass, and `.ci/run` in a clean clone at commit f50a284
-passed, with `signoff`'s design, bench, coverage and mutants groups. Flow run 15 builds that RTL in the same outline and reached the
-finished, routed design (0 router violations, 58% utilization); its ECO
-stage, views and `signoff` have not run, so no
-layout of the mended RTL is signed off yet. The record is
-`runs/15_reset_crossing.rst`.
+after a power-up reset. In a clean clone, `make eco` ran the flow (at
+commit e6a87bf up to the finishing stage, and at commit 0740172 for the
+ECO stage's two rounds; no flow input changed between them), `make
+release-views` gave commit 42c57bf, and `make signoff` at that commit
+found every stage up to date by its content stamps and ran `signoff`
+with the own checks beside it and the view checks after it.
+`signoff` gave SIGNOFF FAIL with 30 checks passed (frozen, antenna and
+levels not applicable) and one failed: `record`, on one figure, the
+endpoints under the 14 timing exceptions (844, against 828 in
+`runs/signoff.csv` from run 14). The mended RTL moves that figure, and
+`runs/signoff.csv` has not yet been renewed by `signoff run --record`.
+Every own check passed (four-state reset, AHB-Lite power-up,
+configuration crossing, reset units, scan flush, clock tree, layout with
+the starting and routed utilization, LEF, models), and `make
+signoff` exited with status 2, for `signoff`'s verdict on the record check
+alone.
+`signoff/pending` is empty. The record is `runs/15_reset_crossing.rst`.
 
-**Last sign-off: release 2.0, SIGNOFF PASS, on the RTL before the mends.**
-Flow run 14 built the RTL of commit 917fc0b in the outline of 196.56 x
-294.84 um by `make signoff` in a clean clone. Its first `make signoff`
-(flow of commit ef1d283) failed only on the record check, since
-`runs/signoff.csv` still held run 13's die and core areas. Once those
-were renewed, `make signoff` in the same clone at commit 45d6239, with
-every stage up to date by its content stamps, gave SIGNOFF PASS (31
-checks passed; frozen, antenna and levels not applicable), every own
-check passed (four-state reset, AHB-Lite power-up, scan flush, clock
-tree, layout with the starting and routed utilization, LEF, models), and
-`make` exited 0. `signoff/pending` is empty. `signoff run --record` on
-the same database renewed `runs/signoff.csv` (commit 32f37e8), and
-`signoff run --release` at commit c22e08d gave SIGNOFF PASS.
+Open to close the sign-off of the mended RTL: renew `runs/signoff.csv`
+with `signoff run --record` on run 15's database, and run `make signoff`
+again (every stage and view stays up to date by its stamps). No release
+holds the mended RTL yet. Release 2.0 (flow run 14) has the three
+faults.
 
 ## Targets and results
 
-Every figure is from flow run 14 (RTL of commit 917fc0b, before the
-reset and crossing mends; flow of commit ef1d283, `make signoff` in a
-clean clone at commit 45d6239, record of run 14) unless the row names
-another source.
+Every figure is from flow run 15 (RTL of commit e6a87bf, `make signoff`
+in a clean clone at commit 42c57bf, record of run 15) unless the row
+names another source. Every check that gave these figures passed; only
+the record check failed (section Status).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, worst-case events | one every 432 cycles | 355 cycles | `signoff` bench |
-| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9, `screen_mixed` 426.5 | bench and `tests/regions/run.sh`, commit 4f5a00a (only the AHB-Lite slave has changed since) |
+| Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9, `screen_mixed` 426.5 | bench and `tests/regions/run.sh`, commit 4f5a00a; not run again on the mended RTL, whose changes act only at reset |
 | Bench, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level runs on the synthesized and the final netlist, from three random starts and all ones | `signoff` bench and gatesim |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 99.8%; 26 of 30 and 18 of 20 mutants caught | `signoff` coverage and mutants |
-| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +15.5 ps at SS (a stub screen clock gate's enable), +211.8 ps at TT, +308.0 ps at FF, extracted | `signoff` slack |
-| Hold | slack >= 0 at FF | +5.0 ps at FF (+22.6 ps at SS, +11.0 ps at TT), in both modes, extracted | `signoff` slack |
-| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF; clock slew 29.3 ps at TT; port skew 26.0 ps at SS | `signoff` electrical and clocks |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 295.8 / 53.4 ps, TT 238.0 / 42.8 ps, FF 209.9 / 38.9 ps, extracted, over 27,125 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
-| Cells | about 50,000 planned, 145,000 corrected | 150,852 after synthesis (150,844 in `signoff` size); 156,734 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
-| Outline | 1.5 : 1 at 53% starting utilization | 196.56 x 294.84 um (57,954 um2); starting 53.3%, placed 55%, routed 58.1% against the project's 60% | `scripts/check_floorplan.py`, placement report, `scripts/check_layout.py` |
-| SLVT share | at most 32% | 17.9% of 156,734 routed cells | `scripts/check_layout.py` |
+| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +11.6 ps at SS (a stub screen lane's `tanl` register), +235.6 ps at TT, +329.2 ps at FF, extracted | `signoff` slack |
+| Hold | slack >= 0 at FF | +5.0 ps at FF (+23.6 ps at SS, +11.5 ps at TT), in both modes, extracted | `signoff` slack |
+| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF; clock slew 28.6 ps at TT; port skew 24.1 ps at SS | `signoff` electrical and clocks |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 297.9 / 51.1 ps, TT 237.5 / 38.9 ps, FF 207.1 / 34.0 ps, extracted, over 27,131 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
+| Cells | about 50,000 planned, 145,000 corrected | 150,670 after synthesis (150,662 in `signoff` size); 156,500 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
+| Outline | 1.5 : 1 at 53% starting utilization | 196.56 x 294.84 um (57,954 um2); starting 53.3%, placed 55%, routed 58.0% against the project's 60% | `scripts/check_floorplan.py`, placement report, `scripts/check_layout.py` |
+| SLVT share | at most 32% | 17.5% of 156,500 routed cells | `scripts/check_layout.py` |
 | M7 reservation | a third of the tracks clear | 64 bands, no wire in any band, and every band open in the LEF abstract | `scripts/check_layout.py`, `scripts/check_lef.py` |
 | IR drop | 3% per rail | 1.36% (9.5 mV) on the worst rail, at 125.4 mW on the workload; an estimate, since the SRAM power is the specification's figure | `signoff` ir and power |
 | Routing, DRC, LVS | clean | 0 global-route overflow; 0 router violations after each routing; DRC 0 in the deck's 120 windows of 600; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `signoff` routing, drc and lvs |
-| Scan, reset, AHB-Lite power-up | every chain shifts; no control output unknown | 16 of 16 chains flushed (27,487 scan flops, the 48 spare flops among them); four-state reset check and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make ahb-powerup` |
-| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 2.9 ps at worst over 559 ports (`stub1_data[27]` hold) | `scripts/check_models.py` |
+| Scan, reset, crossing, AHB-Lite power-up | every chain shifts; no control output unknown; no transfer taken before the other side's reset | 16 of 16 chains flushed (27,494 scan flops, the 48 spare flops among them); four-state reset check, the configuration crossing from random power-up states (896 of 896 runs), the reset units (readies at six reset entries, an idle worker from 32 power-up states) and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make crossing`, `make reset-units`, `make ahb-powerup` |
+| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.5 ps, TT 3.0 ps, FF 2.6 ps at worst over 559 ports (`stub1_data[29]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
-c22e08d and ab73c65 (exit 0); the commit after ab73c65 changes only the
-README.
+f50a284, 6bcfc3c and 0740172 (exit 0). The commits after 0740172 change
+only `views/`, the documents, `runs/` and the picture, and were not run
+in CI before they were committed.
 
 ## Releases
 
@@ -109,11 +114,12 @@ Closed:
   cases O1 to O8, each fixed or answered in the design review record),
   288 spare cells in 24 clusters, and the starting utilization held by
   `scripts/check_floorplan.py` and `scripts/check_layout.py`;
-- the routed utilization within the project's 60% (58.1% in run 14), so
+- the routed utilization within the project's 60% (58.0% in run 15), so
   `signoff/pending` is empty;
 - the ECO stage in two rounds; the delay cells' setup check keeps 41 ps
   for their routing, and round one's routing kept setup at SS positive
-  (+15.3 ps, against -25.8 ps in run 13);
+  (+11.6 ps on the flow's extracted timer in run 15, against -25.8 ps in
+  run 13);
 - the hand-off views, rebuilt by `make views`, with the LEF and model
   checks; the LEF, the three Liberty models and the two SDCs are
   committed in `views/` (`make release-views`) and `signoff` checks that
@@ -121,20 +127,27 @@ Closed:
 - faults of the own starting-utilization, LEF and model checks in the
   sign-off configuration, so that every `signoff` run shows each of them
   failing on its bad input;
-- the integration notes give run 14's outline, pins, bands, feed rows,
-  clock latency, marker legs, scan chains, IR drop and model agreement;
+- the integration notes give the outline, pins, bands and feed rows of
+  the second outline, and run 15's clock latency, marker legs, scan
+  chains, IR drop, model agreement and flat column timing;
 - the mends of the reset and crossing faults in the RTL (commit e6a87bf),
   with a unit test of each that fails on the RTL before them and passes
   on the mended RTL, in `make ci` and in the own checks of `make
   signoff`, and the documents that give the new reset edges and the
-  crossing's wait for the other side's reset.
+  crossing's wait for the other side's reset; flow run 15 lays out the
+  mended RTL, and every check of `signoff` but the record, and every own
+  check, passes on it.
 
 Open:
-- the layout and sign-off of the mended RTL: flow run 15 reached
-  the finished, routed design, and its ECO stage, views, `signoff` and own checks
-  have not run; the figures of this README and of the integration notes
-  are run 14's, on the RTL before the mends, and `views/` holds run 14's
-  views;
+- the sign-off of the mended RTL: `signoff`'s record check fails on
+  flow run 15 (844 endpoints under the timing exceptions, 828 recorded),
+  until `runs/signoff.csv` is renewed by `signoff run --record` and
+  `make signoff` is run again; which 16 endpoints came under the
+  exceptions was not traced; no release holds the mended RTL, so
+  release 2.0, with the three faults, is the last release;
+- ECO round one's routing in run 15 stopped twice on a pin without an
+  access point (DRT-1231) on a net it had not changed, and took 137
+  minutes in three attempts where run 14's took 29 in one;
 - after a core reset alone the core can take a transfer on a synchronized
   request up to two cycles old, in the cycle in which the fabric reloads
   its transmit register, since the reset clears the core's acknowledge; a
@@ -152,9 +165,9 @@ Open:
   432 cycles by 0.1 cycles;
 - hold at FF has +5.0 ps inside the block, the ECO's margin; flat timing
   of a column of nine instances (`make column-timing`, ideal and equal
-  clocks at the pins, no channel wire) reads the same +4.98 ps inside
-  each, but flat timing with the chip's clock tree and channel wires has
-  not been run;
+  clocks at the pins, no channel wire) reads +5.03 ps inside each on run
+  15's views, but flat timing with the chip's clock tree and channel
+  wires has not been run;
 - the column pitch of 345.6 um in the integration notes has not been
   tried in a chip layout;
 - the resizer's closing message undercounts hold buffers (36 in ECO round
@@ -203,7 +216,8 @@ beside it. The routing stages stop unless memory and swap together hold
 52 GB; on a machine with 47 GB, add swap before routing. The machines of
 flow runs 12 and 13 were about three times slower, and that of run 15
 about twice as slow (synthesis 10 minutes, detailed routing 131 with up
-to 49.0 GB).
+to 49.0 GB, the ECO repair 9 and 8 and its routing 137, in three
+attempts, and 61, the views 8, and `signoff` about 93).
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
