@@ -69,12 +69,13 @@ module config_sync (
     .q(request_seen)
   );
 
-  // Watch the fabric reset port from the core
+  // Watch the fabric reset port from the core, and wait after either reset
   // request and transmit hold power-up or shifted values until the fabric's own reset has acted, which can be up to
-  // two fabric_clk edges after its port rises. The core takes nothing while it sees the port low and for 15 cycles
-  // after it sees it rise.
+  // two fabric_clk edges after its port rises. The core's reset clears acknowledge, and the fabric can still toggle
+  // request in answer to the acknowledge from before that reset until it has seen the cleared one. The core takes
+  // nothing while it sees fabric_rst_n low or is in reset, nor for 31 core_clk cycles after either.
   logic       fabric_released;
-  logic [3:0] fabric_settle;
+  logic [4:0] settle;
 
   sync_cell u_fabric_reset_sync (
     .clk(core_clk),
@@ -83,28 +84,39 @@ module config_sync (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!fabric_released) begin
-      fabric_settle <= 4'hf;
-    end else if (fabric_settle != 4'h0) begin
-      fabric_settle <= fabric_settle - 4'h1;
+    if (rst || !fabric_released) begin
+      settle <= 5'h1f;
+    end else if (settle != 5'h00) begin
+      settle <= settle - 5'h01;
     end
   end
 
-  assign take = !rst && fabric_released && fabric_settle == 4'h0 && request_seen != acknowledge;
+  assign take = !rst && fabric_released && settle == 5'h00 && request_seen != acknowledge;
+
+  // Acknowledge the first transfer after the core's reset without taking it
+  // The reset clears acknowledge but not the fabric's request, so the first transfer that the core sees after the
+  // wait can hold a transmit that the fabric loaded before the reset, or when its own reset ended. The fabric loads
+  // transmit afresh when it sees that acknowledge, and the core takes the copy from the next transfer.
+  logic taken_once;
+  logic load;
+
+  assign load = take && taken_once;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       acknowledge <= 1'b0;
+      taken_once <= 1'b0;
       config_valid <= 1'b0;
     end else if (take) begin
       acknowledge <= request_seen;
-      config_valid <= 1'b1;
+      taken_once <= 1'b1;
+      config_valid <= taken_once;
     end
   end
 
   clock_gate u_take_gate (
     .clk(core_clk),
-    .enable(take),
+    .enable(load),
     .test_enable(scan_enable),
     .gated_clk(take_clock)
   );
@@ -197,17 +209,27 @@ module config_sync (
 
   assign accept = !fabric_rst && core_released && core_settled && status_request_seen != status_acknowledge;
 
+  // Acknowledge the first record after the fabric's reset without showing it
+  // The reset clears status_acknowledge but not the core's status_request, so the first record that the fabric sees
+  // can be one that the core loaded before the reset. The core loads status afresh when it sees that acknowledge.
+  logic accepted_once;
+  logic show;
+
+  assign show = accept && accepted_once;
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       status_acknowledge <= 1'b0;
+      accepted_once <= 1'b0;
     end else if (accept) begin
       status_acknowledge <= status_request_seen;
+      accepted_once <= 1'b1;
     end
   end
 
   clock_gate u_accept_gate (
     .clk(fabric_clk),
-    .enable(fabric_rst || accept),
+    .enable(fabric_rst || show),
     .test_enable(scan_enable),
     .gated_clk(accept_clock)
   );

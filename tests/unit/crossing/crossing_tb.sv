@@ -26,6 +26,7 @@ module crossing_tb;
   logic         applied_valid;
   logic [7:0]   applied_generation;
   logic [7:0]   applied_event;
+  logic         mismatch = 1'b0;
 
   int scenario = 1;
   int phase = 0;
@@ -65,7 +66,7 @@ module crossing_tb;
     .applied_valid(applied_valid),
     .applied_generation(applied_generation),
     .applied_event(applied_event),
-    .mismatch(1'b0),
+    .mismatch(mismatch),
     .stub_drop(4'd0),
     .seed_drop(1'b0),
     .window_drop(4'd0)
@@ -138,6 +139,11 @@ module crossing_tb;
   int      rise_fabric_edge = 0;
   bit      core_low = 1'b0;
   bit      core_rose = 1'b0;
+  bit      written_before_release = 1'b0;
+  bit      fabric_low = 1'b0;
+  bit      fabric_rose = 1'b0;
+  int      fabric_rise_edge = 0;
+  logic [31:0] counts_now;
 
   always @(posedge core_clk) begin
     core_edge++;
@@ -155,8 +161,8 @@ module crossing_tb;
     end
   end
 
-  // Status words that the core presented after its reset
-  bit presented[logic [16:0]];
+  // Status records that the core presented after its reset, with its counts
+  bit presented[logic [48:0]];
 
   function automatic bit allowed(input logic [151:0] value);
     return (value === RESET_CONFIG && !written_taken) || (value === WRITTEN_CONFIG && written);
@@ -186,13 +192,17 @@ module crossing_tb;
           valid_seen = 1'b1;
           $display("[%0.4f ns] config_valid rises %0d core cycles after the core reset ended, config_out %s",
                    $realtime, core_edge - reset_end_edge, shown);
-          if (bounded && core_edge - reset_end_edge > 16) begin
-            fail($sformatf("fresh copy %0d core cycles after the core reset ended, more than 16",
+          if (bounded && core_edge - reset_end_edge > 52) begin
+            fail($sformatf("fresh copy %0d core cycles after the core reset ended, more than 52",
                            core_edge - reset_end_edge));
           end
         end
         if (config_out === WRITTEN_CONFIG) begin
           written_taken = 1'b1;
+        end
+        if (written_before_release && config_out !== WRITTEN_CONFIG) begin
+          fail($sformatf("config_out %h after a core reset that ended ten or more fabric cycles after the write",
+                         config_out));
         end
       end else if (valid_seen) begin
         fail("config_valid fell without a core reset");
@@ -209,7 +219,8 @@ module crossing_tb;
       $display("[%0.4f ns] core internal reset ends", $realtime);
     end
     if (core_reset_acted && rst === 1'b0) begin
-      presented[{applied_valid, applied_event, applied_generation}] = 1'b1;
+      presented[{applied_valid, applied_event, applied_generation, dut.window_count, dut.seed_count, dut.stub_count,
+                 dut.mismatch_count}] = 1'b1;
     end
     last_rst = rst;
   end
@@ -223,8 +234,7 @@ module crossing_tb;
 
   always @(negedge fabric_clk) begin
     if (fabric_reset_acted) begin
-      if (!(applied_out === 17'd0 && counts_out === 32'd0)
-          && !(counts_out === 32'd0 && presented.exists(applied_out))) begin
+      if (!(applied_out === 17'd0 && counts_out === 32'd0) && !presented.exists({applied_out, counts_out})) begin
         fail($sformatf("applied_out %05h counts_out %08h were never presented by the core after its reset",
                        applied_out, counts_out));
       end
@@ -261,6 +271,13 @@ module crossing_tb;
     end
     if (fabric_rst === 1'b1 && fabric_edge >= 3) begin
       fabric_reset_acted = 1'b1;
+    end
+
+    // After a fabric reset alone, a record shown is 0 or the core's counts, which stopped changing well before the
+    // rise
+    if (fabric_rose && counts_out !== 32'd0 && counts_out !== counts_now) begin
+      fail($sformatf("counts_out %08h at fabric edge %0d after fabric_rst_n rose, the core counts %08h", counts_out,
+                     fabric_edge - fabric_rise_edge, counts_now));
     end
   end
 
@@ -410,6 +427,114 @@ module crossing_tb;
     repeat (60) @(posedge fabric_clk);
   endtask
 
+  // Write the configuration as a bus write would
+  task automatic write();
+    @(posedge fabric_clk);
+    #(0.3);
+    write_config = 1'b1;
+    written = 1'b1;
+    @(posedge fabric_clk);
+    #(0.3);
+    write_config = 1'b0;
+    $display("[%0.4f ns] configuration written", $realtime);
+  endtask
+
+  // Count mismatches in the core, one a cycle apart
+  task automatic count_mismatches(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+      #(0.1);
+      mismatch = 1'b1;
+      @(posedge core_clk);
+      #(0.1);
+      mismatch = 1'b0;
+    end
+  endtask
+
+  task automatic fabric_first_write();
+    int write_gap = 2 + $urandom % 4;
+    int release_gap = 10 + $urandom % 41;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    release_fabric(5);
+    repeat (write_gap) @(posedge fabric_clk);
+    write();
+    repeat (release_gap) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    core_rst_n = 1'b1;
+    written_before_release = 1'b1;
+    $display("[%0.4f ns] core_rst_n rises %0d fabric cycles after the write", $realtime, release_gap);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  task automatic core_reset_write();
+    int core_edges = 2 + $urandom % 3;
+    int fabric_edges = 2 + $urandom % 4;
+    int write_delay = 2 + $urandom % 20;
+    int release_gap = 10 + $urandom % 41;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    fork
+      release_core(core_edges);
+      release_fabric(fabric_edges);
+    join
+    wait_config(RESET_CONFIG);
+    wait_applied();
+    repeat ($urandom % 40) @(posedge core_clk);
+    #(between(CORE_PERIOD));
+    core_rst_n = 1'b0;
+    $display("[%0.4f ns] core_rst_n falls", $realtime);
+    repeat (write_delay) @(posedge core_clk);
+    write();
+    repeat (release_gap) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    core_rst_n = 1'b1;
+    written_before_release = 1'b1;
+    $display("[%0.4f ns] core_rst_n rises %0d fabric cycles after the write", $realtime, release_gap);
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
+  task automatic fabric_reset_counts();
+    int core_edges = 2 + $urandom % 3;
+    int fabric_edges = 2 + $urandom % 4;
+    int low = 80 + $urandom % 41;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    fork
+      release_core(core_edges);
+      release_fabric(fabric_edges);
+    join
+    wait_applied();
+    count_mismatches(2);
+    repeat (20) @(posedge fabric_clk);
+    if (counts_out !== 32'd2) begin
+      fail($sformatf("counts_out %08h before the fabric reset, 2 mismatches counted", counts_out));
+    end
+    repeat ($urandom % 8) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    fabric_rst_n = 1'b0;
+    $display("[%0.4f ns] fabric_rst_n falls for %0d fabric edges", $realtime, low);
+    repeat (10) @(posedge fabric_clk);
+    count_mismatches(5);
+    counts_now = 32'd7;
+    repeat (low - 10) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    fabric_rst_n = 1'b1;
+    fabric_rose = 1'b1;
+    fabric_rise_edge = fabric_edge;
+    $display("[%0.4f ns] fabric_rst_n rises", $realtime);
+    repeat (60) @(posedge fabric_clk);
+    if (counts_out !== 32'd7) begin
+      fail($sformatf("counts_out %08h at the end, the core counts 7", counts_out));
+    end
+  endtask
+
   // Watchdog
   initial begin
     #(10000.0);
@@ -434,6 +559,9 @@ module crossing_tb;
       3: both_short();
       4: core_clock_late();
       5: core_reset_alone();
+      6: fabric_first_write();
+      7: core_reset_write();
+      8: fabric_reset_counts();
       default: fail($sformatf("unknown +scenario=%0d", scenario));
     endcase
 
