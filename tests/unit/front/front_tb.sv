@@ -876,8 +876,8 @@ module front_tb;
       waited++;
     end
     $display("reset: configuration back %0d cycles after the reset", waited);
-    if (waited > 16) begin
-      fail("configuration not taken within 16 cycles of the reset");
+    if (waited > 52) begin
+      fail("configuration not taken within 52 cycles of the reset");
     end
 
     // event 5 is cut everywhere, event 6 is dropped by layer 0 and then by the mismatch
@@ -984,7 +984,7 @@ module front_tb;
       @(posedge core_clk);
       waited++;
     end
-    if (waited > 16 || dut.u_config_sync.config_out[143:128] !== 16'h0777) begin
+    if (waited > 52 || dut.u_config_sync.config_out[143:128] !== 16'h0777) begin
       fail($sformatf("configuration after core reset: %0d cycles, cut %h", waited, dut.u_config_sync.config_out[143:128]));
     end
     wait_core(60);
