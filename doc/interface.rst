@@ -405,7 +405,9 @@ Where requests meet
        admitted. The first event with a new generation is reported in
        ``APPLIED``. Writes between two transfers are merged. An event whose
        five delimiters all move ten or more ``fabric_clk`` cycles after the
-       data phase of a write uses that write or a later one.
+       data phase of a write uses that write or a later one, unless
+       ``fabric_rst_n`` falls less than ten ``fabric_clk`` cycles after that
+       data phase.
    * - stub bank of a layer
      - an update read, a screen read and an intake write in one cycle
      - The update read is served, then the screen read, then the write.
