@@ -1099,12 +1099,16 @@ the same way. Both crossings use ``sync_cell``, and the request,
 acknowledge and received registers of each side are cleared by that
 side's reset, so a reset of either side alone ends with the core holding
 the fabric's current values. Each side also synchronizes the other side's
-reset port and takes nothing while it sees that port low, nor for 15 core
+reset port and takes nothing while it sees that port low, nor for 31 core
 cycles (one fabric cycle on the status side) after it sees it rise, so
 neither side loads a request or bus that the other side's reset has not
-yet cleared. After a core reset the core takes a fresh
-copy within 16 cycles of the end of the reset, and admits no event before
-it has one.
+yet cleared. The core also waits 31 cycles after its own reset. The first
+transfer that a side receives after its own reset (the core's take, the
+fabric's accept) only sets the acknowledge, since its bus can be one that
+the other side loaded before that reset; the bus of the next transfer is
+loaded. After a core reset the core takes a fresh copy within 52 cycles of
+the end of the reset (42 to 46 in the crossing test), and admits no event
+before it has one.
 
 Size
 ----

@@ -296,7 +296,7 @@ ports are in the interface description, section Reset.
    * - ``core_rst_n``
      - ``ahb_*``
      - Unaffected. The configuration is kept and copied to the core again
-       within 16 core cycles of the end of the reset. ``APPLIED`` and
+       within 52 core cycles of the end of the reset. ``APPLIED`` and
        ``COUNTS`` keep their values while ``core_rst_n`` is low and are
        cleared within ten ``fabric_clk`` cycles after it rises.
    * - ``core_rst_n``

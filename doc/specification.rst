@@ -101,7 +101,7 @@ or count that has a reset, and it is read only while that bit is set.
      - Each bus is loaded only under its toggle handshake, whose flops are
        reset, and only once the receiving side has seen the sending side's
        reset port high (see Configuration crossing). The core's copy is
-       reloaded within 16 cycles after a core reset, before any event is
+       reloaded within 52 cycles after a core reset, before any event is
        admitted.
 
 The address-phase registers are loaded from the bus only at an edge at
@@ -128,7 +128,7 @@ Core reset alone
 
 A reset of the core domain ends every event in flight and discards its
 seeds, stubs and tracks. The configuration held by the fabric domain is
-kept, and the core takes a fresh copy of it within 16 core cycles of the
+kept, and the core takes a fresh copy of it within 52 core cycles of the
 end of the reset, before it admits any event.
 
 The tracklet engines are not reset with the core, so after every core
@@ -524,19 +524,26 @@ repeat without end. The core loads the bus when the synchronized request
 differs from its acknowledge, and then sets the acknowledge to the
 request. The transmit register does not change while a transfer is
 pending. After a reset of either side alone, the request and acknowledge
-may disagree, and the next transfer simply completes, so the core always
-ends up with the fabric's current values, whatever the number of earlier
-transfers.
+may disagree, and the bus that the sending side loaded before that reset
+may be pending. The first transfer that the core sees after its own reset
+is therefore only acknowledged, and the core takes the bus of the next
+one, which the fabric loads when it sees that acknowledge. The status
+record returns in the same way, and the first one that the fabric sees
+after its own reset is only acknowledged. The core thus ends up with the
+fabric's current values, whatever the number of earlier transfers.
 
 Until a side's own reset has acted, its request and bus hold power-up or
 shifted values, so each side watches the other side's reset port through
-a synchronizer of its own. The core takes no transfer while it sees
-``fabric_rst_n`` low and for 15 ``core_clk`` cycles after it sees it rise,
-which covers the two ``fabric_clk`` edges that the fabric's reset may take
-to clear the request. The fabric takes no status record while it sees
-``core_rst_n`` low and for one ``fabric_clk`` cycle after it sees it rise.
-A core that leaves reset while the fabric is still in reset therefore
-admits no event until the fabric has sent its reset values.
+a synchronizer of its own. The core takes no transfer while it is in
+reset or sees ``fabric_rst_n`` low, nor for 31 ``core_clk`` cycles after
+either. After a fabric reset this covers the two ``fabric_clk`` edges that
+the fabric's reset may take to clear the request; after a core reset it
+lets every request that the fabric toggled for an acknowledge from before
+that reset reach the core first, so each take meets a fabric that waits
+for it. The fabric takes no status record while it sees ``core_rst_n`` low
+and for one ``fabric_clk`` cycle after it sees it rise. A core that leaves
+reset while the fabric is still in reset therefore admits no event until
+the fabric has sent its reset values.
 
 The core keeps two configuration banks, one for each event slot. When it
 admits an event it copies the latest received configuration into that

@@ -1167,16 +1167,23 @@ verdict all fail.
        reset 200 to 600 cycles before the fabric, the fabric clock starts
        late with its reset held 2 to 5 cycles, both ports low for two
        ``fabric_clk`` cycles and released together, the core clock idle
-       with ``core_rst_n`` low, and a core reset alone. ``config_valid``
-       stays low until the fabric's reset has ended, ``config_out`` holds
-       only values that the fabric held, ``APPLIED`` and ``COUNTS`` show
-       only records that the core presented after its reset, keep their
-       values while ``core_rst_n`` is low and are cleared within ten
-       ``fabric_clk`` cycles after it rises, and a core reset alone gets a
-       fresh copy within 16 cycles
-     - 896 of 896 runs; fresh copy 1 to 12 core cycles after the reset,
-       ``APPLIED`` and ``COUNTS`` cleared at fabric edge 2 to 7 after the
-       rise; 28 to 44 s
+       with ``core_rst_n`` low, a core reset alone, the fabric released
+       first and written 10 to 50 ``fabric_clk`` cycles before
+       ``core_rst_n`` rises, a core reset alone with a write 2 to 21 core
+       cycles after the fall and the rise 10 to 50 ``fabric_clk`` cycles
+       after the write, and a fabric reset alone of 80 to 120 cycles with
+       five mismatches counted in it. ``config_valid`` stays low until the
+       fabric's reset has ended, ``config_out`` holds only values that the
+       fabric held, and only the written one once a core reset has ended
+       ten or more ``fabric_clk`` cycles after the write; ``APPLIED`` and
+       ``COUNTS`` show only records that the core presented after its
+       reset, keep their values while ``core_rst_n`` is low, are cleared
+       within ten ``fabric_clk`` cycles after it rises, and after a fabric
+       reset alone show 0 or the core's count; a core reset alone gets a
+       fresh copy within 52 cycles
+     - 1,088 of 1,088 runs; fresh copy 42 to 46 core cycles after the
+       reset, ``APPLIED`` and ``COUNTS`` cleared at fabric edge 2 to 7
+       after the rise; about 40 s
    * - ``tests/unit/reset``, entry (``RESET ENTRY PASS``)
      - ``reset_sync`` with the seed intake and four stub intakes, a beat
        offered on every stream in every cycle, ``core_rst_n`` dropped six
@@ -1205,6 +1212,12 @@ internal reset was in force, and the idle test failed 15 of 32 starts on
 on. The idle test does not fail in every start on that RTL, because in
 the other starts the power-up values that reach the shift steps happen
 to agree and decode to one-hot steps.
+The three scenarios with writes and a fabric reset alone were seen to
+fail on the RTL of commit 7b0be82, whose core took the first transfer
+after its reset and whose fabric showed the first status record after its
+reset: the written configuration missed in 16 of 16 starts of the fabric
+released first and 13 of 16 of the core reset alone, and ``COUNTS`` showed
+the record from before the fabric reset in 16 of 16 starts.
 These are unit tests. The top-level case of the faults, events offered
 from the first cycle with the fabric's reset held 200 to 600 cycles, is
 not run as a test of its own.
