@@ -763,6 +763,18 @@ row, which the working copy leaves with nothing to fail.
        in the new lines
      - ``--only design,bench,coverage,mutants -j 4`` (bench 16 of 16,
        coverage 3 of 3), 607 s for the mutants
+   * - c71293f (the configuration and status crossings after one side's
+       reset)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 16, 19 (all), 91, 94 (control): those of commit 917fc0b,
+       with the clock gate's test enable numbered 16 where it was 15; the
+       one mutant drawn in the crossing's reset logic
+       (``u_fabric_reset_sync.q`` stuck at 0, number 14) is caught by
+       ``parting``
+     - ``make signoff-function`` (``--only
+       lock,design,bench,coverage,mutants -j 4``; bench 16 of 16,
+       coverage 3 of 3), 544 s for the mutants
 
 At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of
