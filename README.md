@@ -17,36 +17,43 @@ files on the east edge.
 
 ## Status
 
-**Not signed off at the head of main: flow run 15 fails only
-`signoff`'s record check.** Flow run 15 builds the RTL of commit e6a87bf
-in the outline of 196.56 x 294.84 um. That RTL mends three faults of the
-reset and crossing logic found at the ports: the core could fit events
-with a configuration that the fabric never held when it left reset before
-the fabric, the stream readies let a beat move at edge 4 after
-`core_rst_n` fell, and two datapath assertions failed on an idle block
-after a power-up reset. In a clean clone, `make eco` ran the flow (at
-commit e6a87bf up to the finishing stage, and at commit 0740172 for the
-ECO stage's two rounds; no flow input changed between them), `make
-release-views` gave commit 42c57bf, and `make signoff` at that commit
-found every stage up to date by its content stamps and ran `signoff`
-with the own checks beside it and the view checks after it.
-`signoff` gave SIGNOFF FAIL with 30 checks passed (frozen, antenna and
-levels not applicable) and one failed: `record`, on one figure, the
-endpoints under the 14 timing exceptions (844, against 828 in
-`runs/signoff.csv` from run 14). The mended RTL moves that figure, and
-`runs/signoff.csv` has not yet been renewed by `signoff run --record`.
-Every own check passed (four-state reset, AHB-Lite power-up,
-configuration crossing, reset units, scan flush, clock tree, layout with
-the starting and routed utilization, LEF, models), and `make
-signoff` exited with status 2, for `signoff`'s verdict on the record check
-alone.
-`signoff/pending` is empty. The record is `runs/15_reset_crossing.rst`.
+**Not signed off at the head of main.** The RTL at the head mends the
+reset and crossing faults found at the ports in two commits. Commit
+e6a87bf makes each side of the configuration crossing wait for the other
+side's reset, clears the stream readies with the internal reset, and
+qualifies four datapath assertions. Commit c71293f has each side only
+acknowledge the first transfer that it receives after its own reset, and
+has the core wait 31 cycles after its own reset as well as after the
+fabric's. Without it, the first events after a core reset, or after
+power-up with the fabric released first and then written, were fitted
+with the configuration from before the writes, and `COUNTS` and
+`APPLIED` showed a record from before a fabric reset.
 
-Open to close the sign-off of the mended RTL: renew `runs/signoff.csv`
-with `signoff run --record` on run 15's database, and run `make signoff`
-again (every stage and view stays up to date by its stamps). No release
-holds the mended RTL yet. Release 2.0 (flow run 14) has the three
-faults.
+Flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
+by `make eco` in a clean clone with the build in a folder outside it:
+synthesis 150,895 cells, global routing with 0 overflow, detailed
+routing to 0 violations, 57.9% utilization after the finishing stage,
+and ECO round one repaired and routed to 0 violations at +17.3 ps of
+setup and +3.6 ps of hold on the flow's extracted timer. ECO round two's
+repair (+17.3 / +5.0 ps) is stamped; its routing of 32 nets was running
+when this work landed and is redone by the next `make`. The views,
+`signoff` and the own checks of `make signoff` have not run on it yet. The record so far is `runs/16_first_take.rst`.
+
+The figures below are flow run 15's, on the RTL of commit e6a87bf,
+without the mends of commit c71293f. On run 15, `make signoff` at commit
+42c57bf gave SIGNOFF FAIL from `signoff`, with 30 checks passed (frozen,
+antenna and levels not applicable) and one failed: `record`, on the
+endpoints under the 14 timing exceptions (844, against 828 in
+`runs/signoff.csv` from run 14). Every own check passed. `signoff
+--early` on the placed design of the head's RTL (CI at commit b53c50a)
+also counts 844 endpoints under the exceptions. `signoff/pending` is
+empty.
+
+Open to close the sign-off of the head's RTL: the rest of run 16's ECO
+stage, `make release-views`, `signoff run --record` to renew
+`runs/signoff.csv` from run 16, and `make signoff` (every stage and view
+stays up to date by its content stamps). No release holds the mended RTL
+yet. Release 2.0 (flow run 14) has the faults of both commits.
 
 ## Targets and results
 
@@ -75,9 +82,9 @@ the record check failed (section Status).
 | Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.5 ps, TT 3.0 ps, FF 2.6 ps at worst over 559 ports (`stub1_data[29]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
-f50a284, 6bcfc3c and 0740172 (exit 0). The commits after 0740172 change
-only `views/`, the documents, `runs/` and the picture, and were not run
-in CI before they were committed.
+f50a284, 6bcfc3c, 0740172 and b53c50a (exit 0; about 35 minutes at
+b53c50a). Commits after b53c50a change only the documents and `runs/`,
+which CI does not run.
 
 ## Releases
 
@@ -130,35 +137,38 @@ Closed:
 - the integration notes give the outline, pins, bands and feed rows of
   the second outline, and run 15's clock latency, marker legs, scan
   chains, IR drop, model agreement and flat column timing;
-- the mends of the reset and crossing faults in the RTL (commit e6a87bf),
-  with a unit test of each that fails on the RTL before them and passes
-  on the mended RTL, in `make ci` and in the own checks of `make
-  signoff`, and the documents that give the new reset edges and the
-  crossing's wait for the other side's reset; flow run 15 lays out the
-  mended RTL, and every check of `signoff` but the record, and every own
-  check, passes on it.
+- the mends of the reset and crossing faults in the RTL (commits e6a87bf
+  and c71293f), with a unit test of each that fails on the RTL before
+  them and passes on the mended RTL, in `make ci` and in the own checks
+  of `make signoff`, and the documents that give the new reset edges, the
+  crossing's wait after either reset, the first transfer after a side's
+  own reset only acknowledged, and the fresh copy within 52 core cycles
+  of a core reset; flow run 15 lays out the RTL of commit e6a87bf, and
+  every check of `signoff` but the record, and every own check, passes
+  on it;
+- the interface's ten-cycle rule for configuration writes names its
+  exception, a fabric reset less than ten cycles after the write.
 
 Open:
-- the sign-off of the mended RTL: `signoff`'s record check fails on
-  flow run 15 (844 endpoints under the timing exceptions, 828 recorded),
-  until `runs/signoff.csv` is renewed by `signoff run --record` and
-  `make signoff` is run again; which 16 endpoints came under the
-  exceptions was not traced; no release holds the mended RTL, so
-  release 2.0, with the three faults, is the last release;
+- the sign-off of the head's RTL (section Status): run 16's ECO stage,
+  views, the record's renewal and `make signoff`; which 16 endpoints came
+  under the exceptions since run 14 was not traced; no release holds the
+  mended RTL, so release 2.0, with the faults, is the last release;
 - ECO round one's routing in run 15 stopped twice on a pin without an
   access point (DRT-1231) on a net it had not changed, and took 137
   minutes in three attempts where run 14's took 29 in one;
-- after a core reset alone the core can take a transfer on a synchronized
-  request up to two cycles old, in the cycle in which the fabric reloads
-  its transmit register, since the reset clears the core's acknowledge; a
-  configuration written just before could then be copied torn until the
-  next transfer a few cycles later; RTL simulation cannot show it, and it
-  is older than the mends;
-- the core's wait of 15 cycles after it sees `fabric_rst_n` rise covers
-  the fabric's reset at its rated 4.0 ns period, and would be too short
-  for a `fabric_clk` period above about 7.5 ns;
-- the top-level case of the configuration fault (events offered from the
-  first cycle while the fabric's reset is held) is not a test of its own;
+- that the core's wait of 31 cycles after its own reset lets every
+  request toggled for an acknowledge from before that reset reach the
+  core, so that no take meets the fabric reloading its transmit register,
+  rests on reasoning about the synchronizers, not on a test: RTL
+  simulation cannot show a torn copy;
+- by the same reasoning, the wait covers a `fabric_clk` period up to
+  about 7.5 ns after a core reset and about 15 ns after a fabric reset
+  (rated 4.0 ns), and would be too short above them;
+- the top-level cases of the crossing faults (events offered from the
+  first cycle while the fabric's reset is held, or waiting through a core
+  reset with configuration writes in it) are not tests of their own; the
+  crossing test runs `config_sync` alone;
 - the third screen bound is confirmed by measurement, not derived (review
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
