@@ -37,7 +37,8 @@ and ECO round one repaired and routed to 0 violations at +17.3 ps of
 setup and +3.6 ps of hold on the flow's extracted timer. ECO round two's
 repair (+17.3 / +5.0 ps) is stamped; its routing of 32 nets was running
 when this work landed and is redone by the next `make`. The views,
-`signoff` and the own checks of `make signoff` have not run on it yet. The record so far is `runs/16_first_take.rst`.
+`signoff` and the own checks of `make signoff` have not run on it yet.
+The record so far is `runs/16_first_take.rst`.
 
 The figures below are flow run 15's, on the RTL of commit e6a87bf,
 without the mends of commit c71293f. On run 15, `make signoff` at commit
@@ -227,7 +228,11 @@ beside it. The routing stages stop unless memory and swap together hold
 flow runs 12 and 13 were about three times slower, and that of run 15
 about twice as slow (synthesis 10 minutes, detailed routing 131 with up
 to 49.0 GB, the ECO repair 9 and 8 and its routing 137, in three
-attempts, and 61, the views 8, and `signoff` about 93).
+attempts, and 61, the views 8, and `signoff` about 93). On the machine of
+flow run 16, synthesis took 12 minutes, placement 32, the clock tree
+stage 12, global routing and its repair 19, detailed routing 112 with up
+to 48.4 GB, the finishing stage 13, and ECO round one's repair 9 and its
+routing 58 in one attempt.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
