@@ -22,7 +22,7 @@ status crossings, found at the ports:
   request toggled for an acknowledge from before that reset reaches the
   core before its first take.
 
-``make eco`` ran in a clean clone at commit c71293f, with ``build`` a link
+``make eco`` ran in a clean clone at commit c71293f, to its end, with ``build`` a link
 to a folder outside it, on eight threads up to global routing and twelve
 for routing.
 
@@ -92,12 +92,9 @@ Stages
        (setup 71.5 ps, 27.6 ps with the last one); +17.3 / +5.0 ps; 32
        nets to route again
    * - ECO round two, routing
-     - not finished
-     - the first of the router's iterations was 60% through with 109
-       violations after 16 minutes when the run was stopped; the stage
-       stamps keep every stage up to round two's repair, so the next
-       ``make eco`` with the same flow inputs and RTL starts from this
-       routing
+     - 66
+     - 32 nets; violations 180, 15, 17, 1, 1, 0; +17.5 / +3.7 ps on the
+       flow's timer, extracted
 
 Round one's repair read the hold misses on the extracted parasitics and
 put delay cells at five SRAM write data pins and one scan input. At
@@ -135,9 +132,8 @@ branches 99.8%, mutants 26 of 30 and 18 of 20.
 Not run, and weaknesses
 -----------------------
 
-- ECO round two's routing, the views, ``signoff``, the own checks of
-  ``make signoff`` and the view checks have not run to their end on this
-  layout.
+- The views, ``signoff``, the own checks of ``make signoff`` and the
+  view checks have not run on this layout.
 - That the core's 31-cycle wait after its own reset lets every request
   toggled for an acknowledge from before that reset reach the core, so
   that no take meets the fabric reloading ``transmit``, rests on

@@ -171,11 +171,11 @@ tree). A dash marks a stage that the run did not reach.
      - 15_reset_crossing.rst
    * - 16
      - c71293f
-     - the crossings' first transfer after a side's reset only acknowledged, by ``make eco`` in a clean clone, through ECO round one's routing and round two's repair; round two's routing, views and sign-off not yet run
-     - +17.3 (flow's timer, extracted, after ECO round one)
+     - the crossings' first transfer after a side's reset only acknowledged, by ``make eco`` in a clean clone, through both ECO rounds; views and sign-off not yet run
+     - +17.5 (flow's timer, extracted, after ECO round two)
      - 0 (flow's timer)
-     - +3.6 (flow's timer, extracted, after ECO round one; +5.0 after round two's repair)
+     - +3.7 (flow's timer, extracted, after ECO round two)
      - 0 at global route
-     - 0 in the router after ECO round one
+     - 0 in the router after each routing
      - 32,332 with the SRAMs, after finishing (57.9%)
      - 16_first_take.rst

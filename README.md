@@ -33,11 +33,10 @@ Flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
 by `make eco` in a clean clone with the build in a folder outside it:
 synthesis 150,895 cells, global routing with 0 overflow, detailed
 routing to 0 violations, 57.9% utilization after the finishing stage,
-and ECO round one repaired and routed to 0 violations at +17.3 ps of
-setup and +3.6 ps of hold on the flow's extracted timer. ECO round two's
-repair (+17.3 / +5.0 ps) is stamped; its routing of 32 nets was running
-when this work landed and is redone by the next `make`. The views,
-`signoff` and the own checks of `make signoff` have not run on it yet.
+and both ECO rounds repaired and routed to 0 violations, at +17.5 ps
+of setup and +3.7 ps of hold on the flow's extracted timer after round
+two. The views, `signoff` and the own checks of `make signoff` have not
+run on it yet.
 The record so far is `runs/16_first_take.rst`.
 
 The figures below are flow run 15's, on the RTL of commit e6a87bf,
@@ -50,8 +49,8 @@ endpoints under the 14 timing exceptions (844, against 828 in
 also counts 844 endpoints under the exceptions. `signoff/pending` is
 empty.
 
-Open to close the sign-off of the head's RTL: the rest of run 16's ECO
-stage, `make release-views`, `signoff run --record` to renew
+Open to close the sign-off of the head's RTL: `make release-views` on
+run 16, `signoff run --record` to renew
 `runs/signoff.csv` from run 16, and `make signoff` (every stage and view
 stays up to date by its content stamps). No release holds the mended RTL
 yet. Release 2.0 (flow run 14) has the faults of both commits.
@@ -151,8 +150,8 @@ Closed:
   exception, a fabric reset less than ten cycles after the write.
 
 Open:
-- the sign-off of the head's RTL (section Status): run 16's ECO stage,
-  views, the record's renewal and `make signoff`; which 16 endpoints came
+- the sign-off of the head's RTL (section Status): run 16's views, the
+  record's renewal and `make signoff`; which 16 endpoints came
   under the exceptions since run 14 was not traced; no release holds the
   mended RTL, so release 2.0, with the faults, is the last release;
 - ECO round one's routing in run 15 stopped twice on a pin without an
@@ -232,7 +231,7 @@ attempts, and 61, the views 8, and `signoff` about 93). On the machine of
 flow run 16, synthesis took 12 minutes, placement 32, the clock tree
 stage 12, global routing and its repair 19, detailed routing 112 with up
 to 48.4 GB, the finishing stage 13, and ECO round one's repair 9 and its
-routing 58 in one attempt.
+routing 58 in one attempt, and round two's repair 7 and its routing 66.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
