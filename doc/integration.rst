@@ -14,10 +14,10 @@ The ports, registers and protocol are in the interface description, and
 the floorplan and power grid in the physical design notes. The outline,
 pins, reserved bands, supply straps and feed rows on this page are those
 of the second outline (196.56 x 294.84 um), from its floorplan. The
-timing, power and scan figures come from flow run 15, the RTL of commit
-e6a87bf routed in that outline, where a table names it. On run 15
-``signoff`` passes every check but its record of figures (section
-Estimates and open points), and every check of the project's own passes.
+timing, power and scan figures come from flow run 16, the RTL of commit
+c71293f routed in that outline, where a table names it. On run 16
+``signoff`` gives SIGNOFF PASS, and every check of the project's own
+passes.
 
 Column and channels
 -------------------
@@ -168,7 +168,7 @@ balance them against other sinks, count the mean arrival at the port
 registers as the pin's insertion, because the port budgets count from
 that mean (interface description, section Timing at the ports).
 
-.. list-table:: Clock latency, extracted (flow run 15)
+.. list-table:: Clock latency, extracted (flow run 16)
    :header-rows: 1
 
    * - Figure (ps)
@@ -176,35 +176,36 @@ that mean (interface description, section Timing at the ports).
      - TT
      - FF
    * - ``core_clk`` insertion, latest flop or SRAM (limit 350)
-     - 297.9
-     - 237.5
-     - 207.1
+     - 297.6
+     - 241.0
+     - 212.6
    * - ``core_clk`` skew over every flop and SRAM (limit 80)
-     - 51.1
-     - 38.9
-     - 34.0
+     - 54.0
+     - 45.3
+     - 41.8
    * - ``core_clk`` mean arrival at the port registers
-     - 264.5
-     - 212.5
-     - 185.6
+     - 263.1
+     - 211.3
+     - 184.6
    * - ``core_clk`` largest departure of a port register from that mean
-     - 23.8
-     - 18.4
-     - 15.6
+     - 23.4
+     - 17.6
+     - 14.8
    * - ``fabric_clk`` mean arrival at the port registers
-     - 108.2
-     - 80.8
-     - 66.5
+     - 103.4
+     - 77.6
+     - 64.4
    * - ``fabric_clk`` largest departure of a port register from that mean
-     - 24.1
-     - 18.0
-     - 14.6
+     - 24.3
+     - 18.4
+     - 15.1
 
 The first two rows come from ``scripts/check_clock_tree.py`` on the routed
 database and its SPEF, the others from the clocks check of ``signoff``
 (its port skew items). In each case the port register furthest from the
-mean is early: for ``core_clk`` ``u_event_marker.number_out[5]`` at
-every corner, and for ``fabric_clk`` ``u_front.u_config_regs.generation[0]``.
+mean is early: for ``core_clk`` a register of worker 2's phi datapath
+(``g_multiplier[0]`` at SS and TT, ``g_multiplier[2]`` at FF), and for
+``fabric_clk`` ``u_front.u_config_regs.generation[3]`` at every corner.
 
 Event marker chain
 ------------------
@@ -221,31 +222,30 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 15 the legs are much shorter. ``make marker-legs``
+models. In flow run 16 the legs are much shorter. ``make marker-legs``
 (``scripts/marker_legs.tcl``) reads them with OpenSTA on the views'
 netlist, functional SDC and SPEF, at SS and FF, each corner in a session
-of its own; the table gives its output on run 15's views. On run 14's
-views, on the RTL before the reset and crossing mends, the figures
-differed by at most 22.5 ps (clock to pin 320.3 ps).
+of its own; the table gives its output on run 16's views. On run 15's
+views the clock-to-pin figure was 338.0 ps and the room left 446.3 ps.
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 15, ``make marker-legs``)
+.. list-table:: Marker legs from the mean clock arrival (flow run 16, ``make marker-legs``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 338.0 ps (output setup slack 290.6 ps, ``event_number_out[3]``)
+     - 354.1 ps (output setup slack 274.5 ps, ``event_number_out[5]``)
    * - SS, ``event_*_in`` pin to register, with setup
-     - 224.4 ps (setup slack 404.2 ps, ``event_number_in[3]``)
+     - 218.6 ps (setup slack 410.0 ps, ``event_number_in[3]``)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
        and the skew between the two instances' ``core_clk`` pins
-     - 446.3 ps
+     - 435.9 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 126.7 ps (output hold slack 116.7 ps, ``event_number_out[1]``)
+     - 127.6 ps (output hold slack 117.6 ps, ``event_sync_out``)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 126 ps later than the lower one's, less the hold
+may arrive up to about 127 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets
@@ -329,25 +329,25 @@ latch inside the block. ``scan_enable`` selects the scan inputs of the
 flops and is also the test enable of the clock gates, so all gated clocks
 run while it is high.
 
-.. list-table:: Scan chains (flow run 15)
+.. list-table:: Scan chains (flow run 16)
    :header-rows: 1
 
    * - Chains
      - Ports
      - Clock
      - Length (flops)
-   * - 0, 5, 10
-     - ``scan_in[k]``, ``scan_out[k]``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
      - 1807
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 1 to 14
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
      - 1808
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``fabric_clk``
-     - 377
+     - 378
 
 The lengths of each run are in the flow's chain report
 (``scan_chains.txt`` among its reports). The scan flops have only an
@@ -383,7 +383,7 @@ instances, join a ``core_clk`` chain only to another ``core_clk`` chain,
 and time each joint from the models, because the two instances' clocks
 differ by your skew. A lockup latch at the joint removes the hold risk.
 
-In flow run 15 all 16 chains, 27,494 flops with the 48 spare flops, were
+In flow run 16 all 16 chains, 27,497 flops with the 48 spare flops, were
 flushed in simulation (``tests/scan/flush.py``), one clock at a time. Shifting both clocks
 together is timed in the shift mode but was not simulated.
 
@@ -423,7 +423,7 @@ rail. Design your grid for the chip's total limit less 3% on each rail,
 rather than less the figures below, because a later run may use more of the
 block's share.
 
-.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 15)
+.. list-table:: Static IR drop at 0.7 V, TT, on the workload (flow run 16)
    :header-rows: 1
 
    * - Rail
@@ -433,12 +433,12 @@ block's share.
    * - VDD
      - 1.02% (7.2 mV)
 
-The block drew 125.4 mW in that run, as in run 14, about 179 mA per instance and 1.61 A
-for the column. Both figures come from the power and IR checks of
+The block drew 125.2 mW in that run (125.4 mW in runs 14 and 15), about
+179 mA per instance and 1.61 A for the column. Both figures come from the power and IR checks of
 ``signoff``. The worst points of both rails are at the reorder buffer's
 register files on the east edge: VSS at ``u_reorder.u_high.u_macro``
 (189.94, 128.88 um) and VDD at ``u_reorder.u_low.u_macro`` (189.94,
-165.98 um). Run 14 read the same drops; in run 13, in the first outline,
+165.98 um). Runs 14 and 15 read the same drops; in run 13, in the first outline,
 the worst rail was VSS at 1.71% (12.0 mV).
 
 Views
@@ -502,17 +502,20 @@ hold no derate and no clock uncertainty, so apply your own.
 
 ``make views-check`` compares the models with the routed database at each
 corner (physical design notes, section Checking the views). On flow run
-15's database every one of the 559 ports agreed within 3.5 ps at SS, 3.0 ps
-at TT and 2.6 ps at FF, and the clock pins' capacitance in the models
-equals the routed figure (``core_clk`` 2.506, 2.701 and 3.000 fF,
-``fabric_clk`` 10.890, 11.086 and 11.384 fF at SS, TT and FF). The LEF check
+16's database every one of the 559 ports agreed within 3.9 ps at SS, 3.4 ps
+at TT and 3.0 ps at FF, and the clock pins' capacitance in the models
+equals the routed figure (``core_clk`` 2.495, 2.690 and 2.989 fF,
+``fabric_clk`` 9.184, 9.379 and 9.678 fF at SS, TT and FF). The LEF check
 passed every item: the outline, 561 pins with none different, the 64 M7
 bands open, and M1 to M7 covered elsewhere. On flow run 13's database, in
 the first outline, the models agreed within 3.8 ps at SS, 3.3 ps at TT and
 2.9 ps at FF.
 
-The block's hold slack at FF is +5.0 ps inside it, the margin that its
-ECO stage repairs to. Flat timing of a top with the block's netlist and
+The block's hold slack at FF is +3.7 ps inside it in flow run 16, at the
+write data pin ``u_reorder.u_high.u_macro/wdata_in[4]``. The ECO stage
+repairs hold to a margin of +5.0 ps, but adds no delay cell at this pin,
+because the shortest one would leave less setup than the stage keeps for
+its routing. Flat timing of a top with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
 alone, so time the column flat once more with your own clock tree and
 channel wires before tape-out, or keep your own margin on the block's
@@ -528,38 +531,41 @@ clocks are ideal and equal at the pins. The clocks, uncertainties,
 derates and case analysis are those of the functional SDC; the other
 ports carry no budget, so only paths inside the instances and across the
 marker joints are timed. ``COLUMN_INSTANCES=1`` gives the block alone on
-the same files. On flow run 15's views it read:
+the same files. On flow run 16's views it read:
 
-.. list-table:: Flat column of nine instances (flow run 15's views, ``make column-timing``)
+.. list-table:: Flat column of nine instances (flow run 16's views, ``make column-timing``)
    :header-rows: 1
 
    * - Figure (ps)
      - SS
      - FF
    * - setup slack inside each instance
-     - +11.65
-     - +331.54
+     - +17.52
+     - +260.40
    * - hold slack inside each instance
-     - +23.56
-     - +5.03
+     - +23.43
+     - +3.67
    * - setup slack across each marker joint
-     - +459.02
-     - +677.12
+     - +454.35
+     - +678.69
    * - hold slack across each marker joint
-     - +285.25
-     - +150.02
+     - +282.07
+     - +147.77
 
-Every instance read the same slack as ``signoff`` gives the block alone
-(+11.6 ps of setup at SS and +5.0 ps of hold at FF), so this column, with its clock pins equal, costs no internal margin. The
-joint figures are the room that your clock skew between neighbours and
-the channel wire may take. Not modelled: your clock tree and its skew,
-the channel wires, and the top's supply.
+Every instance read the same slack, so this column, with its clock pins
+equal, costs no internal margin. The worst hold inside each instance is
+at the write data pin ``u_reorder.u_high.u_macro/wdata_in[4]`` of a
+reorder buffer register file, where the ECO stage adds no delay cell
+because the shortest one would leave less setup than the stage keeps
+for its routing. The joint figures are the room that your clock skew
+between neighbours and the channel wire may take. Not modelled: your
+clock tree and its skew, the channel wires, and the top's supply.
 
 Estimates and open points
 -------------------------
 
 The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
-by 10%, and the block's setup closure (+11.6 ps at SS in flow run 15)
+by 10%, and the block's setup closure (+17.5 ps at SS in flow run 16)
 rests on that. No port path passes through an SRAM. The power and IR figures
 use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
 for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
@@ -568,21 +574,21 @@ as well.
 
 Flow run 13, in the outline fixed at RTL freeze, missed one target of
 the project's own: routed utilization was 65.1% against the project's
-bound of 60.0%. In the second outline, run 14 routes at 58.1% and run 15
-at 58.0%, and both meet it.
+bound of 60.0%. In the second outline, run 14 routes at 58.1% and runs 15
+and 16 at 58.0%, and all three meet it.
 
 Flow runs 10 and 12 missed hold at FF by 0.3 ps on one internal scan
 input, and run 12's final netlist failed the gate-level runs from random
 starts in the power-up case of the AHB-Lite slave. Runs 13 and 14 carry
 the RTL of commit 917fc0b, which clears that case in the reset (section
 Resets), and pass both. Run 15 carries the RTL of commit e6a87bf, with
-the reset and crossing mends (section Resets). Use run 15's views, in
-the second outline; those of run 14 have the faults that the mends
-remove, and those of earlier runs the first outline's size and pins.
+the first reset and crossing mends, and run 16 the RTL of commit c71293f,
+with the first transfer after each side's own reset only acknowledged
+(section Resets). Use run 16's views, in the second outline; those of
+runs 14 and 15 have the crossing faults that the mends remove, and those
+of earlier runs the first outline's size and pins.
 
-On run 15, ``signoff`` failed only its record check: its 14 timing
-exceptions reach 844 endpoints, against the 828 of run 14 in the
-project's record of figures. The mended RTL adds two synchronizers and
-seven flops at the crossing; which 16 endpoints came under the
-exceptions was not traced. Every other check passed. Until the record is
-renewed and ``make signoff`` passes again, run 15 is not signed off.
+On run 16 the 14 timing exceptions reach 844 endpoints, as on run 15,
+against 828 on run 14. The RTL of runs 15 and 16 adds synchronizers, a
+wait counter and flops at the crossing; which of the new endpoints came
+under the exceptions was not traced.
