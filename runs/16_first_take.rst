@@ -109,8 +109,9 @@ the worst hold to +5.0 ps.
 Views and sign-off
 ------------------
 
-In the same clone, pulled to commit 881cb45 (no flow input changed, so
-the content stamps kept every stage through ECO round two):
+In the same clone, at commit 881cb45 and then pulled to each commit
+named below (no flow input changed, so the content stamps kept every
+stage through ECO round two):
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +134,10 @@ the content stamps kept every stage through ECO round two):
      - 10
      - the LEF and model checks pass (below)
    * - ``signoff run --release`` at 4d68936, eight jobs
-     - RELMIN
-     - RELVERDICT
+     - 102
+     - SIGNOFF PASS, 31 checks passed, the record among them (16 of 16
+       figures within their bounds); frozen, antenna and levels not
+       applicable
 
 ``make signoff`` runs the own checks, ``signoff`` and the view checks in
 that order on the same build; on this run they ran as the separate
@@ -149,13 +152,22 @@ commands above. The ``--record`` run, in its own folder::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS snowdrop_kfs: 30 passed; not applicable: frozen, antenna, levels, record
 
-The other checks passed as well: rebuilt, lock, size, placement,
-structure, design, bench, grid, coverage, equiv, lvs, gatesim, power,
-parasitics, electrical, corners, rtl, macros, ir, mutants, constrained,
-clocks, sdc and goals. The 14 exceptions reach 844 endpoints, as on run
-15, so run 15's failure of the record check was the RTL of commit
-e6a87bf against run 14's figures; which of the new endpoints came under
-the exceptions was not traced.
+The ``--release`` run, in its own folder, at commit 4d68936 with the
+renewed record::
+
+    PASS  slack        36 of 36 items passed, 1842 s
+    PASS  routing      6 of 6 items passed, 5268 s
+    PASS  faults       3 of 3 items passed, 422 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS snowdrop_kfs: 31 passed; not applicable: frozen, antenna, levels
+
+In both runs the other checks passed as well: rebuilt, lock, size,
+placement, structure, design, bench, grid, coverage, equiv, lvs, gatesim,
+power, parasitics, electrical, corners, rtl, macros, ir, mutants,
+constrained, clocks, sdc and goals. The 14 exceptions reach 844
+endpoints, as on run 15, so run 15's failure of the record check came
+from the RTL of commit e6a87bf against run 14's figures; which of the
+new endpoints came under the exceptions was not traced.
 
 The own checks (``make own-checks`` at commit 881cb45)::
 
@@ -317,3 +329,8 @@ Not run, and weaknesses
   cannot show a torn copy.
 - The top-level cases of the crossing faults are not tests of their own;
   the crossing test runs ``config_sync`` alone.
+- Hold at FF is +3.7 ps at ``u_reorder.u_high.u_macro/wdata_in[4]``,
+  below the ECO stage's own margin of +5.0 ps (section Views and
+  sign-off).
+- Which of the endpoints came under the timing exceptions between runs
+  14 and 15 (828 to 844) was not traced.

@@ -171,11 +171,11 @@ tree). A dash marks a stage that the run did not reach.
      - 15_reset_crossing.rst
    * - 16
      - c71293f
-     - the crossings' first transfer after a side's reset only acknowledged, by ``make eco`` in a clean clone, through both ECO rounds; views and sign-off not yet run
-     - +17.5 (flow's timer, extracted, after ECO round two)
-     - 0 (flow's timer)
-     - +3.7 (flow's timer, extracted, after ECO round two)
+     - sign-off of the crossings' first transfer after a side's reset, by ``make eco`` in a clean clone through both ECO rounds, ``make release-views`` (6b9975b), ``signoff run --record`` (SIGNOFF PASS, record renewed, 4d68936), ``signoff run --release`` (SIGNOFF PASS, 31 checks), ``make own-checks`` and ``make views-check``, all passing
+     - +17.5 (sign-off, extracted)
+     - 0 (sign-off, extracted)
+     - +3.7 at FF (sign-off, extracted)
      - 0 at global route
-     - 0 in the router after each routing
-     - 32,332 with the SRAMs, after finishing (57.9%)
+     - 0 in the router, 0 in the kit's deck
+     - 32,230 with the SRAMs, routed (58.0%)
      - 16_first_take.rst

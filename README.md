@@ -10,57 +10,51 @@ are stacked north to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 15 after its ECO stage: the
+The picture is the routed design of flow run 16 after its ECO stage: the
 stub banks in the west column, the seed queue and parked store in the
 centre band, both with their pins west, and the reorder buffer's register
 files on the east edge.
 
 ## Status
 
-**Not signed off at the head of main.** The RTL at the head mends the
-reset and crossing faults found at the ports in two commits. Commit
-e6a87bf makes each side of the configuration crossing wait for the other
-side's reset, clears the stream readies with the internal reset, and
-qualifies four datapath assertions. Commit c71293f has each side only
-acknowledge the first transfer that it receives after its own reset, and
-has the core wait 31 cycles after its own reset as well as after the
-fabric's. Without it, the first events after a core reset, or after
-power-up with the fabric released first and then written, were fitted
-with the configuration from before the writes, and `COUNTS` and
-`APPLIED` showed a record from before a fabric reset.
+**Signed off at commit 4d68936 (release 2.1).** The RTL mends the reset
+and crossing faults found at the ports in two commits. Commit e6a87bf
+makes each side of the configuration crossing wait for the other side's
+reset, clears the stream readies with the internal reset, and qualifies
+four datapath assertions. Commit c71293f has each side only acknowledge
+the first transfer that it receives after its own reset, and has the
+core wait 31 cycles after its own reset as well as after the fabric's.
 
 Flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
-by `make eco` in a clean clone with the build in a folder outside it:
-synthesis 150,895 cells, global routing with 0 overflow, detailed
-routing to 0 violations, 57.9% utilization after the finishing stage,
-and both ECO rounds repaired and routed to 0 violations, at +17.5 ps
-of setup and +3.7 ps of hold on the flow's extracted timer after round
-two. The views, `signoff` and the own checks of `make signoff` have not
-run on it yet.
-The record so far is `runs/16_first_take.rst`.
+by `make eco` in a clean clone with the build in a folder outside it,
+through both ECO rounds. On that layout:
 
-The figures below are flow run 15's, on the RTL of commit e6a87bf,
-without the mends of commit c71293f. On run 15, `make signoff` at commit
-42c57bf gave SIGNOFF FAIL from `signoff`, with 30 checks passed (frozen,
-antenna and levels not applicable) and one failed: `record`, on the
-endpoints under the 14 timing exceptions (844, against 828 in
-`runs/signoff.csv` from run 14). Every own check passed. `signoff
---early` on the placed design of the head's RTL (CI at commit b53c50a)
-also counts 844 endpoints under the exceptions. `signoff/pending` is
-empty.
+- `make release-views` wrote the views of commit 6b9975b (new Liberty
+  models and SDCs; the LEF is unchanged);
+- `signoff run --record` at commit 6b9975b gave SIGNOFF PASS (30 checks
+  passed; frozen, antenna, levels and record not applicable) and wrote
+  `runs/signoff.csv` (commit 4d68936);
+- `signoff run --release` at commit 4d68936 gave SIGNOFF PASS (31
+  checks passed, the record among them; frozen, antenna and levels not
+  applicable);
+- the own checks of `make signoff` (`make own-checks` at commit 881cb45,
+  with the RTL and tests of the release) and the view checks (`make
+  views-check` at commit 4d68936, on the parasitics of the `--record`
+  run) passed.
 
-Open to close the sign-off of the head's RTL: `make release-views` on
-run 16, `signoff run --record` to renew
-`runs/signoff.csv` from run 16, and `make signoff` (every stage and view
-stays up to date by its content stamps). No release holds the mended RTL
-yet. Release 2.0 (flow run 14) has the faults of both commits.
+`make signoff` itself runs the same three parts, one after another, on
+the same build; it was not run as one command on run 16. The record is
+`runs/16_first_take.rst`. `signoff/pending` is empty. No ECO script or
+metal patch of an earlier layout became unneeded: the ECO stage is the
+flow's own two rounds, unchanged, and it repaired run 16 like the runs
+before it.
 
 ## Targets and results
 
-Every figure is from flow run 15 (RTL of commit e6a87bf, `make signoff`
-in a clean clone at commit 42c57bf, record of run 15) unless the row
-names another source. Every check that gave these figures passed; only
-the record check failed (section Status).
+Every figure is from flow run 16 (RTL of commit c71293f, views of commit
+6b9975b, `signoff run --record` and the own and view checks of section
+Status, record of run 16) unless the row names another source. Every
+check that gave these figures passed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,34 +62,40 @@ the record check failed (section Status).
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9, `screen_mixed` 426.5 | bench and `tests/regions/run.sh`, commit 4f5a00a; not run again on the mended RTL, whose changes act only at reset |
 | Bench, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level runs on the synthesized and the final netlist, from three random starts and all ones | `signoff` bench and gatesim |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 99.8%; 26 of 30 and 18 of 20 mutants caught | `signoff` coverage and mutants |
-| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +11.6 ps at SS (a stub screen lane's `tanl` register), +235.6 ps at TT, +329.2 ps at FF, extracted | `signoff` slack |
-| Hold | slack >= 0 at FF | +5.0 ps at FF (+23.6 ps at SS, +11.5 ps at TT), in both modes, extracted | `signoff` slack |
-| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF; clock slew 28.6 ps at TT; port skew 24.1 ps at SS | `signoff` electrical and clocks |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 297.9 / 51.1 ps, TT 237.5 / 38.9 ps, FF 207.1 / 34.0 ps, extracted, over 27,131 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
-| Cells | about 50,000 planned, 145,000 corrected | 150,670 after synthesis (150,662 in `signoff` size); 156,500 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
+| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +17.5 ps at SS (a stub screen lane's `tanl` register), +183.0 ps at TT, +260.4 ps at FF, extracted | `signoff` slack |
+| Hold | slack >= 0 at FF | +3.7 ps at FF (+15.0 ps at SS, +10.7 ps at TT), in both modes, extracted | `signoff` slack |
+| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF; clock slew 29.4 ps at TT; port skew 24.3 ps at SS | `signoff` electrical and clocks |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 297.6 / 54.0 ps, TT 241.0 / 45.3 ps, FF 212.6 / 41.8 ps, extracted, over 27,133 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
+| Cells | about 50,000 planned, 145,000 corrected | 150,895 after synthesis in the flow (150,887 in `signoff` size); 156,607 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
 | Outline | 1.5 : 1 at 53% starting utilization | 196.56 x 294.84 um (57,954 um2); starting 53.3%, placed 55%, routed 58.0% against the project's 60% | `scripts/check_floorplan.py`, placement report, `scripts/check_layout.py` |
-| SLVT share | at most 32% | 17.5% of 156,500 routed cells | `scripts/check_layout.py` |
+| SLVT share | at most 32% | 17.8% of 156,607 routed cells | `scripts/check_layout.py` |
 | M7 reservation | a third of the tracks clear | 64 bands, no wire in any band, and every band open in the LEF abstract | `scripts/check_layout.py`, `scripts/check_lef.py` |
-| IR drop | 3% per rail | 1.36% (9.5 mV) on the worst rail, at 125.4 mW on the workload; an estimate, since the SRAM power is the specification's figure | `signoff` ir and power |
+| IR drop | 3% per rail | 1.36% (9.5 mV) on the worst rail, at 125.2 mW on the workload; an estimate, since the SRAM power is the specification's figure | `signoff` ir and power |
 | Routing, DRC, LVS | clean | 0 global-route overflow; 0 router violations after each routing; DRC 0 in the deck's 120 windows of 600; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `signoff` routing, drc and lvs |
-| Scan, reset, crossing, AHB-Lite power-up | every chain shifts; no control output unknown; no transfer taken before the other side's reset | 16 of 16 chains flushed (27,494 scan flops, the 48 spare flops among them); four-state reset check, the configuration crossing from random power-up states (896 of 896 runs), the reset units (readies at six reset entries, an idle worker from 32 power-up states) and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make crossing`, `make reset-units`, `make ahb-powerup` |
-| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.5 ps, TT 3.0 ps, FF 2.6 ps at worst over 559 ports (`stub1_data[29]` hold) | `scripts/check_models.py` |
+| Scan, reset, crossing, AHB-Lite power-up | every chain shifts; no control output unknown; no transfer taken before the other side's reset | 16 of 16 chains flushed (27,497 scan flops, the 48 spare flops among them); four-state reset check, the configuration crossing from random power-up states (1,088 of 1,088 runs), the reset units (readies at six reset entries, an idle worker from 32 power-up states) and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make crossing`, `make reset-units`, `make ahb-powerup` |
+| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 3.0 ps at worst over 559 ports (`stub1_data[24]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
-f50a284, 6bcfc3c, 0740172 and b53c50a (exit 0; about 35 minutes at
-b53c50a). Commits after b53c50a change only the documents and `runs/`,
-which CI does not run.
+f50a284, 6bcfc3c, 0740172, b53c50a, 6b9975b and 9951734 (exit 0; about
+30 minutes at 9951734, beside `signoff`). Commits after 9951734 change
+only the README and `runs/`, which CI does not run.
 
 ## Releases
 
 A fresh clone holds no tags, so releases are named by commit.
 
+- **Release 2.1**, commit 4d68936: flow run 16 in the second outline, on
+  the RTL of commit c71293f with both reset and crossing mends, signed
+  off by `signoff run --release` (SIGNOFF PASS, 31 checks) with
+  `signoff/pending` empty; its LEF, Liberty models and SDCs are in
+  `views/` (commit 6b9975b) and its figures in `runs/signoff.csv`. To
+  rebuild it, run `make signoff` in a clean clone at that commit.
 - **Release 2.0**, commit c22e08d: flow run 14 in the second outline
   (196.56 x 294.84 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty
   models and SDCs are in `views/`. To rebuild it, run `make signoff` in a
-  clean clone at that commit. Its RTL has the three reset and crossing
-  faults that commit e6a87bf mends (section Status).
+  clean clone at that commit. Its RTL has the reset and crossing faults
+  that commits e6a87bf and c71293f mend (section Status).
 - **Release 1.1**, commit 422c2d4: flow run 13 in the first outline
   (185.76 x 278.64 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 29 checks), with the routed utilization of 65.1% left open
@@ -121,11 +121,11 @@ Closed:
   cases O1 to O8, each fixed or answered in the design review record),
   288 spare cells in 24 clusters, and the starting utilization held by
   `scripts/check_floorplan.py` and `scripts/check_layout.py`;
-- the routed utilization within the project's 60% (58.0% in run 15), so
+- the routed utilization within the project's 60% (58.0% in run 16), so
   `signoff/pending` is empty;
 - the ECO stage in two rounds; the delay cells' setup check keeps 41 ps
   for their routing, and round one's routing kept setup at SS positive
-  (+11.6 ps on the flow's extracted timer in run 15, against -25.8 ps in
+  (+17.3 ps on the flow's extracted timer in run 16, against -25.8 ps in
   run 13);
 - the hand-off views, rebuilt by `make views`, with the LEF and model
   checks; the LEF, the three Liberty models and the two SDCs are
@@ -135,7 +135,7 @@ Closed:
   sign-off configuration, so that every `signoff` run shows each of them
   failing on its bad input;
 - the integration notes give the outline, pins, bands and feed rows of
-  the second outline, and run 15's clock latency, marker legs, scan
+  the second outline, and run 16's clock latency, marker legs, scan
   chains, IR drop, model agreement and flat column timing;
 - the mends of the reset and crossing faults in the RTL (commits e6a87bf
   and c71293f), with a unit test of each that fails on the RTL before
@@ -143,17 +143,21 @@ Closed:
   of `make signoff`, and the documents that give the new reset edges, the
   crossing's wait after either reset, the first transfer after a side's
   own reset only acknowledged, and the fresh copy within 52 core cycles
-  of a core reset; flow run 15 lays out the RTL of commit e6a87bf, and
-  every check of `signoff` but the record, and every own check, passes
-  on it;
+  of a core reset;
+- the sign-off of that RTL: flow run 16 lays out the RTL of commit
+  c71293f, its views are committed, `runs/signoff.csv` is renewed from
+  it, `signoff` gives SIGNOFF PASS on it, and every own check and view
+  check passes (section Status);
 - the interface's ten-cycle rule for configuration writes names its
   exception, a fabric reset less than ten cycles after the write.
 
 Open:
-- the sign-off of the head's RTL (section Status): run 16's views, the
-  record's renewal and `make signoff`; which 16 endpoints came
-  under the exceptions since run 14 was not traced; no release holds the
-  mended RTL, so release 2.0, with the faults, is the last release;
+- which 16 endpoints came under the timing exceptions between runs 14
+  and 15 (828 to 844; run 16 counts 844 too) was not traced;
+- hold at FF is +3.7 ps at one reorder buffer register file's write data
+  pin in run 16, below the ECO stage's own margin of +5.0 ps, because the
+  shortest delay cell there would leave less setup than the stage keeps
+  for its routing;
 - ECO round one's routing in run 15 stopped twice on a pin without an
   access point (DRT-1231) on a net it had not changed, and took 137
   minutes in three attempts where run 14's took 29 in one;
@@ -173,16 +177,16 @@ Open:
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
   432 cycles by 0.1 cycles;
-- hold at FF has +5.0 ps inside the block, the ECO's margin; flat timing
-  of a column of nine instances (`make column-timing`, ideal and equal
-  clocks at the pins, no channel wire) reads +5.03 ps inside each on run
-  15's views, but flat timing with the chip's clock tree and channel
-  wires has not been run;
+- flat timing of a column of nine instances (`make column-timing`, ideal and equal
+  clocks at the pins, no channel wire) reads +3.67 ps inside each on run
+  16's views, the block's own figure, but flat timing with the chip's
+  clock tree and channel wires has not been run;
 - the column pitch of 345.6 um in the integration notes has not been
   tried in a chip layout;
-- the resizer's closing message undercounts hold buffers (36 in ECO round
-  one, where the database gained 175), so the ECO hold-buffer counts of
-  earlier records, which came from it, may be low.
+- the resizer's closing message undercounts hold buffers (2 in ECO round
+  one of run 16, where the database gained 104 and 6 delay cells), so
+  the ECO hold-buffer counts of earlier records, which came from it, may
+  be low.
 
 ## Using the repository
 
@@ -231,7 +235,8 @@ attempts, and 61, the views 8, and `signoff` about 93). On the machine of
 flow run 16, synthesis took 12 minutes, placement 32, the clock tree
 stage 12, global routing and its repair 19, detailed routing 112 with up
 to 48.4 GB, the finishing stage 13, and ECO round one's repair 9 and its
-routing 58 in one attempt, and round two's repair 7 and its routing 66.
+routing 58 in one attempt, round two's repair 7 and its routing 66, the
+views 9, and `signoff` on eight jobs 100 with the own checks beside it.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
