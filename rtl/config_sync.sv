@@ -93,10 +93,13 @@ module config_sync (
 
   assign take = !rst && fabric_released && settle == 5'h00 && request_seen != acknowledge;
 
-  // Acknowledge the first transfer after the core's reset without taking it
-  // The reset clears acknowledge but not the fabric's request, so the first transfer that the core sees after the
-  // wait can hold a transmit that the fabric loaded before the reset, or when its own reset ended. The fabric loads
-  // transmit afresh when it sees that acknowledge, and the core takes the copy from the next transfer.
+  // Acknowledge the first transfer after either reset without taking it
+  // A reset on either side leaves request and acknowledge unequal or lets the fabric load transmit in its last
+  // cycles before its reset acts, so the first transfer that the core sees after the wait can hold a transmit that
+  // the fabric loaded before that reset, or when its own reset ended. taken_once is cleared by the core's reset and
+  // while the core sees fabric_rst_n low. The fabric loads transmit afresh when it sees that acknowledge, and the
+  // core takes the copy from the next transfer. config_valid stays set across a fabric reset, so the core keeps
+  // fitting with the values it holds.
   logic taken_once;
   logic load;
 
@@ -107,10 +110,12 @@ module config_sync (
       acknowledge <= 1'b0;
       taken_once <= 1'b0;
       config_valid <= 1'b0;
+    end else if (!fabric_released) begin
+      taken_once <= 1'b0;
     end else if (take) begin
       acknowledge <= request_seen;
       taken_once <= 1'b1;
-      config_valid <= taken_once;
+      config_valid <= config_valid || taken_once;
     end
   end
 
