@@ -1104,9 +1104,11 @@ cycles (one fabric cycle on the status side) after it sees it rise, so
 neither side loads a request or bus that the other side's reset has not
 yet cleared. The core also waits 31 cycles after its own reset. The first
 transfer that a side receives after its own reset (the core's take, the
-fabric's accept) only sets the acknowledge, since its bus can be one that
-the other side loaded before that reset; the bus of the next transfer is
-loaded. After a core reset the core takes a fresh copy within 52 cycles of
+fabric's accept), and the core's first take after it has seen
+``fabric_rst_n`` low, only set the acknowledge, since the bus can be one
+that the other side loaded before that reset; the bus of the next transfer
+is loaded. ``config_valid`` stays set across a fabric reset alone, so the
+core keeps fitting with the values it holds until then. After a core reset the core takes a fresh copy within 52 cycles of
 the end of the reset (42 to 46 in the crossing test), and admits no event
 before it has one.
 

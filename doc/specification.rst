@@ -159,7 +159,10 @@ A reset of the fabric domain returns the registers to their reset values
 and increments nothing in the core. The core keeps fitting with the bank
 values it already holds and picks up the reset values with the next
 configuration transfer, which the slave starts on its own after the reset
-(see Configuration crossing).
+(see Configuration crossing). The first transfer that the core sees after
+it has seen ``fabric_rst_n`` low is only acknowledged, since its bus can be
+one that the slave loaded before its reset acted; the core takes the bus of
+the next transfer, which the slave loads after its reset.
 
 ``ahb_hreadyout`` is high while the fabric domain is in reset. A transfer
 whose address phase comes after ``fabric_rst_n`` has risen but while the
@@ -525,9 +528,10 @@ differs from its acknowledge, and then sets the acknowledge to the
 request. The transmit register does not change while a transfer is
 pending. After a reset of either side alone, the request and acknowledge
 may disagree, and the bus that the sending side loaded before that reset
-may be pending. The first transfer that the core sees after its own reset
-is therefore only acknowledged, and the core takes the bus of the next
-one, which the fabric loads when it sees that acknowledge. The status
+may be pending. The first transfer that the core sees after its own reset,
+or after it has seen ``fabric_rst_n`` low, is therefore only acknowledged,
+and the core takes the bus of the next one, which the fabric loads when it
+sees that acknowledge. The status
 record returns in the same way, and the first one that the fabric sees
 after its own reset is only acknowledged. The core thus ends up with the
 fabric's current values, whatever the number of earlier transfers.

@@ -775,6 +775,15 @@ row, which the working copy leaves with nothing to fail.
      - ``make signoff-function`` (``--only
        lock,design,bench,coverage,mutants -j 4``; bench 16 of 16,
        coverage 3 of 3), 544 s for the mutants
+   * - c321072 (the core's first take after it has seen
+       ``fabric_rst_n`` low)
+     - 26 of 30
+     - 18 of 20
+     - 4, 9, 16, 19 (all), 91, 94 (control): those of commit c71293f;
+       the crossing's mutants 8 (``status_acknowledge`` stuck at 0) and
+       14 (``u_fabric_reset_sync.q`` stuck at 0) are caught
+     - ``make signoff-function`` (bench 16 of 16, coverage 3 of 3, lines
+       99.8%, branches 99.8%), 563 s for the mutants
 
 At commit 8d69884 the draw of all modules holds the same
 mutants as before under new numbers: survivor 4 is the adder term of
@@ -1183,8 +1192,10 @@ verdict all fail.
        first and written 10 to 50 ``fabric_clk`` cycles before
        ``core_rst_n`` rises, a core reset alone with a write 2 to 21 core
        cycles after the fall and the rise 10 to 50 ``fabric_clk`` cycles
-       after the write, and a fabric reset alone of 80 to 120 cycles with
-       five mismatches counted in it. ``config_valid`` stays low until the
+       after the write, a fabric reset alone of 80 to 120 cycles with
+       five mismatches counted in it, and a write followed 0 to 5
+       ``fabric_clk`` cycles after its data phase by a fabric reset alone
+       of 20 to 40 cycles. ``config_valid`` stays low until the
        fabric's reset has ended, ``config_out`` holds only values that the
        fabric held, and only the written one once a core reset has ended
        ten or more ``fabric_clk`` cycles after the write; ``APPLIED`` and
@@ -1192,10 +1203,17 @@ verdict all fail.
        reset, keep their values while ``core_rst_n`` is low, are cleared
        within ten ``fabric_clk`` cycles after it rises, and after a fabric
        reset alone show 0 or the core's count; a core reset alone gets a
-       fresh copy within 52 cycles
-     - 1,088 of 1,088 runs; fresh copy 42 to 46 core cycles after the
+       fresh copy within 52 cycles; after the write and fabric reset,
+       ``config_valid`` stays set, ``config_out`` keeps what the core held
+       when it saw ``fabric_rst_n`` low until a load after the rise, and
+       every load after the rise (``load`` of ``config_sync``, sampled
+       between edges) carries the reset values
+     - 1,152 of 1,152 runs; fresh copy 42 to 46 core cycles after the
        reset, ``APPLIED`` and ``COUNTS`` cleared at fabric edge 2 to 7
-       after the rise; about 40 s
+       after the rise; after the write and fabric reset the core held the
+       written values in 47 starts and the reset values in 17, and the
+       first load came 45 to 50 core cycles after ``fabric_rst_n`` rose;
+       about 40 s
    * - ``tests/unit/reset``, entry (``RESET ENTRY PASS``)
      - ``reset_sync`` with the seed intake and four stub intakes, a beat
        offered on every stream in every cycle, ``core_rst_n`` dropped six
@@ -1230,6 +1248,11 @@ after its reset and whose fabric showed the first status record after its
 reset: the written configuration missed in 16 of 16 starts of the fabric
 released first and 13 of 16 of the core reset alone, and ``COUNTS`` showed
 the record from before the fabric reset in 16 of 16 starts.
+The scenario of the write and fabric reset was seen to fail on the RTL of
+commit c71293f, whose core cleared ``taken_once`` only with its own reset:
+in 36 of 64 starts the first load after ``fabric_rst_n`` rose carried the
+written values, which the fabric had loaded into ``transmit`` before its
+reset acted.
 These are unit tests. The top-level case of the faults, events offered
 from the first cycle with the fabric's reset held 200 to 600 cycles, is
 not run as a test of its own.

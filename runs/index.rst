@@ -179,3 +179,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router, 0 in the kit's deck
      - 32,230 with the SRAMs, routed (58.0%)
      - 16_first_take.rst
+   * - 17
+     - c321072
+     - in progress: ``make eco`` in a clean clone, synthesis done
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17_fabric_reset_take.rst

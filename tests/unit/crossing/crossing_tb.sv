@@ -144,6 +144,8 @@ module crossing_tb;
   bit      fabric_rose = 1'b0;
   int      fabric_rise_edge = 0;
   logic [31:0] counts_now;
+  bit      fabric_wiped = 1'b0;
+  realtime wipe_fall;
 
   always @(posedge core_clk) begin
     core_edge++;
@@ -165,7 +167,7 @@ module crossing_tb;
   bit presented[logic [48:0]];
 
   function automatic bit allowed(input logic [151:0] value);
-    return (value === RESET_CONFIG && !written_taken) || (value === WRITTEN_CONFIG && written);
+    return (value === RESET_CONFIG && (!written_taken || fabric_wiped)) || (value === WRITTEN_CONFIG && written);
   endfunction
 
   // Check the core side between edges
@@ -223,6 +225,36 @@ module crossing_tb;
                  dut.mismatch_count}] = 1'b1;
     end
     last_rst = rst;
+  end
+
+  // After a fabric reset alone that follows a write: from the fourth core edge after fabric_rst_n falls, when the
+  // core has seen it low, config_out keeps what the core held until a load after the rise, and every load after
+  // the rise carries the reset values. dut.load is sampled between edges, before the edge that acts on it.
+  bit          held_taken = 1'b0;
+  logic [151:0] held;
+  bit          load_next = 1'b0;
+  int          loads_after_rise = 0;
+
+  always @(negedge core_clk) begin
+    if (fabric_wiped) begin
+      if (load_next) begin
+        loads_after_rise++;
+        if (config_out !== RESET_CONFIG) begin
+          fail($sformatf("load %0d after fabric_rst_n rose carries %h, not the reset values", loads_after_rise,
+                         config_out));
+        end
+      end else if (held_taken && loads_after_rise == 0 && config_out !== held) begin
+        fail($sformatf("config_out %h changed from %h, the values held when the core saw fabric_rst_n low, without a load after the rise",
+                       config_out, held));
+      end
+      if (!held_taken && $realtime > wipe_fall + 3.5 * CORE_PERIOD) begin
+        held_taken = 1'b1;
+        held = config_out;
+        $display("[%0.4f ns] the core holds config_out %s", $realtime,
+                 config_out === RESET_CONFIG ? "reset value" : config_out === WRITTEN_CONFIG ? "written" : "other");
+      end
+      load_next = fabric_rose && dut.load === 1'b1;
+    end
   end
 
   // Check the fabric side between edges
@@ -535,6 +567,53 @@ module crossing_tb;
     end
   endtask
 
+  // A write, then fabric_rst_n falls 0 to 5 fabric cycles after its data phase, with the core running throughout
+  task automatic fabric_reset_write();
+    int core_edges = 2 + $urandom % 3;
+    int fabric_edges = 2 + $urandom % 4;
+    int gap = $urandom % 6;
+    int low = 20 + $urandom % 21;
+    fork
+      drive_core_clock(core_phase);
+      drive_fabric_clock(fabric_phase);
+    join_none
+    fork
+      release_core(core_edges);
+      release_fabric(fabric_edges);
+    join
+    wait_config(RESET_CONFIG);
+    wait_applied();
+    repeat ($urandom % 8) @(posedge fabric_clk);
+    write();
+    repeat (gap) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD) * 0.85);
+    fabric_rst_n = 1'b0;
+    fabric_wiped = 1'b1;
+    wipe_fall = $realtime;
+    $display("[%0.4f ns] fabric_rst_n falls %0d fabric cycles after the write's data phase, for %0d fabric edges",
+             $realtime, gap, low);
+    repeat (low) @(posedge fabric_clk);
+    #(between(FABRIC_PERIOD));
+    fabric_rst_n = 1'b1;
+    fabric_rise_seen = 1'b1;
+    fabric_rose = 1'b1;
+    fabric_rise_edge = fabric_edge;
+    $display("[%0.4f ns] fabric_rst_n rises", $realtime);
+    begin
+      int cycles = 0;
+      while (loads_after_rise == 0 && cycles < 300) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      if (loads_after_rise == 0) begin
+        fail("no load in 300 core cycles after fabric_rst_n rose");
+      end else begin
+        $display("[%0.4f ns] first load after the rise, %0d core cycles after it", $realtime, cycles);
+      end
+    end
+    repeat (60) @(posedge fabric_clk);
+  endtask
+
   // Watchdog
   initial begin
     #(10000.0);
@@ -562,13 +641,14 @@ module crossing_tb;
       6: fabric_first_write();
       7: core_reset_write();
       8: fabric_reset_counts();
+      9: fabric_reset_write();
       default: fail($sformatf("unknown +scenario=%0d", scenario));
     endcase
 
     // Check the final state
     if (config_valid !== 1'b1) begin
       fail("config_valid low at the end");
-    end else if (config_out !== (written ? WRITTEN_CONFIG : RESET_CONFIG)) begin
+    end else if (config_out !== (written && !fabric_wiped ? WRITTEN_CONFIG : RESET_CONFIG)) begin
       fail($sformatf("config_out %h at the end", config_out));
     end
     if (applied_out[16] !== 1'b1) begin

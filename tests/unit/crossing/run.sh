@@ -2,7 +2,7 @@
 # Configuration crossing under resets
 #
 # Usage: run.sh [OUTPUT_FOLDER] [RTL_FOLDER]. SEEDS sets the random starts of each scenario (default 64) and
-# SCENARIOS the scenarios to run (default 1 to 8).
+# SCENARIOS the scenarios to run (default 1 to 9).
 
 set -u -o pipefail
 
@@ -58,7 +58,7 @@ echo "crossing: built in $(( $(date +%s) - start )) s"
 # Run every scenario from random starts
 total_runs=0
 total_failed=0
-for scenario in ${SCENARIOS:-1 2 3 4 5 6 7 8}; do
+for scenario in ${SCENARIOS:-1 2 3 4 5 6 7 8 9}; do
     phases=0
     [ "$scenario" = 3 ] && phases="0 1 2 3 4 5 6 7 8 9"
     runs=0

@@ -1,0 +1,38 @@
+Run 17: the core's first take after a fabric reset, from synthesis
+==================================================================
+
+Run 17 builds the RTL of commit c321072 in the second outline, with the
+flow of run 16 unchanged. The RTL keeps the mends of runs 15 and 16 and
+mends one more fault of the configuration crossing, found at the ports:
+
+- When the slave loaded ``transmit`` in the cycles around the fall of
+  ``fabric_rst_n`` (a write followed 0 to 5 ``fabric_clk`` cycles later by
+  a fabric reset alone), the fabric's reset left ``request`` unequal to
+  the core's ``acknowledge``, and the core's first take after the wait
+  loaded that bus. The first event after the reset was fitted with the
+  write that the reset had wiped out, while ``GENERATION`` already read
+  0. The core now clears ``taken_once`` while it sees ``fabric_rst_n``
+  low, so its first take after the rise only sets the acknowledge, and
+  ``config_valid`` stays set, so it keeps fitting with the values it
+  holds until the slave's next transfer, loaded after its reset.
+
+``make eco`` runs in a clean clone at commit c321072, with ``build`` a
+link to a folder outside it, on eight threads up to global routing and
+twelve for routing.
+
+The RTL changes the logic of one flop (``taken_once``) and of
+``config_valid``. Synthesis gave 151,097 cells against run 16's 150,895;
+the difference is the mapper's, not the crossing's.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - synthesis
+     - 12
+     - 151,097 cells (run 16: 150,895)

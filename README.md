@@ -17,15 +17,28 @@ files on the east edge.
 
 ## Status
 
-**Signed off at commit 4d68936 (release 2.1).** The RTL mends the reset
-and crossing faults found at the ports in two commits. Commit e6a87bf
-makes each side of the configuration crossing wait for the other side's
-reset, clears the stream readies with the internal reset, and qualifies
-four datapath assertions. Commit c71293f has each side only acknowledge
-the first transfer that it receives after its own reset, and has the
-core wait 31 cycles after its own reset as well as after the fabric's.
+**The RTL on main is not yet laid out and signed off. The last signed-off
+layout is release 2.1 (commit 4d68936, flow run 16), whose RTL lacks the
+mend of commit c321072.** Commit c321072 has the core only acknowledge
+its first take after it has seen `fabric_rst_n` low, as after its own
+reset, and keeps `config_valid` set across a fabric reset alone. Without
+it, a write followed within a few `fabric_clk` cycles by a fabric reset
+alone could reach the first event after the reset. The crossing test's
+ninth scenario fails on the RTL before the mend (36 of 64 starts) and
+passes on it (`make crossing`: 1,152 of 1,152 runs). Flow run 17 lays
+out the RTL of commit c321072 with the flow unchanged (record
+`runs/17_fabric_reset_take.rst`); it is not finished, and its layout has
+no sign-off yet.
 
-Flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
+The RTL mends the earlier reset and crossing faults found at the ports in
+two commits. Commit e6a87bf makes each side of the configuration crossing
+wait for the other side's reset, clears the stream readies with the
+internal reset, and qualifies four datapath assertions. Commit c71293f
+has each side only acknowledge the first transfer that it receives after
+its own reset, and has the core wait 31 cycles after its own reset as
+well as after the fabric's.
+
+Release 2.1: flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
 by `make eco` in a clean clone with the build in a folder outside it,
 through both ECO rounds. On that layout:
 
@@ -51,10 +64,11 @@ before it.
 
 ## Targets and results
 
-Every figure is from flow run 16 (RTL of commit c71293f, views of commit
-6b9975b, `signoff run --record` and the own and view checks of section
-Status, record of run 16) unless the row names another source. Every
-check that gave these figures passed.
+Every figure is from flow run 16, release 2.1 (RTL of commit c71293f,
+views of commit 6b9975b, `signoff run --record` and the own and view
+checks of section Status, record of run 16) unless the row names another
+source. Every check that gave these figures passed. They are not figures
+of the RTL on main, which adds the mend of commit c321072.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -149,9 +163,18 @@ Closed:
   it, `signoff` gives SIGNOFF PASS on it, and every own check and view
   check passes (section Status);
 - the interface's ten-cycle rule for configuration writes names its
-  exception, a fabric reset less than ten cycles after the write.
+  exception, a fabric reset less than ten cycles after the write;
+- the mend of a write followed by a fabric reset alone (commit c321072):
+  the core only acknowledges its first take after it has seen
+  `fabric_rst_n` low; the crossing test's ninth scenario fails on the RTL
+  before it and passes on it, in `make ci` and in the own checks of
+  `make signoff`, and the specification and front end document say which
+  first transfer is only acknowledged.
 
 Open:
+- the layout and sign-off of the RTL of commit c321072: flow run 17 is
+  not finished, and release 2.1 (run 16) has the fault that the commit
+  mends;
 - which 16 endpoints came under the timing exceptions between runs 14
   and 15 (828 to 844; run 16 counts 844 too) was not traced;
 - hold at FF is +3.7 ps at one reorder buffer register file's write data
