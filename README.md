@@ -193,9 +193,10 @@ Open:
   about 7.5 ns after a core reset and about 15 ns after a fabric reset
   (rated 4.0 ns), and would be too short above them;
 - the top-level cases of the crossing faults (events offered from the
-  first cycle while the fabric's reset is held, or waiting through a core
-  reset with configuration writes in it) are not tests of their own; the
-  crossing test runs `config_sync` alone;
+  first cycle while the fabric's reset is held, waiting through a core
+  reset with configuration writes in it, or offered around a fabric reset
+  alone that follows a write) are not tests of their own; the crossing
+  test runs `config_sync` alone;
 - the third screen bound is confirmed by measurement, not derived (review
   case S15), and the limit of four regions in a stub bank never binds
   alone, so no test reaches it; `screen_fill` (beyond the bounds) meets
