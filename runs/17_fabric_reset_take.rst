@@ -36,3 +36,21 @@ Stages
    * - synthesis
      - 12
      - 151,097 cells (run 16: 150,895)
+   * - floorplan
+     - 3
+     - as in run 16
+   * - placement
+     - 39 (global 6, resizing 22, detailed 11)
+     - SS setup -5.3 ps, FF hold -3.4 ps before the tree (run 16: +1.1
+       and -3.8); the worst setup paths are the crossing's ``transmit``
+       to ``config_out`` under its maximum delay
+   * - clock tree
+     - 16
+     - 2,206 hold buffers in the resizer's message, which may undercount;
+       setup +1.44 ps, hold +4.32 ps (run 16: 1,733, +0.04 and +4.6)
+   * - pin access, global routing and its repair
+     - 29
+     - 0 overflow, M2 37.0%, M3 45.4% (run 16: 37.0% and 45.7%),
+       1,333,952 um (run 16: 1,333,733); -47.4 ps before the repair,
+       +28.8 / +1.2 ps after it, with 169 hold buffers in the message
+       (run 16: -39.0, +30.0 / +5.0, 162)

@@ -181,7 +181,7 @@ tree). A dash marks a stage that the run did not reach.
      - 16_first_take.rst
    * - 17
      - c321072
-     - in progress: ``make eco`` in a clean clone, synthesis done
+     - in progress: ``make eco`` in a clean clone, through global routing
      - -
      - -
      - -
