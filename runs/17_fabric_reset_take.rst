@@ -54,3 +54,23 @@ Stages
        1,333,952 um (run 16: 1,333,733); -47.4 ps before the repair,
        +28.8 / +1.2 ps after it, with 169 hold buffers in the message
        (run 16: -39.0, +30.0 / +5.0, 162)
+   * - detailed routing
+     - 116 (peak 48.1 GB)
+     - violations 54,781, 8,830, 6,962, 251, 6, 1, 1, 0 (run 16: 55,974,
+       8,936, 6,674, 247, 8, 2, 2, 0, in 112 minutes); 1,041,997 um of
+       wire and 1,779,254 vias (run 16: 1,040,713 and 1,782,335 after its
+       ECO stage)
+   * - fill, finishing report and GDS
+     - 14
+     - 32,310 um2 with the SRAMs, 57.9% utilization (run 16: 32,332 um2,
+       57.9%); 27,505 flops
+   * - ECO round one, repair
+     - 11
+     - -7.1 / -0.3 ps before (extracted; run 16: +3.6 / -6.3); 267 slew
+       misses, 462 buffers in 245 nets (run 16: 251, 432 in 229); 173
+       hold endpoints under the stage's margin, 161 hold buffers in the
+       resizer's message and 6 delay cells, at three stub bank write data
+       pins, two reorder buffer write data pins and a scan input; at 14
+       more write data pins of ``u_reorder.u_low`` the cell was taken out
+       again for setup; +17.2 / +1.5 ps after it on the changed nets'
+       estimates; 1,219 nets to route again
