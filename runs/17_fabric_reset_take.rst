@@ -74,3 +74,64 @@ Stages
        more write data pins of ``u_reorder.u_low`` the cell was taken out
        again for setup; +17.2 / +1.5 ps after it on the changed nets'
        estimates; 1,219 nets to route again
+   * - ECO round one, routing
+     - not finished
+     - attempt 1 stopped in the first iteration on DRT-1231 at
+       ``u_crossbar.return_node[99]`` (scan enable pin, net
+       ``scan_enable_tile_22_16``), attempt 2 on DRT-1231 at
+       ``g_worker[0].u_worker.datapath_z.state_stage[0][42]`` (net
+       ``scan_enable_tile_17_43``), about 25 minutes each; the stage
+       recorded both nets in ``eco_access_nets.txt``. Attempt 3 passed the
+       first iteration (6,152 violations) and was stopped in its second,
+       with the session's end near; it is not a result
+   * - ECO round two
+     - not run
+     -
+
+Tests on the RTL of this run
+----------------------------
+
+The mend has a unit test in ``make crossing`` (verification document,
+section Reset and crossing unit tests), in ``make ci`` and in the own
+checks of ``make signoff``: scenario 9, a write, then ``fabric_rst_n``
+falling 0 to 5 ``fabric_clk`` cycles after its data phase for 20 to 40
+cycles, with the core running throughout. ``config_valid`` must stay
+set, ``config_out`` must keep what the core held when it saw the port
+low until a load after the rise, and every load after the rise must carry
+the reset values. On the RTL of commit c71293f, through the script's RTL
+folder argument (64 starts)::
+
+    crossing: scenario9_phase0_seed7 failed (exit 0):
+      [280.0373 ns] ERROR load 1 after fabric_rst_n rose carries 01040004000200040002000400020005800180, not the reset values
+    crossing: 64 runs, 36 failed, 13 s
+    CROSSING FAIL
+
+On the RTL of this run, 1,152 of 1,152 runs pass in ``make crossing``
+(scenario 9: the core held the written values in 47 starts and the reset
+values in 17, and its first load came 45 to 50 core cycles after the
+rise); the fresh copy after a core reset alone still comes 42 to 46 core
+cycles after the internal reset ends. ``make xcheck``, ``make
+reset-units``, ``make ahb-powerup``, the front-end unit bench
+(``tests/unit/front/run.sh``, 7 of 7 tests, configuration back 41 cycles
+after a core reset) and ``make signoff-function`` pass on it: bench 16 of
+16, lines 99.8% and branches 99.8%, mutants 26 of 30 and 18 of 20 (the
+survivors of commit c71293f). ``.ci/run`` passed in a clean clone with an
+empty HOME at commit 7bb788e (about 35 minutes, beside the flow).
+
+Not run, and weaknesses
+-----------------------
+
+- The run is not finished: ECO round one's routing and ECO round two
+  have not run to their end, so this layout has no views, no ``signoff``
+  run and no own checks on it. ``make eco`` in the same build goes on
+  from the stamp of ECO round one's repair and routes the two recorded
+  nets with the rest.
+- ECO round one's routing stopped twice on DRT-1231 at scan enable pins
+  of nets that the repair had not changed, as in run 15.
+- The top-level case of the fault (events offered around a fabric reset
+  alone that follows a write) is not a test of its own; the crossing test
+  runs ``config_sync`` alone.
+- ECO round one's repair left 14 hold misses under the stage's margin at
+  write data pins of ``u_reorder.u_low`` without a delay cell, because
+  the cell would leave less setup than the stage keeps for its routing;
+  the worst hold was +1.5 ps on the changed nets' estimates.

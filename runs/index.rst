@@ -181,11 +181,11 @@ tree). A dash marks a stage that the run did not reach.
      - 16_first_take.rst
    * - 17
      - c321072
-     - in progress: ``make eco`` in a clean clone, through global routing
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - ``make eco`` in a clean clone, through ECO round one's repair; ECO round one's routing stopped twice on DRT-1231 and its third attempt was stopped unfinished
+     - +17.2 after ECO round one's repair (changed nets estimated)
+     - 0
+     - +1.5 at FF after ECO round one's repair
+     - 0 at global route
+     - 0 in the router after detailed routing
+     - 32,310 with the SRAMs, finished (57.9%)
      - 17_fabric_reset_take.rst

@@ -27,8 +27,12 @@ alone could reach the first event after the reset. The crossing test's
 ninth scenario fails on the RTL before the mend (36 of 64 starts) and
 passes on it (`make crossing`: 1,152 of 1,152 runs). Flow run 17 lays
 out the RTL of commit c321072 with the flow unchanged (record
-`runs/17_fabric_reset_take.rst`); it is not finished, and its layout has
-no sign-off yet.
+`runs/17_fabric_reset_take.rst`). It ran through detailed routing (0
+violations) and ECO round one's repair (+17.2 / +1.5 ps on the changed
+nets' estimates); ECO round one's routing stopped twice on a pin without
+an access point, and its third attempt was stopped unfinished. ECO round
+two, the views, `signoff` and the own checks have not run on it, so the
+RTL on main has no sign-off yet.
 
 The RTL mends the earlier reset and crossing faults found at the ports in
 two commits. Commit e6a87bf makes each side of the configuration crossing
@@ -173,8 +177,8 @@ Closed:
 
 Open:
 - the layout and sign-off of the RTL of commit c321072: flow run 17 is
-  not finished, and release 2.1 (run 16) has the fault that the commit
-  mends;
+  not finished (ECO round one's routing and round two remain), and
+  release 2.1 (run 16) has the fault that the commit mends;
 - which 16 endpoints came under the timing exceptions between runs 14
   and 15 (828 to 844; run 16 counts 844 too) was not traced;
 - hold at FF is +3.7 ps at one reorder buffer register file's write data
@@ -183,7 +187,10 @@ Open:
   for its routing;
 - ECO round one's routing in run 15 stopped twice on a pin without an
   access point (DRT-1231) on a net it had not changed, and took 137
-  minutes in three attempts where run 14's took 29 in one;
+  minutes in three attempts where run 14's took 29 in one; in run 17 it
+  stopped twice in the same way (on `scan_enable_tile_22_16` and
+  `scan_enable_tile_17_43`, scan enable pins of flops), about 25 minutes
+  each;
 - that the core's wait of 31 cycles after its own reset lets every
   request toggled for an acknowledge from before that reset reach the
   core, so that no take meets the fabric reloading its transmit register,
