@@ -82,8 +82,10 @@ Stages
        ``g_worker[0].u_worker.datapath_z.state_stage[0][42]`` (net
        ``scan_enable_tile_17_43``), about 25 minutes each; the stage
        recorded both nets in ``eco_access_nets.txt``. Attempt 3 passed the
-       first iteration (6,152 violations) and was stopped in its second,
-       with the session's end near; it is not a result
+       first iteration (6,152 violations) and stopped in its second on
+       DRT-1231 at ``g_worker[2].u_worker.datapath_z.chi_full_q[0]`` (net
+       ``scan_enable_tile_27_50``), so the stage ended after its three
+       attempts and ``make eco`` failed (exit 2), with three nets recorded
    * - ECO round two
      - not run
      -
@@ -121,13 +123,16 @@ empty HOME at commit 7bb788e (about 35 minutes, beside the flow).
 Not run, and weaknesses
 -----------------------
 
-- The run is not finished: ECO round one's routing and ECO round two
-  have not run to their end, so this layout has no views, no ``signoff``
-  run and no own checks on it. ``make eco`` in the same build goes on
-  from the stamp of ECO round one's repair and routes the two recorded
-  nets with the rest.
-- ECO round one's routing stopped twice on DRT-1231 at scan enable pins
-  of nets that the repair had not changed, as in run 15.
+- The run is not finished: ECO round one's routing failed and ECO round
+  two has not run, so this layout has no views, no ``signoff`` run and
+  no own checks on it. ``make eco`` in the same build goes on from the
+  stamp of ECO round one's repair and routes the three recorded nets with
+  the rest, in up to three more attempts.
+- ECO round one's routing stopped three times on DRT-1231 at scan enable
+  pins of flops, on nets that the repair had not changed
+  (``scan_enable_tile_22_16``, ``scan_enable_tile_17_43`` and
+  ``scan_enable_tile_27_50``), twice in run 15. Each attempt found a new
+  net; the cause of the missing access points was not traced.
 - The top-level case of the fault (events offered around a fabric reset
   alone that follows a write) is not a test of its own; the crossing test
   runs ``config_sync`` alone.

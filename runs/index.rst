@@ -181,7 +181,7 @@ tree). A dash marks a stage that the run did not reach.
      - 16_first_take.rst
    * - 17
      - c321072
-     - ``make eco`` in a clean clone, through ECO round one's repair; ECO round one's routing stopped twice on DRT-1231 and its third attempt was stopped unfinished
+     - ``make eco`` in a clean clone, through ECO round one's repair; ECO round one's routing stopped in each of its three attempts on DRT-1231, so ``make eco`` failed
      - +17.2 after ECO round one's repair (changed nets estimated)
      - 0
      - +1.5 at FF after ECO round one's repair

@@ -29,10 +29,10 @@ passes on it (`make crossing`: 1,152 of 1,152 runs). Flow run 17 lays
 out the RTL of commit c321072 with the flow unchanged (record
 `runs/17_fabric_reset_take.rst`). It ran through detailed routing (0
 violations) and ECO round one's repair (+17.2 / +1.5 ps on the changed
-nets' estimates); ECO round one's routing stopped twice on a pin without
-an access point, and its third attempt was stopped unfinished. ECO round
-two, the views, `signoff` and the own checks have not run on it, so the
-RTL on main has no sign-off yet.
+nets' estimates); ECO round one's routing stopped in each of its three
+attempts on a pin without an access point, so `make eco` failed there.
+ECO round two, the views, `signoff` and the own checks have not run on
+it, so the RTL on main has no sign-off yet.
 
 The RTL mends the earlier reset and crossing faults found at the ports in
 two commits. Commit e6a87bf makes each side of the configuration crossing
@@ -188,9 +188,10 @@ Open:
 - ECO round one's routing in run 15 stopped twice on a pin without an
   access point (DRT-1231) on a net it had not changed, and took 137
   minutes in three attempts where run 14's took 29 in one; in run 17 it
-  stopped twice in the same way (on `scan_enable_tile_22_16` and
-  `scan_enable_tile_17_43`, scan enable pins of flops), about 25 minutes
-  each;
+  stopped in all three attempts in the same way (on
+  `scan_enable_tile_22_16`, `scan_enable_tile_17_43` and
+  `scan_enable_tile_27_50`, scan enable pins of flops), each on a new
+  net, and the cause was not traced;
 - that the core's wait of 31 cycles after its own reset lets every
   request toggled for an acknowledge from before that reset reach the
   core, so that no take meets the fabric reloading its transmit register,
