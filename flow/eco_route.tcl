@@ -5,6 +5,7 @@ load_design eco_repaired.odb eco_repaired.sdc
 fconfigure stdout -buffering line
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/route_gcells.tcl
 
 # Read the nets that the repair left without wires
 set handle [open $::env(RESULTS_DIR)/eco_rerouted_nets.txt]

@@ -24,10 +24,10 @@ FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scan_swap.tcl flow/floorplan.
 PLACE_INPUTS = flow/settings/place.mk flow/place_prepare.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS = flow/settings/cts.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl \
   flow/cts_finish.tcl flow/sram_clock_join.tcl
-ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl
+ROUTE_INPUTS = flow/settings/route.mk flow/route_prepare.tcl flow/route_repair.tcl flow/route_gcells.tcl
 FINISH_INPUTS = flow/settings/finish.mk
 ECO_REPAIR_INPUTS = flow/settings/eco.mk flow/eco_repair.tcl
-ECO_ROUTE_INPUTS = flow/settings/eco.mk flow/eco_route.tcl
+ECO_ROUTE_INPUTS = flow/settings/eco.mk flow/eco_route.tcl flow/settings/route.mk flow/route_gcells.tcl
 
 include $(FLOW_ROOT)/flow/settings/eco.mk
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/snowdrop_kfs/$(ECO_VARIANT)
@@ -51,13 +51,14 @@ route-allocator:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "route: $(ROUTE_ALLOCATOR) is missing (Debian package libjemalloc2)"; exit 1; }
 
 # Stop before routing unless memory and swap together hold what the detailed router needs
-# The router peaked at 47.0 GB in flow run 13 and at 48.0 GB in a rebuild of it, so 52 GB leaves about 8% over the
-# larger figure. The machine's 47 GB of memory is not enough alone: add swap (swapon) before routing.
-ROUTE_MEMORY_GB = 52
-ROUTE_MEMORY_CHECK = awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { total += $$2 } \
+# Both sides are in GiB (/proc/meminfo's kB are KiB). On the global route of flow run 18, the first pass held up to
+# 35.3 GiB on the global router's gcells, in its first quarter alone, and 22.1 GiB in its first three quarters on
+# gcells of ROUTE_GCELL_DBU. The whole routing of run 17, on the global router's gcells, peaked at 45.9 GiB.
+ROUTE_MEMORY_GIB = 40
+ROUTE_MEMORY_CHECK = awk -v need=$(ROUTE_MEMORY_GIB) '/^(MemTotal|SwapTotal):/ { total += $$2 } \
   END { have = total / 1048576; \
-    if (have < need) { printf "route: memory and swap hold %.1f GB, and the detailed router needs %d GB: add swap\n", have, need; exit 1 } \
-    printf "route: memory and swap hold %.1f GB of the %d GB that the detailed router needs\n", have, need }' /proc/meminfo
+    if (have < need) { printf "route: memory and swap hold %.1f GiB, and the detailed router needs %d GiB\n", have, need; exit 1 } \
+    printf "route: memory and swap hold %.1f GiB of the %d GiB that the detailed router needs\n", have, need }' /proc/meminfo
 route-memory:
 	@$(ROUTE_MEMORY_CHECK)
 
@@ -80,9 +81,8 @@ cts: place
 	$(call flow-stage,cts,place,$(FLOW_RESULTS)/4_cts.odb,$(CTS_INPUTS),do-cts)
 
 # Route on 12 threads
-# The router's memory grows with the routed area, not with its threads: on flow run 8's database it held 13.4 GB at
-# a tenth of its first pass on four threads and 15.5 GB on eight, and 45 to 48 GB by the pass's end, so the
-# machine's swap is needed at any thread count. The routes repeat exactly only at a fixed count.
+# The router's memory grows with the area of the workers that it holds at once, not with its threads; the routes
+# repeat exactly only at a fixed count.
 ROUTE_THREADS = 12
 route: cts route-allocator
 	$(call flow-stage,route,cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_THREADS) do-route,$(ROUTE_MEMORY_CHECK) && $(ROUTE_ENV))

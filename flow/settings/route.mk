@@ -8,3 +8,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 30
 export ROUTE_HOLD_MARGIN = 5
+# Detailed routing on gcells twice the global router's 570 database units, which holds the router's memory within
+# the machine's (physical design notes, Detailed routing memory)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_gcells.tcl
+export ROUTE_GCELL_DBU = 1140
