@@ -634,6 +634,12 @@ Flow settings
        (``ROUTE_HOLD_MARGIN``), without buffer removal; placement
        parasitics read run 5's routed setup 86 ps too well, global-route
        parasitics 15 ps (record of run 6)
+   * - routing
+     - ``PRE_DETAIL_ROUTE_TCL = flow/route_gcells.tcl``,
+       ``ROUTE_GCELL_DBU = 1140``
+     - detailed routing on gcells twice the global router's, which holds
+       the router's memory within the machine's (see Detailed routing
+       memory)
    * - ECO
      - ``flow/settings/eco.mk``, ``flow/eco_repair.tcl``,
        ``flow/eco_route.tcl``
@@ -694,6 +700,77 @@ The top Makefile includes ``flow/flow.mk``. Its targets build under
 
 ``make placed-image`` draws the placed design into ``runs/placed.png``,
 and ``make routed-image`` the routed design into ``runs/routed.png``.
+
+Detailed routing memory
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router cuts the die into workers seven gcells square and
+routes them in four interleaved quarters, in batches of about 1,024
+workers. In the trials below its memory grew steadily through each
+quarter or batch and fell back at its end: the router keeps each
+worker's data, routing grid and halo included, until the batch is done,
+so its memory follows the area that a batch's workers and their halos
+cover. On the global router's gcells of 570 database units (0.57 um) a
+quarter is one batch, and the first quarter of the first pass held 35.3
+GiB on flow run 18's global route; the whole routing of run 17 peaked
+at 45.9 GiB. The machine of run 18 has 47.2 GiB and no swap.
+
+``flow/route_gcells.tcl`` sets the gcell grid to ``ROUTE_GCELL_DBU``,
+1140 units, before detailed routing (``PRE_DETAIL_ROUTE_TCL``) and
+before each ECO round's routing. The workers are then four times as
+large and a quarter as many, and less of the die lies in two workers'
+halos. The global router's guides are kept, and the detailed router
+widens each to the coarser gcells that it touches. The grid is set
+after global routing and its repair, and the ECO repair's incremental
+global routing leaves the global router's gcells in the database again:
+in run 18 the script set 1140 units anew before ECO round one's
+routing.
+
+Trials on run 18's global route, with 12 threads and jemalloc, each
+stopped during the first pass (resident memory sampled every 10 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcell, units
+     - Workers in a quarter
+     - Memory held
+   * - 285
+     - about 3,660, routed in batches of about 1,024
+     - 24.2 GiB in the first batch, 30.1 GiB in the second
+   * - 570 (global router's)
+     - about 906
+     - 35.3 GiB at the end of the first quarter
+   * - 855
+     - about 412
+     - 26.4 GiB, the most in the first two quarters
+   * - 1140
+     - about 231
+     - 22.1 GiB, the most in the first three quarters
+
+In flow run 18, on gcells of 1140 units, the route stage's detailed
+routing took 79 minutes with its pin access, on 12 threads, and peaked
+at 25.8 GiB (27,073,300 KiB in its log). Its violations fell from
+52,642 after the first pass to 8,521, 8,103, 378, 70, 3, 3 and 0, and
+it left 1,037,106 um of wire and 1,711,941 vias. Run 17, the same RTL
+on the global router's gcells, had 54,781 violations after the first
+pass and none after the eighth, with 1,041,997 um of wire and 1,779,254
+vias.
+
+Each ECO round's routing runs the router over the whole die. In run 18
+it peaked at 25.1 GiB in round one and 25.0 GiB in round two, and each
+round routed in one attempt.
+
+The route stage and each ECO round's routing stop before the router
+starts unless memory and swap together hold ``ROUTE_MEMORY_GIB``
+(``flow/flow.mk``), both read in GiB from ``/proc/meminfo``. It is 29
+GiB, about a tenth over run 18's larger peak. ``make route-memory``
+runs the check alone; with the need raised above the machine's, it
+fails::
+
+    $ make route-memory ROUTE_MEMORY_GIB=48
+    route: memory and swap hold 47.2 GiB, and the detailed router needs 48 GiB
+    make: *** [flow/flow.mk:63: route-memory] Error 1
 
 ECO stage
 ---------

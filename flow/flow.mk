@@ -51,10 +51,10 @@ route-allocator:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "route: $(ROUTE_ALLOCATOR) is missing (Debian package libjemalloc2)"; exit 1; }
 
 # Stop before routing unless memory and swap together hold what the detailed router needs
-# Both sides are in GiB (/proc/meminfo's kB are KiB). On the global route of flow run 18, the first pass held up to
-# 35.3 GiB on the global router's gcells, in its first quarter alone, and 22.1 GiB in its first three quarters on
-# gcells of ROUTE_GCELL_DBU. The whole routing of run 17, on the global router's gcells, peaked at 45.9 GiB.
-ROUTE_MEMORY_GIB = 40
+# Both sides are in GiB (/proc/meminfo's kB are KiB). On gcells of ROUTE_GCELL_DBU the router peaked at 25.8 GiB in
+# flow run 18's route stage and at 25.1 GiB in its ECO round one, so ROUTE_MEMORY_GIB leaves about a tenth over the
+# larger figure.
+ROUTE_MEMORY_GIB = 29
 ROUTE_MEMORY_CHECK = awk -v need=$(ROUTE_MEMORY_GIB) '/^(MemTotal|SwapTotal):/ { total += $$2 } \
   END { have = total / 1048576; \
     if (have < need) { printf "route: memory and swap hold %.1f GiB, and the detailed router needs %d GiB\n", have, need; exit 1 } \

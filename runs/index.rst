@@ -189,3 +189,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router after detailed routing
      - 32,310 with the SRAMs, finished (57.9%)
      - 17_fabric_reset_take.rst
+   * - 18
+     - c321072
+     - ``make cts`` and ``make eco`` in a clean clone at commits 88d8aa4 and 6d7f32d, the detailed router on gcells of 1140 units, through ECO round two
+     - +9.4 after ECO round two (extracted, flow's timer)
+     - 0
+     - +5.0 at FF after ECO round two (extracted, flow's timer)
+     - 0 at global route
+     - 0 in the router after each routing
+     - 32,310 with the SRAMs, finished (58%)
+     - 18_route_memory.rst
