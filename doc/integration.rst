@@ -584,9 +584,14 @@ the RTL of commit 917fc0b, which clears that case in the reset (section
 Resets), and pass both. Run 15 carries the RTL of commit e6a87bf, with
 the first reset and crossing mends, and run 16 the RTL of commit c71293f,
 with the first transfer after each side's own reset only acknowledged
-(section Resets). Use run 16's views, in the second outline; those of
-runs 14 and 15 have the crossing faults that the mends remove, and those
-of earlier runs the first outline's size and pins.
+(section Resets). Run 18 carries the RTL of commit c321072, which keeps
+the core's values across a fabric reset alone until the slave's next
+transfer (section Resets), and its views are the ones in the
+release folder ``views/`` (commit 8315151). Use them, in the second
+outline. The figures on this page that a table gives to run 16 were not
+measured again on run 18, whose record gives its own; those of runs 14
+to 16 have crossing faults that later mends remove, and those of earlier
+runs the first outline's size and pins.
 
 On run 16 the 14 timing exceptions reach 844 endpoints, as on run 15,
 against 828 on run 14. The RTL of runs 15 and 16 adds synchronizers, a

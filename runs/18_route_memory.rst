@@ -141,8 +141,47 @@ The route stage peaked at 25.8 GiB and the ECO rounds' routing at 25.1
 and 25.0 GiB, so the check asks for 29 GiB, about a tenth
 over the largest.
 
+Sign-off parts
+--------------
+
+Each ran as a command of its own on this build, as ``make signoff``
+runs them: ``make release-views`` (6 minutes; Liberty models and SDCs
+renewed, LEF unchanged, commit 8315151), then ``signoff run --record``
+on 12 jobs at commit 8315151, with ``make own-checks`` beside it, and
+``make views-check`` on the record run's parasitics.
+
+``signoff`` failed the electrical check, on slew at SE pins of the stub
+screen's clock gates::
+
+    FAIL  electrical   9 of 13 items passed, 1248 s
+            fail slew/func/SS: 4 pins over; worst u_front.u_stub_screen.g_entry[12].u_seed_gate.u_icg/SE 0.3212 ns (at most 0.32), ...
+            fail slew/func/FF: 10 pins over; worst u_front.u_stub_screen.g_entry[12].u_seed_gate.u_icg/SE 0.324 ns (at most 0.32), ...
+
+The flow's own report after ECO round two lists the same ten pins (324.0
+ps at most), and ECO round two's ``repair_design`` found 8 slew
+violations elsewhere and left these. The worst pin's net, ``net8170``,
+has 43 loads on one ``BUFx16f`` repair buffer. Both misses are in
+``signoff/pending``. The other checks that ended passed: rebuilt, lock,
+size, structure, placement, design, bench (16 of 16), crossings, equiv,
+coverage, mutants (the survivors of run 17), grid, lvs, rtl, parasitics,
+slack (setup +9.4 / +187.3 / +261.3 ps and hold +20.4 / +11.4 / +5.0
+ps at SS / TT / FF), corners, gatesim (24 of 24), power, macros, drc,
+ir, exceptions, clocks, constrained and sdc. The run was stopped in its
+routing check after about an hour, so routing, faults, goals, levels and
+record have no result, and ``runs/signoff.csv`` was not renewed.
+
+The own checks passed (clock tree SS 300.8 / 55.0, TT 243.1 / 45.1, FF
+213.7 / 40.4 ps; 58.0% utilization; SLVT 18.2%; 16 of 16 chains
+flushed), and so did the view checks (models within 3.9 / 3.3 / 2.9 ps).
+
 Not run, and weaknesses
 -----------------------
+
+- ``signoff`` did not finish (see above), and ``--release`` was not
+  run.
+- The slew misses at the clock gates' SE pins are not mended: a
+  repair with them in view, and a new ``signoff`` run, are the next
+  steps.
 
 - The trials measured the first pass only; each was stopped there, and
   the routes of the 285- and 855-unit grids were not carried on.

@@ -10,29 +10,54 @@ are stacked north to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 16 after its ECO stage: the
+The picture is the routed design of flow run 18 after its ECO stage: the
 stub banks in the west column, the seed queue and parked store in the
 centre band, both with their pins west, and the reorder buffer's register
 files on the east edge.
 
 ## Status
 
-**The RTL on main is not yet laid out and signed off. The last signed-off
-layout is release 2.1 (commit 4d68936, flow run 16), whose RTL lacks the
-mend of commit c321072.** Commit c321072 has the core only acknowledge
-its first take after it has seen `fabric_rst_n` low, as after its own
-reset, and keeps `config_valid` set across a fabric reset alone. Without
-it, a write followed within a few `fabric_clk` cycles by a fabric reset
-alone could reach the first event after the reset. The crossing test's
-ninth scenario fails on the RTL before the mend (36 of 64 starts) and
-passes on it (`make crossing`: 1,152 of 1,152 runs). Flow run 17 lays
-out the RTL of commit c321072 with the flow unchanged (record
-`runs/17_fabric_reset_take.rst`). It ran through detailed routing (0
-violations) and ECO round one's repair (+17.2 / +1.5 ps on the changed
-nets' estimates); ECO round one's routing stopped in each of its three
-attempts on a pin without an access point, so `make eco` failed there.
-ECO round two, the views, `signoff` and the own checks have not run on
-it, so the RTL on main has no sign-off yet.
+**The RTL on main is laid out by flow run 18 through both ECO rounds,
+but not signed off: `signoff` fails its slew limit at scan enable pins. The last signed-off layout is release 2.1
+(commit 4d68936, flow run 16), whose RTL lacks the mend of commit
+c321072.** Commit c321072 has the core only acknowledge its first take
+after it has seen `fabric_rst_n` low, as after its own reset, and keeps
+`config_valid` set across a fabric reset alone. Without it, a write
+followed within a few `fabric_clk` cycles by a fabric reset alone could
+reach the first event after the reset. The crossing test's ninth
+scenario fails on the RTL before the mend (36 of 64 starts) and passes on
+it (`make crossing`: 1,152 of 1,152 runs).
+
+Since commit 6d7f32d the detailed router works on gcells of 1140
+database units, twice the global router's, which holds its memory within
+a machine of 47.2 GiB without swap (physical design notes, Detailed
+routing memory). Flow run 18 (record `runs/18_route_memory.rst`) lays out
+the RTL of commit c321072 with that flow, by `make cts` and `make eco` in
+a clean clone, on such a machine: detailed routing took 79 minutes and
+peaked at 25.8 GiB, with 0 violations, and both ECO rounds' routing ran
+in one attempt each. On run 18, at commit 8315151 (its views):
+
+- `signoff run --record` (12 jobs) failed one check, electrical: 4 scan enable
+  pins of the stub screen's clock gates over the 0.32 ns slew limit at
+  SS (worst 0.3212 ns, `u_front.u_stub_screen.g_entry[12].u_seed_gate.u_icg/SE`)
+  and 10 at FF (worst 0.3240 ns), in both modes. The flow's own ECO
+  result reads the same pins over, and neither ECO round's repair mended
+  them. Both misses stand in `signoff/pending`. Every other check that
+  ran passed, among them setup (+9.4 ps at SS, +187.3 at TT, +261.3 at
+  FF) and hold (+5.0 ps at FF, +20.4 at SS, +11.4 at TT), extracted,
+  and lvs, drc, ir, gatesim, clocks, exceptions, constrained and sdc.
+  The run was stopped in its routing check after about an hour, so the
+  routing, faults, goals, levels and record checks have no result and
+  `runs/signoff.csv` still holds run 16's figures;
+- the own checks (`make own-checks`) passed: xcheck, AHB-Lite power-up
+  (1,024 runs), crossing (1,152 of 1,152 runs), reset units, scan flush
+  (16 of 16 chains, 27,497 flops), clock tree (insertion / skew SS 300.8
+  / 55.0, TT 243.1 / 45.1, FF 213.7 / 40.4 ps over 27,133 pins) and
+  layout (58.0% utilization, SLVT 18.2% of 156,795 cells, 64 M7 bands
+  clear);
+- the view checks (`make views-check` on the `--record` run's
+  parasitics) passed: the LEF check, and the models within 3.9 / 3.3 /
+  2.9 ps at SS / TT / FF over 559 ports (limit 10 ps).
 
 The RTL mends the earlier reset and crossing faults found at the ports in
 two commits. Commit e6a87bf makes each side of the configuration crossing
@@ -94,9 +119,10 @@ of the RTL on main, which adds the mend of commit c321072.
 | Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 3.0 ps at worst over 559 ports (`stub1_data[24]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
-f50a284, 6bcfc3c, 0740172, b53c50a, 6b9975b and 9951734 (exit 0; about
-30 minutes at 9951734, beside `signoff`). Commits after 9951734 change
-only the README and `runs/`, which CI does not run.
+f50a284, 6bcfc3c, 0740172, b53c50a, 6b9975b, 9951734, 7bb788e and
+6d7f32d (exit 0; at 6d7f32d beside the flow). Commits
+after 6d7f32d change the routing stages' memory figure, documents,
+`views/`, `runs/` and `signoff/pending`.
 
 ## Releases
 
@@ -107,18 +133,23 @@ A fresh clone holds no tags, so releases are named by commit.
   off by `signoff run --release` (SIGNOFF PASS, 31 checks) with
   `signoff/pending` empty; its LEF, Liberty models and SDCs are in
   `views/` (commit 6b9975b) and its figures in `runs/signoff.csv`. To
-  rebuild it, run `make signoff` in a clean clone at that commit.
+  rebuild it, run `make signoff` in a clean clone at that commit, on a
+  machine whose memory and swap hold 52 GiB together: its routing stages
+  route on the global router's gcells and stop below that.
 - **Release 2.0**, commit c22e08d: flow run 14 in the second outline
   (196.56 x 294.84 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty
   models and SDCs are in `views/`. To rebuild it, run `make signoff` in a
-  clean clone at that commit. Its RTL has the reset and crossing faults
+  clean clone at that commit, with 52 GiB of memory and swap, as for
+  release 2.1. Its RTL has the reset and crossing faults
   that commits e6a87bf and c71293f mend (section Status).
 - **Release 1.1**, commit 422c2d4: flow run 13 in the first outline
   (185.76 x 278.64 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 29 checks), with the routed utilization of 65.1% left open
   against the project's 60% bound. To rebuild it, check out commit
-  422c2d4 in a clean clone and run `make signoff`; its limits file sets
+  422c2d4 in a clean clone and run `make signoff`, on a machine with
+  swap, since its detailed routing runs on the global router's gcells,
+  as in releases 2.0 and 2.1; its limits file sets
   the first outline's die area, so `signoff`'s lock check, which compares
   it with the present limits, fails there, and the other checks judge
   that release as before.
@@ -173,12 +204,19 @@ Closed:
   `fabric_rst_n` low; the crossing test's ninth scenario fails on the RTL
   before it and passes on it, in `make ci` and in the own checks of
   `make signoff`, and the specification and front end document say which
-  first transfer is only acknowledged.
+  first transfer is only acknowledged;
+- detailed routing within a machine of 47.2 GiB of memory and no swap:
+  the router works on gcells twice the global router's (commit 6d7f32d),
+  and peaked at 25.8 GiB in run 18's route stage and 25.1 GiB in its ECO
+  round one; the routing stages' memory check reads both sides in GiB
+  and asks for 29 GiB.
 
 Open:
-- the layout and sign-off of the RTL of commit c321072: flow run 17 is
-  not finished (ECO round one's routing and round two remain), and
-  release 2.1 (run 16) has the fault that the commit mends;
+- the sign-off of the RTL of commit c321072: flow run 18 lays it out,
+  but `signoff` fails the slew limit at 4 scan enable pins at SS and 10
+  at FF (0.3212 and 0.3240 ns against 0.32; rows in `signoff/pending`),
+  which the flow's ECO repair left, for a cause not traced; release 2.1
+  (run 16) has the fault that commit c321072 mends;
 - which 16 endpoints came under the timing exceptions between runs 14
   and 15 (828 to 844; run 16 counts 844 too) was not traced;
 - hold at FF is +3.7 ps at one reorder buffer register file's write data
@@ -191,7 +229,8 @@ Open:
   stopped in all three attempts in the same way (on
   `scan_enable_tile_22_16`, `scan_enable_tile_17_43` and
   `scan_enable_tile_27_50`, scan enable pins of flops), each on a new
-  net, and the cause was not traced;
+  net, and the cause was not traced; in run 18, on the detailed router's
+  coarser gcells, both ECO rounds' routing ran in one attempt each;
 - that the core's wait of 31 cycles after its own reset lets every
   request toggled for an acknowledge from before that reset reach the
   core, so that no take meets the fabric reloading its transmit register,
@@ -252,23 +291,16 @@ the floorplan and scan checks.
 | `make column-timing` | flat timing of nine instances from the views, chained by the event marker, at SS and FF (`COLUMN_INSTANCES` sets the count) |
 | `make signoff` | rebuilds the design to GDS and runs the ECO stage, then builds the views and runs `signoff` with the project's own checks beside it, and the view checks after it, on the ECO's results (hours) |
 
-In flow run 14, on eight threads up to global routing and twelve for
-routing, synthesis took 6 minutes, the floorplan 1, placement 19, the
-clock tree stage 9, pin access, global routing and its repair 12,
-detailed routing 61 with up to 48.8 GB of memory, the finishing stage 8,
-the ECO repair 5 and 5 and its routing 29 and 34 in rounds one and two,
-the views 6, and `signoff` on eight jobs 58 with the own checks
-beside it. The routing stages stop unless memory and swap together hold
-52 GB; on a machine with 47 GB, add swap before routing. The machines of
-flow runs 12 and 13 were about three times slower, and that of run 15
-about twice as slow (synthesis 10 minutes, detailed routing 131 with up
-to 49.0 GB, the ECO repair 9 and 8 and its routing 137, in three
-attempts, and 61, the views 8, and `signoff` about 93). On the machine of
-flow run 16, synthesis took 12 minutes, placement 32, the clock tree
-stage 12, global routing and its repair 19, detailed routing 112 with up
-to 48.4 GB, the finishing stage 13, and ECO round one's repair 9 and its
-routing 58 in one attempt, round two's repair 7 and its routing 66, the
-views 9, and `signoff` on eight jobs 100 with the own checks beside it.
+In flow run 18, on a machine with 15 cores, 47.2 GiB of memory and no
+swap, eight threads up to global routing and twelve for routing,
+synthesis took 6 minutes, the floorplan 2, placement 18, the clock tree
+stage 8, global routing and its repair 12, detailed routing 79 with pin
+access and up to 25.8 GiB of memory, and the finishing stage 11.
+ECO round one's repair took 6 minutes and its routing 28, round two's 7
+and 27, each routing with extraction and GDS, and the router peaked at
+25.1 and 25.0 GiB. The routing stages stop before the router starts unless
+memory and swap together hold 29 GiB (`ROUTE_MEMORY_GIB` in
+`flow/flow.mk`, read in GiB from `/proc/meminfo`).
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
