@@ -90,6 +90,131 @@ foreach net [$block getNets] {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "after slew and load repair"
 
+# Cut the loads of nets whose slew the repair left over its margin
+# repair_design buffers a net by its own estimate of the net's wires, so it leaves a net whose slew comes from
+# routed wire resistance that the estimate does not read. In flow run 18 the test enable net of the stub screen's
+# seed clock gates, 43 pins over 22 by 58 um fed from one end, read 22 ps at its driver and up to 324 ps at its far
+# pins on extracted parasitics, against the 320 ps limit, and the repair left it in both rounds. After the repair,
+# each signal net with a load pin over its limit less ECO_SLEW_MARGIN has its load pins cut in halves along the
+# longer side of their bounding box, as the clock gate split cuts a gate's flops, until each group has at most
+# ECO_SLEW_SPLIT_LOADS pins and a width and height that add up to at most ECO_SLEW_SPLIT_SPAN_UM. Each group gets an
+# ECO_SLEW_SPLIT_BUFFER at its centre, so that the net carries a few buffer inputs in place of its pins and the
+# wires among them. A net whose pins make one group is left as it is.
+proc eco_split_groups {loads limit span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+            [eco_split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+# Load pins over their limit less the margin, read from the slew check's worst pins
+# The check lists pins by slack, so the list is complete once it reaches a slack of the margin of the largest limit
+# that it shows.
+proc eco_slew_misses {margin count} {
+  set file $::env(RESULTS_DIR)/eco_slew_check.txt
+  report_check_types -max_slew -max_count $count -no_line_splits > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set misses {}
+  set listed 0
+  set largest 0.0
+  set last_slack ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> name limit slew \
+      slack]} {
+      error "ECO: unparsed line of the slew check: $line"
+    }
+    incr listed
+    set largest [expr {max($largest, $limit)}]
+    set last_slack $slack
+    if {$slew > $limit * (1.0 - $margin / 100.0)} {
+      lappend misses [list $name $limit $slew]
+    }
+  }
+  if {$listed == 0} {
+    error "ECO: the slew check lists no pin"
+  }
+  if {$listed == $count && $last_slack <= $largest * $margin / 100.0} {
+    error "ECO: the slew check's $count worst pins all lie within the margin; the list is incomplete"
+  }
+  return $misses
+}
+
+set split_master [lindex [get_lib_cells */$::env(ECO_SLEW_SPLIT_BUFFER)] 0]
+if {$split_master eq ""} {
+  error "ECO: the buffer $::env(ECO_SLEW_SPLIT_BUFFER) is not in the libraries"
+}
+set split_span [expr {$::env(ECO_SLEW_SPLIT_SPAN_UM) * 1.0}]
+set split_nets [dict create]
+foreach miss [eco_slew_misses $::env(ECO_SLEW_MARGIN) 2000] {
+  lassign $miss name limit slew
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      error "ECO: the slew check's pin $name is not in the design"
+    }
+    puts "ECO: slew [format %.1f $slew] ps at port $name, limit [format %.1f $limit] ps, left as it is"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength $net] != 1} {
+    error "ECO: the slew check's pin $name has no net"
+  }
+  set net_name [get_full_name $net]
+  puts "ECO: slew [format %.1f $slew] ps at $name, limit [format %.1f $limit] ps, net $net_name"
+  dict set split_nets $net_name 1
+}
+set split_buffers 0
+set split_count 0
+foreach net_name [dict keys $split_nets] {
+  set net [get_nets $net_name]
+  if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    puts "ECO: net $net_name is of type [[sta::sta_to_db_net $net] getSigType], left as it is"
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
+  }
+  set groups [eco_split_groups $loads $::env(ECO_SLEW_SPLIT_LOADS) $split_span]
+  if {[llength $groups] < 2} {
+    puts "ECO: the [llength $loads] load pins of net $net_name make one group, left as it is"
+    continue
+  }
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set pins [lmap load $group {lindex $load 2}]
+    insert_buffer -buffer_cell $split_master -load_pins $pins -location $centre -buffer_name eco_slew_${split_buffers}_ \
+      -net_name eco_slew_net_${split_buffers}_
+    incr split_buffers
+  }
+  puts "ECO: net $net_name cut into [llength $groups] groups of its [llength $loads] load pins"
+  incr split_count
+}
+puts "ECO: $split_buffers buffers on $split_count nets with load pins over the slew margin"
+eco_report "after the cut of slew misses"
+
 # Repair setup, then hold at both corners
 # Buffer removal merges nets, which the incremental global router loses track of (GRT-0013). Pin swaps are left
 # out too, because every swap that the repair tries takes the wires off its nets, even when it is undone.

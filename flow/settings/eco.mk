@@ -10,6 +10,12 @@ export ECO_INPUT_VARIANT = $(FLOW_VARIANT)
 export ECO_INPUT_DRC = 5_route_drc.rpt
 export ECO_ESTIMATE = global_routing
 export ECO_SLEW_MARGIN = 10
+# A net whose load pins the slew repair leaves over ECO_SLEW_MARGIN is cut into groups of at most ECO_SLEW_SPLIT_LOADS
+# pins and ECO_SLEW_SPLIT_SPAN_UM of width and height, each behind one buffer. The 43 test enable pins of the stub
+# screen's seed clock gates make four groups of 10 or 11 pins.
+export ECO_SLEW_SPLIT_LOADS = 12
+export ECO_SLEW_SPLIT_SPAN_UM = 40
+export ECO_SLEW_SPLIT_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_PASSES = 100
