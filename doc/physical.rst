@@ -808,7 +808,24 @@ are. The repair step (``flow/eco_repair.tcl``, log
    The nets that the repair changes are estimated from their global
    routes in round one and from placement in round two
    (``ECO_ESTIMATE``).
-#. It repairs slew and load, then setup at SS and hold at both corners,
+#. It repairs slew and load with ``repair_design``.
+#. It cuts the load pins of each signal net that the slew repair left
+   with a load pin over its limit less ``ECO_SLEW_MARGIN``, read from the
+   slew check's worst 2,000 pins, into groups, and puts an
+   ``ECO_SLEW_SPLIT_BUFFER`` at each group's centre with ``insert_buffer
+   -load_pins`` (cells ``eco_slew_*``). The pins are cut in halves along
+   the longer side of their bounding box, as the clock gate split cuts a
+   gate's flops, until each group has at most ``ECO_SLEW_SPLIT_LOADS``
+   pins and a width and height that add up to at most
+   ``ECO_SLEW_SPLIT_SPAN_UM``. A net whose pins make one group is left as
+   it is. ``repair_design`` buffers a net by its own estimate of the net's
+   wires, so it leaves a net whose slew comes from routed wire resistance
+   that the estimate does not read: in flow run 18 the test enable net of
+   the stub screen's seed clock gates, 43 pins over 22 by 58 um fed from
+   one end, read 22 ps at its driver and up to 324 ps at its far pins on
+   extracted parasitics, against the 320 ps limit, and both rounds' repair
+   left it.
+#. It repairs setup at SS and hold at both corners,
    with the delay cells freed for hold. Buffer removal is left out,
    because the incremental global router loses the merged nets
    (GRT-0013). Pin swaps are left out too, because every swap that the
@@ -919,6 +936,13 @@ out. Its routing read +15.3 ps of setup at SS against the repair's
      - 10%
      - a net that the repair buffers is estimated from its global route,
        which can read its slew low
+   * - ``ECO_SLEW_SPLIT_LOADS``, ``ECO_SLEW_SPLIT_SPAN_UM``,
+       ``ECO_SLEW_SPLIT_BUFFER``
+     - 12 pins, 40 um, ``BUFx4_ASAP7_75t_R``
+     - run 18's test enable net of 43 pins makes four groups of 10 and 11
+       pins, each within 40 um of width and height, so that the net
+       carries four buffer inputs in place of 43 pins and the wires among
+       them
    * - ``ECO_SETUP_MARGIN``
      - 5 ps
      - the same for the few paths through changed nets

@@ -4,7 +4,8 @@
 
 A report, not a check: it prints one row a class, zero where a stage has not yet added that class, and stops with an
 error when the database cannot be read. The classes follow the instance names that the steps give:
-  repair      load_slew*, wire* and rebuffer* (the resizer's slew, load, wire and setup buffers)
+  repair      load_slew*, wire*, rebuffer* and eco_slew_* (the resizer's slew, load, wire and setup buffers, and the
+              ECO stage's buffers on nets that it cuts for slew)
   hold        hold* and eco_hold_* (the resizer's hold buffers and the ECO stage's delay cells)
   clock tree  clkbuf*, clkload* and sram_clkbuf_*
 """
@@ -15,7 +16,7 @@ import sys
 import odb
 
 CLASSES = {
-    "repair": re.compile(r"(load_slew|wire|rebuffer)\d"),
+    "repair": re.compile(r"(load_slew|wire|rebuffer|eco_slew_)\d"),
     "hold": re.compile(r"(hold|eco_hold_)\d"),
     "clock tree": re.compile(r"(clkbuf_|clkload|sram_clkbuf_)"),
 }
