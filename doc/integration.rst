@@ -15,9 +15,9 @@ the floorplan and power grid in the physical design notes. The outline,
 pins, reserved bands, supply straps and feed rows on this page are those
 of the second outline (196.56 x 294.84 um), from its floorplan. The
 timing, power and scan figures come from flow run 16, the RTL of commit
-c71293f routed in that outline, where a table names it. On run 16
-``signoff`` gives SIGNOFF PASS, and every check of the project's own
-passes.
+c71293f routed in that outline, or from flow run 19, the RTL of commit
+c321072, as each table or paragraph names. On both runs ``signoff``
+gives SIGNOFF PASS, and every check of the project's own passes.
 
 Column and channels
 -------------------
@@ -222,30 +222,31 @@ Leave the top outputs open if you do not use them.
 Each marker port has a budget of 380 ps outside the block, so the block
 holds each leg to 1039.6 - 380 - 31 = 628.6 ps. Two legs at their budgets
 would not fit in one cycle, so time the chained path from the Liberty
-models. In flow run 16 the legs are much shorter. ``make marker-legs``
+models. In flow run 19 the legs are much shorter. ``make marker-legs``
 (``scripts/marker_legs.tcl``) reads them with OpenSTA on the views'
 netlist, functional SDC and SPEF, at SS and FF, each corner in a session
-of its own; the table gives its output on run 16's views. On run 15's
-views the clock-to-pin figure was 338.0 ps and the room left 446.3 ps.
+of its own; the table gives its output on run 19's views. On run 15's
+views the clock-to-pin figure was 338.0 ps and the room left 446.3 ps, and
+on run 16's 354.1 and 435.9 ps.
 
-.. list-table:: Marker legs from the mean clock arrival (flow run 16, ``make marker-legs``)
+.. list-table:: Marker legs from the mean clock arrival (flow run 19, ``make marker-legs``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - SS, clock to ``event_*_out`` pin
-     - 354.1 ps (output setup slack 274.5 ps, ``event_number_out[5]``)
+     - 362.9 ps (output setup slack 265.7 ps, ``event_number_out[1]``)
    * - SS, ``event_*_in`` pin to register, with setup
-     - 218.6 ps (setup slack 410.0 ps, ``event_number_in[3]``)
+     - 221.1 ps (setup slack 407.5 ps, ``event_sync_in``)
    * - SS, room left in the cycle (1039.6 - 31 ps) for the channel wire
        and the skew between the two instances' ``core_clk`` pins
-     - 435.9 ps
+     - 424.7 ps
    * - FF, earliest change at ``event_*_out``, with 10 ps of hold
        uncertainty
-     - 127.6 ps (output hold slack 117.6 ps, ``event_sync_out``)
+     - 141.9 ps (output hold slack 131.9 ps, ``event_number_out[0]``)
 
 The last row bounds the skew for hold. The upper instance's ``core_clk``
-may arrive up to about 127 ps later than the lower one's, less the hold
+may arrive up to about 141 ps later than the lower one's, less the hold
 time that the model gives for the marker inputs.
 
 Resets
@@ -511,11 +512,9 @@ bands open, and M1 to M7 covered elsewhere. On flow run 13's database, in
 the first outline, the models agreed within 3.8 ps at SS, 3.3 ps at TT and
 2.9 ps at FF.
 
-The block's hold slack at FF is +3.7 ps inside it in flow run 16, at the
-write data pin ``u_reorder.u_high.u_macro/wdata_in[4]``. The ECO stage
-repairs hold to a margin of +5.0 ps, but adds no delay cell at this pin,
-because the shortest one would leave less setup than the stage keeps for
-its routing. Flat timing of a top with the block's netlist and
+The block's hold slack at FF is +5.0 ps inside it in flow run 19, the
+ECO stage's hold margin, at the scan input of
+``g_worker[1].u_worker.datapath_z.update_p11_q[9]``. Flat timing of a top with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
 alone, so time the column flat once more with your own clock tree and
 channel wires before tape-out, or keep your own margin on the block's
@@ -531,33 +530,31 @@ clocks are ideal and equal at the pins. The clocks, uncertainties,
 derates and case analysis are those of the functional SDC; the other
 ports carry no budget, so only paths inside the instances and across the
 marker joints are timed. ``COLUMN_INSTANCES=1`` gives the block alone on
-the same files. On flow run 16's views it read:
+the same files. On flow run 19's views it read:
 
-.. list-table:: Flat column of nine instances (flow run 16's views, ``make column-timing``)
+.. list-table:: Flat column of nine instances (flow run 19's views, ``make column-timing``)
    :header-rows: 1
 
    * - Figure (ps)
      - SS
      - FF
    * - setup slack inside each instance
-     - +17.52
-     - +260.40
+     - +9.37
+     - +261.31
    * - hold slack inside each instance
-     - +23.43
-     - +3.67
+     - +20.37
+     - +5.00
    * - setup slack across each marker joint
-     - +454.35
-     - +678.69
+     - +444.04
+     - +682.39
    * - hold slack across each marker joint
-     - +282.07
-     - +147.77
+     - +305.55
+     - +164.51
 
 Every instance read the same slack, so this column, with its clock pins
 equal, costs no internal margin. The worst hold inside each instance is
-at the write data pin ``u_reorder.u_high.u_macro/wdata_in[4]`` of a
-reorder buffer register file, where the ECO stage adds no delay cell
-because the shortest one would leave less setup than the stage keeps
-for its routing. The joint figures are the room that your clock skew
+at the scan input of ``g_worker[1].u_worker.datapath_z.update_p11_q[9]``,
+at the ECO stage's hold margin. The joint figures are the room that your clock skew
 between neighbours and the channel wire may take. Not modelled: your
 clock tree and its skew, the channel wires, and the top's supply.
 
@@ -565,7 +562,7 @@ Estimates and open points
 -------------------------
 
 The kit gives the SRAMs typical views only. The SDCs derate the SRAM cells
-by 10%, and the block's setup closure (+17.5 ps at SS in flow run 16)
+by 10%, and the block's setup closure (+9.4 ps at SS in flow run 19)
 rests on that. No port path passes through an SRAM. The power and IR figures
 use the specification's SRAM power (1.5 mW for each 256x64 SRAM, 2.5 mW
 for the 256x128 and 64x256 SRAMs, 1.2 mW for each 128x64 register file)
@@ -584,14 +581,15 @@ the RTL of commit 917fc0b, which clears that case in the reset (section
 Resets), and pass both. Run 15 carries the RTL of commit e6a87bf, with
 the first reset and crossing mends, and run 16 the RTL of commit c71293f,
 with the first transfer after each side's own reset only acknowledged
-(section Resets). Run 18 carries the RTL of commit c321072, which keeps
-the core's values across a fabric reset alone until the slave's next
-transfer (section Resets), and its views are the ones in the
-release folder ``views/`` (commit 8315151). Use them, in the second
-outline. The figures on this page that a table gives to run 16 were not
-measured again on run 18, whose record gives its own; those of runs 14
-to 16 have crossing faults that later mends remove, and those of earlier
-runs the first outline's size and pins.
+(section Resets). Runs 18 and 19 carry the RTL of commit c321072, which
+keeps the core's values across a fabric reset alone until the slave's
+next transfer (section Resets). Run 19 repairs run 18's layout in its
+ECO stage, and its views are the ones in the release folder ``views/``
+(commit 9afc2bd). Use them, in the second outline. The figures on this
+page that a table gives to run 16 were not measured again on runs 18 and
+19, whose records give their own; those of runs 14 to 16 have crossing
+faults that later mends remove, and those of earlier runs the first
+outline's size and pins.
 
 On run 16 the 14 timing exceptions reach 844 endpoints, as on run 15,
 against 828 on run 14. The RTL of runs 15 and 16 adds synchronizers, a

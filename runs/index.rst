@@ -199,3 +199,13 @@ tree). A dash marks a stage that the run did not reach.
      - 0 in the router after each routing
      - 32,310 with the SRAMs, finished (58%)
      - 18_route_memory.rst
+   * - 19
+     - c321072
+     - ``make eco`` in a clean clone at commit d5c178f on a copy of run 18's build, both ECO rounds run again, round two cutting one test enable net for slew
+     - +9.4 after ECO round two (extracted, flow's timer)
+     - 0
+     - +5.0 at FF after ECO round two (extracted, flow's timer)
+     - 0 at global route (run 18's)
+     - 0 in the router after each routing
+     - 32,310 with the SRAMs, finished (58%), before the ECO
+     - 19_slew_cut.rst

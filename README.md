@@ -10,54 +10,65 @@ are stacked north to south on the chip.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-The picture is the routed design of flow run 18 after its ECO stage: the
+The picture is the routed design of flow run 19 after its ECO stage: the
 stub banks in the west column, the seed queue and parked store in the
 centre band, both with their pins west, and the reorder buffer's register
 files on the east edge.
 
 ## Status
 
-**The RTL on main is laid out by flow run 18 through both ECO rounds,
-but not signed off: `signoff` fails its slew limit at scan enable pins. The last signed-off layout is release 2.1
-(commit 4d68936, flow run 16), whose RTL lacks the mend of commit
-c321072.** Commit c321072 has the core only acknowledge its first take
-after it has seen `fabric_rst_n` low, as after its own reset, and keeps
+**Flow run 19 lays out the RTL on main (the RTL of commit c321072) and
+is signed off: `signoff run --record` at commit d08f0a5 gave SIGNOFF
+PASS with `signoff/pending` empty, and the own checks and the view
+checks pass.**
+
+Commit c321072 has the core only acknowledge its first take after it has
+seen `fabric_rst_n` low, as after its own reset, and keeps
 `config_valid` set across a fabric reset alone. Without it, a write
 followed within a few `fabric_clk` cycles by a fabric reset alone could
 reach the first event after the reset. The crossing test's ninth
 scenario fails on the RTL before the mend (36 of 64 starts) and passes on
 it (`make crossing`: 1,152 of 1,152 runs).
 
-Since commit 6d7f32d the detailed router works on gcells of 1140
-database units, twice the global router's, which holds its memory within
-a machine of 47.2 GiB without swap (physical design notes, Detailed
-routing memory). Flow run 18 (record `runs/18_route_memory.rst`) lays out
-the RTL of commit c321072 with that flow, by `make cts` and `make eco` in
-a clean clone, on such a machine: detailed routing took 79 minutes and
-peaked at 25.8 GiB, with 0 violations, and both ECO rounds' routing ran
-in one attempt each. On run 18, at commit 8315151 (its views):
+The detailed router works on gcells of 1140 database units, twice the
+global router's, which holds its memory within a machine of 47.2 GiB
+without swap (physical design notes, Detailed routing memory). The ECO
+repair cuts the load pins of each net that `repair_design` leaves over
+its slew margin into groups of at most 12 pins within 40 um, each behind
+one buffer (physical design notes, ECO stage). In run 19 it cut the test
+enable net of the stub screen's seed clock gates, 43 pins over 22 by 58
+um fed from one end, whose far pins read 324 ps against the 320 ps limit
+before the cut.
 
-- `signoff run --record` (12 jobs) failed one check, electrical: 4 scan enable
-  pins of the stub screen's clock gates over the 0.32 ns slew limit at
-  SS (worst 0.3212 ns, `u_front.u_stub_screen.g_entry[12].u_seed_gate.u_icg/SE`)
-  and 10 at FF (worst 0.3240 ns), in both modes. The flow's own ECO
-  result reads the same pins over, and neither ECO round's repair mended
-  them. Both misses stand in `signoff/pending`. Every other check that
-  ran passed, among them setup (+9.4 ps at SS, +187.3 at TT, +261.3 at
-  FF) and hold (+5.0 ps at FF, +20.4 at SS, +11.4 at TT), extracted,
-  and lvs, drc, ir, gatesim, clocks, exceptions, constrained and sdc.
-  The run was stopped in its routing check after about an hour, so the
-  routing, faults, goals, levels and record checks have no result and
-  `runs/signoff.csv` still holds run 16's figures;
+Flow run 19 (record `runs/19_slew_cut.rst`) lays out the RTL of commit
+c321072. Its stages up to the finished design are flow run 18's (record
+`runs/18_route_memory.rst`: `make cts` and `make eco` in a clean clone
+on a machine of 47.2 GiB without swap; detailed routing 79 minutes, up
+to 25.8 GiB, 0 violations), kept by their content stamps in a copy of
+run 18's build folder. Both ECO rounds ran again by `make eco` in a
+clean clone at commit d5c178f; round two's routing ran in one attempt,
+and its extracted result reads no pin over its slew limit. On run 19:
+
+- `make release-views` wrote new Liberty models (commit 9afc2bd; the
+  LEF and the SDCs are unchanged);
+- `signoff run --record` (12 jobs) at commit d08f0a5 gave SIGNOFF PASS
+  (30 checks passed; frozen, antenna, levels and record not applicable),
+  with no pin over its slew or load limit at SS, TT or FF;
+  setup +9.4 ps at SS, +187.3 at TT, +261.3 at FF, and hold +5.0 ps at
+  FF, +20.4 at SS, +11.4 at TT, extracted; `runs/signoff.csv` holds its
+  figures (commit 437091a);
 - the own checks (`make own-checks`) passed: xcheck, AHB-Lite power-up
   (1,024 runs), crossing (1,152 of 1,152 runs), reset units, scan flush
   (16 of 16 chains, 27,497 flops), clock tree (insertion / skew SS 300.8
   / 55.0, TT 243.1 / 45.1, FF 213.7 / 40.4 ps over 27,133 pins) and
-  layout (58.0% utilization, SLVT 18.2% of 156,795 cells, 64 M7 bands
+  layout (58.0% utilization, SLVT 18.2% of 156,799 cells, 64 M7 bands
   clear);
 - the view checks (`make views-check` on the `--record` run's
   parasitics) passed: the LEF check, and the models within 3.9 / 3.3 /
   2.9 ps at SS / TT / FF over 559 ports (limit 10 ps).
+
+`make signoff` runs the same parts, one after another, on one build; it
+was not run as one command on run 19.
 
 The RTL mends the earlier reset and crossing faults found at the ports in
 two commits. Commit e6a87bf makes each side of the configuration crossing
@@ -65,39 +76,16 @@ wait for the other side's reset, clears the stream readies with the
 internal reset, and qualifies four datapath assertions. Commit c71293f
 has each side only acknowledge the first transfer that it receives after
 its own reset, and has the core wait 31 cycles after its own reset as
-well as after the fabric's.
-
-Release 2.1: flow run 16 lays out the RTL of commit c71293f with the flow unchanged,
-by `make eco` in a clean clone with the build in a folder outside it,
-through both ECO rounds. On that layout:
-
-- `make release-views` wrote the views of commit 6b9975b (new Liberty
-  models and SDCs; the LEF is unchanged);
-- `signoff run --record` at commit 6b9975b gave SIGNOFF PASS (30 checks
-  passed; frozen, antenna, levels and record not applicable) and wrote
-  `runs/signoff.csv` (commit 4d68936);
-- `signoff run --release` at commit 4d68936 gave SIGNOFF PASS (31
-  checks passed, the record among them; frozen, antenna and levels not
-  applicable);
-- the own checks of `make signoff` (`make own-checks` at commit 881cb45,
-  with the RTL and tests of the release) and the view checks (`make
-  views-check` at commit 4d68936, on the parasitics of the `--record`
-  run) passed.
-
-`make signoff` itself runs the same three parts, one after another, on
-the same build; it was not run as one command on run 16. The record is
-`runs/16_first_take.rst`. `signoff/pending` is empty. No ECO script or
-metal patch of an earlier layout became unneeded: the ECO stage is the
-flow's own two rounds, unchanged, and it repaired run 16 like the runs
-before it.
+well as after the fabric's. Release 2.1 (flow run 16, record
+`runs/16_first_take.rst`) is signed off on the RTL of commit c71293f,
+which lacks the mend of commit c321072.
 
 ## Targets and results
 
-Every figure is from flow run 16, release 2.1 (RTL of commit c71293f,
-views of commit 6b9975b, `signoff run --record` and the own and view
-checks of section Status, record of run 16) unless the row names another
-source. Every check that gave these figures passed. They are not figures
-of the RTL on main, which adds the mend of commit c321072.
+Every figure is from flow run 19 (RTL of commit c321072, views of commit
+9afc2bd, `signoff run --record` at commit d08f0a5 and the own and view
+checks of section Status, record `runs/19_slew_cut.rst`) unless the row
+names another source. Every check that gave these figures passed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -105,18 +93,18 @@ of the RTL on main, which adds the mend of commit c321072.
 | Throughput, screen cases | one every 432 cycles | `screen` 371.2, `screen_spread` 398.9, `screen_blocks` 400.5, `screen_worst` 421.7, `screen_layer3` 424.4, `screen_fill` 431.9, `screen_mixed` 426.5 | bench and `tests/regions/run.sh`, commit 4f5a00a; not run again on the mended RTL, whose changes act only at reset |
 | Bench, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level runs on the synthesized and the final netlist, from three random starts and all ones | `signoff` bench and gatesim |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 99.8%; 26 of 30 and 18 of 20 mutants caught | `signoff` coverage and mutants |
-| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +17.5 ps at SS (a stub screen lane's `tanl` register), +183.0 ps at TT, +260.4 ps at FF, extracted | `signoff` slack |
-| Hold | slack >= 0 at FF | +3.7 ps at FF (+15.0 ps at SS, +10.7 ps at TT), in both modes, extracted | `signoff` slack |
-| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF; clock slew 29.4 ps at TT; port skew 24.3 ps at SS | `signoff` electrical and clocks |
-| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 297.6 / 54.0 ps, TT 241.0 / 45.3 ps, FF 212.6 / 41.8 ps, extracted, over 27,133 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
-| Cells | about 50,000 planned, 145,000 corrected | 150,895 after synthesis in the flow (150,887 in `signoff` size); 156,607 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
-| Outline | 1.5 : 1 at 53% starting utilization | 196.56 x 294.84 um (57,954 um2); starting 53.3%, placed 55%, routed 58.0% against the project's 60% | `scripts/check_floorplan.py`, placement report, `scripts/check_layout.py` |
-| SLVT share | at most 32% | 17.8% of 156,607 routed cells | `scripts/check_layout.py` |
+| Setup, 5% OCV | slack >= 0 at 1039.6 ps, SS | +9.4 ps at SS (enable of a stub screen seed clock gate's copy, `u_front.u_stub_screen.g_entry[16].u_seed_gate.u_icg_split4`), +187.3 ps at TT, +261.3 ps at FF, extracted | `signoff` slack |
+| Hold | slack >= 0 at FF | +5.0 ps at FF (+20.4 ps at SS, +11.4 ps at TT), in both modes, extracted | `signoff` slack |
+| Slew, load, clock slew | Liberty and SDC limits; 60 ps at TT | none over at SS, TT and FF (worst slew 292.9 ps at SS against 320); clock slew 29.9 ps at TT; port skew 23.4 ps at SS | `signoff` electrical and clocks |
+| Insertion delay, skew of `core_clk` | 350 ps, 80 ps at every corner | SS 300.8 / 55.0 ps, TT 243.1 / 45.1 ps, FF 213.7 / 40.4 ps, extracted, over 27,133 flop and SRAM clock pins | `scripts/check_clock_tree.py` |
+| Cells | about 50,000 planned, 145,000 corrected | 151,097 after synthesis in the flow (151,089 in `signoff` size); 156,799 routed without fill, decap and taps, 288 of them spare cells | `signoff` size, `scripts/check_layout.py` |
+| Outline | 1.5 : 1 at 53% starting utilization | 196.56 x 294.84 um (57,954 um2); starting 53.3%, routed 58.0% against the project's 60% | `scripts/check_floorplan.py`, `scripts/check_layout.py` |
+| SLVT share | at most 32% | 18.2% of 156,799 routed cells | `scripts/check_layout.py` |
 | M7 reservation | a third of the tracks clear | 64 bands, no wire in any band, and every band open in the LEF abstract | `scripts/check_layout.py`, `scripts/check_lef.py` |
-| IR drop | 3% per rail | 1.36% (9.5 mV) on the worst rail, at 125.2 mW on the workload; an estimate, since the SRAM power is the specification's figure | `signoff` ir and power |
-| Routing, DRC, LVS | clean | 0 global-route overflow; 0 router violations after each routing; DRC 0 in the deck's 120 windows of 600; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `signoff` routing, drc and lvs |
-| Scan, reset, crossing, AHB-Lite power-up | every chain shifts; no control output unknown; no transfer taken before the other side's reset | 16 of 16 chains flushed (27,497 scan flops, the 48 spare flops among them); four-state reset check, the configuration crossing from random power-up states (1,088 of 1,088 runs), the reset units (readies at six reset entries, an idle worker from 32 power-up states) and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make crossing`, `make reset-units`, `make ahb-powerup` |
-| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.4 ps, FF 3.0 ps at worst over 559 ports (`stub1_data[24]` hold) | `scripts/check_models.py` |
+| IR drop | 3% per rail | 1.36% (9.5 mV) on the worst rail, at 125.0 mW on the workload; an estimate, since the SRAM power is the specification's figure | `signoff` ir and power |
+| Routing, DRC, LVS | clean | 0 global-route overflow (run 18's global route); 0 router violations after each routing; DRC 0 in the deck's 120 windows of 600; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `signoff` routing, drc and lvs |
+| Scan, reset, crossing, AHB-Lite power-up | every chain shifts; no control output unknown; no transfer taken before the other side's reset | 16 of 16 chains flushed (27,497 scan flops, the 48 spare flops among them); four-state reset check, the configuration crossing from random power-up states (1,152 of 1,152 runs), the reset units and the AHB-Lite slave from 1,024 random power-up states pass | `tests/scan/flush.py`, `tests/xcheck/run.sh`, `make crossing`, `make reset-units`, `make ahb-powerup` |
+| Liberty models against extracted timing | within 10 ps at SS, TT and FF | SS 3.9 ps, TT 3.3 ps, FF 2.9 ps at worst over 559 ports (`stub1_data[29]` hold) | `scripts/check_models.py` |
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
 f50a284, 6bcfc3c, 0740172, b53c50a, 6b9975b, 9951734, 7bb788e and
@@ -210,19 +198,31 @@ Closed:
   and peaked at 25.8 GiB in run 18's route stage and 25.1 GiB in its ECO
   round one; the routing stages' memory check reads both sides in GiB
   and asks for 29 GiB.
+- the slew limit at the SE pins of the stub screen's seed clock gates:
+  the ECO repair cuts each net that `repair_design` leaves over its slew
+  margin into groups behind one buffer each (commit d5c178f), and run 19
+  reads no pin over the limit at SS, TT or FF;
+- the sign-off of the RTL of commit c321072: flow run 19 lays it out,
+  its views are committed (commit 9afc2bd), `runs/signoff.csv` is
+  renewed from it, `signoff` gives SIGNOFF PASS on it with
+  `signoff/pending` empty, and every own check and view check passes
+  (section Status).
 
 Open:
-- the sign-off of the RTL of commit c321072: flow run 18 lays it out,
-  but `signoff` fails the slew limit at 4 scan enable pins at SS and 10
-  at FF (0.3212 and 0.3240 ns against 0.32; rows in `signoff/pending`),
-  which the flow's ECO repair left, for a cause not traced; release 2.1
-  (run 16) has the fault that commit c321072 mends;
+- the clock gate split gives each copy of a gate its gate's test enable
+  net, so the copies of one gate share one net however far apart they
+  stand; the ECO stage cuts such a net only where its extracted slew
+  comes within the margin of the limit, as in run 19, and giving each
+  copy the test enable leaf of its own tile, in the clock tree stage, was
+  not tried;
 - which 16 endpoints came under the timing exceptions between runs 14
   and 15 (828 to 844; run 16 counts 844 too) was not traced;
-- hold at FF is +3.7 ps at one reorder buffer register file's write data
-  pin in run 16, below the ECO stage's own margin of +5.0 ps, because the
-  shortest delay cell there would leave less setup than the stage keeps
-  for its routing;
+- the ECO stage's delay cell step leaves a hold miss as it is where the
+  shortest delay cell would leave less setup than the stage keeps for its
+  routing: in run 16 that left +3.7 ps at FF at a reorder buffer register
+  file's write data pin, below the stage's margin of +5.0 ps; in run 19
+  the step left out the cell at `u_reorder.u_low.u_macro/wdata_in[49]`,
+  and the hold repair brought every endpoint to +5.0 ps;
 - ECO round one's routing in run 15 stopped twice on a pin without an
   access point (DRT-1231) on a net it had not changed, and took 137
   minutes in three attempts where run 14's took 29 in one; in run 17 it
@@ -230,7 +230,8 @@ Open:
   `scan_enable_tile_22_16`, `scan_enable_tile_17_43` and
   `scan_enable_tile_27_50`, scan enable pins of flops), each on a new
   net, and the cause was not traced; in run 18, on the detailed router's
-  coarser gcells, both ECO rounds' routing ran in one attempt each;
+  coarser gcells, both ECO rounds' routing ran in one attempt each, and
+  so did run 19's;
 - that the core's wait of 31 cycles after its own reset lets every
   request toggled for an acknowledge from before that reset reach the
   core, so that no take meets the fabric reloading its transmit register,
@@ -301,6 +302,11 @@ and 27, each routing with extraction and GDS, and the router peaked at
 25.1 and 25.0 GiB. The routing stages stop before the router starts unless
 memory and swap together hold 29 GiB (`ROUTE_MEMORY_GIB` in
 `flow/flow.mk`, read in GiB from `/proc/meminfo`).
+
+In flow run 19, on the same machine, ECO round one's repair took 7
+minutes and its routing 27, round two's 7 and 27, `make release-views`
+7, `signoff run --record` 64 on 12 jobs, `make own-checks` beside
+it 13, and `make views-check` 7.
 
 `build` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
