@@ -146,6 +146,11 @@ runs them.
      - the LEF check passes, and the models agree with the routed design
        within 3.9, 3.3 and 2.9 ps at SS, TT and FF over 559 ports (worst
        ``stub1_data[29]`` hold)
+   * - ``signoff run --release`` at 437091a, 12 jobs
+     - 69
+     - SIGNOFF PASS, 31 checks passed, the record among them (16 of 16
+       figures within their bounds); frozen, antenna and levels not
+       applicable
 
 A ``signoff run --record`` begun at commit 9afc2bd, with the two slew rows
 still in ``signoff/pending``, was stopped after a minute, because a
@@ -181,8 +186,6 @@ instances) read, at SS and FF:
 
 Not run, and weaknesses
 -----------------------
-
-- ``signoff run --release`` had not ended when this record was written.
 
 - Run 19's stages up to the finished design are run 18's, kept by the
   content stamps in a copy of run 18's build folder; ``make signoff`` was

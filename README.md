@@ -20,7 +20,8 @@ files on the east edge.
 **Flow run 19 lays out the RTL on main (the RTL of commit c321072) and
 is signed off: `signoff run --record` at commit d08f0a5 gave SIGNOFF
 PASS with `signoff/pending` empty, and the own checks and the view
-checks pass.**
+checks pass. It is release 2.2: `signoff run --release` at commit
+437091a gave SIGNOFF PASS.**
 
 Commit c321072 has the core only acknowledge its first take after it has
 seen `fabric_rst_n` low, as after its own reset, and keeps
@@ -57,6 +58,9 @@ and its extracted result reads no pin over its slew limit. On run 19:
   setup +9.4 ps at SS, +187.3 at TT, +261.3 at FF, and hold +5.0 ps at
   FF, +20.4 at SS, +11.4 at TT, extracted; `runs/signoff.csv` holds its
   figures (commit 437091a);
+- `signoff run --release` (12 jobs) at commit 437091a gave SIGNOFF PASS
+  (31 checks passed, the record among them with 16 of 16 figures;
+  frozen, antenna and levels not applicable);
 - the own checks (`make own-checks`) passed: xcheck, AHB-Lite power-up
   (1,024 runs), crossing (1,152 of 1,152 runs), reset units, scan flush
   (16 of 16 chains, 27,497 flops), clock tree (insertion / skew SS 300.8
@@ -108,26 +112,35 @@ names another source. Every check that gave these figures passed.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at commits
 f50a284, 6bcfc3c, 0740172, b53c50a, 6b9975b, 9951734, 7bb788e and
-6d7f32d (exit 0; at 6d7f32d beside the flow). Commits
-after 6d7f32d change the routing stages' memory figure, documents,
-`views/`, `runs/` and `signoff/pending`.
+6d7f32d and 9bd96ce (exit 0; at 6d7f32d and 9bd96ce beside the flow,
+9bd96ce in 45 minutes beside `signoff run --release`). Commits after
+9bd96ce change only documents.
 
 ## Releases
 
 A fresh clone holds no tags, so releases are named by commit.
 
+- **Release 2.2**, commit 437091a: flow run 19 in the second outline,
+  on the RTL of commit c321072 with the mend of a write followed by a
+  fabric reset alone, signed off by `signoff run --release` (SIGNOFF
+  PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty models
+  and SDCs are in `views/` (commit 9afc2bd) and its figures in
+  `runs/signoff.csv`. To rebuild it, run `make signoff` in a clean clone
+  at that commit, on a machine whose memory and swap hold 29 GiB
+  together.
 - **Release 2.1**, commit 4d68936: flow run 16 in the second outline, on
-  the RTL of commit c71293f with both reset and crossing mends, signed
+  the RTL of commit c71293f, which lacks the mend of commit c321072, signed
   off by `signoff run --release` (SIGNOFF PASS, 31 checks) with
   `signoff/pending` empty; its LEF, Liberty models and SDCs are in
-  `views/` (commit 6b9975b) and its figures in `runs/signoff.csv`. To
+  `views/` and its figures in `runs/signoff.csv` at that commit (views
+  of commit 6b9975b). To
   rebuild it, run `make signoff` in a clean clone at that commit, on a
   machine whose memory and swap hold 52 GiB together: its routing stages
   route on the global router's gcells and stop below that.
 - **Release 2.0**, commit c22e08d: flow run 14 in the second outline
   (196.56 x 294.84 um), signed off by `signoff run --release` (SIGNOFF
   PASS, 31 checks) with `signoff/pending` empty; its LEF, Liberty
-  models and SDCs are in `views/`. To rebuild it, run `make signoff` in a
+  models and SDCs are in `views/` at that commit. To rebuild it, run `make signoff` in a
   clean clone at that commit, with 52 GiB of memory and swap, as for
   release 2.1. Its RTL has the reset and crossing faults
   that commits e6a87bf and c71293f mend (section Status).
@@ -205,8 +218,9 @@ Closed:
 - the sign-off of the RTL of commit c321072: flow run 19 lays it out,
   its views are committed (commit 9afc2bd), `runs/signoff.csv` is
   renewed from it, `signoff` gives SIGNOFF PASS on it with
-  `signoff/pending` empty, and every own check and view check passes
-  (section Status).
+  `signoff/pending` empty, `signoff run --release` gives SIGNOFF PASS
+  at commit 437091a (release 2.2), and every own check and view check
+  passes (section Status).
 
 Open:
 - the clock gate split gives each copy of a gate its gate's test enable
