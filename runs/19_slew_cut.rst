@@ -188,8 +188,11 @@ Not run, and weaknesses
 -----------------------
 
 - Run 19's stages up to the finished design are run 18's, kept by the
-  content stamps in a copy of run 18's build folder; ``make signoff`` was
-  not run as one command on a clean clone.
+  content stamps in a copy of run 18's build folder. ``make signoff`` at
+  commit ccc61f4 ran on that build in 89 minutes and exited 0 (every
+  stage kept; views; own checks beside ``signoff``, SIGNOFF PASS with 31
+  checks passed; view checks), but it was not run as one command from an
+  empty build folder.
 - The clock gate split still gives each copy its gate's test enable net,
   so the copies of one gate share one net however far apart they stand.
   The ECO cuts such a net only where the extracted slew comes within the
@@ -198,4 +201,10 @@ Not run, and weaknesses
   was not tried.
 - The step judges nets on the slew check's worst 2,000 pins, which in
   both rounds reached well below the margin; it stops with an error
-  otherwise.
+  otherwise. Both errors fired in a trial session on round two's routed
+  database, which sourced the step's reading of the slew check: with a
+  list of 3 pins ("the slew check's 3 worst pins all lie within the
+  margin; the list is incomplete") and with a report that held the line
+  ``_2_/A three hundred`` ("unparsed line of the slew check"). With 2,000
+  pins the same session read 3 pins over 288 ps on that database, the
+  worst 292.9 ps, all below the 320 ps limit.

@@ -71,8 +71,11 @@ and its extracted result reads no pin over its slew limit. On run 19:
   parasitics) passed: the LEF check, and the models within 3.9 / 3.3 /
   2.9 ps at SS / TT / FF over 559 ports (limit 10 ps).
 
-`make signoff` runs the same parts, one after another, on one build; it
-was not run as one command on run 19.
+`make signoff` at commit ccc61f4, in the same clone on run 19's build,
+kept every stage by its content stamps, then ran the views, the own
+checks beside `signoff` (SIGNOFF PASS, 31 checks passed), and the view
+checks, and exited 0 after 89 minutes. It was not run as one command
+from an empty build folder.
 
 The RTL mends the earlier reset and crossing faults found at the ports in
 two commits. Commit e6a87bf makes each side of the configuration crossing
